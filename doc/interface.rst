@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. interface.rst   Sargodha-XPIC ports, registers and ordering rules
+.. ===========================================================================
+
+=======================================
+Sargodha-XPIC Interface Specification
+=======================================
+
+1. Ports
+========
+
+The block has the ports in the following table. Every output comes straight
+from a flip-flop, and no input reaches an output without a register between
+them.
+
+==============  ====  =====  =====  ===========================================
+Port            Dir   Width  Edge   Function
+==============  ====  =====  =====  ===========================================
+core_clk        in    1      north  core clock, 140 MHz
+core_rst_n      in    1      north  core reset, active low, asynchronous
+fe_valid        in    1      north  front-end sample valid
+fe_ready        out   1      north  block can take a sample
+fe_data_x       in    24     north  X sample, {I[11:0], Q[11:0]}
+fe_data_y       in    24     north  Y sample, {I[11:0], Q[11:0]}
+dec_valid       out   1      south  soft symbol valid
+dec_ready       in    1      south  decoder takes the symbol
+dec_data_x      out   20     south  X soft symbol, {I[9:0], Q[9:0]}
+dec_data_y      out   20     south  Y soft symbol, {I[9:0], Q[9:0]}
+ring_clk        in    1      west   register ring clock, 50 MHz
+ring_rst_n      in    1      west   ring reset, active low, asynchronous
+ring_in_valid   in    1      west   ring flit valid
+ring_in_data    in    16     west   ring flit
+ring_out_valid  out   1      east   ring flit valid
+ring_out_data   out   16     east   ring flit
+scan_en         in    1      east   scan shift enable
+test_mode       in    1      east   test mode, bypasses reset synchronizers
+scan_in         in    9      east   scan chain inputs (8 on ring_clk)
+scan_out        out   9      east   scan chain outputs
+==============  ====  =====  =====  ===========================================
+
+2. Links
+========
+
+2.1 Front-end link
+------------------
+
+A sample of both polarizations transfers in each core_clk cycle in which
+fe_valid and fe_ready are both high. fe_valid may rise in any cycle. Once
+high it must stay high, with fe_data_x and fe_data_y unchanged, until the
+sample transfers. fe_ready is registered and may fall in any cycle. Two
+consecutive transfers form one symbol. The first transfer after core reset
+is the first sample of a symbol, so the front end must restart on a symbol
+boundary whenever core_rst_n is asserted. fe_ready is low while the core is
+in reset.
+
+2.2 Decoder link
+----------------
+
+A soft symbol pair transfers in each core_clk cycle in which dec_valid and
+dec_ready are both high. dec_valid and dec_data are registered. Once
+dec_valid is high it stays high, with the data unchanged, until the symbol
+transfers. dec_ready may change in any cycle. dec_valid is low while the
+core is in reset, and the symbols held in the block at a core reset are
+lost.
+
+2.3 Ring
+--------
+
+Flits are sampled on ring_clk when ring_in_valid is high. ring_out_valid
+and ring_out_data are registered. The packet format and the request and
+response rules are those of section 11 of the block specification
+(Sargodha-XPIC Cross-Polar Interference Canceller). A forwarded flit leaves
+one ring_clk cycle after it arrived. ring_out_valid is low while the ring is
+in reset.
+
+3. Resets
+=========
+
+Each reset is active low, asserted asynchronously and released on its own
+clock through a synchronizer. Both clocks must run while either reset is
+low. The minimum low time is given in the following table.
+
+==========  ===========================  ==================================
+Reset       Minimum low time             First access after release
+==========  ===========================  ==================================
+core_rst_n  4 ring_clk cycles (80 ns)    fe_ready rises within 8 core_clk
+                                         cycles of the release
+ring_rst_n  4 ring_clk cycles (80 ns)    a flit is taken from the 4th
+                                         ring_clk edge after the release
+==========  ===========================  ==================================
+
+A ring access that meets a core reset is answered with the error bit. A
+core reset does not disturb the ring node, and a ring reset does not
+disturb the core or its registers.
+
+4. Register Map
+===============
+
+The registers are 16 bits wide, in the core domain, and are reset by
+core_rst_n. Reserved bits read as zero and ignore writes. An address that
+names no register reads as zero and ignores writes, without the error bit.
+The registers are given in the following table.
+
+=======  ===============  ====  =======  =====================================================
+Address  Name             Type  Reset    Fields
+=======  ===============  ====  =======  =====================================================
+0x200    ID               RO    0x5850   block identifier
+0x201    CONTROL          RW    0x000D   [0] adapt, [1] decision, [2] pilots, [3] carrier
+0x202    STATUS           RO    0x0000   [0] locked
+0x203    FRAME_COUNT      RO    0x0000   SOF hits that locked or confirmed the frame (wraps)
+0x204    LOSS_COUNT       RO    0x0000   frame losses (wraps)
+0x210    SKEW_X           RW    0x0000   [9:0] X delay in samples
+0x211    SKEW_Y           RW    0x0000   [9:0] Y delay in samples
+0x220    LOOP_GAIN_X      RW    0x00A4   [2:0] kp, [7:4] ki
+0x221    LOOP_GAIN_Y      RW    0x00A4   [2:0] kp, [7:4] ki
+0x230    STEP_SIZE        RW    0x0006   [3:0] mu
+0x231    ERROR_THRESHOLD  RW    0x0000   reserved for the late change; reads 0, ignores writes
+0x240    FRAME_SLOTS      RW    0x0168   [8:0] data slots per frame (0 acts as 1)
+0x241    PILOT_PERIOD     RW    0x0010   [4:0] slots between pilot blocks (0 acts as 1)
+0x242    SOF_THRESHOLD    RW    0x0028   [5:0] combined SOF count for a hit
+0x243    LOSS_LIMIT       RW    0x0003   [2:0] missed SOFs before frame loss (0 acts as 1)
+=======  ===============  ====  =======  =====================================================
+
+The reference memories are reached as 32-bit words: 0x000 to 0x0FF is the
+X memory and 0x100 to 0x1FF the Y memory. Word w holds the codes of
+reference indices 16w to 16w+15, index 16w+i in bits 2i+1 (b1) and 2i (b0).
+They are not reset.
+
+5. Ordering Where Requests Meet
+===============================
+
+The cases in which two requests meet on one register, memory word or
+resource are given in the following table with their outcome.
+
+==============================================  =========================================================
+Case                                            Outcome
+==============================================  =========================================================
+Ring write to a status register in the cycle    Status registers are read-only; the write is ignored.
+it is updated                                   A read returns the value before or after that cycle's
+                                                update, never a mix, since the register bus reads a
+                                                registered copy.
+Ring write to a control register while slots    The write takes effect at the end of its core cycle.
+run                                             A slot uses SKEW values held at its start, LOOP_GAIN and
+                                                STEP_SIZE values held at its loop and update cycles, and
+                                                frame geometry held at each symbol's position step.
+                                                Which symbol first sees the new value is not defined.
+Ring write or read of a reference word against  The tracker's read has priority in the cycle in which a
+a frame-tracker read                            slot starts; the ring access takes the next free cycle.
+                                                A tracker read in the same slot as a ring write to that
+                                                word returns the old word.
+Update write against a lane read of one         A read sees a write registered in an earlier cycle, and
+coefficient                                     each pass sees one version of the bank (block
+                                                specification, section 5.5).
+Back-pressure against a slot start              A slot starts only with a free output credit. A decoder
+                                                transfer in cycle t frees a credit for a start in t+1.
+Forwarded flit against a response               Excluded by the ring protocol (one request in flight).
+                                                If both meet, the response is sent and the forwarded
+                                                flit is lost.
+Request while the node is busy                  Excluded by the ring protocol; the request is dropped
+                                                without a response.
+Ring access during core reset                   Answered with the error bit; a write does nothing.
+==============================================  =========================================================

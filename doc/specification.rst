@@ -1,0 +1,607 @@
+.. ===========================================================================
+.. specification.rst   Sargodha-XPIC block specification
+.. ===========================================================================
+
+============================================
+Sargodha-XPIC Cross-Polar Interference Canceller
+============================================
+
+1. Design
+=========
+
+Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
+frequency-reuse receiver. It takes both polarizations (X and Y) from the
+digital front end at two samples per symbol, removes the leakage of each
+polarization into the other with a 2x2 fractionally spaced butterfly, tracks
+each branch's carrier phase, adapts the butterfly from the known PL header and
+pilot symbols, and passes soft symbols to the LDPC/BCH decoder.
+
+The block is one flat macro in IHP SG13G2 at 140 MHz with ten single-port
+SRAMs. It is time-shared: in each symbol slot of S = 24 / LANES cycles, LANES
+complex multiply-accumulate lanes evaluate the 24 complex taps of the
+butterfly. LANES is a parameter of the top module xpic (2, 3 or 4). Its value
+is set from the trial synthesis in section 13.
+
+The following table gives the throughput for each lane count.
+
+======  ==============  ==========================  =============
+LANES   Slot S (cycles) Symbols per second per pol. G = S / 2
+======  ==============  ==========================  =============
+2       12              11.67 Mbaud                 6
+3       8               17.50 Mbaud                 4
+4       6               23.33 Mbaud                 3
+======  ==============  ==========================  =============
+
+2. Data Flow
+============
+
+Samples enter an intake FIFO. When a pair of samples (one symbol) and an
+output credit are present, the slot scheduler starts a slot. The pair is
+written to the deskew SRAMs and the deskewed pair is read back, shifted into
+the tap lines and written to the regressor history. The lanes evaluate the X
+branch (rows h_xx, h_xy) and then the Y branch (rows h_yx, h_yy). Each branch
+sum is derotated by its carrier phasor, rounded to a soft symbol, and passed
+to the phase detector and the error stage. Known symbols (PL header and pilot
+blocks, as located by the frame tracker) drive the LMS update engine, which
+turns each branch's error back through that branch's phasor and updates the
+coefficient rows. Both soft symbols of a slot enter the output buffer
+together and leave on the decoder link.
+
+The units are listed in the following table.
+
+======================  ===============================  ===============================================
+Unit                    Module (instances)               Function
+======================  ===============================  ===============================================
+Intake                  xpic (u_intake: xpic_intake)     four-sample FIFO behind fe_valid and fe_ready
+Slot scheduler          xpic_scheduler (u_sched)         slot start, slot timing strobes, lane selects
+Deskew                  xpic_deskew (u_deskew_x, _y)     0 to 1,023 sample delay in two 256x48 SRAMs
+Tap lines               xpic_tap_line (u_taps)           six T/2-spaced samples of each polarization
+Butterfly               xpic_butterfly (u_butterfly)     LANES x xpic_cmac_lane, lane sum
+Coefficient bank        xpic_coeff_bank (u_coeffs)       24 complex coefficients in flip-flops
+Carrier recovery        xpic_carrier (u_carrier_x, _y)   derotation, phase detector, loop, NCO, error
+Update engine           xpic_lms_update (u_update)       shared back-rotator, LANES update lanes
+Coefficient write       xpic_coeff_write (in u_update)   row write enables, reserved threshold register
+Regressor history       xpic_regressor_history           512 symbols of both polarizations, staging
+                        (u_history)
+Frame tracker           xpic_frame_tracker (u_frames)    SOF correlation, frame position, references
+Reference memory        xpic_reference_memory (u_refs)   pilot and header codes, two 256x32 SRAMs
+Output buffer           xpic_output_buffer (u_out)       four symbols to the decoder, credits
+Ring node               xpic_ring_node (u_ring)          ring packets, held address and data
+Core registers          xpic_core_regs (u_regs)          core side of the crossing, core register bus
+======================  ===============================  ===============================================
+
+The wrappers are xpic_sram_256x48 and xpic_sram_256x32 (the kit's
+RM_IHPSG13_1P_256x48_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist),
+xpic_clock_gate (sg13g2_slgcp_1), xpic_sync (two-stage synchronizer) and
+xpic_reset_sync (reset synchronizer).
+
+3. Number Formats
+=================
+
+All values are two's complement. The two operations used throughout are
+defined once.
+
+* round(v, k): (v + 2^(k-1)) >> k with an arithmetic shift, so halves round
+  towards plus infinity. round(v, 0) is v.
+* sat(v, N): v limited to the range -2^(N-1) to 2^(N-1)-1.
+
+A complex value a has parts a.i and a.q. The widths and binary points of the
+data path are given in the following table. The LSB column gives the weight
+of the least significant bit.
+
+============================  =====  ========  ==============================================
+Signal                        Bits   LSB       Definition
+============================  =====  ========  ==============================================
+Input sample x                12+12  2^-11     fe_data = {I[11:0], Q[11:0]}
+Coefficient h (stored)        18+18  2^-16     reset 1.0 (65536) on h_xx[3] and h_yy[3], else 0
+Coefficient used by a lane c  12+12  2^-10     c = sat(round(h, 6), 12)
+Lane product p                25+25  2^-21     p.i = c.i*x.i - c.q*x.q, p.q = c.i*x.q + c.q*x.i
+Lane accumulator              28+28  2^-21     sum of a lane's products in one row, exact
+Branch sum s                  28+28  2^-21     sum of the LANES accumulators, exact
+Derotator input u             16+16  2^-13     u = sat(round(s, 8), 16)
+Phasor (c, s)                 12+12  2^-11     from the sine and cosine table, section 7.4
+Derotated symbol z            16+16  2^-13     z.i = sat(round(u.i*c + u.q*s, 11), 16),
+                                               z.q = sat(round(u.q*c - u.i*s, 11), 16)
+Soft symbol out               10+10  2^-8      sat(round(z, 5), 10), each part
+Reference point d             16+16  2^-13     +-2048 each part (section 7.3)
+Phase error pe                18     2^-13     section 7.3
+NCO phase theta, freq         24     2^-24 rev modulo 2^24
+Error e                       12+12  2^-11     e = sat(round(d - z, 2), 12), each part
+Back-rotated error b          12+12  2^-11     section 8.1
+============================  =====  ========  ==============================================
+
+A lane product is at most 2^23 in magnitude, so neither the accumulator nor
+the branch sum of 12 products can overflow 28 bits.
+
+4. Interfaces
+=============
+
+The ports, their timing and the register map are specified in the interface
+document (Sargodha-XPIC Interface Specification). This section gives only
+what the data path needs.
+
+* A transfer happens on a link in every cycle in which valid and ready are
+  both high.
+* The first sample accepted after core reset is the first sample of a
+  symbol, and samples then alternate between first and second. The front end
+  must restart on a symbol boundary whenever core_rst_n is asserted.
+* Both polarizations arrive in the same transfer, fe_data_x and fe_data_y.
+
+5. Schedule
+===========
+
+5.1 Intake and slot start
+-------------------------
+
+The intake FIFO holds up to four samples (two symbols). In each cycle t the
+following holds, with count the number of samples held at the start of the
+cycle.
+
+=====================  ===============================================================
+Signal                 Rule
+=====================  ===============================================================
+push(t)                fe_valid(t) and fe_ready(t)
+start(t)               count(t) >= 2 and credits(t) >= 1 and no slot active in cycle t
+count(t+1)             count(t) + push(t) - 2 * start(t)
+fe_ready(t+1)          count(t+1) <= 3, and 0 while the core is in reset
+credits(t+1)           credits(t) - start(t) + (dec_valid(t) and dec_ready(t))
+=====================  ===============================================================
+
+A slot started in cycle T is active in cycles T to T+S-1, so slots start at
+least S cycles apart. After core reset count is 0 and credits is 4. The
+symbols are numbered n = 0, 1, 2 and so on from core reset, in the order of
+their slots, and T_n is the cycle in which slot n starts.
+
+5.2 Timing within a slot
+------------------------
+
+Every unit works at fixed offsets from its slot's start T. Symbol n's events
+are listed in the following table for G = S/2. A step "at T+k" is registered
+at the end of cycle T+k. An SRAM access "in cycle T+k" has its pin registers
+loaded at the end of T+k-1, is sampled by the macro at the end of T+k, and
+its read data is captured by the read register at the pins at the end of
+T+k+1.
+
+===========================================  =====================================
+Step                                         Cycle
+===========================================  =====================================
+Pair leaves the intake into the pair register T
+Deskew read access (words needed, section 6) T+1
+Deskew write access (word n)                 T+2
+Deskewed pair selected, zeroed (fill count), T+3
+shifted into the tap lines
+Regressor write access (word n)              T+4
+Lane operand select, X row, group g          T+4+g          (g = 0 .. G-1)
+Lane first product stage, X row, group g     T+5+g
+Lane accumulate, X row, group g              T+6+g
+A_x, last X accumulation                     T+G+5
+X branch sum                                 T+G+6
+X derotation (two stages)                    T+G+7, T+G+8   (z_x registered)
+X phase error, error e_x, soft symbol X      T+G+9          (E_x)
+X loop filter                                T+G+10
+X NCO phase accumulate                       T+G+11
+X phasor registered                          T+G+12
+Regressor read accesses (words n-1, n-2)     T+8
+Regressor read access (word n)               T+9
+Regressor staging loaded                     T+G+11
+Y row operand select, group g                T+G+4+g
+A_y, last Y accumulation                     T+2G+5
+Y branch sum, derotation                     T+2G+6 .. T+2G+8
+Y phase error, error e_y, soft symbol Y      T+2G+9         (E_y)
+Output buffer write (both soft symbols)      T+2G+10
+Y loop filter, NCO, phasor                   T+2G+10 .. T+2G+12
+X back-rotation (two stages)                 T+G+10, T+G+11
+X update group g: multiply stage 1           T+G+12+g
+X update group g: add, saturate, write       T+G+13+g
+Y back-rotation                              T+2G+10, T+2G+11
+Y update group g: multiply stage 1           T+2G+12+g
+Y update group g: add, saturate, write       T+2G+13+g
+Reference read access for symbol n           T+1
+SOF correlation count of symbol n            T+2G+10
+SOF hit of symbol n registered               T+2G+11
+===========================================  =====================================
+
+The filled-in table for each lane count follows. Columns give the cycle
+offset from T.
+
+=====  ====  ======  ======  =====  ======  ======  ===========  ===========
+LANES  S     A_x     E_x     Phasor A_y     E_y     X writes     Y writes
+=====  ====  ======  ======  =====  ======  ======  ===========  ===========
+2      12    11      15      18     17      21      19 .. 24     25 .. 30
+3      8     9       13      16     13      17      17 .. 20     21 .. 24
+4      6     8       12      15     11      15      16 .. 18     19 .. 21
+=====  ====  ======  ======  =====  ======  ======  ===========  ===========
+
+5.3 Carrier loop budget
+-----------------------
+
+A branch's phasor is registered at A+7 and is next needed in the first
+derotation stage of the same branch's next symbol, at A+S+2 at the earliest.
+It is therefore ready S-5 cycles early (1 at LANES = 4) and within the
+requirement of A+8 at every lane count. The back-rotation of symbol n's
+error, at A+5 and A+6, reads the phasor of symbol n, which is replaced only
+at the end of A+7.
+
+5.4 Update budget
+-----------------
+
+From the X error, registered at E_x = T+G+9, to the last Y write at
+T+3G+12, the update takes 2G+3 cycles: 15 at LANES = 2, 11 at LANES = 3 and
+9 at LANES = 4, within the 16-cycle budget at every lane count.
+
+5.5 Coefficient visibility
+--------------------------
+
+The update engine writes each row's groups in the order in which the lanes
+read them, one group per cycle, and a lane reads group g of a row in the
+same offset position as the update writes it. Group g of row X is read by
+slot m in cycle T_m+4+g and written for known symbol n in cycle
+T_n+G+13+g; row Y is read at T_m+G+4+g and written at T_n+2G+13+g. A read
+sees a write that was registered in an earlier cycle. So the update of known
+symbol n is used by slot m exactly when
+
+    T_m - T_n >= G + 10
+
+and then for every group of both rows. A filter pass therefore sees one
+version of each row, and of the whole bank. At full rate the rule is met
+from slot n+2 on. Slot n+1 uses the update only if it starts at least
+10 - G cycles late (4 at LANES = 2, 6 at LANES = 3, 7 at LANES = 4). At
+LANES = 4 slot n+2 needs one cycle of delay, and slot n+3 always uses it.
+The reference model follows this rule with the slot start times of the
+scheduler (section 5.1).
+
+6. Deskew, Tap Lines and Regressor History
+==========================================
+
+6.1 Deskew
+----------
+
+Each polarization is delayed by its skew register d (0 to 1,023 samples).
+With x[k] the k-th sample of a polarization since core reset, the deskewed
+stream is
+
+    z[k] = x[k - d] if k >= d, else 0.
+
+Word n of a polarization holds samples 2n (bits 47:24) and 2n+1 (bits 23:0).
+Word n is stored in macro n mod 2 (even, odd) at address (n >> 1) mod 256.
+Slot n needs the words that hold x[2n-d] and x[2n+1-d]: one word when d is
+even, two consecutive words (one in each macro) when d is odd. The read
+access in T+1 comes before the write of word n in T+2, so with d = 1,023
+word n-512, which shares its address with word n, is read before it is
+overwritten. A needed word equal to n is taken from the pair register
+(d of 0 or 1). The fill counter counts the samples accepted since core reset
+and saturates at 1,024. A sample with k < d is replaced by zero, so no word
+written before reset, or never written, is used. Each slot uses the skew
+value held in its start cycle.
+
+6.2 Tap lines
+-------------
+
+At T+3 each tap line shifts in the two new deskewed samples. During slot n
+tap k (k = 0 to 5) of a polarization holds z[2n+1-k]. Taps start at zero
+after core reset.
+
+6.3 Regressor history
+---------------------
+
+Word n of the history of a polarization holds z[2n] (bits 47:24) and
+z[2n+1] (bits 23:0), in macro n mod 2 at address (n >> 1) mod 256. It is
+written in T+4. Symbol n's window (taps 0 to 5) lies in words n, n-1 and
+n-2: words n-1 and n-2 are read in T+8 (one in each macro) and word n in
+T+9. The word n-2 read register is copied to a hold register at T+10, since
+word n is read from the same macro in the next cycle. A symbol fill counter
+(saturating at 512 symbols) replaces words n-1 and n-2 by zero for n < 1 and
+n < 2. At T+G+11 the window is loaded into the staging register, which the
+update lanes read from T+G+12 to T+3G+11. Every other access of the four
+macros falls in another cycle for any slot timing, as the offsets in section
+5.2 keep the next slot's write (T+S+4) and reads (T+S+8) apart from these.
+
+7. Butterfly and Carrier Recovery
+=================================
+
+7.1 Butterfly
+-------------
+
+The branch sums of slot n are
+
+    s_x = sum over k of h_xx[k] * zx[2n+1-k] + h_xy[k] * zy[2n+1-k]
+    s_y = sum over k of h_yx[k] * zx[2n+1-k] + h_yy[k] * zy[2n+1-k]
+
+with each coefficient first reduced to c (section 3). Row X holds h_xx[0..5]
+as entries j = 0 to 5 and h_xy[0..5] as j = 6 to 11, and row Y holds h_yx
+and h_yy alike. In group g lane l handles entry j = g * LANES + l, with tap
+j of polarization x for j < 6 and tap j-6 of polarization y otherwise.
+Each lane clears its accumulator at group 0 of a row.
+
+7.2 Derotation
+--------------
+
+u = sat(round(s, 8), 16) is multiplied by the conjugate of the branch phasor
+(c, s) held in the derotation's first cycle, as given in section 3.
+
+7.3 Phase detector and error
+----------------------------
+
+The reference point of a symbol is d = (+-2048, +-2048). For a known symbol
+(section 9) it comes from the reference code (b1, b0): d.i = -2048 if b1
+else +2048, d.q = -2048 if b0 else +2048. For another symbol it is the hard
+decision on z (d.i = -2048 if z.i < 0), used only when CONTROL.decision is
+set. The phase error, 18 bits, is
+
+    pe = (z.q if d.i > 0 else -z.q) - (z.i if d.q > 0 else -z.i)
+
+and is forced to 0 when the symbol is not known and CONTROL.decision is
+clear, or when CONTROL.carrier is clear. The error e = sat(round(d - z, 2),
+12) is formed for every symbol.
+
+7.4 Loop filter and NCO
+-----------------------
+
+With kp and ki from the branch's LOOP_GAIN register, symbol n gives
+
+    freq(n+1)  = (freq(n) + (pe >> ki)) mod 2^24
+    prop       = (pe << kp) mod 2^24
+    theta(n+1) = (theta(n) + freq(n+1) + prop) mod 2^24
+
+with pe sign-extended and an arithmetic right shift. Symbol n+1 is
+derotated by the phasor of theta(n+1). freq and theta reset to 0 and the
+phasor to (2047, 6), the table's value for theta = 0.
+
+The table T has 256 entries, T[i] = round-half-up of 2047 sin(2 pi (i + 0.5)
+/ 1024). For a 10-bit address a (quadrant a[9:8], index a[7:0]):
+
+    lut(a) = T[i], T[255-i], -T[i], -T[255-i] for quadrants 0, 1, 2, 3
+
+and the phasor of theta is c = lut(theta[23:14] + 256 mod 1024),
+s = lut(theta[23:14]).
+
+8. Update Engine
+================
+
+8.1 Back-rotation and step size
+-------------------------------
+
+The unrotated error of each branch is registered at the back-rotator's
+input (the error register, at E). With the branch phasor (c, s) of the same
+symbol and mu from STEP_SIZE:
+
+    b.i = sat(round(e.i*c - e.q*s, 11 + mu), 12)
+    b.q = sat(round(e.i*s + e.q*c, 11 + mu), 12)
+
+One back-rotator serves both branches, X at E_x and Y at E_y = E_x + G.
+
+8.2 Coefficient update
+----------------------
+
+For entry j of a row, with regressor r (tap j of polarization x, or tap j-6
+of y, from symbol n's window):
+
+    P.i = b.i*r.i + b.q*r.q
+    P.q = b.q*r.i - b.i*r.q
+    h   = sat(h + round(P, 6), 18)    for each part
+
+The update of known symbol n is applied when CONTROL.adapt is set. Group g
+of a row covers entries g * LANES to g * LANES + LANES - 1. The update lane
+forms the partial products in its first cycle and adds the stored
+coefficient as a third row in its second, so a group is read and written in
+the same cycle.
+
+8.3 Coefficient write and the reserved threshold
+------------------------------------------------
+
+xpic_coeff_write generates the row write enables from the known flag, the
+adapt bit and the update group counter, and holds the unrotated error of
+each branch. It decodes the ERROR_THRESHOLD register, which reads as zero
+and ignores writes in the base revision. Its flip-flops are on an ungated
+clock. The late change (section 14) adds the threshold.
+
+9. Frame Tracker and References
+===============================
+
+9.1 Frame structure
+-------------------
+
+A PL frame holds a 90-symbol PL header (26-symbol SOF, 64-symbol PLSC), then
+FRAME_SLOTS data slots of 90 symbols. With CONTROL.pilots set, a 36-symbol
+pilot block follows every PILOT_PERIOD slots, except after the frame's last
+slot. The frame is FRAME_SLOTS * 90 + 90 + 36 * floor((FRAME_SLOTS - 1) /
+PILOT_PERIOD) symbols long. A register value of 0 acts as 1.
+
+Known symbols are the header and the pilots. Their reference index counts
+the known symbols of a frame: header symbol p has index p, and symbol j of
+pilot block b has index 90 + 36b + j. The reference memory of each
+polarization holds code 2i+1 .. 2i of word w at index 16w + i, so it holds
+4,096 references. An index of 4,096 or more wraps.
+
+9.2 SOF correlation
+-------------------
+
+Each branch maps z to a quadrant q = 0, 1, 2, 3 for the signs (+,+), (-,+),
+(-,-), (+,-) of (z.i, z.q), and keeps the last 26 quadrants. The SOF bits
+are b_0 .. b_25 of 0x18D2E82 (b_0 the most significant), and SOF symbol i
+has quadrant p_i = (2 b_i + i) mod 4. For the window ending at symbol n the
+branch count is the number of i = 1 .. 25 with
+(q(n-25+i) - q(n-26+i)) mod 4 = (p_i - p_(i-1)) mod 4. The combined count
+is the sum of both branches' counts (0 to 50), and symbol n is a hit when it
+is at least SOF_THRESHOLD.
+
+9.3 Tracking
+------------
+
+The tracker decides symbol m's frame position at T_m, using the hit of
+symbol m-3, which is ready by then at every slot timing. Symbols 0 to 2
+after reset see no hit.
+
+* Unlocked: a hit of symbol m-3 locks the tracker, with symbol m at
+  position 28 (symbol m-3 ended the SOF at 25), and clears the miss count.
+* Locked: the position advances by one and wraps to 0 at the frame length.
+  When symbol m is at position 28 of a frame other than the first, the hit
+  of symbol m-3 is checked: a hit clears the miss count, and a miss
+  increments it. The tracker unlocks at this symbol when the miss count
+  reaches LOSS_LIMIT.
+* Symbol m is known when the tracker is locked at m and its position is in
+  the header or a pilot block. FRAME_COUNT counts hits that lock or confirm,
+  and LOSS_COUNT counts unlocks.
+
+The reference word of a known symbol is read in T_m+1 from both memories,
+and its codes reach each carrier by T_m+G+9 through staging registers
+loaded at T_m+3 and T_m+9.
+
+10. Output Buffer
+=================
+
+The output buffer holds up to four symbols, the oldest in the output
+register that drives dec_valid and dec_data. A symbol written at the end of
+T+2G+10 is visible on the port from T+2G+11 if the buffer was otherwise
+empty. dec_valid is high whenever the buffer holds a symbol, and a transfer
+removes the oldest. A credit is taken at each slot start and returned with
+each transfer, so the buffer never overflows.
+
+11. Register Ring and Crossings
+===============================
+
+11.1 Protocol
+-------------
+
+The ring carries 16-bit flits at 50 MHz. Every flit is a header or a data
+flit. The header fields are given in the following table.
+
+=======  ========  ===================================================
+Bits     Field     Meaning
+=======  ========  ===================================================
+15:13    node      target node of a request, answering node of a response
+12       write     1 for a write, 0 for a read
+11       response  1 for a response
+10       error     in a response: the access failed; 0 in a request
+9:0      address   register address (reference words below 0x200)
+=======  ========  ===================================================
+
+A packet is a header and its data flits, low half first: a write request
+carries two data flits for a reference word (address below 0x200) and one
+for a register; a read response carries the same; a read request and a write
+response carry none. The node's address is NODE_ID = 1. The node takes every
+request whose node field is NODE_ID and forwards every other packet whole,
+one ring cycle later. Every request that the node takes gets exactly one
+response. The ring master sends no further packet to any node until the
+response to its last request has arrived, so a forwarded flit and a response
+never meet. A request that arrives while the node is still busy is dropped
+without a response.
+
+11.2 Crossing
+-------------
+
+The node holds the address, write flag and write data of a request in
+registers without reset, loaded only while the handshake is idle (request
+and synchronized acknowledge both low). It raises a request, which the core
+synchronizes. The core copies the held values on the rising edge of its
+synchronized request, performs the access on the core register bus, loads
+its read data register (without reset) while its acknowledge is low, and
+raises the acknowledge. The node synchronizes the acknowledge, takes the
+read data, drops the request and sends the response. The core drops its
+acknowledge when it sees the request low.
+
+11.3 Resets and the crossing
+----------------------------
+
+* The state of each reset is passed to the other domain through a
+  synchronizer.
+* A request that arrives while the node sees the core in reset, or whose
+  handshake is cut by a core reset, completes with the error bit set. A
+  write answered with an error may or may not have been performed, with its
+  own address and data; a read answered with an error returns zero data.
+* Either reset returns the handshake to idle. After its own reset, the core
+  ignores the request until it has seen it low, so that no access is
+  repeated. After a ring reset the node waits for the acknowledge to fall
+  before it loads new held values.
+
+12. Resets, Clocks and Test
+===========================
+
+12.1 Resets
+-----------
+
+Each reset is asserted at its pin asynchronously and released through a
+two-stage synchronizer of its own domain. In the core domain every register
+with a reset takes a reset that is asserted and released on core_clk, one
+cycle after the synchronizer's output, so that no register in the fan-in of
+an SRAM pin changes between clock edges. Only fe_ready and dec_valid also
+clear at once, from the synchronizer's output. The ring domain's registers
+clear asynchronously. Both clocks must run while either reset is low.
+
+The minimum low time of each reset is four ring_clk cycles (80 ns, about 12
+core_clk cycles), so that the other domain sees it through its two-stage
+synchronizer with a cycle to spare. The following table says what each reset
+does alone.
+
+==========  ==========================================================================
+Reset       Effect
+==========  ==========================================================================
+core_rst_n  clears the data path, coefficients (to their reset values), carrier loops,
+            tracker, intake, output buffer and core registers; fe_ready and dec_valid
+            are low until the core is out of reset; ring accesses get the error bit
+ring_rst_n  clears the ring node; ring_out_valid is low until the ring is out of
+            reset; the core data path and its registers are unchanged
+==========  ==========================================================================
+
+12.2 Clock gating and scan
+--------------------------
+
+Clock gates (xpic_clock_gate, test enable from scan_en) sit at the
+coefficient rows, the tap lines, the regressor staging, the carrier loop
+registers and the tracker's correlators. Full scan uses muxed-D scan
+flip-flops in nine chains, chains 0 to 7 on core_clk and chain 8 on
+ring_clk. The ports scan_in and scan_out stand in the RTL, with scan_out
+tied low until the chains are stitched. In test_mode both reset
+synchronizers are bypassed.
+
+13. Sizing and Floorplan
+========================
+
+The lane count, the outline and the floorplan are derived from the trial
+synthesis in the run records. The floorplan places the deskew SRAMs in a row
+along the north edge and the regressor SRAMs along the south edge, pin edges
+facing the middle band, with centre gaps under the front-end and decoder
+pins, and the two reference SRAMs stacked at the west end.
+
+14. Late Change
+===============
+
+The late change makes the update engine skip the update of a branch's row
+for a known symbol whose unrotated error is too large. The threshold t is
+ERROR_THRESHOLD[7:0], in units of 16 error LSBs, reset value 255. A row is
+skipped when t is not 255 and (|e.i| + |e.q|) >> 4 > t, with the error of
+that row's branch. 255 means never skip, so software written for the base
+revision, which never writes the register, sees no change. It is not part
+of the base revision.
+
+15. Unit Interfaces
+===================
+
+The units meet on the signals in the following table. Times follow section
+5.2: "T+k" is the cycle at whose end a register is loaded, and the value is
+seen from cycle T+k+1.
+
+========================  ===============================  =====================================================
+Signal                    From, to                         Rule
+========================  ===============================  =====================================================
+slot_tick[31:0]           scheduler, every unit            bit k is high in cycle T+k of every slot
+pair_x, pair_y [47:0]     intake, deskew                   head pair of the intake FIFO, taken at T
+deskewed_x, _y [47:0]     deskew, tap lines and history    combinational in cycle T+3
+tap_x, tap_y [6][23:0]    tap lines, butterfly             loaded at T+3
+coeffs [24][35:0]         coefficient bank, lanes, update  entry r*12+j, {i[17:0], q[17:0]}, r = 0 for row X
+coeff write port          update, coefficient bank         valid, row, group, LANES values, in the write cycle
+branch_sum [55:0]         butterfly, carriers              {i[27:0], q[27:0]}, loaded at T+G+6 (X), T+2G+6 (Y)
+z [31:0]                  carrier, tracker                 derotated symbol, loaded at T+OFF+8 (OFF = G or 2G)
+error [23:0]              carrier, update                  combinational in cycle T+OFF+9, registered in the
+                                                           update engine's error register
+phasor [23:0]             carrier, update                  {c[11:0], s[11:0]} of the current symbol
+soft [19:0]               carrier, output buffer           loaded at T+OFF+9
+sym_known, sym_code_x,    tracker, carriers and update     symbol n's values from T+10 to T+S+9
+sym_code_y
+history window [12][23:0] history, update                  taps 0 to 5 of x then of y, from T+G+12 to T+3G+11
+reg_addr[9:0],            core registers, every unit       one-cycle strobes reg_write and reg_read; units
+reg_wdata[31:0]                                            return reg_rdata (zero when not addressed) in the
+                                                           cycle after reg_read, through an OR tree
+ref access port           core registers, reference mem.   request, write, address[8:0], data[31:0]; the
+                                                           memory returns ref_ack with read data when done
+========================  ===============================  =====================================================
