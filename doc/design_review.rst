@@ -1,0 +1,169 @@
+.. ===========================================================================
+.. design_review.rst   Review findings against the block plan
+.. ===========================================================================
+
+=================================
+Sargodha-XPIC Design Review Table
+=================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was shown with a failing case, and the plan
+was corrected before design work. The table gives the case, its severity,
+the fix, the test or run that covers it, and its state in this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A registered dec_ready makes the block show and hand over one symbol
+       twice, or drop one when ready falls for a cycle.
+     - high
+     - Outputs come from flip-flops. fe_valid and dec_ready act in the same
+       cycle as the load enables of the intake and output registers.
+     - Bench run pulses (random single-cycle pulses on fe_valid and
+       dec_ready, scoreboard), port assertions on both links.
+     - open
+   * - R2
+     - The sizing rule chose LANES = 2, where the last Y coefficient write
+       fell at E+17, outside the 16-cycle budget.
+     - high
+     - The error is written straight into the update engine and the
+       coefficient is added in the second multiply stage, so the last write
+       is at E+2G+3. LANES is chosen by counted cells among the lane counts
+       that meet both loop budgets.
+     - Trial synthesis at LANES 2, 3 and 4 in the run records. Bound
+       assertion: at most 16 cycles from a pilot's X error to its last
+       coefficient write.
+     - open
+   * - R3
+     - Writes landed inside a row's read window, and a slot that starts late
+       saw an update that it would not see at full rate.
+     - high
+     - Rows are written group by group in the lanes' read order, and the
+       specification states the visibility rule (section 5.5), which the
+       model follows with the scheduler's slot times.
+     - Bench run pilot_gaps (front-end gaps of 0 to 8 cycles, decoder
+       stalls after pilot slots), bound assertion that each pass reads one
+       version of each row.
+     - open
+   * - R4
+     - A ring reset in mid-crossing cleared the held address and data while
+       the core still wrote them, and a core reset cleared read data that
+       the ring then returned with good status.
+     - high
+     - Held address, data and read data take no reset and load only while
+       the handshake is idle. Resets clear only request and acknowledge.
+     - Bench reset runs: each reset at its minimum length, swept over every
+       cycle of a ring write and a ring read, outcome checked.
+     - open
+   * - R5
+     - The late change saw only the rotated error, so its skip decision
+       depended on the carrier phase, and its threshold register was far
+       from the update logic.
+     - high
+     - One back-rotator in the update engine, whose input register holds
+       the unrotated error. The threshold decodes in xpic_coeff_write.
+     - ECO bench (errors at 0 and 45 degrees), ECO trial on a copy of the
+       routed base.
+     - not built yet
+   * - R6
+     - Deskew and regressor reads returned unwritten SRAM words (X) after
+       reset, which reached the loop integrator and NCO for good.
+     - high
+     - Fill counters, cleared by core reset, make unwritten words read as
+       zero in the deskew and the regressor history.
+     - Bench run skew (skews 1,023 and 1 in the first ring access, no X,
+       repeated after a core reset in mid-traffic), four-state run.
+     - open
+   * - R7
+     - An asynchronous reset clearing SRAM pin registers just after a clock
+       edge could move a write to another address.
+     - medium
+     - Registers that drive SRAM pins take a reset asserted and released
+       on the clock.
+     - Bound assertion in the SRAM wrappers, reset swept across a reference
+       load with a full read-back.
+     - open
+   * - R8
+     - scan_en was held in both modes and the scan ports had no delays in
+       func, so the scan_en tree was never timed.
+     - medium
+     - Mode shift holds only test_mode, and times scan_en on both clocks.
+       Mode func gives the scan ports delays.
+     - Sign-off timing, constrained and sdc items in both modes, scan_en
+       paths at slow and fast in shift.
+     - open
+
+2. Second Review
+================
+
+A second reading of the plan found the cases below. Each is entered with
+the way it was settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - S1
+     - The 8-bit error threshold had no scale or reset value. Compared LSB
+       for LSB, its largest setting (255) skips a pilot error of (200, 100),
+       and a reset value of zero skips every pilot, so adaptation could stop
+       for good.
+     - high
+     - The threshold counts units of 16 error LSBs and resets to 255, which
+       means never skip (specification, section 14).
+     - ECO bench.
+     - not built yet
+   * - S2
+     - The ring has no flow control, so a second write sent before the
+       first finished, or a response meeting a forwarded flit, was lost.
+     - high
+     - Every request gets exactly one response, and the ring master sends
+       no packet until the last response has arrived (specification,
+       section 11.1).
+     - Bench ring master follows the rule. Each reset run checks a response
+       for every request.
+     - open
+   * - S3
+     - Registers feeding the SRAM pin registers cleared asynchronously, so
+       at a core reset the pin registers could capture a write enable with
+       a mixed address.
+     - high
+     - Every core register with a reset uses a reset asserted and released
+       on core_clk (specification, section 12.1).
+     - Reset swept across a reference load with a full read-back; SRAM
+       wrapper assertion.
+     - open
+   * - S4
+     - One upset in the output credit count (binary 100 to 000) stops every
+       slot start until a core reset, and other state that traffic never
+       refreshes has the same weakness.
+     - high
+     - None yet.
+     - None yet: a bench cannot force internal state, so an upset test
+       needs a bench of its own.
+     - open
+   * - S5
+     - A core reset after the first sample of a symbol made the block pair
+       samples across symbol boundaries from then on.
+     - medium
+     - The first sample after core reset is a symbol's first, and the front
+       end must restart on a symbol boundary (interface, section 2.1).
+     - Bench reset run: core reset after an odd number of samples.
+     - open

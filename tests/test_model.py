@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_model.py   Hand-computed checks of the reference model
+# =============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import xpic_model as xm  # noqa: E402
+
+
+# -----------------------------------------------------------------------------
+# Number helpers
+# -----------------------------------------------------------------------------
+
+def test_round_and_saturate():
+    assert xm.rnd(-3, 1) == -1
+    assert xm.rnd(6, 2) == 2
+    assert xm.rnd(5, 2) == 1
+    assert xm.rnd(7, 0) == 7
+    assert xm.sat(40000, 16) == 32767
+    assert xm.sat(-40000, 16) == -32768
+    assert xm.lane_coeff((65536, 0)) == (1024, 0)
+    assert xm.lane_coeff((131071, -131072)) == (2047, -2048)
+
+
+# -----------------------------------------------------------------------------
+# Sine table
+# -----------------------------------------------------------------------------
+
+def test_sine_table_endpoints():
+    assert len(xm.SINE_TABLE) == 256
+    assert xm.SINE_TABLE[0] == 6
+    assert xm.SINE_TABLE[255] == 2047
+    assert xm.phasor(0) == (2047, 6)
+    assert xm.phasor(1 << 22) == (-6, 2047)
+    assert xm.phasor(1 << 23) == (-2047, -6)
+
+
+# -----------------------------------------------------------------------------
+# Coefficient update
+# -----------------------------------------------------------------------------
+
+def test_update_saturates():
+    # P = (4190209, -4190209), round(P, 6) = (65472, -65472)
+    assert xm.update_entry((0, 0), (2047, 0), (2047, 2047)) == (65472, -65472)
+    assert xm.update_entry((131000, -131000), (2047, 0), (2047, 2047)) == (131071, -131072)
+    # e = (512, 0) rotated by a quarter turn, mu = 4
+    assert xm.back_rotate((512, 0), (-6, 2047), 4) == (0, 32)
+
+
+# -----------------------------------------------------------------------------
+# Coefficient visibility
+# -----------------------------------------------------------------------------
+
+def test_visibility_rule():
+    for lanes, half in ((2, 6), (3, 4), (4, 3)):
+        model = xm.XpicModel(lanes)
+        assert model.half == half
+        assert model.visible(100, 100 + half + 10)
+        assert not model.visible(100, 100 + half + 9)
+
+    # Full rate: slot n+2 sees the update at LANES 3, slot n+3 at LANES 4
+    for lanes, first in ((2, 2), (3, 2), (4, 3)):
+        sched = xm.schedule(lanes, 40, [1], [1])
+        slot = 24 // lanes
+        assert sched.starts[:3] == [2, 2 + slot, 2 + 2 * slot]
+        model = xm.XpicModel(lanes)
+        seen = [model.visible(sched.starts[5], sched.starts[5 + k]) for k in (1, 2, 3)]
+        assert seen.index(True) + 1 == first
+
+
+# -----------------------------------------------------------------------------
+# Frame geometry
+# -----------------------------------------------------------------------------
+
+def test_frame_length():
+    assert xm.frame_length(4, 1) == 558
+    assert xm.frame_length(360, 16) == 33282
+    assert xm.frame_length(360, 16, pilots=False) == 32490
+    assert xm.frame_length(0, 0) == 180
+    assert len(xm.frame_map(360, 16)) == 33282
+    positions = xm.frame_map(4, 1)
+    assert positions[89] == 89
+    assert positions[90] == -1
+    assert positions[180:183] == [90, 91, 92]
+    assert positions[557] == -1
+
+
+def test_sof_quadrants():
+    assert xm.sof_bits()[:8] == [0, 1, 1, 0, 0, 0, 1, 1]
+    assert xm.sof_quadrants()[:4] == [0, 3, 0, 3]
+
+
+# -----------------------------------------------------------------------------
+# Plain runner
+# -----------------------------------------------------------------------------
+
+if __name__ == "__main__":
+    failures = 0
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        try:
+            test()
+            print("PASS %s" % test.__name__)
+        except AssertionError as error:
+            failures += 1
+            print("FAIL %s %s" % (test.__name__, error))
+    print("%d of %d failed" % (failures, len(tests)))
+    sys.exit(1 if failures else 0)
