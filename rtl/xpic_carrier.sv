@@ -1,0 +1,286 @@
+// ============================================================================
+// xpic_carrier.sv   Carrier recovery for one branch
+// ============================================================================
+
+module xpic_carrier #(
+    // LANES only sets OFFSET where the unit is instantiated
+    /* verilator lint_off UNUSEDPARAM */
+    parameter int         LANES    = 3,
+    /* verilator lint_on UNUSEDPARAM */
+    parameter int         OFFSET   = 4,
+    parameter logic [9:0] REG_ADDR = 10'h220
+) (
+    input  logic         clk,
+    input  logic         core_reset,
+    input  logic         scan_en,
+    input  logic [31:0]  slot_tick,
+    input  logic [55:0]  branch_sum,
+    input  logic         sym_known,
+    input  logic [1:0]   sym_code,
+    input  logic         control_decision,
+    input  logic         control_carrier,
+    input  logic [9:0]   reg_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [31:0]  reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         reg_write,
+    input  logic         reg_read,
+    output logic [31:0]  reg_rdata,
+    output logic [31:0]  z,
+    output logic [23:0]  error,
+    output logic [23:0]  phasor,
+    output logic [19:0]  soft_symbol
+);
+
+    localparam int DEROTATE = OFFSET + 7;
+    localparam int ROTATED  = OFFSET + 8;
+    localparam int DETECT   = OFFSET + 9;
+    localparam int FILTER   = OFFSET + 10;
+    localparam int ADVANCE  = OFFSET + 11;
+    localparam int LOOKUP   = OFFSET + 12;
+
+    // ------------------------------------------------------------------------
+    // LOOP_GAIN register
+    // ------------------------------------------------------------------------
+
+    logic [2:0] kp;
+    logic [3:0] ki;
+    logic       gain_selected;
+
+    assign gain_selected = reg_addr == REG_ADDR;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            kp <= 3'd4;
+            ki <= 4'd10;
+        end else if (reg_write && gain_selected) begin
+            kp <= reg_wdata[2:0];
+            ki <= reg_wdata[7:4];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            reg_rdata <= '0;
+        end else if (reg_read && gain_selected) begin
+            reg_rdata <= {24'd0, ki, 1'b0, kp};
+        end else begin
+            reg_rdata <= '0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Derotation, stage 1
+    // ------------------------------------------------------------------------
+
+    function automatic logic signed [15:0] to_input(input logic signed [27:0] value);
+        logic signed [20:0] rounded;
+        rounded = 21'((29'(value) + 29'sd128) >>> 8);
+        if (rounded > 21'sd32767) begin
+            return 16'sh7fff;
+        end
+        if (rounded < -21'sd32768) begin
+            return 16'sh8000;
+        end
+        return rounded[15:0];
+    endfunction
+
+    logic signed [15:0] u_i;
+    logic signed [15:0] u_q;
+    logic signed [11:0] cosine;
+    logic signed [11:0] sine;
+
+    assign u_i    = to_input(branch_sum[55:28]);
+    assign u_q    = to_input(branch_sum[27:0]);
+    assign cosine = phasor[23:12];
+    assign sine   = phasor[11:0];
+
+    logic signed [28:0] rotated_i;
+    logic signed [28:0] rotated_q;
+
+    always_ff @(posedge clk) begin
+        if (slot_tick[DEROTATE]) begin
+            rotated_i <= 29'(u_i * cosine) + 29'(u_q * sine);
+            rotated_q <= 29'(u_q * cosine) - 29'(u_i * sine);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Derotation, stage 2
+    // ------------------------------------------------------------------------
+
+    function automatic logic signed [15:0] to_symbol(input logic signed [28:0] value);
+        logic signed [17:0] rounded;
+        rounded = 18'((value + 29'sd1024) >>> 11);
+        if (rounded > 18'sd32767) begin
+            return 16'sh7fff;
+        end
+        if (rounded < -18'sd32768) begin
+            return 16'sh8000;
+        end
+        return rounded[15:0];
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (slot_tick[ROTATED]) begin
+            z <= {to_symbol(rotated_i), to_symbol(rotated_q)};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Decision, phase detector, error and soft symbol
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] z_i;
+    logic signed [15:0] z_q;
+    logic               negative_i;
+    logic               negative_q;
+
+    assign z_i = z[31:16];
+    assign z_q = z[15:0];
+
+    // The hard decision also feeds the error of an unknown symbol, whose
+    // error no row update uses.
+    assign negative_i = sym_known ? sym_code[1] : z_i[15];
+    assign negative_q = sym_known ? sym_code[0] : z_q[15];
+
+    function automatic logic signed [11:0] to_error(input logic              negative,
+                                                    input logic signed [15:0] value);
+        logic signed [16:0] difference;
+        logic signed [14:0] rounded;
+        difference = (negative ? -17'sd2048 : 17'sd2048) - 17'(value);
+        rounded    = 15'((difference + 17'sd2) >>> 2);
+        if (rounded > 15'sd2047) begin
+            return 12'sh7ff;
+        end
+        if (rounded < -15'sd2048) begin
+            return 12'sh800;
+        end
+        return rounded[11:0];
+    endfunction
+
+    assign error = {to_error(negative_i, z_i), to_error(negative_q, z_q)};
+
+    function automatic logic signed [9:0] to_soft(input logic signed [15:0] value);
+        logic signed [11:0] rounded;
+        rounded = 12'((17'(value) + 17'sd16) >>> 5);
+        if (rounded > 12'sd511) begin
+            return 10'sh1ff;
+        end
+        if (rounded < -12'sd512) begin
+            return 10'sh200;
+        end
+        return rounded[9:0];
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (slot_tick[DETECT]) begin
+            soft_symbol <= {to_soft(z_i), to_soft(z_q)};
+        end
+    end
+
+    logic signed [17:0] term_i;
+    logic signed [17:0] term_q;
+    logic signed [17:0] detected;
+    logic               detect_enable;
+
+    assign term_i        = negative_i ? -18'(z_q) : 18'(z_q);
+    assign term_q        = negative_q ? -18'(z_i) : 18'(z_i);
+    assign detect_enable = control_carrier & (sym_known | control_decision);
+    assign detected      = detect_enable ? term_i - term_q : 18'sd0;
+
+    // ------------------------------------------------------------------------
+    // Loop registers
+    // ------------------------------------------------------------------------
+
+    logic loop_clk;
+    logic loop_enable;
+
+    assign loop_enable = core_reset
+                       | slot_tick[DETECT]
+                       | slot_tick[FILTER]
+                       | slot_tick[ADVANCE]
+                       | slot_tick[LOOKUP];
+
+    xpic_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (loop_enable),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    logic signed [17:0] phase_error;
+    logic signed [23:0] phase_wide;
+    logic        [23:0] freq;
+    logic        [23:0] prop;
+    logic        [23:0] theta;
+
+    assign phase_wide = 24'(phase_error);
+
+    always_ff @(posedge loop_clk) begin
+        if (core_reset) begin
+            phase_error <= '0;
+        end else if (slot_tick[DETECT]) begin
+            phase_error <= detected;
+        end
+    end
+
+    always_ff @(posedge loop_clk) begin
+        if (core_reset) begin
+            freq <= '0;
+            prop <= '0;
+        end else if (slot_tick[FILTER]) begin
+            freq <= freq + 24'(phase_wide >>> ki);
+            prop <= 24'(phase_wide <<< kp);
+        end
+    end
+
+    always_ff @(posedge loop_clk) begin
+        if (core_reset) begin
+            theta <= '0;
+        end else if (slot_tick[ADVANCE]) begin
+            theta <= theta + freq + prop;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sine and cosine lookup
+    // ------------------------------------------------------------------------
+
+    logic [1:0]  quadrant;
+    logic [7:0]  angle;
+    logic [10:0] sine_magnitude;
+    logic [10:0] cosine_magnitude;
+    logic [11:0] sine_value;
+    logic [11:0] cosine_value;
+    logic        sine_negative;
+    logic        cosine_negative;
+
+    assign quadrant = theta[23:22];
+    assign angle    = theta[21:14];
+
+    // The cosine reads the same table a quarter turn on: quadrant + 1.
+    xpic_sine_table u_sine_table (
+        .index (quadrant[0] ? ~angle : angle),
+        .value (sine_magnitude)
+    );
+
+    xpic_sine_table u_cosine_table (
+        .index (quadrant[0] ? angle : ~angle),
+        .value (cosine_magnitude)
+    );
+
+    assign sine_negative   = quadrant[1];
+    assign cosine_negative = quadrant[1] ^ quadrant[0];
+    assign sine_value      = sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
+    assign cosine_value    = cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+
+    always_ff @(posedge loop_clk) begin
+        if (core_reset) begin
+            phasor <= {12'sd2047, 12'sd6};
+        end else if (slot_tick[LOOKUP]) begin
+            phasor <= {cosine_value, sine_value};
+        end
+    end
+
+endmodule
