@@ -1,0 +1,55 @@
+# ============================================================================
+# flow.sdc   Place-and-route constraints, functional clocks, test free
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set core_period 7.142
+set ring_period 20.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+source constraints/common.tcl
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+# Sourced once before the tree and again after it. The second time the port
+# delays count from a register near the mean clock arrival.
+source constraints/links.tcl
+
+# ----------------------------------------------------------------------------
+# Scan ports and test controls
+# ----------------------------------------------------------------------------
+# scan_en and test_mode are left free, so that repair also sees the shift
+# paths and the bypassed resets. They take the functional scan budgets,
+# which are tighter than shift needs.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set test_inputs   [get_ports {scan_en test_mode}]
+
+set_input_delay  {*}$core_outside -max 2.9 $core_scan_in
+set_input_delay  {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 2.9 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+set_input_delay  {*}$ring_outside -max 9.0 [get_ports {scan_in[8]}]
+set_input_delay  {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 9.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+
+set_input_delay {*}$core_outside -max 2.9 $test_inputs -add_delay
+set_input_delay {*}$core_outside -min 0.0 $test_inputs -add_delay
+set_input_delay {*}$ring_outside -max 9.0 $test_inputs -add_delay
+set_input_delay {*}$ring_outside -min 0.0 $test_inputs -add_delay
+
+# ----------------------------------------------------------------------------
+# Resets and crossings
+# ----------------------------------------------------------------------------
+source constraints/async.tcl

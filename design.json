@@ -1,0 +1,51 @@
+{
+  "top": "xpic",
+  "files": [
+    "rtl/xpic_sync.sv",
+    "rtl/xpic_reset_sync.sv",
+    "rtl/xpic_clock_gate.sv",
+    "rtl/xpic_sram_256x48.sv",
+    "rtl/xpic_sram_256x32.sv",
+    "rtl/xpic_intake.sv",
+    "rtl/xpic_scheduler.sv",
+    "rtl/xpic_deskew.sv",
+    "rtl/xpic_tap_line.sv",
+    "rtl/xpic_cmac_lane.sv",
+    "rtl/xpic_butterfly.sv",
+    "rtl/xpic_coeff_bank.sv",
+    "rtl/xpic_sine_table.sv",
+    "rtl/xpic_carrier.sv",
+    "rtl/xpic_update_lane.sv",
+    "rtl/xpic_coeff_write.sv",
+    "rtl/xpic_lms_update.sv",
+    "rtl/xpic_regressor_history.sv",
+    "rtl/xpic_frame_tracker.sv",
+    "rtl/xpic_reference_memory.sv",
+    "rtl/xpic_output_buffer.sv",
+    "rtl/xpic_ring_node.sv",
+    "rtl/xpic_core_regs.sv",
+    "rtl/xpic.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xpic_tb",
+    "files": [],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xpic_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
+  "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
