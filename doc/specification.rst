@@ -216,9 +216,9 @@ LANES  S     A_x     E_x     Phasor A_y     E_y     X writes     Y writes
 -----------------------
 
 A branch's phasor is registered at A+7 and is next needed in the first
-derotation stage of the same branch's next symbol, at A+S+2 at the earliest.
-It is therefore ready S-5 cycles early (1 at LANES = 4) and within the
-requirement of A+8 at every lane count. The back-rotation of symbol n's
+derotation stage of the same branch's next symbol, in cycle A+S+2 at the
+earliest. The loop therefore closes with S-6 cycles to spare (none at
+LANES = 4), within the requirement of A+8 at every lane count. The back-rotation of symbol n's
 error, at A+5 and A+6, reads the phasor of symbol n, which is replaced only
 at the end of A+7.
 
