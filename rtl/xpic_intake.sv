@@ -1,0 +1,109 @@
+// ============================================================================
+// xpic_intake.sv   Four-sample intake FIFO on the front-end link
+// ============================================================================
+
+module xpic_intake (
+    input  logic        clk,
+    input  logic        core_reset,
+    input  logic        sync_rst_n,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [31:0] slot_tick,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        fe_valid,
+    input  logic [23:0] fe_data_x,
+    input  logic [23:0] fe_data_y,
+    output logic        fe_ready,
+    output logic [47:0] pair_x,
+    output logic [47:0] pair_y,
+    output logic        pair_available
+);
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+
+    logic       start;
+    logic       push;
+    logic [2:0] count_q;
+    logic [2:0] count_d;
+
+    assign start = slot_tick[0];
+    assign push  = fe_valid & fe_ready;
+
+    always_comb begin
+        count_d = count_q;
+        if (push) begin
+            count_d = count_d + 3'd1;
+        end
+        if (start) begin
+            count_d = count_d - 3'd2;
+        end
+        if (core_reset) begin
+            count_d = 3'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        count_q <= count_d;
+    end
+
+    assign pair_available = (count_d >= 3'd2);
+
+    // fe_ready also clears at once from the reset synchronizer, so the link
+    // stops in the cycle in which the reset is asserted at the pin.
+    always_ff @(posedge clk or negedge sync_rst_n) begin
+        if (!sync_rst_n) begin
+            fe_ready <= 1'b0;
+        end else begin
+            fe_ready <= (count_d <= 3'd3);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sample storage
+    // ------------------------------------------------------------------------
+
+    logic [3:0]  write_select_q;
+    logic [47:0] entry_q [4];
+    logic        read_upper_q;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            write_select_q <= 4'b0001;
+        end else if (push) begin
+            write_select_q <= {write_select_q[2:0], write_select_q[3]};
+        end
+    end
+
+    // The free entry at the write pointer loads in every cycle, so fe_valid
+    // reaches only the pointer, the count and fe_ready
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if (fe_ready & write_select_q[e]) begin
+                entry_q[e] <= {fe_data_x, fe_data_y};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            read_upper_q <= 1'b0;
+        end else if (start) begin
+            read_upper_q <= ~read_upper_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head pair
+    // ------------------------------------------------------------------------
+
+    logic [47:0] first_sample;
+    logic [47:0] second_sample;
+
+    assign first_sample  = read_upper_q ? entry_q[2] : entry_q[0];
+    assign second_sample = read_upper_q ? entry_q[3] : entry_q[1];
+
+    assign pair_x = {first_sample[47:24], second_sample[47:24]};
+    assign pair_y = {first_sample[23:0], second_sample[23:0]};
+
+endmodule

@@ -1,0 +1,134 @@
+// ============================================================================
+// xpic_output_buffer.sv   Four-symbol output buffer and slot credits
+// ============================================================================
+
+module xpic_output_buffer #(
+    parameter int LANES = 3
+) (
+    input  logic        clk,
+    input  logic        core_reset,
+    input  logic        sync_rst_n,
+    input  logic [31:0] slot_tick,
+    input  logic [19:0] soft_x,
+    input  logic [19:0] soft_y,
+    input  logic        dec_ready,
+    output logic        dec_valid,
+    output logic [19:0] dec_data_x,
+    output logic [19:0] dec_data_y,
+    output logic        credit_available
+);
+
+    localparam int G = 12 / LANES;
+
+    // dec_ready is the load enable of the output register and selects, as
+    // the last gate, between next states prepared from registers alone
+    logic        write;
+    logic        take;
+    logic [39:0] incoming;
+
+    assign write    = slot_tick[2*G+10];
+    assign take     = dec_ready | ~dec_valid;
+    assign incoming = {soft_x, soft_y};
+
+    // ------------------------------------------------------------------------
+    // Queue behind the output register
+    // ------------------------------------------------------------------------
+
+    logic [39:0] queue_q [3];
+    logic [39:0] queue_head;
+    logic [1:0]  head_q;
+    logic [1:0]  tail_q;
+    logic [1:0]  queued_q;
+    logic        queue_filled;
+    logic [1:0]  head_next;
+    logic [1:0]  tail_next;
+    logic [1:0]  head_taken;
+    logic [1:0]  tail_taken;
+    logic [1:0]  tail_held;
+    logic [1:0]  queued_taken;
+    logic [1:0]  queued_held;
+
+    assign queue_filled = (queued_q != 2'd0);
+    assign head_next    = (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
+    assign tail_next    = (tail_q == 2'd2) ? 2'd0 : tail_q + 2'd1;
+
+    // A symbol goes to the output register directly when that is empty or
+    // being emptied and nothing is queued; otherwise it joins the queue
+    assign head_taken   = queue_filled ? head_next : head_q;
+    assign tail_taken   = (write & queue_filled) ? tail_next : tail_q;
+    assign queued_taken = queue_filled ? queued_q - 2'd1 + {1'b0, write} : 2'd0;
+    assign tail_held    = write ? tail_next : tail_q;
+    assign queued_held  = queued_q + {1'b0, write};
+
+    // The write lands in the free entry at the tail in any case, and is
+    // counted only when it joins the queue
+    always_ff @(posedge clk) begin
+        if (write) begin
+            queue_q[tail_q] <= incoming;
+        end
+    end
+
+    always_comb begin
+        case (head_q)
+            2'd1:    queue_head = queue_q[1];
+            2'd2:    queue_head = queue_q[2];
+            default: queue_head = queue_q[0];
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            head_q   <= 2'd0;
+            tail_q   <= 2'd0;
+            queued_q <= 2'd0;
+        end else if (take) begin
+            head_q   <= head_taken;
+            tail_q   <= tail_taken;
+            queued_q <= queued_taken;
+        end else begin
+            tail_q   <= tail_held;
+            queued_q <= queued_held;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            {dec_data_x, dec_data_y} <= queue_filled ? queue_head : incoming;
+        end
+    end
+
+    // dec_valid also clears at once from the reset synchronizer
+    always_ff @(posedge clk or negedge sync_rst_n) begin
+        if (!sync_rst_n) begin
+            dec_valid <= 1'b0;
+        end else if (core_reset) begin
+            dec_valid <= 1'b0;
+        end else if (take) begin
+            dec_valid <= queue_filled | write;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Credits
+    // ------------------------------------------------------------------------
+
+    logic [2:0] credits_q;
+    logic [2:0] credits_kept;
+    logic [2:0] credits_returned;
+    logic [2:0] credits_d;
+
+    assign credits_kept     = credits_q - {2'd0, slot_tick[0]};
+    assign credits_returned = credits_kept + {2'd0, dec_valid};
+    assign credits_d        = core_reset ? 3'd4 : (dec_ready ? credits_returned : credits_kept);
+
+    always_ff @(posedge clk) begin
+        credits_q <= credits_d;
+    end
+
+    assign credit_available = core_reset | (dec_ready ? (credits_returned != 3'd0) : (credits_kept != 3'd0));
+
+endmodule

@@ -1,0 +1,33 @@
+// ============================================================================
+// xpic_scheduler.sv   Slot start and slot timing strobes
+// ============================================================================
+
+module xpic_scheduler #(
+    parameter int LANES = 3
+) (
+    input  logic        clk,
+    input  logic        core_reset,
+    input  logic        pair_available,
+    input  logic        credit_available,
+    output logic [31:0] slot_tick
+);
+
+    localparam int S = 24 / LANES;
+
+    // The start of cycle t is registered in cycle t-1 from the next-cycle
+    // occupancy and credits, so slot_tick[0] comes straight from a flip-flop.
+    logic slot_active_next;
+    logic start_next;
+
+    assign slot_active_next = |slot_tick[S-2:0];
+    assign start_next       = pair_available & credit_available & ~slot_active_next;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            slot_tick <= '0;
+        end else begin
+            slot_tick <= {slot_tick[30:0], start_next};
+        end
+    end
+
+endmodule
