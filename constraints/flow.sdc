@@ -44,10 +44,12 @@ set_input_delay  {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max 9.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 
-set_input_delay {*}$core_outside -max 2.9 $test_inputs -add_delay
-set_input_delay {*}$core_outside -min 0.0 $test_inputs -add_delay
-set_input_delay {*}$ring_outside -max 9.0 $test_inputs -add_delay
-set_input_delay {*}$ring_outside -min 0.0 $test_inputs -add_delay
+# The test controls are timed on core_clk alone. A ring_clk copy of their
+# 9 ns delay would fall under the one-period bound from ring_clk to core_clk
+# and could never be met, and the ring registers are still reached, under
+# the bound from core_clk to ring_clk.
+set_input_delay {*}$core_outside -max 2.9 $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
 
 # ----------------------------------------------------------------------------
 # Resets and crossings

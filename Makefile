@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile   Synthesis, floorplan and placement of xpic
+# ============================================================================
+
+include tools/tools.mk
+
+LANES      ?= 3
+SDC        ?= constraints/flow.sdc
+LAYOUT_SDC ?= $(SDC)
+RTL        ?= $(sort $(wildcard rtl/*.sv))
+
+XPIC_ROOT  := $(CURDIR)
+BUILD      ?= $(XPIC_ROOT)/build/xpic
+SYNTH_DIR  := $(BUILD)/synth/lanes$(LANES)
+NETLIST    := $(SYNTH_DIR)/xpic.v
+WORK_HOME  := $(BUILD)/flow
+RESULTS    := $(WORK_HOME)/results/ihp-sg13g2/xpic/base
+RUNTIMES   := $(BUILD)/runtimes.txt
+VIEWER     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
+                flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(XPIC_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+       XPIC_ROOT=$(XPIC_ROOT) XPIC_NETLIST=$(NETLIST) XPIC_SDC=$(abspath $(LAYOUT_SDC)) \
+       $(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place report images clean FORCE
+
+synth:     $(NETLIST)
+floorplan: $(BUILD)/floorplan.done
+place:     $(BUILD)/place.done
+report:    $(BUILD)/place_timing.rpt $(BUILD)/place_congestion.log
+images:    runs/xpic_placed.png runs/xpic_congestion.png
+
+# ----------------------------------------------------------------------------
+# Signatures
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its signature file lists their hashes and is rewritten only when that list
+# differs, so its own date moves with the content alone.
+# $(1) files, $(2) settings
+define signature
+	@mkdir -p $(@D)
+	@{ $(foreach setting,$(2),echo '$(setting)';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# $(1) stage name, $(2) commands
+define timed
+	@start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(RUNTIMES)
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(SYNTH_DIR)/inputs.sig: FORCE
+	$(call signature,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+
+# Synthesis only warns of an SDC line that it cannot run, and a lost source
+# file leaves whole groups of constraints out. Such a netlist is refused.
+$(NETLIST): $(SYNTH_DIR)/inputs.sig
+	$(call timed,synth_lanes$(LANES),\
+	  XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) XPIC_SOURCES="$(RTL)" XPIC_SDC=$(SDC) \
+	  XPIC_NETLIST=$@ XPIC_REPORTS=$(SYNTH_DIR) \
+	  $(SYNTHESIS_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	@$(SYNTHESIS_RESULT) $(SYNTH_DIR)/synth.log
+	@if $(SYNTHESIS_SDC_GAP) $(SYNTH_DIR)/synth.log; then \
+	  echo "synthesis skipped lines of $(SDC)"; rm -f $@; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, pins, macros, scan replacement, power grid
+# ----------------------------------------------------------------------------
+$(BUILD)/floorplan.sig: $(NETLIST) FORCE
+	$(call signature,$(NETLIST) $(LAYOUT_SDC) $(FLOOR_INPUTS) tools/tools.mk)
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.sig
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call timed,floorplan,$(FLOW) do-1_synth do-floorplan)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Placement: first placement, scan stitching, timed placement, repair
+# ----------------------------------------------------------------------------
+$(BUILD)/place.sig: FORCE
+	$(call signature,$(PLACE_INPUTS) tools/tools.mk)
+
+$(BUILD)/place.done: $(BUILD)/place.sig $(BUILD)/floorplan.done
+	$(call timed,place,$(FLOW) do-place)
+	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_CMD) flow/export_def.tcl > $(BUILD)/export_def.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+$(BUILD)/place_timing.rpt: $(BUILD)/place.done flow/timing_report.tcl
+	ODB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc $(LAYOUT_CMD) flow/timing_report.tcl > $@ 2>&1
+
+$(BUILD)/place_congestion.log: $(BUILD)/place.done flow/congestion.tcl flow/fastroute.tcl
+	ODB=$(RESULTS)/3_place.odb CONGESTION=$(BUILD)/place_congestion.rpt \
+	  $(LAYOUT_CMD) flow/congestion.tcl > $@ 2>&1
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# A palette of 128 colours keeps each picture to about 100 kB.
+runs/xpic_placed.png runs/xpic_congestion.png &: $(BUILD)/place.done flow/images.tcl
+	DEF=$(RESULTS)/3_place.def IMAGES=$(XPIC_ROOT)/runs $(VIEWER) flow/images.tcl > $(BUILD)/images.log 2>&1
+	for image in runs/xpic_placed.png runs/xpic_congestion.png; do convert $$image -colors 128 $$image; done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk   Layout flow settings of the flat xpic block
+# ============================================================================
+# The top-level Makefile sets XPIC_ROOT, XPIC_NETLIST and XPIC_SDC.
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = xpic
+export DESIGN_NICKNAME = xpic
+export FLOW_VARIANT    = base
+
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES  = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(XPIC_NETLIST)
+export SDC_FILE            = $(XPIC_SDC)
+
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+
+# The SRAM fast view is characterized at -55 C and the cells' at -40 C.
+# The kit pairs them as its fast corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is derived from the netlist's area in the floorplan hook.
+export CORE_ASPECT_RATIO   = 0.25
+export CORE_MARGIN         = 10
+
+export PRE_FLOORPLAN_TCL   = $(XPIC_ROOT)/flow/floorplan.tcl
+export MAKE_TRACKS         = $(XPIC_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(XPIC_ROOT)/flow/fastroute.tcl
+export IO_CONSTRAINTS      = $(XPIC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(XPIC_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO    = 40 40
+export PRE_PDN_TCL         = $(XPIC_ROOT)/flow/scan_replace.tcl
+export PDN_TCL             = $(XPIC_ROOT)/flow/pdn.tcl
+
+# Synthesis shares tie cells, and the repair of the placed design merges
+# those that a neighbour serves. One tie a load at the floorplan would add
+# some 4,800 cells before the first placement and distort its utilization.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPIC_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(XPIC_ROOT)/flow/place_repair.tcl
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 0.1
