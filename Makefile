@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-LANES      ?= 3
+LANES      ?= 2
 SDC        ?= constraints/flow.sdc
 LAYOUT_SDC ?= $(SDC)
 RTL        ?= $(sort $(wildcard rtl/*.sv))

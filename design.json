@@ -28,24 +28,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xpic_tb",
-    "files": [],
+    "files": [
+      "tb/xpic_tb_pkg.sv",
+      "tb/xpic_ring_master.sv",
+      "tb/xpic_fe_driver.sv",
+      "tb/xpic_dec_sink.sv",
+      "tb/xpic_link_checks.sv",
+      "tb/xpic_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=pulses",
+      "+test=pilot_gaps",
+      "+test=skew",
+      "+test=frame_loss",
+      "+test=decision",
+      "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_core +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets_both +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_reference +verilator+rand+reset+2 +verilator+seed+10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/xpic_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

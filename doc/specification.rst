@@ -557,11 +557,57 @@ synchronizers are bypassed.
 13. Sizing and Floorplan
 ========================
 
-The lane count, the outline and the floorplan are derived from the trial
-synthesis in the run records. The floorplan places the deskew SRAMs in a row
-along the north edge and the regressor SRAMs along the south edge, pin edges
-facing the middle band, with centre gaps under the front-end and decoder
-pins, and the two reference SRAMs stacked at the west end.
+13.1 Lane count
+---------------
+
+Trial synthesis at the slow corner counted 42,424 standard cells at
+LANES = 2, 49,588 at 3 and 55,851 at 4 (Sargodha-XPIC Trial Synthesis by
+Lane Count). Both loop budgets hold at every lane count (sections 5.3 and
+5.4), so the lane count is the one whose count comes nearest 31,000, which
+is LANES = 2. The block therefore has a 12-cycle slot and carries 11.67
+Mbaud per polarization. The top module's default is LANES = 2.
+
+13.2 Outline
+------------
+
+The outline is a 4:1 rectangle at 52% starting utilization, meaning the
+standard-cell area after scan replacement plus the macro area, over the
+core area, at the first placement. The derivation at LANES = 2 is given in
+the following table. The floorplan script repeats it from the synthesized
+netlist at every run, and it is fixed at RTL freeze.
+
+==========================================  ===================
+Item                                        Value
+==========================================  ===================
+Standard cells (42,823 cells)               577,133 um2
+Scan replacement (4,499 flip-flops)         65,304 um2
+Ten SRAM macros                             665,776 um2
+Placed area                                 1,308,214 um2
+Core at 52%                                 2,515,795 um2
+Core, whole rows and sites                  3,175.20 x 793.80 um
+Die                                         3,195.36 x 816.48 um
+Utilization of the rounded core             51.90%
+==========================================  ===================
+
+The standard-cell count here is the flow's, after its own buffering, and
+differs slightly from the synthesis count.
+
+13.3 Floorplan
+--------------
+
+The deskew SRAMs lie in a row along the north edge and the regressor SRAMs
+along the south edge, flush with the core edge and with their pin edges
+facing the middle band. Each row has a 200 um gap at its centre, under the
+front-end pins in the north and over the decoder pins in the south. The two
+reference SRAMs are stacked at the west end of the middle band, with their
+pin edges facing one shared channel that opens east, beside the ring input.
+The logic lies in the middle band in data-flow order, the intake and tap
+lines under the north gap and the output buffer over the south gap.
+
+The power grid has Metal1 followpins and TopMetal1 stripes, which are the
+block's supply pins, with Metal5 straps over the SRAMs crossing their
+Metal4 supply pins. Signals route on Metal2 to Metal5, and TopMetal2 is
+left to the chip.
 
 14. Late Change
 ===============

@@ -451,7 +451,7 @@ def write_case(folder, case, lanes, offers, readies, outputs):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the testbench cases.")
-    parser.add_argument("--lanes", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--lanes", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "cases"))
     parser.add_argument("cases", nargs="*", default=CASE_NAMES)
