@@ -1,0 +1,38 @@
+// ===========================================================================
+// xpic_binds.sv   Unit assertion binds
+// ===========================================================================
+
+bind xpic_lms_update xpic_update_latency_check #(.LANES(LANES)) u_update_latency_check (
+  .clk            (clk),
+  .core_reset     (core_reset),
+  .slot_tick      (slot_tick),
+  .sym_known      (sym_known),
+  .control_adapt  (control_adapt),
+  .coeff_wr_valid (coeff_wr_valid),
+  .coeff_wr_row   (coeff_wr_row),
+  .coeff_wr_group (coeff_wr_group)
+);
+
+bind xpic_butterfly xpic_coeff_version_check #(.LANES(LANES)) u_coeff_version_check (
+  .clk       (clk),
+  .slot_tick (slot_tick),
+  .coeffs    (coeffs)
+);
+
+bind xpic_sram_256x48 xpic_sram_pin_check #(.ADDR_BITS(8), .DATA_BITS(48)) u_sram_pin_check (
+  .clk  (clk),
+  .men  (men),
+  .wen  (wen),
+  .ren  (ren),
+  .addr (addr),
+  .din  (din)
+);
+
+bind xpic_sram_256x32 xpic_sram_pin_check #(.ADDR_BITS(8), .DATA_BITS(32)) u_sram_pin_check (
+  .clk  (clk),
+  .men  (men),
+  .wen  (wen),
+  .ren  (ren),
+  .addr (addr),
+  .din  (din)
+);

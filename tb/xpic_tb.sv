@@ -1,0 +1,768 @@
+// ===========================================================================
+// xpic_tb.sv   Sargodha-XPIC self-checking testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module xpic_tb;
+
+  import xpic_tb_pkg::*;
+
+  localparam realtime RING_PERIOD = 20.0;
+  localparam realtime RING_PHASE  = 3.317;
+  localparam realtime RESET_LOW   = 4 * RING_PERIOD;
+  localparam int      MAX_REGS    = 4096;
+
+  // Register map
+  localparam logic [9:0] ID_REG          = 10'h200;
+  localparam logic [9:0] CONTROL_REG     = 10'h201;
+  localparam logic [9:0] STATUS_REG      = 10'h202;
+  localparam logic [9:0] FRAME_COUNT_REG = 10'h203;
+  localparam logic [9:0] LOSS_COUNT_REG  = 10'h204;
+  localparam logic [9:0] FRAME_SLOTS_REG = 10'h240;
+  localparam logic [9:0] PILOT_REG       = 10'h241;
+
+  localparam logic [15:0] ID_VALUE          = 16'h5850;
+  localparam logic [15:0] CONTROL_RESET     = 16'h000D;
+  localparam logic [15:0] FRAME_SLOTS_RESET = 16'h0168;
+  localparam logic [15:0] PILOT_RESET       = 16'h0010;
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+
+  realtime core_period = 7.142;
+  logic    core_clk    = 1'b0;
+  logic    ring_clk    = 1'b0;
+  longint  core_cycle  = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.142;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The ring clock starts at a phase that is no multiple of the core period
+  initial begin
+    #(RING_PHASE);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // =========================================================================
+  // Design and bench units
+  // =========================================================================
+
+  logic        core_rst_n     = 1'b0;
+  logic        ring_rst_n     = 1'b0;
+  logic        fe_valid;
+  logic        fe_ready;
+  logic [23:0] fe_data_x;
+  logic [23:0] fe_data_y;
+  logic        dec_valid;
+  logic        dec_ready;
+  logic [19:0] dec_data_x;
+  logic [19:0] dec_data_y;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        scan_en        = 1'b0;
+  logic        test_mode      = 1'b0;
+  logic [8:0]  scan_in        = 9'h0;
+  logic [8:0]  scan_out;
+  logic        armed          = 1'b0;
+
+  xpic dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fe_valid       (fe_valid),
+    .fe_ready       (fe_ready),
+    .fe_data_x      (fe_data_x),
+    .fe_data_y      (fe_data_y),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data_x     (dec_data_x),
+    .dec_data_y     (dec_data_y),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  xpic_fe_driver front_end (
+    .core_clk  (core_clk),
+    .fe_ready  (fe_ready),
+    .fe_valid  (fe_valid),
+    .fe_data_x (fe_data_x),
+    .fe_data_y (fe_data_y)
+  );
+
+  xpic_dec_sink decoder (
+    .core_clk   (core_clk),
+    .dec_valid  (dec_valid),
+    .dec_data_x (dec_data_x),
+    .dec_data_y (dec_data_y),
+    .dec_ready  (dec_ready)
+  );
+
+  xpic_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  xpic_link_checks links (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .fe_valid       (fe_valid),
+    .fe_ready       (fe_ready),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data_x     (dec_data_x),
+    .dec_data_y     (dec_data_y),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .armed          (armed)
+  );
+
+  // =========================================================================
+  // Result reporting
+  // =========================================================================
+
+  // The longest run ends near 1.5 ms of simulated time
+  string   test = "workload";
+  realtime deadline = 5.0e6;
+
+  task automatic finish_run();
+    $display("RESULT test %s failures %0d mismatches %0d extra %0d at %0t", test, failures,
+             decoder.mismatches, decoder.extra, $realtime);
+    if (failures == 0) $display("BENCH PASS");
+    else               $display("BENCH FAIL %s", first_failure);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: test %s still running at %0t", test, $realtime));
+        finish_run();
+      end
+    end
+  end
+
+  // =========================================================================
+  // Test case
+  // =========================================================================
+
+  logic [31:0] meta [0:15];
+  logic [43:0] regs [0:MAX_REGS-1];
+  string       case_dir;
+  int          n_samples;
+  int          n_regs;
+  int          n_valid;
+  int          n_ready;
+  int          n_expect;
+  bit          loss_expected;
+  int          slot = 8;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string files[6];
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/", name};
+    files = '{"meta.hex", "regs.hex", "samples.hex", "fe_valid.hex", "dec_ready.hex", "expect.hex"};
+    foreach (files[i]) begin
+      if (!file_exists({case_dir, "/", files[i]})) begin
+        fail($sformatf("case file %s/%s is missing", case_dir, files[i]));
+        finish_run();
+      end
+    end
+
+    foreach (meta[i]) meta[i] = 32'hFFFF_FFFF;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    n_samples     = int'(meta[1]);
+    n_regs        = int'(meta[2]);
+    n_valid       = int'(meta[3]);
+    n_ready       = int'(meta[4]);
+    n_expect      = int'(meta[5]);
+    loss_expected = meta[6][0];
+    if (!(meta[0] inside {32'd2, 32'd3, 32'd4}) || n_samples <= 0 || n_samples % 2 != 0 || n_expect != n_samples / 2
+        || n_samples > front_end.MAX_SAMPLES || n_valid > front_end.MAX_SAMPLES
+        || n_ready > 2 * decoder.MAX_SYMBOLS || n_regs > MAX_REGS || n_regs < 0) begin
+      fail($sformatf("case %s: bad meta.hex (lanes %0d, samples %0d, regs %0d, valid %0d, ready %0d, expect %0d)",
+                     case_dir, meta[0], meta[1], meta[2], meta[3], meta[4], meta[5]));
+      finish_run();
+    end
+
+    // The lane count of the case must be the design's, or the throughput
+    // and the update visibility of section 5.5 differ from the case.
+    slot = 24 / int'(meta[0]);
+
+    if (n_regs > 0) $readmemh({case_dir, "/regs.hex"}, regs, 0, n_regs - 1);
+    front_end.load(case_dir, n_samples, n_valid);
+    decoder.load(case_dir, n_expect, n_ready);
+    $display("case %s: %0d samples, %0d register writes, %0d valid and %0d ready entries, flags %h",
+             case_dir, n_samples, n_regs, n_valid, n_ready, meta[6]);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  // Both clocks run through every reset. The pins move half a nanosecond
+  // off any edge of the core clock.
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    armed = 1'b1;
+    checks_armed = 1'b1;
+    #(RESET_LOW);
+    @(posedge core_clk);
+    #0.5;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_core_ready();
+    wait_ring_ready();
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit ring_side, input realtime length);
+    if (core)      core_rst_n = 1'b0;
+    if (ring_side) ring_rst_n = 1'b0;
+    #(length);
+    if (core)      core_rst_n = 1'b1;
+    if (ring_side) ring_rst_n = 1'b1;
+  endtask
+
+  // fe_ready must rise within 8 core cycles of the core reset release
+  task automatic wait_core_ready();
+    int edges;
+    edges = 0;
+    while (fe_ready !== 1'b1) begin
+      @(negedge core_clk);
+      edges++;
+      if (edges > 8 && fe_ready !== 1'b1) begin
+        fail($sformatf("fe_ready still low %0d core cycles after core reset release", edges));
+        return;
+      end
+    end
+  endtask
+
+  // The node takes a flit from the 4th ring edge after the release, so the
+  // next request is driven just before it.
+  task automatic wait_ring_ready();
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // The node learns of a core reset release through its synchronizer
+  task automatic wait_core_seen();
+    repeat (10) @(posedge ring_clk);
+  endtask
+
+  // =========================================================================
+  // Register programming and traffic
+  // =========================================================================
+
+  task automatic program_case();
+    for (int i = 0; i < n_regs; i++) ring.write_reg(regs[i][41:32], regs[i][31:0]);
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic start_traffic(input int samples_to_feed);
+    front_end.limit(samples_to_feed);
+    decoder.limit(samples_to_feed / 2);
+    @(posedge core_clk);
+    front_end.start();
+    decoder.start();
+  endtask
+
+  // Waits for every expected symbol, then for a quiet spell in which any
+  // further symbol counts as extra.
+  task automatic finish_traffic(input string label);
+    longint limit;
+    limit = core_cycle + slot * longint'(n_samples) + 2 * longint'(n_valid + n_ready) + 2000;
+    while (!decoder.done() && core_cycle < limit) @(posedge core_clk);
+    if (!decoder.done()) begin
+      fail($sformatf("%s: %0d of %0d symbols received, %0d of %0d samples taken, by cycle %0d",
+                     label, decoder.received, decoder.n_used, front_end.accepted, front_end.n_used, core_cycle));
+    end
+    decoder.stop(1'b1);
+    repeat (8 * slot) @(posedge core_clk);
+    front_end.stop();
+    if (!front_end.done())
+      fail($sformatf("%s: %0d of %0d samples taken", label, front_end.accepted, front_end.n_used));
+    $display("%s: %0d symbols checked, %0d mismatches, traffic cycles %0d", label, decoder.received,
+             decoder.mismatches, decoder.traffic_cycle);
+  endtask
+
+  task automatic run_case(input string label, input int samples_to_feed);
+    start_traffic(samples_to_feed);
+    finish_traffic(label);
+  endtask
+
+  // Steady-state cycles between output symbols, over the second half
+  task automatic report_throughput();
+    int      first;
+    int      last;
+    real     per_symbol;
+    first = decoder.received / 2;
+    last  = decoder.received - 1;
+    if (last <= first) begin
+      fail("throughput: too few symbols to measure");
+      return;
+    end
+    per_symbol = real'(decoder.arrival[last] - decoder.arrival[first]) / real'(last - first);
+    $display("FIGURE cycles_per_symbol %0.3f", per_symbol);
+    if (per_symbol > real'(slot))
+      fail($sformatf("throughput: %0.3f cycles per symbol, limit %0d", per_symbol, slot));
+  endtask
+
+  // Stops traffic with a core reset once the front end has handed over an
+  // odd number of samples, at least the given count.
+  task automatic core_reset_after_odd(input int at_least, input bit with_ring);
+    longint limit;
+    limit = core_cycle + 16 * longint'(at_least) + 20000;
+    forever begin
+      @(posedge core_clk);
+      #0.5;
+      if (front_end.accepted >= at_least && front_end.accepted % 2 == 1) break;
+      if (core_cycle > limit) begin
+        fail("mid-traffic reset: no odd sample count reached");
+        break;
+      end
+    end
+    $display("core reset after %0d samples taken and %0d symbols out (%0d checked against the case)",
+             front_end.accepted, decoder.received, decoder.received);
+    pulse_reset(1'b1, with_ring, RESET_LOW);
+    front_end.stop();
+    decoder.stop(1'b0);
+  endtask
+
+  // =========================================================================
+  // Reset sweeps over one ring access
+  // =========================================================================
+
+  localparam logic [15:0] SWEEP_OLD      = 16'h00A5;
+  localparam logic [15:0] SWEEP_NEW      = 16'h015A;
+  localparam logic [15:0] NEIGHBOUR_DATA = 16'h0005;
+  localparam logic [31:0] WORD0_DATA     = 32'hC3A5_0F69;
+  localparam realtime     SWEEP_STEP     = 1.7;
+
+  int outcome [string];
+
+  function automatic string reset_name(input bit core, input bit ring_side);
+    if (core && ring_side) return "both resets";
+    if (core)              return "core reset";
+    return "ring reset";
+  endfunction
+
+  function automatic string response_name(input bit responded, input bit error);
+    if (!responded) return "no response";
+    if (error)      return "error";
+    return "ok";
+  endfunction
+
+  // Times an undisturbed access, from the driving of its header to the end
+  // of its response, in ring cycles.
+  task automatic access_length(input bit write, output int cycles);
+    longint      begin_cycle;
+    bit          responded;
+    bit          error;
+    logic [31:0] rdata;
+    begin_cycle = ring.cycle;
+    ring.access(write, FRAME_SLOTS_REG, 32'(SWEEP_NEW), 200, responded, error, rdata);
+    cycles = int'(ring.cycle - begin_cycle);
+    if (!responded || error) fail("sweep: undisturbed access failed");
+  endtask
+
+  task automatic read_expect(input logic [9:0] address, input logic [15:0] value, input string label);
+    logic [31:0] rdata;
+    ring.read_reg(address, rdata);
+    if (rdata[15:0] !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", label, address, rdata[15:0], value));
+  endtask
+
+  // One access with a reset of minimum length that starts a given time
+  // after the access starts. The outcome rules are those of a write in
+  // flight (its own value or none) and of a read in flight (the value or
+  // the error bit with zero data).
+  task automatic reset_during_access(input bit write, input bit core, input bit ring_side, input realtime offset);
+    bit          responded;
+    bit          error;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    string       label;
+    logic [15:0] old_value;
+    logic [15:0] cleared;
+    logic [15:0] neighbour;
+
+    label = $sformatf("%s %s at %0.1f ns", reset_name(core, ring_side), write ? "write" : "read", offset);
+    old_value = SWEEP_OLD;
+    cleared   = core ? FRAME_SLOTS_RESET : SWEEP_OLD;
+    neighbour = core ? PILOT_RESET : NEIGHBOUR_DATA;
+
+    ring.write_reg(FRAME_SLOTS_REG, 32'(old_value));
+    ring.write_reg(PILOT_REG, 32'(NEIGHBOUR_DATA));
+
+    fork
+      ring.access(write, FRAME_SLOTS_REG, 32'(SWEEP_NEW), 60, responded, error, rdata);
+      begin
+        #(offset);
+        pulse_reset(core, ring_side, RESET_LOW);
+      end
+    join
+
+    // Outcome of the access itself
+    if (!responded && !ring_side) fail({label, ": no response"});
+    if (responded && error && !core) fail({label, ": error bit without a core reset"});
+    if (responded && !write) begin
+      if (error && rdata !== 32'h0)
+        fail($sformatf("%s: read answered with error returned %h", label, rdata));
+      if (!error && rdata[15:0] !== old_value && rdata[15:0] !== cleared)
+        fail($sformatf("%s: read returned %h, expected %h", label, rdata[15:0], old_value));
+    end
+
+    // First request right after the release
+    if (ring_side) wait_ring_ready();
+    else           wait_core_seen();
+    if (core && ring_side) wait_core_seen();
+
+    ring.read_reg(FRAME_SLOTS_REG, value);
+    if (write) begin
+      if (responded && !error && !core && value[15:0] !== SWEEP_NEW)
+        fail($sformatf("%s: acknowledged write not done, reads %h", label, value[15:0]));
+      if (value[15:0] !== SWEEP_NEW && value[15:0] !== cleared)
+        fail($sformatf("%s: register reads %h, expected %h or %h", label, value[15:0], SWEEP_NEW, cleared));
+    end else if (value[15:0] !== cleared) begin
+      fail($sformatf("%s: register reads %h after the read, expected %h", label, value[15:0], cleared));
+    end
+    read_expect(PILOT_REG, neighbour, label);
+    read_expect(ID_REG, ID_VALUE, label);
+    outcome[{write ? "write " : "read ", response_name(responded, error)}]++;
+    if (write && value[15:0] === SWEEP_NEW) outcome["write done"]++;
+    if (write && value[15:0] !== SWEEP_NEW) outcome["write not done"]++;
+
+    // The handshake recovers
+    ring.write_reg(FRAME_SLOTS_REG, 32'(SWEEP_OLD ^ 16'h01FF));
+    read_expect(FRAME_SLOTS_REG, SWEEP_OLD ^ 16'h01FF, label);
+  endtask
+
+  // Sweeps the reset start over every ring cycle of the access and one
+  // cycle past its end. The step is prime to both clock periods, so the
+  // reset lands at many phases of each.
+  task automatic sweep_resets(input bit core, input bit ring_side);
+    int      write_cycles;
+    int      read_cycles;
+    logic [31:0] word;
+
+    ring.write_reg(10'h000, WORD0_DATA);
+    access_length(1'b1, write_cycles);
+    access_length(1'b0, read_cycles);
+    $display("sweep %s: write takes %0d ring cycles, read %0d", reset_name(core, ring_side), write_cycles, read_cycles);
+
+    for (int step = 0; step < int'((write_cycles + 2) * RING_PERIOD / SWEEP_STEP); step++)
+      reset_during_access(1'b1, core, ring_side, step * SWEEP_STEP + 0.3);
+    for (int step = 0; step < int'((read_cycles + 2) * RING_PERIOD / SWEEP_STEP); step++)
+      reset_during_access(1'b0, core, ring_side, step * SWEEP_STEP + 0.3);
+
+    foreach (outcome[key]) $display("sweep %s: %s %0d", reset_name(core, ring_side), key, outcome[key]);
+    outcome.delete();
+
+    // A held address cleared by a reset would land on word 0
+    ring.read_reg(10'h000, word);
+    if (word !== WORD0_DATA) fail($sformatf("sweep: reference word 0 reads %h, expected %h", word, WORD0_DATA));
+  endtask
+
+  // =========================================================================
+  // Register map
+  // =========================================================================
+
+  typedef struct {
+    logic [9:0]  address;
+    logic [15:0] reset_value;
+    logic [15:0] writable;
+  } register_t;
+
+  // Writable masks are the fields of the map. ERROR_THRESHOLD is reserved
+  // in the base revision and takes no write.
+  localparam int MAP_SIZE = 15;
+  register_t register_map [MAP_SIZE] = '{
+    '{10'h200, 16'h5850, 16'h0000},
+    '{10'h201, 16'h000D, 16'h000F},
+    '{10'h202, 16'h0000, 16'h0000},
+    '{10'h203, 16'h0000, 16'h0000},
+    '{10'h204, 16'h0000, 16'h0000},
+    '{10'h210, 16'h0000, 16'h03FF},
+    '{10'h211, 16'h0000, 16'h03FF},
+    '{10'h220, 16'h00A4, 16'h00F7},
+    '{10'h221, 16'h00A4, 16'h00F7},
+    '{10'h230, 16'h0006, 16'h000F},
+    '{10'h231, 16'h0000, 16'h0000},
+    '{10'h240, 16'h0168, 16'h01FF},
+    '{10'h241, 16'h0010, 16'h001F},
+    '{10'h242, 16'h0028, 16'h003F},
+    '{10'h243, 16'h0003, 16'h0007}
+  };
+
+  // Reset values, writable fields, and unmapped addresses that read zero
+  // without the error bit. Each register is put back to its reset value.
+  task automatic register_map_check();
+    logic [15:0] patterns [2] = '{16'hFFFF, 16'h5A5A};
+    bit          responded;
+    bit          error;
+    logic [31:0] rdata;
+    logic [9:0]  unmapped [3] = '{10'h205, 10'h2FF, 10'h3FF};
+
+    foreach (register_map[i])
+      read_expect(register_map[i].address, register_map[i].reset_value, "reset value");
+    foreach (patterns[p]) begin
+      foreach (register_map[i]) begin
+        ring.write_reg(register_map[i].address, 32'(patterns[p]));
+        read_expect(register_map[i].address,
+                    (patterns[p] & register_map[i].writable) | (register_map[i].reset_value & ~register_map[i].writable),
+                    $sformatf("write of %h", patterns[p]));
+      end
+    end
+    foreach (register_map[i]) ring.write_reg(register_map[i].address, 32'(register_map[i].reset_value));
+
+    foreach (unmapped[i]) begin
+      ring.access(1'b1, unmapped[i], 32'h0000_FFFF, 200, responded, error, rdata);
+      if (!responded || error) fail($sformatf("unmapped write to %h answered %0d error %0d", unmapped[i], responded, error));
+      ring.access(1'b0, unmapped[i], 32'h0, 200, responded, error, rdata);
+      if (!responded || error || rdata !== 32'h0)
+        fail($sformatf("unmapped read of %h answered %0d error %0d data %h", unmapped[i], responded, error, rdata));
+    end
+  endtask
+
+  // =========================================================================
+  // Reference load against core reset
+  // =========================================================================
+
+  function automatic logic [31:0] reference_pattern(input int address, input int version);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (address + 1) ^ (32'h7F4A_7C15 * (version + 1));
+    return value;
+  endfunction
+
+  task automatic reference_sweep();
+    logic [31:0] allowed_old [512];
+    logic [31:0] allowed_new [512];
+    bit          responded;
+    bit          error;
+    logic [31:0] rdata;
+    int          address;
+    int          steps;
+    int          write_cycles;
+    longint      begin_cycle;
+
+    for (int w = 0; w < 512; w++) begin
+      allowed_old[w] = reference_pattern(w, 0);
+      allowed_new[w] = reference_pattern(w, 0);
+      ring.write_reg(10'(w), allowed_old[w]);
+    end
+
+    begin_cycle = ring.cycle;
+    ring.write_reg(10'h1FF, allowed_old[511]);
+    write_cycles = int'(ring.cycle - begin_cycle);
+
+    // Step through the write in 1.3 ns steps, one fresh word a step
+    steps = int'((write_cycles + 2) * RING_PERIOD / 1.3);
+    for (int step = 0; step < steps; step++) begin
+      address = (step * 97 + 13) % 512;
+      allowed_new[address] = reference_pattern(address, step + 1);
+      fork
+        ring.access(1'b1, 10'(address), allowed_new[address], 60, responded, error, rdata);
+        begin
+          #(step * 1.3);
+          pulse_reset(1'b1, 1'b0, RESET_LOW);
+        end
+      join
+      if (!responded) fail($sformatf("reference sweep step %0d: no response", step));
+      if (responded && !error) allowed_old[address] = allowed_new[address];
+      outcome[response_name(responded, error)]++;
+      wait_core_seen();
+    end
+    $display("reference sweep: %0d core resets across a %0d-cycle reference write", steps, write_cycles);
+    foreach (outcome[key]) $display("reference sweep: %s %0d", key, outcome[key]);
+    outcome.delete();
+
+    // Full read-back
+    for (int w = 0; w < 512; w++) begin
+      ring.read_reg(10'(w), rdata);
+      if (rdata !== allowed_old[w] && rdata !== allowed_new[w])
+        fail($sformatf("reference word %h reads %h, expected %h or %h", w, rdata, allowed_old[w], allowed_new[w]));
+    end
+  endtask
+
+  // =========================================================================
+  // Tests
+  // =========================================================================
+
+  task automatic bring_up(input string name);
+    load_case(name);
+    power_on();
+    program_case();
+  endtask
+
+  task automatic traffic_test(input string name);
+    bring_up(name);
+    run_case(name, n_samples);
+  endtask
+
+  task automatic frame_loss_test();
+    logic [31:0] loss_count;
+    logic [31:0] frame_count;
+    logic [31:0] status;
+    traffic_test("frame_loss");
+    ring.read_reg(LOSS_COUNT_REG, loss_count);
+    ring.read_reg(FRAME_COUNT_REG, frame_count);
+    ring.read_reg(STATUS_REG, status);
+    $display("frame_loss: LOSS_COUNT %0d FRAME_COUNT %0d STATUS %h", loss_count[15:0], frame_count[15:0], status[15:0]);
+    if (loss_expected && loss_count[15:0] == 16'd0) fail("frame_loss: LOSS_COUNT is 0 after a frame loss");
+    if (frame_count[15:0] == 16'd0) fail("frame_loss: FRAME_COUNT is 0, the tracker never locked");
+    if (status[15:1] != 15'd0) fail($sformatf("frame_loss: STATUS reserved bits read %h", status[15:0]));
+    // The case sends frames again after the loss, so the tracker must have
+    // locked a second time.
+    if (loss_expected && frame_count[15:0] < 16'd2) fail("frame_loss: FRAME_COUNT below 2, no lock after the loss");
+    if (loss_expected && !status[0]) fail("frame_loss: STATUS.locked clear at the end of the case");
+  endtask
+
+  task automatic skew_test();
+    bring_up("skew");
+    start_traffic(n_samples);
+    core_reset_after_odd(n_samples / 2 + 1, 1'b0);
+    wait_core_ready();
+    wait_core_seen();
+    program_case();
+    run_case("skew after core reset", n_samples);
+  endtask
+
+  // Ring reset alone: the core keeps running, the node forwards and answers
+  task automatic ring_reset_test();
+    int samples;
+    bring_up("workload");
+    samples = n_samples;
+    ring.forward_check(3'd2, 1'b0, 10'h201, 16'h0);
+    ring.forward_check(3'd5, 1'b1, 10'h240, 16'h1234);
+    sweep_resets(1'b0, 1'b1);
+
+    // Rewrite the case, then reset the ring twice in mid-traffic
+    program_case();
+    start_traffic(samples);
+    repeat (samples / 3) @(posedge core_clk);
+    #2.1;
+    pulse_reset(1'b0, 1'b1, RESET_LOW);
+    repeat (samples / 6) @(posedge core_clk);
+    #4.7;
+    pulse_reset(1'b0, 1'b1, RESET_LOW);
+    wait_ring_ready();
+    read_expect(ID_REG, ID_VALUE, "ring reset in traffic");
+    finish_traffic("ring reset in traffic");
+    ring.forward_check(3'd0, 1'b1, 10'h000, 16'hBEEF);
+  endtask
+
+  // Core reset alone, or both together
+  task automatic core_reset_test(input bit with_ring);
+    int          samples;
+    int          first_cycle;
+    bit          responded;
+    bit          error;
+    logic [31:0] rdata;
+    string       label;
+
+    label = with_ring ? "both resets" : "core reset";
+    load_case("workload");
+    power_on();
+    if (!with_ring) register_map_check();
+    samples = n_samples;
+    sweep_resets(1'b1, with_ring);
+
+    // Ring access while the core is held in reset
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    ring.access(1'b1, FRAME_SLOTS_REG, 32'h0000_0033, 60, responded, error, rdata);
+    if (!responded || !error) fail($sformatf("%s: write during core reset answered %s", label,
+                                             responded ? "without error" : "not at all"));
+    ring.access(1'b0, ID_REG, 32'h0, 60, responded, error, rdata);
+    if (!responded || !error || rdata !== 32'h0)
+      fail($sformatf("%s: read during core reset responded %0d error %0d data %h", label, responded, error, rdata));
+    core_rst_n = 1'b1;
+    wait_core_seen();
+    read_expect(FRAME_SLOTS_REG, FRAME_SLOTS_RESET, {label, ": write during reset"});
+    read_expect(CONTROL_REG, CONTROL_RESET, label);
+
+    // Mid-traffic reset after an odd sample count, then a sample offered in
+    // the first cycle after the release
+    program_case();
+    start_traffic(samples);
+    core_reset_after_odd(samples / 2 + 1, with_ring);
+    decoder.drop_all();
+    front_end.start(1'b1);
+    while (front_end.accepted == 0 && front_end.traffic_cycle <= 8) @(posedge core_clk);
+    if (front_end.accepted == 0 || front_end.last_accept_cycle > 8)
+      fail($sformatf("%s: no sample taken within 8 cycles of the release", label));
+    else
+      $display("%s: first sample taken in cycle %0d after the release", label, front_end.last_accept_cycle);
+    repeat (3 * slot) @(posedge core_clk);
+
+    // Another reset with symbols in flight, then the case from its start
+    #1.9;
+    pulse_reset(1'b1, with_ring, RESET_LOW);
+    front_end.stop();
+    decoder.stop(1'b0);
+    wait_core_ready();
+    if (with_ring) wait_ring_ready();
+    wait_core_seen();
+    program_case();
+    run_case({label, " restart"}, samples);
+  endtask
+
+  task automatic reference_test();
+    load_case("workload");
+    power_on();
+    reference_sweep();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    $display("test %s, core period %0.3f ns", test, core_period);
+    case (test)
+      "workload": begin
+        traffic_test("workload");
+        report_throughput();
+      end
+      "pulses":          traffic_test("pulses");
+      "pilot_gaps":      traffic_test("pilot_gaps");
+      "decision":        traffic_test("decision");
+      "frame_loss":      frame_loss_test();
+      "skew":            skew_test();
+      "resets_ring":     ring_reset_test();
+      "resets_core":     core_reset_test(1'b0);
+      "resets_both":     core_reset_test(1'b1);
+      "reset_reference": reference_test();
+      default:           fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

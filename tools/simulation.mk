@@ -1,0 +1,38 @@
+# ============================================================================
+# simulation.mk   Four-state bench runs with the bound unit assertions
+# ============================================================================
+# The sign-off bench runs in two states at the ports only. These runs add the
+# bound checks of the update latency, the coefficient row versions and the
+# SRAM pins, and run every bench test in four states.
+
+SIM_BUILD   := $(XPIC_ROOT)/build/sim
+SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS  := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_TESTS   := workload pulses pilot_gaps skew frame_loss decision \
+               resets_ring resets_core resets_both reset_reference
+
+.PHONY: assertions
+
+$(SIM_BUILD)/files.f: tb/files.f tb/assertions.f design.json
+	@mkdir -p $(@D)
+	@{ grep -v -x -F -f tb/assertions.f tb/files.f | grep -v 'xpic_tb.sv'; \
+	   cat tb/assertions.f; echo tb/xpic_tb.sv; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	   for model in $(SIM_MODELS); do echo $$model; done; } > $@
+
+assertions: $(SIM_BUILD)/files.f
+	@failed=0; \
+	for test in $(SIM_TESTS); do \
+	    log=$(SIM_BUILD)/$$test.log; \
+	    if $(SIMULATOR) sim -f $< +define+FUNCTIONAL --top xpic_tb --seed 1 +test=$$test +period_ns=7.142 > $$log 2>&1 \
+	       && [ "$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "assertions $$test: pass"; \
+	    else \
+	        echo "assertions $$test: FAIL (see $$log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
