@@ -68,3 +68,34 @@ output_ns = [0.0, 9.0]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# Crossings
+# In test_mode the reset synchronizers are bypassed, so each reset pin
+# reaches its domain's registers directly. The tester holds both resets
+# inactive while it shifts, so no crossing is formed there.
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronizers; the resets are held inactive during shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "asserted asynchronously, released through each domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ring_request", "u_regs.core_ack", "u_ring.ring_active", "u_regs.core_active"]
+reason = "four-phase request and acknowledge, and each domain's reset state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_address", "u_ring.held_write", "u_ring.held_wdata"]
+reason = "held by the ring node from before its request rises until the acknowledge falls; the core copies them on the rising edge of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+reason = "held by the core while its acknowledge is high; the ring node loads it once its synchronized acknowledge has risen"
