@@ -1,0 +1,129 @@
+# ============================================================================
+# channel_overflow.tcl   Global-route overflow in each SRAM channel
+# ============================================================================
+# Reads ODB and writes the congested gcells to REPORT. The channels are the
+# centre gaps of both rows, the reference channel and the strips along the
+# SRAM pin edges, 40 um deep as the rows are cut.
+
+set strip 40.0
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $::env(XPIC_ROOT)/flow/fastroute.tcl
+global_route -allow_congestion -congestion_report_file $::env(REPORT)
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set depth [expr {round($strip * $dbu)}]
+set north {}
+set south {}
+set references {}
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {[string match *256x32* [[$inst getMaster] getName]]} {
+        lappend references [box_of $inst]
+    } elseif {($y0 + $y1) / 2 > $centre_y} {
+        lappend north [box_of $inst]
+    } else {
+        lappend south [box_of $inst]
+    }
+}
+if {[llength $north] != 4 || [llength $south] != 4 || [llength $references] != 2} {
+    puts "MISS  SRAM rows not as expected: [llength $north] north, [llength $south] south, [llength $references] references"
+    exit 1
+}
+
+set channels {}
+foreach {row name} [list $north north $south south] {
+    set boxes [lsort -integer -index 0 $row]
+    set left  [lindex $boxes 1 2]
+    set right [lindex $boxes 2 0]
+    if {$name eq "north"} {
+        set y0 [expr {[lindex $boxes 0 1] - $depth}]
+        set y1 [$core yMax]
+    } else {
+        set y0 [$core yMin]
+        set y1 [expr {[lindex $boxes 0 3] + $depth}]
+    }
+    dict set channels "$name gap" [list $left $y0 $right $y1]
+    foreach box $boxes {
+        lassign $box x0 by0 x1 by1
+        if {$name eq "north"} {
+            dict lappend channels "north pin strips" [list $x0 [expr {$by0 - $depth}] $x1 $by0]
+        } else {
+            dict lappend channels "south pin strips" [list $x0 $by1 $x1 [expr {$by1 + $depth}]]
+        }
+    }
+}
+lassign [lsort -integer -index 1 $references] lower upper
+dict set channels "reference channel" [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] [lindex $upper 1]]
+foreach name {"north gap" "south gap" "reference channel"} {
+    dict set channels $name [list [dict get $channels $name]]
+}
+
+# ----------------------------------------------------------------------------
+# Congested gcells
+# ----------------------------------------------------------------------------
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set overflow {}
+dict for {name boxes} $channels { dict set overflow $name 0 }
+set elsewhere 0
+set markers 0
+set excess 0
+set file [open $::env(REPORT)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^violation type:} $line] || [regexp {^\s+srcs:} $line] || $line eq ""} continue
+    if {[regexp {^\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage congestion]} {
+        set excess [expr {$usage - $capacity}]
+        continue
+    }
+    if {[regexp {^\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+        incr markers
+        set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        set hit 0
+        dict for {name boxes} $channels {
+            foreach channel $boxes {
+                if {[overlap $box $channel]} { set hit 1 }
+            }
+            if {[lsearch -exact [lmap channel $boxes {overlap $box $channel}] 1] >= 0} {
+                dict incr overflow $name $excess
+            }
+        }
+        if {!$hit} { incr elsewhere $excess }
+        continue
+    }
+    puts "MISS  congestion report line not understood: $line"
+    close $file
+    exit 1
+}
+close $file
+
+set misses 0
+dict for {name tracks} $overflow {
+    puts [format "  %-20s overflow %4d tracks" $name $tracks]
+    if {$tracks} { incr misses }
+}
+puts "  congested gcells $markers, overflow outside the channels $elsewhere tracks"
+if {$misses} {
+    puts "Channel overflow check: $misses channels overflow"
+    exit 1
+}
+puts "Channel overflow check: no overflow in any channel"

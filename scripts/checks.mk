@@ -1,0 +1,160 @@
+# ============================================================================
+# checks.mk   Layout checks and the CI sequence
+# ============================================================================
+
+include tools/checks.mk
+
+CHECKS        ?= $(XPIC_ROOT)/build/checks
+CHECK_LAYOUT  ?= $(LAYOUT) -exit -no_init -threads $(CHECK_THREADS)
+PLACED_ODB    ?= $(RESULTS)/3_place.odb
+PLACED_DEF    ?= $(RESULTS)/3_place.def
+FIRST_ODB     ?= $(RESULTS)/3_1_place_gp_skip_io.odb
+CHAIN_FILE    ?= $(RESULTS)/scan_chains.txt
+ASYNC_INPUTS  := core_rst_n ring_rst_n
+
+# Lines of a check's log that go to the console
+CHECK_LINES = grep -E '^(ok|MISS|note) |check:'
+
+FINAL_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_DEF     ?= $(RESULTS)/6_final.def
+ROUTE_ODB     ?= $(RESULTS)/4_cts.odb
+CHECK_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: equiv early floorplan-check setup-check targets scan-flush xcheck ci
+
+# ----------------------------------------------------------------------------
+# Constraints, macros and supplies of the placed database
+# ----------------------------------------------------------------------------
+setup-check: $(PLACED_ODB)
+	@mkdir -p $(CHECKS)/setup
+	@ODB=$(PLACED_ODB) SDC=$(LAYOUT_SDC) ASYNC_INPUTS="$(ASYNC_INPUTS)" \
+	  $(CHECK_LAYOUT) scripts/check_setup.tcl > $(CHECKS)/setup/check.log 2>&1; \
+	  status=$$?; $(CHECK_LINES) $(CHECKS)/setup/check.log; \
+	  if [ $$status -ne 0 ]; then echo "setup check failed (exit $$status), see $(CHECKS)/setup/check.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+# The first placement is written anew each time, since several builds
+# share this folder.
+FIRST_DEF    = $(CHECKS)/floorplan/first_place.def
+EXPORT_FIRST = mkdir -p $(CHECKS)/floorplan && ODB=$(FIRST_ODB) DEF=$(FIRST_DEF) \
+               $(CHECK_LAYOUT) flow/export_def.tcl > $(CHECKS)/floorplan/export.log 2>&1
+
+floorplan-check: $(FIRST_ODB) $(PLACED_DEF) $(CHAIN_FILE)
+	@$(EXPORT_FIRST)
+	@DEF=$(PLACED_DEF) FIRST_DEF=$(FIRST_DEF) CHAINS=$(CHAIN_FILE) CONFIG=flow/config.mk \
+	  $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/check.log 2>&1; \
+	  status=$$?; $(CHECK_LINES) $(CHECKS)/floorplan/check.log; \
+	  if [ $$status -ne 0 ]; then echo "floorplan check failed (exit $$status), see $(CHECKS)/floorplan/check.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ----------------------------------------------------------------------------
+# Synthesis is run again for its stages. Its netlist must be the one that
+# the layout started from, or the stages would guide the proof astray. The
+# job files are written as the recipe is expanded, ahead of its commands.
+EQUIV := $(CHECKS)/equiv
+
+equiv: $(PLACED_ODB) $(RESULTS)/1_2_yosys.v
+	rm -rf $(addprefix $(EQUIV)/,synth ref placed rtl layout)
+	mkdir -p $(addprefix $(EQUIV)/,synth ref placed rtl layout)
+	XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) XPIC_SOURCES="$(RTL)" XPIC_SDC=$(SDC) \
+	  XPIC_NETLIST=$(EQUIV)/synth/xpic.v XPIC_REPORTS=$(EQUIV)/synth XPIC_STAGES=$(EQUIV)/synth/stages \
+	  $(EQUIV_SYNTH_CMD) > $(EQUIV)/synth/synth.log 2>&1 || { tail -20 $(EQUIV)/synth/synth.log; exit 1; }
+	@cmp -s $(EQUIV)/synth/xpic.v $(RESULTS)/1_2_yosys.v || \
+	  { echo "the netlist of the layout is not that of the current RTL and synthesis script"; exit 1; }
+	$(call EQUIV_REF_CMD,$(EQUIV)/ref) > $(EQUIV)/ref/ref.log 2>&1 || { cat $(EQUIV)/ref/ref.log; exit 1; }
+	ODB=$(PLACED_ODB) NETLIST=$(EQUIV)/placed/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(EQUIV)/placed/write.log 2>&1
+	python3 scripts/drop_port.py scan_out $(EQUIV)/synth/xpic.v $(EQUIV)/synth/xpic_functional.v
+	python3 scripts/drop_port.py scan_out $(EQUIV)/placed/xpic.v $(EQUIV)/placed/xpic_functional.v
+	@: $(shell mkdir -p $(EQUIV))$(file >$(EQUIV)/rtl.yaml,$(EQUIV_RTL_JOB))$(file >$(EQUIV)/layout.yaml,$(EQUIV_LAYOUT_JOB))
+	@$(call EQUIV_CMD,$$(realpath $(EQUIV)),rtl.yaml) > $(EQUIV)/rtl/run.log 2>&1; status=$$?; \
+	  tail -1 $(EQUIV)/rtl/run.log; \
+	  if [ $$status -ne 0 ]; then echo "RTL and synthesized netlist: no proof (exit $$status)"; exit 1; fi
+	@$(call EQUIV_CMD,$$(realpath $(EQUIV)),layout.yaml) > $(EQUIV)/layout/run.log 2>&1; status=$$?; \
+	  tail -1 $(EQUIV)/layout/run.log; \
+	  if [ $$status -ne 0 ]; then echo "synthesized and placed netlists: no proof (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed DEF
+# ----------------------------------------------------------------------------
+early: $(PLACED_DEF)
+	@mkdir -p $(CHECKS)/early
+	@signoff run signoff/xpic.toml --early $(PLACED_DEF) > $(CHECKS)/early/run.log 2>&1; status=$$?; \
+	  cat $(CHECKS)/early/run.log; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/early/run.log | grep -q '^SIGNOFF PARTIAL'; then \
+	    echo "early sign-off did not reach SIGNOFF PARTIAL (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Targets of the final layout that sign-off does not measure
+# ----------------------------------------------------------------------------
+# Every script runs, and the target fails if any of them fails.
+targets: $(FINAL_ODB) $(FINAL_DEF) $(ROUTE_ODB) $(FIRST_ODB) $(CHAIN_FILE)
+	@$(EXPORT_FIRST)
+	@mkdir -p $(CHECKS)/targets; failed=0; \
+	echo "== hold buffers"; \
+	python3 scripts/hold_buffers.py $(addprefix --lef ,$(CHECK_LEFS)) $(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "== channel overflow"; \
+	XPIC_ROOT=$(XPIC_ROOT) ODB=$(ROUTE_ODB) REPORT=$(CHECKS)/targets/congestion.rpt \
+	  $(CHECK_LAYOUT) scripts/channel_overflow.tcl > $(CHECKS)/targets/channels.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^  |MISS|check:' $(CHECKS)/targets/channels.log; \
+	echo "== port registers"; \
+	ODB=$(FINAL_ODB) $(CHECK_LAYOUT) scripts/port_registers.tcl > $(CHECKS)/targets/ports.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^  |MISS|port registers|check:' $(CHECKS)/targets/ports.log; \
+	echo "== routing layers"; \
+	python3 scripts/route_layers.py $(addprefix --lef ,$(CHECK_LEFS)) $(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "== pin edges, macros and chains"; \
+	DEF=$(FINAL_DEF) FIRST_DEF=$(FIRST_DEF) CHAINS=$(CHAIN_FILE) CONFIG=flow/config.mk \
+	  $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECKS)/targets/floorplan.log 2>&1 || failed=$$((failed + 1)); \
+	$(CHECK_LINES) $(CHECKS)/targets/floorplan.log; \
+	echo "targets: $$failed of 5 checks failed"; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Simulations
+# ----------------------------------------------------------------------------
+# The scan flush runs on the placed netlist unless FLUSH_ODB names another.
+FLUSH_ODB ?= $(PLACED_ODB)
+
+scan-flush: $(FLUSH_ODB) $(CHAIN_FILE)
+	@mkdir -p $(CHECKS)/flush
+	ODB=$(FLUSH_ODB) NETLIST=$(CHECKS)/flush/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/flush/write.log 2>&1
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECKS)/flush/xpic.v scripts/scan_flush_tb.sv > $(CHECKS)/flush/files.f
+	@$(call SIM_CMD,$(CHECKS)/flush/files.f,scan_flush_tb,+chains=$(CHAIN_FILE)) > $(CHECKS)/flush/sim.log 2>&1; status=$$?; \
+	  grep -E '^ERROR|SCAN FLUSH' $(CHECKS)/flush/sim.log | head -20; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/flush/sim.log | grep -q '^SCAN FLUSH PASS'; then \
+	    echo "scan flush failed (exit $$status), see $(CHECKS)/flush/sim.log"; exit 1; fi
+
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) scripts/xcheck_tb.sv > $(CHECKS)/xcheck/files.f
+	@$(call SIM_CMD,$(CHECKS)/xcheck/files.f,xcheck_tb,) > $(CHECKS)/xcheck/sim.log 2>&1; status=$$?; \
+	  grep -E '^ERROR|XCHECK' $(CHECKS)/xcheck/sim.log | head -20; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/xcheck/sim.log | grep -q '^XCHECK PASS'; then \
+	    echo "four-state check failed (exit $$status), see $(CHECKS)/xcheck/sim.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Each step runs in a make of its own, so that one failure stops no other.
+# The layout steps are not run on a layout that failed to build, and count
+# as failed.
+CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ci:
+	@passed=0; failed=0; placed=1; \
+	step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
+	  if "$$@"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "== $$name $$result in $$(( $$(date +%s) - start )) s"; }; \
+	step bench signoff run signoff/xpic.toml --only lock,design,bench; \
+	step place $(CI_MAKE) place setup-check; \
+	if [ $$result = FAILED ]; then placed=0; fi; \
+	for target in equiv early floorplan-check; do \
+	  if [ $$placed = 1 ]; then step $$target $(CI_MAKE) $$target; \
+	  else echo "== $$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
