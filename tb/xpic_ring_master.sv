@@ -68,6 +68,18 @@ module xpic_ring_master (
     ring_in_data  = 16'h0000;
   endtask
 
+  // Drives the flits whatever the ring reset does, for checks of a node in reset
+  task automatic drive_flits(input logic [15:0] packet[]);
+    foreach (packet[i]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = packet[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 16'h0000;
+  endtask
+
   task automatic wait_ready_after_reset();
     while (!ring_rst_n) @(posedge ring_clk);
   endtask

@@ -21,6 +21,8 @@ module xpic_tb;
   localparam logic [9:0] LOSS_COUNT_REG  = 10'h204;
   localparam logic [9:0] FRAME_SLOTS_REG = 10'h240;
   localparam logic [9:0] PILOT_REG       = 10'h241;
+  localparam logic [9:0] THRESHOLD_REG   = 10'h242;
+  localparam logic [9:0] LOSS_LIMIT_REG  = 10'h243;
 
   localparam logic [15:0] ID_VALUE          = 16'h5850;
   localparam logic [15:0] CONTROL_RESET     = 16'h000D;
@@ -141,7 +143,7 @@ module xpic_tb;
   // Result reporting
   // =========================================================================
 
-  // The longest run ends near 1.5 ms of simulated time
+  // The longest run ends near 2.8 ms of simulated time
   string   test = "workload";
   realtime deadline = 5.0e6;
 
@@ -371,9 +373,11 @@ module xpic_tb;
   int outcome [string];
 
   function automatic string reset_name(input bit core, input bit ring_side);
-    if (core && ring_side) return "both resets";
-    if (core)              return "core reset";
-    return "ring reset";
+    string mode;
+    mode = test_mode ? " in test mode" : "";
+    if (core && ring_side) return {"both resets", mode};
+    if (core)              return {"core reset", mode};
+    return {"ring reset", mode};
   endfunction
 
   function automatic string response_name(input bit responded, input bit error);
@@ -451,6 +455,12 @@ module xpic_tb;
     if (write) begin
       if (responded && !error && !core && value[15:0] !== SWEEP_NEW)
         fail($sformatf("%s: acknowledged write not done, reads %h", label, value[15:0]));
+      // A write answered with the error bit was either never done or done
+      // before the reset cleared it. Its value after the reset means that
+      // the core repeated the access.
+      if (responded && error && core && !ring_side && value[15:0] !== cleared)
+        fail($sformatf("%s: write answered with error reads %h after the reset, expected %h",
+                       label, value[15:0], cleared));
       if (value[15:0] !== SWEEP_NEW && value[15:0] !== cleared)
         fail($sformatf("%s: register reads %h, expected %h or %h", label, value[15:0], SWEEP_NEW, cleared));
     end else if (value[15:0] !== cleared) begin
@@ -615,6 +625,127 @@ module xpic_tb;
   endtask
 
   // =========================================================================
+  // Forced frame losses
+  // =========================================================================
+
+  localparam int FORCED_LOSSES = 32;
+
+  bit keep_feeding = 1'b0;
+
+  // Repeats the case's samples for as long as the flag is set
+  task automatic feed_repeatedly();
+    keep_feeding = 1'b1;
+    front_end.limit(n_samples);
+    front_end.start(1'b1);
+    while (keep_feeding) begin
+      @(posedge core_clk);
+      if (front_end.done()) front_end.start(1'b1);
+    end
+    front_end.stop();
+  endtask
+
+  // Writes SOF_THRESHOLD, then polls STATUS until the tracker reaches the
+  // wanted state. A threshold of 0 makes every symbol a hit and one of 63
+  // none, as the combined count is at most 50.
+  task automatic threshold_until(input logic [5:0] threshold, input bit locked);
+    logic [31:0] status;
+    int          polls;
+    ring.write_reg(THRESHOLD_REG, 32'(threshold));
+    polls = 0;
+    do begin
+      ring.read_reg(STATUS_REG, status);
+      polls++;
+    end while (status[0] !== locked && polls < 200);
+    if (status[0] !== locked)
+      fail($sformatf("forced losses: STATUS.locked still %b after %0d reads with SOF_THRESHOLD %0d",
+                     status[0], polls, threshold));
+  endtask
+
+  // Each round locks on the first symbol and loses the frame at the SOF
+  // check of the next one. Frames of 180 symbols and LOSS_LIMIT = 1 keep a
+  // round short, and 32 rounds carry both counters across bit 5.
+  task automatic forced_losses();
+    logic [31:0] frames_before;
+    logic [31:0] losses_before;
+    logic [31:0] frames_after;
+    logic [31:0] losses_after;
+
+    decoder.drop_all();
+    fork
+      feed_repeatedly();
+    join_none
+    ring.write_reg(FRAME_SLOTS_REG, 32'd1);
+    ring.write_reg(LOSS_LIMIT_REG, 32'd1);
+    threshold_until(6'd63, 1'b0);
+
+    ring.read_reg(FRAME_COUNT_REG, frames_before);
+    ring.read_reg(LOSS_COUNT_REG, losses_before);
+    repeat (FORCED_LOSSES) begin
+      threshold_until(6'd0, 1'b1);
+      threshold_until(6'd63, 1'b0);
+    end
+    ring.read_reg(FRAME_COUNT_REG, frames_after);
+    ring.read_reg(LOSS_COUNT_REG, losses_after);
+    keep_feeding = 1'b0;
+    repeat (8 * slot) @(posedge core_clk);
+
+    $display("forced losses: FRAME_COUNT %0d to %0d, LOSS_COUNT %0d to %0d", frames_before[15:0],
+             frames_after[15:0], losses_before[15:0], losses_after[15:0]);
+    if (frames_after[15:0] !== frames_before[15:0] + 16'(FORCED_LOSSES))
+      fail($sformatf("forced losses: FRAME_COUNT went from %0d to %0d, expected %0d more",
+                     frames_before[15:0], frames_after[15:0], FORCED_LOSSES));
+    if (losses_after[15:0] !== losses_before[15:0] + 16'(FORCED_LOSSES))
+      fail($sformatf("forced losses: LOSS_COUNT went from %0d to %0d, expected %0d more",
+                     losses_before[15:0], losses_after[15:0], FORCED_LOSSES));
+  endtask
+
+  // =========================================================================
+  // Test mode
+  // =========================================================================
+
+  // With test_mode high the ring node takes ring_rst_n straight from its
+  // pin. A packet for another node that arrives during the reset must not
+  // leave.
+  task automatic test_mode_ring_reset();
+    logic [15:0] packet[];
+    int          leaked;
+
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    repeat (2) @(posedge ring_clk);
+
+    packet = new[2];
+    packet[0] = {3'd3, 1'b1, 1'b0, 1'b0, 10'h241};
+    packet[1] = 16'h1357;
+    leaked = 0;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        #(RESET_LOW);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        @(negedge ring_clk);
+        ring.drive_flits(packet);
+      end
+      begin
+        repeat (2) @(negedge ring_clk);
+        while (!ring_rst_n) begin
+          if (ring_out_valid !== 1'b0) leaked++;
+          @(negedge ring_clk);
+        end
+      end
+    join
+    if (leaked != 0) fail($sformatf("test mode: ring_out_valid high in %0d ring cycles of a ring reset", leaked));
+    wait_ring_ready();
+    read_expect(ID_REG, ID_VALUE, "test mode after ring reset");
+
+    test_mode = 1'b0;
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // =========================================================================
   // Tests
   // =========================================================================
 
@@ -645,6 +776,7 @@ module xpic_tb;
     // locked a second time.
     if (loss_expected && frame_count[15:0] < 16'd2) fail("frame_loss: FRAME_COUNT below 2, no lock after the loss");
     if (loss_expected && !status[0]) fail("frame_loss: STATUS.locked clear at the end of the case");
+    forced_losses();
   endtask
 
   task automatic skew_test();
@@ -679,6 +811,7 @@ module xpic_tb;
     read_expect(ID_REG, ID_VALUE, "ring reset in traffic");
     finish_traffic("ring reset in traffic");
     ring.forward_check(3'd0, 1'b1, 10'h000, 16'hBEEF);
+    test_mode_ring_reset();
   endtask
 
   // Core reset alone, or both together
@@ -696,6 +829,14 @@ module xpic_tb;
     if (!with_ring) register_map_check();
     samples = n_samples;
     sweep_resets(1'b1, with_ring);
+
+    // Test mode bypasses the reset synchronizers, so the core leaves reset
+    // two cycles sooner and can still see the request of the cut access.
+    if (!with_ring) begin
+      test_mode = 1'b1;
+      sweep_resets(1'b1, 1'b0);
+      test_mode = 1'b0;
+    end
 
     // Ring access while the core is held in reset
     core_rst_n = 1'b0;

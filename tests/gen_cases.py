@@ -248,7 +248,7 @@ CASES = {
                    "skew": (1023, 1)},
     "frame_loss": {"seed": 505, "frames": 2, "lead": 40, "control": 0x000D,
                    "noise": 650, "frames_after": 3, "slots": 2, "loss_limit": 2,
-                   "flags": 1},
+                   "flags": 1, "skew": (0, 6), "pause": (6000, 26)},
     "decision":   {"seed": 606, "frames": 2, "lead": 40, "control": 0x000F,
                    "phase_noise": 0.006},
 }
@@ -263,7 +263,7 @@ def build_case(name, lanes):
 
     # Symbol streams, None where only noise is sent
     skew = spec.get("skew", (6, 0))
-    delay = {(6, 0): (0, 6), (1023, 1): (1, 1023)}[skew]
+    delay = {(6, 0): (0, 6), (0, 6): (6, 0), (1023, 1): (1, 1023)}[skew]
     total_delay = delay[0] + skew[0]
     tx = [[], []]
     active = []
@@ -339,7 +339,12 @@ def patterns(case, lanes):
     name = case["name"]
     rng = case["rng"]
     n_samples = len(case["samples"][0])
-    if name in ("workload", "skew", "frame_loss", "decision"):
+    if name == "frame_loss":
+        # One front-end pause in the second frame, long enough to empty the
+        # intake, so that a single slot starts one cycle late.
+        first, length = case["spec"]["pause"]
+        return [1] * first + [0] * length + [1], [1] * 16, None
+    if name in ("workload", "skew", "decision"):
         return [1] * 16, [1] * 16, None
     if name == "pulses":
         return run_policy(lanes, n_samples, pulse_policy(rng, 0.40),
@@ -419,6 +424,17 @@ def summary(case, lanes, model, sched, reference, gaps):
             "%s at %d" % ("locked" if state else "unlocked", m) for m, state in changes)))
     if case["spec"].get("flags", 0) & 1 and regs[xm.LOSS_COUNT] == 0:
         raise RuntimeError("frame_loss case lost no frame")
+    if "pause" in case["spec"]:
+        # The miss count must span an odd number of cycles between the last
+        # confirmed SOF and the first missed one.
+        loss = next(m for m in range(1, n) if trace[m - 1]["locked"] and not trace[m]["locked"])
+        missed = loss - length
+        confirmed = missed - length
+        span = sched.starts[missed] - sched.starts[confirmed]
+        print("%-10s  SOF confirmed at %d, missed at %d, %d cycles apart"
+              % ("", confirmed, missed, span))
+        if span % 2 == 0:
+            raise RuntimeError("the front-end pause leaves an even span between the SOF checks")
 
 
 # -----------------------------------------------------------------------------
