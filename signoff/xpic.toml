@@ -99,3 +99,13 @@ reason = "held by the ring node from before its request rises until the acknowle
 scheme = "qualified"
 from   = ["u_regs.core_rdata"]
 reason = "held by the core while its acknowledge is high; the ring node loads it once its synchronized acknowledge has risen"
+
+# Scan
+# The chains are stitched after the first placement, so neither the RTL nor
+# the synthesized netlist has them. They are compared in functional mode.
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "muxed-D scan flip-flops are swapped in after the floorplan and stitched by placement after the first global placement"
