@@ -32,7 +32,7 @@ the fix, the test or run that covers it, and its state in this revision.
        cycle as the load enables of the intake and output registers.
      - Bench run pulses (random single-cycle pulses on fe_valid and
        dec_ready, scoreboard), port assertions on both links.
-     - open
+     - closed: pulses passes, and the link assertions hold in every run
    * - R2
      - The sizing rule chose LANES = 2, where the last Y coefficient write
        fell at E+17, outside the 16-cycle budget.
@@ -44,7 +44,7 @@ the fix, the test or run that covers it, and its state in this revision.
      - Trial synthesis at LANES 2, 3 and 4 in the run records. Bound
        assertion: at most 16 cycles from a pilot's X error to its last
        coefficient write.
-     - open
+     - closed: LANES = 2 from the counts, last write at E+15, assertion holds
    * - R3
      - Writes landed inside a row's read window, and a slot that starts late
        saw an update that it would not see at full rate.
@@ -55,7 +55,7 @@ the fix, the test or run that covers it, and its state in this revision.
      - Bench run pilot_gaps (front-end gaps of 0 to 8 cycles, decoder
        stalls after pilot slots), bound assertion that each pass reads one
        version of each row.
-     - open
+     - closed: pilot_gaps passes (504 late slots see the update, 68 do not), assertion holds
    * - R4
      - A ring reset in mid-crossing cleared the held address and data while
        the core still wrote them, and a core reset cleared read data that
@@ -65,7 +65,7 @@ the fix, the test or run that covers it, and its state in this revision.
        the handshake is idle. Resets clear only request and acknowledge.
      - Bench reset runs: each reset at its minimum length, swept over every
        cycle of a ring write and a ring read, outcome checked.
-     - open
+     - closed: resets_ring, resets_core and resets_both pass
    * - R5
      - The late change saw only the rotated error, so its skip decision
        depended on the carrier phase, and its threshold register was far
@@ -84,7 +84,7 @@ the fix, the test or run that covers it, and its state in this revision.
        zero in the deskew and the regressor history.
      - Bench run skew (skews 1,023 and 1 in the first ring access, no X,
        repeated after a core reset in mid-traffic), four-state run.
-     - open
+     - closed on RTL: skew passes in two and four states; netlist run open
    * - R7
      - An asynchronous reset clearing SRAM pin registers just after a clock
        edge could move a write to another address.
@@ -93,7 +93,7 @@ the fix, the test or run that covers it, and its state in this revision.
        on the clock.
      - Bound assertion in the SRAM wrappers, reset swept across a reference
        load with a full read-back.
-     - open
+     - closed: reset_reference passes, assertion holds
    * - R8
      - scan_en was held in both modes and the scan ports had no delays in
        func, so the scan_en tree was never timed.
@@ -102,18 +102,7 @@ the fix, the test or run that covers it, and its state in this revision.
        Mode func gives the scan ports delays.
      - Sign-off timing, constrained and sdc items in both modes, scan_en
        paths at slow and fast in shift.
-     - open
-
-2. Second Review
-================
-
-A second reading of the plan found the cases below. Each is entered with
-the way it was settled.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 7 30 18 10
-
+     - closed: constrained and sdc clean in both modes, shift slack met at slow and fast
    * - Id
      - Failing case
      - Severity
@@ -139,7 +128,7 @@ the way it was settled.
        section 11.1).
      - Bench ring master follows the rule. Each reset run checks a response
        for every request.
-     - open
+     - closed: every bench access waits for its response, and every reset run checks one response a request
    * - S3
      - Registers feeding the SRAM pin registers cleared asynchronously, so
        at a core reset the pin registers could capture a write enable with
@@ -149,7 +138,7 @@ the way it was settled.
        on core_clk (specification, section 12.1).
      - Reset swept across a reference load with a full read-back; SRAM
        wrapper assertion.
-     - open
+     - closed: reset_reference passes, SRAM pin assertion holds
    * - S4
      - One upset in the output credit count (binary 100 to 000) stops every
        slot start until a core reset, and other state that traffic never
@@ -166,4 +155,4 @@ the way it was settled.
      - The first sample after core reset is a symbol's first, and the front
        end must restart on a symbol boundary (interface, section 2.1).
      - Bench reset run: core reset after an odd number of samples.
-     - open
+     - closed: resets_core resets after an odd sample and compares the whole stream
