@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile   Synthesis, floorplan and placement of xpic
+# Makefile   Synthesis and layout of xpic
 # ============================================================================
 
 include tools/tools.mk
@@ -21,19 +21,29 @@ VIEWER     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                 flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS   := flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/sram_ties.tcl $(LAYOUT_SDC) \
+                constraints/common.tcl constraints/links.tcl constraints/async.tcl
+ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(XPIC_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        XPIC_ROOT=$(XPIC_ROOT) XPIC_NETLIST=$(NETLIST) XPIC_SDC=$(abspath $(LAYOUT_SDC)) \
        $(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place report images clean FORCE
+.PHONY: synth floorplan place report images cts grt route fill final gds routed_image clean FORCE
 
-synth:     $(NETLIST)
-floorplan: $(BUILD)/floorplan.done
-place:     $(BUILD)/place.done
-report:    $(BUILD)/place_timing.rpt $(BUILD)/place_congestion.log
-images:    runs/xpic_placed.png runs/xpic_congestion.png
+synth:        $(NETLIST)
+floorplan:    $(BUILD)/floorplan.done
+place:        $(BUILD)/place.done
+report:       $(BUILD)/place_timing.rpt $(BUILD)/place_congestion.log
+images:       runs/xpic_placed.png runs/xpic_congestion.png
+cts:          $(BUILD)/cts.done
+grt:          $(BUILD)/grt.done
+route:        $(BUILD)/route.done
+fill:         $(BUILD)/fill.done
+final:        $(BUILD)/final.done
+gds:          $(BUILD)/gds.done
+routed_image: runs/xpic_routed.png
 
 # ----------------------------------------------------------------------------
 # Signatures
@@ -95,6 +105,56 @@ $(BUILD)/place.done: $(BUILD)/place.sig $(BUILD)/floorplan.done
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Clock trees and the repair behind them
+# ----------------------------------------------------------------------------
+$(BUILD)/cts.sig: FORCE
+	$(call signature,$(CTS_INPUTS) tools/tools.mk)
+
+$(BUILD)/cts.done: $(BUILD)/cts.sig $(BUILD)/place.done
+	$(call timed,cts,$(FLOW) do-cts)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Global route, detailed route with antenna repair, fill cells
+# ----------------------------------------------------------------------------
+$(BUILD)/grt.sig: FORCE
+	$(call signature,$(ROUTE_INPUTS) tools/tools.mk)
+
+$(BUILD)/grt.done: $(BUILD)/grt.sig $(BUILD)/cts.done
+	$(call timed,grt,$(FLOW) do-5_1_grt)
+	touch $@
+
+$(BUILD)/route.sig: FORCE
+	$(call signature,flow/config.mk tools/tools.mk)
+
+$(BUILD)/route.done: $(BUILD)/route.sig $(BUILD)/grt.done
+	$(call timed,route,$(FLOW) do-5_2_route)
+	touch $@
+
+$(BUILD)/fill.sig: FORCE
+	$(call signature,flow/config.mk tools/tools.mk)
+
+$(BUILD)/fill.done: $(BUILD)/fill.sig $(BUILD)/route.done
+	$(call timed,fill,$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final report, DEF and GDS
+# ----------------------------------------------------------------------------
+# The final report writes 6_final.odb, 6_final.def and 6_final.v ahead of
+# extraction. The GDS is merged from the DEF with the SRAMs' own GDS.
+$(BUILD)/final.sig: FORCE
+	$(call signature,flow/config.mk tools/tools.mk)
+
+$(BUILD)/final.done: $(BUILD)/final.sig $(BUILD)/fill.done
+	$(call timed,final,$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	touch $@
+
+$(BUILD)/gds.done: $(BUILD)/final.done
+	$(call timed,gds,$(FLOW) do-gds)
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 $(BUILD)/place_timing.rpt: $(BUILD)/place.done flow/timing_report.tcl
@@ -112,5 +172,16 @@ runs/xpic_placed.png runs/xpic_congestion.png &: $(BUILD)/place.done flow/images
 	DEF=$(RESULTS)/3_place.def IMAGES=$(XPIC_ROOT)/runs $(VIEWER) flow/images.tcl > $(BUILD)/images.log 2>&1
 	for image in runs/xpic_placed.png runs/xpic_congestion.png; do convert $$image -colors 128 $$image; done
 
+# The routed picture is cut to 64 colours to stay under 300 kB.
+runs/xpic_routed.png: $(BUILD)/final.done flow/routed_image.tcl
+	DEF=$(RESULTS)/6_final.def IMAGE=$(XPIC_ROOT)/$@ $(VIEWER) flow/routed_image.tcl > $(BUILD)/routed_image.log 2>&1
+	convert $@ -colors 64 $@
+
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Checks, simulations and the CI sequence
+# ----------------------------------------------------------------------------
+include tools/simulation.mk
+include scripts/checks.mk

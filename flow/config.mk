@@ -66,3 +66,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# CTS_ARGS replaces CTS_CLUSTER_SIZE and the other tree variables, so every
+# setting is given here as a flag. Leaves take at most 6 sinks, under the
+# kit's fanout limit of 8, and the skew bound keeps the builder from
+# spending skew on timing.
+export PRE_CTS_TCL  = $(XPIC_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(XPIC_ROOT)/flow/cts.tcl
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 6 \
+                      -max_slew 0.15 -max_skew 0.15
+
+# Repair waits for the constraints that count from the built tree, which
+# the hook reads first.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The layer adjustments of the floorplan are set again before the route.
+export PRE_GLOBAL_ROUTE_TCL         = $(XPIC_ROOT)/flow/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break rule M1.b of the kit's deck, so only fill cells go in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -149,7 +149,10 @@ ci:
 	step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
 	  if "$$@"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
 	  echo "== $$name $$result in $$(( $$(date +%s) - start )) s"; }; \
-	step bench signoff run signoff/xpic.toml --only lock,design,bench; \
+	step model python3 tests/test_model.py; \
+	step cases $(MAKE) --no-print-directory cases-check; \
+	step bench signoff run signoff/xpic.toml --only lock,design,bench,mutants,coverage -j 8; \
+	step assertions $(MAKE) --no-print-directory assertions; \
 	step place $(CI_MAKE) place setup-check; \
 	if [ $$result = FAILED ]; then placed=0; fi; \
 	for target in equiv early floorplan-check; do \
@@ -158,3 +161,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Generated cases
+# ----------------------------------------------------------------------------
+# The committed cases must be what the model makes of the current
+# specification, so they are made again and compared.
+.PHONY: cases cases-check
+
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)
+	@python3 tests/gen_cases.py --out $(CHECKS)/cases > $(CHECKS)/cases.log 2>&1 || { cat $(CHECKS)/cases.log; exit 1; }
+	@diff -r -q tests/cases $(CHECKS)/cases && echo "cases: committed cases equal the generator's"

@@ -1,0 +1,163 @@
+# ============================================================================
+# cts.tcl   SRAM clocks and ties, then repair after the tree
+# ============================================================================
+# Hooks run inside a procedure, so what the procedures below share is
+# global.
+
+# ----------------------------------------------------------------------------
+# Tree levels
+# ----------------------------------------------------------------------------
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }
+}
+
+proc is_tree_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Buffer stages between a net and the registers under it. A register's own
+# clock net is 0.
+proc height {net} {
+    if {[info exists ::tree_height($net)]} { return $::tree_height($net) }
+    set stages 0
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+            set stages [expr {max($stages, [height [[$inst findITerm X] getNet]] + 1)}]
+        }
+    }
+    set ::tree_height($net) $stages
+    return $stages
+}
+
+# The nets of core_clk reached through buffers alone, so that no candidate
+# lies behind a clock gate.
+set ::tree_nets {}
+set queue [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend ::tree_nets $net
+    foreach iterm [loads_of $net] {
+        if {[is_tree_buffer [$iterm getInst]]} {
+            lappend queue [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Each SRAM gets a clock buffer of its own beside its pin, fed from the
+# nearest tree net two buffer stages above the leaves. The pin is then
+# clocked 0.1 to 0.2 ns before the registers at the slow corner, which eases
+# the 1.08 ns input hold and lengthens the read, while the address keeps
+# several ns of setup. Joined to a tree net directly, the pins got edges of
+# up to 0.46 ns at the typical corner over the long wire. Only nets with
+# fewer than 8 loads qualify, to keep the fanout limit.
+set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_space   42.0
+set mouth_space 12.0
+
+proc has_row {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] &&
+            $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nearest_net {pin stages} {
+    lassign [$pin getAvgXY] found x y
+    set best NULL
+    set best_distance 1e30
+    foreach net $::tree_nets {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+        if {[height $net] != $stages || [llength [loads_of $net]] >= 8} continue
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    list $best $best_distance
+}
+
+puts "SRAM clock buffers (instance, tree net, distance)"
+foreach pin $::sram_clock_pins {
+    set sram [$pin getInst]
+    lassign [nearest_net $pin 2] net distance
+    if {$net eq "NULL"} {
+        error "no tree net left for [$sram getName]/A_CLK"
+    }
+    $pin connect $net
+
+    # The rows stop 40 um short of the pin edge. The channel of the
+    # reference stack has no rows at all, so its buffers stand at the
+    # channel's east mouth.
+    lassign [$pin getAvgXY] found x y
+    set box    [$sram getBBox]
+    set x      [expr {double($x) / $dbu}]
+    set y      [expr {double($y) / $dbu}]
+    set toward [expr {$y - [$box yMin] / double($dbu) < [$box yMax] / double($dbu) - $y ? -1 : 1}]
+    if {[has_row $x [expr {$y + $toward * $pin_space}]]} {
+        set y [expr {$y + $toward * $pin_space}]
+    } else {
+        set x [expr {[$box xMax] / double($dbu) + $mouth_space}]
+        set y [expr {$y + $toward * $mouth_space}]
+    }
+    set name [string map {. _} [$sram getName]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$sram getName]/A_CLK] \
+                    -location [list $x $y] -buffer_name ${name}_clock_buf -net_name ${name}_clock]
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "  %-40s %-28s %7.1f um" [$sram getName] [$net getName] [expr {$distance / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM constant pins
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/sram_ties.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The port delays now count from the register nearest each clock's mean
+# arrival, so the SDC is read again with the tree in place.
+set ::clock_tree_built 1
+source $::env(XPIC_SDC)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+puts "After repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew
