@@ -609,6 +609,19 @@ block's supply pins, with Metal5 straps over the SRAMs crossing their
 Metal4 supply pins. Signals route on Metal2 to Metal5, and TopMetal2 is
 left to the chip.
 
+13.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 0ff030d, whose rtl/ folder is unchanged since
+(file hashes combine to 8d0d7049ed90). Synthesis of that RTL at LANES = 2
+with the committed flow constraints gives 42,823 standard cells (4,499
+registers) and 576,937 um2 of standard-cell area, besides the ten SRAMs.
+The freeze fixes the outline of section 13.2: a die of 3,195.36 x 816.48 um
+and a core of 3,175.20 x 793.80 um at (10.08, 11.34), 4:1, at 52% starting
+utilization (51.90% after rounding to whole rows and sites). After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
+
 14. Late Change
 ===============
 

@@ -11,6 +11,10 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
+**RTL freeze:** commit 0ff030d (42,823 standard cells, 576,937 um2, die
+3,195.36 x 816.48 um, core 3,175.20 x 793.80 um at 52% starting
+utilization); see the block specification, section 13.4.
+
 **Status: not signed off.** The layout reaches GDS and most sign-off
 checks pass; the open items are listed below and in `signoff/pending`.
 
