@@ -36,3 +36,21 @@ assertions: $(SIM_BUILD)/files.f
 	    fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Maximum skew on the final netlist, four states
+# ----------------------------------------------------------------------------
+# The routed netlist starts from X with the kit's cell models and no timing,
+# so an unwritten SRAM word that reached the loops would show as X at the
+# decoder port.
+.PHONY: netlist-skew
+
+netlist-skew: $(RESULTS)/6_final.v
+	@mkdir -p $(SIM_BUILD)
+	@{ grep -v -x -F -f tb/assertions.f tb/files.f; echo $<; \
+	   for model in $(SIM_MODELS); do echo $$model; done; } > $(SIM_BUILD)/netlist.f
+	@$(SIMULATOR) sim -f $(SIM_BUILD)/netlist.f +define+FUNCTIONAL -nospecify --top xpic_tb --seed 1 \
+	    +test=skew +period_ns=7.142 > $(SIM_BUILD)/netlist_skew.log 2>&1; status=$$?; \
+	  tail -3 $(SIM_BUILD)/netlist_skew.log; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -E 'BENCH (PASS|FAIL)' $(SIM_BUILD)/netlist_skew.log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "netlist skew run failed"; exit 1; fi
