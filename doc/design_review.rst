@@ -84,7 +84,7 @@ the fix, the test or run that covers it, and its state in this revision.
        zero in the deskew and the regressor history.
      - Bench run skew (skews 1,023 and 1 in the first ring access, no X,
        repeated after a core reset in mid-traffic), four-state run.
-     - closed on RTL: skew passes in two and four states; netlist run open
+     - closed: skew passes in two and four states on the RTL and in four states on the routed netlist (make netlist-skew)
    * - R7
      - An asynchronous reset clearing SRAM pin registers just after a clock
        edge could move a write to another address.
