@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. runs.rst   Table of the runs that decided something
+.. ===========================================================================
+
+=======================
+Sargodha-XPIC Run Table
+=======================
+
+Each run that decided something has a record in this folder. The main
+figures of each are given in the following table. Timing is at the slow
+corner (setup) and at the fast corner (hold) unless a note says otherwise.
+A dash marks a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 8 9 8 10 8 12 10
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decided
+   * - Trial synthesis, LANES 2, 3, 4 (synthesis_lanes.rst)
+     - 090b52c
+     - synthesis
+     - -1.78 (constraint fault)
+     - -
+     - -
+     - -
+     - -
+     - 1,240,860 at LANES 2
+     - LANES = 2
+   * - Placement, LANES 3 (place_lanes3.rst)
+     - 090b52c
+     - placement
+     - -4.148, +0.509 without the faulty lines
+     - -16,114.9, 0
+     - -
+     - 1 track (trial global route)
+     - -
+     - 1,419,122
+     - flow constraints fixed in ba9a268
+   * - Placement, LANES 2 (make place)
+     - 0ff030d
+     - placement
+     - +0.49
+     - 0
+     - -
+     - 1 track (trial global route, settled in the final iteration)
+     - -
+     - -
+     - placed setup within 5% of the period
+   * - Routing, LANES 2, run A (route_lanes2.rst)
+     - a6bcda0 with uncommitted flow
+     - GDS
+     - +0.196
+     - 0
+     - +0.043
+     - 0
+     - 16 router markers
+     - 1,357,503
+     - SRAM tie cells needed
+   * - Routing, LANES 2, run B (route_lanes2.rst)
+     - flow of 991aff4
+     - GDS
+     - +0.268
+     - 0
+     - +0.029
+     - 0
+     - 16 router markers
+     - 1,360,735
+     - reference SRAM outputs and IR drop open
