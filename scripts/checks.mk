@@ -176,3 +176,25 @@ cases-check:
 	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)
 	@python3 tests/gen_cases.py --out $(CHECKS)/cases > $(CHECKS)/cases.log 2>&1 || { cat $(CHECKS)/cases.log; exit 1; }
 	@diff -r -q tests/cases $(CHECKS)/cases && echo "cases: committed cases equal the generator's"
+
+# ----------------------------------------------------------------------------
+# Clock latency and skew for each clock, mode and corner
+# ----------------------------------------------------------------------------
+# One session a mode and corner, so that no corner's delays leak into
+# another's. The final SPEF of the flow stands for every corner's wires.
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: clock-report
+
+clock-report: $(FINAL_ODB)
+	@mkdir -p $(CHECKS)/clocks
+	@for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
+	  case $$corner in slow*) sram=slow_1p08V_125C;; typ*) sram=typ_1p20V_25C;; fast*) sram=fast_1p32V_m55C;; esac; \
+	  libs="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib \
+	        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$$sram.lib \
+	        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$$sram.lib"; \
+	  log=$(CHECKS)/clocks/$$mode.$$corner.log; \
+	  ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef SDC=constraints/$$mode.sdc LIBS="$$libs" MODE=$$mode CORNER=$$corner \
+	    $(CHECK_LAYOUT) scripts/clock_report.tcl > $$log 2>&1 || { tail -5 $$log; echo "clock report failed: $$log"; exit 1; }; \
+	  grep -q "^clock core_clk" $$log && grep -q "^clock ring_clk" $$log || { echo "clock report incomplete: $$log"; exit 1; }; \
+	  echo "== $$mode $$corner"; grep -E "^clock |Latency|latency|skew|Skew|^ *[-0-9.]+ +[-0-9.]+" $$log | head -20; \
+	done; done
