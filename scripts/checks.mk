@@ -198,3 +198,11 @@ clock-report: $(FINAL_ODB)
 	  grep -q "^clock core_clk" $$log && grep -q "^clock ring_clk" $$log || { echo "clock report incomplete: $$log"; exit 1; }; \
 	  echo "== $$mode $$corner"; grep -E "^clock |Latency|latency|skew|Skew|^ *[-0-9.]+ +[-0-9.]+" $$log | head -20; \
 	done; done
+
+# ----------------------------------------------------------------------------
+# Supply feed points for the sign-off drop analysis
+# ----------------------------------------------------------------------------
+.PHONY: power-sources
+
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml

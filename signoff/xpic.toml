@@ -2,7 +2,7 @@
 # xpic.toml   Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/xpic.limits.toml"
+include = ["signoff/xpic.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
