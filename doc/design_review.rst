@@ -76,8 +76,7 @@ the fix, the test or run that covers it, and its state in this revision.
      - ECO bench (errors at 0 and 45 degrees), ECO trial on a copy of the
        routed base.
      - open: placement trial added 313 cells, moved none, and left every
-       ungated leaf at a fanout of 8 or less (Sargodha-XPIC Late-Change
-       Placement Trial); ECO bench, routing and sign-off not run
+       ungated leaf at a fanout of 8 or less (Late Change, Placement Trial); ECO bench, routing and sign-off not run
    * - R6
      - Deskew and regressor reads returned unwritten SRAM words (X) after
        reset, which reached the loop integrator and NCO for good.
