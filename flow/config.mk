@@ -58,7 +58,9 @@ export MAX_ROUTING_LAYER   = Metal5
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(XPIC_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPIC_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(XPIC_ROOT)/flow/read_registers.tcl
 export POST_DETAIL_PLACE_TCL         = $(XPIC_ROOT)/flow/place_repair.tcl
 
 export GPL_TIMING_DRIVEN      = 1
@@ -66,6 +68,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Nets that leave the reference channel and return around an SRAM came out
+# of extraction over their limits after repair had passed them (340 fF
+# against 300 fF, and a 2.98 ns edge against 2.51 ns). Repair therefore
+# keeps a fifth of each limit in hand.
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -18,8 +18,15 @@ proc loads_of {net} {
     lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }
 }
 
+# The builder may start a tree with a pair of inverters.
 proc is_tree_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc tree_output {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+    $output getNet
 }
 
 # Buffer stages between a net and the registers under it. A register's own
@@ -30,23 +37,27 @@ proc height {net} {
     foreach iterm [loads_of $net] {
         set inst [$iterm getInst]
         if {[is_tree_buffer $inst]} {
-            set stages [expr {max($stages, [height [[$inst findITerm X] getNet]] + 1)}]
+            set stages [expr {max($stages, [height [tree_output $inst]] + 1)}]
         }
     }
     set ::tree_height($net) $stages
     return $stages
 }
 
-# The nets of core_clk reached through buffers alone, so that no candidate
-# lies behind a clock gate.
+# The nets of core_clk reached through buffers and inverters alone, so
+# that no candidate lies behind a clock gate. Only nets of the clock's own
+# polarity are kept.
 set ::tree_nets {}
-set queue [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+set queue [list [list [[[ord::get_db_block] findBTerm core_clk] getNet] 0]]
 while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend ::tree_nets $net
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {!$inverted} { lappend ::tree_nets $net }
     foreach iterm [loads_of $net] {
-        if {[is_tree_buffer [$iterm getInst]]} {
-            lappend queue [[[$iterm getInst] findITerm X] getNet]
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+            set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+            lappend queue [list [tree_output $inst] [expr {$inverted ^ $flip}]]
         }
     }
 }
@@ -62,7 +73,7 @@ while {[llength $queue]} {
 # up to 0.46 ns at the typical corner over the long wire. Only nets with
 # fewer than 8 loads qualify, to keep the fanout limit.
 set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
-set pin_space   42.0
+set ::pin_space 42.0
 set mouth_space 12.0
 
 proc has_row {x y} {
@@ -75,6 +86,16 @@ proc has_row {x y} {
         }
     }
     return 0
+}
+
+# The first row in front of a pin, 42 um out or one row further, since the
+# edge of the keep-out can fall inside a row. Empty where there is none.
+proc front_y {x y toward} {
+    foreach space [list $::pin_space [expr {$::pin_space + 3.78}]] {
+        set candidate [expr {$y + $toward * $space}]
+        if {[has_row $x $candidate]} { return $candidate }
+    }
+    return ""
 }
 
 proc nearest_net {pin stages} {
@@ -100,22 +121,27 @@ proc nearest_net {pin stages} {
 puts "SRAM clock buffers (instance, tree net, distance)"
 foreach pin $::sram_clock_pins {
     set sram [$pin getInst]
+    # Where every net two stages up is full, the pin takes one a stage
+    # earlier, which clocks it some 0.1 ns sooner.
     lassign [nearest_net $pin 2] net distance
+    if {$net eq "NULL"} {
+        lassign [nearest_net $pin 3] net distance
+    }
     if {$net eq "NULL"} {
         error "no tree net left for [$sram getName]/A_CLK"
     }
     $pin connect $net
 
-    # The rows stop 40 um short of the pin edge. The channel of the
-    # reference stack has no rows at all, so its buffers stand at the
-    # channel's east mouth.
+    # The rows stop 40 um short of the pin edge. A buffer with no row in
+    # front of its pin stands at the channel's east mouth.
     lassign [$pin getAvgXY] found x y
     set box    [$sram getBBox]
     set x      [expr {double($x) / $dbu}]
     set y      [expr {double($y) / $dbu}]
     set toward [expr {$y - [$box yMin] / double($dbu) < [$box yMax] / double($dbu) - $y ? -1 : 1}]
-    if {[has_row $x [expr {$y + $toward * $pin_space}]]} {
-        set y [expr {$y + $toward * $pin_space}]
+    set front [front_y $x $y $toward]
+    if {$front ne ""} {
+        set y $front
     } else {
         set x [expr {[$box xMax] / double($dbu) + $mouth_space}]
         set y [expr {$y + $toward * $mouth_space}]

@@ -3,7 +3,8 @@
 # ============================================================================
 # The SRAM pins lie along the bottom edge of the LEF view. The north row is
 # R0 and the south row MX, so that both face the middle band. The two
-# reference SRAMs share one channel at the west end of the band.
+# reference SRAMs share one channel at the west end of the band, tall
+# enough for rows of read registers between the pin keep-outs.
 
 # Hooks run inside a procedure, so what the procedures below share is
 # global.
@@ -19,7 +20,7 @@ set centre_y     [expr {($core_y0 + $core_y1) / 2}]
 set ::site_width 0.48
 set row_height   3.78
 set centre_gap   200.0
-set ref_channel  80.0
+set ref_channel  120.0
 
 proc snap {value origin pitch} {
     expr {$origin + round(($value - $origin) / $pitch) * $pitch}
@@ -55,23 +56,28 @@ proc put_macro {inst x y orientation} {
 set wide      RM_IHPSG13_1P_256x48_c2_bm_bist
 set wide_w    [ord::dbu_to_microns [[[ord::get_db] findMaster $wide] getWidth]]
 set wide_h    [ord::dbu_to_microns [[[ord::get_db] findMaster $wide] getHeight]]
-set west_x    [expr {$centre_x - $centre_gap / 2 - 2 * $wide_w}]
-set east_x    [expr {$centre_x + $centre_gap / 2}]
+
+# The SRAM is 1242.67 sites wide. At the nearest whole site the pair would
+# stand 0.16 um apart, which leaves spacing markers along the shared edge,
+# so the odd SRAM stands one site further east.
+set pair_pitch [expr {(ceil($wide_w / $::site_width) + 1) * $::site_width}]
+set west_x     [expr {$centre_x - $centre_gap / 2 - $pair_pitch - $wide_w}]
+set east_x     [expr {$centre_x + $centre_gap / 2}]
 if {$west_x < $::core_x0} {
-    error "the SRAM rows need [expr {4 * $wide_w + $centre_gap}] um, the core is [expr {$core_x1 - $::core_x0}] um wide"
+    error "the SRAM rows need [expr {2 * ($pair_pitch + $wide_w) + $centre_gap}] um, the core is [expr {$core_x1 - $::core_x0}] um wide"
 }
 
 puts "Macro placement (instance, orientation, box)"
 set north_y [expr {$core_y1 - $wide_h}]
 put_macro [find_macro $wide u_deskew_x.u_sram_even] $west_x                      $north_y R0
-put_macro [find_macro $wide u_deskew_x.u_sram_odd]  [expr {$west_x + $wide_w}]  $north_y R0
+put_macro [find_macro $wide u_deskew_x.u_sram_odd]  [expr {$west_x + $pair_pitch}]  $north_y R0
 put_macro [find_macro $wide u_deskew_y.u_sram_even] $east_x                      $north_y R0
-put_macro [find_macro $wide u_deskew_y.u_sram_odd]  [expr {$east_x + $wide_w}]  $north_y R0
+put_macro [find_macro $wide u_deskew_y.u_sram_odd]  [expr {$east_x + $pair_pitch}]  $north_y R0
 
 put_macro [find_macro $wide u_history.u_sram_x_even] $west_x                     $core_y0 MX
-put_macro [find_macro $wide u_history.u_sram_x_odd]  [expr {$west_x + $wide_w}] $core_y0 MX
+put_macro [find_macro $wide u_history.u_sram_x_odd]  [expr {$west_x + $pair_pitch}] $core_y0 MX
 put_macro [find_macro $wide u_history.u_sram_y_even] $east_x                     $core_y0 MX
-put_macro [find_macro $wide u_history.u_sram_y_odd]  [expr {$east_x + $wide_w}] $core_y0 MX
+put_macro [find_macro $wide u_history.u_sram_y_odd]  [expr {$east_x + $pair_pitch}] $core_y0 MX
 
 # ----------------------------------------------------------------------------
 # Reference stack

@@ -22,9 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails reach TopMetal1 through via stacks. Metal5 stripes over the
 # cell rows blocked the stacks of the rails beneath and left them without
 # a connection, so Metal5 carries supply only over the SRAMs.
+#
+# Each stack has five cuts a level at 20 ohm a cut, about 18 ohm from rail
+# to stripe, and the stacks set the drop. At a 75.6 um pitch the grid
+# dropped 6 to 7%, so the stripes stand at half that pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 75.6  -offset 13.6  -spacing 4.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 37.8  -offset 13.6  -spacing 4.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------

@@ -159,3 +159,23 @@ foreach order $chains {
     incr index
 }
 close $record
+
+# ----------------------------------------------------------------------------
+# Chain positions of the coefficient write
+# ----------------------------------------------------------------------------
+# The late change adds flops to this module, so their neighbours in the
+# chains are recorded.
+set record [open $::env(RESULTS_DIR)/coeff_write_chain.txt w]
+puts $record [format "%-6s %-9s %-8s %s" chain position of flop]
+set index 0
+foreach order $chains {
+    set position 0
+    foreach inst $order {
+        if {[string match u_update.u_coeff_write.* [$inst getName]]} {
+            puts $record [format "%-6d %-9d %-8d %s" $index $position [llength $order] [$inst getName]]
+        }
+        incr position
+    }
+    incr index
+}
+close $record

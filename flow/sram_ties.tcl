@@ -66,8 +66,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # New tie cells
 # ----------------------------------------------------------------------------
-# As for the SRAM clock buffers, the rows stop 40 um short of the pin edge,
-# and the reference channel has none, so its ties stand at its east mouth.
+# As for the SRAM clock buffers, the rows stop 40 um short of the pin edge.
+# A tie with no row in front of its pins stands at the channel's east mouth.
 set ties 0
 dict for {key pins} $groups {
     lassign $key sram value
@@ -80,8 +80,9 @@ dict for {key pins} $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap pin $run {lindex $pin 0}]] / double([llength $run]) / $dbu}]
         set y [expr {[lindex $run 0 1] / double($dbu)}]
         set toward [expr {$y - [$box yMin] / double($dbu) < [$box yMax] / double($dbu) - $y ? -1 : 1}]
-        if {[has_row $x [expr {$y + $toward * $pin_space}]]} {
-            set y [expr {$y + $toward * $pin_space}]
+        set front [front_y $x $y $toward]
+        if {$front ne ""} {
+            set y $front
         } else {
             set x [expr {[$box xMax] / double($dbu) + $mouth_space}]
             set y [expr {$y + $toward * $mouth_space}]
