@@ -11,7 +11,8 @@ Sargodha-XPIC Layout Fixes at LANES 2
 
 The LANES = 2 netlist was taken from the floorplan to GDS with
 ``make gds routed_image images`` in ``build/xpic``, from commit ``ca77eca``
-with the flow files of this record not yet committed. The layout was
+with the flow files of this record, which were committed afterwards as
+``93f8df4``. The layout was
 built nine times while the changes below were found, and every figure of
 this record comes from the last build, whose results lie in
 ``build/xpic/flow/results/ihp-sg13g2/xpic/base``. The log lines quoted here

@@ -75,3 +75,13 @@ A dash marks a figure that the run did not reach.
      - 16 router markers
      - 1,360,735
      - reference SRAM outputs and IR drop open
+   * - Layout fixes, LANES 2 (layout_fixes_lanes2.rst)
+     - flow of 93f8df4
+     - GDS
+     - +0.139 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0 after repair; 15 tracks in a plain global route of the north gap
+     - 0 router markers; kit deck not run
+     - 1,356,090
+     - grid pitch, SRAM read registers, late-change area
