@@ -15,38 +15,55 @@ over LANES = 2 complex multiply-accumulate lanes.
 3,195.36 x 816.48 um, core 3,175.20 x 793.80 um at 52% starting
 utilization); see the block specification, section 13.4.
 
-**Status: not signed off.** The layout reaches GDS and most sign-off
-checks pass; the open items are listed below and in `signoff/pending`.
+**Status: not signed off.** On the routed layout of commit 93f8df4 the
+whole sign-off, DRC and the checks that the base revision has no use for
+aside, gives SIGNOFF PARTIAL: 25 checks pass, and the throughput goal is
+open. DRC was not judged on this layout. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
+The sign-off figures are those of `signoff run signoff/xpic.toml` on the
+layout of commit 93f8df4 (Sargodha-XPIC Layout Fixes at LANES 2).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock, core | 140 MHz (7.142 ns) at slow, 5% OCV | setup and hold met in func and shift, slow and fast | sign-off timing on the routed layout |
-| Throughput | 8 cycles a symbol (locked, LANES = 3) | 12.000 cycles at LANES = 2 (open, see below) | bench workload |
-| Size | about 31,000 cells | 42,424 cells at LANES = 2 (trial synthesis) | runs/synthesis_lanes.rst |
-| Outline | 4:1 at 52% starting utilization | core 3,175.20 x 793.80 um, 51.90% | floorplan derivation |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.139 ns (func), +19.5 ns (shift) | sign-off slack |
+| Hold at slow and fast | slack at least 0 | +0.037 ns at fast, +0.179 ns at slow | sign-off slack |
+| Throughput | 8 cycles a symbol (locked, LANES = 3) | 12.000 cycles at LANES = 2 (open) | bench workload |
+| Size | about 31,000 cells | 42,823 synthesized cells at LANES = 2 | sign-off size, trial synthesis |
+| Outline | 4:1 at 52% starting utilization | core 3,175.20 x 793.80 um, 51.90% at first placement | own floorplan check |
 | Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | own floorplan check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | own routing-layer check |
-| Channel overflow | none in the macro channels | 0 tracks in every channel | own channel check |
-| Hold buffers | under 10% of cell area | 0.92% | own hold-buffer check |
+| Static IR drop | 3% per rail | 0.06% (VDD and VSS, fed at the assumed TopMetal2 crossings) | sign-off ir |
+| Channel overflow | none in the macro channels | none after repair and routing; 15 tracks in the north gap in a plain global route (open) | own channel check |
+| Hold buffers | under 10% of cell area | 0.66% | own hold-buffer check |
+| Port registers | near their pins | 69 over 250 um (open) | own port-register check |
+| Clock-pin slew at typical | at most 150 ps | 95.9 ps | sign-off clocks |
+| Power | (none) | 36.7 mW on the workload | sign-off power |
 | RTL testbench | bit-exact against the model | 10 runs pass | sign-off bench |
+| Netlist simulation | bench on synthesized and final netlists | pass from random starts and all ones | sign-off gatesim |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| Equivalence | routed netlist equals RTL | proved (283 of 15,608 points by random cycles) | sign-off equiv, rtl |
-| Crossings | every crossing listed with its scheme | pass | sign-off crossings |
+| Equivalence | final netlist equals the RTL | proved (283 of 15,608 points by random cycles) | sign-off equiv, rtl |
+| Crossings | each with its scheme | pass | sign-off crossings |
+| DRC, LVS | clean | LVS clean; DRC not judged on this layout (open) | sign-off lvs |
 
 ## Open items
 
 - The locked throughput goal of 8 cycles a symbol belongs to LANES = 3.
   Trial synthesis set LANES = 2 by the sizing rule, so the goal misstates
-  the requirement for the chosen lane count (`signoff/pending`).
-- The cell count (42,424) is well over the estimate of 31,000 at every
-  lane count.
-- See `signoff/pending` for every sign-off item that is still open, with
-  its figure and cause.
+  the requirement for the chosen lane count.
+- DRC was not judged on the final layout: the kit deck's extra rules ran
+  over two hours on one core. On an earlier layout all its markers lay in
+  a gap between paired SRAMs that has since been widened.
+- Port registers of the ring forward path lie across the die from the ring
+  inputs, and a plain global route overflows the north centre gap.
+- The cell count is well over the estimate of 31,000 at every lane count.
+- A single upset in the output credit count can stop the block until a
+  core reset (review finding S4); no protection is built.
+- The late change exists as a patch and a placement trial only.
 
 ## Building
 
@@ -62,6 +79,9 @@ described in `tools/README.rst`.
 | `make place` | synthesis, floorplan and timing-driven placement in `build/xpic` |
 | `make gds` | clock trees, routing, fill and GDS |
 | `make targets` | the own target checks on the final layout |
+| `make clock-report` | clock latency and skew for each clock, mode and corner |
+| `make netlist-skew` | four-state maximum-skew run on the routed netlist |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `signoff run signoff/xpic.toml` | the whole sign-off |
 
 `build/` may be a link to a folder outside the checkout.
@@ -73,6 +93,8 @@ described in `tools/README.rst`.
 | `doc/specification.rst` | the block specification: schedule, formats, units, resets, floorplan |
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | review findings and the test or run for each |
+| `doc/integration.rst` | integration notes: supplies, clocks, hand-off views |
+| `eco/README.rst` | the late change as a patch |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
 | `model/README.rst` | reference model and test cases |
