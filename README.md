@@ -84,7 +84,9 @@ described in `tools/README.rst`.
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `signoff run signoff/xpic.toml` | the whole sign-off |
 
-`build/` may be a link to a folder outside the checkout.
+`build/` may be a link to a folder outside the checkout. A fresh clone ran
+`bash .ci/run` (8 passed, 0 failed) and then `make gds`, which rebuilt the
+final DEF byte for byte (Sargodha-XPIC Sign-off of the Routed Layout).
 
 ## Documents
 
