@@ -91,8 +91,34 @@ SRAMs, which this layout widens to 0.64 um, with no router marker left.
 4. Rebuild
 ==========
 
-From a fresh clone of the commit that adds this record, ``bash .ci/run``
+From a fresh clone of commit 5ed9651, ``bash .ci/run``
 passed its 8 steps, and ``make gds`` then rebuilt the layout. Its
 6_final.def was equal byte for byte to the one judged here. The main
 figures of this layout are kept in runs/signoff.csv (written by a sign-off
 run with --record on size, placement, slack, clocks, power and ir).
+
+5. Own Clock and Scan Checks
+============================
+
+``make clock-report`` timed every clock sink, SRAM clock pins included,
+in one session for each mode and corner, with the flow's final SPEF for
+every corner. Its figures in mode func are given in the following table.
+The SRAM clock pins are taken early on purpose, so they set the low end of
+the core_clk latency and most of its spread. Mode shift gives the same
+latencies.
+
+==========  ===============  ===========================  ==================
+Clock       Corner           Latency, low to high (ns)    Spread (ns)
+==========  ===============  ===========================  ==================
+core_clk    slow             0.977 to 1.439               0.463
+core_clk    typical          0.637 to 0.925               0.287
+core_clk    fast             0.443 to 0.633               0.190
+ring_clk    slow             0.880 to 1.019               0.139
+ring_clk    typical          0.588 to 0.691               0.103
+ring_clk    fast             0.422 to 0.508               0.086
+==========  ===============  ===========================  ==================
+
+``make scan-flush FLUSH_ODB=.../6_final.odb`` shifted 64 bits through each
+of the nine chains of the routed netlist (548 or 549 flops on core_clk,
+110 on ring_clk) and read them back in order, and ``make netlist-skew``
+passed the maximum-skew run in four states on the routed netlist.
