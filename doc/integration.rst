@@ -25,8 +25,8 @@ one strap of each net every 200 um, VDD and VSS alternating (VDD straps at
 y = 50, 250, 450 and 650 um, VSS straps 100 um above them), and to join each
 strap to every TopMetal1 stripe of its net that it crosses. The sign-off
 drop analysis feeds the grid at exactly these crossings
-(signoff/power_sources.toml, written by scripts/power_sources.py from the
-routed layout). A chip with fewer or narrower straps must repeat the
+(the feed points are generated from the routed layout by the project's
+power-sources script). A chip with fewer or narrower straps must repeat the
 analysis.
 
 3. Clocks and Resets
@@ -41,7 +41,8 @@ reset is low.
 4. Timing
 =========
 
-The port budgets are those of the constraints (constraints/README.rst),
+The port budgets are those of the constraints (Sargodha-XPIC Timing
+Constraints),
 counted from the mean clock arrival at the block's registers. The Liberty
 views of the hand-off include the block's own clock insertion delay. The
 test ports scan_en, test_mode, scan_in and scan_out are timed in mode func

@@ -6,7 +6,8 @@
 Sargodha-XPIC Run Table
 =======================
 
-Each run that decided something has a record in this folder. The main
+Each run that decided something has a record in this folder, named by
+its title below. The main
 figures of each are given in the following table. Timing is at the slow
 corner (setup) and at the fast corner (hold) unless a note says otherwise.
 A dash marks a figure that the run did not reach.
@@ -25,7 +26,7 @@ A dash marks a figure that the run did not reach.
      - DRC
      - Area (um2)
      - Decided
-   * - Trial synthesis, LANES 2, 3, 4 (synthesis_lanes.rst)
+   * - Trial Synthesis by Lane Count
      - 090b52c
      - synthesis
      - -1.78 (constraint fault)
@@ -35,7 +36,7 @@ A dash marks a figure that the run did not reach.
      - -
      - 1,240,860 at LANES 2
      - LANES = 2
-   * - Placement, LANES 3 (place_lanes3.rst)
+   * - Placement at LANES 3
      - 090b52c
      - placement
      - -4.148, +0.509 without the faulty lines
@@ -45,7 +46,7 @@ A dash marks a figure that the run did not reach.
      - -
      - 1,419,122
      - flow constraints fixed in ba9a268
-   * - Placement, LANES 2 (make place)
+   * - Placement at LANES 2 (no record of its own)
      - 0ff030d
      - placement
      - +0.49
@@ -55,7 +56,7 @@ A dash marks a figure that the run did not reach.
      - -
      - -
      - placed setup within 5% of the period
-   * - Routing, LANES 2, run A (route_lanes2.rst)
+   * - Clock Trees, Routing and GDS at LANES 2, run A
      - a6bcda0 with uncommitted flow
      - GDS
      - +0.196
@@ -65,7 +66,7 @@ A dash marks a figure that the run did not reach.
      - 16 router markers
      - 1,357,503
      - SRAM tie cells needed
-   * - Routing, LANES 2, run B (route_lanes2.rst)
+   * - Clock Trees, Routing and GDS at LANES 2, run B
      - flow of 991aff4
      - GDS
      - +0.268
@@ -75,7 +76,7 @@ A dash marks a figure that the run did not reach.
      - 16 router markers
      - 1,360,735
      - reference SRAM outputs and IR drop open
-   * - Layout fixes, LANES 2 (layout_fixes_lanes2.rst)
+   * - Layout Fixes at LANES 2
      - flow of 93f8df4
      - GDS
      - +0.139 (sign-off)
@@ -85,3 +86,13 @@ A dash marks a figure that the run did not reach.
      - 0 router markers; kit deck not run
      - 1,356,090
      - grid pitch, SRAM read registers, late-change area
+   * - Sign-off of the Routed Layout
+     - flow of 93f8df4
+     - sign-off
+     - +0.139
+     - 0
+     - +0.037
+     - 0 (routed)
+     - LVS clean; DRC not run
+     - 690,314 cells, 665,776 SRAMs
+     - goal open, DRC open
