@@ -70,7 +70,7 @@ Flits are sampled on ring_clk when ring_in_valid is high. ring_out_valid
 and ring_out_data are registered. The packet format and the request and
 response rules are those of section 11 of the block specification
 (Sargodha-XPIC Cross-Polar Interference Canceller). A forwarded flit leaves
-one ring_clk cycle after it arrived. ring_out_valid is low while the ring is
+two ring_clk cycles after it arrived. ring_out_valid is low while the ring is
 in reset.
 
 3. Resets

@@ -481,11 +481,13 @@ carries two data flits for a reference word (address below 0x200) and one
 for a register; a read response carries the same; a read request and a write
 response carry none. The node's address is NODE_ID = 1. The node takes every
 request whose node field is NODE_ID and forwards every other packet whole,
-one ring cycle later. Every request that the node takes gets exactly one
-response. The ring master sends no further packet to any node until the
-response to its last request has arrived, so a forwarded flit and a response
-never meet. A request that arrives while the node is still busy is dropped
-without a response.
+two ring cycles later, because every flit is registered at the ring inputs
+on the west edge and again in the ring output register at the east edge.
+Every request that the node takes gets exactly one response. The ring
+master sends no further packet to any node until the response to its last
+request has arrived, so a forwarded flit and a response never meet. A
+request that arrives while the node is still busy is dropped without a
+response.
 
 11.2 Crossing
 -------------

@@ -66,6 +66,25 @@ module xpic_ring_node (
     end
 
     // ------------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------------
+
+    // Placed at the west pins, so that the forward path to the east output
+    // register starts from a flop and not from the input port
+    logic        flit_valid;
+    logic [15:0] flit_data;
+
+    always_ff @(posedge clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            flit_valid <= 1'b0;
+            flit_data  <= 16'd0;
+        end else begin
+            flit_valid <= ring_in_valid;
+            flit_data  <= ring_in_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Packet parsing
     // ------------------------------------------------------------------------
 
@@ -87,28 +106,28 @@ module xpic_ring_node (
     logic        last_data;
     logic        forward_flit;
 
-    assign header_flit     = ring_in_valid & (flits_left_q == 2'd0);
-    assign header_node     = ring_in_data[15:13];
-    assign header_write    = ring_in_data[12];
-    assign header_response = ring_in_data[11];
-    assign header_address  = ring_in_data[9:0];
+    assign header_flit     = flit_valid & (flits_left_q == 2'd0);
+    assign header_node     = flit_data[15:13];
+    assign header_write    = flit_data[12];
+    assign header_response = flit_data[11];
+    assign header_address  = flit_data[9:0];
     assign header_length   = (header_write ^ header_response) ? (header_address[9] ? 2'd1 : 2'd2) : 2'd0;
     assign header_ours     = (header_node == NODE_ID) & ~header_response;
 
     assign handshake_idle = ~ring_request & ~ack_sync;
     assign node_free      = (state_q == NODE_IDLE) & handshake_idle;
     assign take_header    = header_flit & header_ours & node_free;
-    assign receive_data   = ring_in_valid & (flits_left_q != 2'd0) & (mode_q == MODE_TAKE);
+    assign receive_data   = flit_valid & (flits_left_q != 2'd0) & (mode_q == MODE_TAKE);
     assign take_data      = receive_data & handshake_idle;
     assign last_data      = receive_data & (flits_left_q == 2'd1);
 
-    assign forward_flit = ring_in_valid & (header_flit ? ~header_ours : (mode_q == MODE_FORWARD));
+    assign forward_flit = flit_valid & (header_flit ? ~header_ours : (mode_q == MODE_FORWARD));
 
     always_ff @(posedge clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             mode_q       <= MODE_FORWARD;
             flits_left_q <= 2'd0;
-        end else if (ring_in_valid) begin
+        end else if (flit_valid) begin
             if (header_flit) begin
                 flits_left_q <= header_length;
                 if (!header_ours) begin
@@ -135,9 +154,9 @@ module xpic_ring_node (
         end
         if (take_data) begin
             if (flits_left_q == 2'd2 || held_address[9]) begin
-                held_wdata <= {16'd0, ring_in_data};
+                held_wdata <= {16'd0, flit_data};
             end else begin
-                held_wdata[31:16] <= ring_in_data;
+                held_wdata[31:16] <= flit_data;
             end
         end
     end
@@ -238,7 +257,7 @@ module xpic_ring_node (
             ring_out_data  <= 16'd0;
         end else begin
             ring_out_valid <= responding | forward_flit;
-            ring_out_data  <= responding ? response_word : ring_in_data;
+            ring_out_data  <= responding ? response_word : flit_data;
         end
     end
 

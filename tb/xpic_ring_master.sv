@@ -13,7 +13,8 @@ module xpic_ring_master (
   input  logic [15:0] ring_out_data
 );
 
-  localparam logic [2:0] NODE_ID = 3'd1;
+  localparam logic [2:0] NODE_ID        = 3'd1;
+  localparam int         FORWARD_CYCLES = 2;
 
   // ------------------------------------------------------------------------
   // Ring cycle count and output flit queue
@@ -190,7 +191,7 @@ module xpic_ring_master (
   // Forwarding
   // ------------------------------------------------------------------------
 
-  // A packet for another node must leave whole, one ring cycle after each
+  // A packet for another node must leave whole, two ring cycles after each
   // of its flits arrived, and draw no response.
   task automatic forward_check(input logic [2:0] node, input bit write, input logic [9:0] address,
                                input logic [15:0] data);
@@ -200,17 +201,20 @@ module xpic_ring_master (
     packet = new[write ? 2 : 1];
     packet[0] = header(node, write, address);
     if (write) packet[1] = data;
-    flits.delete();
-    flit_cycles.delete();
+    if (flits.size() != 0) begin
+      xpic_tb_pkg::fail($sformatf("ring: %0d stray flits before a forwarded packet, first %h", flits.size(), flits[0]));
+      flits.delete();
+      flit_cycles.delete();
+    end
     send_packet(packet, complete);
     repeat (6) @(negedge ring_clk);
     if (flits.size() != packet.size()) begin
       xpic_tb_pkg::fail($sformatf("ring: %0d flits forwarded for node %0d, expected %0d", flits.size(), node, packet.size()));
     end else begin
       foreach (packet[i]) begin
-        if (flits[i] != packet[i] || flit_cycles[i] != sent_cycles[i] + 1) begin
+        if (flits[i] != packet[i] || flit_cycles[i] != sent_cycles[i] + FORWARD_CYCLES) begin
           xpic_tb_pkg::fail($sformatf("ring: forwarded flit %0d is %h in cycle %0d, expected %h in cycle %0d",
-                 i, flits[i], flit_cycles[i], packet[i], sent_cycles[i] + 1));
+                 i, flits[i], flit_cycles[i], packet[i], sent_cycles[i] + FORWARD_CYCLES));
         end
       end
     end
