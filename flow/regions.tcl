@@ -126,6 +126,74 @@ proc fence {name box insts} {
               $name [llength $insts] $area $room [expr {100 * $area / $room}] $x0 $y0 $x1 $y1]
 }
 
+# Logic that belongs with a fence's flops: every cell whose inputs all come
+# from these flops, from cells already taken or from the fence's ports, and
+# every cell that takes at least half its inputs straight from the flops (a
+# register file's read multiplexer). Left outside the fence, that logic
+# pulls every register output, and every enable loop, across its edge.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc local_logic {flops ports} {
+    set members {}
+    foreach flop $flops { dict set members $flop 1 }
+    set found {}
+    set work {}
+    foreach inst $flops {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend work [$iterm getNet] }
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $ports {
+            if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+                lappend work [$bterm getNet]
+            }
+        }
+    }
+
+    while {[llength $work]} {
+        set work [lassign $work net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[dict exists $members $cell] || [is_flop $cell] || [[$cell getMaster] isBlock]} continue
+            set inputs 0
+            set local 0
+            set from_flops 0
+            foreach input [$cell getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                incr inputs
+                set source [driver_of [$input getNet]]
+                if {$source eq ""} {
+                    set port 0
+                    foreach bterm [[$input getNet] getBTerms] {
+                        foreach pattern $ports {
+                            if {[string match $pattern [$bterm getName]]} { set port 1 }
+                        }
+                    }
+                    if {$port} { incr local }
+                } elseif {[dict exists $members $source]} {
+                    incr local
+                    if {[is_flop $source]} { incr from_flops }
+                }
+            }
+            if {$local == $inputs || ($from_flops >= 2 && 2 * $from_flops >= $inputs)} {
+                dict set members $cell 1
+                lappend found $cell
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc box_um {inst} {
     set box [$inst getBBox]
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}
@@ -182,14 +250,11 @@ foreach memory $memories {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# The ring output registers also take the forwarded ring input. They stand
-# at the east end with their pins, so those input paths cross the die.
+# The ring input registers take the west end of the channel, beside their
+# pins, and the reference read registers the rest of it.
 set ring_out [port_flops ring_out_*]
-set ring_in  {}
-foreach flop [port_flops ring_in_*] {
-    if {$flop ni $ring_out} { lappend ring_in $flop }
-}
-lappend channel_cells {*}$ring_in
+set ring_in  [port_flops ring_in_*]
+set ring_width 60.0
 set channel_box [row_box $core_x0 $channel_y0 $channel_x1 $channel_y1]
 
 # The macro step fills the channel between the reference halos with soft
@@ -201,7 +266,8 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-fence reference_channel $channel_box $channel_cells
+fence ring_in [lreplace $channel_box 2 2 [expr {$core_x0 + $ring_width}]] $ring_in
+fence reference_channel [lreplace $channel_box 0 0 [expr {$core_x0 + $ring_width}]] $channel_cells
 
 # West of the SRAM rows, a cell above or below the stack reaches the
 # channel only around an SRAM, a detour that placement does not see.
@@ -237,7 +303,11 @@ foreach memory $memories {
     if {$x1 <= $gap_centre} { set gap_x0 [expr {max($gap_x0, $x1 + $halo)}] }
     if {$x0 >= $gap_centre} { set gap_x1 [expr {min($gap_x1, $x0 - $halo)}] }
 }
-fence front_end [row_box $gap_x0 [expr {$core_y1 - 160}] $gap_x1 $core_y1] [port_flops fe_*]
+# The intake's whole register file and its enable and read logic go into
+# the north fence, which therefore reaches 20 um closer to each SRAM.
+set front_end [port_flops fe_*]
+fence front_end [row_box [expr {$gap_x0 - 20}] [expr {$core_y1 - 160}] [expr {$gap_x1 + 20}] $core_y1] \
+    [concat $front_end [local_logic $front_end fe_*]]
 fence decoder   [row_box $gap_x0 $core_y0 $gap_x1 [expr {$core_y0 + 44}]] [port_flops dec_*]
 
 # ----------------------------------------------------------------------------
