@@ -23,7 +23,7 @@ CHECK_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: equiv early floorplan-check setup-check targets scan-flush xcheck ci
+.PHONY: equiv early floorplan-check setup-check targets scan-flush xcheck ci signoff
 
 # ----------------------------------------------------------------------------
 # Constraints, macros and supplies of the placed database
@@ -144,11 +144,12 @@ xcheck:
 # as failed.
 CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-ci:
-	@passed=0; failed=0; placed=1; \
-	step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
+STEP = step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
 	  if "$$@"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "== $$name $$result in $$(( $$(date +%s) - start )) s"; }; \
+	  echo "== $$name $$result in $$(( $$(date +%s) - start )) s"; }
+
+ci:
+	@passed=0; failed=0; placed=1; $(STEP); \
 	step model python3 tests/test_model.py; \
 	step cases $(MAKE) --no-print-directory cases-check; \
 	step bench signoff run signoff/xpic.toml --only lock,design,bench,mutants,coverage -j 8; \
@@ -159,6 +160,24 @@ ci:
 	  if [ $$placed = 1 ]; then step $$target $(CI_MAKE) $$target; \
 	  else echo "== $$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The layout is built first, and every check then runs on it, so that one
+# miss hides no other. The scan flush runs on the routed netlist.
+signoff:
+	@passed=0; failed=0; built=1; $(STEP); \
+	step layout $(CI_MAKE) gds views; \
+	if [ $$result = FAILED ]; then built=0; fi; \
+	for target in targets scan-flush xcheck clock-report; do \
+	  if [ $$built = 1 ]; then step $$target $(CI_MAKE) $$target FLUSH_ODB=$(FINAL_ODB); \
+	  else echo "== $$target not run, the layout failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$built = 1 ]; then step sign-off signoff run signoff/xpic.toml -j 8; \
+	else echo "== sign-off not run, the layout failed"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
