@@ -57,10 +57,11 @@ set wide      RM_IHPSG13_1P_256x48_c2_bm_bist
 set wide_w    [ord::dbu_to_microns [[[ord::get_db] findMaster $wide] getWidth]]
 set wide_h    [ord::dbu_to_microns [[[ord::get_db] findMaster $wide] getHeight]]
 
-# The SRAM is 1242.67 sites wide. At the nearest whole site the pair would
-# stand 0.16 um apart, which leaves spacing markers along the shared edge,
-# so the odd SRAM stands one site further east.
-set pair_pitch [expr {(ceil($wide_w / $::site_width) + 1) * $::site_width}]
+# The SRAM is 1242.67 sites wide. The kit's well rules want 3.2 um of
+# p-well between the buried n-layers of two SRAMs, and a pair 0.64 um apart
+# broke them along the shared edge, so the odd SRAM stands seven sites
+# further east than the nearest whole site (3.52 um apart).
+set pair_pitch [expr {(ceil($wide_w / $::site_width) + 7) * $::site_width}]
 set west_x     [expr {$centre_x - $centre_gap / 2 - $pair_pitch - $wide_w}]
 set east_x     [expr {$centre_x + $centre_gap / 2}]
 if {$west_x < $::core_x0} {
