@@ -614,15 +614,26 @@ left to the chip.
 13.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 0ff030d, whose rtl/ folder is unchanged since
-(file hashes combine to 8d0d7049ed90). Synthesis of that RTL at LANES = 2
-with the committed flow constraints gives 42,823 standard cells (4,499
-registers) and 576,937 um2 of standard-cell area, besides the ten SRAMs.
+The RTL was frozen at commit 0ff030d (its rtl/ file hashes combine to
+8d0d7049ed90). Synthesis of that RTL at LANES = 2 with the committed flow
+constraints gives 42,823 standard cells (4,499 registers) and 576,937 um2
+of standard-cell area, besides the ten SRAMs.
 The freeze fixes the outline of section 13.2: a die of 3,195.36 x 816.48 um
 and a core of 3,175.20 x 793.80 um at (10.08, 11.34), 4:1, at 52% starting
 utilization (51.90% after rounding to whole rows and sites). After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
+
+The changes made since the freeze are listed in the following table.
+
+=======  ==========================================  ===========================
+Commit   Reason                                      Change
+=======  ==========================================  ===========================
+c9781ca  port register check of the routed layout:   ring inputs registered at
+         68 ring registers over 250 um from their    the west pins, so a flit is
+         pins, 20 of them 3.2 mm away                forwarded two ring cycles
+                                                     after it arrived (17 flops)
+=======  ==========================================  ===========================
 
 14. Late Change
 ===============
