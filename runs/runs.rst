@@ -96,3 +96,23 @@ A dash marks a figure that the run did not reach.
      - LVS clean; DRC not run
      - 690,314 cells, 665,776 SRAMs
      - goal open, DRC open
+   * - Whole Sign-off of the Base, run A
+     - flow of 93f8df4
+     - sign-off
+     - +0.139
+     - 0
+     - +0.037
+     - 16 tracks (plain global route of the north gap)
+     - 40 well markers in the SRAM pair gaps
+     - 690,314 cells, 665,776 SRAMs
+     - SRAM pairs 3.52 um apart, ring input register, intake fence
+   * - Whole Sign-off of the Base, run B
+     - flow of a59b3c1
+     - sign-off
+     - +0.424
+     - 0
+     - +0.021
+     - 0
+     - 0 (main rules)
+     - 698,232 cells, 665,776 SRAMs
+     - SIGNOFF OPEN, only the throughput goal open

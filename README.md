@@ -13,56 +13,64 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 **RTL freeze:** commit 0ff030d (42,823 standard cells, 576,937 um2, die
 3,195.36 x 816.48 um, core 3,175.20 x 793.80 um at 52% starting
-utilization); see the block specification, section 13.4.
+utilization), with one change since, the ring input register of commit
+c9781ca; see the block specification, section 13.4.
 
-**Status: not signed off.** On the routed layout of commit 93f8df4 the
-whole sign-off, DRC and the checks that the base revision has no use for
-aside, gives SIGNOFF PARTIAL: 25 checks pass, and the throughput goal is
-open. DRC was not judged on this layout. The open items are listed below
-and in `signoff/pending`.
+**Status: not signed off.** The whole sign-off of the routed layout of
+commit a59b3c1, in modes func and shift at the slow, typical and fast
+corners, gives SIGNOFF OPEN: 28 checks pass, and the locked throughput goal
+is the one open item. The kit's extra design rules are not part of that
+run (see below). The design is flat, so there is no hierarchy to time
+flat.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The sign-off figures are those of `signoff run signoff/xpic.toml` on the
-layout of commit 93f8df4 (Sargodha-XPIC Layout Fixes at LANES 2).
+The sign-off figures are those of run B of Sargodha-XPIC Whole Sign-off of
+the Base, `signoff run signoff/xpic.toml` on the layout of commit a59b3c1,
+and the own checks are those of `make targets` on the same layout.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.139 ns (func), +19.5 ns (shift) | sign-off slack |
-| Hold at slow and fast | slack at least 0 | +0.037 ns at fast, +0.179 ns at slow | sign-off slack |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.424 ns (func), +19.5 ns (shift) | sign-off slack |
+| Hold at slow and fast | slack at least 0 | +0.021 ns at fast, +0.183 ns at slow | sign-off slack |
 | Throughput | 8 cycles a symbol (locked, LANES = 3) | 12.000 cycles at LANES = 2 (open) | bench workload |
-| Size | about 31,000 cells | 42,823 synthesized cells at LANES = 2 | sign-off size, trial synthesis |
+| Size | about 31,000 cells | 42,756 synthesized cells at LANES = 2 | sign-off size, trial synthesis |
 | Outline | 4:1 at 52% starting utilization | core 3,175.20 x 793.80 um, 51.90% at first placement | own floorplan check |
 | Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | own floorplan check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | own routing-layer check |
-| Static IR drop | 3% per rail | 0.06% (VDD and VSS, fed at the assumed TopMetal2 crossings) | sign-off ir |
-| Channel overflow | none in the macro channels | none after repair and routing; 15 tracks in the north gap in a plain global route (open) | own channel check |
-| Hold buffers | under 10% of cell area | 0.66% | own hold-buffer check |
-| Port registers | near their pins | 69 over 250 um (open) | own port-register check |
-| Clock-pin slew at typical | at most 150 ps | 95.9 ps | sign-off clocks |
-| Power | (none) | 36.7 mW on the workload | sign-off power |
+| Static IR drop | 3% per rail | 0.05% (VDD and VSS, fed at the assumed TopMetal2 crossings) | sign-off ir |
+| Channel overflow | none in the macro channels | none, in a global route of the clock-tree database and after the flow's repair | own channel check |
+| Hold buffers | under 10% of cell area | 0.69% | own hold-buffer check |
+| Port registers | within 250 um of their pins | 1 over (u_sched.slot_tick[0], 781 um, open) | own port-register check |
+| Clock-pin slew at typical | at most 150 ps | 87.4 ps | sign-off clocks |
+| Power | (none) | 37.0 mW on the workload | sign-off power |
 | RTL testbench | bit-exact against the model | 10 runs pass | sign-off bench |
 | Netlist simulation | bench on synthesized and final netlists | pass from random starts and all ones | sign-off gatesim |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| Equivalence | final netlist equals the RTL | proved (283 of 15,608 points by random cycles) | sign-off equiv, rtl |
+| Equivalence | final netlist equals the RTL | proved (283 of 15,659 points by random cycles) | sign-off equiv, rtl |
 | Crossings | each with its scheme | pass | sign-off crossings |
-| DRC, LVS | clean | LVS clean; DRC not judged on this layout (open) | sign-off lvs |
+| DRC, LVS | clean | clean (DRC main rules; extra rules not run on this layout) | sign-off drc, lvs |
+| Scan | nine chains shift a flush pattern | pass on the routed netlist | own scan flush |
 
 ## Open items
 
 - The locked throughput goal of 8 cycles a symbol belongs to LANES = 3.
   Trial synthesis set LANES = 2 by the sizing rule, so the goal misstates
   the requirement for the chosen lane count.
-- DRC was not judged on the final layout: the kit deck's extra rules ran
-  over two hours on one core. On an earlier layout all its markers lay in
-  a gap between paired SRAMs that has since been widened.
-- Port registers of the ring forward path lie across the die from the ring
-  inputs, and a plain global route overflows the north centre gap.
+- The kit's extra design rules, which a release of a block over 10,000
+  cells leaves out, were not judged on the final layout. On one core they
+  run for hours, and they run on their own with
+  `signoff/xpic_extra_rules.toml`. The density rules were not checked,
+  since the block has no metal fill of its own.
+- One port register, u_sched.slot_tick[0], lies 781 um from fe_valid. The
+  slot start takes fe_valid (north edge) and dec_ready (south edge) in the
+  same cycle, so no placement brings it within 250 um of both.
+- Hold at the fast corner passes by 21 ps only.
 - The cell count is well over the estimate of 31,000 at every lane count.
 - A single upset in the output credit count can stop the block until a
-  core reset (review finding S4); no protection is built.
+  core reset (review finding S4). No protection is built.
 - The late change exists as a patch and a placement trial only.
 
 ## Building
@@ -79,6 +87,7 @@ described in `tools/README.rst`.
 | `make place` | synthesis, floorplan and timing-driven placement in `build/xpic` |
 | `make gds` | clock trees, routing, fill and GDS |
 | `make targets` | the own target checks on the final layout |
+| `make signoff` | the layout, the own target checks, scan flush, four-state check, clock report and the whole sign-off |
 | `make clock-report` | clock latency and skew for each clock, mode and corner |
 | `make netlist-skew` | four-state maximum-skew run on the routed netlist |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
