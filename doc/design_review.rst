@@ -145,10 +145,15 @@ the fix, the test or run that covers it, and its state in this revision.
        slot start until a core reset, and other state that traffic never
        refreshes has the same weakness.
      - high
-     - None yet.
-     - None yet: a bench cannot force internal state, so an upset test
-       needs a bench of its own.
-     - open
+     - The credits are no longer a register. They are counted in every
+       cycle from the symbols held and the slots in flight (specification,
+       section 10). Other state that traffic never refreshes is not
+       protected.
+     - Own upset bench (``make upset``): upsets of the buffer count and of
+       the slot strobes at every phase of a slot, in traffic and before a
+       decoder stall. It fails on the earlier design, whose credit register
+       disagreed with the buffer after such an upset.
+     - closed for the credits: ``make upset`` passes
    * - S5
      - A core reset after the first sample of a symbol made the block pair
        samples across symbol boundaries from then on.

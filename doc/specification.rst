@@ -457,6 +457,12 @@ empty. dec_valid is high whenever the buffer holds a symbol, and a transfer
 removes the oldest. A credit is taken at each slot start and returned with
 each transfer, so the buffer never overflows.
 
+The credits are not held in a register. In every cycle they are counted
+as four less the symbols held in the buffer and less the slots between
+their start T and their write at T+2G+10, so an upset cannot leave the
+count wrong. An upset in the buffer's own state can lose or repeat a
+symbol, but cannot stop the slot starts.
+
 11. Register Ring and Crossings
 ===============================
 

@@ -116,18 +116,25 @@ module xpic_output_buffer #(
     // Credits
     // ------------------------------------------------------------------------
 
-    logic [2:0] credits_q;
+    // The credits are not held in a register of their own but counted
+    // afresh in every cycle, four less the symbols held and the slots
+    // between their start and their write, so no upset can leave them
+    // wrong beyond the slots in flight.
+    logic [2:0] in_flight;
+    logic [2:0] credits_now;
     logic [2:0] credits_kept;
     logic [2:0] credits_returned;
-    logic [2:0] credits_d;
 
-    assign credits_kept     = credits_q - {2'd0, slot_tick[0]};
-    assign credits_returned = credits_kept + {2'd0, dec_valid};
-    assign credits_d        = core_reset ? 3'd4 : (dec_ready ? credits_returned : credits_kept);
-
-    always_ff @(posedge clk) begin
-        credits_q <= credits_d;
+    always_comb begin
+        in_flight = 3'd0;
+        for (int tick = 1; tick <= 2*G+10; tick++) begin
+            in_flight = in_flight + {2'd0, slot_tick[tick]};
+        end
     end
+
+    assign credits_now      = 3'd4 - {1'b0, queued_q} - {2'd0, dec_valid} - in_flight;
+    assign credits_kept     = credits_now - {2'd0, slot_tick[0]};
+    assign credits_returned = credits_kept + {2'd0, dec_valid};
 
     assign credit_available = core_reset | (dec_ready ? (credits_returned != 3'd0) : (credits_kept != 3'd0));
 

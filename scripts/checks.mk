@@ -23,7 +23,7 @@ CHECK_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: equiv early floorplan-check setup-check targets scan-flush xcheck ci signoff
+.PHONY: equiv early floorplan-check setup-check targets scan-flush xcheck upset ci signoff
 
 # ----------------------------------------------------------------------------
 # Constraints, macros and supplies of the placed database
@@ -136,6 +136,17 @@ xcheck:
 	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/xcheck/sim.log | grep -q '^XCHECK PASS'; then \
 	    echo "four-state check failed (exit $$status), see $(CHECKS)/xcheck/sim.log"; exit 1; fi
 
+# The upset check runs on the project's RTL unless UPSET_RTL names other files.
+UPSET_RTL ?= $(RTL)
+
+upset:
+	@mkdir -p $(CHECKS)/upset
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(UPSET_RTL) scripts/upset_tb.sv > $(CHECKS)/upset/files.f
+	@$(call SIM_CMD,$(CHECKS)/upset/files.f,upset_tb,) > $(CHECKS)/upset/sim.log 2>&1; status=$$?; \
+	  grep -E '^ERROR' $(CHECKS)/upset/sim.log | head -20; grep '^UPSET' $(CHECKS)/upset/sim.log; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/upset/sim.log | grep -q '^UPSET PASS'; then \
+	    echo "upset check failed (exit $$status), see $(CHECKS)/upset/sim.log"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
@@ -172,7 +183,7 @@ signoff:
 	@passed=0; failed=0; built=1; $(STEP); \
 	step layout $(CI_MAKE) gds views; \
 	if [ $$result = FAILED ]; then built=0; fi; \
-	for target in targets scan-flush xcheck clock-report; do \
+	for target in targets scan-flush xcheck upset clock-report; do \
 	  if [ $$built = 1 ]; then step $$target $(CI_MAKE) $$target FLUSH_ODB=$(FINAL_ODB); \
 	  else echo "== $$target not run, the layout failed"; failed=$$((failed + 1)); fi; \
 	done; \
