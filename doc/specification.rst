@@ -639,6 +639,10 @@ c9781ca  port register check of the routed layout:   ring inputs registered at
          68 ring registers over 250 um from their    the west pins, so a flit is
          pins, 20 of them 3.2 mm away                forwarded two ring cycles
                                                      after it arrived (17 flops)
+00b5dd0  review finding S4: one upset in the output  output credits counted in
+         credit register stopped every slot start    every cycle from the symbols
+                                                     held and the slots in
+                                                     flight, with no register
 =======  ==========================================  ===========================
 
 14. Late Change
