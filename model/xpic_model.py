@@ -113,6 +113,10 @@ WRITE_MASK = {
     LOSS_LIMIT:    0x0007,
 }
 
+# Late change: ERROR_THRESHOLD becomes [7:0] t, reset 255
+LATE_CHANGE_RESET = {ERROR_THRESHOLD: 0x00FF}
+LATE_CHANGE_MASK = {ERROR_THRESHOLD: 0x00FF}
+
 CONTROL_ADAPT = 1
 CONTROL_DECISION = 2
 CONTROL_PILOTS = 4
@@ -121,15 +125,19 @@ CONTROL_CARRIER = 8
 
 class Registers:
 
-    def __init__(self):
+    def __init__(self, late_change=False):
         self.value = dict(REGISTER_RESET)
+        self.write_mask = dict(WRITE_MASK)
+        if late_change:
+            self.value.update(LATE_CHANGE_RESET)
+            self.write_mask.update(LATE_CHANGE_MASK)
         self.reference = [[None] * 256, [None] * 256]
 
     def write(self, address, data):
         if address < 0x200:
             self.reference[address >> 8][address & 0xFF] = data & 0xFFFFFFFF
-        elif address in WRITE_MASK:
-            self.value[address] = data & WRITE_MASK[address]
+        elif address in self.write_mask:
+            self.value[address] = data & self.write_mask[address]
 
     def read(self, address):
         if address < 0x200:
@@ -313,6 +321,33 @@ def update_entry(h, b, r):
     return sat(h[0] + rnd(pi, 6), 18), sat(h[1] + rnd(pq, 6), 18)
 
 
+def update_bank(stored, back_errors, regressor, rows):
+    updated = [row[:] for row in stored]
+    for row in rows:
+        for j in range(12):
+            updated[row][j] = update_entry(updated[row][j], back_errors[row], regressor[j])
+    return updated
+
+
+# -----------------------------------------------------------------------------
+# Error threshold of the late change
+# -----------------------------------------------------------------------------
+
+NEVER_SKIP = 255
+
+
+def error_magnitude(error):
+    return abs(error[0]) + abs(error[1])
+
+
+# The error is the branch's own, taken before the back-rotation, so that the
+# decision does not depend on the carrier phase.
+def skips_row(error, threshold):
+    if threshold == NEVER_SKIP:
+        return False
+    return error_magnitude(error) >> 4 > threshold
+
+
 class Branch:
     """Carrier loop state of one branch."""
 
@@ -324,13 +359,14 @@ class Branch:
 
 class XpicModel:
 
-    def __init__(self, lanes=3):
+    def __init__(self, lanes=3, late_change=False):
         if lanes not in (2, 3, 4):
             raise ValueError("LANES must be 2, 3 or 4")
         self.lanes = lanes
         self.slot = 24 // lanes
         self.half = self.slot // 2
-        self.regs = Registers()
+        self.late_change = late_change
+        self.regs = Registers(late_change)
 
     def write(self, address, data):
         self.regs.write(address, data)
@@ -351,6 +387,7 @@ class XpicModel:
         gains = [(regs.value[a] & 7, (regs.value[a] >> 4) & 15)
                  for a in (LOOP_GAIN_X, LOOP_GAIN_Y)]
         mu = regs.value[STEP_SIZE] & 15
+        error_threshold = regs.value[ERROR_THRESHOLD] & 0xFF if self.late_change else NEVER_SKIP
         threshold = regs.value[SOF_THRESHOLD]
         loss_limit = field_or_one(regs.value[LOSS_LIMIT])
         positions = frame_map(regs.value[FRAME_SLOTS], regs.value[PILOT_PERIOD], pilots)
@@ -420,6 +457,8 @@ class XpicModel:
 
             soft = []
             errors = []
+            unrotated = []
+            used_phasors = []
             z_values = []
             for row in (0, 1):
                 branch = branches[row]
@@ -456,6 +495,7 @@ class XpicModel:
 
                 # Back-rotation with this symbol's phasor
                 back = back_rotate((ei, eq), branch.phasor, mu)
+                used_phasors.append(branch.phasor)
 
                 # Loop filter and NCO
                 kp, ki = gains[row]
@@ -466,15 +506,15 @@ class XpicModel:
 
                 soft.append((sat(rnd(zi, 5), 10), sat(rnd(zq, 5), 10)))
                 errors.append(back)
+                unrotated.append((ei, eq))
                 z_values.append((zi, zq))
 
-            # Coefficient update
+            # Coefficient update, each row judged on its own branch's error
+            skipped = [False, False]
             if known and adapt:
-                updated = [row[:] for row in stored]
-                for row in (0, 1):
-                    for j in range(12):
-                        updated[row][j] = update_entry(updated[row][j], errors[row],
-                                                       regressor[j])
+                skipped = [skips_row(unrotated[row], error_threshold) for row in (0, 1)]
+                rows = [row for row in (0, 1) if not skipped[row]]
+                updated = update_bank(stored, errors, regressor, rows)
                 stored = updated
                 pending.append((start, updated))
 
@@ -494,6 +534,7 @@ class XpicModel:
                 "known": known, "index": index, "locked": locked,
                 "position": position if locked else -1,
                 "soft": soft, "z": z_values, "sof_count": count,
+                "error": unrotated, "phasor": used_phasors, "skipped": skipped,
                 "theta": (branches[0].theta, branches[1].theta),
             })
 

@@ -32,6 +32,11 @@ module xpic_dec_sink (
   int          extra = 0;
   int          unknown = 0;
 
+`ifdef XPIC_LATE_CHANGE
+  logic [39:0] unskipped     [0:MAX_SYMBOLS-1];
+  int          departures = 0;
+`endif
+
   initial dec_ready = 1'b0;
 
   // ------------------------------------------------------------------------
@@ -46,6 +51,17 @@ module xpic_dec_sink (
     if (ready_entries > 0) $readmemh({directory, "/dec_ready.hex"}, ready_pattern, 0, ready_entries - 1);
   endtask
 
+`ifdef XPIC_LATE_CHANGE
+  // Output of the same case with ERROR_THRESHOLD at 255
+  task automatic load_unskipped(input string directory, input int symbols);
+    $readmemh({directory, "/noskip.hex"}, unskipped, 0, symbols - 1);
+  endtask
+
+  task automatic expect_unskipped();
+    for (int i = 0; i < n_expect; i++) expected[i] = unskipped[i];
+  endtask
+`endif
+
   task automatic limit(input int symbols);
     n_used = (symbols < n_expect) ? symbols : n_expect;
   endtask
@@ -55,6 +71,9 @@ module xpic_dec_sink (
     received      = 0;
     discard       = 1'b0;
     running       = 1'b1;
+`ifdef XPIC_LATE_CHANGE
+    departures    = 0;
+`endif
   endtask
 
   // Symbols of traffic that has no expected stream are taken and dropped
@@ -106,6 +125,9 @@ module xpic_dec_sink (
             xpic_tb_pkg::fail($sformatf("decoder: symbol %0d is x %h y %h, expected x %h y %h (traffic cycle %0d)", received,
                    seen[39:20], seen[19:0], expected[received][39:20], expected[received][19:0], traffic_cycle));
         end
+`ifdef XPIC_LATE_CHANGE
+        if (seen !== unskipped[received]) departures++;
+`endif
         arrival[received] = traffic_cycle;
         received++;
       end

@@ -514,7 +514,16 @@ module xpic_tb;
   } register_t;
 
   // Writable masks are the fields of the map. ERROR_THRESHOLD is reserved
-  // in the base revision and takes no write.
+  // in the base revision and takes no write. The late change gives it the
+  // field [7:0] with a reset value of 255.
+`ifdef XPIC_LATE_CHANGE
+  localparam logic [15:0] ERROR_THRESHOLD_RESET    = 16'h00FF;
+  localparam logic [15:0] ERROR_THRESHOLD_WRITABLE = 16'h00FF;
+`else
+  localparam logic [15:0] ERROR_THRESHOLD_RESET    = 16'h0000;
+  localparam logic [15:0] ERROR_THRESHOLD_WRITABLE = 16'h0000;
+`endif
+
   localparam int MAP_SIZE = 15;
   register_t register_map [MAP_SIZE] = '{
     '{10'h200, 16'h5850, 16'h0000},
@@ -527,7 +536,7 @@ module xpic_tb;
     '{10'h220, 16'h00A4, 16'h00F7},
     '{10'h221, 16'h00A4, 16'h00F7},
     '{10'h230, 16'h0006, 16'h000F},
-    '{10'h231, 16'h0000, 16'h0000},
+    '{10'h231, ERROR_THRESHOLD_RESET, ERROR_THRESHOLD_WRITABLE},
     '{10'h240, 16'h0168, 16'h01FF},
     '{10'h241, 16'h0010, 16'h001F},
     '{10'h242, 16'h0028, 16'h003F},
@@ -884,6 +893,71 @@ module xpic_tb;
     reference_sweep();
   endtask
 
+`ifdef XPIC_LATE_CHANGE
+  // =========================================================================
+  // Late change: error threshold
+  // =========================================================================
+
+  localparam logic [9:0]  ERROR_THRESHOLD_REG = 10'h231;
+  localparam logic [15:0] NEVER_SKIP          = 16'h00FF;
+
+  function automatic logic [15:0] case_threshold();
+    for (int i = 0; i < n_regs; i++)
+      if (regs[i][41:32] == ERROR_THRESHOLD_REG) return regs[i][15:0];
+    return NEVER_SKIP;
+  endfunction
+
+  task automatic load_threshold_case(input string name);
+    load_case(name);
+    if (!file_exists({case_dir, "/noskip.hex"})) begin
+      fail($sformatf("case file %s/noskip.hex is missing", case_dir));
+      finish_run();
+    end
+    decoder.load_unskipped(case_dir, n_expect);
+  endtask
+
+  // The output must match the model with its skips, and so differ from the
+  // output of the same case without them.
+  task automatic threshold_traffic(input string label);
+    read_expect(ERROR_THRESHOLD_REG, case_threshold(), label);
+    run_case(label, n_samples);
+    $display("%s: %0d of %0d symbols differ from the output without skips (case: %0d symbols, %0d rows skipped)",
+             label, decoder.departures, decoder.received, meta[8], meta[7]);
+    if (decoder.departures == 0)
+      fail($sformatf("%s: output equals that without skips, so no update was skipped", label));
+  endtask
+
+  // The pilot errors of the first case come back at a branch phase of 45
+  // degrees in the second, and the model skips the same pilot rows in both.
+  task automatic threshold_test();
+    load_threshold_case("threshold");
+    power_on();
+    program_case();
+    threshold_traffic("threshold at 0 degrees");
+
+    pulse_reset(1'b1, 1'b0, RESET_LOW);
+    wait_core_ready();
+    wait_core_seen();
+    read_expect(ERROR_THRESHOLD_REG, NEVER_SKIP, "threshold after core reset");
+    load_threshold_case("threshold_45");
+    program_case();
+    threshold_traffic("threshold at 45 degrees");
+  endtask
+
+  // The case holds a pilot error of (-2048, -2048), whose magnitude of
+  // 4,096 lies above 16 * 255 + 15.
+  task automatic threshold_never_test();
+    load_threshold_case("threshold");
+    power_on();
+    read_expect(ERROR_THRESHOLD_REG, NEVER_SKIP, "threshold reset value");
+    program_case();
+    ring.write_reg(ERROR_THRESHOLD_REG, 32'(NEVER_SKIP));
+    read_expect(ERROR_THRESHOLD_REG, NEVER_SKIP, "threshold written back to 255");
+    decoder.expect_unskipped();
+    run_case("threshold_never", n_samples);
+  endtask
+`endif
+
   initial begin
     void'($value$plusargs("test=%s", test));
     $display("test %s, core period %0.3f ns", test, core_period);
@@ -901,6 +975,10 @@ module xpic_tb;
       "resets_core":     core_reset_test(1'b0);
       "resets_both":     core_reset_test(1'b1);
       "reset_reference": reference_test();
+`ifdef XPIC_LATE_CHANGE
+      "threshold":       threshold_test();
+      "threshold_never": threshold_never_test();
+`endif
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -95,6 +95,77 @@ def test_sof_quadrants():
 
 
 # -----------------------------------------------------------------------------
+# Error threshold of the late change
+# -----------------------------------------------------------------------------
+
+def test_threshold_register():
+    base = xm.Registers()
+    base.write(xm.ERROR_THRESHOLD, 0x1234)
+    assert base.read(xm.ERROR_THRESHOLD) == 0
+    late = xm.Registers(late_change=True)
+    assert late.read(xm.ERROR_THRESHOLD) == 0x00FF
+    late.write(xm.ERROR_THRESHOLD, 0x1234)
+    assert late.read(xm.ERROR_THRESHOLD) == 0x0034
+
+
+def test_skip_bound():
+    # t = 10 skips from a magnitude of 176 = 16 * 11 on
+    assert not xm.skips_row((175, 0), 10)
+    assert xm.skips_row((176, 0), 10)
+    assert xm.skips_row((-100, -76), 10)
+    assert not xm.skips_row((-100, 75), 10)
+    assert not xm.skips_row((0, 15), 0)
+    assert xm.skips_row((0, -16), 0)
+    # 255 never skips, not even the saturated error of magnitude 4,096
+    assert xm.skips_row((-2048, -2048), 254)
+    assert not xm.skips_row((-2048, -2048), 255)
+    # The rule takes the error before the back-rotation, which at 45 degrees
+    # would turn (512, 512) into about (0, 724)
+    assert xm.skips_row((512, 512), 63)
+    assert not xm.skips_row(xm.back_rotate((512, 512), xm.phasor(1 << 21), 0), 63)
+
+
+def threshold_run(threshold, late_change=True):
+    """Every symbol from the 4th on is a known header symbol with reference (+, +).
+    The X input is zero, so e_x = (512, 512), and Y carries 400 + 400j."""
+    n_symbols = 40
+    model = xm.XpicModel(2, late_change=late_change)
+    model.write(xm.SOF_THRESHOLD, 0)
+    for word in range(6):
+        model.write(word, 0)
+        model.write(0x100 + word, 0)
+    model.write(xm.ERROR_THRESHOLD, threshold)
+    sched = xm.schedule(2, 2 * n_symbols, [1], [1])
+    outputs = model.run([(0, 0)] * 2 * n_symbols, [(400, 400)] * 2 * n_symbols, sched.starts)
+    known = [entry for entry in model.trace if entry["known"]]
+    assert len(known) == n_symbols - 3
+    assert known[0]["error"][0] == (512, 512)
+    return model, known, outputs
+
+
+def test_skip_per_branch():
+    reset = xm.reset_bank()
+
+    # Magnitude 1,024 passes 16 * 63 + 15 on X alone, and row Y still adapts
+    model, known, _ = threshold_run(63)
+    assert all(entry["skipped"] == [True, False] for entry in known)
+    assert model.stored[0] == reset[0]
+    assert model.stored[1] != reset[1]
+
+    # One step higher, and at 255, nothing is skipped
+    model, known, _ = threshold_run(64)
+    assert not any(any(entry["skipped"]) for entry in known)
+    assert model.stored[0] != reset[0]
+    _, known, never = threshold_run(255)
+    assert not any(any(entry["skipped"]) for entry in known)
+
+    # The base revision ignores the write
+    _, known, base = threshold_run(63, late_change=False)
+    assert not any(any(entry["skipped"]) for entry in known)
+    assert base == never
+
+
+# -----------------------------------------------------------------------------
 # Plain runner
 # -----------------------------------------------------------------------------
 
