@@ -2,7 +2,8 @@
 # pins.tcl   Port placement by die edge
 # ============================================================================
 # The front-end and decoder pins are centred over the gaps of the SRAM rows,
-# and the ring inputs over the channel of the reference stack. Placed pins
+# with the clock, reset and handshake pins in the middle of each group, and
+# the ring inputs over the channel of the reference stack. Placed pins
 # are fixed, so the pin placer leaves them. Hooks run inside a procedure,
 # so what the procedures below share is global.
 
@@ -49,8 +50,8 @@ proc place_edge {edge layer names centre pitch} {
 }
 
 puts "Pin placement"
-place_edge north Metal4 [ports {core_clk core_rst_n fe_valid fe_ready fe_data_x* fe_data_y*}] $centre_x 2.88
-place_edge south Metal4 [ports {dec_valid dec_ready dec_data_x* dec_data_y*}] $centre_x 3.84
+place_edge north Metal4 [ports {fe_data_x* core_clk core_rst_n fe_valid fe_ready fe_data_y*}] $centre_x 2.88
+place_edge south Metal4 [ports {dec_data_x* dec_valid dec_ready dec_data_y*}] $centre_x 3.84
 place_edge west  Metal3 [ports {ring_clk ring_rst_n ring_in_valid ring_in_data*}] $centre_y 3.36
 place_edge east  Metal3 [ports {ring_out_valid ring_out_data* scan_en test_mode scan_in* scan_out*}] $centre_y 4.20
 
