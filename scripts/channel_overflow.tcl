@@ -15,7 +15,15 @@ set core  [$block getCoreArea]
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $::env(XPIC_ROOT)/flow/fastroute.tcl
+# The router writes the report only when it finds congestion, so an old
+# one is removed first, and a missing one must agree with the markers that
+# the route leaves in the database.
+file delete $::env(REPORT)
 global_route -allow_congestion -congestion_report_file $::env(REPORT)
+set route_markers 0
+foreach category [$block getMarkerCategories] {
+    incr route_markers [$category getMarkerCount]
+}
 
 # ----------------------------------------------------------------------------
 # Channels
@@ -88,7 +96,16 @@ dict for {name boxes} $channels { dict set overflow $name 0 }
 set elsewhere 0
 set markers 0
 set excess 0
-set file [open $::env(REPORT)]
+if {![file exists $::env(REPORT)]} {
+    if {$route_markers} {
+        puts "MISS  the route left $route_markers congestion markers but no report"
+        exit 1
+    }
+    puts "note  the global route found no congested gcell and wrote no report"
+    set file [open /dev/null]
+} else {
+    set file [open $::env(REPORT)]
+}
 while {[gets $file line] >= 0} {
     if {[regexp {^violation type:} $line] || [regexp {^\s+srcs:} $line] || $line eq ""} continue
     if {[regexp {^\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage congestion]} {
