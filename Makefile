@@ -187,3 +187,4 @@ clean:
 include tools/simulation.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -12,7 +12,7 @@ Sargodha-XPIC Late Change
 The late change lets the update engine skip the coefficient write of a
 branch's row for a known symbol whose unrotated error is too large. It
 touches xpic_coeff_write alone and is kept as late_change.patch, which
-applies with ``patch -p1`` to the RTL frozen at commit 0ff030d.
+applies with ``patch -p1`` to rtl/.
 
 The error of the row's branch is taken from the error register at the
 back-rotator's input. A row is skipped when the threshold t is not 255 and
@@ -46,16 +46,47 @@ patched RTL at LANES = 2 gives 4,508 registers, nine more than the base.
 4. Build
 ========
 
-The revision is built from a copy of rtl/ with the patch applied, so rtl/
-keeps the frozen RTL:
+The revision is built from the routed base by make, and rtl/ keeps the
+frozen RTL. The steps are given in the following table.
 
-.. code-block:: sh
+==============  ==========================================================
+Target          Step
+==============  ==========================================================
+eco-rtl         copies rtl/ to build/eco/rtl and applies late_change.patch
+eco-synth       synthesizes the patched RTL as the base is synthesized
+eco-layout      cone.py takes the changed registers and their fan-in cones
+                from that netlist, and eco.tcl adds them to the routed base
+                (build/eco/flow, flow variant eco), then the flow's final
+                report and GDS steps run on the result
+eco-equiv       proves the patched RTL equal to the patched netlist, and
+                that netlist equal to the ECO layout
+eco-checks      the own target checks and the scan flush on the ECO layout
+==============  ==========================================================
 
-   mkdir -p build/late_change
-   git archive 0ff030d rtl | tar -x -C build/late_change
-   patch -d build/late_change -p1 < eco/late_change.patch
+The changed registers are those that the patch alters: threshold[7:0] and
+skip (new), and update_x, update_y and reg_rdata[7:0] (new data inputs).
+Their cones are traced back to registers, ports and ties, which the base
+has under the same names, and are copied whole, so they share no gate with
+the base. The cells that fed only the old data inputs are removed.
 
-Synthesis of the copy is started with ``make synth
-RTL="$(ls build/late_change/rtl/*.sv)" BUILD=$PWD/build/late_change``. No
-make target applies the patch yet. The tools and their commands are listed
-in tools/.
+The script moves no base cell. Every base cell is locked while the new
+cells are legalized, each near the cells it connects to and within 60 um
+of the changed registers. Each new flip-flop is the scan twin of its
+synthesized cell, joins the nearest ungated leaf of core_clk with fewer
+than eight sinks, and is stitched into the shortest core chain ahead of
+that chain's nearest flop, so the chains stay within one flop of each
+other. The nets whose pins changed are routed again incrementally, and
+the rest keep their wires.
+
+The netlist that sign-off compares the ECO layout with is the base netlist
+with the same cones (build/eco/xpic_patched.v, written by cone.py). A
+synthesis of the whole patched RTL builds the update engine's multipliers
+differently, and the register-by-register comparison of the layout with
+it left 30 points undecided after 21 minutes. The patched netlist is in
+turn proved equal to the patched RTL by ``make eco-equiv``, with the
+stages of the base synthesis as hints.
+
+The revision is signed off with signoff/xpic_eco.toml, which holds the
+same limits as the base, a [frozen] table against the base DEF and a goal
+of at most 200 moved cells. The tools and their commands are listed in
+tools/.

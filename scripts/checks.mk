@@ -178,7 +178,8 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The layout is built first, and every check then runs on it, so that one
-# miss hides no other. The scan flush runs on the routed netlist.
+# miss hides no other. The scan flush runs on the routed netlist. The late
+# change is then applied to the routed base and checked the same way.
 signoff:
 	@passed=0; failed=0; built=1; $(STEP); \
 	step layout $(CI_MAKE) gds views; \
@@ -189,6 +190,13 @@ signoff:
 	done; \
 	if [ $$built = 1 ]; then step sign-off signoff run signoff/xpic.toml -j 8; \
 	else echo "== sign-off not run, the layout failed"; failed=$$((failed + 1)); fi; \
+	if [ $$built = 1 ]; then step eco-layout $(CI_MAKE) eco-layout; \
+	else echo "== eco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
+	if [ $$result = passed ]; then \
+	  step eco-checks $(CI_MAKE) eco-checks; \
+	  step eco-equiv $(CI_MAKE) eco-equiv; \
+	  step eco-sign-off signoff run signoff/xpic_eco.toml -j 8; \
+	else echo "== ECO checks, equivalence and sign-off not run, the ECO layout failed"; failed=$$((failed + 3)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -5,6 +5,13 @@
 include = ["signoff/xpic.limits.toml", "signoff/power_sources.toml",
            "signoff/xpic_setup.toml"]
 
+design = "design.json"
+
+[files]
+synth = "build/xpic/flow/results/ihp-sg13g2/xpic/base/1_2_yosys.v"
+def   = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.def"
+gds   = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
+
 # Design rule decks
 # The kit's main rules run on every sign-off. Its extra rules are left out,
 # as at a release of a block over 10,000 cells: on this 2.6 mm2 core they ran

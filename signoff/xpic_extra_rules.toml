@@ -8,5 +8,12 @@ include = ["signoff/xpic.limits.toml", "signoff/power_sources.toml",
            "signoff/xpic_setup.toml"]
 name = "xpic"
 
+design = "design.json"
+
+[files]
+synth = "build/xpic/flow/results/ihp-sg13g2/xpic/base/1_2_yosys.v"
+def   = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.def"
+gds   = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
+
 [decks]
 extra_rules = true

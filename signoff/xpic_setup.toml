@@ -1,15 +1,8 @@
 # ============================================================================
-# xpic_setup.toml   Files, modes, memories, ports and crossings of the
-#                   flat block, shared by the sign-off configurations
+# xpic_setup.toml   Modes, memories, ports and crossings of the block
 # ============================================================================
 
-design  = "design.json"
 patience = 3
-
-[files]
-synth = "build/xpic/flow/results/ihp-sg13g2/xpic/base/1_2_yosys.v"
-def   = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.def"
-gds   = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
 
 # Modes
 

@@ -1,0 +1,125 @@
+# ============================================================================
+# eco.mk   Late change: patched RTL, netlist and layout
+# ============================================================================
+
+ECO_BUILD := $(XPIC_ROOT)/build/eco
+BASE_RTL  := $(sort $(wildcard rtl/*.sv))
+ECO_RTL   := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(BASE_RTL))
+
+.PHONY: eco-rtl eco-synth
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+# The frozen RTL stays in rtl/, and the late change is applied to a copy.
+eco-rtl: $(ECO_BUILD)/rtl.done
+
+$(ECO_BUILD)/rtl.sig: FORCE
+	$(call signature,$(BASE_RTL) eco/late_change.patch)
+
+$(ECO_BUILD)/rtl.done: $(ECO_BUILD)/rtl.sig
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp $(BASE_RTL) $(ECO_BUILD)/rtl/
+	patch -s -d $(ECO_BUILD) -p1 < eco/late_change.patch
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Netlist of the patched RTL
+# ----------------------------------------------------------------------------
+# The synthesis rule of the base builds it in a folder of its own, and is
+# incremental there.
+ECO_SYNTH_BUILD := $(ECO_BUILD)/xpic
+ECO_NETLIST     := $(ECO_SYNTH_BUILD)/synth/lanes$(LANES)/xpic.v
+
+eco-synth: $(ECO_BUILD)/rtl.done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth RTL="$(ECO_RTL)" BUILD=$(ECO_SYNTH_BUILD)
+
+# ----------------------------------------------------------------------------
+# Layout: the change as a script on the routed base
+# ----------------------------------------------------------------------------
+# The changed registers are those of the patch. Their cones come from the
+# patched netlist, and the script adds them to a copy of the routed base,
+# which becomes the fill stage of the flow's variant eco. The same cones in
+# the base netlist give the netlist that the layout is compared with, since
+# a new synthesis of the whole block builds its multipliers otherwise.
+ECO_CHANGED := u_update\.u_coeff_write\.(threshold\[\d\]|skip|update_x|update_y|reg_rdata\[[0-7]\])
+ECO_WORK    := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/xpic/eco
+ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(XPIC_ROOT)/flow/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
+               XPIC_ROOT=$(XPIC_ROOT) XPIC_NETLIST=$(ECO_NETLIST) XPIC_SDC=$(abspath $(LAYOUT_SDC)) \
+               $(LAYOUT_FLOW_VARS)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/layout.done
+
+$(ECO_BUILD)/layout.sig: eco-synth FORCE
+	$(call signature,$(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.odb eco/cone.py eco/eco.tcl flow/fastroute.tcl tools/tools.mk,$(ECO_CHANGED))
+
+$(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sig $(BUILD)/gds.done
+	@mkdir -p $(ECO_RESULTS)
+	python3 eco/cone.py $(ECO_NETLIST) --changed '$(ECO_CHANGED)' --out $(ECO_BUILD)/cones.tcl \
+	  --base $(NETLIST) --patched $(ECO_BUILD)/xpic_patched.v
+	XPIC_ROOT=$(XPIC_ROOT) BASE_ODB=$(RESULTS)/6_final.odb ECO_DATA=$(ECO_BUILD)/cones.tcl \
+	  CHAINS=$(RESULTS)/scan_chains.txt OUT_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(LAYOUT_CMD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/eco.log | grep -v 'eco: clock\|eco: scan'
+	cp $(ECO_BUILD)/xpic_patched.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call timed,eco_final,$(ECO_FLOW) do-6_final.sdc do-6_report do-gds)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The patched RTL is proved equal to the base netlist with the cones, with
+# the stages of the base synthesis as hints, and that netlist equal to the
+# ECO layout, register by register. The folders are those of the base jobs.
+ECO_EQUIV := $(ECO_BUILD)/equiv
+
+.PHONY: eco-equiv eco-reference
+
+# The reference of the patched RTL, made in a make of its own with RTL set
+# to the patched files. The target has no prerequisites, so nothing of the
+# base is made from those files.
+eco-reference:
+	$(call EQUIV_REF_CMD,$(ECO_EQUIV)/ref) > $(ECO_EQUIV)/ref/ref.log 2>&1 || { cat $(ECO_EQUIV)/ref/ref.log; exit 1; }
+
+eco-equiv: $(ECO_BUILD)/layout.done
+	rm -rf $(addprefix $(ECO_EQUIV)/,synth ref placed rtl layout)
+	mkdir -p $(addprefix $(ECO_EQUIV)/,synth ref placed rtl layout)
+	XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) XPIC_SOURCES="$(BASE_RTL)" XPIC_SDC=$(SDC) \
+	  XPIC_NETLIST=$(ECO_EQUIV)/synth/xpic.v XPIC_REPORTS=$(ECO_EQUIV)/synth XPIC_STAGES=$(ECO_EQUIV)/synth/stages \
+	  $(EQUIV_SYNTH_CMD) > $(ECO_EQUIV)/synth/synth.log 2>&1 || { tail -20 $(ECO_EQUIV)/synth/synth.log; exit 1; }
+	@cmp -s $(ECO_EQUIV)/synth/xpic.v $(NETLIST) || \
+	  { echo "the base netlist is not that of the current RTL and synthesis script"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-reference RTL="$(ECO_RTL)"
+	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV)/placed/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(ECO_EQUIV)/placed/write.log 2>&1
+	python3 scripts/drop_port.py scan_out $(ECO_BUILD)/xpic_patched.v $(ECO_EQUIV)/synth/xpic_functional.v
+	python3 scripts/drop_port.py scan_out $(ECO_EQUIV)/placed/xpic.v $(ECO_EQUIV)/placed/xpic_functional.v
+	@: $(shell mkdir -p $(ECO_EQUIV))$(file >$(ECO_EQUIV)/rtl.yaml,$(EQUIV_RTL_JOB))$(file >$(ECO_EQUIV)/layout.yaml,$(EQUIV_LAYOUT_JOB))
+	@$(call EQUIV_CMD,$$(realpath $(ECO_EQUIV)),rtl.yaml) > $(ECO_EQUIV)/rtl/run.log 2>&1; status=$$?; \
+	  tail -1 $(ECO_EQUIV)/rtl/run.log; \
+	  if [ $$status -ne 0 ]; then echo "patched RTL and patched netlist: no proof (exit $$status)"; exit 1; fi
+	@$(call EQUIV_CMD,$$(realpath $(ECO_EQUIV)),layout.yaml) > $(ECO_EQUIV)/layout/run.log 2>&1; status=$$?; \
+	  tail -1 $(ECO_EQUIV)/layout/run.log; \
+	  if [ $$status -ne 0 ]; then echo "patched netlist and ECO layout: no proof (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO layout
+# ----------------------------------------------------------------------------
+# The target checks and the scan flush of the base, run on the ECO layout
+# and its chains.
+ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
+                 FINAL_DEF=$(ECO_RESULTS)/6_final.def CHAIN_FILE=$(ECO_RESULTS)/scan_chains.txt
+
+.PHONY: eco-checks
+eco-checks: $(ECO_BUILD)/layout.done
+	@failed=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) targets $(ECO_CHECK_VARS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush $(ECO_CHECK_VARS) \
+	  FLUSH_ODB=$(ECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
+	echo "eco checks: $$failed of 2 failed"; [ $$failed -eq 0 ]
