@@ -26,6 +26,7 @@ module xpic_dec_sink (
   bit          ready_when_stopped = 1'b0;
   bit          discard = 1'b0;
   int          discarded = 0;
+  int          stall_left = 0;
   longint      traffic_cycle = 0;
   int          received = 0;
   int          mismatches = 0;
@@ -82,7 +83,18 @@ module xpic_dec_sink (
     discard            = 1'b1;
     discarded          = 0;
     ready_when_stopped = 1'b1;
+    stall_left         = 0;
     dec_ready          = 1'b1;
+  endtask
+
+  // dec_ready is held low from the next falling edge for the given number
+  // of cycles, then every symbol is taken and dropped.
+  task automatic stall_then_drop(input int cycles);
+    running            = 1'b0;
+    discard            = 1'b1;
+    discarded          = 0;
+    ready_when_stopped = 1'b1;
+    stall_left         = cycles;
   endtask
 
   // Once stopped the sink keeps dec_ready at the given level, and any
@@ -91,6 +103,7 @@ module xpic_dec_sink (
     running            = 1'b0;
     discard            = 1'b0;
     ready_when_stopped = ready;
+    stall_left         = 0;
     dec_ready          = ready;
   endtask
 
@@ -104,8 +117,14 @@ module xpic_dec_sink (
 
   always @(negedge core_clk) begin
     logic [39:0] seen;
-    if (running) dec_ready = (traffic_cycle < n_ready) ? ready_pattern[traffic_cycle] : 1'b1;
-    else         dec_ready = ready_when_stopped;
+    if (running) begin
+      dec_ready = (traffic_cycle < n_ready) ? ready_pattern[traffic_cycle] : 1'b1;
+    end else if (stall_left > 0) begin
+      dec_ready = 1'b0;
+      stall_left--;
+    end else begin
+      dec_ready = ready_when_stopped;
+    end
 
     if (dec_valid === 1'b1 && dec_ready) begin
       seen = {dec_data_x, dec_data_y};

@@ -361,6 +361,158 @@ module xpic_tb;
   endtask
 
   // =========================================================================
+  // Schedule model
+  // =========================================================================
+
+  // Intake, slot start and credit rules of the block, run on the port values
+  // of each cycle from an idle block. The step waits 0.1 ns after the
+  // falling edge, so that the drivers of that edge have acted.
+  localparam int MAX_SCHEDULE_REPORTS = 4;
+
+  bit     schedule_on = 1'b0;
+  longint schedule_cycle;
+  int     intake_count;
+  int     credit_count;
+  int     buffer_count;
+  longint last_start;
+  longint buffer_writes [$];
+  int     schedule_misses;
+  int     credit_waits;
+
+  task automatic schedule_from_idle();
+    schedule_cycle  = 0;
+    intake_count    = 0;
+    credit_count    = 4;
+    buffer_count    = 0;
+    last_start      = -longint'(slot);
+    schedule_misses = 0;
+    credit_waits    = 0;
+    buffer_writes.delete();
+    schedule_on     = 1'b1;
+  endtask
+
+  function automatic bit schedule_idle();
+    return intake_count == 0 && credit_count == 4 && buffer_count == 0 && buffer_writes.size() == 0
+           && schedule_cycle >= last_start + slot;
+  endfunction
+
+  // Both soft symbols are written at the end of T+2G+10, and G = S/2
+  task automatic schedule_step();
+    bit ready_expected;
+    bit valid_expected;
+    bit push;
+    bit start;
+    bit transfer;
+
+    ready_expected = intake_count <= 3;
+    valid_expected = buffer_count > 0;
+    if (fe_ready !== ready_expected || dec_valid !== valid_expected) begin
+      schedule_misses++;
+      if (schedule_misses <= MAX_SCHEDULE_REPORTS)
+        fail($sformatf("schedule: traffic cycle %0d has fe_ready %b and dec_valid %b, expected %b and %b",
+                       schedule_cycle, fe_ready, dec_valid, ready_expected, valid_expected));
+    end
+
+    push     = fe_valid === 1'b1 && ready_expected;
+    start    = intake_count >= 2 && credit_count >= 1 && schedule_cycle >= last_start + slot;
+    transfer = valid_expected && dec_ready === 1'b1;
+    if (intake_count >= 2 && credit_count == 0 && schedule_cycle >= last_start + slot) credit_waits++;
+    if (start) begin
+      last_start = schedule_cycle;
+      buffer_writes.push_back(schedule_cycle + slot + 10);
+    end
+
+    intake_count += int'(push) - 2 * int'(start);
+    credit_count += int'(transfer) - int'(start);
+    buffer_count -= int'(transfer);
+    if (buffer_writes.size() > 0 && buffer_writes[0] == schedule_cycle) begin
+      void'(buffer_writes.pop_front());
+      buffer_count++;
+    end
+    schedule_cycle++;
+  endtask
+
+  function automatic string cycle_list(input longint cycles [$]);
+    string text;
+    text = "";
+    foreach (cycles[i]) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", cycles[i])};
+    return text;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (schedule_on) begin
+      #0.1;
+      schedule_step();
+    end
+  end
+
+  // =========================================================================
+  // Decoder stall against the output credits
+  // =========================================================================
+
+  localparam int STALL_SLOTS   = 20;
+  localparam int SYMBOLS_AFTER = 8;
+
+  // From an idle block with fe_valid high, slots start in cycles 2 + k*S.
+  // The four credits let four start during the stall, and the intake fills
+  // behind them, so fe_ready is low from cycle 3S+5 until two cycles after
+  // dec_ready returns in cycle R. The four symbols leave in cycles R to R+3,
+  // the next slot starts in R+1, and its symbol reaches the port 2G+11
+  // cycles later, in R+S+12.
+  task automatic credit_stall();
+    int     stall;
+    int     length;
+    int     full_from;
+    int     full_seen;
+    int     taken;
+    int     misses;
+    bit     ready_seen [$];
+    longint transfers_seen [$];
+    longint transfers_expected [$];
+
+    if (!schedule_idle()) fail("credit stall: block not idle at the start");
+    stall     = STALL_SLOTS * slot;
+    length    = stall + (SYMBOLS_AFTER + 1) * slot + 12;
+    full_from = 3 * slot + 5;
+    for (int k = 0; k < 4; k++) transfers_expected.push_back(stall + k);
+    for (int k = 0; k < SYMBOLS_AFTER; k++) transfers_expected.push_back(stall + slot + 12 + k * slot);
+
+    front_end.limit(n_samples);
+    @(posedge core_clk);
+    front_end.start(1'b1);
+    decoder.stall_then_drop(stall);
+    taken = 0;
+    for (int cycle = 0; cycle < length; cycle++) begin
+      @(negedge core_clk);
+      #0.2;
+      ready_seen.push_back(fe_ready);
+      if (dec_valid === 1'b1 && dec_ready === 1'b1) transfers_seen.push_back(cycle);
+      if (cycle < stall && fe_valid === 1'b1 && fe_ready === 1'b1) taken++;
+    end
+    front_end.stop();
+    repeat (4 * slot) @(posedge core_clk);
+
+    // Intake full
+    if (taken != 12)
+      fail($sformatf("credit stall: %0d samples taken before dec_ready returned, expected 12", taken));
+    misses = 0;
+    for (int cycle = full_from; cycle <= stall + 1; cycle++) if (ready_seen[cycle] !== 1'b0) misses++;
+    if (ready_seen[full_from - 1] !== 1'b1 || misses != 0 || ready_seen[stall + 2] !== 1'b1)
+      fail($sformatf("credit stall: fe_ready high in %0d of cycles %0d to %0d, or low in cycle %0d or %0d",
+                     misses, full_from, stall + 1, full_from - 1, stall + 2));
+
+    // Burst and return to full rate
+    if (transfers_seen != transfers_expected)
+      fail($sformatf("credit stall: transfers in cycles %s, expected %s", cycle_list(transfers_seen),
+                     cycle_list(transfers_expected)));
+
+    full_seen = stall;
+    while (full_seen > 0 && ready_seen[full_seen - 1] === 1'b0) full_seen--;
+    $display("credit stall: %0d samples taken, fe_ready low from cycle %0d, dec_ready back in cycle %0d, transfers in cycles %s",
+             taken, full_seen, stall, cycle_list(transfers_seen));
+  endtask
+
+  // =========================================================================
   // Reset sweeps over one ring access
   // =========================================================================
 
@@ -766,7 +918,11 @@ module xpic_tb;
 
   task automatic traffic_test(input string name);
     bring_up(name);
-    run_case(name, n_samples);
+    start_traffic(n_samples);
+    schedule_from_idle();
+    finish_traffic(name);
+    $display("%s: fe_ready and dec_valid as scheduled in %0d cycles, %0d of them with a start held for a credit",
+             name, schedule_cycle, credit_waits);
   endtask
 
   task automatic frame_loss_test();
@@ -966,7 +1122,10 @@ module xpic_tb;
         traffic_test("workload");
         report_throughput();
       end
-      "pulses":          traffic_test("pulses");
+      "pulses": begin
+        traffic_test("pulses");
+        credit_stall();
+      end
       "pilot_gaps":      traffic_test("pilot_gaps");
       "decision":        traffic_test("decision");
       "frame_loss":      frame_loss_test();
