@@ -69,14 +69,20 @@ Their cones are traced back to registers, ports and ties, which the base
 has under the same names, and are copied whole, so they share no gate with
 the base. The cells that fed only the old data inputs are removed.
 
-The script moves no base cell. Every base cell is locked while the new
-cells are legalized, each near the cells it connects to and within 60 um
-of the changed registers. Each new flip-flop is the scan twin of its
+Every base cell is locked while the new cells are legalized, each near
+the cells it connects to and within 60 um of the changed registers. Each new flip-flop is the scan twin of its
 synthesized cell, joins the nearest ungated leaf of core_clk with fewer
 than eight sinks, and is stitched into the shortest core chain ahead of
 that chain's nearest flop, so the chains stay within one flop of each
-other. The nets whose pins changed are routed again incrementally, and
-the rest keep their wires.
+other.
+
+The cones hang on base nets that were buffered for their old loads, and
+their gates keep the sizes of a netlist without wires, so the script then
+repairs slew, capacitance, fanout, setup and hold as the flow does, with
+every other base cell and net held (dont_touch). The cells that repair
+adds or resizes are legalized with the rest locked, which may move a few
+base cells. The nets whose pins changed are routed again incrementally,
+and the rest keep their wires.
 
 The netlist that sign-off compares the ECO layout with is the base netlist
 with the same cones (build/eco/xpic_patched.v, written by cone.py). A

@@ -63,7 +63,7 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sig $(BUILD)/gds.done
 	  --base $(NETLIST) --patched $(ECO_BUILD)/xpic_patched.v
 	XPIC_ROOT=$(XPIC_ROOT) BASE_ODB=$(RESULTS)/6_final.odb ECO_DATA=$(ECO_BUILD)/cones.tcl \
 	  CHAINS=$(RESULTS)/scan_chains.txt OUT_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
-	  OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(LAYOUT_CMD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || \
+	  SDC=$(RESULTS)/6_final.sdc OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(LAYOUT_CMD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_BUILD)/eco.log | grep -v 'eco: clock\|eco: scan'
 	cp $(ECO_BUILD)/xpic_patched.v $(ECO_RESULTS)/1_2_yosys.v
@@ -123,3 +123,10 @@ eco-checks: $(ECO_BUILD)/layout.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush $(ECO_CHECK_VARS) \
 	  FLUSH_ODB=$(ECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	echo "eco checks: $$failed of 2 failed"; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+runs/xpic_eco_cells.png: $(ECO_BUILD)/layout.done eco/eco_image.tcl
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(XPIC_ROOT)/$@ $(VIEWER) eco/eco_image.tcl > $(ECO_BUILD)/image.log 2>&1
+	convert $@ -colors 64 $@

@@ -150,14 +150,20 @@ puts "eco: $removed dead cells removed"
 # base cell locked.
 set anchor_x 0
 set anchor_y 0
+set anchors 0
 foreach register $eco_registers {
-    lassign [[dict get $base [key [lindex $register 0]]] getLocation] x y
+    set inst [dict get $base [key [lindex $register 0]]]
+    if {![dict exists $locations [$inst getName]]} continue
+    lassign [$inst getLocation] x y
     incr anchor_x $x
     incr anchor_y $y
+    incr anchors
 }
-set anchor_x [expr {$anchor_x / [llength $eco_registers]}]
-set anchor_y [expr {$anchor_y / [llength $eco_registers]}]
+set anchor_x [expr {$anchor_x / $anchors}]
+set anchor_y [expr {$anchor_y / $anchors}]
+puts [format "eco: cells placed about %.1f %.1f um" [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
 foreach inst $added { $inst setLocation $anchor_x $anchor_y }
+
 
 set reach [expr {60 * $dbu}]
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -305,14 +311,92 @@ dict for {chain flops} $chains {
 close $record
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The cones hang on base nets that were buffered for their old loads, and
+# their gates keep the sizes of a netlist that knew no wires. Repair runs
+# on the whole block as in the flow, and only the cells that it adds or
+# resizes are legalized again.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Every base cell and net is held, but the nets of the change and the base
+# nets that its cones load, so that repair touches nothing else.
+set touched [lsort -unique [lmap net $touched {$net getName}]]
+set open_nets {}
+foreach name $touched { dict set open_nets $name 1 }
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set open_nets [[$iterm getNet] getName] 1 }
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]]} { $net setDoNotTouch 1 }
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[lsearch -exact $added $inst] < 0} { $inst setDoNotTouch 1 }
+}
+repair_design -cap_margin 20 -slew_margin 20
+# The margin stands for the derating and the routed wires that sign-off
+# sees and this placement estimate does not: with 0.1 ns the skip flag
+# still missed setup by 0.42 ns at sign-off.
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+
+set locked {}
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+        incr repaired
+        $inst setPlacementStatus PLACED
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr repaired
+        $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} { incr moved }
+}
+puts "eco: repair added or resized $repaired cells, $moved base cells moved"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 global_connect
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+        }
     }
 }
+set touched [lmap name [lsort -unique $touched] {expr {[$block findNet $name] eq "NULL" ? [continue] : [$block findNet $name]}}]
 set rerouted 0
 foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {

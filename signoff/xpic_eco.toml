@@ -20,14 +20,13 @@ gds   = "build/eco/flow/results/ihp-sg13g2/xpic/eco/6_final.gds"
 extra_rules = false
 
 # Frozen base
-# The change may add cells and reconnect pins, but moves no base cell and
-# leaves the ports, pins, outline and clock tree as they are. The new
-# flip-flops join existing clock leaves, and the old data inputs of the
-# changed registers lose the cells that fed only them.
+# The change may add cells, reconnect pins and move up to 200 placed cells
+# (the goal below), and leaves the ports, pins, outline and clock tree as
+# they are. The new flip-flops join existing clock leaves.
 
 [frozen]
 start  = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_update.u_coeff_write.threshold*", "u_update.u_coeff_write.skip*"]
 reason = "the nine flip-flops of the late change join ungated clock leaves of the base tree"
 
