@@ -75,8 +75,9 @@ the fix, the test or run that covers it, and its state in this revision.
        the unrotated error. The threshold decodes in xpic_coeff_write.
      - ECO bench (errors at 0 and 45 degrees), ECO trial on a copy of the
        routed base.
-     - open: placement trial added 313 cells, moved none, and left every
-       ungated leaf at a fanout of 8 or less (Late Change, Placement Trial); ECO bench, routing and sign-off not run
+     - closed: the ECO bench's threshold run skips the same nine rows at
+       0 and 45 degrees; the ECO script moved no base cell and left every
+       new flip-flop's leaf at 7 or 8 sinks (Late Change, ECO)
    * - R6
      - Deskew and regressor reads returned unwritten SRAM words (X) after
        reset, which reached the loop integrator and NCO for good.
@@ -118,8 +119,10 @@ the fix, the test or run that covers it, and its state in this revision.
      - high
      - The threshold counts units of 16 error LSBs and resets to 255, which
        means never skip (specification, section 14).
-     - ECO bench.
-     - not built yet
+     - ECO bench: register reset 0x00FF, threshold_never (255 and a write
+       of 255 skip nothing), and the exact bound (16t+15 kept, 16t+16
+       skipped) in the model's self-test.
+     - closed in the ECO revision: the ECO bench passes
    * - S2
      - The ring has no flow control, so a second write sent before the
        first finished, or a response meeting a forwarded flit, was lost.

@@ -116,3 +116,33 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules)
      - 698,232 cells, 665,776 SRAMs
      - SIGNOFF OPEN, only the throughput goal open
+   * - Whole Sign-off of the Base, run D
+     - flow of 358e638
+     - sign-off
+     - +0.180
+     - 0
+     - +0.051
+     - 0
+     - 0 (main rules)
+     - 689,920 cells, 665,776 SRAMs
+     - SIGNOFF OPEN, only the throughput goal open; mutant 9 needed a bench check
+   * - Late Change, ECO, runs A to C
+     - eco scripts before 0b012fe
+     - sign-off
+     - -0.896, then -0.423
+     - -1.879, then -0.423
+     - -
+     - 0
+     - 0 router markers
+     - -
+     - base netlist with cones as the reference; repair of the change's nets
+   * - Late Change, ECO, run D
+     - eco scripts of 0b012fe on the base of 358e638
+     - sign-off
+     - +0.178
+     - 0
+     - +0.054
+     - 0
+     - 0 (main rules)
+     - 692,723 cells, 665,776 SRAMs
+     - 29 checks pass, throughput goal open, 0 cells moved

@@ -19,18 +19,22 @@ Run     Layout                                       Verdict
 ======  ===========================================  ==========================
 A       flow of 93f8df4, RTL of 0ff030d              SIGNOFF FAIL: DRC, record
 B       flow of a59b3c1, RTL of c9781ca              SIGNOFF OPEN: goal only
+D       flow of 358e638, RTL of 00b5dd0              SIGNOFF OPEN: goal only
 ======  ===========================================  ==========================
 
-Run B took 11 minutes and ran with ``--record``. Its last lines were as
-follows.
+Run C, on a first version of the credit change, was stopped when the upset
+bench showed that version to be wrong. Runs B and D took 11 to 12 minutes
+and ran with ``--record``. The last lines of run D were as follows.
 
 .. code-block:: text
 
-   PASS  lvs          11 of 11 items passed, 561 s
-   PASS  mutants      2 of 2 items passed, 600 s
-   PASS  drc          3 of 3 items passed, 657 s
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
+   PASS  mutants      2 of 2 items passed
+           note: survivor 9 (all): rtl/xpic_output_buffer.sv:131: bit 0 of 'in_flight + {2'd0, slot_tick[tick]}' inverted, in the logic of u_out.in_flight (Yosys's $add, pin Y, bit 0 of 3)
    N/A   levels       no macro is a hardened block with a gds and no netlist
    OPEN  goals        0 of 1 items passed, 0 s
            fail bench_cycles_per_symbol: 12 (at most 8) [open: ...]
@@ -75,52 +79,79 @@ The following changes were made between the runs.
   crossed its south edge, and a global route of the clock-tree database
   overflowed the north centre gap by 15 tracks.
 
+Between runs B and D the output credits lost their register (review
+finding S4, listed in the block specification, section 13.4), and the
+clock, reset and handshake pins moved to the middle of the north and south
+pin groups, after the credit change had left u_intake.count_q[1] 256 um
+from fe_valid.
+
 4. Results
 ==========
 
-The figures of both layouts are given in the following table. Sign-off
-figures come from runs A and B, the others from ``make targets`` on the
-same layouts.
+The figures of the three layouts are given in the following table.
+Sign-off figures come from the runs, the others from ``make targets`` on
+the same layouts.
 
-=========================================  ===============  ===============
-Figure                                     Run A            Run B
-=========================================  ===============  ===============
-Checks passed                              27               28
-DRC markers (main rules)                   40               0
-Setup slack, func, slow (ns)               +0.139           +0.424
-Hold slack, fast (ns)                      +0.037           +0.021
-Hold slack, slow (ns)                      +0.179           +0.183
-Setup slack, shift, slow (ns)              +19.5            +19.5
-Clock-pin slew at typical (ps)             95.9             87.4
-IR drop, VDD (%)                           0.06             0.05
-Power on the workload (mW)                 36.66            37.04
-Synthesized cells                          42,823           42,756
-Standard-cell area after layout (um2)      690,314          698,232
-Channel overflow, plain global route       16 tracks        0
-Port registers over 250 um                 69               1
-Hold-buffer area (% of cell area)          0.66             0.69
-=========================================  ===============  ===============
+=========================================  ==========  ==========  ==========
+Figure                                     Run A       Run B       Run D
+=========================================  ==========  ==========  ==========
+Checks passed                              27          28          28
+DRC markers (main rules)                   40          0           0
+Setup slack, func, slow (ns)               +0.139      +0.424      +0.180
+Hold slack, fast (ns)                      +0.037      +0.021      +0.051
+Hold slack, slow (ns)                      +0.179      +0.183      +0.189
+Setup slack, shift, slow (ns)              +19.5       +19.5       +19.7
+Clock-pin slew at typical (ps)             95.9        87.4        87.0
+IR drop, VDD (%)                           0.06        0.05        0.06
+Power on the workload (mW)                 36.66       37.04       36.87
+Synthesized cells                          42,823      42,756      42,894
+Standard-cell area after layout (um2)      690,314     698,232     689,920
+Channel overflow, plain global route       16 tracks   0           0
+Port registers over 250 um                 69          1           1
+Hold-buffer area (% of cell area)          0.66        0.69        0.70
+Mutants caught (of 30, of 20 control)      28, 19      28, 19      27, 19
+=========================================  ==========  ==========  ==========
 
-The setup path of run B runs from u_butterfly.branch_sum[45] to
-u_carrier_y.rotated_i[26], and the hold path at fast from
-u_history.x_write_data_q[3] to the A_DIN[3] pin of u_history.u_sram_x_odd.
-The one port register left is u_sched.slot_tick[0]. The slot start takes
-fe_valid from the north edge and dec_ready from the south edge in the same
-cycle, so that register cannot lie within 250 um of both pins on a die
-816 um high. It stands in signoff/pending.
+The setup path of run D runs from u_sched.slot_tick[14] to
+u_sched.slot_tick[0], through the count of slots in flight that the
+credit change added, and the hold path at fast from u_deskew_y.pair_q[29]
+to the A_DIN[29] pin of u_deskew_y.u_sram_even. The one port register
+left is u_sched.slot_tick[0]. The slot start takes fe_valid from the north
+edge and dec_ready from the south edge in the same cycle, so that register
+cannot lie within 250 um of both pins on a die 816 um high. It stands in
+signoff/pending. Mutant 9 of run D, which inverts bit 0 of the in-flight
+count, survived, because no run ever held a slot start for want of a
+credit. The bench of commit 3fb784a checks the slot schedule at the ports
+and ends the pulses run with a credit stall, and a mutants run on it
+(``--only mutants``) caught mutant 9: 28 of 30, and 19 of 20 in control.
 
-The own checks of ``make signoff`` also ran on the layout of run B: the
+The own checks of ``make signoff`` also ran on the layout of run D: the
 target checks (hold buffers, channel overflow, routing layers, pin edges,
 macros and chains pass, port registers miss as above), the scan flush
-through all nine chains on the routed netlist (chains of 548 and 549
-flops, and 127 on ring_clk), the four-state check, and the clock report
-for each clock, mode and corner.
+through all nine chains on the routed netlist, the four-state check, the
+upset check and the clock report for each clock, mode and corner.
 
-5. Not Checked
+5. Extra Design Rules
+=====================
+
+The kit's extra rules ran on the layout of run A on one core in 87
+minutes (signoff/xpic_extra_rules.toml, ``--only drc``). They found the
+same 40 well markers in the SRAM pair gaps as the main rules, and nothing
+else:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 6 items passed, 5217 s
+           fail rule/NBL.c: 16 of '5.3.NBL.c : Min. PWell width between nBuLay regions (different net) is 3.2 um' ...
+           fail rule/NBL.d: 16 of '5.3.NBL.d : Min. PWell width between nBuLay and NWell (different net) is 2.2 um' ...
+           fail rule/NW.b1: 8 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' ...
+
+A second run on the layout of run B was started and had not ended when
+this record was written. The extra rules were not run on the layout of
+run D.
+
+6. Not Checked
 ==============
 
-The kit's extra design rules were started on the layout of run A, on one
-core, in a configuration of their own (signoff/xpic_extra_rules.toml). They
-were not run on the layout of run B. The kit's density rules were not
-checked, since the block has no metal fill of its own. The hold slack at
-the fast corner is 21 ps, and was not raised.
+The kit's density rules were not checked, since the block has no metal
+fill of its own.

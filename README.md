@@ -13,46 +13,51 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 **RTL freeze:** commit 0ff030d (42,823 standard cells, 576,937 um2, die
 3,195.36 x 816.48 um, core 3,175.20 x 793.80 um at 52% starting
-utilization), with one change since, the ring input register of commit
-c9781ca; see the block specification, section 13.4.
+utilization), with two changes since, each with its reason: the ring input
+register (c9781ca) and the output credit count (00b5dd0); see the block
+specification, section 13.4.
 
-**Status: not signed off.** The whole sign-off of the routed layout of
-commit a59b3c1, in modes func and shift at the slow, typical and fast
+**Status: not signed off.** The whole sign-off of the routed base (flow of
+commit 358e638), in modes func and shift at the slow, typical and fast
 corners, gives SIGNOFF OPEN: 28 checks pass, and the locked throughput goal
-is the one open item. The kit's extra design rules are not part of that
-run (see below). The design is flat, so there is no hierarchy to time
-flat.
+is the one open item. The late change, applied to that base as a scripted
+ECO (`eco/`, scripts of commit 0b012fe), passes 29 checks with the same
+goal open. The kit's extra design rules are not part of these runs (see
+below). The design is flat, so there is no hierarchy to time flat.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The sign-off figures are those of run B of Sargodha-XPIC Whole Sign-off of
-the Base, `signoff run signoff/xpic.toml` on the layout of commit a59b3c1,
-and the own checks are those of `make targets` on the same layout.
+The base figures are those of run D of Sargodha-XPIC Whole Sign-off of the
+Base, `signoff run signoff/xpic.toml` on the layout of commit 358e638, and
+the own checks are those of `make targets` on the same layout. The ECO
+column comes from run D of Sargodha-XPIC Late Change, ECO.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.424 ns (func), +19.5 ns (shift) | sign-off slack |
-| Hold at slow and fast | slack at least 0 | +0.021 ns at fast, +0.183 ns at slow | sign-off slack |
-| Throughput | 8 cycles a symbol (locked, LANES = 3) | 12.000 cycles at LANES = 2 (open) | bench workload |
-| Size | about 31,000 cells | 42,756 synthesized cells at LANES = 2 | sign-off size, trial synthesis |
-| Outline | 4:1 at 52% starting utilization | core 3,175.20 x 793.80 um, 51.90% at first placement | own floorplan check |
-| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | own floorplan check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | own routing-layer check |
-| Static IR drop | 3% per rail | 0.05% (VDD and VSS, fed at the assumed TopMetal2 crossings) | sign-off ir |
-| Channel overflow | none in the macro channels | none, in a global route of the clock-tree database and after the flow's repair | own channel check |
-| Hold buffers | under 10% of cell area | 0.69% | own hold-buffer check |
-| Port registers | within 250 um of their pins | 1 over (u_sched.slot_tick[0], 781 um, open) | own port-register check |
-| Clock-pin slew at typical | at most 150 ps | 87.4 ps | sign-off clocks |
-| Power | (none) | 37.0 mW on the workload | sign-off power |
-| RTL testbench | bit-exact against the model | 10 runs pass | sign-off bench |
-| Netlist simulation | bench on synthesized and final netlists | pass from random starts and all ones | sign-off gatesim |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| Equivalence | final netlist equals the RTL | proved (283 of 15,659 points by random cycles) | sign-off equiv, rtl |
-| Crossings | each with its scheme | pass | sign-off crossings |
-| DRC, LVS | clean | clean (DRC main rules; extra rules not run on this layout) | sign-off drc, lvs |
-| Scan | nine chains shift a flush pattern | pass on the routed netlist | own scan flush |
+| Target | Specification | Base | ECO | Run |
+|---|---|---|---|---|
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.180 ns (func), +19.7 ns (shift) | +0.178 ns | sign-off slack |
+| Hold at slow and fast | slack at least 0 | +0.051 ns at fast, +0.189 ns at slow | +0.054 ns at fast | sign-off slack |
+| Throughput | 8 cycles a symbol (locked, LANES = 3) | 12 cycles at LANES = 2 (open) | 12 (open) | bench workload |
+| Size | about 31,000 cells | 42,894 synthesized cells | 43,206 | sign-off size |
+| Outline | 4:1 at 52% starting utilization | core 3,175.20 x 793.80 um, 51.90% at first placement | same | own floorplan check |
+| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | same | own floorplan check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | own routing-layer check |
+| Static IR drop | 3% per rail | 0.06% (fed at the assumed TopMetal2 crossings) | 0.06% | sign-off ir |
+| Channel overflow | none in the macro channels | none | none | own channel check |
+| Hold buffers | under 10% of cell area | 0.70% | 0.67% | own hold-buffer check |
+| Port registers | within 250 um of their pins | 1 over (u_sched.slot_tick[0], 774 um, open) | same | own port-register check |
+| Clock-pin slew at typical | at most 150 ps | 87.0 ps | 103.9 ps | sign-off clocks |
+| Power | (none) | 36.9 mW on the workload | 37.0 mW | sign-off power |
+| Late change | 200 moved cells at most, frozen tree | (none) | 0 moved, 269 added, 5 removed; tree, pins and outline unchanged | sign-off frozen, goals |
+| RTL testbench | bit-exact against the model | 10 runs pass | 12 runs pass | sign-off bench |
+| Netlist simulation | bench on synthesized and final netlists | pass | pass | sign-off gatesim |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | 99.6%, 99.3% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (after the bench of 3fb784a) | 28, 19 | sign-off mutants |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv, rtl) | proved (own proof to the patched RTL, sign-off equiv, rtl) | sign-off equiv, `make eco-equiv` |
+| Crossings | each with its scheme | pass | pass | sign-off crossings |
+| DRC, LVS | clean | clean (main rules) | clean (main rules) | sign-off drc, lvs |
+| Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | own scan flush |
+| Credit upset | no stall after an upset (review S4) | pass | (not run) | own upset check |
 
 ## Open items
 
@@ -60,18 +65,16 @@ and the own checks are those of `make targets` on the same layout.
   Trial synthesis set LANES = 2 by the sizing rule, so the goal misstates
   the requirement for the chosen lane count.
 - The kit's extra design rules, which a release of a block over 10,000
-  cells leaves out, were not judged on the final layout. On one core they
-  run for hours, and they run on their own with
-  `signoff/xpic_extra_rules.toml`. The density rules were not checked,
-  since the block has no metal fill of its own.
-- One port register, u_sched.slot_tick[0], lies 781 um from fe_valid. The
+  cells leaves out, ran on an earlier layout (flow of 93f8df4, 87 minutes)
+  and found only the SRAM pair-gap markers that the pairs' new spacing
+  removed. They were not run on the final layouts. The density rules were
+  not checked, since the block has no metal fill of its own.
+- One port register, u_sched.slot_tick[0], lies 774 um from fe_valid. The
   slot start takes fe_valid (north edge) and dec_ready (south edge) in the
   same cycle, so no placement brings it within 250 um of both.
-- Hold at the fast corner passes by 21 ps only.
 - The cell count is well over the estimate of 31,000 at every lane count.
-- A single upset in the output credit count can stop the block until a
-  core reset (review finding S4). No protection is built.
-- The late change exists as a patch and a placement trial only.
+- State other than the output credits that traffic never refreshes has no
+  upset protection (review finding S4).
 
 ## Building
 
@@ -87,7 +90,9 @@ described in `tools/README.rst`.
 | `make place` | synthesis, floorplan and timing-driven placement in `build/xpic` |
 | `make gds` | clock trees, routing, fill and GDS |
 | `make targets` | the own target checks on the final layout |
-| `make signoff` | the layout, the own target checks, scan flush, four-state check, clock report and the whole sign-off |
+| `make signoff` | the layout, the own target checks, scan flush, four-state and upset checks, clock report and the whole sign-off, then the same for the late change |
+| `make eco-layout`, `make eco-equiv`, `make eco-checks` | the late change as an ECO on the routed base, its equivalence proof and its own checks |
+| `signoff run signoff/xpic_eco.toml` | the sign-off of the late change |
 | `make clock-report` | clock latency and skew for each clock, mode and corner |
 | `make netlist-skew` | four-state maximum-skew run on the routed netlist |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
