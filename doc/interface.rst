@@ -121,6 +121,11 @@ Address  Name             Type  Reset    Fields
 0x243    LOSS_LIMIT       RW    0x0003   [2:0] missed SOFs before frame loss (0 acts as 1)
 =======  ===============  ====  =======  =====================================================
 
+In the late-change revision ERROR_THRESHOLD is a read-write register with
+reset value 0x00FF and field [7:0], the threshold t in units of 16 error
+LSBs (block specification, section 14). A write takes effect from the
+first skip decision made after it.
+
 The reference memories are reached as 32-bit words: 0x000 to 0x0FF is the
 X memory and 0x100 to 0x1FF the Y memory. Word w holds the codes of
 reference indices 16w to 16w+15, index 16w+i in bits 2i+1 (b1) and 2i (b0).
