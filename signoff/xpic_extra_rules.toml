@@ -2,7 +2,7 @@
 # xpic_extra_rules.toml   The flat block with the kit's extra design rules
 # ============================================================================
 # The same block as xpic.toml, with the kit's extra rules in the drc check.
-# Run it with --only drc and an --out of its own; it takes hours.
+# Run it with --only drc and an --out of its own; it takes over an hour.
 
 include = ["signoff/xpic.limits.toml", "signoff/power_sources.toml",
            "signoff/xpic_setup.toml"]
