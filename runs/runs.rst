@@ -146,3 +146,13 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules)
      - 692,723 cells, 665,776 SRAMs
      - 29 checks pass, throughput goal open, 0 cells moved
+   * - make signoff, Both Levels
+     - 59c89d3
+     - sign-off of both levels
+     - +0.180, +0.178
+     - 0
+     - +0.051, +0.054
+     - 0 in the channels
+     - 0 (main rules)
+     - 689,920 and 692,723 cells
+     - both OPEN on the throughput goal; own checks miss only one port register

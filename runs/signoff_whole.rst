@@ -146,9 +146,16 @@ else:
            fail rule/NBL.d: 16 of '5.3.NBL.d : Min. PWell width between nBuLay and NWell (different net) is 2.2 um' ...
            fail rule/NW.b1: 8 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' ...
 
-A second run on the layout of run B was started and had not ended when
-this record was written. The extra rules were not run on the layout of
-run D.
+A second run, on the layout of run B with the SRAM pairs 3.52 um apart,
+passed in 98 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5899 s
+           note: density was not checked
+
+Runs on the layout of run D and on the ECO layout were started after
+these.
 
 6. Not Checked
 ==============

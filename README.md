@@ -98,9 +98,12 @@ described in `tools/README.rst`.
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `signoff run signoff/xpic.toml` | the whole sign-off |
 
-`build/` may be a link to a folder outside the checkout. A fresh clone ran
-`bash .ci/run` (8 passed, 0 failed) and then `make gds`, which rebuilt the
-final DEF byte for byte (Sargodha-XPIC Sign-off of the Routed Layout).
+`build/` may be a link to a folder outside the checkout. A fresh clone of
+commit 59c89d3 ran `bash .ci/run` (8 passed, 0 failed) in about five
+minutes. `make signoff` at that commit rebuilt both layouts with the same
+figures and ended with 9 passed and 2 failed, the two failures being the
+port register miss on each level (Sargodha-XPIC make signoff, Both
+Levels).
 
 ## Documents
 
