@@ -127,6 +127,11 @@ eco-checks: $(ECO_BUILD)/layout.done
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-runs/xpic_eco_cells.png: $(ECO_BUILD)/layout.done eco/eco_image.tcl
-	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(XPIC_ROOT)/$@ $(VIEWER) eco/eco_image.tcl > $(ECO_BUILD)/image.log 2>&1
+# The cells that the base does not have are drawn in red over the placed
+# cells, with the Python interpreter that holds the klayout module.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+runs/xpic_eco_cells.png: $(ECO_BUILD)/layout.done eco/eco_image.py
+	$(KLAYOUT_PYTHON) eco/eco_image.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@ > $(ECO_BUILD)/image.log 2>&1 || \
+	  { cat $(ECO_BUILD)/image.log; exit 1; }
 	convert $@ -colors 64 $@

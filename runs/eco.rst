@@ -115,8 +115,18 @@ finding R5) and threshold_never.
 4. Not Checked
 ==============
 
-The kit's extra design rules and density rules were not run on the ECO
-layout. The area picture (xpic_eco_cells.png) shows the region of the
-change with the coefficient write fence shaded; the added cells are not
-marked in it. The port register miss of the base (u_sched.slot_tick[0])
-stands in the ECO layout too.
+The kit's density rules were not run on the ECO layout, and its extra
+rules were started after this record. The port register miss of the base
+(u_sched.slot_tick[0]) stands in the ECO layout too.
+
+5. Picture
+==========
+
+The picture (xpic_eco_cells.png) shows the placed cells of the middle of
+the die, with the 269 cells that the base does not have in red. Most lie
+beside the coefficient write fence above the south-east regressor SRAMs.
+The scattered ones are buffers that repair put at base drivers far away,
+such as the core register bus.
+
+.. image:: xpic_eco_cells.png
+
