@@ -57,7 +57,7 @@ column comes from run D of Sargodha-XPIC Late Change, ECO.
 | Crossings | each with its scheme | pass | pass | sign-off crossings |
 | DRC, LVS | clean | clean (main rules) | clean (main rules) | sign-off drc, lvs |
 | Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | own scan flush |
-| Credit upset | no stall after an upset (review S4) | pass | (not run) | own upset check |
+| Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | own upset check |
 
 ## Open items
 
