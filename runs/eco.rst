@@ -115,8 +115,10 @@ finding R5) and threshold_never.
 4. Not Checked
 ==============
 
-The kit's density rules were not run on the ECO layout, and its extra
-rules were started after this record. The port register miss of the base
+The kit's density rules were not run on the ECO layout. Its extra rules
+passed on it in 109 minutes (the settings of
+signoff/xpic_eco_extra_rules.toml from a copy made before that file was
+committed, ``--only drc``, ``PASS drc 3 of 3 items passed, 6520 s``). The port register miss of the base
 (u_sched.slot_tick[0]) stands in the ECO layout too.
 
 5. Picture

@@ -154,8 +154,17 @@ passed in 98 minutes:
    PASS  drc          3 of 3 items passed, 5899 s
            note: density was not checked
 
-Runs on the layout of run D and on the ECO layout were started after
-these.
+The final layouts passed too, each in a run of its own on one core for the
+long decks, started together: the layout of run D in 110 minutes
+(signoff/xpic_extra_rules.toml) and the ECO layout of Sargodha-XPIC Late
+Change, ECO, run D in 109 minutes (the settings of
+signoff/xpic_eco_extra_rules.toml, from a copy made before that file was
+committed).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6614 s     (base, run D)
+   PASS  drc          3 of 3 items passed, 6520 s     (late change, run D)
 
 6. Not Checked
 ==============

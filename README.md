@@ -22,8 +22,8 @@ commit 358e638), in modes func and shift at the slow, typical and fast
 corners, gives SIGNOFF OPEN: 28 checks pass, and the locked throughput goal
 is the one open item. The late change, applied to that base as a scripted
 ECO (`eco/`, scripts of commit 0b012fe), passes 29 checks with the same
-goal open. The kit's extra design rules are not part of these runs (see
-below). The design is flat, so there is no hierarchy to time flat.
+goal open. The kit's extra design rules, run on their own, pass on both
+layouts. The design is flat, so there is no hierarchy to time flat.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ column comes from run D of Sargodha-XPIC Late Change, ECO.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (after the bench of 3fb784a) | 28, 19 | sign-off mutants |
 | Equivalence | final netlist equals the RTL | proved (sign-off equiv, rtl) | proved (own proof to the patched RTL, sign-off equiv, rtl) | sign-off equiv, `make eco-equiv` |
 | Crossings | each with its scheme | pass | pass | sign-off crossings |
-| DRC, LVS | clean | clean (main rules) | clean (main rules) | sign-off drc, lvs |
+| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | sign-off drc, lvs |
 | Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | own scan flush |
 | Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | own upset check |
 
@@ -65,10 +65,9 @@ column comes from run D of Sargodha-XPIC Late Change, ECO.
   Trial synthesis set LANES = 2 by the sizing rule, so the goal misstates
   the requirement for the chosen lane count.
 - The kit's extra design rules, which a release of a block over 10,000
-  cells leaves out, ran on an earlier layout (flow of 93f8df4, 87 minutes)
-  and found only the SRAM pair-gap markers that the pairs' new spacing
-  removed. They were not run on the final layouts. The density rules were
-  not checked, since the block has no metal fill of its own.
+  cells leaves out, are not part of the whole runs. Run on their own,
+  they passed on both final layouts (about 110 minutes each). The density
+  rules were not checked, since the block has no metal fill of its own.
 - One port register, u_sched.slot_tick[0], lies 774 um from fe_valid. The
   slot start takes fe_valid (north edge) and dec_ready (south edge) in the
   same cycle, so no placement brings it within 250 um of both.
