@@ -57,8 +57,17 @@ modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
-# Throughput at LANES = 3 (17.5 Mbaud at 140 MHz)
+# Throughput at LANES = 2, the lane count that trial synthesis set
+# (12 cycles a symbol a polarization, 11.67 Mbaud at 140 MHz)
 
 [[goal]]
 figure = "bench_cycles_per_symbol"
-max = 8.0
+max = 12.0
+
+# Outline fixed at RTL freeze: die 3,195.36 x 816.48 um around a 4:1 core
+# of 3,175.20 x 793.80 um at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 2608940.0
+max = 2608955.0
