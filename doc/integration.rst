@@ -10,8 +10,9 @@ Sargodha-XPIC Integration Notes
 ========
 
 The block is a hard macro with the outline of the block specification,
-section 13.2. The die is 3,195.36 x 816.48 um, with the front end to the
-north and the decoder to the south. Its pins lie on the edges of the
+section 13.2. The die is 3,195.36 x 816.48 um (3.91:1) around a 4:1 core of
+3,175.20 x 793.80 um, with the front end to the north and the decoder to the
+south. The outline is the same in both revisions. Its pins lie on the edges of the
 interface specification (section 1), centred over the SRAM row gaps on the
 north and south edges.
 

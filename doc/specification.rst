@@ -580,9 +580,10 @@ Mbaud per polarization. The top module's default is LANES = 2.
 
 The outline is a 4:1 rectangle at 52% starting utilization, meaning the
 standard-cell area after scan replacement plus the macro area, over the
-core area, at the first placement. The derivation at LANES = 2 is given in
-the following table. The floorplan script repeats it from the synthesized
-netlist at every run, and it is fixed at RTL freeze.
+core area, at the first placement. The 4:1 ratio is the core's. The die
+adds a margin of 10 um on each side, rounded up to whole sites and rows,
+so its ratio is 3.91:1. The derivation at LANES = 2, made from the netlist
+at RTL freeze, is given in the following table.
 
 ==========================================  ===================
 Item                                        Value
@@ -599,6 +600,14 @@ Utilization of the rounded core             51.90%
 
 The standard-cell count here is the flow's, after its own buffering, and
 differs slightly from the synthesis count.
+
+The floorplan script sets this core and die as fixed values, so an RTL
+change after freeze cannot move the outline. It repeats the derivation from
+the current netlist only as a report, with the starting utilization that the
+netlist gives in the frozen core. The floorplan check fails when the
+utilization at the first placement lies more than 0.5 points from 52%,
+because the specification gives the figure to whole percent. An oversized
+netlist is refused by that check (the LANES = 3 netlist gives 54.94%).
 
 13.3 Floorplan
 --------------
@@ -625,8 +634,9 @@ The RTL was frozen at commit 0ff030d (its rtl/ file hashes combine to
 constraints gives 42,823 standard cells (4,499 registers) and 576,937 um2
 of standard-cell area, besides the ten SRAMs.
 The freeze fixes the outline of section 13.2: a die of 3,195.36 x 816.48 um
-and a core of 3,175.20 x 793.80 um at (10.08, 11.34), 4:1, at 52% starting
-utilization (51.90% after rounding to whole rows and sites). After the
+(2,608,947.5 um2, 3.91:1) and a core of 3,175.20 x 793.80 um at
+(10.08, 11.34), 4:1, at 52% starting utilization (51.90% after rounding to
+whole rows and sites). After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 

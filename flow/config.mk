@@ -34,9 +34,9 @@ export LIB_FILES      = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is derived from the netlist's area in the floorplan hook.
+# The floorplan hook sets the outline frozen at RTL freeze. The aspect ratio
+# serves only its derivation report.
 export CORE_ASPECT_RATIO   = 0.25
-export CORE_MARGIN         = 10
 
 export PRE_FLOORPLAN_TCL   = $(XPIC_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS         = $(XPIC_ROOT)/flow/tracks.tcl

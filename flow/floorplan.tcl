@@ -1,7 +1,11 @@
 # ============================================================================
-# floorplan.tcl   Core outline derived from the synthesized area
+# floorplan.tcl   Frozen outline and its utilization report
 # ============================================================================
-# Runs before initialize_floorplan and sets DIE_AREA and CORE_AREA.
+# Runs before initialize_floorplan and sets DIE_AREA and CORE_AREA. The
+# outline was derived from the netlist at RTL freeze and is now fixed, so
+# that a change after freeze cannot move it by a row. The derivation is
+# kept as a report beside the utilization that the netlist gives in the
+# frozen core.
 
 set utilization 0.52
 set aspect      $::env(CORE_ASPECT_RATIO)
@@ -49,32 +53,36 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Core and die
+# Frozen core and die
 # ----------------------------------------------------------------------------
-# Width is rounded up to whole sites and height to whole rows. The margin is
-# rounded up to both grids, so that the rows and the tracks share an origin.
+# The margin is 10 um rounded up to whole sites and rows, so that the rows
+# and the tracks share an origin.
+set frozen_core {10.080 11.340 3185.280 805.140}
+set frozen_die  {0 0 3195.360 816.480}
+lassign $frozen_core core_x0 core_y0 core_x1 core_y1
+set frozen_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" {*}$frozen_core]
+set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" {*}$frozen_die]
+
+# ----------------------------------------------------------------------------
+# Derivation report
+# ----------------------------------------------------------------------------
+# Width is rounded up to whole sites and height to whole rows, as at freeze.
 set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
 set core_area   [expr {$placed_area / $utilization}]
 set core_height [expr {ceil(sqrt($core_area * $aspect) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_height / $aspect / $site_width) * $site_width}]
-set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y    [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-                          [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
+set starting    [expr {100 * $placed_area / $frozen_area}]
 
 puts "Outline derivation"
 puts [format "  standard cells         %8d cells  %12.1f um2" $cells $cell_area]
 puts [format "  scan growth            %8d flops  %12.1f um2" $flops $scan_growth]
 puts [format "  macros                                %12.1f um2" $macro_area]
 puts [format "  placed area                           %12.1f um2" $placed_area]
-puts [format "  core at %.0f%% utilization              %12.1f um2" [expr {100 * $utilization}] $core_area]
-puts [format "  core (height/width %.2f)   %9.3f x %.3f um  (%.1f um2)" $aspect $core_width $core_height \
-          [expr {$core_width * $core_height}]]
-puts [format "  die                         %9.3f x %.3f um" $die_width $die_height]
-puts [format "  utilization after rounding  %.2f%%" [expr {100 * $placed_area / ($core_width * $core_height)}]]
+puts [format "  derived core at %.0f%%   %9.3f x %.3f um" [expr {100 * $utilization}] $core_width $core_height]
+puts [format "  frozen core            %9.3f x %.3f um  (%.1f um2)" \
+          [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $frozen_area]
+puts [format "  starting utilization in the frozen core  %.2f%%" $starting]
 puts "  CORE_AREA = $::env(CORE_AREA)"
 puts "  DIE_AREA  = $::env(DIE_AREA)"

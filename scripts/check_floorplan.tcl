@@ -43,8 +43,10 @@ proc um {value} {
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set utilization_low  51.0
-set utilization_high 53.0
+# The specification gives the starting utilization as 52% to whole percent,
+# so the first placement must lie within half a point of it.
+set utilization_low  51.5
+set utilization_high 52.5
 set pin_edge_keepout 40.0
 set side_keepout     10.0
 set min_row_width    80.0
