@@ -73,6 +73,14 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sig $(BUILD)/gds.done
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The same set as the base revision's, from the ECO layout.
+.PHONY: eco-views
+eco-views: $(ECO_BUILD)/layout.done flow/handoff.tcl
+	$(call write_views,$(ECO_RESULTS),$(ECO_BUILD)/views)
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The patched RTL is proved equal to the base netlist with the cones, with

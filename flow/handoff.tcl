@@ -12,6 +12,14 @@ foreach lib $::env(LIBS) {
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 
+# The Liberty view would count the SDC's driving cell into every input arc,
+# which a neighbour's own driver then counts again. Setting an input
+# transition does not remove it, so the command is muted for that view.
+if {$::env(PART) eq "timing"} {
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
@@ -23,7 +31,4 @@ if {$::env(PART) eq "layout"} {
     exit
 }
 
-# The model would count the driving cell into every arc, which a
-# neighbour's own driver then counts again.
-set_input_transition 0.0 [all_inputs]
 write_timing_model -library_name xpic_$::env(CORNER) $::env(VIEWS)/xpic_$::env(CORNER).lib

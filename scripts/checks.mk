@@ -180,24 +180,40 @@ ci:
 # The layout is built first, and every check then runs on it, so that one
 # miss hides no other. The scan flush runs on the routed netlist. The late
 # change is then applied to the routed base and checked the same way.
+# A sign-off step passes on SIGNOFF PASS alone. SIGNOFF OPEN exits 0 but is
+# not signed off, so it fails the step and its open items are printed.
+SIGNOFF_STEP = signoff_step() { log=$$1; shift; signoff run "$$@" -j 8 > $$log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' $$log | tail -1); echo "$${verdict:-no verdict, see $$log}"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS "*) return 0;; \
+	    "SIGNOFF OPEN "*) echo "open items:"; grep -E '^(OPEN|FAIL) |^ +fail ' $$log | cut -c1-200; return 1;; \
+	    *) grep -E '^(FAIL|ERROR) |^ +fail ' $$log | cut -c1-200; return 1;; \
+	  esac; }
+
 signoff:
-	@passed=0; failed=0; built=1; $(STEP); \
+	@passed=0; failed=0; built=1; $(STEP); $(SIGNOFF_STEP); mkdir -p $(CHECKS); \
+	base=not-run; eco=not-run; \
 	step layout $(CI_MAKE) gds views; \
 	if [ $$result = FAILED ]; then built=0; fi; \
 	for target in targets scan-flush xcheck upset clock-report; do \
 	  if [ $$built = 1 ]; then step $$target $(CI_MAKE) $$target FLUSH_ODB=$(FINAL_ODB); \
 	  else echo "== $$target not run, the layout failed"; failed=$$((failed + 1)); fi; \
 	done; \
-	if [ $$built = 1 ]; then step sign-off signoff run signoff/xpic.toml -j 8; \
+	if [ $$built = 1 ]; then \
+	  step sign-off signoff_step $(CHECKS)/signoff_xpic.log signoff/xpic.toml; \
+	  base=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic.log | tail -1 | cut -d' ' -f2); \
 	else echo "== sign-off not run, the layout failed"; failed=$$((failed + 1)); fi; \
-	if [ $$built = 1 ]; then step eco-layout $(CI_MAKE) eco-layout; \
+	if [ $$built = 1 ]; then step eco-layout $(CI_MAKE) eco-layout eco-views; \
 	else echo "== eco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
 	if [ $$result = passed ]; then \
 	  step eco-checks $(CI_MAKE) eco-checks; \
 	  step eco-equiv $(CI_MAKE) eco-equiv; \
-	  step eco-sign-off signoff run signoff/xpic_eco.toml -j 8; \
+	  step eco-sign-off signoff_step $(CHECKS)/signoff_xpic_eco.log signoff/xpic_eco.toml; \
+	  eco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_eco.log | tail -1 | cut -d' ' -f2); \
 	else echo "== ECO checks, equivalence and sign-off not run, the ECO layout failed"; failed=$$((failed + 3)); fi; \
 	echo "$$passed passed, $$failed failed"; \
+	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic and xpic_eco, and every own check passed"; \
+	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, $$failed steps failed"; fi; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
