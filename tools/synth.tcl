@@ -46,6 +46,13 @@ set_design_rules -same_polarity
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+# For the count by unit the logic is still optimized across the module
+# borders, and its cells are only grouped into their modules.
+set by_unit [expr {[info exists ::env(XPIC_BY_UNIT)] && $::env(XPIC_BY_UNIT)}]
+if {$by_unit} {
+    set_keep_hierarchy -all -across
+}
+
 read_rtl -top xpic -parameter LANES=$lanes {*}$::env(XPIC_SOURCES)
 link_design xpic
 
@@ -66,6 +73,9 @@ synthesize
 write_netlist $netlist
 
 report_design_area > $reports/area.rpt
+if {$by_unit} {
+    report_cell_usage > $reports/units.rpt
+}
 report_cell_usage -flat > $reports/cells.rpt
 report_checks -path_count 20 > $reports/timing.rpt
 report_wns > $reports/wns.rpt
