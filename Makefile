@@ -81,6 +81,18 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sig
 	@if $(SYNTHESIS_SDC_GAP) $(SYNTH_DIR)/synth.log; then \
 	  echo "synthesis skipped lines of $(SDC)"; rm -f $@; exit 1; fi
 
+# Cells by unit: the same synthesis with the module borders kept for the
+# report alone. The layout takes the flat netlist above.
+UNITS_DIR := $(BUILD)/synth/units
+
+.PHONY: unit-sizes
+unit-sizes:
+	@mkdir -p $(UNITS_DIR)
+	@XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) XPIC_SOURCES="$(RTL)" XPIC_SDC=$(SDC) XPIC_BY_UNIT=1 \
+	  XPIC_NETLIST=$(UNITS_DIR)/xpic.v XPIC_REPORTS=$(UNITS_DIR) \
+	  $(SYNTHESIS_CMD) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	@python3 scripts/unit_sizes.py $(UNITS_DIR)/units.rpt xpic
+
 # ----------------------------------------------------------------------------
 # Floorplan: outline, pins, macros, scan replacement, power grid
 # ----------------------------------------------------------------------------
