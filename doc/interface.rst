@@ -157,7 +157,7 @@ Update write against a lane read of one         A read sees a write registered i
 coefficient                                     each pass sees one version of the bank (block
                                                 specification, section 5.5).
 Back-pressure against a slot start              A slot starts only with a free output credit. A decoder
-                                                transfer in cycle t frees a credit for a start in t+1.
+                                                transfer in cycle t frees a credit for a start in t+2.
 Forwarded flit against a response               Excluded by the ring protocol (one request in flight).
                                                 If both meet, the response is sent and the forwarded
                                                 flit is lost.

@@ -141,14 +141,22 @@ cycle.
 Signal                 Rule
 =====================  ===============================================================
 push(t)                fe_valid(t) and fe_ready(t)
-start(t)               count(t) >= 2 and credits(t) >= 1 and no slot active in cycle t
+start(t)               count(t-1) >= 2 and credits(t-1) >= 1 and no slot active in cycle t
 count(t+1)             count(t) + push(t) - 2 * start(t)
 fe_ready(t+1)          count(t+1) <= 3, and 0 while the core is in reset
 credits(t+1)           credits(t) - start(t) + (dec_valid(t) and dec_ready(t))
 =====================  ===============================================================
 
 A slot started in cycle T is active in cycles T to T+S-1, so slots start at
-least S cycles apart. After core reset count is 0 and credits is 4. The
+least S cycles apart. The start acts on the count and credits at the start
+of the cycle before it, which come from registers alone, so fe_valid and
+dec_ready reach only the intake and output registers beside their pins in
+the cycle of a transfer. A push in cycle t counts toward a start in t+2 at
+the earliest, and so does the credit of a transfer in cycle t. The timing
+within a slot is unchanged by this, and so are the loop budgets of
+sections 5.3 and 5.4. After core reset count is 0 and credits is 4, and
+both hold these values for the cycle before the first cycle out of reset.
+The
 symbols are numbered n = 0, 1, 2 and so on from core reset, in the order of
 their slots, and T_n is the cycle in which slot n starts.
 

@@ -47,7 +47,10 @@ module xpic_intake (
         count_q <= count_d;
     end
 
-    assign pair_available = (count_d >= 3'd2);
+    // The scheduler sees the registered count, so fe_valid reaches only the
+    // intake registers beside the north pins. A push counts toward a slot
+    // start one cycle later.
+    assign pair_available = (count_q >= 3'd2);
 
     // fe_ready also clears at once from the reset synchronizer, so the link
     // stops in the cycle in which the reset is asserted at the pin.

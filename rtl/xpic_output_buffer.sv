@@ -123,7 +123,6 @@ module xpic_output_buffer #(
     logic [2:0] in_flight;
     logic [2:0] credits_now;
     logic [2:0] credits_kept;
-    logic [2:0] credits_returned;
 
     always_comb begin
         in_flight = 3'd0;
@@ -134,8 +133,9 @@ module xpic_output_buffer #(
 
     assign credits_now      = 3'd4 - {1'b0, queued_q} - {2'd0, dec_valid} - in_flight;
     assign credits_kept     = credits_now - {2'd0, slot_tick[0]};
-    assign credits_returned = credits_kept + {2'd0, dec_valid};
 
-    assign credit_available = core_reset | (dec_ready ? (credits_returned != 3'd0) : (credits_kept != 3'd0));
+    // A transfer returns its credit from the next cycle, so dec_ready reaches
+    // only the output registers beside the south pins
+    assign credit_available = core_reset | (credits_kept != 3'd0);
 
 endmodule

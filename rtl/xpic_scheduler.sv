@@ -14,8 +14,9 @@ module xpic_scheduler #(
 
     localparam int S = 24 / LANES;
 
-    // The start of cycle t is registered in cycle t-1 from the next-cycle
-    // occupancy and credits, so slot_tick[0] comes straight from a flip-flop.
+    // The start of cycle t is registered in cycle t-1 from the intake count
+    // and the credits held at the start of t-1. Neither takes a port in the
+    // same cycle, so the scheduler can sit between the north and south pins.
     logic slot_active_next;
     logic start_next;
 
