@@ -225,6 +225,8 @@ class Scheduler:
         self.cycle = 0
         self.count = 0
         self.credits = 4
+        self.count_last = 0
+        self.credits_last = 4
         self.fe_ready = 1
         self.fe_ready_last = 1
         self.fe_valid = 0
@@ -248,9 +250,9 @@ class Scheduler:
             fe_valid = 1 if offer or held else 0
         push = fe_valid and self.fe_ready
 
-        # Slot start
+        # Slot start, on the count and credits of the cycle before
         idle = self.last_start is None or t >= self.last_start + self.slot
-        start = (self.count >= 2 and self.credits >= 1 and idle
+        start = (self.count_last >= 2 and self.credits_last >= 1 and idle
                  and len(self.starts) < self.n_symbols)
         if start:
             self.last_start = t
@@ -266,6 +268,8 @@ class Scheduler:
             self.leave.append(t)
 
         # Next state
+        self.count_last = self.count
+        self.credits_last = self.credits
         self.count += push - 2 * start
         self.credits += transfer - start
         self.fe_ready_last = self.fe_ready

@@ -373,6 +373,8 @@ module xpic_tb;
   longint schedule_cycle;
   int     intake_count;
   int     credit_count;
+  int     intake_before;
+  int     credits_before;
   int     buffer_count;
   longint last_start;
   longint buffer_writes [$];
@@ -383,6 +385,8 @@ module xpic_tb;
     schedule_cycle  = 0;
     intake_count    = 0;
     credit_count    = 4;
+    intake_before   = 0;
+    credits_before  = 4;
     buffer_count    = 0;
     last_start      = -longint'(slot);
     schedule_misses = 0;
@@ -392,11 +396,13 @@ module xpic_tb;
   endtask
 
   function automatic bit schedule_idle();
-    return intake_count == 0 && credit_count == 4 && buffer_count == 0 && buffer_writes.size() == 0
-           && schedule_cycle >= last_start + slot;
+    return intake_count == 0 && credit_count == 4 && intake_before == 0 && credits_before == 4
+           && buffer_count == 0 && buffer_writes.size() == 0 && schedule_cycle >= last_start + slot;
   endfunction
 
-  // Both soft symbols are written at the end of T+2G+10, and G = S/2
+  // A start takes the count and credits held at the start of the cycle
+  // before, so a push or a transfer in cycle t counts from t+2. Both soft
+  // symbols are written at the end of T+2G+10, and G = S/2.
   task automatic schedule_step();
     bit ready_expected;
     bit valid_expected;
@@ -414,17 +420,19 @@ module xpic_tb;
     end
 
     push     = fe_valid === 1'b1 && ready_expected;
-    start    = intake_count >= 2 && credit_count >= 1 && schedule_cycle >= last_start + slot;
+    start    = intake_before >= 2 && credits_before >= 1 && schedule_cycle >= last_start + slot;
     transfer = valid_expected && dec_ready === 1'b1;
-    if (intake_count >= 2 && credit_count == 0 && schedule_cycle >= last_start + slot) credit_waits++;
+    if (intake_before >= 2 && credits_before == 0 && schedule_cycle >= last_start + slot) credit_waits++;
     if (start) begin
       last_start = schedule_cycle;
       buffer_writes.push_back(schedule_cycle + slot + 10);
     end
 
-    intake_count += int'(push) - 2 * int'(start);
-    credit_count += int'(transfer) - int'(start);
-    buffer_count -= int'(transfer);
+    intake_before  = intake_count;
+    credits_before = credit_count;
+    intake_count  += int'(push) - 2 * int'(start);
+    credit_count  += int'(transfer) - int'(start);
+    buffer_count  -= int'(transfer);
     if (buffer_writes.size() > 0 && buffer_writes[0] == schedule_cycle) begin
       void'(buffer_writes.pop_front());
       buffer_count++;
@@ -453,12 +461,15 @@ module xpic_tb;
   localparam int STALL_SLOTS   = 20;
   localparam int SYMBOLS_AFTER = 8;
 
-  // From an idle block with fe_valid high, slots start in cycles 2 + k*S.
-  // The four credits let four start during the stall, and the intake fills
-  // behind them, so fe_ready is low from cycle 3S+5 until two cycles after
-  // dec_ready returns in cycle R. The four symbols leave in cycles R to R+3,
-  // the next slot starts in R+1, and its symbol reaches the port 2G+11
-  // cycles later, in R+S+12.
+  // From an idle block with fe_valid high, the pushes of cycles 0 and 1
+  // hold two samples from cycle 2, so slots start in cycles 3 + k*S. The
+  // four credits let four start during the stall. The last, in 3S+3, leaves
+  // two samples, and the pushes of 3S+4 and 3S+5 fill the intake, so
+  // fe_ready is low from cycle 3S+6. The four symbols leave in cycles R to
+  // R+3. The transfer in R frees a credit for a start in R+2, which takes a
+  // pair from the full intake, so fe_ready rises in R+3. That slot's symbol
+  // reaches the port 2G+11 cycles later, in R+S+13, and the next ones
+  // follow every S cycles.
   task automatic credit_stall();
     int     stall;
     int     length;
@@ -472,10 +483,10 @@ module xpic_tb;
 
     if (!schedule_idle()) fail("credit stall: block not idle at the start");
     stall     = STALL_SLOTS * slot;
-    length    = stall + (SYMBOLS_AFTER + 1) * slot + 12;
-    full_from = 3 * slot + 5;
+    length    = stall + (SYMBOLS_AFTER + 1) * slot + 13;
+    full_from = 3 * slot + 6;
     for (int k = 0; k < 4; k++) transfers_expected.push_back(stall + k);
-    for (int k = 0; k < SYMBOLS_AFTER; k++) transfers_expected.push_back(stall + slot + 12 + k * slot);
+    for (int k = 0; k < SYMBOLS_AFTER; k++) transfers_expected.push_back(stall + slot + 13 + k * slot);
 
     front_end.limit(n_samples);
     @(posedge core_clk);
@@ -496,10 +507,10 @@ module xpic_tb;
     if (taken != 12)
       fail($sformatf("credit stall: %0d samples taken before dec_ready returned, expected 12", taken));
     misses = 0;
-    for (int cycle = full_from; cycle <= stall + 1; cycle++) if (ready_seen[cycle] !== 1'b0) misses++;
-    if (ready_seen[full_from - 1] !== 1'b1 || misses != 0 || ready_seen[stall + 2] !== 1'b1)
+    for (int cycle = full_from; cycle <= stall + 2; cycle++) if (ready_seen[cycle] !== 1'b0) misses++;
+    if (ready_seen[full_from - 1] !== 1'b1 || misses != 0 || ready_seen[stall + 3] !== 1'b1)
       fail($sformatf("credit stall: fe_ready high in %0d of cycles %0d to %0d, or low in cycle %0d or %0d",
-                     misses, full_from, stall + 1, full_from - 1, stall + 2));
+                     misses, full_from, stall + 2, full_from - 1, stall + 3));
 
     // Burst and return to full rate
     if (transfers_seen != transfers_expected)

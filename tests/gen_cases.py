@@ -194,14 +194,16 @@ class GapPolicy:
         sample = sched.sent
         if len(self.gaps) == sample:
             # Release the first sample of symbol m once slot m-1 has started, so
-            # that the gaps set how late slot m starts.
+            # that the gaps set how late slot m starts. A pair pushed in cycles
+            # t and t+1 starts its slot in t+3 at the earliest, so without gaps
+            # it is pushed 3 and 2 cycles before slot m is free to start.
             symbol = sample // 2
             if sample % 2:
                 base = sched.cycle
             elif symbol == 0:
                 base = 0
             elif len(sched.starts) >= symbol:
-                base = sched.starts[symbol - 1] + sched.slot - 2
+                base = sched.starts[symbol - 1] + sched.slot - 3
             else:
                 return 0
             self.gaps.append(self.next_gap())

@@ -52,6 +52,23 @@ def test_update_saturates():
 
 
 # -----------------------------------------------------------------------------
+# Slot start
+# -----------------------------------------------------------------------------
+
+def test_slot_start():
+    # A pair pushed in cycles 10 and 11 starts its slot in 13
+    sched = xm.schedule(2, 2, [0] * 10 + [1], [1])
+    assert sched.starts == [13]
+    assert sched.leave == [13 + 23]
+
+    # Four credits run out during a 240-cycle decoder stall. The transfer in
+    # cycle 240 frees a credit for the start in 242.
+    sched = xm.schedule(2, 40, [1], [0] * 240 + [1])
+    assert sched.starts[:6] == [3, 15, 27, 39, 242, 254]
+    assert sched.leave[:6] == [240, 241, 242, 243, 265, 277]
+
+
+# -----------------------------------------------------------------------------
 # Coefficient visibility
 # -----------------------------------------------------------------------------
 
@@ -66,7 +83,7 @@ def test_visibility_rule():
     for lanes, first in ((2, 2), (3, 2), (4, 3)):
         sched = xm.schedule(lanes, 40, [1], [1])
         slot = 24 // lanes
-        assert sched.starts[:3] == [2, 2 + slot, 2 + 2 * slot]
+        assert sched.starts[:3] == [3, 3 + slot, 3 + 2 * slot]
         model = xm.XpicModel(lanes)
         seen = [model.visible(sched.starts[5], sched.starts[5 + k]) for k in (1, 2, 3)]
         assert seen.index(True) + 1 == first
