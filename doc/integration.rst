@@ -12,56 +12,210 @@ Sargodha-XPIC Integration Notes
 The block is a hard macro with the outline of the block specification,
 section 13.2. The die is 3,195.36 x 816.48 um (3.91:1) around a 4:1 core of
 3,175.20 x 793.80 um, with the front end to the north and the decoder to the
-south. The outline is the same in both revisions. Its pins lie on the edges of the
-interface specification (section 1), centred over the SRAM row gaps on the
-north and south edges.
+south. Its pins lie on the edges of the interface specification (section
+1), centred over the SRAM row gaps on the north and south edges.
+
+Two revisions are handed over. The base revision is the frozen RTL with the
+changes listed in section 13.4 of the block specification. The ECO revision
+adds the late change (block specification, section 14) to the routed base
+as a scripted ECO. Both have the same outline, pins, power grid and clock
+tree, so either can be placed without a change to the chip's floorplan.
+
+Figures in these notes come from the closing run (Sargodha-XPIC Closing
+Run), which names its commit. Where the revisions differ, both figures are
+given.
 
 2. Supplies
 ===========
 
 The block's supply pins are its TopMetal1 stripes of VDD and VSS, which run
-north to south across the whole core. TopMetal2 is left free for the chip.
+north to south across the whole core. The stripes are 2.2 um wide, one VDD
+and one VSS stripe 4.0 um apart every 37.8 um. Metal5 straps over the SRAMs
+join their Metal4 supply pins to the TopMetal1 stripes. TopMetal2 is left
+free for the chip.
+
 The chip is expected to run TopMetal2 straps east to west over the block,
 one strap of each net every 200 um, VDD and VSS alternating (VDD straps at
 y = 50, 250, 450 and 650 um, VSS straps 100 um above them), and to join each
 strap to every TopMetal1 stripe of its net that it crosses. The sign-off
-drop analysis feeds the grid at exactly these crossings
-(the feed points are generated from the routed layout by the project's
-power-sources script). A chip with fewer or narrower straps must repeat the
-analysis.
+drop analysis feeds the grid at exactly these crossings, 336 points for
+each net, which scripts/power_sources.py writes from the routed layout.
+The static drop at these feeds is given in the following table, against the
+specification's limit of 3% per rail. The block's share of a chip-level
+budget must also hold the drop in the chip's own straps above it. A chip
+with fewer or narrower straps must repeat the analysis.
 
-3. Clocks and Resets
-====================
+=========  ==============================  ==============================
+Rail       Base                            ECO
+=========  ==============================  ==============================
+VDD        0.067% (0.80 mV)                0.067% (0.80 mV)
+VSS        0.049% (0.59 mV)                0.049% (0.59 mV)
+=========  ==============================  ==============================
 
-core_clk enters at the north centre and ring_clk at the west edge. The two
-clocks are asynchronous, and the block contains every synchronizer that it
-needs. Each reset is asynchronous at its pin, with the minimum low time of
-the interface specification (section 3), and both clocks must run while a
-reset is low.
-
-4. Timing
+3. Clocks
 =========
 
-The port budgets are those of the constraints (Sargodha-XPIC Timing
-Constraints),
-counted from the mean clock arrival at the block's registers. The Liberty
-views of the hand-off include the block's own clock insertion delay. The
-test ports scan_en, test_mode, scan_in and scan_out are timed in mode func
-as well as in mode shift.
+core_clk enters at the north centre and ring_clk at the west edge. The two
+clocks are asynchronous to each other, and the block contains every
+synchronizer that it needs. Each has one tree from its port, with clock
+gates below it, and the SRAM clock pins hang on the core_clk tree. The
+trees are the same in modes func and shift, so the figures below hold for
+both.
 
-5. Hand-off Views
-=================
+The insertion delay from the clock port to every clock pin, SRAMs included,
+is given in the following table for the base revision, as make clock-report
+reads it at each corner with the final parasitics and the sign-off
+constraints (rising edges). The ECO revision's figures differ by 3 ps at
+most.
 
-``make views`` writes the views of the routed block to build/xpic/views,
-as given in the following table.
+==========  ===========  ==============  ==============  ==========
+Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
+==========  ===========  ==============  ==============  ==========
+core_clk    slow         0.827           1.371           0.544
+core_clk    typical      0.536           0.868           0.332
+core_clk    fast         0.363           0.583           0.220
+ring_clk    slow         0.703           0.827           0.123
+ring_clk    typical      0.465           0.554           0.088
+ring_clk    fast         0.331           0.398           0.067
+==========  ===========  ==============  ==============  ==========
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-xpic.gds                    layout, with the SRAMs and cells merged
-xpic.lef                    abstract, every used layer blocked over the core
-xpic_CORNER.lib             timing model at slow, typical and fast
-xpic.v                      routed netlist
-xpic.spef                   parasitics of the final route
-xpic_func.sdc, _shift.sdc   constraints of each mode as read by the timer
-==========================  ==================================================
+The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
+buffer of its own, fed from a tree net two stages above the leaves, so it
+is clocked ahead of the registers. This eases the hold of the SRAM inputs
+and gives the read more time. The port budgets count from the mean arrival at
+the registers, which the sign-off clock check reads as given in the
+following table. Port registers lie within the skew given of that mean.
+
+==========  ===========  ==================  ==================
+Clock       Corner       Mean arrival (ns)   Port skew (ns)
+==========  ===========  ==================  ==================
+core_clk    slow         1.282               0.084
+core_clk    typical      0.810               0.048
+core_clk    fast         0.539               0.034
+ring_clk    slow         0.845               0.027
+ring_clk    typical      0.557               0.034
+ring_clk    fast         0.393               0.033
+==========  ===========  ==================  ==================
+
+4. Resets
+=========
+
+Each reset is active low, asserted asynchronously at its pin and released
+on its own clock through a two-stage synchronizer. Both clocks must run
+while either reset is low. The minimum low time of each is 80 ns, four
+ring_clk cycles (interface specification, section 3). The two resets may be
+asserted and released in either order, since a core reset does not disturb
+the ring node and a ring reset does not disturb the core. A ring access
+that meets a core reset is answered with the error bit. After core_rst_n is
+released, fe_ready rises within 8 core_clk cycles, and the front end must
+restart on a symbol boundary. After ring_rst_n is released, a flit is taken
+from the fourth ring_clk edge. In test_mode both synchronizers are bypassed.
+
+5. Port Budgets
+===============
+
+The port delays that the block was signed off with are given in the
+following table (Sargodha-XPIC Timing Constraints, section 3). They count
+from the mean clock arrival at the block's registers, with a minimum delay
+of 0 on every port. Every input, the clocks included, was driven by
+sg13g2_buf_4, and every output had a load of 10 fF. The Liberty views leave
+the driver out of their arcs, so the chip's own drivers count once.
+
+=================================  ========  ==========  ==========
+Ports                              Clock     func        shift
+=================================  ========  ==========  ==========
+fe_valid, fe_data_x, fe_data_y     core_clk  2.9 ns      2.9 ns
+fe_ready                           core_clk  2.9 ns      2.9 ns
+dec_ready                          core_clk  3.2 ns      3.2 ns
+dec_valid, dec_data_x, dec_data_y  core_clk  3.2 ns      3.2 ns
+ring_in_valid, ring_in_data        ring_clk  9.0 ns      9.0 ns
+ring_out_valid, ring_out_data      ring_clk  9.0 ns      9.0 ns
+scan_in[7:0], scan_out[7:0]        core_clk  2.9 ns      16 ns
+scan_in[8], scan_out[8]            ring_clk  9.0 ns      16 ns
+scan_en                            both      held at 0   16 ns
+=================================  ========  ==========  ==========
+
+fe_valid and dec_ready are the load enables of the intake and output
+registers in the cycle of the transfer, so the neighbours must meet these
+budgets with the delays of their own registers and wires.
+
+6. Scan
+=======
+
+The block has nine scan chains, shifted at 25 MHz in mode shift with
+test_mode and scan_en at 1. Chain i runs from scan_in[i] to scan_out[i].
+Chains 0 to 7 hold core_clk registers and chain 8 the ring_clk registers,
+so no chain crosses a clock. Every register is in exactly one chain, and no
+chain ends on a synchronizer's first stage. The lengths are given in the
+following table, and the order of the registers in each chain is the view
+xpic_scan_chains.txt of each revision.
+
+==========  ==========  =================  =================
+Chains      Clock       Base (registers)   ECO (registers)
+==========  ==========  =================  =================
+0, 1, 2     core_clk    548 each           550 each
+3           core_clk    549                549
+4, 5, 6     core_clk    548 each           549 each
+7           core_clk    549                549
+8           ring_clk    127                127
+==========  ==========  =================  =================
+
+The ECO revision's nine new registers join chains 0 to 7 beside their
+nearest neighbours. A scan flush through every chain passes on the routed
+netlist of each revision (make scan-flush).
+
+7. Late-Change Register
+=======================
+
+In the ECO revision the register ERROR_THRESHOLD at ring address 0x231 is
+read-write, with reset value 0x00FF and field [7:0]. Its value t is in units
+of 16 error LSBs. The update engine skips a branch's row for a known symbol
+when t is not 255 and (|e.i| + |e.q|) >> 4 > t, with the unrotated error of
+that branch (block specification, section 14). The reset value 255 never
+skips, so software written for the base revision sees no change. In the
+base revision the address reads 0 and ignores writes.
+
+8. Metal Fill
+=============
+
+The block has no density fill of its own. Its only fill shapes are the
+short Metal5 patches that the power grid places for via enclosure. The
+chip's fill must therefore cover the whole block on Activ, GatPoly, Metal1
+to Metal5 and TopMetal1 to meet the kit's density rules. The block's density was not checked, and the density rules were not
+run on it.
+
+9. Hand-off Views and Databases
+===============================
+
+The views of each revision are written by the targets in the following
+table, from the routed database of that revision.
+
+===========================  ==================================================
+File                         Contents
+===========================  ==================================================
+xpic.gds                     layout, with the SRAMs and cells merged
+xpic.lef                     abstract, every used layer blocked over the core
+xpic_CORNER.lib              timing model at slow, typical and fast, one
+                             session a corner, without the input driver
+xpic.v                       routed netlist
+xpic.spef                    parasitics of the final route
+xpic_func.sdc, _shift.sdc    constraints of each mode as read by the timer
+xpic_scan_chains.txt         scan chains with their registers in shift order
+===========================  ==================================================
+
+The databases are rebuilt from a checkout with the commands in the
+following table. The flow is deterministic at its pinned thread count, so a
+rebuild gives the same layout. make signoff runs all of them and fails on a
+missing or empty view.
+
+========  ==========================  =============================================
+Revision  Command                     Routed database and views
+========  ==========================  =============================================
+base      make gds views              build/xpic/flow/results/ihp-sg13g2/xpic/base,
+                                      build/xpic/views
+ECO       make eco-layout eco-views   build/eco/flow/results/ihp-sg13g2/xpic/eco,
+                                      build/eco/views
+========  ==========================  =============================================
+
+The ECO revision is built on the routed base, so make eco-layout builds
+the base first.
