@@ -23,6 +23,8 @@ EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'
 # placed netlist against the RTL left 53 points of the update lanes'
 # products undecided after 30 minutes.
 
+EQUIV_BUDGET ?= 1200
+
 # Synthesis as in the flow, with stages. Settings come from XPIC_* variables.
 EQUIV_SYNTH_CMD = XPIC_THREADS=$(CHECK_THREADS) $(SYNTHESIS) $(XPIC_ROOT)/tools/equiv_synth.tcl
 
@@ -38,10 +40,11 @@ EQUIV_CMD = cd $(1) && $(EQUIVALENCE) --config $(2)
 
 # Several clocks need control_rule off, so glitches and crossings are left
 # to sign-off. scan_en is held low, since the RTL has no scan.
+# $(1) folder of the synthesized netlist and its stages
 define EQUIV_RTL_JOB
 input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
-  - ['synth/xpic_functional.v', 'ref/ref.v.boxes']
+  - ['$(1)/xpic_functional.v', 'ref/ref.v.boxes']
 verilog_design1_top: 'xpic'
 verilog_design2_top: 'xpic'
 liberty_files: [$(EQUIV_LIB_LIST)]
@@ -50,17 +53,19 @@ golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off
-hints: ['synth/stages']
+hints: ['$(1)/stages']
 threads: $(CHECK_THREADS)
-budget_wall_s: 1200
+budget_wall_s: $(EQUIV_BUDGET)
 report_json: 'rtl/report.json'
 log_file: 'rtl/eqcheck.log'
 endef
 
-define EQUIV_LAYOUT_JOB
+# $(1) golden netlist folder, $(2) candidate netlist folder, $(3) report
+# folder. Both netlists keep the RTL's register names.
+define EQUIV_PAIR_JOB
 input_paths:
-  - ['synth/xpic_functional.v']
-  - ['placed/xpic_functional.v']
+  - ['$(1)/xpic_functional.v']
+  - ['$(2)/xpic_functional.v']
 verilog_design1_top: 'xpic'
 verilog_design2_top: 'xpic'
 liberty_files: [$(EQUIV_LIB_LIST)]
@@ -69,9 +74,9 @@ clock: ['core_clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
 threads: $(CHECK_THREADS)
-budget_wall_s: 1200
-report_json: 'layout/report.json'
-log_file: 'layout/eqcheck.log'
+budget_wall_s: $(EQUIV_BUDGET)
+report_json: '$(3)/report.json'
+log_file: '$(3)/eqcheck.log'
 endef
 
 # ----------------------------------------------------------------------------

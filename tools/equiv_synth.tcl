@@ -6,7 +6,14 @@
 # only changes the run time.
 rename synthesize synthesize_plain
 proc synthesize {args} {
-    synthesize_plain -stages $::env(XPIC_STAGES) {*}$args
+    set like {}
+    if {[info exists ::env(XPIC_LIKE)]} {
+        set like [list -like $::env(XPIC_LIKE)]
+    }
+    synthesize_plain -stages $::env(XPIC_STAGES) {*}$like {*}$args
+    if {[info exists ::env(XPIC_CHOICES)]} {
+        report_choices > $::env(XPIC_CHOICES)
+    }
 }
 
 rename set_thread_count set_thread_count_plain
