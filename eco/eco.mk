@@ -83,35 +83,48 @@ eco-views: $(ECO_BUILD)/layout.done flow/handoff.tcl
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The patched RTL is proved equal to the base netlist with the cones, with
-# the stages of the base synthesis as hints, and that netlist equal to the
-# ECO layout, register by register. The folders are those of the base jobs.
+# Three proofs chain the patched RTL to the ECO layout. The patched RTL is
+# synthesized again with the operators built as in the base synthesis,
+# whose choices that run writes, and is proved equal to that netlist with
+# its own stages as hints. That netlist is proved equal to the base netlist
+# with the cones, and this one to the ECO layout, register by register.
+# Against the base netlist with the cones directly, the search left 80
+# points of the update lanes' products undecided after 20 minutes.
 ECO_EQUIV := $(ECO_BUILD)/equiv
 
 .PHONY: eco-equiv eco-reference
 
-# The reference of the patched RTL, made in a make of its own with RTL set
-# to the patched files. The target has no prerequisites, so nothing of the
-# base is made from those files.
+# The reference and the second synthesis of the patched RTL, made in a make
+# of their own with RTL set to the patched files. The target has no
+# prerequisites, so nothing of the base is made from those files.
 eco-reference:
 	$(call EQUIV_REF_CMD,$(ECO_EQUIV)/ref) > $(ECO_EQUIV)/ref/ref.log 2>&1 || { cat $(ECO_EQUIV)/ref/ref.log; exit 1; }
+	XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) XPIC_SOURCES="$(RTL)" XPIC_SDC=$(SDC) \
+	  XPIC_NETLIST=$(ECO_EQUIV)/like/xpic.v XPIC_REPORTS=$(ECO_EQUIV)/like XPIC_STAGES=$(ECO_EQUIV)/like/stages \
+	  XPIC_LIKE=$(ECO_EQUIV)/synth/choices.txt \
+	  $(EQUIV_SYNTH_CMD) > $(ECO_EQUIV)/like/synth.log 2>&1 || { tail -20 $(ECO_EQUIV)/like/synth.log; exit 1; }
 
 eco-equiv: $(ECO_BUILD)/layout.done
-	rm -rf $(addprefix $(ECO_EQUIV)/,synth ref placed rtl layout)
-	mkdir -p $(addprefix $(ECO_EQUIV)/,synth ref placed rtl layout)
+	rm -rf $(addprefix $(ECO_EQUIV)/,synth ref like patched placed rtl net layout)
+	mkdir -p $(addprefix $(ECO_EQUIV)/,synth ref like patched placed rtl net layout)
 	XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) XPIC_SOURCES="$(BASE_RTL)" XPIC_SDC=$(SDC) \
 	  XPIC_NETLIST=$(ECO_EQUIV)/synth/xpic.v XPIC_REPORTS=$(ECO_EQUIV)/synth XPIC_STAGES=$(ECO_EQUIV)/synth/stages \
+	  XPIC_CHOICES=$(ECO_EQUIV)/synth/choices.txt \
 	  $(EQUIV_SYNTH_CMD) > $(ECO_EQUIV)/synth/synth.log 2>&1 || { tail -20 $(ECO_EQUIV)/synth/synth.log; exit 1; }
 	@cmp -s $(ECO_EQUIV)/synth/xpic.v $(NETLIST) || \
 	  { echo "the base netlist is not that of the current RTL and synthesis script"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-reference RTL="$(ECO_RTL)"
 	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV)/placed/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(ECO_EQUIV)/placed/write.log 2>&1
-	python3 scripts/drop_port.py scan_out $(ECO_BUILD)/xpic_patched.v $(ECO_EQUIV)/synth/xpic_functional.v
+	python3 scripts/drop_port.py scan_out $(ECO_EQUIV)/like/xpic.v $(ECO_EQUIV)/like/xpic_functional.v
+	python3 scripts/drop_port.py scan_out $(ECO_BUILD)/xpic_patched.v $(ECO_EQUIV)/patched/xpic_functional.v
 	python3 scripts/drop_port.py scan_out $(ECO_EQUIV)/placed/xpic.v $(ECO_EQUIV)/placed/xpic_functional.v
-	@: $(shell mkdir -p $(ECO_EQUIV))$(file >$(ECO_EQUIV)/rtl.yaml,$(EQUIV_RTL_JOB))$(file >$(ECO_EQUIV)/layout.yaml,$(EQUIV_LAYOUT_JOB))
+	@: $(shell mkdir -p $(ECO_EQUIV))$(file >$(ECO_EQUIV)/rtl.yaml,$(call EQUIV_RTL_JOB,like))$(file >$(ECO_EQUIV)/net.yaml,$(call EQUIV_PAIR_JOB,like,patched,net))$(file >$(ECO_EQUIV)/layout.yaml,$(call EQUIV_PAIR_JOB,patched,placed,layout))
 	@$(call EQUIV_CMD,$$(realpath $(ECO_EQUIV)),rtl.yaml) > $(ECO_EQUIV)/rtl/run.log 2>&1; status=$$?; \
 	  tail -1 $(ECO_EQUIV)/rtl/run.log; \
-	  if [ $$status -ne 0 ]; then echo "patched RTL and patched netlist: no proof (exit $$status)"; exit 1; fi
+	  if [ $$status -ne 0 ]; then echo "patched RTL and its second synthesis: no proof (exit $$status)"; exit 1; fi
+	@$(call EQUIV_CMD,$$(realpath $(ECO_EQUIV)),net.yaml) > $(ECO_EQUIV)/net/run.log 2>&1; status=$$?; \
+	  tail -1 $(ECO_EQUIV)/net/run.log; \
+	  if [ $$status -ne 0 ]; then echo "second synthesis and patched netlist: no proof (exit $$status)"; exit 1; fi
 	@$(call EQUIV_CMD,$$(realpath $(ECO_EQUIV)),layout.yaml) > $(ECO_EQUIV)/layout/run.log 2>&1; status=$$?; \
 	  tail -1 $(ECO_EQUIV)/layout/run.log; \
 	  if [ $$status -ne 0 ]; then echo "patched netlist and ECO layout: no proof (exit $$status)"; exit 1; fi

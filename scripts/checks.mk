@@ -71,7 +71,7 @@ equiv: $(PLACED_ODB) $(RESULTS)/1_2_yosys.v
 	ODB=$(PLACED_ODB) NETLIST=$(EQUIV)/placed/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(EQUIV)/placed/write.log 2>&1
 	python3 scripts/drop_port.py scan_out $(EQUIV)/synth/xpic.v $(EQUIV)/synth/xpic_functional.v
 	python3 scripts/drop_port.py scan_out $(EQUIV)/placed/xpic.v $(EQUIV)/placed/xpic_functional.v
-	@: $(shell mkdir -p $(EQUIV))$(file >$(EQUIV)/rtl.yaml,$(EQUIV_RTL_JOB))$(file >$(EQUIV)/layout.yaml,$(EQUIV_LAYOUT_JOB))
+	@: $(shell mkdir -p $(EQUIV))$(file >$(EQUIV)/rtl.yaml,$(call EQUIV_RTL_JOB,synth))$(file >$(EQUIV)/layout.yaml,$(call EQUIV_PAIR_JOB,synth,placed,layout))
 	@$(call EQUIV_CMD,$$(realpath $(EQUIV)),rtl.yaml) > $(EQUIV)/rtl/run.log 2>&1; status=$$?; \
 	  tail -1 $(EQUIV)/rtl/run.log; \
 	  if [ $$status -ne 0 ]; then echo "RTL and synthesized netlist: no proof (exit $$status)"; exit 1; fi
