@@ -156,7 +156,8 @@ the fix, the test or run that covers it, and its state in this revision.
        the slot strobes at every phase of a slot, in traffic and before a
        decoder stall. It fails on the earlier design, whose credit register
        disagreed with the buffer after such an upset.
-     - closed for the credits: ``make upset`` passes
+     - closed for the credits: ``make upset`` passes in the closing run;
+       open for the state of section 2
    * - S5
      - A core reset after the first sample of a symbol made the block pair
        samples across symbol boundaries from then on.
@@ -165,3 +166,35 @@ the fix, the test or run that covers it, and its state in this revision.
        end must restart on a symbol boundary (interface, section 2.1).
      - Bench reset run: core reset after an odd number of samples.
      - closed: resets_core resets after an odd sample and compares the whole stream
+
+2. State Without Upset Protection
+=================================
+
+Review finding S4 is closed only for the output credits. The state that
+traffic never refreshes, and that one upset can leave wrong until software
+or a core reset mends it, is given in the following table. The entries
+were found by reading the RTL. Only the output buffer's count and the slot
+strobes are simulated with upsets (``make upset``).
+
+==============================  ===========================  ====================================
+State                           Unit                         Effect of one upset, and recovery
+==============================  ===========================  ====================================
+CONTROL, SKEW_X, SKEW_Y,        xpic_core_regs, units'       wrong setting until the ring writes
+LOOP_GAIN_X, LOOP_GAIN_Y,       register slices              the register again or core reset
+STEP_SIZE, FRAME_SLOTS,
+PILOT_PERIOD, SOF_THRESHOLD,
+LOSS_LIMIT, ERROR_THRESHOLD
+(ECO revision)
+Reference words (2 SRAMs)       xpic_reference_memory        wrong pilot or header code, so wrong
+                                                             errors on those symbols, until the
+                                                             ring loads the word again
+Intake write pointer and pair   xpic_intake                  samples land in the wrong entry or
+select (write_select_q,                                      pairs cross symbols, until core
+read_upper_q)                                                reset
+Output buffer pointers          xpic_output_buffer           symbols lost or repeated; slot
+(head_q, tail_q, queued_q)                                   starts go on (``make upset``)
+==============================  ===========================  ====================================
+
+The frame tracker and the loops are left out of the table, since an upset
+there is worked off by the next frame loss and lock, or by the loop itself.
+
