@@ -2,9 +2,9 @@
 .. specification.rst   Sargodha-XPIC block specification
 .. ===========================================================================
 
-============================================
+================================================
 Sargodha-XPIC Cross-Polar Interference Canceller
-============================================
+================================================
 
 1. Design
 =========
@@ -24,13 +24,13 @@ is set from the trial synthesis in section 13.
 
 The following table gives the throughput for each lane count.
 
-======  ==============  ==========================  =============
-LANES   Slot S (cycles) Symbols per second per pol. G = S / 2
-======  ==============  ==========================  =============
-2       12              11.67 Mbaud                 6
-3       8               17.50 Mbaud                 4
-4       6               23.33 Mbaud                 3
-======  ==============  ==========================  =============
+======  ===============  ============================  =============
+LANES   Slot S (cycles)  Symbols per second per pol.   G = S / 2
+======  ===============  ============================  =============
+2       12               11.67 Mbaud                   6
+3       8                17.50 Mbaud                   4
+4       6                23.33 Mbaud                   3
+======  ===============  ============================  =============
 
 2. Data Flow
 ============
@@ -105,7 +105,7 @@ Derotated symbol z            16+16  2^-13     z.i = sat(round(u.i*c + u.q*s, 11
 Soft symbol out               10+10  2^-8      sat(round(z, 5), 10), each part
 Reference point d             16+16  2^-13     +-2048 each part (section 7.3)
 Phase error pe                18     2^-13     section 7.3
-NCO phase theta, freq         24     2^-24 rev modulo 2^24
+NCO phase theta, freq         24     2^-24     modulo 2^24 (in revolutions)
 Error e                       12+12  2^-11     e = sat(round(d - z, 2), 12), each part
 Back-rotated error b          12+12  2^-11     section 8.1
 ============================  =====  ========  ==============================================
@@ -170,55 +170,55 @@ loaded at the end of T+k-1, is sampled by the macro at the end of T+k, and
 its read data is captured by the read register at the pins at the end of
 T+k+1.
 
-===========================================  =====================================
-Step                                         Cycle
-===========================================  =====================================
-Pair leaves the intake into the pair register T
-Deskew read access (words needed, section 6) T+1
-Deskew write access (word n)                 T+2
-Deskewed pair selected, zeroed (fill count), T+3
+===============================================  =====================================
+Step                                             Cycle
+===============================================  =====================================
+Pair leaves the intake into the pair register    T
+Deskew read access (words needed, section 6)     T+1
+Deskew write access (word n)                     T+2
+Deskewed pair selected, zeroed (fill count),     T+3
 shifted into the tap lines
-Regressor write access (word n)              T+4
-Lane operand select, X row, group g          T+4+g          (g = 0 .. G-1)
-Lane first product stage, X row, group g     T+5+g
-Lane accumulate, X row, group g              T+6+g
-A_x, last X accumulation                     T+G+5
-X branch sum                                 T+G+6
-X derotation (two stages)                    T+G+7, T+G+8   (z_x registered)
-X phase error, error e_x, soft symbol X      T+G+9          (E_x)
-X loop filter                                T+G+10
-X NCO phase accumulate                       T+G+11
-X phasor registered                          T+G+12
-Regressor read accesses (words n-1, n-2)     T+8
-Regressor read access (word n)               T+9
-Regressor staging loaded                     T+G+11
-Y row operand select, group g                T+G+4+g
-A_y, last Y accumulation                     T+2G+5
-Y branch sum, derotation                     T+2G+6 .. T+2G+8
-Y phase error, error e_y, soft symbol Y      T+2G+9         (E_y)
-Output buffer write (both soft symbols)      T+2G+10
-Y loop filter, NCO, phasor                   T+2G+10 .. T+2G+12
-X back-rotation (two stages)                 T+G+10, T+G+11
-X update group g: multiply stage 1           T+G+12+g
-X update group g: add, saturate, write       T+G+13+g
-Y back-rotation                              T+2G+10, T+2G+11
-Y update group g: multiply stage 1           T+2G+12+g
-Y update group g: add, saturate, write       T+2G+13+g
-Reference read access for symbol n           T+1
-SOF correlation count of symbol n            T+2G+10
-SOF hit of symbol n registered               T+2G+11
-===========================================  =====================================
+Regressor write access (word n)                  T+4
+Lane operand select, X row, group g              T+4+g          (g = 0 .. G-1)
+Lane first product stage, X row, group g         T+5+g
+Lane accumulate, X row, group g                  T+6+g
+A_x, last X accumulation                         T+G+5
+X branch sum                                     T+G+6
+X derotation (two stages)                        T+G+7, T+G+8   (z_x registered)
+X phase error, error e_x, soft symbol X          T+G+9          (E_x)
+X loop filter                                    T+G+10
+X NCO phase accumulate                           T+G+11
+X phasor registered                              T+G+12
+Regressor read accesses (words n-1, n-2)         T+8
+Regressor read access (word n)                   T+9
+Regressor staging loaded                         T+G+11
+Y row operand select, group g                    T+G+4+g
+A_y, last Y accumulation                         T+2G+5
+Y branch sum, derotation                         T+2G+6 .. T+2G+8
+Y phase error, error e_y, soft symbol Y          T+2G+9         (E_y)
+Output buffer write (both soft symbols)          T+2G+10
+Y loop filter, NCO, phasor                       T+2G+10 .. T+2G+12
+X back-rotation (two stages)                     T+G+10, T+G+11
+X update group g: multiply stage 1               T+G+12+g
+X update group g: add, saturate, write           T+G+13+g
+Y back-rotation                                  T+2G+10, T+2G+11
+Y update group g: multiply stage 1               T+2G+12+g
+Y update group g: add, saturate, write           T+2G+13+g
+Reference read access for symbol n               T+1
+SOF correlation count of symbol n                T+2G+10
+SOF hit of symbol n registered                   T+2G+11
+===============================================  =====================================
 
 The filled-in table for each lane count follows. Columns give the cycle
 offset from T.
 
-=====  ====  ======  ======  =====  ======  ======  ===========  ===========
-LANES  S     A_x     E_x     Phasor A_y     E_y     X writes     Y writes
-=====  ====  ======  ======  =====  ======  ======  ===========  ===========
-2      12    11      15      18     17      21      19 .. 24     25 .. 30
-3      8     9       13      16     13      17      17 .. 20     21 .. 24
-4      6     8       12      15     11      15      16 .. 18     19 .. 21
-=====  ====  ======  ======  =====  ======  ======  ===========  ===========
+=====  ====  ======  ======  ======  ======  ======  ===========  ===========
+LANES  S     A_x     E_x     Phasor  A_y     E_y     X writes     Y writes
+=====  ====  ======  ======  ======  ======  ======  ===========  ===========
+2      12    11      15      18      17      21      19 .. 24     25 .. 30
+3      8     9       13      16      13      17      17 .. 20     21 .. 24
+4      6     8       12      15      11      15      16 .. 18     19 .. 21
+=====  ====  ======  ======  ======  ======  ======  ===========  ===========
 
 5.3 Carrier loop budget
 -----------------------
@@ -718,7 +718,7 @@ for the equivalence and scan checks, which costs about 5% in cells.
 The late change makes the update engine skip the update of a branch's row
 for a known symbol whose unrotated error is too large. The threshold t is
 ERROR_THRESHOLD[7:0], in units of 16 error LSBs, reset value 255. A row is
-skipped when t is not 255 and (|e.i| + |e.q|) >> 4 > t, with the error of
+skipped when t is not 255 and ``(|e.i| + |e.q|) >> 4 > t``, with the error of
 that row's branch. 255 means never skip, so software written for the base
 revision, which never writes the register, sees no change. It is not part
 of the base revision.
@@ -747,7 +747,8 @@ phasor [23:0]             carrier, update                  {c[11:0], s[11:0]} of
 soft [19:0]               carrier, output buffer           loaded at T+OFF+9
 sym_known, sym_code_x,    tracker, carriers and update     symbol n's values from T+10 to T+S+9
 sym_code_y
-history window [12][23:0] history, update                  taps 0 to 5 of x then of y, from T+G+12 to T+3G+11
+history window            history, update                  taps 0 to 5 of x then of y, from T+G+12 to T+3G+11
+[12][23:0]
 reg_addr[9:0],            core registers, every unit       one-cycle strobes reg_write and reg_read; units
 reg_wdata[31:0]                                            return reg_rdata (zero when not addressed) in the
                                                            cycle after reg_read, through an OR tree

@@ -16,7 +16,7 @@ applies with ``patch -p1`` to rtl/.
 
 The error of the row's branch is taken from the error register at the
 back-rotator's input. A row is skipped when the threshold t is not 255 and
-(|e.i| + |e.q|) >> 4 > t. One skip flag serves both branches. It is loaded
+``(|e.i| + |e.q|) >> 4 > t``. One skip flag serves both branches. It is loaded
 in T+G+10 from the X error and in T+2G+10 from the Y error, and clears the
 row's update flag in the following cycle, before the first write of the row
 is issued in T+G+12 (X) or T+2G+12 (Y).

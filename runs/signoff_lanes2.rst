@@ -2,9 +2,9 @@
 .. signoff_lanes2.rst   Sign-off of the routed layout at LANES 2
 .. ===========================================================================
 
-==========================================
+===========================================
 Sargodha-XPIC Sign-off of the Routed Layout
-==========================================
+===========================================
 
 1. Run
 ======
