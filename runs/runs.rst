@@ -156,3 +156,23 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules)
      - 689,920 and 692,723 cells
      - both OPEN on the throughput goal; own checks miss only one port register
+   * - Closing Run, run A
+     - db20c1a
+     - sign-off of both levels
+     - +0.275, +0.252
+     - 0
+     - +0.037, +0.037
+     - 0 in the channels
+     - 0 (main and extra rules)
+     - 693,244 and 696,050 cells
+     - both PASS; the ECO proof ended undecided, so it runs through a second synthesis
+   * - Closing Run, run B
+     - 92e09d3
+     - sign-off of both levels, release runs
+     - +0.275, +0.252
+     - 0
+     - +0.037, +0.037
+     - 0 in the channels
+     - 0 (main and extra rules)
+     - 693,244 and 696,050 cells
+     - both PASS and every own check passes; release runs PASS
