@@ -32,7 +32,8 @@ the fix, the test or run that covers it, and its state in this revision.
        cycle as the load enables of the intake and output registers.
      - Bench run pulses (random single-cycle pulses on fe_valid and
        dec_ready, scoreboard), port assertions on both links.
-     - closed: pulses passes, and the link assertions hold in every run
+     - closed: pulses passes, and the link assertions hold in every run,
+       also with the registered slot start of 0cbbce8 (Closing Run)
    * - R2
      - The sizing rule chose LANES = 2, where the last Y coefficient write
        fell at E+17, outside the 16-cycle budget.
@@ -76,8 +77,9 @@ the fix, the test or run that covers it, and its state in this revision.
      - ECO bench (errors at 0 and 45 degrees), ECO trial on a copy of the
        routed base.
      - closed: the ECO bench's threshold run skips the same nine rows at
-       0 and 45 degrees; the ECO script moved no base cell and left every
-       new flip-flop's leaf at 7 or 8 sinks (Late Change, ECO)
+       0 and 45 degrees; in the Closing Run the ECO script moved no base
+       cell (sign-off counts 1 against the goal of 200) and left every new
+       flip-flop's leaf at 6 to 8 sinks
    * - R6
      - Deskew and regressor reads returned unwritten SRAM words (X) after
        reset, which reached the loop integrator and NCO for good.
@@ -156,7 +158,7 @@ the fix, the test or run that covers it, and its state in this revision.
        the slot strobes at every phase of a slot, in traffic and before a
        decoder stall. It fails on the earlier design, whose credit register
        disagreed with the buffer after such an upset.
-     - closed for the credits: ``make upset`` passes in the closing run;
+     - closed for the credits: ``make upset`` passes in the Closing Run;
        open for the state of section 2
    * - S5
      - A core reset after the first sample of a symbol made the block pair

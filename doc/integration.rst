@@ -170,7 +170,7 @@ netlist of each revision (make scan-flush).
 In the ECO revision the register ERROR_THRESHOLD at ring address 0x231 is
 read-write, with reset value 0x00FF and field [7:0]. Its value t is in units
 of 16 error LSBs. The update engine skips a branch's row for a known symbol
-when t is not 255 and (|e.i| + |e.q|) >> 4 > t, with the unrotated error of
+when t is not 255 and ``(|e.i| + |e.q|) >> 4 > t``, with the unrotated error of
 that branch (block specification, section 14). The reset value 255 never
 skips, so software written for the base revision sees no change. In the
 base revision the address reads 0 and ignores writes.
