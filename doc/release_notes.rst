@@ -10,9 +10,10 @@ Sargodha-XPIC Release Notes
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
-revision, and the ECO revision with the late change. Its commit and the
-runs that signed it off are named in the closing run record (Sargodha-XPIC
-Closing Run) and in the README.
+revision, and the ECO revision with the late change. It is commit 65dfc34
+(tag v1.0). Its RTL, constraints and scripts are those of commit 92e09d3,
+which run B of Sargodha-XPIC Closing Run signed off; the commits between
+change only documents and run records.
 
 1.1 Contents
 ------------

@@ -11,7 +11,7 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.0:** tag `v1.0`, with both revisions: the base, and the
+**Release 1.0:** commit 65dfc34 (tag `v1.0`), with both revisions: the base, and the
 ECO revision with the late change applied to the routed base as a scripted
 ECO (`eco/`). Contents, RTL changes after freeze and known limitations are
 in the release notes (`doc/release_notes.rst`), and the closure report is
