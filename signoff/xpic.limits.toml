@@ -71,3 +71,10 @@ max = 12.0
 figure = "die_area_um2"
 min = 2608940.0
 max = 2608955.0
+
+# Power on the locked workload, from release 1.1: at most 31 mW, 15% under
+# the 36.5 mW of release 1.0 (base, same workload)
+
+[[goal]]
+figure = "power_mw"
+max = 31.0
