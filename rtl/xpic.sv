@@ -112,6 +112,7 @@ module xpic #(
     xpic_core_regs u_regs (
         .clk              (core_clk),
         .core_reset       (core_reset),
+        .scan_en          (scan_en),
         .ring_request     (ring_request),
         .ring_active      (ring_active),
         .held_address     (held_address),
@@ -165,6 +166,7 @@ module xpic #(
         .clk            (core_clk),
         .core_reset     (core_reset),
         .sync_rst_n     (core_sync_rst_n),
+        .scan_en        (scan_en),
         .slot_tick      (slot_tick),
         .fe_valid       (fe_valid),
         .fe_data_x      (fe_data_x),
@@ -196,6 +198,7 @@ module xpic #(
     xpic_deskew #(.REG_ADDR(10'h210)) u_deskew_x (
         .clk        (core_clk),
         .core_reset (core_reset),
+        .scan_en    (scan_en),
         .slot_tick  (slot_tick),
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
@@ -209,6 +212,7 @@ module xpic #(
     xpic_deskew #(.REG_ADDR(10'h211)) u_deskew_y (
         .clk        (core_clk),
         .core_reset (core_reset),
+        .scan_en    (scan_en),
         .slot_tick  (slot_tick),
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
@@ -253,6 +257,7 @@ module xpic #(
 
     xpic_butterfly #(.LANES(LANES)) u_butterfly (
         .clk        (core_clk),
+        .scan_en    (scan_en),
         .slot_tick  (slot_tick),
         .tap_x      (tap_x),
         .tap_y      (tap_y),
@@ -344,6 +349,7 @@ module xpic #(
     xpic_lms_update #(.LANES(LANES)) u_update (
         .clk            (core_clk),
         .core_reset     (core_reset),
+        .scan_en        (scan_en),
         .slot_tick      (slot_tick),
         .error_x        (error_x),
         .error_y        (error_y),
@@ -398,6 +404,7 @@ module xpic #(
     xpic_reference_memory u_refs (
         .clk          (core_clk),
         .core_reset   (core_reset),
+        .scan_en      (scan_en),
         .track_read   (ref_read),
         .track_word   (ref_word),
         .track_data_x (ref_data_x),
@@ -418,6 +425,7 @@ module xpic #(
         .clk              (core_clk),
         .core_reset       (core_reset),
         .sync_rst_n       (core_sync_rst_n),
+        .scan_en          (scan_en),
         .slot_tick        (slot_tick),
         .soft_x           (soft_x),
         .soft_y           (soft_y),

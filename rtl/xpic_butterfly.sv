@@ -6,6 +6,7 @@ module xpic_butterfly #(
     parameter int LANES = 3
 ) (
     input  logic          clk,
+    input  logic          scan_en,
     input  logic [31:0]   slot_tick,
     input  logic [143:0]  tap_x,
     input  logic [143:0]  tap_y,
@@ -63,7 +64,16 @@ module xpic_butterfly #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic sum_clk;
+
+    xpic_clock_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (slot_tick[G + 6] | slot_tick[2*G + 6]),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         if (slot_tick[G + 6] | slot_tick[2*G + 6]) begin
             branch_sum <= {sum_i, sum_q};
         end

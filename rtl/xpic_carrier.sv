@@ -46,10 +46,23 @@ module xpic_carrier #(
     logic [2:0] kp;
     logic [3:0] ki;
     logic       gain_selected;
+    logic       register_clk;
+    logic       register_enable;
 
     assign gain_selected = reg_addr == REG_ADDR;
 
-    always_ff @(posedge clk) begin
+    // The read data clears in the cycle after a read, so the gate also
+    // opens while it is not zero
+    assign register_enable = core_reset | reg_write | reg_read | (reg_rdata != 32'd0);
+
+    xpic_clock_gate u_gate_register (
+        .clk         (clk),
+        .enable      (register_enable),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
         if (core_reset) begin
             kp <= 3'd4;
             ki <= 4'd10;
@@ -59,7 +72,7 @@ module xpic_carrier #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge register_clk) begin
         if (core_reset) begin
             reg_rdata <= '0;
         end else if (reg_read && gain_selected) begin
@@ -97,8 +110,17 @@ module xpic_carrier #(
 
     logic signed [28:0] rotated_i;
     logic signed [28:0] rotated_q;
+    logic               derotate_clk;
 
-    always_ff @(posedge clk) begin
+    // Derotation, symbol and soft symbol registers load in three ticks
+    xpic_clock_gate u_gate_derotate (
+        .clk         (clk),
+        .enable      (slot_tick[DEROTATE] | slot_tick[ROTATED] | slot_tick[DETECT]),
+        .test_enable (scan_en),
+        .gated_clk   (derotate_clk)
+    );
+
+    always_ff @(posedge derotate_clk) begin
         if (slot_tick[DEROTATE]) begin
             rotated_i <= 29'(u_i * cosine) + 29'(u_q * sine);
             rotated_q <= 29'(u_q * cosine) - 29'(u_i * sine);
@@ -121,7 +143,7 @@ module xpic_carrier #(
         return rounded[15:0];
     endfunction
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge derotate_clk) begin
         if (slot_tick[ROTATED]) begin
             z <= {to_symbol(rotated_i), to_symbol(rotated_q)};
         end
@@ -173,7 +195,7 @@ module xpic_carrier #(
         return rounded[9:0];
     endfunction
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge derotate_clk) begin
         if (slot_tick[DETECT]) begin
             soft_symbol <= {to_soft(z_i), to_soft(z_q)};
         end

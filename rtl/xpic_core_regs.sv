@@ -5,6 +5,7 @@
 module xpic_core_regs (
     input  logic        clk,
     input  logic        core_reset,
+    input  logic        scan_en,
     input  logic        ring_request,
     input  logic        ring_active,
     input  logic [9:0]  held_address,
@@ -97,8 +98,18 @@ module xpic_core_regs (
     logic        write_q;
     logic [31:0] wdata_q;
     logic [31:0] own_rdata_q;
+    logic        access_clk;
 
-    always_ff @(posedge clk) begin
+    // Held request, read data and CONTROL change only from a request's rise
+    // until the sequence is back in idle
+    xpic_clock_gate u_gate_access (
+        .clk         (clk),
+        .enable      (core_reset | request_rise | (state_q != STATE_IDLE)),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
         if (request_rise && state_q == STATE_IDLE) begin
             address_q <= held_address;
             write_q   <= held_write;
@@ -159,7 +170,7 @@ module xpic_core_regs (
     end
 
     // Read data is loaded only while the acknowledge is low
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (state_q == STATE_REGISTER_WAIT) begin
             core_rdata <= reg_rdata | own_rdata_q;
         end else if (state_q == STATE_REFERENCE_WAIT && ref_ack) begin
@@ -179,7 +190,7 @@ module xpic_core_regs (
 
     logic [3:0] control_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             control_q <= 4'hD;
         end else if (reg_write && reg_addr == ADDR_CONTROL) begin
@@ -187,7 +198,7 @@ module xpic_core_regs (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         own_rdata_q <= 32'd0;
         if (reg_read && reg_addr == ADDR_ID) begin
             own_rdata_q <= {16'd0, BLOCK_ID};

@@ -7,6 +7,7 @@ module xpic_deskew #(
 ) (
     input  logic        clk,
     input  logic        core_reset,
+    input  logic        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0] slot_tick,
     input  logic [9:0]  reg_addr,
@@ -24,8 +25,21 @@ module xpic_deskew #(
     // ------------------------------------------------------------------------
 
     logic [9:0] skew_q;
+    logic       register_clk;
+    logic       register_enable;
 
-    always_ff @(posedge clk) begin
+    // The read data clears in the cycle after a read, so the gate also
+    // opens while it is not zero
+    assign register_enable = core_reset | reg_write | reg_read | (reg_rdata != 32'd0);
+
+    xpic_clock_gate u_gate_register (
+        .clk         (clk),
+        .enable      (register_enable),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
         if (core_reset) begin
             skew_q <= 10'd0;
         end else if (reg_write && reg_addr == REG_ADDR) begin
@@ -33,7 +47,7 @@ module xpic_deskew #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge register_clk) begin
         if (reg_read && reg_addr == REG_ADDR) begin
             reg_rdata <= {22'd0, skew_q};
         end else begin
@@ -47,8 +61,17 @@ module xpic_deskew #(
 
     logic [8:0]  word_q;
     logic [10:0] fill_q;
+    logic        slot_clk;
 
-    always_ff @(posedge clk) begin
+    // Counters, slot state and addresses load only at T and T+1
+    xpic_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (core_reset | slot_tick[0] | slot_tick[1]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
         if (core_reset) begin
             word_q <= 9'd0;
             fill_q <= 11'd0;
@@ -79,7 +102,7 @@ module xpic_deskew #(
     assign later_index  = word_q - skew_q[9:1];
     assign later_bypass = (skew_q[9:1] == 9'd0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
         if (slot_tick[0]) begin
             pair_q        <= pair;
             write_word_q  <= word_q;
@@ -143,7 +166,7 @@ module xpic_deskew #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
         if (slot_tick[0]) begin
             even_addr_q <= later_index[8:1];
             odd_addr_q  <= later_index[0] ? later_index[8:1] : later_index[8:1] - 8'd1;
@@ -184,9 +207,38 @@ module xpic_deskew #(
         .dout (odd_dout)
     );
 
+    // A macro's output changes only after an edge that samples MEN and REN
+    // high, so each read register loads in the cycle after such an edge
+    logic even_read_done_q;
+    logic odd_read_done_q;
+    logic even_read_clk;
+    logic odd_read_clk;
+
     always_ff @(posedge clk) begin
+        even_read_done_q <= even_men_q & even_ren_q;
+        odd_read_done_q  <= odd_men_q & odd_ren_q;
+    end
+
+    xpic_clock_gate u_gate_even_read (
+        .clk         (clk),
+        .enable      (even_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (even_read_clk)
+    );
+
+    xpic_clock_gate u_gate_odd_read (
+        .clk         (clk),
+        .enable      (odd_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (odd_read_clk)
+    );
+
+    always_ff @(posedge even_read_clk) begin
         even_read_q <= even_dout;
-        odd_read_q  <= odd_dout;
+    end
+
+    always_ff @(posedge odd_read_clk) begin
+        odd_read_q <= odd_dout;
     end
 
     // ------------------------------------------------------------------------

@@ -66,8 +66,21 @@ module xpic_frame_tracker #(
     logic        locked_q;
     logic [15:0] frame_count_q;
     logic [15:0] loss_count_q;
+    logic        register_clk;
+    logic        register_enable;
 
-    always_ff @(posedge clk) begin
+    // The read data clears in the cycle after a read, so the gate also
+    // opens while it is not zero
+    assign register_enable = core_reset | reg_write | reg_read | (reg_rdata != 32'd0);
+
+    xpic_clock_gate u_gate_register (
+        .clk         (clk),
+        .enable      (register_enable),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
         if (core_reset) begin
             frame_slots_q   <= 9'h168;
             pilot_period_q  <= 5'h10;
@@ -84,7 +97,7 @@ module xpic_frame_tracker #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge register_clk) begin
         reg_rdata <= 32'd0;
         if (reg_read) begin
             case (reg_addr)
@@ -317,7 +330,16 @@ module xpic_frame_tracker #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic position_clk;
+
+    xpic_clock_gate u_gate_position (
+        .clk         (clk),
+        .enable      (core_reset | slot_tick[0]),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
         if (core_reset) begin
             locked_q      <= 1'b0;
             segment_q     <= SEGMENT_HEADER;
@@ -343,15 +365,30 @@ module xpic_frame_tracker #(
     logic frame_hit_q;
     logic frame_loss_q;
 
+    logic count_clk;
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            frame_hit_q   <= 1'b0;
-            frame_loss_q  <= 1'b0;
+            frame_hit_q  <= 1'b0;
+            frame_loss_q <= 1'b0;
+        end else begin
+            frame_hit_q  <= slot_tick[0] & frame_hit;
+            frame_loss_q <= slot_tick[0] & frame_loss;
+        end
+    end
+
+    xpic_clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (core_reset | frame_hit_q | frame_loss_q),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        if (core_reset) begin
             frame_count_q <= 16'd0;
             loss_count_q  <= 16'd0;
         end else begin
-            frame_hit_q   <= slot_tick[0] & frame_hit;
-            frame_loss_q  <= slot_tick[0] & frame_loss;
             frame_count_q <= frame_count_q + {15'd0, frame_hit_q};
             loss_count_q  <= loss_count_q + {15'd0, frame_loss_q};
         end

@@ -6,6 +6,7 @@ module xpic_intake (
     input  logic        clk,
     input  logic        core_reset,
     input  logic        sync_rst_n,
+    input  logic        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0] slot_tick,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -79,10 +80,23 @@ module xpic_intake (
     end
 
     // The free entry at the write pointer loads in every cycle, so fe_valid
-    // reaches only the pointer, the count and fe_ready
+    // reaches only the pointer, the count and fe_ready. Its gate opens on
+    // registers alone.
     for (genvar e = 0; e < 4; e++) begin : g_entry
-        always_ff @(posedge clk) begin
-            if (fe_ready & write_select_q[e]) begin
+        logic entry_clk;
+        logic entry_enable;
+
+        assign entry_enable = fe_ready & write_select_q[e];
+
+        xpic_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_enable),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (entry_enable) begin
                 entry_q[e] <= {fe_data_x, fe_data_y};
             end
         end

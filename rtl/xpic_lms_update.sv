@@ -7,6 +7,7 @@ module xpic_lms_update #(
 ) (
     input  logic                  clk,
     input  logic                  core_reset,
+    input  logic                  scan_en,
     input  logic [31:0]           slot_tick,
     input  logic [23:0]           error_x,
     input  logic [23:0]           error_y,
@@ -40,10 +41,23 @@ module xpic_lms_update #(
     logic [31:0] step_rdata;
     logic [31:0] write_rdata;
     logic        step_selected;
+    logic        register_clk;
+    logic        register_enable;
 
     assign step_selected = reg_addr == STEP_ADDR;
 
-    always_ff @(posedge clk) begin
+    // The read data clears in the cycle after a read, so the gate also
+    // opens while it is not zero
+    assign register_enable = core_reset | reg_write | reg_read | (step_rdata != 32'd0);
+
+    xpic_clock_gate u_gate_register (
+        .clk         (clk),
+        .enable      (register_enable),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
         if (core_reset) begin
             mu <= 4'd6;
         end else if (reg_write && step_selected) begin
@@ -51,7 +65,7 @@ module xpic_lms_update #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge register_clk) begin
         if (core_reset) begin
             step_rdata <= '0;
         end else if (reg_read && step_selected) begin
@@ -118,8 +132,17 @@ module xpic_lms_update #(
 
     logic signed [24:0] turned_i;
     logic signed [24:0] turned_q;
+    logic               rotator_clk;
 
-    always_ff @(posedge clk) begin
+    // Both rotator stages load in four ticks of a slot
+    xpic_clock_gate u_gate_rotator (
+        .clk         (clk),
+        .enable      (rotate | slot_tick[G + 11] | slot_tick[2*G + 11]),
+        .test_enable (scan_en),
+        .gated_clk   (rotator_clk)
+    );
+
+    always_ff @(posedge rotator_clk) begin
         if (rotate) begin
             turned_i <= 25'(e_i * cosine) - 25'(e_q * sine);
             turned_q <= 25'(e_i * sine) + 25'(e_q * cosine);
@@ -148,7 +171,7 @@ module xpic_lms_update #(
 
     logic [23:0] rotated_error;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rotator_clk) begin
         if (slot_tick[G + 11] | slot_tick[2*G + 11]) begin
             rotated_error <= {scale(turned_i, mu), scale(turned_q, mu)};
         end

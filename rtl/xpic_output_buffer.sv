@@ -8,6 +8,7 @@ module xpic_output_buffer #(
     input  logic        clk,
     input  logic        core_reset,
     input  logic        sync_rst_n,
+    input  logic        scan_en,
     input  logic [31:0] slot_tick,
     input  logic [19:0] soft_x,
     input  logic [19:0] soft_y,
@@ -62,7 +63,16 @@ module xpic_output_buffer #(
 
     // The write lands in the free entry at the tail in any case, and is
     // counted only when it joins the queue
-    always_ff @(posedge clk) begin
+    logic queue_clk;
+
+    xpic_clock_gate u_gate_queue (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         if (write) begin
             queue_q[tail_q] <= incoming;
         end

@@ -5,6 +5,7 @@
 module xpic_reference_memory (
     input  logic        clk,
     input  logic        core_reset,
+    input  logic        scan_en,
     input  logic        track_read,
     input  logic [7:0]  track_word,
     output logic [31:0] track_data_x,
@@ -116,13 +117,50 @@ module xpic_reference_memory (
         .dout (y_dout)
     );
 
+    // A macro's output changes only after an edge that samples MEN and REN
+    // high, so each read register loads in the cycle after such an edge
+    logic x_read_done_q;
+    logic y_read_done_q;
+    logic x_read_clk;
+    logic y_read_clk;
+    logic ring_read_clk;
+
     always_ff @(posedge clk) begin
+        x_read_done_q <= x_men_q & x_ren_q;
+        y_read_done_q <= y_men_q & y_ren_q;
+    end
+
+    xpic_clock_gate u_gate_x_read (
+        .clk         (clk),
+        .enable      (x_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (x_read_clk)
+    );
+
+    xpic_clock_gate u_gate_y_read (
+        .clk         (clk),
+        .enable      (y_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (y_read_clk)
+    );
+
+    always_ff @(posedge x_read_clk) begin
         track_data_x <= x_dout;
+    end
+
+    always_ff @(posedge y_read_clk) begin
         track_data_y <= y_dout;
     end
 
+    xpic_clock_gate u_gate_ring_read (
+        .clk         (clk),
+        .enable      (issued_q[2]),
+        .test_enable (scan_en),
+        .gated_clk   (ring_read_clk)
+    );
+
     // Ring read data leaves the read register in the third cycle after issue
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ring_read_clk) begin
         if (issued_q[2]) begin
             ref_rdata <= ref_address[8] ? track_data_y : track_data_x;
         end

@@ -162,18 +162,40 @@ module xpic_regressor_history #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Addresses and write data, one gate beside each polarization's macros
+    logic x_pins_clk;
+    logic y_pins_clk;
+
+    xpic_clock_gate u_gate_x_pins (
+        .clk         (clk),
+        .enable      (pins_load),
+        .test_enable (scan_en),
+        .gated_clk   (x_pins_clk)
+    );
+
+    xpic_clock_gate u_gate_y_pins (
+        .clk         (clk),
+        .enable      (pins_load),
+        .test_enable (scan_en),
+        .gated_clk   (y_pins_clk)
+    );
+
+    always_ff @(posedge x_pins_clk) begin
         if (pins_load) begin
             x_even_addr_q <= even_addr_d;
             x_odd_addr_q  <= odd_addr_d;
-            y_even_addr_q <= even_addr_d;
-            y_odd_addr_q  <= odd_addr_d;
+        end
+        if (slot_tick[3]) begin
+            x_write_data_q <= deskewed_x;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge y_pins_clk) begin
+        if (pins_load) begin
+            y_even_addr_q <= even_addr_d;
+            y_odd_addr_q  <= odd_addr_d;
+        end
         if (slot_tick[3]) begin
-            x_write_data_q <= deskewed_x;
             y_write_data_q <= deskewed_y;
         end
     end
@@ -231,11 +253,68 @@ module xpic_regressor_history #(
         .dout (y_odd_dout)
     );
 
+    // A macro's output changes only after an edge that samples MEN and REN
+    // high, so each read register loads in the cycle after such an edge and
+    // holds the same word as an ungated one would
+    logic x_even_read_done_q;
+    logic x_odd_read_done_q;
+    logic y_even_read_done_q;
+    logic y_odd_read_done_q;
+
     always_ff @(posedge clk) begin
+        x_even_read_done_q <= x_even_men_q & x_even_ren_q;
+        x_odd_read_done_q  <= x_odd_men_q & x_odd_ren_q;
+        y_even_read_done_q <= y_even_men_q & y_even_ren_q;
+        y_odd_read_done_q  <= y_odd_men_q & y_odd_ren_q;
+    end
+
+    logic x_even_read_clk;
+    logic x_odd_read_clk;
+    logic y_even_read_clk;
+    logic y_odd_read_clk;
+
+    xpic_clock_gate u_gate_x_even_read (
+        .clk         (clk),
+        .enable      (x_even_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (x_even_read_clk)
+    );
+
+    xpic_clock_gate u_gate_x_odd_read (
+        .clk         (clk),
+        .enable      (x_odd_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (x_odd_read_clk)
+    );
+
+    xpic_clock_gate u_gate_y_even_read (
+        .clk         (clk),
+        .enable      (y_even_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (y_even_read_clk)
+    );
+
+    xpic_clock_gate u_gate_y_odd_read (
+        .clk         (clk),
+        .enable      (y_odd_read_done_q),
+        .test_enable (scan_en),
+        .gated_clk   (y_odd_read_clk)
+    );
+
+    always_ff @(posedge x_even_read_clk) begin
         x_even_read_q <= x_even_dout;
-        x_odd_read_q  <= x_odd_dout;
+    end
+
+    always_ff @(posedge x_odd_read_clk) begin
+        x_odd_read_q <= x_odd_dout;
+    end
+
+    always_ff @(posedge y_even_read_clk) begin
         y_even_read_q <= y_even_dout;
-        y_odd_read_q  <= y_odd_dout;
+    end
+
+    always_ff @(posedge y_odd_read_clk) begin
+        y_odd_read_q <= y_odd_dout;
     end
 
     // ------------------------------------------------------------------------
@@ -246,10 +325,31 @@ module xpic_regressor_history #(
     // leaves its read register at the end of T+10
     logic [47:0] x_hold_q;
     logic [47:0] y_hold_q;
+    logic        x_hold_clk;
+    logic        y_hold_clk;
 
-    always_ff @(posedge clk) begin
+    xpic_clock_gate u_gate_x_hold (
+        .clk         (clk),
+        .enable      (slot_tick[10]),
+        .test_enable (scan_en),
+        .gated_clk   (x_hold_clk)
+    );
+
+    xpic_clock_gate u_gate_y_hold (
+        .clk         (clk),
+        .enable      (slot_tick[10]),
+        .test_enable (scan_en),
+        .gated_clk   (y_hold_clk)
+    );
+
+    always_ff @(posedge x_hold_clk) begin
         if (slot_tick[10]) begin
             x_hold_q <= hold_odd_q ? x_odd_read_q : x_even_read_q;
+        end
+    end
+
+    always_ff @(posedge y_hold_clk) begin
+        if (slot_tick[10]) begin
             y_hold_q <= hold_odd_q ? y_odd_read_q : y_even_read_q;
         end
     end
