@@ -67,9 +67,9 @@ module xpic_intake (
     // Sample storage
     // ------------------------------------------------------------------------
 
-    logic [3:0]  write_select_q;
-    logic [47:0] entry_q [4];
-    logic        read_upper_q;
+    logic [3:0]       write_select_q;
+    logic [3:0][47:0] entry_q;
+    logic             read_upper_q;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
