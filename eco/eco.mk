@@ -143,7 +143,8 @@ eco-checks: $(ECO_BUILD)/layout.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) targets $(ECO_CHECK_VARS) || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush $(ECO_CHECK_VARS) \
 	  FLUSH_ODB=$(ECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
-	echo "eco checks: $$failed of 2 failed"; [ $$failed -eq 0 ]
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report $(ECO_CHECK_VARS) || failed=$$((failed + 1)); \
+	echo "eco checks: $$failed of 3 failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -156,3 +157,8 @@ runs/xpic_eco_cells.png: $(ECO_BUILD)/layout.done eco/eco_image.py
 	$(KLAYOUT_PYTHON) eco/eco_image.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@ > $(ECO_BUILD)/image.log 2>&1 || \
 	  { cat $(ECO_BUILD)/image.log; exit 1; }
 	convert $@ -colors 64 $@
+
+.PHONY: eco-power-table
+eco-power-table:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-table LEVEL=xpic_eco \
+	  FINAL_ODB=$(ECO_RESULTS)/6_final.odb

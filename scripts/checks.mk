@@ -247,9 +247,10 @@ clock-report: $(FINAL_ODB)
 	        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$$sram.lib \
 	        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$$sram.lib"; \
 	  log=$(CHECKS)/clocks/$$mode.$$corner.log; \
-	  ODB=$(FINAL_ODB) SPEF=$(RESULTS)/6_final.spef SDC=constraints/$$mode.sdc LIBS="$$libs" MODE=$$mode CORNER=$$corner \
+	  ODB=$(FINAL_ODB) SPEF=$(dir $(FINAL_ODB))6_final.spef SDC=constraints/$$mode.sdc LIBS="$$libs" MODE=$$mode CORNER=$$corner \
 	    $(CHECK_LAYOUT) scripts/clock_report.tcl > $$log 2>&1 || { tail -5 $$log; echo "clock report failed: $$log"; exit 1; }; \
-	  grep -q "^clock core_clk" $$log && grep -q "^clock ring_clk" $$log || { echo "clock report incomplete: $$log"; exit 1; }; \
+	  grep -q "^clock core_clk" $$log && grep -q "^clock ring_clk" $$log && grep -q "^clock gate enables" $$log \
+	    || { echo "clock report incomplete: $$log"; exit 1; }; \
 	  echo "== $$mode $$corner"; grep -E "^clock |Latency|latency|skew|Skew|^ *[-0-9.]+ +[-0-9.]+" $$log | head -20; \
 	done; done
 
@@ -260,3 +261,16 @@ clock-report: $(FINAL_ODB)
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Power by unit
+# ----------------------------------------------------------------------------
+# Reads the power table of the last whole sign-off of a level, so a
+# sign-off run must come first. LEVEL=xpic_eco with the late change's
+# netlist gives the other revision.
+LEVEL       ?= xpic
+POWER_TABLE ?= $(XPIC_ROOT)/build/signoff/$(LEVEL)/power/instances.tsv
+.PHONY: power-table
+
+power-table:
+	@python3 scripts/power_by_unit.py $(POWER_TABLE) $(dir $(FINAL_ODB))6_final.v --run "$(LEVEL) sign-off"
