@@ -65,10 +65,19 @@ module xpic_butterfly #(
     end
 
     logic sum_clk;
+    logic sum_ticks_q;
+
+    // The sum strobes a cycle early, registered beside the gate, whose
+    // clock pin leads the sum register's. The block has no reset, so the
+    // gate may open once more after one, and the load condition below
+    // keeps the register exact.
+    always_ff @(posedge clk) begin
+        sum_ticks_q <= slot_tick[G + 5] | slot_tick[2*G + 5];
+    end
 
     xpic_clock_gate u_gate_sum (
         .clk         (clk),
-        .enable      (slot_tick[G + 6] | slot_tick[2*G + 6]),
+        .enable      (sum_ticks_q),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );

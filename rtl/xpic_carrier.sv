@@ -111,11 +111,19 @@ module xpic_carrier #(
     logic signed [28:0] rotated_i;
     logic signed [28:0] rotated_q;
     logic               derotate_clk;
+    logic               derotate_enable_q;
 
-    // Derotation, symbol and soft symbol registers load in three ticks
+    // Derotation, symbol and soft symbol registers load in three ticks.
+    // The gate's clock pin leads its registers' by the depth of its subtree,
+    // so its enable is a copy of the strobes, registered beside the gate
+    // from the strobes a cycle earlier as the scheduler shifts them.
+    always_ff @(posedge clk) begin
+        derotate_enable_q <= ~core_reset & (slot_tick[DEROTATE-1] | slot_tick[ROTATED-1] | slot_tick[DETECT-1]);
+    end
+
     xpic_clock_gate u_gate_derotate (
         .clk         (clk),
-        .enable      (slot_tick[DEROTATE] | slot_tick[ROTATED] | slot_tick[DETECT]),
+        .enable      (derotate_enable_q),
         .test_enable (scan_en),
         .gated_clk   (derotate_clk)
     );
@@ -217,12 +225,17 @@ module xpic_carrier #(
 
     logic loop_clk;
     logic loop_enable;
+    logic loop_ticks_q;
 
-    assign loop_enable = core_reset
-                       | slot_tick[DETECT]
-                       | slot_tick[FILTER]
-                       | slot_tick[ADVANCE]
-                       | slot_tick[LOOKUP];
+    // Copy of the strobes beside the gate
+    always_ff @(posedge clk) begin
+        loop_ticks_q <= ~core_reset & (slot_tick[DETECT-1]
+                                     | slot_tick[FILTER-1]
+                                     | slot_tick[ADVANCE-1]
+                                     | slot_tick[LOOKUP-1]);
+    end
+
+    assign loop_enable = core_reset | loop_ticks_q;
 
     xpic_clock_gate u_clock_gate (
         .clk         (clk),

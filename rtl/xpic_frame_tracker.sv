@@ -121,17 +121,26 @@ module xpic_frame_tracker #(
     logic        y_quadrant_clk;
     logic [51:0] x_quadrant_q;
     logic [51:0] y_quadrant_q;
+    logic        x_symbol_tick_q;
+    logic        y_symbol_tick_q;
+
+    // Copies of the strobes beside the gates, whose clock pins lead the
+    // correlators'
+    always_ff @(posedge clk) begin
+        x_symbol_tick_q <= ~core_reset & slot_tick[G+8];
+        y_symbol_tick_q <= ~core_reset & slot_tick[2*G+8];
+    end
 
     xpic_clock_gate u_gate_x (
         .clk         (clk),
-        .enable      (slot_tick[G+9] | core_reset),
+        .enable      (x_symbol_tick_q | core_reset),
         .test_enable (scan_en),
         .gated_clk   (x_quadrant_clk)
     );
 
     xpic_clock_gate u_gate_y (
         .clk         (clk),
-        .enable      (slot_tick[2*G+9] | core_reset),
+        .enable      (y_symbol_tick_q | core_reset),
         .test_enable (scan_en),
         .gated_clk   (y_quadrant_clk)
     );

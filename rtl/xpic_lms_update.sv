@@ -133,11 +133,19 @@ module xpic_lms_update #(
     logic signed [24:0] turned_i;
     logic signed [24:0] turned_q;
     logic               rotator_clk;
+    logic               rotator_ticks_q;
 
-    // Both rotator stages load in four ticks of a slot
+    // Both rotator stages load in four ticks of a slot. The enable is a
+    // copy of those strobes beside the gate, whose clock pin leads the
+    // stages'.
+    always_ff @(posedge clk) begin
+        rotator_ticks_q <= ~core_reset & (slot_tick[G + 9] | slot_tick[2*G + 9]
+                                        | slot_tick[G + 10] | slot_tick[2*G + 10]);
+    end
+
     xpic_clock_gate u_gate_rotator (
         .clk         (clk),
-        .enable      (rotate | slot_tick[G + 11] | slot_tick[2*G + 11]),
+        .enable      (rotator_ticks_q),
         .test_enable (scan_en),
         .gated_clk   (rotator_clk)
     );

@@ -64,10 +64,17 @@ module xpic_output_buffer #(
     // The write lands in the free entry at the tail in any case, and is
     // counted only when it joins the queue
     logic queue_clk;
+    logic write_tick_q;
+
+    // Copy of the write strobe beside the gate, whose clock pin leads the
+    // queue's
+    always_ff @(posedge clk) begin
+        write_tick_q <= ~core_reset & slot_tick[2*G+9];
+    end
 
     xpic_clock_gate u_gate_queue (
         .clk         (clk),
-        .enable      (write),
+        .enable      (write_tick_q),
         .test_enable (scan_en),
         .gated_clk   (queue_clk)
     );

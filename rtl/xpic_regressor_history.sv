@@ -162,20 +162,30 @@ module xpic_regressor_history #(
         end
     end
 
-    // Addresses and write data, one gate beside each polarization's macros
+    // Addresses and write data, one gate beside each polarization's macros.
+    // A gate's clock pin leads its registers', so each enable is a copy of
+    // the strobes, registered beside its gate from the strobes a cycle
+    // earlier as the scheduler shifts them.
     logic x_pins_clk;
     logic y_pins_clk;
+    logic x_pins_enable_q;
+    logic y_pins_enable_q;
+
+    always_ff @(posedge clk) begin
+        x_pins_enable_q <= ~core_reset & (slot_tick[2] | slot_tick[6] | slot_tick[7]);
+        y_pins_enable_q <= ~core_reset & (slot_tick[2] | slot_tick[6] | slot_tick[7]);
+    end
 
     xpic_clock_gate u_gate_x_pins (
         .clk         (clk),
-        .enable      (pins_load),
+        .enable      (x_pins_enable_q),
         .test_enable (scan_en),
         .gated_clk   (x_pins_clk)
     );
 
     xpic_clock_gate u_gate_y_pins (
         .clk         (clk),
-        .enable      (pins_load),
+        .enable      (y_pins_enable_q),
         .test_enable (scan_en),
         .gated_clk   (y_pins_clk)
     );
@@ -327,17 +337,24 @@ module xpic_regressor_history #(
     logic [47:0] y_hold_q;
     logic        x_hold_clk;
     logic        y_hold_clk;
+    logic        x_hold_enable_q;
+    logic        y_hold_enable_q;
+
+    always_ff @(posedge clk) begin
+        x_hold_enable_q <= ~core_reset & slot_tick[9];
+        y_hold_enable_q <= ~core_reset & slot_tick[9];
+    end
 
     xpic_clock_gate u_gate_x_hold (
         .clk         (clk),
-        .enable      (slot_tick[10]),
+        .enable      (x_hold_enable_q),
         .test_enable (scan_en),
         .gated_clk   (x_hold_clk)
     );
 
     xpic_clock_gate u_gate_y_hold (
         .clk         (clk),
-        .enable      (slot_tick[10]),
+        .enable      (y_hold_enable_q),
         .test_enable (scan_en),
         .gated_clk   (y_hold_clk)
     );
@@ -359,6 +376,7 @@ module xpic_regressor_history #(
     // ------------------------------------------------------------------------
 
     logic        stage_clk;
+    logic        stage_enable_q;
     logic [47:0] x_word_0;
     logic [47:0] x_word_1;
     logic [47:0] x_word_2;
@@ -366,9 +384,13 @@ module xpic_regressor_history #(
     logic [47:0] y_word_1;
     logic [47:0] y_word_2;
 
+    always_ff @(posedge clk) begin
+        stage_enable_q <= ~core_reset & slot_tick[G+10];
+    end
+
     xpic_clock_gate u_gate (
         .clk         (clk),
-        .enable      (slot_tick[G+11]),
+        .enable      (stage_enable_q),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );

@@ -16,10 +16,16 @@ module xpic_tap_line (
 );
 
     logic gated_clk;
+    logic shift_tick_q;
+
+    // Copy of slot_tick[3] beside the gate, whose clock pin leads the taps'
+    always_ff @(posedge clk) begin
+        shift_tick_q <= ~core_reset & slot_tick[2];
+    end
 
     xpic_clock_gate u_gate (
         .clk         (clk),
-        .enable      (slot_tick[3] | core_reset),
+        .enable      (shift_tick_q | core_reset),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
