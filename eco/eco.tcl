@@ -212,7 +212,9 @@ puts "eco: $moved base cells moved"
 # Clock leaves
 # ----------------------------------------------------------------------------
 # Each new flop joins the nearest leaf of core_clk that no clock gate
-# drives and that has fewer than eight sinks.
+# drives, that clocks registers alone and that has fewer than eight sinks.
+# A leaf that feeds a clock gate or an SRAM is taken at an earlier point of
+# the tree, and a flop on it would be clocked early.
 proc gated {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         set driver ""
@@ -228,9 +230,17 @@ proc gated {net} {
     return 1
 }
 
+proc registers_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 set leaves {}
 foreach net [$block getNets] {
-    if {![string match clknet_leaf_*core_clk [$net getName]] || [gated $net]} continue
+    if {![string match clknet_leaf_*core_clk [$net getName]] || [gated $net] || ![registers_only $net]} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { lappend leaves [list $net {*}[[$iterm getInst] getLocation]] }
     }
