@@ -168,6 +168,26 @@ set ::clock_tree_built 1
 source $::env(XPIC_SDC)
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Repair after the tree removed the buffer of core_rst_n once, to shorten a
+# path, and sign-off wants a buffer between every port and its logic. The
+# buffers on signal ports are held from here on.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+            incr held
+        }
+    }
+}
+puts "port buffers held: $held"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
