@@ -55,7 +55,7 @@ ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco-layout: $(ECO_BUILD)/layout.done
 
 $(ECO_BUILD)/layout.sig: eco-synth FORCE
-	$(call signature,$(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.odb eco/cone.py eco/eco.tcl flow/fastroute.tcl tools/tools.mk,$(ECO_CHANGED))
+	$(call signature,$(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.odb eco/cone.py eco/eco.tcl eco/eco_repair.tcl flow/fastroute.tcl tools/tools.mk,$(ECO_CHANGED))
 
 $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sig $(BUILD)/gds.done
 	@mkdir -p $(ECO_RESULTS)
@@ -63,14 +63,35 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sig $(BUILD)/gds.done
 	  --base $(NETLIST) --patched $(ECO_BUILD)/xpic_patched.v
 	XPIC_ROOT=$(XPIC_ROOT) BASE_ODB=$(RESULTS)/6_final.odb ECO_DATA=$(ECO_BUILD)/cones.tcl \
 	  CHAINS=$(RESULTS)/scan_chains.txt OUT_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
-	  SDC=$(RESULTS)/6_final.sdc OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb $(LAYOUT_CMD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || \
+	  SDC=$(RESULTS)/6_final.sdc OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb OUT_CELLS=$(ECO_BUILD)/eco_cells.txt \
+	  $(LAYOUT_CMD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_BUILD)/eco.log | grep -v 'eco: clock\|eco: scan'
 	cp $(ECO_BUILD)/xpic_patched.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call timed,eco_first,$(ECO_FLOW) do-6_final.sdc do-6_report do-gds)
+	$(ECO_REPAIR)
 	$(call timed,eco_final,$(ECO_FLOW) do-6_final.sdc do-6_report do-gds)
 	touch $@
+
+# Second round: the change's cells are repaired on the sign-off's own
+# extraction of the first round's layout, since the placement estimate of
+# the first round read the skip flag's path 1.3 ns faster than sign-off.
+ECO_PARASITICS = $(ECO_BUILD)/parasitics
+define ECO_REPAIR
+	rm -rf $(ECO_PARASITICS) && mkdir -p $(ECO_PARASITICS)
+	signoff run signoff/xpic_eco.toml --only parasitics --out $(ECO_PARASITICS) > $(ECO_BUILD)/parasitics.log 2>&1 || \
+	  { tail -5 $(ECO_BUILD)/parasitics.log; exit 1; }
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  [ -s $(ECO_PARASITICS)/parasitics/$$corner.spef ] || { echo "no extraction for $$corner"; exit 1; }; done
+	XPIC_ROOT=$(XPIC_ROOT) ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb SDC=$(RESULTS)/6_final.sdc \
+	  SPEF_SLOW=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_CELLS=$(ECO_BUILD)/eco_cells.txt OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(LAYOUT_CMD) eco/eco_repair.tcl > $(ECO_BUILD)/eco_repair.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/eco_repair.log; exit 1; }
+	@grep '^eco repair:' $(ECO_BUILD)/eco_repair.log
+endef
 
 # ----------------------------------------------------------------------------
 # Hand-off views

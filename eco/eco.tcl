@@ -420,3 +420,11 @@ detailed_route -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 write_db $::env(OUT_ODB)
+
+# Cells of the change, for the repair on extracted wires
+set record [open $::env(OUT_CELLS) w]
+foreach inst [$block getInsts] {
+    if {[dict exists $locations [$inst getName]] || [string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    puts $record [$inst getName]
+}
+close $record

@@ -1,0 +1,121 @@
+# ============================================================================
+# eco_repair.tcl   Late change repaired on extracted wires
+# ============================================================================
+# Reads the routed ECO database, the sign-off's extracted parasitics of it
+# and the list of the change's cells. Only those cells may be resized or
+# buffered, and no base cell moves.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+read_db $::env(ECO_ODB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+set block [ord::get_db_block]
+
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $::env(XPIC_ROOT)/flow/fastroute.tcl
+
+set own {}
+set list [open $::env(ECO_CELLS)]
+foreach name [split [read $list] "\n"] {
+    if {$name ne ""} { dict set own $name 1 }
+}
+close $list
+if {[dict size $own] == 0} { error "eco repair: no cell of the change listed" }
+
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+set locations {}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The first round timed the change on a placement estimate, which read the
+# skip flag's path 1.3 ns faster than sign-off. These parasitics are the
+# sign-off's own, so a small margin serves.
+foreach net [$block getNets] { $net setDoNotTouch 1 }
+foreach inst [$block getInsts] {
+    if {![dict exists $own [$inst getName]]} {
+        $inst setDoNotTouch 1
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 0 }
+    }
+}
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+
+# ----------------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] &&
+        ![dict exists $own $name]} {
+        incr moved
+    }
+}
+puts "eco repair: [llength $changed] cells added or resized, $moved base cells moved"
+if {$moved > 0} { error "eco repair: a base cell moved" }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco repair: [dict size $touched] nets routed again"
+global_connect
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
+write_db $::env(OUT_ODB)
