@@ -200,3 +200,71 @@ Output buffer pointers          xpic_output_buffer           symbols lost or rep
 The frame tracker and the loops are left out of the table, since an upset
 there is worked off by the next frame loss and lock, or by the loop itself.
 
+
+3. Review of the Clock Gating
+=============================
+
+The clock gating of release 1.1 (specification, section 12.2) changes the
+clock structure, so it was reviewed in the same way, on its first commit
+b5c2c61. Ports were compared cycle by cycle against the ungated RTL on
+random traffic, ring accesses and resets, with no difference. The findings
+with a failing case are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - G1
+     - The intake entries, an unpacked array written by four gated blocks,
+       became a memory with four write clocks. The sign-off rtl check
+       stopped on the unmapped memory cell, and the mutant proofs stopped
+       with it, so no survivor could be proved equivalent.
+     - high
+     - The entries are a packed array (22d8cb0).
+     - Sign-off rtl and mutants.
+     - closed: rtl passes (Power Recovery by Clock Gating)
+   * - G2
+     - A gate's clock pin lies above its subtree, about 0.7 ns ahead of its
+       registers. The carrier loop gate's enable, decoded from four slot
+       strobes across a wire-loaded path, missed its gate check by
+       0.035 ns at sign-off.
+     - high
+     - Every gate on slot strobes takes a copy of its strobes, registered
+       beside the gate from the strobes a cycle earlier (0bd174d).
+     - Sign-off slack, and the gate enable table of ``make clock-report``
+       at every corner and mode.
+     - closed (Power Recovery by Clock Gating)
+   * - G3
+     - The late change's flop search accepted a leaf with room that fed
+       only a clock gate. Such a leaf is taken about 0.7 ns earlier in the
+       tree, so a flop on it would be clocked early.
+     - medium
+     - Only leaves that clock registers alone qualify (fbbca0b).
+     - The late change's log lists each new flop's leaf; sign-off frozen
+       and slack of the ECO revision.
+     - closed (Power Recovery by Clock Gating)
+
+The weaker points in the following table were shown not to change an
+output, and were kept.
+
+==============================  ================================================
+Point                           Reason it stands
+==============================  ================================================
+Read-data gates also open       Not needed at the ports, since every read
+while the read data is not      reloads every unit's read data. It keeps each
+zero                            register equal to the ungated design's, and
+                                mutants of the term are proved equivalent.
+Load conditions kept inside     Their else branches are reached only in scan
+gated banks                     shift, so branch coverage falls by 9 branches
+                                (99.3% to 97.9% on the review's run, bar 90%).
+Intake gates take fe_ready,     A runt edge can reach the entries at reset
+which clears asynchronously     entry. The entries are dead after a reset, and
+                                the ungated design had the same signal on its
+                                load enable.
+==============================  ================================================

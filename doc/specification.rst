@@ -559,16 +559,112 @@ ring_rst_n  clears the ring node; ring_out_valid is low until the ring is out of
             reset; the core data path and its registers are unchanged
 ==========  ==========================================================================
 
-12.2 Clock gating and scan
---------------------------
+12.2 Clock Gating
+-----------------
 
-Clock gates (xpic_clock_gate, test enable from scan_en) sit at the
-coefficient rows, the tap lines, the regressor staging, the carrier loop
-registers and the tracker's correlators. Full scan uses muxed-D scan
-flip-flops in nine chains, chains 0 to 7 on core_clk and chain 8 on
-ring_clk. The ports scan_in and scan_out stand in the RTL, with scan_out
-tied low until the chains are stitched. In test_mode both reset
-synchronizers are bypassed.
+Every core_clk register bank that holds its value in most cycles is clocked
+through a clock gate (xpic_clock_gate, on sg13g2_slgcp_1). The gate's
+enable is the OR of the bank's load conditions, with core_reset added where
+the bank resets, and the load conditions stay in the bank's own code. The
+gate therefore removes only edges on which every register of the bank
+would hold. The enables come from registers where they can: the slot
+strobes of section 5, the register bus strobes, the intake's write pointer
+and fe_ready, and one read flag for each SRAM. Two are combinational. The
+gate of a read-data register also opens while the register is not zero,
+so that it clears in the cycle after a read, and the gate of the bus
+registers in xpic_core_regs opens on the rise of the synchronized request.
+
+A gate's clock pin lies above its subtree, about 0.7 ns ahead of its
+registers at the slow corner, so its enable has that much less time than a
+register path. A gate on slot strobes therefore takes a copy of them,
+registered beside the gate from the strobes a cycle earlier as the
+scheduler shifts them (slot_tick[k-1] with core_reset low gives
+slot_tick[k]). The gates on slot_tick[0] and slot_tick[1] take the
+scheduler's registers directly, since no earlier strobe exists.
+
+A read register captures its SRAM's output in the cycle after the macro
+sampled MEN and REN high, which is the only edge after which that output
+changes. A one-bit register beside each macro holds that flag, so the read
+register holds the same word as one on the free clock would.
+
+Every gate takes scan_en on its test enable, so every gated register is
+clocked in shift mode. The func mode holds scan_en at 0.
+
+A gate costs 2 to 5 uW on the workload. A register on the free clock costs
+about 6 uW, and one behind a gate that opens in one cycle of twelve about
+1 uW. A bank of fewer than 16 registers stays on the free clock, because
+it would save less than 0.1 mW and add a branch that the clock tree must
+balance.
+
+Each gate drives one buffer, which feeds its bank's own subtree. Every
+leaf of the core_clk tree, behind a gate or not, takes at most 6 sinks,
+under the kit's fanout limit of 8, so that a late flip-flop can join a
+leaf. The gate is placed beside its bank, ahead of that subtree. The gated banks are given
+in the following table, with the share of the workload's cycles in which
+each gate opens.
+
+==========================  =================================  =========  =======================================  =======
+Unit                        Bank                               Registers  Enable                                   Opens
+==========================  =================================  =========  =======================================  =======
+xpic_coeff_bank             coefficient row X, row Y           2 x 432    core_reset, a write to the row           16.2%
+xpic_regressor_history      regressor staging                  288        copy of slot_tick[G+11]                  7.9%
+xpic_regressor_history      addresses and write data, X, Y     2 x 64     copy of slot_tick[3], [7], [8]           23.6%
+xpic_regressor_history      read registers, four macros        4 x 48     read flag of the macro                   11.8%
+xpic_regressor_history      word n-2 hold, X, Y                2 x 48     copy of slot_tick[10]                    7.9%
+xpic_tap_line               tap lines                          288        core_reset, copy of slot_tick[3]         7.9%
+xpic_carrier                loop registers, each branch        2 x 114    core_reset, copy of four loop ticks      31.6%
+xpic_carrier                derotation, symbol, soft symbol    2 x 90     copy of three derotation ticks           23.6%
+xpic_carrier                LOOP_GAIN and read data            2 x 39     register access                          0.1%
+xpic_deskew                 counters, slot state, addresses    2 x 98     core_reset, slot_tick[0], [1]            15.8%
+xpic_deskew                 read registers, two macros         4 x 48     read flag of the macro                   3.9%
+xpic_deskew                 SKEW and read data                 2 x 42     register access                          0.1%
+xpic_intake                 sample entries                     4 x 48     fe_ready and the write pointer           3.9 to 9.1%
+xpic_output_buffer          symbol queue                       120        copy of slot_tick[2G+10]                 7.9%
+xpic_core_regs              held access, CONTROL, read data    111        core_reset, request rise, access         1.4%
+xpic_frame_tracker          SOF correlators, X, Y              2 x 52     core_reset, copy of one tick each        7.9%
+xpic_frame_tracker          frame registers and read data      55         register access                          0.1%
+xpic_frame_tracker          frame position                     40         core_reset, slot_tick[0]                 7.9%
+xpic_frame_tracker          frame and loss counters            32         core_reset, a hit or a loss              0.1%
+xpic_lms_update             back-rotator stages                54         copy of four rotator ticks               31.5%
+xpic_lms_update             STEP_SIZE and read data            36         register access                          0.1%
+xpic_reference_memory       read registers, two macros         2 x 32     read flag of the macro                   7.9%
+xpic_reference_memory       ring read data                     32         third cycle after issue                  0.1%
+xpic_butterfly              branch sum                         42         two sum ticks, a cycle early             15.8%
+==========================  =================================  =========  =======================================  =======
+
+Register access stands for core_reset, reg_write, reg_read or read data
+that is not zero. The register counts are those of the synthesized
+netlist, in which synthesis removes read-data bits that are always zero.
+The shares were read from the gates' clock outputs in the power
+analysis of the trial layout of release 1.1 (run records, Power Recovery
+by Clock Gating). An SRAM that the workload never reads (the deskew line of
+a polarization whose skew is zero) leaves its read gate closed.
+
+The banks in the following table stay on the free clock.
+
+===========================  =========  ===================================================
+Bank                         Registers  Reason
+===========================  =========  ===================================================
+butterfly lanes              2 x 154    operands, products and accumulators load in all 12
+                                        cycles of a slot, and slots fill 94.5% of the
+                                        workload's cycles (a slot starts in 7.9% of them)
+update lane products         2 x 40     load in 12 cycles of every slot, as the lanes
+xpic_coeff_write             99         the late change of section 14 adds its flip-flops
+                                        to this module's free leaves
+slot strobes                 30         a shift register that moves in every cycle
+SRAM enables, intake count   up to 29   small banks that load in every cycle
+and pointers, output          a unit
+register, tracker staging
+ring node                    125        ring_clk, 0.27 mW in all
+===========================  =========  ===================================================
+
+12.3 Scan
+---------
+
+Full scan uses muxed-D scan flip-flops in nine chains, chains 0 to 7 on
+core_clk and chain 8 on ring_clk. The ports scan_in and scan_out stand in
+the RTL, with scan_out tied low until the chains are stitched. In
+test_mode both reset synchronizers are bypassed.
 
 13. Sizing and Floorplan
 ========================
@@ -667,42 +763,55 @@ c9781ca  port register check of the routed layout:   ring inputs registered at
          774 um from fe_valid                        current transfer, so a push
                                                      or a returned credit counts
                                                      one cycle later (5.1)
+b5c2c61  power report of release 1.0: 36.5 mW on     35 clock gates on the banks
+         the workload, 16.0 mW of it in 2,614        of section 12.2, and a read
+         core_clk registers on the free clock, most  flag register beside each
+         of which load in one or two cycles of       SRAM (10 flops)
+         twelve
+22d8cb0  sign-off rtl check: the gated intake        intake entries held in a
+         entries were read as a memory with four     packed array
+         write clocks, which no cell maps
+0bd174d  sign-off slack: the carrier loop gate's     gates on slot strobes take
+         decoded enable missed its gate check by     copies of the strobes
+         0.035 ns                                    registered beside them
+                                                     (15 flops)
 =======  ==========================================  ===========================
 
 13.5 Planned size
 -----------------
 
 The requirements estimated about 31,000 standard cells. The block as built
-at LANES = 2 holds 43,162 standard cells (4,513 registers) in the flat
-netlist of the current RTL, 39% above that estimate, besides the ten SRAMs.
-This is the corrected planned size. No logic was added or removed to move
-the count.
+at LANES = 2 holds 43,285 standard cells (4,538 registers, 43 clock gates)
+in the flat netlist of the current RTL, 40% above that estimate, besides
+the ten SRAMs. This is the corrected planned size. No logic was added or
+removed to move the count. The clock gating of section 12.2 added 123
+cells and 25 registers to the 43,162 cells of release 1.0.
 
 The share of each unit is given in the following table, generated by
 make unit-sizes (scripts/unit_sizes.py) from a synthesis of the same RTL
-that keeps the module borders for this report alone. Its total is 260 cells
+that keeps the module borders for this report alone. Its total is 274 cells
 (0.6%) above the flat netlist's, and every unit includes its submodules.
 
 =========================  =========  ========  =========  ============  ======
 Unit                       Instances     Cells  Registers  Area (um2)    Share
 =========================  =========  ========  =========  ============  ======
-xpic_carrier                       2    11,569        486       127,301   26.6%
-xpic_lms_update                    1     9,616        269       103,552   22.1%
-xpic_butterfly                     1     7,813        350        88,689   18.0%
-xpic_coeff_bank                    1     4,451        864        73,340   10.3%
-xpic_regressor_history             1     2,188        738        48,566    5.0%
-xpic_deskew                        2     1,562        484        33,199    3.6%
-top-level logic                    1     1,453          1        12,516    3.3%
-xpic_frame_tracker                 1     1,348        259        22,846    3.1%
-xpic_output_buffer                 1       708        167        12,997    1.6%
-xpic_intake                        1       675        201        14,393    1.6%
-xpic_tap_line                      1       610        288        16,952    1.4%
-xpic_core_regs                     1       492        124         9,388    1.1%
-xpic_ring_node                     1       460        125         9,069    1.1%
-xpic_reference_memory              1       340        123         7,880    0.8%
-xpic_scheduler                     1       131         30         2,516    0.3%
+xpic_carrier                       2    11,872        490       130,164   27.3%
+xpic_lms_update                    1     9,598        270       102,715   22.0%
+xpic_butterfly                     1     7,831        351        88,796   18.0%
+xpic_coeff_bank                    1     4,276        864        72,757    9.8%
+xpic_regressor_history             1     2,208        747        49,467    5.1%
+xpic_deskew                        2     1,592        488        33,866    3.7%
+top-level logic                    1     1,382          1        11,932    3.2%
+xpic_frame_tracker                 1     1,364        261        23,149    3.1%
+xpic_output_buffer                 1       701        168        13,066    1.6%
+xpic_intake                        1       686        201        14,237    1.6%
+xpic_tap_line                      1       608        289        16,945    1.4%
+xpic_core_regs                     1       495        124         9,411    1.1%
+xpic_ring_node                     1       456        125         8,969    1.0%
+xpic_reference_memory              1       358        125         8,185    0.8%
+xpic_scheduler                     1       126         30         2,488    0.3%
 xpic_reset_sync                    2         6          4           232    0.0%
-Total                                   43,422      4,513       583,437  100.0%
+Total                                   43,559      4,538       586,379  100.0%
 =========================  =========  ========  =========  ============  ======
 
 The two carrier loops, the update engine and the butterfly hold two thirds
