@@ -10,25 +10,32 @@ Sargodha-XPIC Closure Report
 ========
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
-receiver, one flat block in IHP SG13G2 at 140 MHz. The block is summarized
-in the following table, with the figures of run B of Sargodha-XPIC Closing
-Run (commit 92e09d3) for the base and the ECO revision. Every figure of this
-report comes from that run unless a table names another.
+receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
+release 1.1, which adds clock gating to release 1.0 (section 5). The block
+is summarized in the following table, with the figures of the closing run
+of release 1.1 (Sargodha-XPIC Closing Run of Release 1.1, commit 785421f)
+for the base and the ECO revision. Every figure of this report comes from
+that run unless a table names another.
 
 ==============================  ==========================  ==========================
 Item                            Base                        ECO
 ==============================  ==========================  ==========================
 Die                             3,195.36 x 816.48 um        same
 Core                            3,175.20 x 793.80 um        same
-Synthesized standard cells      43,162                      43,461
-Registers                       4,513                       4,522
+Synthesized standard cells      43,285                      43,591
+Registers                       4,538                       4,547
+Clock gates                     43                          43
 SRAMs                           8 x 256x48, 2 x 256x32      same
-Standard-cell area after route  693,244 um2                 696,050 um2
+Standard-cell area after route  705,067 um2                 707,872 um2
 Lanes, slot                     LANES = 2, 12 cycles        same
 Throughput                      11.67 Mbaud a polarization  same
-Power on the workload, typical  36.5 mW                     36.7 mW
+Power on the workload, typical  25.6 mW (goal 31.0 mW)      25.8 mW
 Sign-off verdict                SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)
 ==============================  ==========================  ==========================
+
+The check counts include the lock check, which compares the project with
+the specification's locked files and is not applicable in a checkout that
+has no such files beside it.
 
 The ECO revision holds the late change, which skips the coefficient update
 for pilot symbols with a large error (block specification, section 14).
@@ -47,17 +54,20 @@ following table.
 =====  =======  ==============  ==============  ==============  ==============
 Mode   Corner   Setup, base     Setup, ECO      Hold, base      Hold, ECO
 =====  =======  ==============  ==============  ==============  ==============
-func   slow     +0.275 ns       +0.252 ns       +0.231 ns       +0.231 ns
-func   typical  +2.402 ns       +2.401 ns       +0.102 ns       +0.102 ns
-func   fast     +2.858 ns       +2.857 ns       +0.037 ns       +0.037 ns
-shift  slow     +19.42 ns       +19.40 ns       +0.231 ns       +0.231 ns
-shift  typical  +21.15 ns       +21.14 ns       +0.102 ns       +0.102 ns
-shift  fast     +22.16 ns       +22.16 ns       +0.037 ns       +0.037 ns
+func   slow     +0.218 ns       +0.132 ns       +0.188 ns       +0.184 ns
+func   typical  +2.481 ns       +2.484 ns       +0.131 ns       +0.131 ns
+func   fast     +2.916 ns       +2.918 ns       +0.056 ns       +0.056 ns
+shift  slow     +19.68 ns       +19.69 ns       +0.188 ns       +0.184 ns
+shift  typical  +21.26 ns       +21.26 ns       +0.131 ns       +0.131 ns
+shift  fast     +22.17 ns       +22.17 ns       +0.056 ns       +0.056 ns
 =====  =======  ==============  ==============  ==============  ==============
 
-The worst setup path runs from the slot strobe u_sched.slot_tick[16] into
-the update engine, and the worst hold path from the deskew pair register
-into an SRAM data pin. The course of the base's timing over the runs that
+The base's worst setup path runs from the carrier phasor into the update
+engine's back-rotator, and the ECO revision's from the slot strobe
+u_sched.slot_tick[16] into the same rotator. The worst hold path runs from
+a deskew pair register into an SRAM data pin. Every clock gate's enable
+is timed as a gate check, the worst with 1.19 ns of setup at the slow
+corner and 0.29 ns of hold at the fast corner (make clock-report). The course of the base's timing over the runs that
 decided it is given in the following table.
 
 ==============================================  ===========  ==========
@@ -65,7 +75,9 @@ Run (record)                                    Setup (ns)   Hold (ns)
 ==============================================  ===========  ==========
 Sign-off of the Routed Layout                   +0.139       +0.037
 Whole Sign-off of the Base, run D               +0.180       +0.051
-Closing Run                                     +0.275       +0.037
+Closing Run (release 1.0)                       +0.275       +0.037
+Power Recovery by Clock Gating, run P3          -0.035       +0.056
+Closing Run of Release 1.1                      +0.218       +0.056
 ==============================================  ===========  ==========
 
 2.2 Congestion in the macro channels
@@ -79,7 +91,7 @@ the Base). The overflow is given in the following table, before from the
 own check on the layout of Layout Fixes at LANES 2.
 
 ==========================  ========================  ===============
-Channel                     Before (plain route)      Closing run
+Channel                     Before (plain route)      Release 1.1
 ==========================  ========================  ===============
 North gap                   15 tracks                 0
 North pin strips            1 track                   0
@@ -94,15 +106,22 @@ Slew, capacitance and fanout pass at every corner in both modes, and every
 port has a buffer. Each SRAM is clocked by a buffer of its own, ahead of
 the registers. The figures are given in the following table.
 
-==================================  ================  ==============  ==============
-Figure                              First route       Closing, base   Closing, ECO
-==================================  ================  ==============  ==============
-Slew failures (electrical)          96 pins           0               0
-Capacitance failures                2 pins            0               0
-Clock-pin slew at typical           96.7 ps           95.6 ps         103.9 ps
-Port skew, core_clk, slow           0.086 ns          0.084 ns        0.092 ns
-Port registers over 250 um          362               0               0
-==================================  ================  ==============  ==============
+==================================  ================  ==============  ==============  ==============
+Figure                              First route       Release 1.0     1.1, base       1.1, ECO
+==================================  ================  ==============  ==============  ==============
+Slew failures (electrical)          96 pins           0               0               0
+Capacitance failures                2 pins            0               0               0
+Clock-pin slew at typical           96.7 ps           95.6 ps         146.0 ps        146.0 ps
+Port skew, core_clk, slow           0.086 ns          0.084 ns        0.179 ns        0.176 ns
+Port registers over 250 um          362               0               0               0
+==================================  ================  ==============  ==============  ==============
+
+The clock-pin slew of release 1.1 is worst on the leaves of the reference
+read registers, behind their gate, 4 ps under the limit of 150 ps. A tree
+built for 120 ps gave 91 ps, at 0.39 mW more power and 0.13 ns less setup
+slack, and was not taken (Power Recovery by Clock Gating, section 3). The
+repair after the tree had once removed the buffer of core_rst_n, so the
+flow holds every port buffer from the tree on.
 
 The port registers went from 362 to 69 with fences at the pins, to 1 with
 the ring input register (c9781ca), and to none with the registered slot
@@ -118,13 +137,13 @@ The limit is 3% per rail. The grid pitch and the Metal5 straps over the
 SRAMs were set in the layout fixes. The figures are given in the following
 table.
 
-=========================================  ===============  ===============
-Figure                                     Before           Closing run
-=========================================  ===============  ===============
-Flow estimate, VDD / VSS                   6.79% / 7.30%    (not rerun)
-Sign-off, VDD / VSS, base                  0.10% / 0.09%    0.067% / 0.049%
-Sign-off, VDD / VSS, ECO                   (none)           0.067% / 0.049%
-=========================================  ===============  ===============
+=========================================  ===============  ===============  ===============
+Figure                                     Before           Release 1.0      Release 1.1
+=========================================  ===============  ===============  ===============
+Flow estimate, VDD / VSS                   6.79% / 7.30%    (not rerun)      (not rerun)
+Sign-off, VDD / VSS, base                  0.10% / 0.09%    0.067% / 0.049%  0.053% / 0.055%
+Sign-off, VDD / VSS, ECO                   (none)           0.067% / 0.049%  0.054% / 0.056%
+=========================================  ===============  ===============  ===============
 
 The "before" sign-off figures fed each rail at its pin shapes. The closing
 figures feed it only at the 336 strap crossings of each net.
@@ -137,7 +156,7 @@ routed netlist, the SRAMs as black boxes. The figures are given in the
 following table.
 
 ==========================================  =================  =============
-Figure                                      Before             Closing run
+Figure                                      Before             Release 1.1
 ==========================================  =================  =============
 Router markers                              16                 0
 Main deck markers                           40 (SRAM pairs)    0
@@ -153,36 +172,68 @@ run A).
 2.6 Scan
 --------
 
-Every register is in one of nine chains: eight of 548 or 549 core_clk
-registers (549 or 550 in the ECO revision) and one of 127 ring_clk
-registers. The own scan flush shifts a pattern through every chain of the
+Every register is in one of nine chains: eight of 551 or 552 core_clk
+registers (552 or 553 in the ECO revision) and one of 127 ring_clk
+registers. Every clock gate passes the clock while scan_en is high, so the
+gated registers shift too. The own scan flush shifts a pattern through every chain of the
 routed netlist and reads it back, and passes on both revisions. Shift
 timing has over 19 ns of setup slack at 25 MHz, and hold in shift is met
 at every corner (section 2.1).
 
+2.7 Clock gating and power
+--------------------------
+
+The power goal of release 1.1 is at most 31.0 mW on the workload, 15%
+under release 1.0. The register banks that load at the symbol rate or only
+on a register access are clocked through 43 gates (block specification,
+section 12.2), and 3,696 of the 4,411 core_clk registers lie behind them.
+The figures are given in the following table (Power Recovery by Clock
+Gating, section 4, has them by unit).
+
+==================================  ==============  ==============  ==============
+Figure                              Release 1.0     1.1, base       1.1, ECO
+==================================  ==============  ==============  ==============
+Power on the workload               36.54 mW        25.64 mW        25.79 mW
+Sequential                          18.19 mW        9.63 mW         9.69 mW
+Clock tree                          6.40 mW         4.18 mW         4.21 mW
+Combinational                       10.93 mW        10.80 mW        10.86 mW
+SRAMs                               1.02 mW         1.02 mW         1.02 mW
+Registers behind a gate             1,772           3,696           3,696
+core_clk insertion at slow          0.827-1.371 ns  0.989-1.654 ns  0.992-1.657 ns
+Worst gate enable, slow, setup      (not read)      +1.193 ns       +1.245 ns
+==================================  ==============  ==============  ==============
+
+The butterfly and update lanes stay on the free clock, since they load in
+every cycle of a slot. They and the late change's module, whose leaves the
+change needs free, take 11.1 mW of the 25.6 mW.
+
 3. Late Change
 ==============
 
-The late change was applied as a script on the routed base. The changed
-registers' fan-in cones were taken from a synthesis of the patched RTL and
-copied into the routed database, and only the changed nets were routed
-again. The figures are given in the following table.
+The late change was applied as a script on the routed base, again on the
+gated base of release 1.1. The changed registers' fan-in cones were taken
+from a synthesis of the patched RTL and copied into the routed database,
+and only the changed nets were routed again. A second round then repaired
+the change's cells on the sign-off's extraction of the routed change, which
+took the skip flag's path from -0.31 ns to +0.13 ns. The figures are given
+in the following table.
 
 ==================================  =======================================
-Figure                              Closing run
+Figure                              Release 1.1
 ==================================  =======================================
-Cells added                         299, 9 of them flip-flops
-Cells removed                       5
+Cells added                         270, 9 of them flip-flops
+Cells removed                       7
+Cells resized by the second round   6, all of the change
 Base cells moved                    0 by the script, 1 counted by sign-off
                                     (goal at most 200)
 Frozen items                        ports, pins, pin order, outline and
                                     clock tree unchanged
-New flip-flops                      on ungated leaves of 6 to 8 sinks,
-                                    in chains 0 to 7
+New flip-flops                      on ungated leaves that clock registers
+                                    alone, of 5 to 8 sinks, in chains 0 to 7
 Equivalence                         patched RTL equal to the base netlist
                                     with the cones, and that netlist equal
                                     to the ECO layout (make eco-equiv)
-Sign-off                            SIGNOFF PASS, 30 checks
+Sign-off                            SIGNOFF PASS, 31 checks
 ==================================  =======================================
 
 4. Open and Not Checked
@@ -197,21 +248,39 @@ Item                                Reason
 Upset protection beyond the         review finding S4 is closed for the output credits
 output credits                      only; the state that traffic never refreshes is
                                     listed in the design review table, section 2
-Cell count                          43,162 standard cells against the estimate of
+Cell count                          43,285 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
+Clock-pin slew                      146 ps at typical against the limit of 150 ps, on
+                                    the reference read registers' leaves
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Full proof to the RTL               284 of 4,513 registers of the sign-off rtl check
-                                    rest on 20,000 random cycles, not a proof; the
+Full proof to the RTL               305 compare points of the multipliers (306 on the
+                                    ECO revision) of the sign-off rtl check rest on
+                                    20,000 random cycles, not a proof; the
                                     equivalence to the synthesized netlist is proved
-Surviving mutants                   5 (u_regs.request_before_q) and control mutant
-                                    111 (u_ring.u_sync_ack.stage2_q) survive the
-                                    bench within the mutation limits; 29 is
-                                    equivalent by evaluating all its values; each is
-                                    explained in the testbench description
-Coverage                            5 lines and 5 branches of the frame tracker and
-                                    the ring node are not reached (99.5% and 99.3%)
+Surviving mutants                   4 (u_regs.request_before_q stuck at 0) survives as
+                                    in release 1.0. 28 (a bit of the error's
+                                    saturation compare in xpic_carrier) survives,
+                                    since no case drives an error below the
+                                    saturation limit. The testbench is locked for
+                                    release 1.1, so no test was added for it. Both
+                                    lie within the mutation limits (28 of 30)
+Coverage                            99.6% of lines and 98.5% of branches; the else
+                                    branches of the load conditions kept inside gated
+                                    banks are reached only in scan shift
 Power                               from a run without cell delays, so glitch power
                                     is left out
 ==================================  ====================================================
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit 65dfc34. Its RTL, constraints and scripts are those
+of commit 92e09d3, which run B of Sargodha-XPIC Closing Run signed off on
+both levels (30 and 31 checks, the lock check included). It was signed off
+under the specification's limits of that time, which had no power goal.
+Its main figures were setup +0.275 ns (base) and +0.252 ns (ECO), hold
++0.037 ns, clock-pin slew 95.6 ps and 103.9 ps, IR drop 0.067%, and
+36.5 mW and 36.7 mW on the workload. The late change then added 299
+cells, removed 5 and counted 1 base cell as moved.

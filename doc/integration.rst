@@ -21,9 +21,10 @@ adds the late change (block specification, section 14) to the routed base
 as a scripted ECO. Both have the same outline, pins, power grid and clock
 tree, so either can be placed without a change to the chip's floorplan.
 
-Figures in these notes come from the closing run (Sargodha-XPIC Closing
-Run), which names its commit. Where the revisions differ, both figures are
-given.
+These notes are for release 1.1. Their figures come from its closing run
+(Sargodha-XPIC Closing Run of Release 1.1, commit 785421f). Where the
+revisions differ, both figures are given. Release 1.0 had the same outline,
+pins and supplies, and its clock figures are given for comparison.
 
 2. Supplies
 ===========
@@ -48,8 +49,8 @@ with fewer or narrower straps must repeat the analysis.
 =========  ==============================  ==============================
 Rail       Base                            ECO
 =========  ==============================  ==============================
-VDD        0.067% (0.80 mV)                0.067% (0.80 mV)
-VSS        0.049% (0.59 mV)                0.049% (0.59 mV)
+VDD        0.053% (0.64 mV)                0.054% (0.65 mV)
+VSS        0.055% (0.66 mV)                0.056% (0.68 mV)
 =========  ==============================  ==============================
 
 3. Clocks
@@ -57,27 +58,36 @@ VSS        0.049% (0.59 mV)                0.049% (0.59 mV)
 
 core_clk enters at the north centre and ring_clk at the west edge. The two
 clocks are asynchronous to each other, and the block contains every
-synchronizer that it needs. Each has one tree from its port, with clock
-gates below it, and the SRAM clock pins hang on the core_clk tree. The
-trees are the same in modes func and shift, so the figures below hold for
-both.
+synchronizer that it needs. Each has one tree from its port, and the SRAM
+clock pins hang on the core_clk tree. The core_clk tree holds 43 clock
+gates (block specification, section 12.2), each ahead of its bank's
+subtree, and 3,696 of the 4,411 core_clk registers lie behind them. Every
+gate passes the clock while scan_en is high. The trees are the same in
+modes func and shift, so the figures below hold for both.
 
 The insertion delay from the clock port to every clock pin, SRAMs included,
 is given in the following table for the base revision, as make clock-report
 reads it at each corner with the final parasitics and the sign-off
-constraints (rising edges). The ECO revision's figures differ by 3 ps at
-most.
+constraints (rising edges). The ECO revision's figures differ by 5 ps at
+most. The gates add a stage ahead of their subtrees, so core_clk's latest
+arrival at the slow corner grew from 1.371 ns in release 1.0.
 
 ==========  ===========  ==============  ==============  ==========
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
 ==========  ===========  ==============  ==============  ==========
-core_clk    slow         0.827           1.371           0.544
-core_clk    typical      0.536           0.868           0.332
-core_clk    fast         0.363           0.583           0.220
-ring_clk    slow         0.703           0.827           0.123
-ring_clk    typical      0.465           0.554           0.088
-ring_clk    fast         0.331           0.398           0.067
+core_clk    slow         0.989           1.654           0.665
+core_clk    typical      0.642           1.135           0.493
+core_clk    fast         0.432           0.835           0.403
+ring_clk    slow         0.983           1.124           0.140
+ring_clk    typical      0.649           0.748           0.099
+ring_clk    fast         0.460           0.535           0.074
 ==========  ===========  ==============  ==============  ==========
+
+The clock gates' own clock pins are not in this table. They are clocked
+about 0.7 ns ahead of their registers at the slow corner, and each gate's
+enable comes from a register beside it or from a short path. The worst
+enable has 1.19 ns of setup at the slow corner and 0.29 ns of hold at the
+fast corner (1.25 ns and 0.29 ns on the ECO revision).
 
 The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
 buffer of its own, fed from a tree net two stages above the leaves, so it
@@ -89,12 +99,12 @@ following table. Port registers lie within the skew given of that mean.
 ==========  ===========  ==================  ==================
 Clock       Corner       Mean arrival (ns)   Port skew (ns)
 ==========  ===========  ==================  ==================
-core_clk    slow         1.282               0.084
-core_clk    typical      0.810               0.048
-core_clk    fast         0.539               0.034
-ring_clk    slow         0.845               0.027
-ring_clk    typical      0.557               0.034
-ring_clk    fast         0.393               0.033
+core_clk    slow         1.505               0.179
+core_clk    typical      0.936               0.107
+core_clk    fast         0.613               0.080
+ring_clk    slow         1.161               0.021
+ring_clk    typical      0.770               0.017
+ring_clk    fast         0.545               0.012
 ==========  ===========  ==================  ==================
 
 4. Resets
@@ -153,16 +163,20 @@ xpic_scan_chains.txt of each revision.
 ==========  ==========  =================  =================
 Chains      Clock       Base (registers)   ECO (registers)
 ==========  ==========  =================  =================
-0, 1, 2     core_clk    548 each           550 each
-3           core_clk    549                549
-4, 5, 6     core_clk    548 each           549 each
-7           core_clk    549                549
+0           core_clk    551                552
+1           core_clk    551                553
+2           core_clk    552                553
+3, 4        core_clk    551 each           553 each
+5           core_clk    552                552
+6           core_clk    551                552
+7           core_clk    552                552
 8           ring_clk    127                127
 ==========  ==========  =================  =================
 
 The ECO revision's nine new registers join chains 0 to 7 beside their
-nearest neighbours. A scan flush through every chain passes on the routed
-netlist of each revision (make scan-flush).
+nearest neighbours. Every clock gate takes scan_en on its test enable, so
+the gated registers shift too. A scan flush through every chain passes on
+the routed netlist of each revision (make scan-flush).
 
 7. Late-Change Register
 =======================
@@ -218,4 +232,6 @@ ECO       make eco-layout eco-views   build/eco/flow/results/ihp-sg13g2/xpic/eco
 ========  ==========================  =============================================
 
 The ECO revision is built on the routed base, so make eco-layout builds
-the base first.
+the base first. Its second repair round reads the sign-off command's
+extraction of the first round's layout, so that command must be installed
+to rebuild the ECO database.

@@ -57,7 +57,9 @@ eco-synth       synthesizes the patched RTL as the base is synthesized
 eco-layout      cone.py takes the changed registers and their fan-in cones
                 from that netlist, and eco.tcl adds them to the routed base
                 (build/eco/flow, flow variant eco), then the flow's final
-                report and GDS steps run on the result
+                report and GDS steps run on the result; eco_repair.tcl
+                repairs the change's cells again on the sign-off's
+                extraction of that layout, and the final steps run again
 eco-equiv       proves the patched RTL equal to the patched netlist, and
                 that netlist equal to the ECO layout
 eco-checks      the own target checks and the scan flush on the ECO layout
@@ -71,8 +73,8 @@ the base. The cells that fed only the old data inputs are removed.
 
 Every base cell is locked while the new cells are legalized, each near
 the cells it connects to and within 60 um of the changed registers. Each new flip-flop is the scan twin of its
-synthesized cell, joins the nearest ungated leaf of core_clk with fewer
-than eight sinks, and is stitched into the shortest core chain ahead of
+synthesized cell, joins the nearest ungated leaf of core_clk that clocks
+registers alone and has fewer than eight sinks, and is stitched into the shortest core chain ahead of
 that chain's nearest flop, so the chains stay within one flop of each
 other.
 
@@ -83,6 +85,17 @@ every other base cell and net held (dont_touch). The cells that repair
 adds or resizes are legalized with the rest locked, which may move a few
 base cells. The nets whose pins changed are routed again incrementally,
 and the rest keep their wires.
+
+The placement estimate of this first round can differ much from the routed
+wires where the change's cells must spread. On the gated base of release
+1.1 it read the skip flag's path at +0.97 ns, and sign-off at -0.31 ns. A
+second round therefore reads the sign-off command's own extraction of the
+routed change (``signoff run signoff/xpic_eco.toml --only parasitics``
+with an output folder of its own), holds every cell but the change's, and
+repairs setup with a margin of 0.15 ns and hold with 0.05 ns. The cells
+that it resizes or adds are legalized with the rest locked, their nets are
+routed again, and a moved base cell stops the round. On release 1.1 it
+resized six cells, and sign-off read +0.132 ns.
 
 The netlist that sign-off compares the ECO layout with is the base netlist
 with the same cones (build/eco/xpic_patched.v, written by cone.py). A

@@ -176,3 +176,53 @@ A dash marks a figure that the run did not reach.
      - 0 (main and extra rules)
      - 693,244 and 696,050 cells
      - both PASS and every own check passes; release runs PASS
+   * - Power Recovery by Clock Gating, run P0
+     - 3ae6609
+     - sign-off of both levels (release 1.0 RTL)
+     - +0.275, +0.252
+     - 0
+     - +0.037, +0.037
+     - 0 in the channels
+     - 0 (main rules)
+     - 693,244 and 696,049 cells
+     - 36.54 mW on the workload, the starting point of the gating
+   * - Power Recovery by Clock Gating, run P1
+     - b5c2c61
+     - sign-off of power, slack, clocks, electrical
+     - +0.295
+     - 0
+     - +0.043
+     - 0 in the channels
+     - -
+     - -
+     - 25.64 mW with 35 more clock gates
+   * - Power Recovery by Clock Gating, runs P2 to P5
+     - b5c2c61 to ec8fae1
+     - sign-off of both levels
+     - -0.035 to +0.218, -0.537 to -0.006 (ECO)
+     - -
+     - +0.043 to +0.056
+     - 0 in the channels
+     - 0 (main rules)
+     - -
+     - packed intake array, registered gate enables, port buffers held, second ECO round
+   * - Power Recovery by Clock Gating, run P6
+     - 785421f
+     - sign-off of both levels, recorded
+     - +0.218, +0.132
+     - 0
+     - +0.056, +0.056
+     - 0 in the channels
+     - 0 (main rules)
+     - 705,067 and 707,872 cells
+     - both PASS at 25.64 and 25.79 mW
+   * - Closing Run of Release 1.1, run R
+     - 785421f
+     - ``make signoff`` of both levels from a clean checkout, release runs
+     - +0.218, +0.132
+     - 0
+     - +0.056, +0.056
+     - 0 in the channels
+     - 0 (main and extra rules)
+     - 705,067 and 707,872 cells
+     - both PASS at 25.64 and 25.79 mW, every own check passes; release 1.1
