@@ -6,16 +6,98 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is the commit that adds these notes. It gates the register banks that load at
+the symbol rate or only on a register access, and takes the workload's
+power from 36.5 mW to 25.6 mW on the base and 25.8 mW on the ECO revision,
+under the goal of 31.0 mW that the specification's limits gained for this
+release. Every target of release 1.0 is kept. Its RTL, constraints and
+scripts are those of commit 785421f, which the closing run of release 1.1
+signed off on both levels; the commits after it change only documents and
+run records. The late change was applied again, as a script, on the new
+routed base.
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.0 (section 2.1), with the
+following changes.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+RTL                            43 clock gates (8 before), a read flag beside each
+                               SRAM, copies of the slot strobes beside the gates
+                               (specification, section 12.2)
+Layout scripts                 port buffers held through the repair after the tree
+ECO scripts                    new flip-flops join only leaves that clock
+                               registers alone; a second repair round on the
+                               sign-off's extraction of the routed change
+Own checks                     the clock report times every gate's enable at every
+                               corner and mode, also on the ECO revision
+Reports                        make power-table and make eco-power-table give the
+                               power by unit
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+The changes of release 1.1 are given in the following table, each with its
+reason (block specification, section 13.4).
+
+=======  ==============================================  ==============================
+Commit   Reason                                          Change
+=======  ==============================================  ==============================
+b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read flag
+         core_clk registers on the free clock            register beside each SRAM
+22d8cb0  sign-off rtl check: gated intake entries read   intake entries in a packed
+         as a memory with four write clocks              array
+0bd174d  sign-off slack: the carrier loop gate's         copies of the slot strobes
+         enable missed its gate check by 0.035 ns        registered beside the gates
+=======  ==============================================  ==============================
+
+1.3 Integration changes
+-----------------------
+
+The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
+1.371 ns in release 1.0), since each gate adds a stage ahead of its
+subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
+budgets count from that arrival and are met. The integration notes give
+the figures at every corner.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.1 are the open items of the closure report
+(section 4). In short:
+
+* Control state that traffic never refreshes, other than the output
+  credits, has no upset protection (design review table, section 2).
+* The block holds 43,285 standard cells against the requirement's estimate
+  of 31,000.
+* The clock-pin slew at typical is 146 ps, 4 ps under its limit.
+* The kit's density rules were not run, and the block has no fill of its
+  own.
+* The sign-off proof to the RTL leaves 305 compare points of the
+  multipliers (306 on the ECO revision) to random simulation. Equivalence
+  to the synthesized netlist is proved in full.
+* Power is estimated from a simulation without cell delays, so glitch power
+  is left out.
+
+2. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
-revision, and the ECO revision with the late change. It is commit 65dfc34
-(tag v1.0). Its RTL, constraints and scripts are those of commit 92e09d3,
-which run B of Sargodha-XPIC Closing Run signed off; the commits between
-change only documents and run records.
+revision, and the ECO revision with the late change. It is commit 65dfc34.
+Its RTL, constraints and scripts are those of commit 92e09d3, which run B
+of Sargodha-XPIC Closing Run signed off; the commits between change only
+documents and run records. It was signed off under the specification's
+limits of that time, which had no power goal, and took 36.5 mW on the
+workload.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -39,7 +121,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -58,7 +140,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

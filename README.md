@@ -11,72 +11,90 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.0:** commit 65dfc34 (tag `v1.0`), with both revisions: the base, and the
-ECO revision with the late change applied to the routed base as a scripted
-ECO (`eco/`). Contents, RTL changes after freeze and known limitations are
-in the release notes (`doc/release_notes.rst`), and the closure report is
+**Release 1.1:** this commit, with both revisions: the base, and the ECO
+revision with the late change applied to the routed base as a scripted ECO
+(`eco/`). Release 1.1 gates the register banks that load at the symbol rate
+or only on a register access, which takes the workload's power from 36.5 to
+25.6 mW, and keeps every target of release 1.0. Contents, RTL changes after
+freeze and known limitations are in the release notes
+(`doc/release_notes.rst`), and the closure report is
 `doc/closure_report.rst`.
 
-**RTL freeze:** commit 0ff030d, with three changes since, each with its
-reason from a report or a review finding: the ring input register
-(c9781ca), the output credit count (00b5dd0) and the registered slot start
-(0cbbce8); see the block specification, section 13.4. The outline is
-fixed at the die of 3,195.36 x 816.48 um.
+**Release 1.0:** commit 65dfc34, signed off under the specification's limits
+of that time, which had no power goal (run B of Sargodha-XPIC Closing Run,
+commit 92e09d3).
+
+**RTL freeze:** commit 0ff030d, with six changes since, each with its reason
+from a report or a review finding: the ring input register (c9781ca), the
+output credit count (00b5dd0), the registered slot start (0cbbce8), and
+for release 1.1 the clock gates (b5c2c61), the packed intake array
+(22d8cb0) and the registered gate enables (0bd174d); see the block
+specification, section 13.4. The outline is fixed at the die of 3,195.36 x
+816.48 um.
 
 **Status: signed off.** One `make signoff` from a clean checkout of commit
-92e09d3 gave SIGNOFF PASS on xpic (30 checks) and on xpic_eco (31 checks),
-and every own check passed (11 steps, 0 failed). The release runs
-(`signoff run --release`) on those layouts gave SIGNOFF PASS on both
-levels, and the kit's extra design rules, run on their own, passed on both
-layouts. The commits after 92e09d3 up to `v1.0` change only documents and
-run records, so the RTL, constraints and scripts of the release are those
-that were signed off. The design is flat, so there is no hierarchy to time
-flat.
+785421f gave SIGNOFF PASS on xpic (30 checks) and on xpic_eco (31 checks),
+and every own check passed (11 steps, 0 failed). The release runs (`signoff run --release`) on those
+layouts gave SIGNOFF PASS on both levels, and the kit's extra design rules,
+run on their own, passed on both layouts. The commits after 785421f up to
+the release change only documents and run records. These check counts
+include the lock check, which compares the project with the specification's
+locked files and is not applicable where those files are not beside the
+checkout (29 and 30 checks then pass). The design is flat, so there is no
+hierarchy to time flat.
 
 ## Targets and results
 
-Figures come from the closing run, `make signoff` from a clean checkout of
-commit 92e09d3 (record: Sargodha-XPIC Closing Run, run B, in `runs/`), with
-the whole sign-off (`signoff run`) and the own checks of each revision on
-the layouts that it rebuilt.
+Figures come from the closing run of release 1.1, `make signoff` from a
+clean checkout of commit 785421f (records: Sargodha-XPIC Closing Run of
+Release 1.1 and Power Recovery by Clock Gating, in `runs/`), with the whole
+sign-off (`signoff run`) and the own checks of each revision on the layouts
+that it rebuilt. The last column gives release 1.0's base for comparison.
 
-| Target | Specification | Base | ECO | Check |
-|---|---|---|---|---|
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.275 ns (func), +19.4 ns (shift) | +0.252 ns, +19.4 ns | sign-off slack |
-| Hold at slow and fast | slack at least 0 | +0.037 ns at fast, +0.231 ns at slow | +0.037 ns, +0.231 ns | sign-off slack |
-| Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | bench workload, sign-off goals |
-| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2), 52.09% at first placement | same outline | sign-off goals, own floorplan check |
-| Size | about 31,000 cells (estimate) | 43,162 synthesized cells | 43,461 | sign-off size, specification section 13.5 |
-| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | same | own floorplan check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | own routing-layer check |
-| Static IR drop | 3% per rail | 0.067% VDD, 0.049% VSS (fed at the TopMetal2 crossings) | same | sign-off ir |
-| Channel overflow | none in the macro channels | none | none | own channel check |
-| Hold buffers | under 10% of cell area | 0.70% | 0.70% | own hold-buffer check |
-| Port registers | within 250 um of their pins | all, farthest 223.9 um | same | own port-register check |
-| Clock-pin slew at typical | at most 150 ps | 95.6 ps | 103.9 ps | sign-off clocks |
-| Power | (none) | 36.5 mW on the workload | 36.7 mW | sign-off power |
-| Late change | 200 moved cells at most, frozen tree | (none) | 299 added, 5 removed, 1 counted as moved; tree, pins and outline unchanged | sign-off frozen, goals |
-| RTL testbench | bit-exact against the model | 10 runs pass | 12 runs pass | sign-off bench |
-| Netlist simulation | bench on synthesized and final netlists | pass | pass | sign-off gatesim |
-| Coverage | 90% lines and branches (sign-off bar) | 99.5% lines, 99.3% branches | 99.6%, 99.3% | sign-off coverage |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
-| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 284 registers by simulation) | proved to the patched RTL (`make eco-equiv`) | sign-off equiv, rtl; own proof |
-| Crossings | each with its scheme | pass | pass | sign-off crossings |
-| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | sign-off drc, lvs |
-| Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | own scan flush |
-| Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | own upset check |
+| Target | Specification | Base | ECO | Check | 1.0 base |
+|---|---|---|---|---|---|
+| Power on the workload | at most 31.0 mW (from release 1.1) | 25.64 mW | 25.79 mW | sign-off power, goals | 36.54 mW |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.218 ns (func), +19.7 ns (shift) | +0.132 ns, +19.7 ns | sign-off slack | +0.275 ns |
+| Hold at slow and fast | slack at least 0 | +0.056 ns at fast, +0.188 ns at slow | +0.056 ns, +0.184 ns | sign-off slack | +0.037 ns |
+| Clock gate enables | gate checks met at every corner and mode | worst setup +1.193 ns, hold +0.286 ns | +1.245 ns, +0.286 ns | own clock report, sign-off slack | (8 gates) |
+| Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | bench workload, sign-off goals | 12 |
+| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2), 52.22% at first placement | same outline | sign-off goals, own floorplan check | 52.09% |
+| Size | about 31,000 cells (estimate) | 43,285 synthesized cells | 43,591 | sign-off size, specification section 13.5 | 43,162 |
+| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | same | own floorplan check | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | own routing-layer check | met |
+| Static IR drop | 3% per rail | 0.055% (worst rail) | 0.056% | sign-off ir | 0.067% |
+| Channel overflow | none in the macro channels | none | none | own channel check | none |
+| Hold buffers | under 10% of cell area | 1.16% | 1.16% | own hold-buffer check | 0.70% |
+| Port registers | within 250 um of their pins | all, farthest 202.7 um | same | own port-register check | 223.9 um |
+| Clock-pin slew at typical | at most 150 ps | 146.0 ps | 146.0 ps | sign-off clocks | 95.6 ps |
+| Clock insertion at slow | (reported) | 0.989 to 1.654 ns, skew 0.665 ns over every clock pin | 0.992 to 1.657 ns | own clock report | 0.827 to 1.371 ns |
+| Late change | 200 moved cells at most, frozen tree | (none) | 270 added, 7 removed, 1 counted as moved; tree, pins and outline unchanged | sign-off frozen, goals | 266, 5, 1 |
+| RTL testbench | bit-exact against the model | 10 runs pass | 12 runs pass | sign-off bench | pass |
+| Netlist simulation | bench on synthesized and final netlists | pass | pass | sign-off gatesim | pass |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | 99.6%, 98.5% | sign-off coverage | 99.5%, 99.3% |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | 28, 19 |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 305 multiplier compare points by simulation) | proved to the patched RTL (`make eco-equiv`) | sign-off equiv, rtl; own proof | proved |
+| Crossings | each with its scheme | pass | pass | sign-off crossings | pass |
+| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | sign-off drc, lvs | clean |
+| Scan | nine chains shift a flush pattern, every gate open in shift | pass on the routed netlist | pass | own scan flush | pass |
+| Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | own upset check | pass |
 
 ## Open items
 
 - State other than the output credits that traffic never refreshes has no
   upset protection (review finding S4). The design review table lists it.
-- The cell count is 43,162 against the estimate of 31,000. The
+- The cell count is 43,285 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
+- The clock-pin slew at typical is 146 ps against the limit of 150 ps, on
+  the leaves of the reference read registers. A tree built for 120 ps gave
+  91 ps, at 0.39 mW more and 0.13 ns less setup slack, and was not taken.
+- Power figures leave out glitch power, since the workload runs without
+  cell delays.
 - The kit's density rules were not run, since the block has no metal fill
   of its own; the chip's fill must cover it.
 - The kit's extra design rules are not part of `make signoff`, as for a
-  block over 10,000 cells; they run on their own (section 4 of the closing
-  run record).
+  block over 10,000 cells; they run on their own (section 3 of the closing
+  run record of release 1.1).
 
 ## Building
 
@@ -95,27 +113,28 @@ described in `tools/README.rst`.
 | `make signoff` | both revisions from the RTL: layout and views, the own target checks, scan flush, four-state and upset checks, clock report and the whole sign-off, then the late change with its checks, equivalence proof and sign-off; a level counts as signed off only on SIGNOFF PASS |
 | `make eco-layout`, `make eco-equiv`, `make eco-checks`, `make eco-views` | the late change as an ECO on the routed base, its equivalence proof, its own checks and its hand-off views |
 | `signoff run signoff/xpic_eco.toml` | the sign-off of the late change |
-| `make clock-report` | clock latency and skew for each clock, mode and corner |
+| `make clock-report` | clock latency and skew for each clock, mode and corner, and the setup and hold of every clock gate's enable |
+| `make power-table`, `make eco-power-table` | power by unit and the registers behind each clock gate, from the last sign-off's power table |
 | `make netlist-skew` | four-state maximum-skew run on the routed netlist |
 | `make views` | hand-off views of the base (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chains) |
 | `make unit-sizes` | standard cells, registers and area by unit |
 | `signoff run signoff/xpic.toml` | the whole sign-off |
 
 `build/` may be a link to a folder outside the checkout. A fresh clone of
-commit 92e09d3 ran `bash .ci/run` with an empty HOME (8 passed, 0 failed)
-in about four minutes, and `make signoff` in another took 27 minutes on 8
-threads (Sargodha-XPIC Closing Run).
+commit e39f528 ran `bash .ci/run` with an empty HOME (8 passed, 0 failed)
+in 5 minutes, and `make signoff` in another took 38 minutes on 8 threads
+(Sargodha-XPIC Closing Run of Release 1.1).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | the block specification: schedule, formats, units, resets, floorplan |
+| `doc/specification.rst` | the block specification: schedule, formats, units, resets, clock gating, floorplan |
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | review findings and the test or run for each |
 | `doc/integration.rst` | integration notes for both revisions: supplies, clocks, resets, port budgets, scan, the threshold register, fill, views and rebuilding |
 | `doc/closure_report.rst` | closure by class, the late change, and what is open |
-| `doc/release_notes.rst` | contents of release 1.0, RTL changes after freeze, known limitations |
+| `doc/release_notes.rst` | contents of releases 1.1 and 1.0, RTL changes after freeze, known limitations |
 | `eco/README.rst` | the late change as a patch |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
