@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.1
 ==============
 
-Release 1.1 is the commit that adds these notes. It gates the register banks that load at
+Release 1.1 is commit 679d11e. It gates the register banks that load at
 the symbol rate or only on a register access, and takes the workload's
 power from 36.5 mW to 25.6 mW on the base and 25.8 mW on the ECO revision,
 under the goal of 31.0 mW that the specification's limits gained for this

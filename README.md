@@ -11,7 +11,7 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.1:** this commit, with both revisions: the base, and the ECO
+**Release 1.1:** commit 679d11e, with both revisions: the base, and the ECO
 revision with the late change applied to the routed base as a scripted ECO
 (`eco/`). Release 1.1 gates the register banks that load at the symbol rate
 or only on a register access, which takes the workload's power from 36.5 to
