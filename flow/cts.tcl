@@ -63,6 +63,42 @@ while {[llength $queue]} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers of fenced registers
+# ----------------------------------------------------------------------------
+# The fences are exclusive and the tree's buffers join no group, so the
+# legalizer had put the leaf buffers of fenced registers in the nearest
+# free row outside the fence, up to 150 um from their registers (the
+# reference words' leaves, 146 ps of clock-pin slew at typical in release
+# 1.1). A leaf buffer whose loads all lie in one fence joins that fence at
+# its loads' centre; the detailed placement below legalizes it there.
+set fenced_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+    set groups {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads [loads_of $net]
+    foreach iterm $loads {
+        set group [[$iterm getInst] getGroup]
+        lappend groups [expr {$group eq "NULL" ? "" : $group}]
+        lassign [$iterm getAvgXY] found load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $loads] == 0 || [llength $groups] != 1} continue
+    set group [lindex $groups 0]
+    if {$group eq ""} continue
+    set buffer [$driver getInst]
+    $group addInst $buffer
+    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    incr fenced_leaves
+}
+puts "leaf buffers placed in their registers' fence: $fenced_leaves"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # Each SRAM gets a clock buffer of its own beside its pin, fed from the
@@ -105,7 +141,7 @@ proc nearest_net {pin stages} {
     foreach net $::tree_nets {
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
-        if {[height $net] != $stages || [llength [loads_of $net]] >= 8} continue
+        if {[height $net] ni $stages || [llength [loads_of $net]] >= 8} continue
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found load_x load_y
             set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
@@ -121,12 +157,11 @@ proc nearest_net {pin stages} {
 puts "SRAM clock buffers (instance, tree net, distance)"
 foreach pin $::sram_clock_pins {
     set sram [$pin getInst]
-    # Where every net two stages up is full, the pin takes one a stage
-    # earlier, which clocks it some 0.1 ns sooner.
-    lassign [nearest_net $pin 2] net distance
-    if {$net eq "NULL"} {
-        lassign [nearest_net $pin 3] net distance
-    }
+    # The nearest net two or three stages up: the third clocks the pin
+    # some 0.1 ns sooner. With the clock gates in the tree, few nets two
+    # stages up stay free, and taking only those fed one SRAM of release
+    # 1.1 from a net 3,067 um away.
+    lassign [nearest_net $pin {2 3}] net distance
     if {$net eq "NULL"} {
         error "no tree net left for [$sram getName]/A_CLK"
     }

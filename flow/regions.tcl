@@ -3,7 +3,8 @@
 # ============================================================================
 # Runs before the first placement, so that the scan chains are stitched
 # through the fenced registers where they finally lie. Each fence is
-# exclusive, and repair buffers never join one.
+# exclusive, and repair buffers never join one. The clock tree's leaf
+# buffers of fenced registers join their fence after the tree (cts.tcl).
 
 set block  [ord::get_db_block]
 set ::dbu  [$block getDbUnitsPerMicron]
