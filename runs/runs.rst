@@ -214,7 +214,7 @@ A dash marks a figure that the run did not reach.
      - +0.056, +0.056
      - 0 in the channels
      - 0 (main rules)
-     - 705,067 and 707,872 cells
+     - 705,067 and 707,872
      - both PASS at 25.64 and 25.79 mW
    * - Closing Run of Release 1.1, run R
      - 785421f
@@ -224,5 +224,25 @@ A dash marks a figure that the run did not reach.
      - +0.056, +0.056
      - 0 in the channels
      - 0 (main and extra rules)
-     - 705,067 and 707,872 cells
+     - 705,067 and 707,872
      - both PASS at 25.64 and 25.79 mW, every own check passes; release 1.1
+   * - Clock Leaves, SRAM Clock Feeds and Release 1.1.1, run T
+     - 71b18af with the change of b7fb86c
+     - ``make signoff`` of both levels in a scratch clone
+     - +0.330, +0.222
+     - 0
+     - +0.024, +0.027
+     - 0 in the channels
+     - 0 (main and extra rules)
+     - 702,893 and 705,832
+     - clock-pin slew 93.6 and 106.2 ps (146.0 before); change committed
+   * - Clock Leaves, SRAM Clock Feeds and Release 1.1.1, run S
+     - b7fb86c
+     - ``make signoff`` of both levels from a clean checkout, recorded, release runs
+     - +0.330, +0.222
+     - 0
+     - +0.024, +0.027
+     - 0 in the channels
+     - 0 (main and extra rules)
+     - 702,893 and 705,832
+     - both PASS at 25.75 and 25.90 mW, every own check passes; release 1.1.1
