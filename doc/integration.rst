@@ -21,10 +21,11 @@ adds the late change (block specification, section 14) to the routed base
 as a scripted ECO. Both have the same outline, pins, power grid and clock
 tree, so either can be placed without a change to the chip's floorplan.
 
-These notes are for release 1.1. Their figures come from its closing run
-(Sargodha-XPIC Closing Run of Release 1.1, commit 785421f). Where the
-revisions differ, both figures are given. Release 1.0 had the same outline,
-pins and supplies, and its clock figures are given for comparison.
+These notes are for release 1.1.1. Their figures come from its closing
+run, run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release
+1.1.1, commit b7fb86c). Where the revisions differ, both figures are given.
+Releases 1.0 and 1.1 had the same outline, pins and supplies, and their
+clock figures are given for comparison.
 
 2. Supplies
 ===========
@@ -49,8 +50,8 @@ with fewer or narrower straps must repeat the analysis.
 =========  ==============================  ==============================
 Rail       Base                            ECO
 =========  ==============================  ==============================
-VDD        0.053% (0.64 mV)                0.054% (0.65 mV)
-VSS        0.055% (0.66 mV)                0.056% (0.68 mV)
+VDD        0.040% (0.49 mV)                0.040% (0.49 mV)
+VSS        0.041% (0.49 mV)                0.041% (0.49 mV)
 =========  ==============================  ==============================
 
 3. Clocks
@@ -68,43 +69,44 @@ modes func and shift, so the figures below hold for both.
 The insertion delay from the clock port to every clock pin, SRAMs included,
 is given in the following table for the base revision, as make clock-report
 reads it at each corner with the final parasitics and the sign-off
-constraints (rising edges). The ECO revision's figures differ by 5 ps at
+constraints (rising edges). The ECO revision's figures differ by 10 ps at
 most. The gates add a stage ahead of their subtrees, so core_clk's latest
-arrival at the slow corner grew from 1.371 ns in release 1.0.
+arrival at the slow corner grew from 1.371 ns in release 1.0 to 1.654 ns
+in release 1.1, and is 1.569 ns with the tree of release 1.1.1.
 
 ==========  ===========  ==============  ==============  ==========
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
 ==========  ===========  ==============  ==============  ==========
-core_clk    slow         0.989           1.654           0.665
-core_clk    typical      0.642           1.135           0.493
-core_clk    fast         0.432           0.835           0.403
-ring_clk    slow         0.983           1.124           0.140
-ring_clk    typical      0.649           0.748           0.099
-ring_clk    fast         0.460           0.535           0.074
+core_clk    slow         0.878           1.569           0.691
+core_clk    typical      0.563           1.001           0.438
+core_clk    fast         0.377           0.665           0.289
+ring_clk    slow         0.967           1.095           0.128
+ring_clk    typical      0.639           0.726           0.087
+ring_clk    fast         0.452           0.517           0.065
 ==========  ===========  ==============  ==============  ==========
 
 The clock gates' own clock pins are not in this table. They are clocked
-about 0.7 ns ahead of their registers at the slow corner, and each gate's
+ahead of their registers by the gate and its subtree's buffers, and each gate's
 enable comes from a register beside it or from a short path. The worst
-enable has 1.19 ns of setup at the slow corner and 0.29 ns of hold at the
-fast corner (1.25 ns and 0.29 ns on the ECO revision).
+enable has 1.99 ns of setup at the slow corner and 0.32 ns of hold at the
+fast corner (2.09 ns and 0.32 ns on the ECO revision).
 
 The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
-buffer of its own, fed from a tree net two stages above the leaves, so it
-is clocked ahead of the registers. This eases the hold of the SRAM inputs
-and gives the read more time. The port budgets count from the mean arrival at
+buffer of its own beside its pin, fed from the nearest tree net two or
+three stages above the leaves, so it is clocked ahead of the registers.
+This eases the hold of the SRAM inputs and gives the read more time. The port budgets count from the mean arrival at
 the registers, which the sign-off clock check reads as given in the
 following table. Port registers lie within the skew given of that mean.
 
 ==========  ===========  ==================  ==================
 Clock       Corner       Mean arrival (ns)   Port skew (ns)
 ==========  ===========  ==================  ==================
-core_clk    slow         1.505               0.179
-core_clk    typical      0.936               0.107
-core_clk    fast         0.613               0.080
-ring_clk    slow         1.161               0.021
-ring_clk    typical      0.770               0.017
-ring_clk    fast         0.545               0.012
+core_clk    slow         1.492               0.060
+core_clk    typical      0.929               0.038
+core_clk    fast         0.607               0.040
+ring_clk    slow         1.126               0.011
+ring_clk    typical      0.739               0.006
+ring_clk    fast         0.519               0.007
 ==========  ===========  ==================  ==================
 
 4. Resets

@@ -6,7 +6,70 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.1
+1. Release 1.1.1
+================
+
+Release 1.1.1 is the commit that adds these notes. It is release 1.1
+(section 2) with two corrections to the clock tree, found on the layouts of
+release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
+which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
+signed off on both levels; the commits after it change only documents, run
+records and the sign-off record.
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.1, with the changes in the
+following table. The RTL, the constraints, the late change and the views
+made from them are unchanged in kind.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+Layout scripts                 a leaf buffer whose registers all lie in one
+                               placement fence joins that fence at their centre;
+                               each SRAM's clock buffer takes the nearest tree net
+                               two or three stages above the leaves
+=============================  ====================================================
+
+1.2 Figures
+-----------
+
+The changes in the signed-off figures are given in the following table,
+base first and ECO revision second.
+
+==============================  ======================  ======================
+Figure                          Release 1.1             Release 1.1.1
+==============================  ======================  ======================
+Clock-pin slew at typical       146.0 ps, 146.0 ps      93.6 ps, 106.2 ps
+Power on the workload           25.64 mW, 25.79 mW      25.75 mW, 25.90 mW
+Setup slack, slow               +0.218 ns, +0.132 ns    +0.330 ns, +0.222 ns
+Hold slack, fast                +0.056 ns, +0.056 ns    +0.024 ns, +0.027 ns
+Longest SRAM clock feed         3,067 um                387 um
+Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
+Late change: added, moved       270, 1                  289, 1
+==============================  ======================  ======================
+
+1.3 Integration changes
+-----------------------
+
+The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
+to 1.654 ns in release 1.1), the earliest pins being the SRAMs' clock
+pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
+count from that arrival and are met. The integration notes give the
+figures at every corner.
+
+1.4 Known limitations
+---------------------
+
+The limitations are those of release 1.1 (section 2.4), except that the
+clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
++0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
+data register into an SRAM data pin, with the 0.05 ns hold uncertainty
+counted. The sign-off proof to the RTL leaves 283 compare points of the
+multipliers to random simulation in run S.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -19,10 +82,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-1.1 Contents
+2.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 2.1), with the
+The release contains the items of release 1.0 (section 3.1), with the
 following changes.
 
 =============================  ====================================================
@@ -41,7 +104,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -58,7 +121,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-1.3 Integration changes
+2.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -67,7 +130,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -86,7 +149,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -97,7 +160,7 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -121,7 +184,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-2.2 RTL changes after freeze
+3.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -140,7 +203,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

@@ -599,9 +599,10 @@ balance.
 Each gate drives one buffer, which feeds its bank's own subtree. Every
 leaf of the core_clk tree, behind a gate or not, takes at most 6 sinks,
 under the kit's fanout limit of 8, so that a late flip-flop can join a
-leaf. The gate is placed beside its bank, ahead of that subtree. The gated banks are given
-in the following table, with the share of the workload's cycles in which
-each gate opens.
+leaf. The gate is placed beside its bank, ahead of that subtree. A leaf
+whose registers all lie in one placement fence has its buffer inside that
+fence, at their centre. The gated banks are given in the following table,
+with the share of the workload's cycles in which each gate opens.
 
 ==========================  =================================  =========  =======================================  =======
 Unit                        Bank                               Registers  Enable                                   Opens

@@ -11,14 +11,20 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.1:** commit 679d11e, with both revisions: the base, and the ECO
+**Release 1.1.1:** this commit, with both revisions: the base, and the ECO
 revision with the late change applied to the routed base as a scripted ECO
-(`eco/`). Release 1.1 gates the register banks that load at the symbol rate
-or only on a register access, which takes the workload's power from 36.5 to
-25.6 mW, and keeps every target of release 1.0. Contents, RTL changes after
-freeze and known limitations are in the release notes
-(`doc/release_notes.rst`), and the closure report is
-`doc/closure_report.rst`.
+(`eco/`). It is release 1.1 with the clock tree's leaf buffers placed inside
+their registers' fences and each SRAM clock fed from a near tree net, which
+takes the clock-pin slew at typical from 146 to 94 ps; the RTL and
+constraints are those of release 1.1. Contents, RTL changes after freeze and
+known limitations are in the release notes (`doc/release_notes.rst`), and
+the closure report is `doc/closure_report.rst`.
+
+**Release 1.1:** commit 679d11e. It gates the register banks that load at
+the symbol rate or only on a register access, which takes the workload's
+power from 36.5 to 25.6 mW, under the power goal of 31.0 mW that the
+specification's limits gained for it, and keeps every target of release
+1.0 (run R of Sargodha-XPIC Closing Run of Release 1.1, commit 785421f).
 
 **Release 1.0:** commit 65dfc34, signed off under the specification's limits
 of that time, which had no power goal (run B of Sargodha-XPIC Closing Run,
@@ -33,11 +39,12 @@ specification, section 13.4. The outline is fixed at the die of 3,195.36 x
 816.48 um.
 
 **Status: signed off.** One `make signoff` from a clean checkout of commit
-785421f gave SIGNOFF PASS on xpic (30 checks) and on xpic_eco (31 checks),
-and every own check passed (11 steps, 0 failed). The release runs (`signoff run --release`) on those
-layouts gave SIGNOFF PASS on both levels, and the kit's extra design rules,
-run on their own, passed on both layouts. The commits after 785421f up to
-the release change only documents and run records. These check counts
+b7fb86c (run S) gave SIGNOFF PASS on xpic (30 checks) and on xpic_eco (31
+checks), and every own check passed (11 steps, 0 failed). The release runs
+(`signoff run --release`) on those layouts gave SIGNOFF PASS on both levels,
+and the kit's extra design rules, run on their own, passed on both layouts.
+The commits after b7fb86c up to the release change only documents, run
+records and the sign-off record of run S's figures. These check counts
 include the lock check, which compares the project with the specification's
 locked files and is not applicable where those files are not beside the
 checkout (29 and 30 checks then pass). The design is flat, so there is no
@@ -45,39 +52,40 @@ hierarchy to time flat.
 
 ## Targets and results
 
-Figures come from the closing run of release 1.1, `make signoff` from a
-clean checkout of commit 785421f (records: Sargodha-XPIC Closing Run of
-Release 1.1 and Power Recovery by Clock Gating, in `runs/`), with the whole
+Figures come from run S, the closing run of release 1.1.1, `make signoff`
+from a clean checkout of commit b7fb86c (record: Sargodha-XPIC Clock
+Leaves, SRAM Clock Feeds and Release 1.1.1, in `runs/`), with the whole
 sign-off (`signoff run`) and the own checks of each revision on the layouts
-that it rebuilt. The last column gives release 1.0's base for comparison.
+that it rebuilt. The column 1.1 base gives run R of release 1.1, and the
+last column release 1.0's base, for comparison.
 
-| Target | Specification | Base | ECO | Check | 1.0 base |
-|---|---|---|---|---|---|
-| Power on the workload | at most 31.0 mW (from release 1.1) | 25.64 mW | 25.79 mW | sign-off power, goals | 36.54 mW |
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.218 ns (func), +19.7 ns (shift) | +0.132 ns, +19.7 ns | sign-off slack | +0.275 ns |
-| Hold at slow and fast | slack at least 0 | +0.056 ns at fast, +0.188 ns at slow | +0.056 ns, +0.184 ns | sign-off slack | +0.037 ns |
-| Clock gate enables | gate checks met at every corner and mode | worst setup +1.193 ns, hold +0.286 ns | +1.245 ns, +0.286 ns | own clock report, sign-off slack | (8 gates) |
-| Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | bench workload, sign-off goals | 12 |
-| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2), 52.22% at first placement | same outline | sign-off goals, own floorplan check | 52.09% |
-| Size | about 31,000 cells (estimate) | 43,285 synthesized cells | 43,591 | sign-off size, specification section 13.5 | 43,162 |
-| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | same | own floorplan check | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | own routing-layer check | met |
-| Static IR drop | 3% per rail | 0.055% (worst rail) | 0.056% | sign-off ir | 0.067% |
-| Channel overflow | none in the macro channels | none | none | own channel check | none |
-| Hold buffers | under 10% of cell area | 1.16% | 1.16% | own hold-buffer check | 0.70% |
-| Port registers | within 250 um of their pins | all, farthest 202.7 um | same | own port-register check | 223.9 um |
-| Clock-pin slew at typical | at most 150 ps | 146.0 ps | 146.0 ps | sign-off clocks | 95.6 ps |
-| Clock insertion at slow | (reported) | 0.989 to 1.654 ns, skew 0.665 ns over every clock pin | 0.992 to 1.657 ns | own clock report | 0.827 to 1.371 ns |
-| Late change | 200 moved cells at most, frozen tree | (none) | 270 added, 7 removed, 1 counted as moved; tree, pins and outline unchanged | sign-off frozen, goals | 266, 5, 1 |
-| RTL testbench | bit-exact against the model | 10 runs pass | 12 runs pass | sign-off bench | pass |
-| Netlist simulation | bench on synthesized and final netlists | pass | pass | sign-off gatesim | pass |
-| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | 99.6%, 98.5% | sign-off coverage | 99.5%, 99.3% |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | 28, 19 |
-| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 305 multiplier compare points by simulation) | proved to the patched RTL (`make eco-equiv`) | sign-off equiv, rtl; own proof | proved |
-| Crossings | each with its scheme | pass | pass | sign-off crossings | pass |
-| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | sign-off drc, lvs | clean |
-| Scan | nine chains shift a flush pattern, every gate open in shift | pass on the routed netlist | pass | own scan flush | pass |
-| Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | own upset check | pass |
+| Target | Specification | Base | ECO | Check | 1.1 base | 1.0 base |
+|---|---|---|---|---|---|---|
+| Power on the workload | at most 31.0 mW (from release 1.1) | 25.75 mW | 25.90 mW | sign-off power, goals | 25.64 mW | 36.54 mW |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.330 ns (func), +19.6 ns (shift) | +0.222 ns, +19.6 ns | sign-off slack | +0.218 ns | +0.275 ns |
+| Hold at slow and fast | slack at least 0 | +0.024 ns at fast, +0.096 ns at slow | +0.027 ns, +0.104 ns | sign-off slack | +0.056 ns | +0.037 ns |
+| Clock gate enables | gate checks met at every corner and mode | worst setup +1.985 ns, hold +0.320 ns | +2.091 ns, +0.321 ns | own clock report, sign-off slack | +1.193 ns, +0.286 ns | (8 gates) |
+| Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | bench workload, sign-off goals | 12 | 12 |
+| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2), 52.22% at first placement | same outline | sign-off goals, own floorplan check | same | 52.09% |
+| Size | about 31,000 cells (estimate) | 43,285 synthesized cells | 43,591 | sign-off size, specification section 13.5 | 43,285 | 43,162 |
+| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | same | own floorplan check | met | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | own routing-layer check | met | met |
+| Static IR drop | 3% per rail | 0.041% (worst rail) | 0.041% | sign-off ir | 0.055% | 0.067% |
+| Channel overflow | none in the macro channels | none | none | own channel check | none | none |
+| Hold buffers | under 10% of cell area | 0.50% | 0.49% | own hold-buffer check | 1.16% | 0.70% |
+| Port registers | within 250 um of their pins | all, farthest 202.7 um | same | own port-register check | 202.7 um | 223.9 um |
+| Clock-pin slew at typical | at most 150 ps | 93.6 ps | 106.2 ps | sign-off clocks | 146.0 ps | 95.6 ps |
+| Clock insertion at slow | (reported) | 0.878 to 1.569 ns, skew 0.691 ns over every clock pin | 0.881 to 1.574 ns | own clock report | 0.989 to 1.654 ns | 0.827 to 1.371 ns |
+| Late change | 200 moved cells at most, frozen tree | (none) | 289 added, 7 removed, 1 counted as moved; tree, pins and outline unchanged | sign-off frozen, goals | 270, 7, 1 | 266, 5, 1 |
+| RTL testbench | bit-exact against the model | 10 runs pass | 12 runs pass | sign-off bench | pass | pass |
+| Netlist simulation | bench on synthesized and final netlists | pass | pass | sign-off gatesim | pass | pass |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | 99.6%, 98.5% | sign-off coverage | same | 99.5%, 99.3% |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | same | 28, 19 |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 283 of 15,725 compare points, multiplier products, on 20,000 random cycles) | proved to the patched RTL (`make eco-equiv`) | sign-off equiv, rtl; own proof | proved | proved |
+| Crossings | each with its scheme | pass | pass | sign-off crossings | pass | pass |
+| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | sign-off drc, lvs | clean | clean |
+| Scan | nine chains shift a flush pattern, every gate open in shift | pass on the routed netlist | pass | own scan flush | pass | pass |
+| Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | own upset check | pass | pass |
 
 ## Open items
 
@@ -85,16 +93,23 @@ that it rebuilt. The last column gives release 1.0's base for comparison.
   upset protection (review finding S4). The design review table lists it.
 - The cell count is 43,285 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
-- The clock-pin slew at typical is 146 ps against the limit of 150 ps, on
-  the leaves of the reference read registers. A tree built for 120 ps gave
-  91 ps, at 0.39 mW more and 0.13 ns less setup slack, and was not taken.
+- Hold at the fast corner is met by 0.024 ns (base) and 0.027 ns (ECO),
+  on a gated write data register into an SRAM data pin, against 0.056 ns
+  in release 1.1; the 0.05 ns hold uncertainty is counted in that slack.
+- Mutants 4 (u_regs.request_before_q stuck at 0) and 28 (a bit of the
+  carrier error's saturation compare) survive, 28 of 30 caught within the
+  bars. The testbench is locked since release 1.1, so no test was added for
+  mutant 28; it stands as a listed miss (closure report, section 4).
+- The sign-off rtl check leaves 283 of 15,725 compare points, multiplier
+  products, to 20,000 random cycles; the own `make equiv` proves the
+  synthesized netlist equal to the RTL.
 - Power figures leave out glitch power, since the workload runs without
   cell delays.
 - The kit's density rules were not run, since the block has no metal fill
   of its own; the chip's fill must cover it.
 - The kit's extra design rules are not part of `make signoff`, as for a
-  block over 10,000 cells; they run on their own (section 3 of the closing
-  run record of release 1.1).
+  block over 10,000 cells; they run on their own (section 6 of the record
+  of release 1.1.1).
 
 ## Building
 
@@ -121,9 +136,9 @@ described in `tools/README.rst`.
 | `signoff run signoff/xpic.toml` | the whole sign-off |
 
 `build/` may be a link to a folder outside the checkout. A fresh clone of
-commit e39f528 ran `bash .ci/run` with an empty HOME (8 passed, 0 failed)
-in 5 minutes, and `make signoff` in another took 38 minutes on 8 threads
-(Sargodha-XPIC Closing Run of Release 1.1).
+commit 713306b ran `bash .ci/run` with an empty HOME (8 passed, 0 failed)
+in 5 minutes, and `make signoff` in another took 32 minutes on 8 threads
+(run S, Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1).
 
 ## Documents
 
@@ -134,7 +149,7 @@ in 5 minutes, and `make signoff` in another took 38 minutes on 8 threads
 | `doc/design_review.rst` | review findings and the test or run for each |
 | `doc/integration.rst` | integration notes for both revisions: supplies, clocks, resets, port budgets, scan, the threshold register, fill, views and rebuilding |
 | `doc/closure_report.rst` | closure by class, the late change, and what is open |
-| `doc/release_notes.rst` | contents of releases 1.1 and 1.0, RTL changes after freeze, known limitations |
+| `doc/release_notes.rst` | contents of releases 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
 | `eco/README.rst` | the late change as a patch |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
