@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.1.1
 ================
 
-Release 1.1.1 is the commit that adds these notes. It is release 1.1
+Release 1.1.1 is commit 286560b. It is release 1.1
 (section 2) with two corrections to the clock tree, found on the layouts of
 release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
 which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)

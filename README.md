@@ -11,7 +11,7 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.1.1:** this commit, with both revisions: the base, and the ECO
+**Release 1.1.1:** commit 286560b, with both revisions: the base, and the ECO
 revision with the late change applied to the routed base as a scripted ECO
 (`eco/`). It is release 1.1 with the clock tree's leaf buffers placed inside
 their registers' fences and each SRAM clock fed from a near tree net, which
