@@ -73,6 +73,7 @@
       "+test=skew",
       "+test=frame_loss",
       "+test=decision",
+      "+test=saturation",
       "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets_both +verilator+rand+reset+2 +verilator+seed+9",

@@ -1139,6 +1139,7 @@ module xpic_tb;
       end
       "pilot_gaps":      traffic_test("pilot_gaps");
       "decision":        traffic_test("decision");
+      "saturation":      traffic_test("saturation");
       "frame_loss":      frame_loss_test();
       "skew":            skew_test();
       "resets_ring":     ring_reset_test();
