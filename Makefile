@@ -20,7 +20,7 @@ VIEWER     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                 flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/config.mk flow/regions.tcl flow/scan_stitch.tcl flow/read_registers.tcl \
+PLACE_INPUTS := flow/config.mk flow/regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/read_registers.tcl \
                 flow/place_repair.tcl
 CTS_INPUTS   := flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/sram_ties.tcl $(LAYOUT_SDC) \
                 constraints/common.tcl constraints/links.tcl constraints/async.tcl

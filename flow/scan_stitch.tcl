@@ -21,15 +21,22 @@ if {$placed < [llength [$block getInsts]] / 2} {
     global_placement -density [place_density_with_lb_addon] -skip_io
 }
 
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+proc report_utilization {label} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set core [$block getCoreArea]
+    puts [format "Utilization at the first placement, %s: %.2f%% (%.0f um2 of cells and macros)" $label \
+              [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}] \
+              [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]]
 }
-set core [$block getCoreArea]
-puts [format "Utilization at the first placement: %.2f%% (%.0f um2 of cells and macros)" \
-          [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}] \
-          [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]]
+
+report_utilization "without spares"
+source [file dirname [info script]]/spares.tcl
+report_utilization "with spares"
 
 # ----------------------------------------------------------------------------
 # Flops by clock
