@@ -22,9 +22,9 @@ FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute
                 flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/read_registers.tcl \
                 flow/place_repair.tcl
-CTS_INPUTS   := flow/config.mk flow/cts_prepare.tcl flow/cts.tcl flow/sram_ties.tcl $(LAYOUT_SDC) \
+CTS_INPUTS   := flow/config.mk flow/corner_rc.tcl flow/cts_prepare.tcl flow/cts.tcl flow/sram_ties.tcl $(LAYOUT_SDC) \
                 constraints/common.tcl constraints/links.tcl constraints/async.tcl
-ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl
+ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/global_route.tcl flow/corner_rc.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(XPIC_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
@@ -200,3 +200,4 @@ include tools/simulation.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/meco.mk

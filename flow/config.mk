@@ -96,7 +96,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ----------------------------------------------------------------------------
 # The layer adjustments of the floorplan are set again before the route.
-export PRE_GLOBAL_ROUTE_TCL         = $(XPIC_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(XPIC_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -101,10 +101,10 @@ puts "leaf buffers placed in their registers' fence: $fenced_leaves"
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM gets a clock buffer of its own beside its pin, fed from the
-# nearest tree net two buffer stages above the leaves. The pin is then
-# clocked 0.1 to 0.2 ns before the registers at the slow corner, which eases
-# the 1.08 ns input hold and lengthens the read, while the address keeps
+# Each SRAM gets a clock buffer of its own beside its pin, fed from a tree
+# net two to four buffer stages above the leaves. The pin is then clocked
+# 0.1 to 0.2 ns before the registers at the slow corner, which eases the
+# 1.08 ns input hold and lengthens the read, while the address keeps
 # several ns of setup. Joined to a tree net directly, the pins got edges of
 # up to 0.46 ns at the typical corner over the long wire. Only nets with
 # fewer than 8 loads qualify, to keep the fanout limit.
@@ -134,35 +134,50 @@ proc front_y {x y toward} {
     return ""
 }
 
-proc nearest_net {pin stages} {
+# Tree nets the given stages up with room for one more load, each with its
+# distance in dbu from the pin, nearest first. The loads of the pin's own
+# buffer are passed over.
+proc feeds_of {pin stages {own NULL}} {
     lassign [$pin getAvgXY] found x y
-    set best NULL
-    set best_distance 1e30
+    set feeds {}
     foreach net $::tree_nets {
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
-        if {[height $net] ni $stages || [llength [loads_of $net]] >= 8} continue
-        foreach iterm [$net getITerms] {
+        if {[height $net] ni $stages} continue
+        set loads [loads_of $net]
+        set others [lmap iterm $loads { expr {[$iterm getInst] eq $own ? [continue] : $iterm} }]
+        if {[llength $loads] == [llength $others] && [llength $loads] >= 8} continue
+        set distance 1e30
+        foreach iterm [concat [list $driver] $others] {
             lassign [$iterm getAvgXY] found load_x load_y
-            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+            set distance [expr {min($distance, abs($load_x - $x) + abs($load_y - $y))}]
         }
+        lappend feeds [list $net $distance]
     }
-    list $best $best_distance
+    lsort -real -index 1 $feeds
 }
 
-puts "SRAM clock buffers (instance, tree net, distance)"
+# Worst hold slack over the data, address and control pins of an SRAM.
+proc input_hold {sram} {
+    set worst 1e30
+    foreach pin [get_pins -filter "direction==input" [$sram getName]/A_*] {
+        if {[string match */A_CLK [get_full_name $pin]]} continue
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+# Buffers on the nearest feed
+# The nearest net two or three stages up: the third clocks the pin some
+# 0.1 ns sooner. With the clock gates in the tree, few nets two stages up
+# stay free, and taking only those fed one SRAM of release 1.1 from a net
+# 3,067 um away.
+set buffers {}
 foreach pin $::sram_clock_pins {
     set sram [$pin getInst]
-    # The nearest net two or three stages up: the third clocks the pin
-    # some 0.1 ns sooner. With the clock gates in the tree, few nets two
-    # stages up stay free, and taking only those fed one SRAM of release
-    # 1.1 from a net 3,067 um away.
-    lassign [nearest_net $pin {2 3}] net distance
-    if {$net eq "NULL"} {
+    lassign [lindex [feeds_of $pin {2 3}] 0] net distance
+    if {$net eq ""} {
         error "no tree net left for [$sram getName]/A_CLK"
     }
     $pin connect $net
@@ -184,8 +199,52 @@ foreach pin $::sram_clock_pins {
     set name [string map {. _} [$sram getName]]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$sram getName]/A_CLK] \
                     -location [list $x $y] -buffer_name ${name}_clock_buf -net_name ${name}_clock]
+    lappend buffers [list $pin [[ord::get_db_block] findInst [$buffer getName]]]
+}
+
+# Feeds by hold
+# The fast corner binds the SRAMs' input hold. There the flow's wire
+# estimate put the gated branch of the write data registers up to 0.04 ns
+# later than extraction, and the SRAM's hold requirement, steep in the
+# data edge, 0.035 ns lower. Data pins that repair passed at +0.117 ns
+# read +0.024 ns at sign-off, with the SRAM on the nearest net. Each buffer
+# is therefore tried on every feed within 300 um of its pin, up to four
+# stages up, and stays on the one that leaves the SRAM's inputs the most
+# hold before repair, or on the nearer of two within 10 ps. The SRAMs with
+# the least hold choose first, since the early nets have few loads to
+# spare.
+set feed_reach [expr {300.0 * $dbu}]
+set hold_tie   0.010
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set order [lsort -real -index 0 [lmap entry $buffers { list [input_hold [[lindex $entry 0] getInst]] {*}$entry }]]
+
+puts "SRAM clock buffers (instance, tree net, distance, input hold before repair)"
+foreach entry $order {
+    lassign $entry nearest_hold pin buffer
+    set sram  [$pin getInst]
+    set input [$buffer findITerm A]
+    set tried {}
+    foreach feed [feeds_of $pin {2 3 4} $buffer] {
+        lassign $feed net distance
+        if {[llength $tried] && $distance > $feed_reach} break
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lappend tried [list $net $distance [input_hold $sram]]
+    }
+    set most [tcl::mathfunc::max {*}[lmap trial $tried { lindex $trial 2 }]]
+    foreach trial $tried {
+        lassign $trial net distance hold
+        if {$hold >= $most - $hold_tie} break
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "  %-40s %-28s %7.1f um" [$sram getName] [$net getName] [expr {$distance / $dbu}]]
+    puts [format "  %-40s %-28s %7.1f um %7.3f ns (nearest %7.3f ns)" \
+              [$sram getName] [$net getName] [expr {$distance / $dbu}] $hold $nearest_hold]
 }
 
 # ----------------------------------------------------------------------------
@@ -225,6 +284,7 @@ puts "port buffers held: $held"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+source $::env(XPIC_ROOT)/flow/corner_rc.tcl
 estimate_parasitics -placement
 puts "Before repair"
 report_worst_slack -max
