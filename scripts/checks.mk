@@ -179,7 +179,8 @@ ci:
 # ----------------------------------------------------------------------------
 # The layout is built first, and every check then runs on it, so that one
 # miss hides no other. The scan flush runs on the routed netlist. The late
-# change is then applied to the routed base and checked the same way.
+# change is then applied to the routed base and checked the same way, once
+# on every layer and once on metal alone, with the base's spare cells.
 # A sign-off step passes on SIGNOFF PASS alone. SIGNOFF OPEN exits 0 but is
 # not signed off, so it fails the step and its open items are printed.
 SIGNOFF_STEP = signoff_step() { log=$$1; shift; signoff run "$$@" -j 8 > $$log 2>&1; \
@@ -192,7 +193,7 @@ SIGNOFF_STEP = signoff_step() { log=$$1; shift; signoff run "$$@" -j 8 > $$log 2
 
 signoff:
 	@passed=0; failed=0; built=1; $(STEP); $(SIGNOFF_STEP); mkdir -p $(CHECKS); \
-	base=not-run; eco=not-run; \
+	base=not-run; eco=not-run; meco=not-run; \
 	step layout $(CI_MAKE) gds views; \
 	if [ $$result = FAILED ]; then built=0; fi; \
 	for target in targets scan-flush xcheck upset clock-report; do \
@@ -211,9 +212,18 @@ signoff:
 	  step eco-sign-off signoff_step $(CHECKS)/signoff_xpic_eco.log signoff/xpic_eco.toml; \
 	  eco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_eco.log | tail -1 | cut -d' ' -f2); \
 	else echo "== ECO checks, equivalence and sign-off not run, the ECO layout failed"; failed=$$((failed + 3)); fi; \
+	if [ $$built = 1 ]; then step meco-layout $(CI_MAKE) meco-layout meco-views; \
+	else echo "== meco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
+	if [ $$result = passed ]; then \
+	  step meco-masks $(CI_MAKE) meco-masks meco-masks-fault; \
+	  step meco-checks $(CI_MAKE) meco-checks; \
+	  step meco-equiv $(CI_MAKE) meco-equiv; \
+	  step meco-sign-off signoff_step $(CHECKS)/signoff_xpic_meco.log signoff/xpic_meco.toml; \
+	  meco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_meco.log | tail -1 | cut -d' ' -f2); \
+	else echo "== metal-only masks, checks, equivalence and sign-off not run, its layout failed"; failed=$$((failed + 4)); fi; \
 	echo "$$passed passed, $$failed failed"; \
-	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic and xpic_eco, and every own check passed"; \
-	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, $$failed steps failed"; fi; \
+	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic, xpic_eco and xpic_meco, and every own check passed"; \
+	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, xpic_meco $${meco:-none}, $$failed steps failed"; fi; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
