@@ -825,6 +825,9 @@ for the equivalence and scan checks, which costs about 5% in cells.
 14. Late Change
 ===============
 
+14.1 Change
+-----------
+
 The late change makes the update engine skip the update of a branch's row
 for a known symbol whose unrotated error is too large. The threshold t is
 ERROR_THRESHOLD[7:0], in units of 16 error LSBs, reset value 255. A row is
@@ -832,6 +835,89 @@ skipped when t is not 255 and ``(|e.i| + |e.q|) >> 4 > t``, with the error of
 that row's branch. 255 means never skip, so software written for the base
 revision, which never writes the register, sees no change. It is not part
 of the base revision.
+
+The change can be built in two ways. The all-layer revision (xpic_eco) adds
+new cells to the routed base and may move up to 200 of its cells. The
+metal-only revision (xpic_meco) uses spare cells that the base already holds
+and changes only metal and via masks, for the case where the change is
+approved after the base masks are made.
+
+14.2 Spare Cells
+----------------
+
+The spare cells are placed by the flow after the first global placement,
+with the scan stitching (flow/spares.tcl). They are not part of the RTL.
+Each spare's inputs are tied low through its cluster's tie cell and its
+outputs are left open. Spare flip-flops are scan flip-flops (sg13g2_sdfrbpq_1)
+on core_clk, whose data pin is tied low and whose reset pin is tied high
+through the cluster's tie cells, as every base flip-flop's is. They are
+stitched into the chains and clocked from ungated leaves of the tree, which
+clusters them with at most 6 sinks a leaf. Spare gates are marked dont_touch,
+so that repair neither sizes nor removes them. Every spare is placed FIRM on
+a legal site, so later placement and repair leave it where it stands.
+
+The kit's floor is the late change mapped onto the library by synthesis
+(eco/spare_logic.sv with eco/spare_logic.sdc), on the base's own signals:
+the held error registers, the slot strobes u_sched.slot_tick[16], [17],
+[22] and [23], the register bus of xpic_core_regs (address, write data,
+write and read strobes), core_reset, and the present state and next state
+of the update flags. The threshold's synchronous reset to ones is built in
+the data logic, so the spare flip-flops' reset pins stay tied off. The
+mapping gives 174 gates (1,706 um2) and needs 9 flip-flops. make spare-kit
+repeats the mapping and fails if the local kit holds any of its cell types
+less than twice.
+
+The kit is given in the following table.
+
+==============  ========  =====================================================  ==========
+Cluster         Count     Content                                                Area (um2)
+==============  ========  =====================================================  ==========
+Local copies    2         each the whole floor: 174 gates of 21 types and        2 x 2,303
+                          9 scan flip-flops, with 2 tie cells and 2 antenna
+                          diodes, over the east and west halves of the
+                          coefficient write fence's north side
+Local extras    1         4 inv_2, 2 nand2_2, 2 nor2_2, 2 a21oi_2, 4 buf_2,        352
+                          4 buf_4, 8 dlygate4sd3_1, 2 tie cells, 2 diodes
+Background      6         inv, nand2, nor2, a21oi, o21ai, xor2, mux2, buf_2,     6 x 185
+                          dlygate4sd3_1, a scan flip-flop, 2 tie cells and
+                          2 diodes each, along the middle band
+Total           488                                                              6,071
+==============  ========  =====================================================  ==========
+
+The spares' area is 0.24% of the core. The first placement holds 52.22%
+without them and 52.46% with them, both within the 51.5 to 52.5% window of
+section 13.2. The local copies lie outside the coefficient write fence, so
+its free sites stay for the all-layer revision.
+
+14.3 Metal-Only Revision
+------------------------
+
+The metal-only revision is built by make meco-layout from the routed base
+(eco/meco.mk). eco/meco.tcl takes one local copy for the whole change,
+each mapped gate on the free spare of its type nearest the cells that it
+reads, and the nine new registers on the copy's spare flip-flops, which
+keep their instance names. A gate reads a base signal from the buffered
+copy of that signal whose driver lies nearest, so that the registers' own
+nets carry no new load over a long wire. The data pins of update_x,
+update_y and reg_rdata[7:0] are moved to the new logic's outputs, and the
+old next-state logic of the update flags is read as an input, so no base
+logic is replaced or left without a load.
+
+Only the nets whose pins changed are routed (eco/meco_route.tcl). In a
+session of their own every other signal net is made a special net whose
+shapes are its routed wires, so the router treats them as fixed metal, and
+the routed nets are spliced back into the patched DEF (eco/def_splice.py).
+Routing stays on Metal2 to Metal5. Diode insertion is off and fill is never
+touched. A spare whose open output pin the base's wires shut in is passed
+over and the change is mapped again. eco/meco_final.tcl checks the antenna
+rules on the result, and the flow's final report and GDS steps write the
+views.
+
+The masks that may differ from the base are Metal1 to Metal5 and Via1 to
+Via4. make meco-masks compares the two GDS files layer by layer
+(eco/gds_layers.py) and fails on any other layer, any moved or changed cell,
+and any file that it cannot read. make meco-masks-fault shows it failing on
+an Activ rectangle and a moved inverter, and refusing an empty file.
 
 15. Unit Interfaces
 ===================
