@@ -28,8 +28,8 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT) NUM_CORES=8
 LAYOUT_CMD       = $(LAYOUT) -exit -no_init -threads 8
 
 # Mapping of the late change's logic onto library cells, which sets the
-# spare kit. $(1) netlist to write, $(2) source, $(3) constraints
-SPARE_SYNTH_CMD = $(SYNTHESIS) --top spare_logic \
+# spare kit. $(1) netlist to write, $(2) source, $(3) constraints, $(4) top
+SPARE_SYNTH_CMD = $(SYNTHESIS) --top $(4) \
                   --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --threads 4 \
                   --dont-use 'sg13g2_sdf*' --dont-use sg13g2_lgcp_1 --dont-use sg13g2_sighold \
