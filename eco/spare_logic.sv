@@ -1,5 +1,5 @@
 // ============================================================================
-// spare_logic.sv   Late change logic on the base's own signals
+// spare_logic.sv   Late change logic beside the coefficient write
 // ============================================================================
 
 module spare_logic (
@@ -10,10 +10,9 @@ module spare_logic (
     input  logic        clear_y_tick,
     input  logic [23:0] held_error_x,
     input  logic [23:0] held_error_y,
-    input  logic [9:0]  reg_addr,
+    input  logic        write_select,
+    input  logic        read_select,
     input  logic [7:0]  reg_wdata,
-    input  logic        reg_write,
-    input  logic        reg_read,
     input  logic [7:0]  threshold,
     input  logic        skip,
     input  logic        update_x,
@@ -27,21 +26,16 @@ module spare_logic (
     output logic [7:0]  reg_rdata_next
 );
 
-    localparam logic [9:0] THRESHOLD_ADDR = 10'h231;
-
-    logic               selected;
     logic [23:0]        judged_error;
     logic signed [11:0] judged_i;
     logic signed [11:0] judged_q;
     logic [12:0]        magnitude;
 
-    assign selected = reg_addr == THRESHOLD_ADDR;
-
     // Threshold register, reset to ones in D
-    assign threshold_next = core_reset ? 8'hFF : (reg_write && selected) ? reg_wdata : threshold;
+    assign threshold_next = core_reset ? 8'hFF : write_select ? reg_wdata : threshold;
 
     // Read data
-    assign reg_rdata_next = (!core_reset && reg_read && selected) ? threshold : 8'd0;
+    assign reg_rdata_next = (!core_reset && read_select) ? threshold : 8'd0;
 
     // Skip flag
     assign judged_error = judge_x_tick ? held_error_x : held_error_y;

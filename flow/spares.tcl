@@ -18,25 +18,36 @@ set dbu   $::spare_dbu
 # Kit
 # ----------------------------------------------------------------------------
 # The floor is the late change as synthesis maps it onto the base's own
-# signals (eco/spare_logic.sv: 174 gates and 9 flops). The local kit holds
-# it twice, each copy in one compact cluster so that the mapped logic can
-# stay in one, and a third cluster holds drive-2 variants, buffers for the
-# slot strobes' fanout and delay cells for hold.
+# signals, in two parts. The threshold's address decode (eco/spare_bus.sv,
+# 6 gates) lies beside the register bus, with buffers that drive the
+# selects and the write data across the die. The rest (eco/spare_logic.sv,
+# 170 gates and 9 flops) lies beside the coefficient write. The local kit
+# holds it twice, each copy in one compact cluster so that the mapped logic
+# can stay in one, and a third cluster holds drive-2 variants, buffers for
+# the slot strobes' fanout and delay cells for hold.
 set local_floor {
     sg13g2_sdfrbpq_1  9
-    sg13g2_a22oi_1   36   sg13g2_inv_1     26   sg13g2_xnor2_1   24
-    sg13g2_nor2_1    20   sg13g2_o21ai_1   12   sg13g2_nand2_1   10
-    sg13g2_xor2_1     8   sg13g2_a21oi_1    8   sg13g2_nor3_1     6
-    sg13g2_buf_2      4   sg13g2_or2_1      3   sg13g2_a221oi_1   3
-    sg13g2_nand4_1    2   sg13g2_nand3_1    2   sg13g2_nand2b_1   2
-    sg13g2_buf_1      2   sg13g2_a21o_1     2   sg13g2_nor4_1     1
-    sg13g2_nor2b_1    1   sg13g2_nand3b_1   1   sg13g2_mux2_1     1
+    sg13g2_a22oi_1   41   sg13g2_inv_1     31   sg13g2_o21ai_1   19
+    sg13g2_xnor2_1   18   sg13g2_nor2_1    17   sg13g2_xor2_1    10
+    sg13g2_nand2_1    7   sg13g2_buf_2      5   sg13g2_a21oi_1    5
+    sg13g2_or2_1      3   sg13g2_nand3_1    3   sg13g2_mux2_1     2
+    sg13g2_buf_1      2   sg13g2_a221oi_1   2   sg13g2_nor3_1     1
+    sg13g2_nor2b_1    1   sg13g2_nand4_1    1   sg13g2_nand2b_1   1
+    sg13g2_a21o_1     1
 }
 set local_copies 2
 set local_extras {
     sg13g2_inv_2      4   sg13g2_nand2_2    2   sg13g2_nor2_2     2
     sg13g2_a21oi_2    2   sg13g2_buf_2      4   sg13g2_buf_4      4
     sg13g2_dlygate4sd3_1 8
+}
+set bus_floor {
+    sg13g2_nor2b_1    2   sg13g2_nor4_1     1   sg13g2_nor3_1     1
+    sg13g2_nand4_1    1   sg13g2_nand2_1    1
+}
+set bus_copies 2
+set bus_extras {
+    sg13g2_buf_4     12
 }
 set background_cluster {
     sg13g2_sdfrbpq_1 1   sg13g2_inv_1 1   sg13g2_nand2_1 1   sg13g2_nor2_1 1
@@ -70,6 +81,23 @@ set local_places [list \
     [list [expr {$fence_x1 - 45}] [expr {$fence_y1 + 14}]] \
     [list [expr {$fence_x0 + 45}] [expr {$fence_y1 + 14}]] \
     [list $fence_xc [expr {$fence_y1 + 8}]]]
+
+# The bus cluster lies at the centre of the register bus's registers.
+set bus_x 0.0
+set bus_y 0.0
+set bus_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.(address_q|wdata_q)} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set bus_x [expr {$bus_x + $x / double($dbu)}]
+        set bus_y [expr {$bus_y + $y / double($dbu)}]
+        incr bus_count
+    }
+}
+if {!$bus_count} {
+    error "spares: no register bus registers"
+}
+set bus_place [list [expr {$bus_x / $bus_count + 30}] [expr {$bus_y / $bus_count}]]
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -174,6 +202,34 @@ proc new_spare {name master_name} {
     return $inst
 }
 
+# The base's router would run its wires over an open output pin and shut
+# it in for a metal-only change. A short Metal2 obstruction over each
+# output pin of a spare gate keeps a landing free, and the change removes
+# it.
+proc keep_output_open {inst} {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} return
+    set layer [[$::spare_db getTech] findLayer Metal2]
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] ne "OUTPUT"} continue
+        set largest ""
+        set largest_area 0
+        foreach pin [$mterm getMPins] {
+            foreach shape [$pin getGeometry] {
+                set area [expr {[$shape getDX] * double([$shape getDY])}]
+                if {$area > $largest_area} {
+                    set largest [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    set largest_area $area
+                }
+            }
+        }
+        $transform apply $largest
+        set middle [expr {([$largest yMin] + [$largest yMax]) / 2}]
+        odb::dbObstruction_create $::spare_block $layer [$largest xMin] [expr {$middle - 300}] \
+            [$largest xMax] [expr {$middle + 300}]
+    }
+}
+
 proc build_cluster {prefix cells x y} {
     set tie_low  [new_spare ${prefix}_tie_low sg13g2_tielo]
     set tie_high [new_spare ${prefix}_tie_high sg13g2_tiehi]
@@ -204,6 +260,7 @@ proc build_cluster {prefix cells x y} {
             $inst setDoNotTouch 1
         }
         place_near $inst $x $y
+        keep_output_open $inst
     }
     for {set diode 0} {$diode < $::spare_diodes} {incr diode} {
         set inst [new_spare ${prefix}_diode_$diode sg13g2_antennanp]
@@ -227,6 +284,31 @@ foreach place $local_places cells $local_cells {
     incr cluster
 }
 
+set bus_cells {}
+foreach {master_name count} $bus_floor {
+    lappend bus_cells {*}[lrepeat [expr {$count * $bus_copies}] $master_name]
+}
+foreach {master_name count} $bus_extras {
+    lappend bus_cells {*}[lrepeat $count $master_name]
+}
+build_cluster spare_bus_0 $bus_cells {*}$bus_place
+
+# The slot strobes that the change reads leave registers some 200 to
+# 700 um from the fence, whose trees in the base serve timed paths of the
+# update lanes. Two buffers beside each such register let the change take
+# the strobe from the register's own output.
+foreach tick {16 17 22 23} {
+    set register NULL
+    foreach inst [$block getInsts] {
+        if {[string match "u_sched.slot_tick\\\[$tick\\\]*" [string map {\\ ""} [$inst getName]]]} { set register $inst }
+    }
+    if {$register eq "NULL"} {
+        error "spares: no register u_sched.slot_tick\[$tick\]"
+    }
+    lassign [$register getLocation] x y
+    build_cluster spare_strobe_$tick {sg13g2_buf_4 sg13g2_buf_4} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
 set background_cells {}
 foreach {master_name count} $background_cluster {
     lappend background_cells {*}[lrepeat $count $master_name]
@@ -238,6 +320,6 @@ foreach place $background_places {
 }
 
 set core_area [expr {([$core dx] / double($dbu)) * ([$core dy] / double($dbu))}]
-puts [format "Spare cells: %d in %d local and %d background clusters, %.0f um2 (%.3f%% of the core)" \
+puts [format "Spare cells: %d in %d local, 1 bus, 4 strobe and %d background clusters, %.0f um2 (%.3f%% of the core)" \
           $::spare_count [llength $local_places] [llength $background_places] $::spare_area \
           [expr {100.0 * $::spare_area / $core_area}]]
