@@ -15,15 +15,24 @@ MECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 # Mapping and kit
 # ----------------------------------------------------------------------------
-# The late change's logic on the base's own signals, mapped by synthesis.
-# The local kit must hold each mapped cell type at least twice.
+# The late change's logic on the base's own signals, mapped by synthesis in
+# two parts: the threshold's address decode beside the register bus, and
+# the rest beside the coefficient write. Each cluster of the kit must hold
+# each cell type of its part at least twice.
 $(MECO_BUILD)/map.sig: FORCE
-	$(call signature,eco/spare_logic.sv eco/spare_logic.sdc eco/spare_map.py eco/cone.py flow/spares.tcl tools/tools.mk)
+	$(call signature,eco/spare_logic.sv eco/spare_bus.sv eco/spare_logic.sdc eco/spare_map.py eco/cone.py \
+	  flow/spares.tcl tools/tools.mk)
 
 $(MECO_BUILD)/map.tcl: $(MECO_BUILD)/map.sig
-	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_logic.v,eco/spare_logic.sv,eco/spare_logic.sdc) \
+	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_logic.v,eco/spare_logic.sv,eco/spare_logic.sdc,spare_logic) \
 	  > $(MECO_BUILD)/spare_synth.log 2>&1 || { tail -20 $(MECO_BUILD)/spare_synth.log; exit 1; }
-	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_logic.v --kit ../flow/spares.tcl --out $@
+	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_bus.v,eco/spare_bus.sv,eco/spare_logic.sdc,spare_bus) \
+	  > $(MECO_BUILD)/spare_bus_synth.log 2>&1 || { tail -20 $(MECO_BUILD)/spare_bus_synth.log; exit 1; }
+	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_logic.v --kit ../flow/spares.tcl --cluster local --flops 9 \
+	  --variable map_cells --out $(MECO_BUILD)/map_logic.tcl
+	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_bus.v --kit ../flow/spares.tcl --cluster bus \
+	  --variable bus_cells --prefix bus --out $(MECO_BUILD)/map_bus.tcl
+	cat $(MECO_BUILD)/map_logic.tcl $(MECO_BUILD)/map_bus.tcl > $@
 
 spare-kit: $(MECO_BUILD)/map.tcl
 

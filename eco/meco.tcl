@@ -56,30 +56,33 @@ if {[info exists ::env(SHUT_SPARES)] && [file exists $::env(SHUT_SPARES)]} {
 set free {}
 foreach inst [$block getInsts] {
     if {[$inst getName] in $shut} continue
-    if {[regexp {^spare_local_\d+_\d+$} [$inst getName]]} {
+    if {[regexp {^spare_(local|bus|strobe|field)_\d+_\d+$} [$inst getName]]} {
         dict lappend free [[$inst getMaster] getName] $inst
     }
 }
 
 # One copy of the floor takes the whole change, so that its wires stay
-# short, and the other copies serve only where a spare is shut in.
-set preferred spare_local_0_
-proc take_spare {master x y} {
-    if {![dict exists $::free $master] || ![llength [dict get $::free $master]]} {
-        error "meco: no local spare $master left"
-    }
+# short, and the other copies serve only where a spare is shut in. The
+# address decode takes the bus cluster and the rest the local clusters.
+proc take_spare {master x y {group spare_local_}} {
     set best ""
     set best_distance 1e30
-    foreach inst [dict get $::free $master] {
-        lassign [centre $inst] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {![string match $::preferred* [$inst getName]]} {
-            set distance [expr {$distance + 1e9}]
+    if {[dict exists $::free $master]} {
+        foreach inst [dict get $::free $master] {
+            if {![string match $group* [$inst getName]]} continue
+            lassign [centre $inst] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {![string match ${group}0_* [$inst getName]]} {
+                set distance [expr {$distance + 1e9}]
+            }
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
         }
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
+    }
+    if {$best eq ""} {
+        error "meco: no spare $master left in $group*"
     }
     # Spare gates are held from repair in the base, which would also stop
     # their rewiring here.
@@ -88,6 +91,10 @@ proc take_spare {master x y} {
     set at [lsearch -exact $remaining $best]
     dict set ::free $master [lreplace $remaining $at $at]
     return $best
+}
+
+proc group_of {name} {
+    expr {[string match bus* $name] ? "spare_bus_" : "spare_local_"}
 }
 
 set touched {}
@@ -134,7 +141,8 @@ foreach branch {x y} {
 # A signal's buffered copies carry the same value. A gate reads the copy
 # whose driver is nearest, which keeps the register's own net and the
 # strobes' trees as lightly loaded as the base left them. Hold delay cells
-# are not followed.
+# are not followed, and a copy that already drives 8 loads, the library's
+# fanout limit, is taken only when every copy does.
 proc same_nets {net} {
     set result [list $net]
     set queue [list [list $net 0 0]]
@@ -170,8 +178,15 @@ proc nearest_copy {signal x y} {
     set best NULL
     set best_distance 1e30
     foreach net [dict get $::families $signal] {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
         lassign [net_place $net] net_x net_y
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$loads >= 8} {
+            set distance [expr {$distance + 1e9}]
+        }
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -207,6 +222,64 @@ dict for {signal net} $signals {
 }
 
 # ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+# The write data and the decoded selects cross some 1.3 mm from the
+# register bus to the coefficient write. Each is driven across by a buf_4
+# of the bus cluster, so that no base net takes the long wire.
+lassign [centre [register "u_regs.wdata_q\[0\]"]] bus_x bus_y
+set repeaters {}
+proc repeater {source name {group spare_bus_}} {
+    lassign [centre [[lindex [$source getITerms] 0] getInst]] x y
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [centre [$iterm getInst]] x y }
+    }
+    set buffer [take_spare sg13g2_buf_4 $x $y $group]
+    set far [odb::dbNet_create $::block meco_${name}_far]
+    rewire [$buffer findITerm A] $source
+    rewire [$buffer findITerm X] $far
+    dict set ::repeaters $name $buffer
+    return $far
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set signal "reg_wdata\[$bit\]"
+    set far [repeater [nearest_copy $signal $bus_x $bus_y] wdata_$bit]
+    dict set signals $signal $far
+    dict set families $signal [list $far]
+}
+
+# The slot strobes leave registers 200 to 700 um from the fence, and the
+# trees that copy them in the base serve timed paths of the update lanes.
+# Each strobe is taken from its register's own output by the spare buffer
+# nearest that register, from the strobe clusters beside the registers,
+# so that the base's nets keep their loads and short wires.
+foreach signal {judge_x_tick judge_y_tick clear_x_tick clear_y_tick} {
+    set source [dict get $signals $signal]
+    lassign [net_place $source] x y
+    set buffer ""
+    set best_distance 1e30
+    foreach master {sg13g2_buf_2 sg13g2_buf_4} {
+        if {![dict exists $free $master]} continue
+        foreach spare [dict get $free $master] {
+            lassign [centre $spare] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$distance < $best_distance} {
+                set buffer $spare
+                set best_distance $distance
+            }
+        }
+    }
+    set buffer [take_spare [[$buffer getMaster] getName] {*}[centre $buffer] [regsub {\d+_\d+$} [$buffer getName] ""]]
+    puts [format "meco: %s buffer %s %.0f um from its register" $signal [$buffer getName] [expr {$best_distance / double($dbu)}]]
+    set far [odb::dbNet_create $block meco_${signal}_far]
+    rewire [$buffer findITerm A] $source
+    rewire [$buffer findITerm X] $far
+    dict set repeaters $signal $buffer
+    dict set signals $signal $far
+    dict set families $signal [list $far]
+}
+
+# ----------------------------------------------------------------------------
 # Gates
 # ----------------------------------------------------------------------------
 # Each gate takes the free spare of its type nearest to the pins that it
@@ -215,6 +288,7 @@ proc signal_place {signal} {
     net_place [nearest_copy $signal $::centre_x $::centre_y]
 }
 
+set map_cells [concat $map_cells $bus_cells]
 set outputs {}
 foreach cell $map_cells {
     lassign $cell name master pins
@@ -225,6 +299,50 @@ foreach cell $map_cells {
         if {[$mterm getIoType] eq "OUTPUT"} { dict set outputs $net $name }
     }
 }
+
+# Gates that drive many loads take the stronger spares of the extras
+# cluster while they last: mapping assumed no wires, and the strobe and
+# sign fanouts spread over a cluster some 100 um across.
+set fanout {}
+foreach cell $map_cells {
+    lassign $cell name master pins
+    foreach {pin net} $pins {
+        if {![dict exists $outputs $net] || [dict get $outputs $net] ne $name} { dict incr fanout $net }
+    }
+}
+set stronger {
+    sg13g2_inv_1 sg13g2_inv_2  sg13g2_buf_1 sg13g2_buf_4  sg13g2_buf_2 sg13g2_buf_4
+    sg13g2_nand2_1 sg13g2_nand2_2  sg13g2_nor2_1 sg13g2_nor2_2  sg13g2_a21oi_1 sg13g2_a21oi_2
+}
+set by_load {}
+foreach cell $map_cells {
+    lassign $cell name master pins
+    set load 0
+    foreach {pin net} $pins {
+        if {[dict exists $outputs $net] && [dict get $outputs $net] eq $name && [dict exists $fanout $net]} {
+            set load [dict get $fanout $net]
+        }
+    }
+    lappend by_load [list $load $name]
+}
+set upsized {}
+set left {}
+dict for {master spares} $free {
+    dict set left $master [llength [lsearch -all -inline -glob [lmap spare $spares {$spare getName}] spare_local_*]]
+}
+foreach entry [lsort -integer -decreasing -index 0 $by_load] {
+    lassign $entry load name
+    if {$load < 4} break
+    set at [lsearch -index 0 $map_cells $name]
+    lassign [lindex $map_cells $at] name master pins
+    if {![dict exists $stronger $master] || [group_of $name] ne "spare_local_"} continue
+    set strong [dict get $stronger $master]
+    if {![dict exists $left $strong] || [dict get $left $strong] == 0} continue
+    dict incr left $strong -1
+    lset map_cells $at [list $name $strong $pins]
+    dict set upsized $name $strong
+}
+puts "meco: [dict size $upsized] gates of high fanout on stronger spares"
 
 set placed {}
 set pending $map_cells
@@ -261,18 +379,123 @@ while {[llength $pending]} {
             set sum_y $centre_y
             set count 1
         }
-        dict set placed $name [take_spare $master [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        dict set placed $name [take_spare $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] [group_of $name]]
         incr progress
     }
     if {!$progress && [llength $waiting]} {
         # A loop of unplaced drivers: take the first as it stands
         set cell [lindex $waiting 0]
         lassign $cell name master pins
-        dict set placed $name [take_spare $master $centre_x $centre_y]
+        dict set placed $name [take_spare $master $centre_x $centre_y [group_of $name]]
         set waiting [lrange $waiting 1 end]
     }
     set pending $waiting
 }
+
+# ----------------------------------------------------------------------------
+# Wire length
+# ----------------------------------------------------------------------------
+# Gates of one type then trade places, with each other and with free
+# spares of the same copy, while the half-perimeter wire length of their
+# nets falls. The base's signals and the flops' data pins stand fixed.
+set net_cells {}
+set cell_nets {}
+set cell_master {}
+foreach cell $map_cells {
+    lassign $cell name master pins
+    dict set cell_master $name $master
+    foreach {pin net} $pins {
+        dict lappend net_cells $net $name
+        dict lappend cell_nets $name $net
+    }
+}
+set fixed_points {}
+foreach net [dict keys $net_cells] {
+    if {[dict exists $signals $net]} {
+        dict set fixed_points $net [list [signal_place $net]]
+    } elseif {[regexp {^(threshold_next|reg_rdata_next)\[(\d+)\]$} $net -> port bit]} {
+        set flop [expr {$port eq "threshold_next" ? [dict get $new_flops "threshold\[$bit\]"] \
+                            : [register "u_update.u_coeff_write.reg_rdata\[$bit\]"]}]
+        dict set fixed_points $net [list [centre $flop]]
+    } elseif {$net eq "skip_next"} {
+        dict set fixed_points $net [list [centre [dict get $new_flops skip]]]
+    } elseif {[regexp {^update_(x|y)_next$} $net -> branch]} {
+        dict set fixed_points $net [list [centre [register u_update.u_coeff_write.update_$branch]]]
+    }
+}
+set where {}
+dict for {name inst} $placed {
+    dict set where $name [centre $inst]
+}
+
+proc net_length {net} {
+    set points [lmap name [lsort -unique [dict get $::net_cells $net]] {dict get $::where $name}]
+    if {[dict exists $::fixed_points $net]} {
+        lappend points {*}[dict get $::fixed_points $net]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc nets_length {names} {
+    set total 0
+    foreach net [lsort -unique [concat {*}[lmap name $names {dict get $::cell_nets $name}]]] {
+        set total [expr {$total + [net_length $net]}]
+    }
+    return $total
+}
+
+set swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach name [dict keys $placed] {
+        set master [dict get $cell_master $name]
+        set inst [dict get $placed $name]
+        set copy [regsub {_\d+$} [$inst getName] ""]
+        set others {}
+        dict for {other other_inst} $placed {
+            if {$other ne $name && [dict get $cell_master $other] eq $master &&
+                [regsub {_\d+$} [$other_inst getName] ""] eq $copy} { lappend others [list $other $other_inst] }
+        }
+        if {[dict exists $free $master]} {
+            foreach spare [dict get $free $master] {
+                if {[regsub {_\d+$} [$spare getName] ""] eq $copy} { lappend others [list "" $spare] }
+            }
+        }
+        foreach entry $others {
+            lassign $entry other other_inst
+            set inst [dict get $placed $name]
+            set group [expr {$other eq "" ? [list $name] : [list $name $other]}]
+            set before [nets_length $group]
+            set here [dict get $where $name]
+            dict set where $name [centre $other_inst]
+            if {$other ne ""} { dict set where $other $here }
+            set after [nets_length $group]
+            if {$after < $before} {
+                dict set placed $name $other_inst
+                if {$other ne ""} {
+                    dict set placed $other $inst
+                } else {
+                    set spares [dict get $free $master]
+                    set at [lsearch -exact $spares $other_inst]
+                    dict set free $master [lreplace $spares $at $at $inst]
+                }
+                incr changed
+            } else {
+                dict set where $name $here
+                if {$other ne ""} { dict set where $other [centre $other_inst] }
+            }
+        }
+    }
+    incr swaps $changed
+    if {!$changed} break
+}
+set length 0
+foreach net [dict keys $net_cells] {
+    set length [expr {$length + [net_length $net]}]
+}
+puts [format "meco: %d swaps, estimated wire %.0f um" $swaps [expr {$length / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Connections
@@ -292,6 +515,7 @@ proc mapped_net {net} {
 foreach cell $map_cells {
     lassign $cell name master pins
     set inst [dict get $placed $name]
+    $inst setDoNotTouch 0
     foreach {pin net} $pins {
         set target NULL
         switch -glob -- $net {
@@ -324,6 +548,17 @@ foreach cell $map_cells {
     }
 }
 
+foreach select {write_select read_select} {
+    set near [dict get $new_nets $select]
+    set far [repeater $near $select]
+    foreach iterm [$near getITerms] {
+        if {[$iterm isInputSignal] && [string match spare_local_* [[$iterm getInst] getName]]} {
+            rewire $iterm $far
+        }
+    }
+}
+puts "meco: [dict size $repeaters] repeaters"
+
 # Every output of the mapping must now drive a pin of the base.
 foreach name {threshold_next skip_next update_x_next update_y_next reg_rdata_next} {
     set found 0
@@ -331,6 +566,11 @@ foreach name {threshold_next skip_next update_x_next update_y_next reg_rdata_nex
         if {[string match $name* $net]} { incr found }
     }
     if {!$found} { error "meco: no net drives $name" }
+}
+
+# The obstructions that kept the spares' output pins free in the base go.
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
 }
 
 # ----------------------------------------------------------------------------
