@@ -116,6 +116,44 @@ puts "eco repair: [dict size $touched] nets routed again"
 global_connect
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# A net of the change that runs the length of the register bus broke the
+# antenna rule on the base with spares. Diodes go on such nets, with every
+# other cell locked, and the nets are routed again.
+set violations [check_antennas]
+puts "eco repair: $violations antenna violations after routing"
+if {$violations > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    repair_antennas -iterations 5
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { incr diodes }
+    }
+    detailed_route -droute_end_iter 64 -verbose 1
+    set violations [check_antennas]
+    puts "eco repair: $diodes diodes added, $violations antenna violations left"
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] &&
+            ![dict exists $own $name]} {
+            incr moved
+        }
+    }
+    if {$moved > 0} { error "eco repair: the antenna repair moved $moved base cells" }
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 write_db $::env(OUT_ODB)
