@@ -31,6 +31,7 @@ PARTS        = ("sequential", "clock", "combinational", "macro")
 SHARED_CLOCK = "clock tree, shared"
 TOP_LEVEL    = "top level and repair"
 FILL         = "fill and antenna"
+SPARES       = "spare cells"
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -287,6 +288,8 @@ def resolve(aliases):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return SPARES
     parts = name.split(".")
     if len(parts) < 2:
         return None
@@ -334,7 +337,8 @@ class Design:
                         netlist.error("net %s has a second driver, %s" % (net, name), offset)
                     else:
                         self.driver[net] = index
-            if not outputs and self.kinds[index] != "physical":
+            # A spare gate's output is left open in the base.
+            if not outputs and self.kinds[index] != "physical" and not name.startswith("spare_"):
                 netlist.error("cell %s of %s has no output pin known here" % (cell, name), offset)
         self.output_ports = {self.root(net) for net in netlist.outputs}
 
