@@ -127,16 +127,16 @@ set violations [check_antennas]
 puts "eco repair: $violations antenna violations after routing"
 if {$violations > 0} {
     set before {}
+    set held {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
         if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
             $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
     repair_antennas -iterations 5
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
+    foreach inst $held { $inst setPlacementStatus PLACED }
     set diodes 0
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { incr diodes }
