@@ -109,3 +109,34 @@ The revision is signed off with signoff/xpic_eco.toml, which holds the
 same limits as the base, a [frozen] table against the base DEF and a goal
 of at most 200 moved cells. The tools and their commands are listed in
 tools/.
+
+5. Metal-Only Revision
+======================
+
+The same change is built a second way, on the spare cells of the base and
+on metal and via masks alone (xpic_meco, block specification, sections
+14.2 and 14.3). Its steps are given in the following table.
+
+==============  ==========================================================
+Target          Step
+==============  ==========================================================
+spare-kit       maps spare_logic.sv and spare_bus.sv onto library cells
+                and checks that each cluster of the kit holds every cell
+                type of its part twice (spare_map.py)
+meco-layout     meco.tcl rewires spares on the routed base, meco_route.tcl
+                routes the touched nets with every other net held as fixed
+                metal, def_splice.py puts their wires into the patched
+                DEF, meco_final.tcl checks the antenna rule, and the
+                flow's final report and GDS steps run on the result
+meco-equiv      proves the patched netlist of the all-layer revision equal
+                to the metal-only layout, with the taken spare flops under
+                their registers' names (rename_flops.py)
+meco-checks     the own target checks, scan flush and clock report
+meco-masks      compares the GDS with the base's layer by layer
+                (gds_layers.py) and fails outside Metal1 to Metal5 and
+                Via1 to Via4; meco-masks-fault shows it failing
+==============  ==========================================================
+
+The revision is signed off with signoff/xpic_meco.toml, whose [frozen]
+table holds base_layers, pins, outline and clock_tree against the base's
+final DEF, and TopVia1 and TopMetal1.

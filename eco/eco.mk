@@ -108,7 +108,9 @@ eco-views: $(ECO_BUILD)/layout.done flow/handoff.tcl
 # synthesized again with the operators built as in the base synthesis,
 # whose choices that run writes, and is proved equal to that netlist with
 # its own stages as hints. That netlist is proved equal to the base netlist
-# with the cones, and this one to the ECO layout, register by register.
+# with the cones, and this one to the ECO layout, register by register. The
+# base's spare flops, which feed only scan data pins, have their outputs
+# tied low in the layout's copy for the last proof.
 # Against the base netlist with the cones directly, the search left 80
 # points of the update lanes' products undecided after 20 minutes.
 ECO_EQUIV := $(ECO_BUILD)/equiv
@@ -135,7 +137,8 @@ eco-equiv: $(ECO_BUILD)/layout.done
 	@cmp -s $(ECO_EQUIV)/synth/xpic.v $(NETLIST) || \
 	  { echo "the base netlist is not that of the current RTL and synthesis script"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-reference RTL="$(ECO_RTL)"
-	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV)/placed/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(ECO_EQUIV)/placed/write.log 2>&1
+	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV)/placed/xpic_spares.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(ECO_EQUIV)/placed/write.log 2>&1
+	python3 eco/rename_flops.py $(ECO_EQUIV)/placed/xpic_spares.v - $(ECO_BUILD)/xpic_patched.v $(ECO_EQUIV)/placed/xpic.v
 	python3 scripts/drop_port.py scan_out $(ECO_EQUIV)/like/xpic.v $(ECO_EQUIV)/like/xpic_functional.v
 	python3 scripts/drop_port.py scan_out $(ECO_BUILD)/xpic_patched.v $(ECO_EQUIV)/patched/xpic_functional.v
 	python3 scripts/drop_port.py scan_out $(ECO_EQUIV)/placed/xpic.v $(ECO_EQUIV)/placed/xpic_functional.v

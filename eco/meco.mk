@@ -167,3 +167,11 @@ meco-masks-fault: $(BUILD)/gds.done eco/gds_layers.py
 	  if [ $$status -ne $$expected ]; then echo "$$name: exit $$status, $$expected expected"; exit 1; fi; \
 	  echo "$$name: caught, exit $$status"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+runs/xpic_meco_change.png: $(MECO_BUILD)/layout.done eco/meco_image.py
+	$(KLAYOUT_PYTHON) eco/meco_image.py $(MECO_RESULTS)/6_final.def $(MECO_BUILD)/spares_used.txt \
+	  $(MECO_BUILD)/touched.txt $@ > $(MECO_BUILD)/image.log 2>&1 || { cat $(MECO_BUILD)/image.log; exit 1; }
+	convert $@ -colors 64 $@

@@ -604,6 +604,11 @@ dict for {name inst} $placed {
     puts $record [format "%-26s %-22s %-40s %.1f %.1f" [$inst getName] [[$inst getMaster] getName] "gate $name" \
                       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+dict for {signal inst} $repeaters {
+    lassign [$inst getLocation] x y
+    puts $record [format "%-26s %-22s %-40s %.1f %.1f" [$inst getName] [[$inst getMaster] getName] "repeater $signal" \
+                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 close $record
 
 set record [open $::env(OUT_RENAMED) w]

@@ -9,6 +9,9 @@ data pin and feed only scan data pins, which the proof holds in functional
 mode, so in the copy their outputs are tied low in their place.
 
     rename_flops.py NETLIST RENAMED.txt REFERENCE.v OUT.v
+
+RENAMED.txt may be "-" where no spare flop was taken, as in the all-layer
+revision, whose layout holds the base's spares too.
 """
 
 import re
@@ -21,9 +24,11 @@ def main():
     netlist, renamed_path, reference_path, out_path = sys.argv[1:]
     text = open(netlist).read()
     reference = open(reference_path).read()
-    pairs = [line.split() for line in open(renamed_path) if line.strip()]
-    if not pairs:
-        sys.exit("no renamed flops in %s" % renamed_path)
+    pairs = []
+    if renamed_path != "-":
+        pairs = [line.split() for line in open(renamed_path) if line.strip()]
+        if not pairs:
+            sys.exit("no renamed flops in %s" % renamed_path)
     for pair in pairs:
         if len(pair) != 2:
             sys.exit("line not understood in %s: %s" % (renamed_path, " ".join(pair)))

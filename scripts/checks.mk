@@ -57,6 +57,8 @@ floorplan-check: $(FIRST_ODB) $(PLACED_DEF) $(CHAIN_FILE)
 # Synthesis is run again for its stages. Its netlist must be the one that
 # the layout started from, or the stages would guide the proof astray. The
 # job files are written as the recipe is expanded, ahead of its commands.
+# The spare flops hold a tied data pin and feed only scan data pins, so
+# their outputs are tied low in the placed netlist's copy.
 EQUIV := $(CHECKS)/equiv
 
 equiv: $(PLACED_ODB) $(RESULTS)/1_2_yosys.v
@@ -68,7 +70,8 @@ equiv: $(PLACED_ODB) $(RESULTS)/1_2_yosys.v
 	@cmp -s $(EQUIV)/synth/xpic.v $(RESULTS)/1_2_yosys.v || \
 	  { echo "the netlist of the layout is not that of the current RTL and synthesis script"; exit 1; }
 	$(call EQUIV_REF_CMD,$(EQUIV)/ref) > $(EQUIV)/ref/ref.log 2>&1 || { cat $(EQUIV)/ref/ref.log; exit 1; }
-	ODB=$(PLACED_ODB) NETLIST=$(EQUIV)/placed/xpic.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(EQUIV)/placed/write.log 2>&1
+	ODB=$(PLACED_ODB) NETLIST=$(EQUIV)/placed/xpic_spares.v $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(EQUIV)/placed/write.log 2>&1
+	python3 eco/rename_flops.py $(EQUIV)/placed/xpic_spares.v - $(EQUIV)/synth/xpic.v $(EQUIV)/placed/xpic.v
 	python3 scripts/drop_port.py scan_out $(EQUIV)/synth/xpic.v $(EQUIV)/synth/xpic_functional.v
 	python3 scripts/drop_port.py scan_out $(EQUIV)/placed/xpic.v $(EQUIV)/placed/xpic_functional.v
 	@: $(shell mkdir -p $(EQUIV))$(file >$(EQUIV)/rtl.yaml,$(call EQUIV_RTL_JOB,synth))$(file >$(EQUIV)/layout.yaml,$(call EQUIV_PAIR_JOB,synth,placed,layout))
