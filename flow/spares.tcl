@@ -323,3 +323,6 @@ set core_area [expr {([$core dx] / double($dbu)) * ([$core dy] / double($dbu))}]
 puts [format "Spare cells: %d in %d local, 1 bus, 4 strobe and %d background clusters, %.0f um2 (%.3f%% of the core)" \
           $::spare_count [llength $local_places] [llength $background_places] $::spare_area \
           [expr {100.0 * $::spare_area / $core_area}]]
+
+# The grid's connection rules were applied before the spares existed.
+global_connect
