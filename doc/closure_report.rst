@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. closure_report.rst   Closure of both revisions
+.. closure_report.rst   Closure of the three revisions
 .. ===========================================================================
 
 ===============================
@@ -11,37 +11,39 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.1.1: release 1.1, which added clock gating to release 1.0
-(section 5), with the clock tree's leaf buffers placed inside their
-registers' fences and each SRAM clock fed from a near tree net. The block
-is summarized in the following table, with the figures of run S, the
-closing run of release 1.1.1 (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds
-and Release 1.1.1, commit b7fb86c), for the base and the ECO revision.
-Every figure of this report comes from that run unless a table names
-another.
+release 1.2: the base of release 1.1.1 with 532 spare cells and the fast
+corner's hold fixed at its cause, the ECO revision with the late change on
+every layer, and the metal-only revision with the same change rewired onto
+the spares (block specification, section 14). The block is summarized in
+the following table, with the figures of run U, the closing run of release 1.2,
+`make signoff` of commit 9cff15e from a clean checkout (Sargodha-XPIC
+Spare Cells, Metal-Only Revision and Release 1.2). Every figure of this
+report comes from that run unless a table names another.
 
-==============================  ==========================  ==========================
-Item                            Base                        ECO
-==============================  ==========================  ==========================
-Die                             3,195.36 x 816.48 um        same
-Core                            3,175.20 x 793.80 um        same
-Synthesized standard cells      43,285                      43,591
-Registers                       4,538                       4,547
-Clock gates                     43                          43
-SRAMs                           8 x 256x48, 2 x 256x32      same
-Standard-cell area after route  702,893 um2                 705,832 um2
-Lanes, slot                     LANES = 2, 12 cycles        same
-Throughput                      11.67 Mbaud a polarization  same
-Power on the workload, typical  25.8 mW (goal 31.0 mW)      25.9 mW
-Sign-off verdict                SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)
-==============================  ==========================  ==========================
+==============================  ==========================  ==========================  ==========================
+Item                            Base                        ECO                         Metal-only
+==============================  ==========================  ==========================  ==========================
+Die                             3,195.36 x 816.48 um        same                        same
+Core                            3,175.20 x 793.80 um        same                        same
+Synthesized standard cells      43,285                      43,591                      43,591 (patched netlist)
+Registers                       4,538                       4,547                       4,547, 9 on spare flops
+Spare cells                     532 (6,474 um2)             532, none used              199 used, 333 left
+Clock gates                     43                          43                          43
+SRAMs                           8 x 256x48, 2 x 256x32      same                        same
+Standard-cell area after route  731,924 um2                 734,790 um2                 731,924 um2
+Lanes, slot                     LANES = 2, 12 cycles        same                        same
+Throughput                      11.67 Mbaud a polarization  same                        same
+Power on the workload, typical  27.1 mW (goal 31.0 mW)      27.2 mW                     27.2 mW
+Sign-off verdict                SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
 the specification's locked files and is not applicable in a checkout that
 has no such files beside it.
 
-The ECO revision holds the late change, which skips the coefficient update
-for pilot symbols with a large error (block specification, section 14).
+The ECO and metal-only revisions hold the late change, which skips the
+coefficient update for pilot symbols with a large error (block
+specification, section 14).
 
 2. Closure by Class
 ===================
@@ -54,28 +56,30 @@ corners, with extracted parasitics, 5% OCV and the uncertainties of the
 specification. The worst slack of each mode and corner is given in the
 following table.
 
-=====  =======  ==============  ==============  ==============  ==============
-Mode   Corner   Setup, base     Setup, ECO      Hold, base      Hold, ECO
-=====  =======  ==============  ==============  ==============  ==============
-func   slow     +0.330 ns       +0.222 ns       +0.096 ns       +0.104 ns
-func   typical  +2.306 ns       +2.309 ns       +0.046 ns       +0.051 ns
-func   fast     +2.797 ns       +2.799 ns       +0.024 ns       +0.027 ns
-shift  slow     +19.58 ns       +19.57 ns       +0.096 ns       +0.104 ns
-shift  typical  +21.19 ns       +21.19 ns       +0.046 ns       +0.051 ns
-shift  fast     +22.15 ns       +22.14 ns       +0.024 ns       +0.027 ns
-=====  =======  ==============  ==============  ==============  ==============
+=====  =======  ============  ============  ============  ============  ============  ============
+Mode   Corner   Setup, base   Setup, ECO    Setup, metal  Hold, base    Hold, ECO     Hold, metal
+=====  =======  ============  ============  ============  ============  ============  ============
+func   slow     +0.366 ns     +0.257 ns     +0.201 ns     +0.163 ns     +0.156 ns     +0.160 ns
+func   typical  +2.412 ns     +2.413 ns     +2.407 ns     +0.092 ns     +0.085 ns     +0.092 ns
+func   fast     +2.884 ns     +2.884 ns     +2.882 ns     +0.039 ns     +0.035 ns     +0.041 ns
+shift  slow     +19.19 ns     +19.19 ns     +19.16 ns     +0.163 ns     +0.156 ns     +0.160 ns
+shift  typical  +20.91 ns     +20.90 ns     +20.89 ns     +0.092 ns     +0.085 ns     +0.092 ns
+shift  fast     +21.92 ns     +21.92 ns     +21.91 ns     +0.039 ns     +0.035 ns     +0.041 ns
+=====  =======  ============  ============  ============  ============  ============  ============
 
-The base's worst setup path runs from the slot strobe
-u_sched.slot_tick[16] into u_update.turned_i[20], and the ECO revision's
-from the same strobe into the late change's skip flag. The worst hold
-path runs from the gated write data register u_history.x_write_data_q[2]
-into a data pin of the SRAM u_history.u_sram_x_odd. The repair after the
-tree left it 0.10 ns of hold on the placement's wire estimate, and the
-routed wires took 0.076 ns of that; in release 1.1 the worst hold was
-+0.056 ns. Every clock gate's enable is timed as a gate check, the worst
-with 1.99 ns of setup at the slow corner and 0.32 ns of hold at the fast
-corner (make clock-report). The course of the base's timing over the runs that
-decided it is given in the following table.
+The base's worst setup path runs from the slot strobe u_sched.slot_tick[16]
+into the update lanes. The worst hold path of the base is the scan input
+port scan_in[1] into the first flop of its chain, which the functional mode
+times with the port's input delay. The SRAM inputs, the limit of release
+1.1.1 at +0.024 ns, now keep at least +0.056 ns. The flow had estimated
+every corner with the platform's one wire RC, heavier than sign-off's fast
+extraction, so its hold repair had stopped about 0.09 ns short at those
+pins; it now reads each corner's RC as sign-off extracts it, and each SRAM's
+clock feed is chosen by its inputs' hold as well as by distance. Every
+clock gate's enable is timed as a gate check, the worst with 2.50 ns of
+setup at the slow corner and 0.34 ns of hold at the fast corner (make
+clock-report). The course of the base's timing over the runs that decided
+it is given in the following table.
 
 ==============================================  ===========  ==========
 Run (record)                                    Setup (ns)   Hold (ns)
@@ -86,6 +90,7 @@ Closing Run (release 1.0)                       +0.275       +0.037
 Power Recovery by Clock Gating, run P3          -0.035       +0.056
 Closing Run of Release 1.1                      +0.218       +0.056
 Release 1.1.1, run S                            +0.330       +0.024
+Release 1.2, run U                              +0.366       +0.039
 ==============================================  ===========  ==========
 
 2.2 Congestion in the macro channels
@@ -99,7 +104,7 @@ the Base). The overflow is given in the following table, before from the
 own check on the layout of Layout Fixes at LANES 2.
 
 ==========================  ========================  ===============
-Channel                     Before (plain route)      Release 1.1.1
+Channel                     Before (plain route)      Release 1.2
 ==========================  ========================  ===============
 North gap                   15 tracks                 0
 North pin strips            1 track                   0
@@ -114,28 +119,29 @@ Slew, capacitance and fanout pass at every corner in both modes, and every
 port has a buffer. Each SRAM is clocked by a buffer of its own, ahead of
 the registers. The figures are given in the following table.
 
-==================================  ============  ============  ============  ============  ============
-Figure                              First route   Release 1.0   Release 1.1   1.1.1, base   1.1.1, ECO
-==================================  ============  ============  ============  ============  ============
-Slew failures (electrical)          96 pins       0             0             0             0
-Capacitance failures                2 pins        0             0             0             0
-Clock-pin slew at typical           96.7 ps       95.6 ps       146.0 ps      93.6 ps       106.2 ps
-Port skew, core_clk, slow           0.086 ns      0.084 ns      0.179 ns      0.060 ns      0.065 ns
-Port registers over 250 um          362           0             0             0             0
-==================================  ============  ============  ============  ============  ============
+==================================  ============  ============  ============  ============  ============  ============
+Figure                              First route   Release 1.0   1.1.1, base   1.2, base     1.2, ECO      1.2, metal
+==================================  ============  ============  ============  ============  ============  ============
+Slew failures (electrical)          96 pins       0             0             0             0             0
+Capacitance failures                2 pins        0             0             0             0             0
+Clock-pin slew at typical           96.7 ps       95.6 ps       93.6 ps       91.3 ps       105.7 ps      92.5 ps
+Port skew, core_clk, slow           0.086 ns      0.084 ns      0.060 ns      0.105 ns      0.118 ns      0.100 ns
+Port registers over 250 um          362           0             0             0             0             0
+==================================  ============  ============  ============  ============  ============  ============
 
 In release 1.1 the clock-pin slew was worst on the leaves of the reference
-words' registers, behind their gate, 4 ps under the limit of 150 ps. The
-fences of the placement are exclusive, and the tree's leaf buffers had
-been legalized outside them, up to 146 um from their registers. Release
-1.1.1 puts each leaf buffer whose registers all lie in one fence inside
-that fence at their centre, which brought the worst to 23 um, and feeds
-each SRAM's clock buffer from the nearest tree net two or three stages up,
-which brought the longest feed from 3,067 um to 387 um (Sargodha-XPIC Clock
-Leaves, SRAM Clock Feeds and Release 1.1.1, section 4.1). The worst clock
-pin of the ECO revision is one of the late change's flip-flops on its
-leaf. The repair after the tree had once removed the buffer of
-core_rst_n, so the flow holds every port buffer from the tree on.
+words' registers, behind their gate, 4 ps under the limit of 150 ps. Release
+1.1.1 put each leaf buffer whose registers all lie in one fence inside that
+fence, and release 1.2 keeps it. Release 1.2 chooses each SRAM's clock feed
+among the tree nets two to four stages above the leaves and within 300 um
+by the hold of its input pins and by distance (Sargodha-XPIC Spare Cells,
+Metal-Only Revision and Release 1.2, section 2). The worst clock pin of the
+ECO revision is one of the late change's flip-flops on its leaf. The 24
+spare flops are sinks of ungated leaves, so the metal-only revision changes
+no clock pin. The repair after the tree had once removed the buffer of
+core_rst_n, so the flow holds every port buffer from the tree on. The port
+skew at the slow corner is that of u_carrier_y.phasor[4], the first flop of
+scan chain 1.
 
 The port registers went from 362 to 69 with fences at the pins, to 1 with
 the ring input register (c9781ca), and to none with the registered slot
@@ -152,11 +158,12 @@ SRAMs were set in the layout fixes. The figures are given in the following
 table.
 
 =========================================  ===============  ===============  ===============  ===============
-Figure                                     Before           Release 1.0      Release 1.1      Release 1.1.1
+Figure                                     Before           Release 1.0      Release 1.1.1    Release 1.2
 =========================================  ===============  ===============  ===============  ===============
 Flow estimate, VDD / VSS                   6.79% / 7.30%    (not rerun)      (not rerun)      (not rerun)
-Sign-off, VDD / VSS, base                  0.10% / 0.09%    0.067% / 0.049%  0.053% / 0.055%  0.040% / 0.041%
-Sign-off, VDD / VSS, ECO                   (none)           0.067% / 0.049%  0.054% / 0.056%  0.040% / 0.041%
+Sign-off, VDD / VSS, base                  0.10% / 0.09%    0.067% / 0.049%  0.040% / 0.041%  0.044% / 0.040%
+Sign-off, VDD / VSS, ECO                   (none)           0.067% / 0.049%  0.040% / 0.041%  0.045% / 0.040%
+Sign-off, VDD / VSS, metal-only            (none)           (none)           (none)           0.045% / 0.040%
 =========================================  ===============  ===============  ===============  ===============
 
 The "before" sign-off figures fed each rail at its pin shapes. The closing
@@ -169,15 +176,15 @@ DRC runs the kit's deck on the merged GDS, and LVS compares it with the
 routed netlist, the SRAMs as black boxes. The figures are given in the
 following table.
 
-==========================================  =================  =============
-Figure                                      Before             Release 1.1.1
-==========================================  =================  =============
+==========================================  =================  ==================
+Figure                                      Before             Release 1.2
+==========================================  =================  ==================
 Router markers                              16                 0
-Main deck markers                           40 (SRAM pairs)    0
-Kit's extra rules, base / ECO               (not run)          pass, pass
-LVS                                         clean              clean
-Antenna nets                                0                  0
-==========================================  =================  =============
+Main deck markers                           40 (SRAM pairs)    0, on all three
+Kit's extra rules, base / ECO / metal-only  (not run)          pass, pass, pass
+LVS                                         clean              clean, on all three
+Antenna nets                                0                  0, on all three
+==========================================  =================  ==================
 
 The 40 well markers (NBL.c, NBL.d, NW.b1) lay in the 0.64 um gaps between
 paired SRAMs, which now stand 3.52 um apart (Whole Sign-off of the Base,
@@ -186,11 +193,11 @@ run A).
 2.6 Scan
 --------
 
-Every register is in one of nine chains: eight of 551 or 552 core_clk
-registers (552 or 553 in the ECO revision) and one of 127 ring_clk
-registers. Every clock gate passes the clock while scan_en is high, so the
+Every register is in one of nine chains: eight of 554 to 556 core_clk
+registers with the 24 spare flops among them (555 or 556 in the ECO
+revision) and one of 127 ring_clk registers. Every clock gate passes the clock while scan_en is high, so the
 gated registers shift too. The own scan flush shifts a pattern through every chain of the
-routed netlist and reads it back, and passes on both revisions. Shift
+routed netlist and reads it back, and passes on the three revisions. Shift
 timing has over 19 ns of setup slack at 25 MHz, and hold in shift is met
 at every corner (section 2.1).
 
@@ -204,53 +211,65 @@ section 12.2), and 3,696 of the 4,411 core_clk registers lie behind them.
 The figures are given in the following table (Power Recovery by Clock
 Gating, section 4, has them by unit).
 
-==================================  ==============  ==============  ==============  ==============
-Figure                              Release 1.0     Release 1.1     1.1.1, base     1.1.1, ECO
-==================================  ==============  ==============  ==============  ==============
-Power on the workload               36.54 mW        25.64 mW        25.75 mW        25.90 mW
-Sequential                          18.19 mW        9.63 mW         9.67 mW         9.72 mW
-Clock tree                          6.40 mW         4.18 mW         4.05 mW         4.07 mW
-Combinational                       10.93 mW        10.80 mW        11.02 mW        11.08 mW
-SRAMs                               1.02 mW         1.02 mW         1.02 mW         1.02 mW
-Registers behind a gate             1,772           3,696           3,696           3,696
-core_clk insertion at slow          0.827-1.371 ns  0.989-1.654 ns  0.878-1.569 ns  0.881-1.574 ns
-Worst gate enable, slow, setup      (not read)      +1.193 ns       +1.985 ns       +2.091 ns
-==================================  ==============  ==============  ==============  ==============
+==================================  ==============  ==============  ==============  ==============  ==============
+Figure                              Release 1.0     1.1.1, base     1.2, base       1.2, ECO        1.2, metal
+==================================  ==============  ==============  ==============  ==============  ==============
+Power on the workload               36.54 mW        25.75 mW        27.07 mW        27.22 mW        27.16 mW
+Sequential                          18.19 mW        9.67 mW         9.87 mW         9.93 mW         9.88 mW
+Clock tree                          6.40 mW         4.05 mW         4.20 mW         4.22 mW         4.24 mW
+Combinational                       10.93 mW        11.02 mW        11.98 mW        12.04 mW        12.03 mW
+SRAMs                               1.02 mW         1.02 mW         1.02 mW         1.02 mW         1.02 mW
+Registers behind a gate             1,772           3,696           3,696           3,696           3,696
+Worst gate enable, slow, setup      (not read)      +1.985 ns       +2.505 ns       +2.500 ns       +2.498 ns
+==================================  ==============  ==============  ==============  ==============  ==============
 
-The Release 1.1 column is its base. The butterfly and update lanes stay
-on the free clock, since they load in every cycle of a slot. In release
-1.1 they and the late change's module, whose leaves the change needs
-free, took 11.1 mW of the 25.6 mW.
+The butterfly and update lanes stay on the free clock, since they load in
+every cycle of a slot. The combinational power of release 1.2 is 0.96 mW
+above release 1.1.1's, from the buffers and larger gates that the repairs
+add now that they see the slow corner's wires as sign-off does, and the
+spare cells take 0.16 mW, nearly all in the spare flops' clock pins. The
+power by unit of release 1.2 is in section 7 of its record.
 
 3. Late Change
 ==============
 
-The late change was applied as a script on the routed base, again on the
-base of release 1.1.1. The changed registers' fan-in cones were taken from
-a synthesis of the patched RTL and copied into the routed database, and
-only the changed nets were routed again. A second round then repaired the
-change's cells on the sign-off's extraction of the routed change; in
-release 1.1 it took the skip flag's path from -0.31 ns to +0.13 ns. The
-figures are given in the following table.
+The late change was applied two ways on the base of release 1.2. The
+all-layer revision copies the changed registers' fan-in cones from a
+synthesis of the patched RTL into the routed database, routes the changed
+nets again and repairs the change's cells on the sign-off's extraction. The
+metal-only revision maps the change onto the base's spare cells and
+reroutes only the touched nets, with every other net held as fixed metal
+(block specification, sections 14.2 and 14.3). The figures are given in the
+following table.
 
-==================================  =======================================
-Figure                              Release 1.1.1
-==================================  =======================================
-Cells added                         289, 9 of them flip-flops
-Cells removed                       7
-Cells added or resized by the       1, of the change
-second round
-Base cells moved                    0 by the script, 1 counted by sign-off
-                                    (goal at most 200)
-Frozen items                        ports, pins, pin order, outline and
-                                    clock tree unchanged
-New flip-flops                      on ungated leaves that clock registers
-                                    alone, of 5 to 8 sinks, in chains 0 to 6
-Equivalence                         patched RTL equal to the base netlist
-                                    with the cones, and that netlist equal
-                                    to the ECO layout (make eco-equiv)
-Sign-off                            SIGNOFF PASS, 31 checks
-==================================  =======================================
+==================================  ==========================  ==========================
+Figure                              All-layer (xpic_eco)        Metal-only (xpic_meco)
+==================================  ==========================  ==========================
+Cells added                         277, 9 of them flip-flops   0
+Cells removed                       6                           0
+Cells moved or resized              0 (goal at most 200)        0
+Spare cells used                    none, none removed          199 of 532
+Nets routed again or new            558                         290 (100 base, 190 new)
+Masks that differ from the base     all                         Via1 to Metal5 (8)
+Frozen items                        ports, pins, pin order,     base layers, pins,
+                                    outline, clock tree         outline, clock tree,
+                                                                TopVia1, TopMetal1
+Setup at slow, hold at fast         +0.257 ns, +0.035 ns        +0.201 ns, +0.041 ns
+Power on the workload               27.22 mW                    27.16 mW
+Equivalence                         patched RTL to the base     patched netlist to the
+                                    netlist with the cones,     metal-only layout (make
+                                    and that to the layout      meco-equiv), and the
+                                    (make eco-equiv)            sign-off equiv and rtl
+Sign-off                            SIGNOFF PASS, 31 checks     SIGNOFF PASS, 31 checks
+==================================  ==========================  ==========================
+
+The skip flag's path is the critical path of the metal-only change. The
+first trial build on the base with spares missed it by 1.66 ns, with the
+mapped gates spread over six clusters. The released kit keeps the mapping
+in one compact copy, upsizes high-fanout gates to drive-2 and buf_4
+spares, takes the strobes through buffers beside their registers and the
+register bus through buffers of a cluster beside it, and meets it by
+0.201 ns.
 
 4. Open and Not Checked
 =======================
@@ -267,32 +286,58 @@ output credits                      only; the state that traffic never refreshes
 Cell count                          43,285 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
-Hold margin at fast                 +0.024 ns (base) and +0.027 ns (ECO), on a gated
-                                    write data register into an SRAM data pin, with
-                                    the 0.05 ns hold uncertainty counted; release 1.1
-                                    had +0.056 ns
+Hold margin at fast                 +0.039 ns (base), +0.035 ns (ECO) and +0.041 ns
+                                    (metal-only), on the scan input port scan_in[1]
+                                    into the first flop of its chain, with the
+                                    0.05 ns hold uncertainty counted; the SRAM inputs
+                                    keep +0.056 ns or more on the base
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Full proof to the RTL               283 compare points of the multipliers (283 on the
-                                    ECO revision) of the sign-off rtl check rest on
-                                    20,000 random cycles, not a proof; the
-                                    equivalence to the synthesized netlist is proved
-Surviving mutants                   4 (u_regs.request_before_q stuck at 0) survives as
-                                    in release 1.0. 28 (a bit of the error's
-                                    saturation compare in xpic_carrier) survives,
-                                    since no case drives an error below the
-                                    saturation limit. The testbench is locked for
-                                    release 1.1, so no test was added for it. Both
-                                    lie within the mutation limits (28 of 30)
+Full proof to the RTL               306 of 15,725 compare points of the multipliers
+                                    (283 and 304 of 15,752 on the revisions) of the
+                                    sign-off rtl check rest on 20,000 random cycles,
+                                    not a proof; the equivalence to the synthesized
+                                    netlist is proved
+Surviving mutants                   28 (bit 11 of 'difference + 2' stuck at 0 in the
+                                    carrier error's saturation compare) is equivalent
+                                    to the RTL: the bit is bit 9 of the 15-bit value
+                                    compared with -2048, and clearing it can only
+                                    lower a value by 512, which crosses -2048 only
+                                    from -2048 to -1537, where the bit is already 0.
+                                    An exhaustive run over every input of the
+                                    function and a proof of the mutated module
+                                    against the original both found no difference.
+                                    4 (u_regs.request_before_q stuck at 0) differs
+                                    only in the first cycle after a core reset, if
+                                    the ring's request is still seen then. The node
+                                    drops it within 9.4 core cycles of the reset's
+                                    first edge, and a reset of the interface's
+                                    minimum length of 80 ns first acts after 12 core
+                                    cycles in test mode and 14 in normal mode, so no
+                                    input sequence within the interface tells the
+                                    mutant apart; a 64 ns reset does, and a core
+                                    clock of 137.5 MHz or slower in test mode would.
+                                    The bars hold (28 of 30)
 Coverage                            99.6% of lines and 98.5% of branches; the else
                                     branches of the load conditions kept inside gated
                                     banks are reached only in scan shift
 Power                               from a run without cell delays, so glitch power
                                     is left out
+Metal-only flow                     the change is mapped once, by its own synthesis;
+                                    a different change would need the kit's types
+                                    and counts checked again (make spare-kit)
 ==================================  ====================================================
 
 5. Earlier Releases
 ===================
+
+Release 1.1.1 is commit 286560b. Its RTL, constraints and scripts are
+those of commit b7fb86c, which run S of Sargodha-XPIC Clock Leaves, SRAM
+Clock Feeds and Release 1.1.1 signed off on both levels. Its main figures
+were 25.75 mW and 25.90 mW on the workload, setup +0.330 ns (base) and
++0.222 ns (ECO), hold +0.024 ns and +0.027 ns at fast, clock-pin slew
+93.6 ps and 106.2 ps, and IR drop 0.041%.
+
 
 Release 1.1 is commit 679d11e. Its RTL, constraints and scripts are those
 of commit 785421f, which run R of Sargodha-XPIC Closing Run of Release 1.1

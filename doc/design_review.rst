@@ -268,3 +268,84 @@ which clears asynchronously     entry. The entries are dead after a reset, and
                                 the ungated design had the same signal on its
                                 load enable.
 ==============================  ================================================
+
+4. Review of the Spare Cells and the Metal-Only Revision
+========================================================
+
+Release 1.2 adds spare cells to the base and builds the late change on
+them as the metal-only revision xpic_meco (specification, sections 14.2
+and 14.3). The plan of both was reviewed against the requirements, the
+late change's patch and scripts, and the records of releases 1.1 and
+1.1.1. The findings with a failing case are given in the following table.
+The runs that close them are recorded in Sargodha-XPIC Spare Cells,
+Metal-Only Revision and Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - M1
+     - The first placement read 52.22% against the window of 51.5 to
+       52.5%, about 7,000 um2 of headroom. A 1% background and a local kit
+       sized from the all-layer change's 2,939 um2 would give about 52.7%.
+     - high
+     - The local kit is sized from a mapping that reuses the base's
+       signals (174 gates, then 170 and 6 in two parts) and comes first,
+       and the background takes six small clusters.
+     - Floorplan check of the base: utilization at the first placement
+       with and without spares.
+     - closed: 52.48% with 6,474 um2 of spares, 52.22% without
+   * - M2
+     - The skip flag's path runs about 20 levels from the slot strobe
+       u_sched.slot_tick[16]. A metal-only change cannot resize, and a kit
+       sized by mapping alone holds no buffers or delay cells.
+     - high
+     - The kit holds drive-2 variants, buffers for the strobes beside
+       their registers and across the die, and delay cells, and a trial
+       metal-only build timed on the sign-off's extraction set where they
+       stand.
+     - Trial builds timed by ``signoff run --only slack`` before the base
+       was released.
+     - closed: the first trial read -1.66 ns, the released kit +0.201 ns
+       at slow and +0.041 ns hold at fast
+   * - M3
+     - At release 1.1 the all-layer change's cells were legalized up to
+       129 um from the coefficient write unit, whose fence was full.
+       Spares in that region would push them farther.
+     - medium
+     - The local copies stand outside the fence, north of it, so its free
+       sites stay for the all-layer revision. xpic_eco maps onto no spare
+       and removes none.
+     - Sign-off of xpic_eco on the base with spares, and the spread of
+       its cells from the changed registers.
+     - closed: 197 of its 275 cells within 60 um and 235 within 150 um;
+       the rest are repair buffers of the register bus beside its source
+   * - M4
+     - An inverted threshold register with an asynchronous reset would be
+       another register under the RTL's name, which the proofs reject.
+     - high
+     - Spare flops keep their reset pins tied off, and the threshold's
+       reset to ones is built in D from spare gates.
+     - Sign-off equiv and rtl checks and ``make meco-equiv`` on the
+       metal-only netlist, and the patched bench with a core reset in
+       mid-traffic on its final netlist.
+     - closed (Sargodha-XPIC Spare Cells, Metal-Only Revision and
+       Release 1.2)
+   * - M5
+     - New wires of 100 to 200 um break antenna ratios and the flow's
+       repair inserts diodes, which are base-layer cells. The all-layer
+       scripts also replace fill, and a full detailed route moves
+       neighbours and clock trunks.
+     - high
+     - Diode insertion is off, fill is never touched, and only the
+       touched nets are routed, with every other net held as fixed metal.
+     - Sign-off frozen (base_layers, clock_tree, TopVia1, TopMetal1) and
+       antenna checks of xpic_meco, and ``make meco-masks``, shown failing
+       on a base-layer change by ``make meco-masks-fault``.
+     - closed: only Metal2 to Metal5 and Via1 to Via4 differ

@@ -15,17 +15,19 @@ section 13.2. The die is 3,195.36 x 816.48 um (3.91:1) around a 4:1 core of
 south. Its pins lie on the edges of the interface specification (section
 1), centred over the SRAM row gaps on the north and south edges.
 
-Two revisions are handed over. The base revision is the frozen RTL with the
-changes listed in section 13.4 of the block specification. The ECO revision
-adds the late change (block specification, section 14) to the routed base
-as a scripted ECO. Both have the same outline, pins, power grid and clock
-tree, so either can be placed without a change to the chip's floorplan.
+Three revisions are handed over. The base revision is the frozen RTL with
+the changes listed in section 13.4 of the block specification, and holds
+532 spare cells for a metal-only change. The ECO revision adds the late
+change (block specification, section 14) to the routed base as a scripted
+ECO on every layer. The metal-only revision builds the same change on the
+base's spare cells, on metal and via masks alone. All three have the same
+outline, pins, power grid and clock tree, so any can be placed without a
+change to the chip's floorplan.
 
-These notes are for release 1.1.1. Their figures come from its closing
-run, run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release
-1.1.1, commit b7fb86c). Where the revisions differ, both figures are given.
-Releases 1.0 and 1.1 had the same outline, pins and supplies, and their
-clock figures are given for comparison.
+These notes are for release 1.2. Their figures come from its record runs
+and closing run (Sargodha-XPIC Spare Cells, Metal-Only Revision and
+Release 1.2). Where the revisions differ, each figure is given. Earlier
+releases had the same outline, pins and supplies.
 
 2. Supplies
 ===========
@@ -69,44 +71,47 @@ modes func and shift, so the figures below hold for both.
 The insertion delay from the clock port to every clock pin, SRAMs included,
 is given in the following table for the base revision, as make clock-report
 reads it at each corner with the final parasitics and the sign-off
-constraints (rising edges). The ECO revision's figures differ by 10 ps at
-most. The gates add a stage ahead of their subtrees, so core_clk's latest
+constraints (rising edges). The other revisions' figures differ by 40 ps
+at most. The gates add a stage ahead of their subtrees, so core_clk's latest
 arrival at the slow corner grew from 1.371 ns in release 1.0 to 1.654 ns
-in release 1.1, and is 1.569 ns with the tree of release 1.1.1.
+in release 1.1. In release 1.2 it is 1.753 ns, at the reference address
+registers u_refs.x_addr_q, and the earliest pins are SRAM clock pins fed
+higher in the tree than before (0.878 to 1.569 ns in release 1.1.1).
 
 ==========  ===========  ==============  ==============  ==========
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
 ==========  ===========  ==============  ==============  ==========
-core_clk    slow         0.878           1.569           0.691
-core_clk    typical      0.563           1.001           0.438
-core_clk    fast         0.377           0.665           0.289
-ring_clk    slow         0.967           1.095           0.128
-ring_clk    typical      0.639           0.726           0.087
-ring_clk    fast         0.452           0.517           0.065
+core_clk    slow         0.690           1.753           1.063
+core_clk    typical      0.449           1.128           0.679
+core_clk    fast         0.302           0.750           0.448
+ring_clk    slow         0.999           1.128           0.129
+ring_clk    typical      0.666           0.753           0.087
+ring_clk    fast         0.474           0.540           0.066
 ==========  ===========  ==============  ==============  ==========
 
 The clock gates' own clock pins are not in this table. They are clocked
 ahead of their registers by the gate and its subtree's buffers, and each gate's
 enable comes from a register beside it or from a short path. The worst
-enable has 1.99 ns of setup at the slow corner and 0.32 ns of hold at the
-fast corner (2.09 ns and 0.32 ns on the ECO revision).
+enable has 2.50 ns of setup at the slow corner and 0.34 ns of hold at the
+fast corner, on each of the three revisions.
 
 The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
-buffer of its own beside its pin, fed from the nearest tree net two or
-three stages above the leaves, so it is clocked ahead of the registers.
-This eases the hold of the SRAM inputs and gives the read more time. The port budgets count from the mean arrival at
+buffer of its own beside its pin, fed from a tree net two to four stages
+above the leaves, chosen by the hold of the SRAM's inputs and by distance,
+so it is clocked ahead of the registers. This eases the hold of the SRAM
+inputs and gives the read more time. The port budgets count from the mean arrival at
 the registers, which the sign-off clock check reads as given in the
 following table. Port registers lie within the skew given of that mean.
 
 ==========  ===========  ==================  ==================
 Clock       Corner       Mean arrival (ns)   Port skew (ns)
 ==========  ===========  ==================  ==================
-core_clk    slow         1.492               0.060
-core_clk    typical      0.929               0.038
-core_clk    fast         0.607               0.040
-ring_clk    slow         1.126               0.011
-ring_clk    typical      0.739               0.006
-ring_clk    fast         0.519               0.007
+core_clk    slow         1.497               0.105
+core_clk    typical      0.952               0.061
+core_clk    fast         0.640               0.055
+ring_clk    slow         1.178               0.009
+ring_clk    typical      0.787               0.008
+ring_clk    fast         0.559               0.009
 ==========  ===========  ==================  ==================
 
 4. Resets
@@ -200,8 +205,29 @@ chip's fill must therefore cover the whole block on Activ, GatPoly, Metal1
 to Metal5 and TopMetal1 to meet the kit's density rules. The block's density was not checked, and the density rules were not
 run on it.
 
-9. Hand-off Views and Databases
-===============================
+9. Spare Cells and the Metal-Only Revision
+==========================================
+
+The base holds 532 spare cells, 6,474 um2, named spare_CLUSTER_N (block
+specification, section 14.2). Their inputs are tied through the tie cells
+of their cluster and their outputs are open. The 24 spare flops are scan
+flops on ungated leaves of core_clk, stitched into the chains, so the
+chip's scan patterns shift through them. A spare gate's output pin has a
+short Metal2 obstruction over it in the base database, which keeps a
+landing free for the metal-only change, and which that change removes.
+The chip must not remove the spares or their ties, since a sweep of
+unloaded cells would take them.
+
+If the late change is approved after the base's masks are made, the
+metal-only revision replaces Via1, Metal2, Via2, Metal3, Via3, Metal4,
+Via4 and Metal5. Every other mask, Metal1, TopVia1 and TopMetal1 included,
+is the base's, and so are the pins, the power grid and the clock tree. It
+is built from the base's final database, the mapping of the change
+(eco/spare_logic.sv, eco/spare_bus.sv) and the scripts under eco/, and
+writes the same views as the other revisions.
+
+10. Hand-off Views and Databases
+================================
 
 The views of each revision are written by the targets in the following
 table, from the routed database of that revision.
@@ -224,16 +250,20 @@ following table. The flow is deterministic at its pinned thread count, so a
 rebuild gives the same layout. make signoff runs all of them and fails on a
 missing or empty view.
 
-========  ==========================  =============================================
-Revision  Command                     Routed database and views
-========  ==========================  =============================================
-base      make gds views              build/xpic/flow/results/ihp-sg13g2/xpic/base,
-                                      build/xpic/views
-ECO       make eco-layout eco-views   build/eco/flow/results/ihp-sg13g2/xpic/eco,
-                                      build/eco/views
-========  ==========================  =============================================
+==========  ===========================  =============================================
+Revision    Command                      Routed database and views
+==========  ===========================  =============================================
+base        make gds views               build/xpic/flow/results/ihp-sg13g2/xpic/base,
+                                         build/xpic/views
+ECO         make eco-layout eco-views    build/eco/flow/results/ihp-sg13g2/xpic/eco,
+                                         build/eco/views
+metal-only  make meco-layout meco-views  build/meco/flow/results/ihp-sg13g2/xpic/meco,
+                                         build/meco/views
+==========  ===========================  =============================================
 
-The ECO revision is built on the routed base, so make eco-layout builds
-the base first. Its second repair round reads the sign-off command's
+The ECO and metal-only revisions are built on the routed base, so their
+targets build the base first. The metal-only revision takes the ECO
+revision's patched netlist as the netlist that sign-off compares it with,
+so make meco-layout builds the ECO revision too. Its second repair round reads the sign-off command's
 extraction of the first round's layout, so that command must be installed
 to rebuild the ECO database.

@@ -6,17 +6,96 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.1.1
+1. Release 1.2
+==============
+
+Release 1.2 is the commit that adds these notes. It is release 1.1.1 (section 2)
+with spare cells in the base, the late change built a second way on those
+spares and on metal masks alone (xpic_meco), and the fast corner's hold
+fixed at its cause. Its RTL, constraints and scripts are those of commit
+9cff15e, which run U (Sargodha-XPIC Spare Cells,
+Metal-Only Revision and Release 1.2) signed off on the three levels.
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.1.1, with the changes in the
+following table. The RTL is unchanged.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+Spare cells                    532 spares, 6,474 um2, placed after the first
+                               placement and stitched into the chains
+                               (block specification, section 14.2)
+Metal-only revision            signoff/xpic_meco.toml and the scripts that build
+                               it from the base's final database (eco/, block
+                               specification, section 14.3), with its own
+                               equivalence proof and GDS layer comparison
+Layout scripts                 the repairs after the tree and after global
+                               routing read each corner's wire RC as sign-off
+                               extracts it; each SRAM's clock feed is chosen by
+                               its inputs' hold as well as by distance
+All-layer revision             its last round checks the antenna rule after
+                               routing and routes a failing net again
+Testbench                      the saturation run and case, which drive the
+                               carrier error past both limits
+=============================  ====================================================
+
+1.2 Figures
+-----------
+
+The changes in the signed-off figures are given in the following table,
+base first and ECO revision second, with the metal-only revision in the
+last column.
+
+==============================  ======================  ======================  ============
+Figure                          Release 1.1.1           Release 1.2             Metal-only
+==============================  ======================  ======================  ============
+Power on the workload           25.75 mW, 25.90 mW      27.07 mW, 27.22 mW      27.16 mW
+Setup slack, slow               +0.330 ns, +0.222 ns    +0.366 ns, +0.257 ns    +0.201 ns
+Hold slack, fast                +0.024 ns, +0.027 ns    +0.039 ns, +0.035 ns    +0.041 ns
+Hold into SRAM inputs, fast     +0.024 ns, +0.027 ns    +0.056 ns, +0.063 ns    +0.051 ns
+Clock-pin slew at typical       93.6 ps, 106.2 ps       91.3 ps, 105.7 ps       92.5 ps
+Standard-cell area              702,893, 705,832 um2    731,924, 734,790 um2    731,924 um2
+Late change: added, moved       289, 1                  277, 0                  0, 0
+==============================  ======================  ======================  ============
+
+The area and about 1.2 mW of the power come from the repairs, which now
+see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
+the spare flops.
+
+1.3 Integration changes
+-----------------------
+
+The base holds spare cells, which the chip must keep (integration notes,
+section 9). The metal-only revision changes the masks Via1 to Metal5 of
+the base and nothing else. The mean register arrival of core_clk at the
+slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
+from it and are met.
+
+1.4 Known limitations
+---------------------
+
+The limitations are those of release 1.1.1 (section 2.4), except that hold
+at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
+into the first flop of its chain in the functional mode, and +0.056 ns at
+the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
+need a core reset shorter than the interface allows (closure report,
+section 4). The sign-off proof to the RTL leaves 306 compare points of the
+multipliers to random simulation on the base.
+
+2. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
-(section 2) with two corrections to the clock tree, found on the layouts of
+(section 3) with two corrections to the clock tree, found on the layouts of
 release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
 which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.1, with the changes in the
@@ -32,7 +111,7 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -50,7 +129,7 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-1.3 Integration changes
+2.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
@@ -59,17 +138,17 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1 (section 2.4), except that the
+The limitations are those of release 1.1 (section 3.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
 +0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
 data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -82,10 +161,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-2.1 Contents
+3.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 3.1), with the
+The release contains the items of release 1.0 (section 4.1), with the
 following changes.
 
 =============================  ====================================================
@@ -104,7 +183,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-2.2 RTL changes after freeze
+3.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -121,7 +200,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-2.3 Integration changes
+3.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -130,7 +209,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -149,7 +228,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -160,12 +239,12 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
 SPEF and views are not committed. They are rebuilt from the checkout by
-make, as the integration notes (section 9) describe.
+make, as the integration notes (section 10) describe.
 
 =============================  ====================================================
 Item                           Where
@@ -184,7 +263,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-3.2 RTL changes after freeze
+4.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -203,7 +282,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

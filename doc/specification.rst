@@ -856,62 +856,81 @@ clusters them with at most 6 sinks a leaf. Spare gates are marked dont_touch,
 so that repair neither sizes nor removes them. Every spare is placed FIRM on
 a legal site, so later placement and repair leave it where it stands.
 
-The kit's floor is the late change mapped onto the library by synthesis
-(eco/spare_logic.sv with eco/spare_logic.sdc), on the base's own signals:
-the held error registers, the slot strobes u_sched.slot_tick[16], [17],
-[22] and [23], the register bus of xpic_core_regs (address, write data,
-write and read strobes), core_reset, and the present state and next state
-of the update flags. The threshold's synchronous reset to ones is built in
-the data logic, so the spare flip-flops' reset pins stay tied off. The
-mapping gives 174 gates (1,706 um2) and needs 9 flip-flops. make spare-kit
-repeats the mapping and fails if the local kit holds any of its cell types
-less than twice.
+The kit's floor is the late change mapped onto the library by synthesis,
+on the base's own signals: the held error registers, the slot strobes
+u_sched.slot_tick[16], [17], [22] and [23], the register bus of
+xpic_core_regs (address, write data, write and read strobes), core_reset,
+and the present state and next state of the update flags. It is mapped in
+two parts. The threshold's address decode (eco/spare_bus.sv) gives 6 gates
+and two selects, and lies beside the register bus. The rest
+(eco/spare_logic.sv with eco/spare_logic.sdc) gives 170 gates and 9
+flip-flops, and lies beside the coefficient write. The threshold's
+synchronous reset to ones is built in the data logic, so the spare flops'
+reset pins stay tied off. make spare-kit repeats the mapping and fails if
+a cluster holds any cell type of its part less than twice.
 
-The kit is given in the following table.
+The kit is given in the following table. The local copies and extras lie
+north of the coefficient write fence, so its free sites stay for the
+all-layer revision. The bus cluster lies at the centre of the register
+bus's registers, and each strobe cluster beside its slot strobe register
+as the first placement put it.
 
 ==============  ========  =====================================================  ==========
 Cluster         Count     Content                                                Area (um2)
 ==============  ========  =====================================================  ==========
-Local copies    2         each the whole floor: 174 gates of 21 types and        2 x 2,303
-                          9 scan flip-flops, with 2 tie cells and 2 antenna
-                          diodes, over the east and west halves of the
-                          coefficient write fence's north side
+Local copies    2         each the whole coefficient write part: 170 gates of    2 x 2,241
+                          19 types and 9 scan flip-flops, with 2 tie cells and
+                          2 antenna diodes
 Local extras    1         4 inv_2, 2 nand2_2, 2 nor2_2, 2 a21oi_2, 4 buf_2,        352
                           4 buf_4, 8 dlygate4sd3_1, 2 tie cells, 2 diodes
+Bus             1         the decode twice and 12 buf_4, with ties and diodes      312
+Strobes         4         2 buf_4 each, with ties and diodes                     4 x 54
 Background      6         inv, nand2, nor2, a21oi, o21ai, xor2, mux2, buf_2,     6 x 185
                           dlygate4sd3_1, a scan flip-flop, 2 tie cells and
                           2 diodes each, along the middle band
-Total           488                                                              6,071
+Total           532                                                              6,474
 ==============  ========  =====================================================  ==========
 
-The spares' area is 0.24% of the core. The first placement holds 52.22%
-without them and 52.46% with them, both within the 51.5 to 52.5% window of
-section 13.2. The local copies lie outside the coefficient write fence, so
-its free sites stay for the all-layer revision.
+The spares' area is 0.26% of the core. The first placement holds 52.22%
+without them and 52.48% with them, both within the 51.5 to 52.5% window of
+section 13.2. The spares take 0.16 mW of the workload's power, nearly all
+in the spare flops' clock pins. The base's router would run its wires over
+an open output pin, so a short Metal2 obstruction over each spare gate's
+output keeps a landing free, and the metal-only change removes it.
 
 14.3 Metal-Only Revision
 ------------------------
 
 The metal-only revision is built by make meco-layout from the routed base
-(eco/meco.mk). eco/meco.tcl takes one local copy for the whole change,
-each mapped gate on the free spare of its type nearest the cells that it
-reads, and the nine new registers on the copy's spare flip-flops, which
-keep their instance names. A gate reads a base signal from the buffered
-copy of that signal whose driver lies nearest, so that the registers' own
-nets carry no new load over a long wire. The data pins of update_x,
-update_y and reg_rdata[7:0] are moved to the new logic's outputs, and the
-old next-state logic of the update flags is read as an input, so no base
-logic is replaced or left without a load.
+(eco/meco.mk). eco/meco.tcl maps the change onto spares that keep their
+instance names.
+
+- The coefficient write part takes one local copy, each gate on a spare of
+  its type near the cells that it reads. Gates of one type then trade
+  spares while the wire length of their nets falls, and gates with four or
+  more loads take the drive-2 and buf_4 spares of the extras.
+- The nine new registers take the copy's spare flip-flops, whose outputs
+  already lead on along the scan chain.
+- The address decode takes the bus cluster. The two selects and the eight
+  write data bits cross the die through buf_4 repeaters of the bus
+  cluster, so that no base net takes the long wire.
+- The four slot strobes come from their registers' own outputs through the
+  strobe clusters' buffers, so that the strobes' trees in the base keep
+  their loads.
+- A gate reads any other base signal from the buffered copy whose driver
+  lies nearest, if that copy drives fewer than 8 loads.
+- The data pins of update_x, update_y and reg_rdata[7:0] move to the new
+  logic's outputs, and the old next-state logic of the update flags is read
+  as an input, so no base logic is replaced or left without a load.
 
 Only the nets whose pins changed are routed (eco/meco_route.tcl). In a
 session of their own every other signal net is made a special net whose
 shapes are its routed wires, so the router treats them as fixed metal, and
 the routed nets are spliced back into the patched DEF (eco/def_splice.py).
 Routing stays on Metal2 to Metal5. Diode insertion is off and fill is never
-touched. A spare whose open output pin the base's wires shut in is passed
-over and the change is mapped again. eco/meco_final.tcl checks the antenna
-rules on the result, and the flow's final report and GDS steps write the
-views.
+touched. A spare whose pins the router cannot reach is passed over and the
+change is mapped again. eco/meco_final.tcl checks the antenna rules on the
+result, and the flow's final report and GDS steps write the views.
 
 The masks that may differ from the base are Metal1 to Metal5 and Via1 to
 Via4. make meco-masks compares the two GDS files layer by layer

@@ -246,3 +246,33 @@ A dash marks a figure that the run did not reach.
      - 0 (main and extra rules)
      - 702,893 and 705,832
      - both PASS at 25.75 and 25.90 mW, every own check passes; release 1.1.1
+   * - Spare Cells, Metal-Only Revision and Release 1.2, trial metal-only builds 1 to 8
+     - trial bases between c52cefc and 4bfacaf
+     - metal-only layout, sign-off slack and electrical
+     - -1.657 (trial 1) to +0.201 (trial 8)
+     - -
+     - +0.041 (trial 8)
+     - -
+     - -
+     - -
+     - the kit and the change's mapping, strobe and bus buffers
+   * - Spare Cells, Metal-Only Revision and Release 1.2, record runs
+     - 4bfacaf (base, metal-only), 536fb7c (ECO)
+     - whole sign-off of each level, recorded
+     - +0.366, +0.257, +0.201
+     - 0
+     - +0.039, +0.035, +0.041
+     - 0 in the channels
+     - 0 (main rules)
+     - 731,924, 734,790 and 731,924
+     - the three PASS at 27.07, 27.22 and 27.16 mW
+   * - Spare Cells, Metal-Only Revision and Release 1.2, run U
+     - 9cff15e
+     - ``make signoff`` of the three levels from a clean checkout, release runs
+     - +0.366, +0.257, +0.201
+     - 0
+     - +0.039, +0.035, +0.041
+     - 0 in the channels
+     - 0 (main and extra rules)
+     - 731,924, 734,790 and 731,924
+     - the three PASS at 27.07, 27.22 and 27.16 mW, every own check passes; release 1.2
