@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.2
 ==============
 
-Release 1.2 is the commit that adds these notes. It is release 1.1.1 (section 2)
+Release 1.2 is commit 68139c1. It is release 1.1.1 (section 2)
 with spare cells in the base, the late change built a second way on those
 spares and on metal masks alone (xpic_meco), and the fast corner's hold
 fixed at its cause. Its RTL, constraints and scripts are those of commit

@@ -11,7 +11,7 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.2:** commit the commit that adds these notes (see the release notes), with three revisions: the base,
+**Release 1.2:** commit 68139c1, with three revisions: the base,
 which now holds 532 spare cells (6,474 um2) for a metal-only change; the ECO
 revision xpic_eco, the late change applied to the routed base on every
 layer as a scripted ECO (`eco/`); and the metal-only revision xpic_meco, the
