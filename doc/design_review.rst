@@ -349,3 +349,82 @@ Metal-Only Revision and Release 1.2.
        antenna checks of xpic_meco, and ``make meco-masks``, shown failing
        on a base-layer change by ``make meco-masks-fault``.
      - closed: only Metal2 to Metal5 and Via1 to Via4 differ
+
+5. Review of the Upset Protection
+=================================
+
+The upset protection of release 1.3 (specification, section 16) was
+reviewed in the same way before design work. The findings with a failing
+case are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - U1
+     - The first placement read 52.48% with spares, about 500 um2 under
+       the window's 52.5%. Some 180 more scan flip-flops, their voters and
+       the counter take about 15,000 um2, about 53.1% in the fixed outline.
+     - high
+     - The area is counted again with every new cell. Room comes first
+       from area recovery that a report justifies, counted only where the
+       final cell area falls as much as the first placement's, starting
+       with the repair of release 1.2. A figure still above 52.5% after
+       three attempts is recorded as a miss.
+     - Floorplan check of the new base's first placement with and without
+       spares, and its final cell area beside release 1.2's.
+     - open
+   * - U2
+     - An upset of u_carrier_x.freq[22] turns each X symbol a quarter turn
+       further than the last, the tracker unlocks and no symbol is known
+       again, so freq never moves. An upset of the bus write strobe after
+       a write of 0x00A4 to LOOP_GAIN_X and a read of SKEW_X writes 164
+       into all three copies of SKEW_X.
+     - high
+     - Each branch's loop returns to its reset state when the tracker
+       loses the frame. The bus controller's state and access kind are
+       held three times, and its strobes are decoded from the voted state.
+     - Own upset bench: every frequency bit of both branches flipped in
+       mid-frame, and the controller's state and access kind flipped after
+       a read.
+     - open
+   * - U3
+     - Software loads only the reference words in use, so a signature over
+       all 256 words never matches one taken from the ring writes, and the
+       sticky flag would be set in normal operation.
+     - high
+     - No hardware signature. Software loads every word, unused ones with
+       zero, and scrubs each memory by reading it back at a stated period
+       (interface, section 4.1).
+     - Own upset bench: a bit of a used reference word flipped, found by
+       the bench's read-back, loaded again, and the output recovers, in
+       two and four states.
+     - open
+   * - U4
+     - From reset the three copies stay equal, so a voter that reads the
+       wrong copy or a gate without its scrub term changes no output, and
+       every check still passes.
+     - high
+     - UPSET_INJECT sends the next write of a setting to one copy alone,
+       so the bench makes the copies differ through the ports, on the RTL
+       and on every netlist. The own upset bench flips each copy of the
+       pointers and controller state directly.
+     - Bench run inject on the RTL and the final netlists of the three
+       revisions; own upset bench on the RTL; both seen to fail with a
+       voter input swapped and with a scrub term removed.
+     - open
+   * - U5
+     - A scan flip-flop is 16.8 um wide, so two copies in one row with
+       centres 20 um apart leave 3.2 um between their outlines.
+     - medium
+     - The outlines of any two copies lie at least 20 um apart, measured
+       between cell outlines in the final DEF of each revision.
+     - ``make copy-spacing`` on each revision's final DEF, seen to fail on
+       two copies 20 um apart centre to centre in one row.
+     - open

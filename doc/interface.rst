@@ -109,6 +109,10 @@ Address  Name             Type  Reset    Fields
 0x202    STATUS           RO    0x0000   [0] locked
 0x203    FRAME_COUNT      RO    0x0000   SOF hits that locked or confirmed the frame (wraps)
 0x204    LOSS_COUNT       RO    0x0000   frame losses (wraps)
+0x205    UPSET_COUNT      RO    0x0000   [7:0] edges at which the copies of a protected register
+                                         differed (saturates at 255, cleared by its read)
+0x206    UPSET_INJECT     RW    0x0000   [1:0] copy that the next setting write loads alone:
+                                         0 none, 1 A, 2 B, 3 C (clears after that write)
 0x210    SKEW_X           RW    0x0000   [9:0] X delay in samples
 0x211    SKEW_Y           RW    0x0000   [9:0] Y delay in samples
 0x220    LOOP_GAIN_X      RW    0x00A4   [2:0] kp, [7:4] ki
@@ -130,6 +134,29 @@ The reference memories are reached as 32-bit words: 0x000 to 0x0FF is the
 X memory and 0x100 to 0x1FF the Y memory. Word w holds the codes of
 reference indices 16w to 16w+15, index 16w+i in bits 2i+1 (b1) and 2i (b0).
 They are not reset.
+
+4.1 Upset protection
+--------------------
+
+The settings (CONTROL, SKEW_X to LOSS_LIMIT and, in the late-change
+revisions, ERROR_THRESHOLD) are each held in three copies that outvote one
+upset and mend it within 256 core cycles (block specification, section 16).
+Software reads UPSET_COUNT to learn the upset rate. A read clears it, so
+one reader must own it.
+
+UPSET_INJECT lets software and test make the copies differ on purpose.
+After UPSET_INJECT is written with 1, 2 or 3, the next write to a setting
+loads only copy A, B or C, so the setting keeps its old value and
+UPSET_COUNT counts one upset if the written value differed in any bit.
+Software that does not test the protection never writes UPSET_INJECT. A
+write of 0 cancels a pending injection.
+
+The reference memories have no protection in hardware. Software must load
+every one of the 512 words, unused words with zero, and scrub both memories
+at least once a second and after every frame loss: read each word back,
+compare it with its own copy, and load again any word that differs. A
+corrupted word gives wrong errors on its known symbols until it is loaded
+again, and a full pass takes 512 ring reads.
 
 5. Ordering Where Requests Meet
 ===============================

@@ -970,3 +970,211 @@ reg_wdata[31:0]                                            return reg_rdata (zer
 ref access port           core registers, reference mem.   request, write, address[8:0], data[31:0]; the
                                                            memory returns ref_ack with read data when done
 ========================  ===============================  =====================================================
+
+16. Upset Protection
+====================
+
+16.1 Protected state
+--------------------
+
+The block is part of a radiation-tolerant receiver. A register whose one
+upset leaves the block wrong until software or a core reset acts, or in a
+state that traffic cannot leave, is held in three copies. The list was
+found by reading every register of the RTL and is given in the following
+table. It holds 133 bits in the base revision and 141 bits in the
+late-change revisions, each bit in three flip-flops.
+
+================================  ================================  =======  =============
+Register                          Instance                          Bits     Clock
+================================  ================================  =======  =============
+CONTROL                           u_regs.u_control                  4        access gate
+UPSET_INJECT                      u_regs.u_upset_inject             2        access gate
+Bus controller state              u_regs.u_state                    3        core_clk
+Bus controller access kind        u_regs.u_write                    1        core_clk
+SKEW_X, SKEW_Y                    u_deskew_x.u_skew, _y.u_skew      2 x 10   register gate
+LOOP_GAIN_X, _Y (kp)              u_carrier_x.u_kp, _y.u_kp         2 x 3    register gate
+LOOP_GAIN_X, _Y (ki)              u_carrier_x.u_ki, _y.u_ki         2 x 4    register gate
+Carrier frequency freq            u_carrier_x.u_freq, _y.u_freq     2 x 24   loop gate
+STEP_SIZE                         u_update.u_mu                     4        register gate
+FRAME_SLOTS                       u_frames.u_frame_slots            9        register gate
+PILOT_PERIOD                      u_frames.u_pilot_period           5        register gate
+SOF_THRESHOLD                     u_frames.u_sof_threshold          6        register gate
+LOSS_LIMIT                        u_frames.u_loss_limit             3        register gate
+Intake count                      u_intake.u_count                  3        core_clk
+Intake write select               u_intake.u_write_select           4        core_clk
+Intake pair select                u_intake.u_read_upper             1        core_clk
+Output buffer head, tail, count   u_out.u_head, u_tail, u_queued    3 x 2    core_clk
+ERROR_THRESHOLD (late change)     u_update.u_coeff_write.           8        core_clk
+                                  u_threshold
+================================  ================================  =======  =============
+
+The settings are the 65 bits of the ring-written registers of the
+interface's register map. The bus controller's state and access kind are
+held because one upset could start an access with stale address and data,
+and write them into all three copies of a setting. The pointers and counts
+of the intake and the output buffer must agree with each other, and
+nothing resynchronizes them after an upset.
+
+A carrier's frequency is loop state, but an upset of bit 13 or above is
+pulled in over thousands of symbols, and one of bit 19 or above makes the
+tracker lose the frame while the coefficient update drags the main tap
+down, so that the tracker never locks again while CONTROL.adapt is set.
+A restart of the coefficients on frame loss was tried and left out,
+because with it the frame-loss case no longer locked again: reset
+coefficients do not cancel the cross-polar leak. freq is therefore held
+in three copies as well.
+
+Two other counts are derived in every cycle instead of being held, as the
+output credits are. The regressor history's read word and its two
+parities follow from the write word and the slot strobes between the
+steps (read word = write word less the number of slot_tick[8:4] bits
+set), and the tracker's count of held SOF hits is 3 less the number of
+slot_tick[2G+11:1] bits set. An upset of the history's write word then
+shifts reads and writes alike and lasts at most one pass of the history.
+
+16.2 Triple registers
+---------------------
+
+A protected register is an instance of xpic_triple, named after the
+register, whose flip-flops are copy_a, copy_b and copy_c. Every user reads
+the bitwise majority of the three. At each edge of its clock a copy loads
+its reset value when core_reset is high, the new value when it is written,
+and otherwise the majority. One upset is therefore outvoted at once and
+mended at the copy's next edge. A state register loads its next state,
+computed from the majority, into all three copies.
+
+Copies on a gated clock share their bank's gate. Every such gate opens at
+least once in 256 core cycles, on the scrub strobe of the scheduler (an
+8-bit free-running count, high for one cycle when it wraps), so that a wrong
+copy never waits for the next ring access. A write at the edge of a scrub
+wins. core_reset stays in every gate's enable, and the copies shift through
+the gate's test enable like every other register.
+
+The copies carry the keep attribute and distinct names, so that synthesis
+cannot merge them. make copies (make eco-copies and make meco-copies for
+the late-change revisions) counts three copies of every protected bit in
+the synthesized and final netlists of each revision, against the list in
+scripts/protected_bits.txt.
+
+16.3 Upset count and injection
+------------------------------
+
+UPSET_COUNT counts the clock edges at which the copies of any protected
+register differed, one count for each core_clk edge however many registers
+differed at it. The flags are registered once on their way, so an edge is
+counted one cycle later. The count saturates at 255 and is cleared by its
+read. A flag that arrives at the read's own edge is kept for the next read.
+
+UPSET_INJECT names one copy (1 for A, 2 for B, 3 for C, 0 for none). While
+it is not zero, the next ring write to a setting (CONTROL, SKEW_X, SKEW_Y,
+LOOP_GAIN_X, LOOP_GAIN_Y, STEP_SIZE, ERROR_THRESHOLD, FRAME_SLOTS,
+PILOT_PERIOD, SOF_THRESHOLD or LOSS_LIMIT) loads that copy alone, and
+UPSET_INJECT clears at the same edge. In the base revision a write to the
+reserved ERROR_THRESHOLD only clears UPSET_INJECT. UPSET_INJECT is itself a
+triple register. Core reset clears both registers.
+
+An injected write changes no output, since the other two copies outvote it.
+If its value differs from the register's in any bit, UPSET_COUNT counts
+exactly one edge, at the next edge of that register's bank: the next ring
+access of any address, the next scrub strobe or a core reset, whichever
+comes first. A core reset also clears UPSET_COUNT, so an injection that a
+reset mends is not counted. A read at least 300 cycles after an injection
+sees it.
+
+16.4 Bus controller
+-------------------
+
+The register bus controller of xpic_core_regs holds its state and access
+kind in triple registers. Its strobes reg_write, reg_read and ref_request
+are decoded from the voted state, with one state of its own for the
+reference request, and core_ack is loaded from the next state in every
+cycle. The timing of every access is that of section 11.
+
+16.5 Carrier loops after a frame loss
+-------------------------------------
+
+When the tracker unlocks at symbol m (section 9.3), both carriers replace
+symbol m's loop update by their reset state: freq(m+1) = 0 and
+theta(m+1) = 0, so symbol m+1 is derotated by the phasor of theta = 0,
+(2047, 6). Later symbols follow section 7.4. Without this, an upset of a
+high frequency bit turns each symbol a quarter turn or more, the SOF count
+no longer reaches SOF_THRESHOLD, and freq, which then sees no known symbol,
+would never move again. The tracker and the loops otherwise recover through
+traffic. With freq held three times, this reset is what remains for two
+upsets in one bit's copies, and for a frame lost to the channel. The times
+measured by the upset bench are given in section 16.8.
+
+16.6 Reference memories
+-----------------------
+
+All 32 bits of a reference word hold codes, so there is no room for a check
+bit, and no hardware signature is kept. Software scrubs the memories, as
+the interface notes state. Tracker reads take the memory port ahead of ring
+reads. The deskew and regressor SRAMs are rewritten on every pass, so an
+upset there lasts at most one pass.
+
+16.7 Placement of the copies
+----------------------------
+
+The outlines of any two copies of one protected bit lie at least 20 um
+apart, so that one particle track cannot upset two of them. The flow keeps
+copies A, B and C of each bank in separate placement groups, with each
+copy's voter in its group, and the same targets measure the smallest gap
+between the outlines of the copies of each bit in the final DEF of each
+revision. make copies-fault shows both checks failing, on a netlist with
+two copies merged and on two copies 20 um apart centre to centre in one
+row.
+
+16.8 Budget and recovery times
+------------------------------
+
+The protection holds 133 bits of the base in 399 flip-flops, 266 more
+than one copy each. With the voters, the scrub count, UPSET_COUNT and the
+upset flags, synthesis gives 4,824 registers against 4,538 and 22,872 um2
+more cell area than release 1.2. The first placement reads 53.55% with the
+spare cells and 53.29% without, above the window of 51.5 to 52.5% in the
+fixed outline. Three attempts at room were made, and the best figure is a
+listed miss (run record of release 1.3). Recovery counted only where the
+final cell area fell as much as the first placement's. Power on the
+workload is given in the run record, against the goal of 31.0 mW.
+
+The times that the upset bench measured after upsets outside the
+protection, or in state that traffic refreshes, are given in the following
+table, in symbols after the upset, for frames of 306 symbols and a
+LOSS_LIMIT of 3.
+
+==============================================  ==================================================
+Upset                                           Recovery
+==============================================  ==================================================
+one copy of any protected bit                   none needed: the ports match a block without the
+                                                upset, and the copy is mended within 256 cycles
+all three copies of freq bit 0 to 11            output within 8 LSB of the unflipped block at once
+all three copies of freq bit 12                 settled within 1,419 symbols (adapt 1) or 2,187
+                                                (adapt 0), the frame kept
+all three copies of freq bit 13 to 19 (adapt    not settled within 11 frames; the frame is mostly
+1) or 13 to 20 (adapt 0)                        kept, as the loop pulls the error in slowly
+all three copies of freq bit 21 to 23,          frame lost 660 to 707 symbols after the upset, the
+CONTROL.adapt = 0                               loops reset, locked again one frame later and
+                                                settled 17 symbols after that
+all three copies of freq bit 20 to 23,          frame lost, not locked again within 11 frames: the
+CONTROL.adapt = 1                               coefficient update follows the spinning phase, and
+                                                a core reset is needed
+history write word, any bit                     within 1 LSB at once, one pass of the history
+                                                (512 symbols) at most
+one slot strobe lost or added                   settled within 5 symbols (one symbol lost or
+                                                added at the decoder port)
+reference word, mended by the software scrub    output unchanged if mended before use, else
+                                                settled within one frame of the reload
+==============================================  ==================================================
+
+16.9 Not protected
+------------------
+
+Two upsets in two copies of one bit within one scrub period, an upset of the
+bus controller's address or data while a ring access is in flight, and
+transients on the clock, reset and scan trees are outside this protection.
+So are the coefficients, which adaptation refreshes but which stay wrong
+while CONTROL.adapt is 0, the ring node in the ring clock domain, whose
+stuck handshake a ring reset clears without disturbing the core, the
+statistics FRAME_COUNT, LOSS_COUNT and UPSET_COUNT, and registers that
+traffic reloads within one pass.
