@@ -4,6 +4,7 @@
     "rtl/xpic_sync.sv",
     "rtl/xpic_reset_sync.sv",
     "rtl/xpic_clock_gate.sv",
+    "rtl/xpic_triple.sv",
     "rtl/xpic_sram_256x48.sv",
     "rtl/xpic_sram_256x32.sv",
     "rtl/xpic_intake.sv",

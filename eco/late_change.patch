@@ -1,6 +1,16 @@
 --- a/rtl/xpic_coeff_write.sv
 +++ b/rtl/xpic_coeff_write.sv
-@@ -15,8 +15,8 @@
+@@ -7,9 +7,7 @@
+ ) (
+     input  logic                     clk,
+     input  logic                     core_reset,
+-    /* verilator lint_off UNUSEDSIGNAL */
+     input  logic [2:0]               write_copy,
+-    /* verilator lint_on UNUSEDSIGNAL */
+     input  logic [31:0]              slot_tick,
+     input  logic [23:0]              error_x,
+     input  logic [23:0]              error_y,
+@@ -18,8 +16,8 @@
      input  logic [9:0]               reg_addr,
      /* verilator lint_off UNUSEDSIGNAL */
      input  logic [31:0]              reg_wdata,
@@ -10,7 +20,7 @@
      input  logic                     reg_read,
      output logic [31:0]              reg_rdata,
      output logic [23:0]              held_error_x,
-@@ -29,8 +29,8 @@
+@@ -33,8 +31,8 @@
  
      localparam int G = 12 / LANES;
  
@@ -21,7 +31,7 @@
  
      // ------------------------------------------------------------------------
      // Error registers
-@@ -51,6 +51,7 @@
+@@ -55,6 +53,7 @@
  
      logic update_x;
      logic update_y;
@@ -29,7 +39,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -60,9 +61,40 @@
+@@ -64,9 +63,40 @@
              if (slot_tick[G + 9]) begin
                  update_x <= sym_known & control_adapt;
              end
@@ -70,23 +80,30 @@
          end
      end
  
-@@ -107,12 +139,23 @@
+@@ -111,15 +141,28 @@
      // ERROR_THRESHOLD register
      // ------------------------------------------------------------------------
  
--    // Reserved in the base revision, so it reads as zero and ignores writes.
+-    // Reserved in the base revision, so it reads as zero, ignores writes and
+-    // reports no upset.
+-    assign upset = 1'b0;
 +    logic threshold_selected;
 +
 +    assign threshold_selected = reg_addr == THRESHOLD_ADDR;
 +
-+    always_ff @(posedge clk) begin
-+        if (core_reset) begin
-+            threshold <= THRESHOLD_RESET;
-+        end else if (reg_write && threshold_selected) begin
-+            threshold <= reg_wdata[7:0];
-+        end
-+    end
-+
++    xpic_triple #(
++        .WIDTH  (8),
++        .RESET  (THRESHOLD_RESET)
++    ) u_threshold (
++        .clk    (clk),
++        .reset  (core_reset),
++        .enable (1'b1),
++        .load   ({3{reg_write & threshold_selected}} & write_copy),
++        .d      (reg_wdata[7:0]),
++        .q      (threshold),
++        .upset  (upset)
++    );
+ 
      always_ff @(posedge clk) begin
          if (core_reset) begin
              reg_rdata <= '0;

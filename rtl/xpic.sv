@@ -91,6 +91,9 @@ module xpic #(
     logic        control_decision;
     logic        control_pilots;
     logic        control_carrier;
+    logic [2:0]  write_copy;
+    logic        scrub;
+    logic        unit_upset;
 
     xpic_ring_node u_ring (
         .clk            (ring_clk),
@@ -113,6 +116,7 @@ module xpic #(
         .clk              (core_clk),
         .core_reset       (core_reset),
         .scan_en          (scan_en),
+        .scrub            (scrub),
         .ring_request     (ring_request),
         .ring_active      (ring_active),
         .held_address     (held_address),
@@ -135,7 +139,9 @@ module xpic #(
         .control_adapt    (control_adapt),
         .control_decision (control_decision),
         .control_pilots   (control_pilots),
-        .control_carrier  (control_carrier)
+        .control_carrier  (control_carrier),
+        .write_copy       (write_copy),
+        .unit_upset       (unit_upset)
     );
 
     logic [31:0] deskew_x_rdata;
@@ -151,6 +157,25 @@ module xpic #(
                      | carrier_y_rdata
                      | update_rdata
                      | frames_rdata;
+
+    // Upset flags, each registered in its unit
+    logic intake_upset;
+    logic deskew_x_upset;
+    logic deskew_y_upset;
+    logic carrier_x_upset;
+    logic carrier_y_upset;
+    logic update_upset;
+    logic frames_upset;
+    logic out_upset;
+
+    assign unit_upset = intake_upset
+                      | deskew_x_upset
+                      | deskew_y_upset
+                      | carrier_x_upset
+                      | carrier_y_upset
+                      | update_upset
+                      | frames_upset
+                      | out_upset;
 
     // ------------------------------------------------------------------------
     // Intake and slot schedule
@@ -174,7 +199,8 @@ module xpic #(
         .fe_ready       (fe_ready),
         .pair_x         (pair_x),
         .pair_y         (pair_y),
-        .pair_available (pair_available)
+        .pair_available (pair_available),
+        .upset          (intake_upset)
     );
 
     xpic_scheduler #(.LANES(LANES)) u_sched (
@@ -182,7 +208,8 @@ module xpic #(
         .core_reset       (core_reset),
         .pair_available   (pair_available),
         .credit_available (credit_available),
-        .slot_tick        (slot_tick)
+        .slot_tick        (slot_tick),
+        .scrub            (scrub)
     );
 
     // ------------------------------------------------------------------------
@@ -199,6 +226,8 @@ module xpic #(
         .clk        (core_clk),
         .core_reset (core_reset),
         .scan_en    (scan_en),
+        .scrub      (scrub),
+        .write_copy (write_copy),
         .slot_tick  (slot_tick),
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
@@ -206,13 +235,16 @@ module xpic #(
         .reg_read   (reg_read),
         .reg_rdata  (deskew_x_rdata),
         .pair       (pair_x),
-        .deskewed   (deskewed_x)
+        .deskewed   (deskewed_x),
+        .upset      (deskew_x_upset)
     );
 
     xpic_deskew #(.REG_ADDR(10'h211)) u_deskew_y (
         .clk        (core_clk),
         .core_reset (core_reset),
         .scan_en    (scan_en),
+        .scrub      (scrub),
+        .write_copy (write_copy),
         .slot_tick  (slot_tick),
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
@@ -220,7 +252,8 @@ module xpic #(
         .reg_read   (reg_read),
         .reg_rdata  (deskew_y_rdata),
         .pair       (pair_y),
-        .deskewed   (deskewed_y)
+        .deskewed   (deskewed_y),
+        .upset      (deskew_y_upset)
     );
 
     xpic_tap_line u_taps (
@@ -291,30 +324,35 @@ module xpic #(
     logic [23:0] phasor_y;
     logic [19:0] soft_x;
     logic [19:0] soft_y;
+    logic        frame_loss_strobe;
 
     xpic_carrier #(
         .LANES    (LANES),
         .OFFSET   (G),
         .REG_ADDR (10'h220)
     ) u_carrier_x (
-        .clk              (core_clk),
-        .core_reset       (core_reset),
-        .scan_en          (scan_en),
-        .slot_tick        (slot_tick),
-        .branch_sum       (branch_sum),
-        .sym_known        (sym_known),
-        .sym_code         (sym_code_x),
-        .control_decision (control_decision),
-        .control_carrier  (control_carrier),
-        .reg_addr         (reg_addr),
-        .reg_wdata        (reg_wdata),
-        .reg_write        (reg_write),
-        .reg_read         (reg_read),
-        .reg_rdata        (carrier_x_rdata),
-        .z                (z_x),
-        .error            (error_x),
-        .phasor           (phasor_x),
-        .soft_symbol      (soft_x)
+        .clk               (core_clk),
+        .core_reset        (core_reset),
+        .scan_en           (scan_en),
+        .scrub             (scrub),
+        .write_copy        (write_copy),
+        .slot_tick         (slot_tick),
+        .branch_sum        (branch_sum),
+        .sym_known         (sym_known),
+        .sym_code          (sym_code_x),
+        .control_decision  (control_decision),
+        .control_carrier   (control_carrier),
+        .frame_loss_strobe (frame_loss_strobe),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_write         (reg_write),
+        .reg_read          (reg_read),
+        .reg_rdata         (carrier_x_rdata),
+        .z                 (z_x),
+        .error             (error_x),
+        .phasor            (phasor_x),
+        .soft_symbol       (soft_x),
+        .upset             (carrier_x_upset)
     );
 
     xpic_carrier #(
@@ -322,24 +360,28 @@ module xpic #(
         .OFFSET   (2 * G),
         .REG_ADDR (10'h221)
     ) u_carrier_y (
-        .clk              (core_clk),
-        .core_reset       (core_reset),
-        .scan_en          (scan_en),
-        .slot_tick        (slot_tick),
-        .branch_sum       (branch_sum),
-        .sym_known        (sym_known),
-        .sym_code         (sym_code_y),
-        .control_decision (control_decision),
-        .control_carrier  (control_carrier),
-        .reg_addr         (reg_addr),
-        .reg_wdata        (reg_wdata),
-        .reg_write        (reg_write),
-        .reg_read         (reg_read),
-        .reg_rdata        (carrier_y_rdata),
-        .z                (z_y),
-        .error            (error_y),
-        .phasor           (phasor_y),
-        .soft_symbol      (soft_y)
+        .clk               (core_clk),
+        .core_reset        (core_reset),
+        .scan_en           (scan_en),
+        .scrub             (scrub),
+        .write_copy        (write_copy),
+        .slot_tick         (slot_tick),
+        .branch_sum        (branch_sum),
+        .sym_known         (sym_known),
+        .sym_code          (sym_code_y),
+        .control_decision  (control_decision),
+        .control_carrier   (control_carrier),
+        .frame_loss_strobe (frame_loss_strobe),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_write         (reg_write),
+        .reg_read          (reg_read),
+        .reg_rdata         (carrier_y_rdata),
+        .z                 (z_y),
+        .error             (error_y),
+        .phasor            (phasor_y),
+        .soft_symbol       (soft_y),
+        .upset             (carrier_y_upset)
     );
 
     // ------------------------------------------------------------------------
@@ -350,6 +392,8 @@ module xpic #(
         .clk            (core_clk),
         .core_reset     (core_reset),
         .scan_en        (scan_en),
+        .scrub          (scrub),
+        .write_copy     (write_copy),
         .slot_tick      (slot_tick),
         .error_x        (error_x),
         .error_y        (error_y),
@@ -367,7 +411,8 @@ module xpic #(
         .coeff_wr_valid (coeff_wr_valid),
         .coeff_wr_row   (coeff_wr_row),
         .coeff_wr_group (coeff_wr_group),
-        .coeff_wr_data  (coeff_wr_data)
+        .coeff_wr_data  (coeff_wr_data),
+        .upset          (update_upset)
     );
 
     // ------------------------------------------------------------------------
@@ -380,25 +425,29 @@ module xpic #(
     logic [31:0] ref_data_y;
 
     xpic_frame_tracker #(.LANES(LANES)) u_frames (
-        .clk            (core_clk),
-        .core_reset     (core_reset),
-        .scan_en        (scan_en),
-        .slot_tick      (slot_tick),
-        .reg_addr       (reg_addr),
-        .reg_wdata      (reg_wdata),
-        .reg_write      (reg_write),
-        .reg_read       (reg_read),
-        .reg_rdata      (frames_rdata),
-        .z_x            (z_x),
-        .z_y            (z_y),
-        .control_pilots (control_pilots),
-        .ref_read       (ref_read),
-        .ref_word       (ref_word),
-        .ref_data_x     (ref_data_x),
-        .ref_data_y     (ref_data_y),
-        .sym_known      (sym_known),
-        .sym_code_x     (sym_code_x),
-        .sym_code_y     (sym_code_y)
+        .clk               (core_clk),
+        .core_reset        (core_reset),
+        .scan_en           (scan_en),
+        .scrub             (scrub),
+        .write_copy        (write_copy),
+        .slot_tick         (slot_tick),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_write         (reg_write),
+        .reg_read          (reg_read),
+        .reg_rdata         (frames_rdata),
+        .z_x               (z_x),
+        .z_y               (z_y),
+        .control_pilots    (control_pilots),
+        .ref_read          (ref_read),
+        .ref_word          (ref_word),
+        .ref_data_x        (ref_data_x),
+        .ref_data_y        (ref_data_y),
+        .sym_known         (sym_known),
+        .sym_code_x        (sym_code_x),
+        .sym_code_y        (sym_code_y),
+        .frame_loss_strobe (frame_loss_strobe),
+        .upset             (frames_upset)
     );
 
     xpic_reference_memory u_refs (
@@ -433,7 +482,8 @@ module xpic #(
         .dec_valid        (dec_valid),
         .dec_data_x       (dec_data_x),
         .dec_data_y       (dec_data_y),
-        .credit_available (credit_available)
+        .credit_available (credit_available),
+        .upset            (out_upset)
     );
 
 endmodule

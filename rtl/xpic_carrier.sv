@@ -13,12 +13,15 @@ module xpic_carrier #(
     input  logic         clk,
     input  logic         core_reset,
     input  logic         scan_en,
+    input  logic         scrub,
+    input  logic [2:0]   write_copy,
     input  logic [31:0]  slot_tick,
     input  logic [55:0]  branch_sum,
     input  logic         sym_known,
     input  logic [1:0]   sym_code,
     input  logic         control_decision,
     input  logic         control_carrier,
+    input  logic         frame_loss_strobe,
     input  logic [9:0]   reg_addr,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0]  reg_wdata,
@@ -29,7 +32,8 @@ module xpic_carrier #(
     output logic [31:0]  z,
     output logic [23:0]  error,
     output logic [23:0]  phasor,
-    output logic [19:0]  soft_symbol
+    output logic [19:0]  soft_symbol,
+    output logic         upset
 );
 
     localparam int DEROTATE = OFFSET + 7;
@@ -45,15 +49,19 @@ module xpic_carrier #(
 
     logic [2:0] kp;
     logic [3:0] ki;
+    logic       kp_upset;
+    logic       ki_upset;
+    logic [2:0] gain_load;
     logic       gain_selected;
     logic       register_clk;
     logic       register_enable;
 
     assign gain_selected = reg_addr == REG_ADDR;
+    assign gain_load     = {3{reg_write & gain_selected}} & write_copy;
 
     // The read data clears in the cycle after a read, so the gate also
     // opens while it is not zero
-    assign register_enable = core_reset | reg_write | reg_read | (reg_rdata != 32'd0);
+    assign register_enable = core_reset | scrub | reg_write | reg_read | (reg_rdata != 32'd0);
 
     xpic_clock_gate u_gate_register (
         .clk         (clk),
@@ -62,15 +70,32 @@ module xpic_carrier #(
         .gated_clk   (register_clk)
     );
 
-    always_ff @(posedge register_clk) begin
-        if (core_reset) begin
-            kp <= 3'd4;
-            ki <= 4'd10;
-        end else if (reg_write && gain_selected) begin
-            kp <= reg_wdata[2:0];
-            ki <= reg_wdata[7:4];
-        end
-    end
+    xpic_triple #(
+        .WIDTH  (3),
+        .RESET  (3'd4)
+    ) u_kp (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   (gain_load),
+        .d      (reg_wdata[2:0]),
+        .q      (kp),
+        .upset  (kp_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (4),
+        .RESET  (4'd10)
+    ) u_ki (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   (gain_load),
+        .d      (reg_wdata[7:4]),
+        .q      (ki),
+        .upset  (ki_upset)
+    );
+
 
     always_ff @(posedge register_clk) begin
         if (core_reset) begin
@@ -220,6 +245,36 @@ module xpic_carrier #(
     assign detected      = detect_enable ? term_i - term_q : 18'sd0;
 
     // ------------------------------------------------------------------------
+    // Frame loss
+    // ------------------------------------------------------------------------
+
+    // A frame loss at the start of symbol m resets the loop in place of that
+    // symbol's update. The tracker's strobe comes in T+1 and is staged at T+3
+    // and T+9, as sym_known is, because the next slot can start before this
+    // one reaches its loop update.
+    logic loss_slot_q;
+    logic loss_staged_q;
+    logic loss_symbol_q;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            loss_slot_q   <= 1'b0;
+            loss_staged_q <= 1'b0;
+            loss_symbol_q <= 1'b0;
+        end else begin
+            if (slot_tick[1]) begin
+                loss_slot_q <= frame_loss_strobe;
+            end
+            if (slot_tick[3]) begin
+                loss_staged_q <= loss_slot_q;
+            end
+            if (slot_tick[9]) begin
+                loss_symbol_q <= loss_staged_q;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Loop registers
     // ------------------------------------------------------------------------
 
@@ -227,12 +282,14 @@ module xpic_carrier #(
     logic loop_enable;
     logic loop_ticks_q;
 
-    // Copy of the strobes beside the gate
+    // Copy of the strobes beside the gate. The scrub strobe is taken a
+    // cycle late in the same register, which mends the frequency copies.
     always_ff @(posedge clk) begin
         loop_ticks_q <= ~core_reset & (slot_tick[DETECT-1]
                                      | slot_tick[FILTER-1]
                                      | slot_tick[ADVANCE-1]
-                                     | slot_tick[LOOKUP-1]);
+                                     | slot_tick[LOOKUP-1]
+                                     | scrub);
     end
 
     assign loop_enable = core_reset | loop_ticks_q;
@@ -247,26 +304,50 @@ module xpic_carrier #(
     logic signed [17:0] phase_error;
     logic signed [23:0] phase_wide;
     logic        [23:0] freq;
+    logic        [23:0] freq_next;
+    logic               freq_upset;
     logic        [23:0] prop;
     logic        [23:0] theta;
+    logic               loop_reset_q;
 
     assign phase_wide = 24'(phase_error);
 
     always_ff @(posedge loop_clk) begin
         if (core_reset) begin
-            phase_error <= '0;
+            phase_error  <= '0;
+            loop_reset_q <= 1'b0;
         end else if (slot_tick[DETECT]) begin
-            phase_error <= detected;
+            phase_error  <= detected;
+            loop_reset_q <= loss_symbol_q;
         end
     end
 
+    // Loop filter. Traffic does not pull in an upset of the upper frequency
+    // bits, so the frequency is held in three copies.
+    always_comb begin
+        freq_next = freq;
+        if (slot_tick[FILTER]) begin
+            freq_next = loop_reset_q ? '0 : freq + 24'(phase_wide >>> ki);
+        end
+    end
+
+    xpic_triple #(
+        .WIDTH  (24)
+    ) u_freq (
+        .clk    (loop_clk),
+        .reset  (core_reset),
+        .enable (loop_enable),
+        .load   (3'b111),
+        .d      (freq_next),
+        .q      (freq),
+        .upset  (freq_upset)
+    );
+
     always_ff @(posedge loop_clk) begin
         if (core_reset) begin
-            freq <= '0;
             prop <= '0;
         end else if (slot_tick[FILTER]) begin
-            freq <= freq + 24'(phase_wide >>> ki);
-            prop <= 24'(phase_wide <<< kp);
+            prop <= loop_reset_q ? '0 : 24'(phase_wide <<< kp);
         end
     end
 
@@ -274,8 +355,16 @@ module xpic_carrier #(
         if (core_reset) begin
             theta <= '0;
         end else if (slot_tick[ADVANCE]) begin
-            theta <= theta + freq + prop;
+            theta <= loop_reset_q ? '0 : theta + freq + prop;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Upset flag
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        upset <= ~core_reset & (kp_upset | ki_upset | freq_upset);
     end
 
     // ------------------------------------------------------------------------

@@ -7,6 +7,9 @@ module xpic_coeff_write #(
 ) (
     input  logic                     clk,
     input  logic                     core_reset,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [2:0]               write_copy,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [31:0]              slot_tick,
     input  logic [23:0]              error_x,
     input  logic [23:0]              error_y,
@@ -24,7 +27,8 @@ module xpic_coeff_write #(
     output logic [2*(12/LANES)-1:0]  write_select,
     output logic                     coeff_wr_valid,
     output logic                     coeff_wr_row,
-    output logic [2:0]               coeff_wr_group
+    output logic [2:0]               coeff_wr_group,
+    output logic                     upset
 );
 
     localparam int G = 12 / LANES;
@@ -107,7 +111,10 @@ module xpic_coeff_write #(
     // ERROR_THRESHOLD register
     // ------------------------------------------------------------------------
 
-    // Reserved in the base revision, so it reads as zero and ignores writes.
+    // Reserved in the base revision, so it reads as zero, ignores writes and
+    // reports no upset.
+    assign upset = 1'b0;
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
             reg_rdata <= '0;

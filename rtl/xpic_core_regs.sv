@@ -6,6 +6,7 @@ module xpic_core_regs (
     input  logic        clk,
     input  logic        core_reset,
     input  logic        scan_en,
+    input  logic        scrub,
     input  logic        ring_request,
     input  logic        ring_active,
     input  logic [9:0]  held_address,
@@ -28,12 +29,16 @@ module xpic_core_regs (
     output logic        control_adapt,
     output logic        control_decision,
     output logic        control_pilots,
-    output logic        control_carrier
+    output logic        control_carrier,
+    output logic [2:0]  write_copy,
+    input  logic        unit_upset
 );
 
-    localparam logic [9:0]  ADDR_ID      = 10'h200;
-    localparam logic [9:0]  ADDR_CONTROL = 10'h201;
-    localparam logic [15:0] BLOCK_ID     = 16'h5850;
+    localparam logic [9:0]  ADDR_ID           = 10'h200;
+    localparam logic [9:0]  ADDR_CONTROL      = 10'h201;
+    localparam logic [9:0]  ADDR_UPSET_COUNT  = 10'h205;
+    localparam logic [9:0]  ADDR_UPSET_INJECT = 10'h206;
+    localparam logic [15:0] BLOCK_ID          = 16'h5850;
 
     // ------------------------------------------------------------------------
     // Crossing from the ring
@@ -89,22 +94,32 @@ module xpic_core_regs (
         STATE_IDLE,
         STATE_STROBE,
         STATE_REGISTER_WAIT,
+        STATE_REFERENCE_REQUEST,
         STATE_REFERENCE_WAIT,
         STATE_ACK
     } state_t;
 
     state_t      state_q;
-    logic [9:0]  address_q;
+    state_t      state_d;
+    logic [2:0]  state_bits;
+    logic        state_upset;
     logic        write_q;
+    logic        write_d;
+    logic        write_upset;
+    logic [9:0]  address_q;
     logic [31:0] wdata_q;
     logic [31:0] own_rdata_q;
     logic        access_clk;
+    logic        access_enable;
 
-    // Held request, read data and CONTROL change only from a request's rise
-    // until the sequence is back in idle
+    // Held request, read data, CONTROL and UPSET_INJECT change only from a
+    // request's rise until the sequence is back in idle, and at the scrub
+    // strobe
+    assign access_enable = core_reset | scrub | request_rise | (state_q != STATE_IDLE);
+
     xpic_clock_gate u_gate_access (
         .clk         (clk),
-        .enable      (core_reset | request_rise | (state_q != STATE_IDLE)),
+        .enable      (access_enable),
         .test_enable (scan_en),
         .gated_clk   (access_clk)
     );
@@ -112,60 +127,77 @@ module xpic_core_regs (
     always_ff @(posedge access_clk) begin
         if (request_rise && state_q == STATE_IDLE) begin
             address_q <= held_address;
-            write_q   <= held_write;
             wdata_q   <= held_wdata;
         end
     end
 
+    always_comb begin
+        state_d = state_q;
+        write_d = write_q;
+        case (state_q)
+            STATE_IDLE: begin
+                if (request_rise) begin
+                    state_d = held_address[9] ? STATE_STROBE : STATE_REFERENCE_REQUEST;
+                    write_d = held_write;
+                end
+            end
+            STATE_STROBE: begin
+                state_d = write_q ? STATE_ACK : STATE_REGISTER_WAIT;
+            end
+            STATE_REGISTER_WAIT: begin
+                state_d = STATE_ACK;
+            end
+            STATE_REFERENCE_REQUEST,
+            STATE_REFERENCE_WAIT: begin
+                state_d = ref_ack ? STATE_ACK : STATE_REFERENCE_WAIT;
+            end
+            default: begin
+                if (!request_seen) begin
+                    state_d = STATE_IDLE;
+                end
+            end
+        endcase
+    end
+
+    xpic_triple #(
+        .WIDTH  (3),
+        .RESET  (STATE_IDLE)
+    ) u_state (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (state_d),
+        .q      (state_bits),
+        .upset  (state_upset)
+    );
+
+    assign state_q = state_t'(state_bits);
+
+    xpic_triple #(
+        .WIDTH  (1)
+    ) u_write (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (write_d),
+        .q      (write_q),
+        .upset  (write_upset)
+    );
+
+    // The strobes are decoded from the voted state, so that an upset of one
+    // copy starts no access. The acknowledge crosses to the ring clock and
+    // stays a register, loaded from the next state in every cycle.
+    assign reg_write   = (state_q == STATE_STROBE) & write_q;
+    assign reg_read    = (state_q == STATE_STROBE) & ~write_q;
+    assign ref_request = (state_q == STATE_REFERENCE_REQUEST);
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            state_q     <= STATE_IDLE;
-            reg_write   <= 1'b0;
-            reg_read    <= 1'b0;
-            ref_request <= 1'b0;
-            core_ack    <= 1'b0;
+            core_ack <= 1'b0;
         end else begin
-            reg_write   <= 1'b0;
-            reg_read    <= 1'b0;
-            ref_request <= 1'b0;
-            case (state_q)
-                STATE_IDLE: begin
-                    if (request_rise) begin
-                        if (held_address[9]) begin
-                            state_q   <= STATE_STROBE;
-                            reg_write <= held_write;
-                            reg_read  <= ~held_write;
-                        end else begin
-                            state_q     <= STATE_REFERENCE_WAIT;
-                            ref_request <= 1'b1;
-                        end
-                    end
-                end
-                STATE_STROBE: begin
-                    if (write_q) begin
-                        state_q  <= STATE_ACK;
-                        core_ack <= 1'b1;
-                    end else begin
-                        state_q <= STATE_REGISTER_WAIT;
-                    end
-                end
-                STATE_REGISTER_WAIT: begin
-                    state_q  <= STATE_ACK;
-                    core_ack <= 1'b1;
-                end
-                STATE_REFERENCE_WAIT: begin
-                    if (ref_ack) begin
-                        state_q  <= STATE_ACK;
-                        core_ack <= 1'b1;
-                    end
-                end
-                default: begin
-                    if (!request_seen) begin
-                        state_q  <= STATE_IDLE;
-                        core_ack <= 1'b0;
-                    end
-                end
-            endcase
+            core_ack <= (state_d == STATE_ACK);
         end
     end
 
@@ -173,7 +205,7 @@ module xpic_core_regs (
     always_ff @(posedge access_clk) begin
         if (state_q == STATE_REGISTER_WAIT) begin
             core_rdata <= reg_rdata | own_rdata_q;
-        end else if (state_q == STATE_REFERENCE_WAIT && ref_ack) begin
+        end else if (ref_ack && (state_q == STATE_REFERENCE_REQUEST || state_q == STATE_REFERENCE_WAIT)) begin
             core_rdata <= ref_rdata;
         end
     end
@@ -185,32 +217,107 @@ module xpic_core_regs (
     assign ref_wdata   = wdata_q;
 
     // ------------------------------------------------------------------------
-    // ID and CONTROL
+    // CONTROL and UPSET_INJECT
     // ------------------------------------------------------------------------
 
     logic [3:0] control_q;
+    logic       control_selected;
+    logic       control_upset;
+    logic [1:0] upset_inject;
+    logic       inject_selected;
+    logic       inject_upset;
+    logic       setting_selected;
 
-    always_ff @(posedge access_clk) begin
+    assign control_selected = reg_addr == ADDR_CONTROL;
+    assign inject_selected  = reg_addr == ADDR_UPSET_INJECT;
+
+    // Settings held in triple registers. 0x231 is one in the base as well,
+    // where a write to the reserved register only clears UPSET_INJECT.
+    assign setting_selected = reg_addr inside {10'h201, 10'h210, 10'h211, 10'h220, 10'h221,
+                                               10'h230, 10'h231, [10'h240:10'h243]};
+
+    // While UPSET_INJECT is not zero, a write to a setting loads the named
+    // copy alone and clears UPSET_INJECT at the same edge
+    assign write_copy = {3{upset_inject == 2'd0}}
+                      | {upset_inject == 2'd3, upset_inject == 2'd2, upset_inject == 2'd1};
+
+    xpic_triple #(
+        .WIDTH  (4),
+        .RESET  (4'hD)
+    ) u_control (
+        .clk    (access_clk),
+        .reset  (core_reset),
+        .enable (access_enable),
+        .load   ({3{reg_write & control_selected}} & write_copy),
+        .d      (reg_wdata[3:0]),
+        .q      (control_q),
+        .upset  (control_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (2)
+    ) u_upset_inject (
+        .clk    (access_clk),
+        .reset  (core_reset),
+        .enable (access_enable),
+        .load   ({3{reg_write & (inject_selected | setting_selected)}}),
+        .d      (inject_selected ? reg_wdata[1:0] : 2'd0),
+        .q      (upset_inject),
+        .upset  (inject_upset)
+    );
+
+    assign control_adapt    = control_q[0];
+    assign control_decision = control_q[1];
+    assign control_pilots   = control_q[2];
+    assign control_carrier  = control_q[3];
+
+    // ------------------------------------------------------------------------
+    // UPSET_COUNT
+    // ------------------------------------------------------------------------
+
+    // Every flag is registered once, here or in its unit, so an edge at
+    // which copies differed is counted one cycle later. A read restarts the
+    // count from the flag at its own edge, which is kept for the next read.
+    logic       own_upset_q;
+    logic       upset_seen;
+    logic       count_read;
+    logic [7:0] upset_count_q;
+
+    always_ff @(posedge clk) begin
+        own_upset_q <= ~core_reset & (state_upset | write_upset | control_upset | inject_upset);
+    end
+
+    assign upset_seen = own_upset_q | unit_upset;
+    assign count_read = reg_read & (reg_addr == ADDR_UPSET_COUNT);
+
+    always_ff @(posedge clk) begin
         if (core_reset) begin
-            control_q <= 4'hD;
-        end else if (reg_write && reg_addr == ADDR_CONTROL) begin
-            control_q <= reg_wdata[3:0];
+            upset_count_q <= 8'd0;
+        end else if (count_read) begin
+            upset_count_q <= {7'd0, upset_seen};
+        end else if (upset_seen && upset_count_q != 8'hFF) begin
+            upset_count_q <= upset_count_q + 8'd1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Own read data
+    // ------------------------------------------------------------------------
 
     always_ff @(posedge access_clk) begin
         own_rdata_q <= 32'd0;
         if (reg_read && reg_addr == ADDR_ID) begin
             own_rdata_q <= {16'd0, BLOCK_ID};
         end
-        if (reg_read && reg_addr == ADDR_CONTROL) begin
+        if (reg_read && control_selected) begin
             own_rdata_q <= {28'd0, control_q};
         end
+        if (count_read) begin
+            own_rdata_q <= {24'd0, upset_count_q};
+        end
+        if (reg_read && inject_selected) begin
+            own_rdata_q <= {30'd0, upset_inject};
+        end
     end
-
-    assign control_adapt    = control_q[0];
-    assign control_decision = control_q[1];
-    assign control_pilots   = control_q[2];
-    assign control_carrier  = control_q[3];
 
 endmodule

@@ -8,6 +8,8 @@ module xpic_deskew #(
     input  logic        clk,
     input  logic        core_reset,
     input  logic        scan_en,
+    input  logic        scrub,
+    input  logic [2:0]  write_copy,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0] slot_tick,
     input  logic [9:0]  reg_addr,
@@ -17,7 +19,8 @@ module xpic_deskew #(
     input  logic        reg_read,
     output logic [31:0] reg_rdata,
     input  logic [47:0] pair,
-    output logic [47:0] deskewed
+    output logic [47:0] deskewed,
+    output logic        upset
 );
 
     // ------------------------------------------------------------------------
@@ -25,12 +28,13 @@ module xpic_deskew #(
     // ------------------------------------------------------------------------
 
     logic [9:0] skew_q;
+    logic       skew_upset;
     logic       register_clk;
     logic       register_enable;
 
     // The read data clears in the cycle after a read, so the gate also
     // opens while it is not zero
-    assign register_enable = core_reset | reg_write | reg_read | (reg_rdata != 32'd0);
+    assign register_enable = core_reset | scrub | reg_write | reg_read | (reg_rdata != 32'd0);
 
     xpic_clock_gate u_gate_register (
         .clk         (clk),
@@ -39,12 +43,20 @@ module xpic_deskew #(
         .gated_clk   (register_clk)
     );
 
-    always_ff @(posedge register_clk) begin
-        if (core_reset) begin
-            skew_q <= 10'd0;
-        end else if (reg_write && reg_addr == REG_ADDR) begin
-            skew_q <= reg_wdata[9:0];
-        end
+    xpic_triple #(
+        .WIDTH  (10)
+    ) u_skew (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   ({3{reg_write && reg_addr == REG_ADDR}} & write_copy),
+        .d      (reg_wdata[9:0]),
+        .q      (skew_q),
+        .upset  (skew_upset)
+    );
+
+    always_ff @(posedge clk) begin
+        upset <= ~core_reset & skew_upset;
     end
 
     always_ff @(posedge register_clk) begin

@@ -8,6 +8,8 @@ module xpic_frame_tracker #(
     input  logic        clk,
     input  logic        core_reset,
     input  logic        scan_en,
+    input  logic        scrub,
+    input  logic [2:0]  write_copy,
     input  logic [31:0] slot_tick,
     input  logic [9:0]  reg_addr,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -27,7 +29,9 @@ module xpic_frame_tracker #(
     input  logic [31:0] ref_data_y,
     output logic        sym_known,
     output logic [1:0]  sym_code_x,
-    output logic [1:0]  sym_code_y
+    output logic [1:0]  sym_code_y,
+    output logic        frame_loss_strobe,
+    output logic        upset
 );
 
     localparam int G = 12 / LANES;
@@ -71,7 +75,7 @@ module xpic_frame_tracker #(
 
     // The read data clears in the cycle after a read, so the gate also
     // opens while it is not zero
-    assign register_enable = core_reset | reg_write | reg_read | (reg_rdata != 32'd0);
+    assign register_enable = core_reset | scrub | reg_write | reg_read | (reg_rdata != 32'd0);
 
     xpic_clock_gate u_gate_register (
         .clk         (clk),
@@ -80,22 +84,71 @@ module xpic_frame_tracker #(
         .gated_clk   (register_clk)
     );
 
-    always_ff @(posedge register_clk) begin
-        if (core_reset) begin
-            frame_slots_q   <= 9'h168;
-            pilot_period_q  <= 5'h10;
-            sof_threshold_q <= 6'h28;
-            loss_limit_q    <= 3'h3;
-        end else if (reg_write) begin
-            case (reg_addr)
-                ADDR_FRAME_SLOTS:   frame_slots_q   <= reg_wdata[8:0];
-                ADDR_PILOT_PERIOD:  pilot_period_q  <= reg_wdata[4:0];
-                ADDR_SOF_THRESHOLD: sof_threshold_q <= reg_wdata[5:0];
-                ADDR_LOSS_LIMIT:    loss_limit_q    <= reg_wdata[2:0];
-                default:            ;
-            endcase
-        end
-    end
+    logic [2:0] frame_slots_load;
+    logic [2:0] pilot_period_load;
+    logic [2:0] sof_threshold_load;
+    logic [2:0] loss_limit_load;
+    logic       frame_slots_upset;
+    logic       pilot_period_upset;
+    logic       sof_threshold_upset;
+    logic       loss_limit_upset;
+
+    assign frame_slots_load   = {3{reg_write && reg_addr == ADDR_FRAME_SLOTS}} & write_copy;
+    assign pilot_period_load  = {3{reg_write && reg_addr == ADDR_PILOT_PERIOD}} & write_copy;
+    assign sof_threshold_load = {3{reg_write && reg_addr == ADDR_SOF_THRESHOLD}} & write_copy;
+    assign loss_limit_load    = {3{reg_write && reg_addr == ADDR_LOSS_LIMIT}} & write_copy;
+
+    xpic_triple #(
+        .WIDTH  (9),
+        .RESET  (9'h168)
+    ) u_frame_slots (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   (frame_slots_load),
+        .d      (reg_wdata[8:0]),
+        .q      (frame_slots_q),
+        .upset  (frame_slots_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (5),
+        .RESET  (5'h10)
+    ) u_pilot_period (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   (pilot_period_load),
+        .d      (reg_wdata[4:0]),
+        .q      (pilot_period_q),
+        .upset  (pilot_period_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (6),
+        .RESET  (6'h28)
+    ) u_sof_threshold (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   (sof_threshold_load),
+        .d      (reg_wdata[5:0]),
+        .q      (sof_threshold_q),
+        .upset  (sof_threshold_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (3),
+        .RESET  (3'h3)
+    ) u_loss_limit (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   (loss_limit_load),
+        .d      (reg_wdata[2:0]),
+        .q      (loss_limit_q),
+        .upset  (loss_limit_upset)
+    );
 
     always_ff @(posedge register_clk) begin
         reg_rdata <= 32'd0;
@@ -199,8 +252,11 @@ module xpic_frame_tracker #(
 
     // A hit is pushed at T+2G+11 and taken at the start of the slot three
     // symbols later. Three empty entries after reset give symbols 0 to 2 no hit.
+    // The count of entries is not a register. Each slot between its take at
+    // T and its push holds one entry fewer, so an upset of a slot strobe
+    // moves the count only while that slot is in flight.
     logic [2:0] hit_q;
-    logic [1:0] hits_held_q;
+    logic [1:0] hits_held;
     logic [2:0] hit_d;
     logic [1:0] hits_held_d;
     logic       hit_old;
@@ -208,8 +264,15 @@ module xpic_frame_tracker #(
     assign hit_old = hit_q[0];
 
     always_comb begin
+        hits_held = 2'd3;
+        for (int k = 1; k <= 2*G + 11; k++) begin
+            hits_held = hits_held - 2'(slot_tick[k]);
+        end
+    end
+
+    always_comb begin
         hit_d       = hit_q;
-        hits_held_d = hits_held_q;
+        hits_held_d = hits_held;
         if (slot_tick[0]) begin
             hit_d       = {1'b0, hit_d[2:1]};
             hits_held_d = hits_held_d - 2'd1;
@@ -222,11 +285,9 @@ module xpic_frame_tracker #(
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            hit_q       <= 3'b000;
-            hits_held_q <= 2'd3;
+            hit_q <= 3'b000;
         end else begin
-            hit_q       <= hit_d;
-            hits_held_q <= hits_held_d;
+            hit_q <= hit_d;
         end
     end
 
@@ -386,6 +447,8 @@ module xpic_frame_tracker #(
         end
     end
 
+    assign frame_loss_strobe = frame_loss_q;
+
     xpic_clock_gate u_gate_count (
         .clk         (clk),
         .enable      (core_reset | frame_hit_q | frame_loss_q),
@@ -401,6 +464,15 @@ module xpic_frame_tracker #(
             frame_count_q <= frame_count_q + {15'd0, frame_hit_q};
             loss_count_q  <= loss_count_q + {15'd0, frame_loss_q};
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Upset flag
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        upset <= ~core_reset & (frame_slots_upset | pilot_period_upset | sof_threshold_upset
+                              | loss_limit_upset);
     end
 
     // ------------------------------------------------------------------------

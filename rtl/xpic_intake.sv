@@ -16,7 +16,8 @@ module xpic_intake (
     output logic        fe_ready,
     output logic [47:0] pair_x,
     output logic [47:0] pair_y,
-    output logic        pair_available
+    output logic        pair_available,
+    output logic        upset
 );
 
     // ------------------------------------------------------------------------
@@ -27,6 +28,7 @@ module xpic_intake (
     logic       push;
     logic [2:0] count_q;
     logic [2:0] count_d;
+    logic       count_upset;
 
     assign start = slot_tick[0];
     assign push  = fe_valid & fe_ready;
@@ -44,9 +46,17 @@ module xpic_intake (
         end
     end
 
-    always_ff @(posedge clk) begin
-        count_q <= count_d;
-    end
+    xpic_triple #(
+        .WIDTH  (3)
+    ) u_count (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (count_d),
+        .q      (count_q),
+        .upset  (count_upset)
+    );
 
     // The scheduler sees the registered count, so fe_valid reaches only the
     // intake registers beside the north pins. A push counts toward a slot
@@ -70,14 +80,21 @@ module xpic_intake (
     logic [3:0]       write_select_q;
     logic [3:0][47:0] entry_q;
     logic             read_upper_q;
+    logic             write_select_upset;
+    logic             read_upper_upset;
 
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            write_select_q <= 4'b0001;
-        end else if (push) begin
-            write_select_q <= {write_select_q[2:0], write_select_q[3]};
-        end
-    end
+    xpic_triple #(
+        .WIDTH  (4),
+        .RESET  (4'b0001)
+    ) u_write_select (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (push ? {write_select_q[2:0], write_select_q[3]} : write_select_q),
+        .q      (write_select_q),
+        .upset  (write_select_upset)
+    );
 
     // The free entry at the write pointer loads in every cycle, so fe_valid
     // reaches only the pointer, the count and fe_ready. Its gate opens on
@@ -102,12 +119,20 @@ module xpic_intake (
         end
     end
 
+    xpic_triple #(
+        .WIDTH  (1)
+    ) u_read_upper (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (read_upper_q ^ start),
+        .q      (read_upper_q),
+        .upset  (read_upper_upset)
+    );
+
     always_ff @(posedge clk) begin
-        if (core_reset) begin
-            read_upper_q <= 1'b0;
-        end else if (start) begin
-            read_upper_q <= ~read_upper_q;
-        end
+        upset <= ~core_reset & (count_upset | write_select_upset | read_upper_upset);
     end
 
     // ------------------------------------------------------------------------

@@ -8,6 +8,8 @@ module xpic_lms_update #(
     input  logic                  clk,
     input  logic                  core_reset,
     input  logic                  scan_en,
+    input  logic                  scrub,
+    input  logic [2:0]            write_copy,
     input  logic [31:0]           slot_tick,
     input  logic [23:0]           error_x,
     input  logic [23:0]           error_y,
@@ -25,7 +27,8 @@ module xpic_lms_update #(
     output logic                  coeff_wr_valid,
     output logic                  coeff_wr_row,
     output logic [2:0]            coeff_wr_group,
-    output logic [LANES*36-1:0]   coeff_wr_data
+    output logic [LANES*36-1:0]   coeff_wr_data,
+    output logic                  upset
 );
 
     localparam int G = 12 / LANES;
@@ -38,6 +41,8 @@ module xpic_lms_update #(
     // ------------------------------------------------------------------------
 
     logic [3:0]  mu;
+    logic        mu_upset;
+    logic        threshold_upset;
     logic [31:0] step_rdata;
     logic [31:0] write_rdata;
     logic        step_selected;
@@ -48,7 +53,7 @@ module xpic_lms_update #(
 
     // The read data clears in the cycle after a read, so the gate also
     // opens while it is not zero
-    assign register_enable = core_reset | reg_write | reg_read | (step_rdata != 32'd0);
+    assign register_enable = core_reset | scrub | reg_write | reg_read | (step_rdata != 32'd0);
 
     xpic_clock_gate u_gate_register (
         .clk         (clk),
@@ -57,12 +62,21 @@ module xpic_lms_update #(
         .gated_clk   (register_clk)
     );
 
-    always_ff @(posedge register_clk) begin
-        if (core_reset) begin
-            mu <= 4'd6;
-        end else if (reg_write && step_selected) begin
-            mu <= reg_wdata[3:0];
-        end
+    xpic_triple #(
+        .WIDTH  (4),
+        .RESET  (4'd6)
+    ) u_mu (
+        .clk    (register_clk),
+        .reset  (core_reset),
+        .enable (register_enable),
+        .load   ({3{reg_write & step_selected}} & write_copy),
+        .d      (reg_wdata[3:0]),
+        .q      (mu),
+        .upset  (mu_upset)
+    );
+
+    always_ff @(posedge clk) begin
+        upset <= ~core_reset & (mu_upset | threshold_upset);
     end
 
     always_ff @(posedge register_clk) begin
@@ -90,6 +104,7 @@ module xpic_lms_update #(
     ) u_coeff_write (
         .clk            (clk),
         .core_reset     (core_reset),
+        .write_copy     (write_copy),
         .slot_tick      (slot_tick),
         .error_x        (error_x),
         .error_y        (error_y),
@@ -105,7 +120,8 @@ module xpic_lms_update #(
         .write_select   (write_select),
         .coeff_wr_valid (coeff_wr_valid),
         .coeff_wr_row   (coeff_wr_row),
-        .coeff_wr_group (coeff_wr_group)
+        .coeff_wr_group (coeff_wr_group),
+        .upset          (threshold_upset)
     );
 
     // ------------------------------------------------------------------------

@@ -16,7 +16,8 @@ module xpic_output_buffer #(
     output logic        dec_valid,
     output logic [19:0] dec_data_x,
     output logic [19:0] dec_data_y,
-    output logic        credit_available
+    output logic        credit_available,
+    output logic        upset
 );
 
     localparam int G = 12 / LANES;
@@ -93,19 +94,48 @@ module xpic_output_buffer #(
         endcase
     end
 
+    logic head_upset;
+    logic tail_upset;
+    logic queued_upset;
+
+    xpic_triple #(
+        .WIDTH  (2)
+    ) u_head (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (take ? head_taken : head_q),
+        .q      (head_q),
+        .upset  (head_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (2)
+    ) u_tail (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (take ? tail_taken : tail_held),
+        .q      (tail_q),
+        .upset  (tail_upset)
+    );
+
+    xpic_triple #(
+        .WIDTH  (2)
+    ) u_queued (
+        .clk    (clk),
+        .reset  (core_reset),
+        .enable (1'b1),
+        .load   (3'b111),
+        .d      (take ? queued_taken : queued_held),
+        .q      (queued_q),
+        .upset  (queued_upset)
+    );
+
     always_ff @(posedge clk) begin
-        if (core_reset) begin
-            head_q   <= 2'd0;
-            tail_q   <= 2'd0;
-            queued_q <= 2'd0;
-        end else if (take) begin
-            head_q   <= head_taken;
-            tail_q   <= tail_taken;
-            queued_q <= queued_taken;
-        end else begin
-            tail_q   <= tail_held;
-            queued_q <= queued_held;
-        end
+        upset <= ~core_reset & (head_upset | tail_upset | queued_upset);
     end
 
     // ------------------------------------------------------------------------

@@ -17,42 +17,37 @@ module xpic_regressor_history #(
     localparam int G = 12 / LANES;
 
     // ------------------------------------------------------------------------
-    // Word counters, one per step
+    // Word count and fill
     // ------------------------------------------------------------------------
 
-    // Each step keeps its own count of the slots that reached it, since the
-    // reads at T+8 and the staging at T+G+11 can lie beyond the next slot start
+    // Only the write count is a register. The reads at T+8 and T+9, the hold
+    // at T+10 and the staging at T+G+11 take it less the slots between that
+    // step and the write at T+3, so an upset moves reads and writes alike.
     logic [8:0] write_word_q;
-    logic [8:0] read_word_q;
-    logic       hold_odd_q;
-    logic       stage_odd_q;
+    logic [8:0] read_word;
+    logic       hold_odd;
+    logic       stage_odd;
     logic [1:0] fill_q;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
             write_word_q <= 9'd0;
-            read_word_q  <= 9'd0;
-            hold_odd_q   <= 1'b0;
-            stage_odd_q  <= 1'b0;
             fill_q       <= 2'd0;
         end else begin
             if (slot_tick[3]) begin
                 write_word_q <= write_word_q + 9'd1;
             end
-            if (slot_tick[8]) begin
-                read_word_q <= read_word_q + 9'd1;
-            end
-            if (slot_tick[10]) begin
-                hold_odd_q <= ~hold_odd_q;
-            end
-            if (slot_tick[G+11]) begin
-                stage_odd_q <= ~stage_odd_q;
-                if (fill_q != 2'd2) begin
-                    fill_q <= fill_q + 2'd1;
-                end
+            if (slot_tick[G+11] && fill_q != 2'd2) begin
+                fill_q <= fill_q + 2'd1;
             end
         end
     end
+
+    // Slots start at least six cycles apart, so ticks 4 to 8 hold one slot
+    // at most
+    assign read_word = write_word_q - {8'd0, |slot_tick[8:4]};
+    assign hold_odd  = read_word[0] ^ (^slot_tick[10:9]);
+    assign stage_odd = read_word[0] ^ (^slot_tick[G+11:9]);
 
     // ------------------------------------------------------------------------
     // SRAM pin registers
@@ -70,17 +65,17 @@ module xpic_regressor_history #(
     logic [7:0] odd_addr_d;
     logic [7:0] read_previous;
 
-    assign read_previous = read_word_q[8:1] - 8'd1;
+    assign read_previous = read_word[8:1] - 8'd1;
 
     always_comb begin
         even_men_d  = 1'b0;
         even_wen_d  = 1'b0;
         even_ren_d  = 1'b0;
-        even_addr_d = read_word_q[8:1];
+        even_addr_d = read_word[8:1];
         odd_men_d   = 1'b0;
         odd_wen_d   = 1'b0;
         odd_ren_d   = 1'b0;
-        odd_addr_d  = read_word_q[8:1];
+        odd_addr_d  = read_word[8:1];
 
         if (slot_tick[3]) begin
             even_men_d  = ~write_word_q[0];
@@ -94,19 +89,19 @@ module xpic_regressor_history #(
         if (slot_tick[7]) begin
             even_men_d  = 1'b1;
             even_ren_d  = 1'b1;
-            even_addr_d = read_word_q[0] ? read_word_q[8:1] : read_previous;
+            even_addr_d = read_word[0] ? read_word[8:1] : read_previous;
             odd_men_d   = 1'b1;
             odd_ren_d   = 1'b1;
             odd_addr_d  = read_previous;
         end
 
         if (slot_tick[8]) begin
-            even_men_d  = ~read_word_q[0];
-            even_ren_d  = ~read_word_q[0];
-            even_addr_d = read_word_q[8:1];
-            odd_men_d   = read_word_q[0];
-            odd_ren_d   = read_word_q[0];
-            odd_addr_d  = read_word_q[8:1];
+            even_men_d  = ~read_word[0];
+            even_ren_d  = ~read_word[0];
+            even_addr_d = read_word[8:1];
+            odd_men_d   = read_word[0];
+            odd_ren_d   = read_word[0];
+            odd_addr_d  = read_word[8:1];
         end
     end
 
@@ -361,13 +356,13 @@ module xpic_regressor_history #(
 
     always_ff @(posedge x_hold_clk) begin
         if (slot_tick[10]) begin
-            x_hold_q <= hold_odd_q ? x_odd_read_q : x_even_read_q;
+            x_hold_q <= hold_odd ? x_odd_read_q : x_even_read_q;
         end
     end
 
     always_ff @(posedge y_hold_clk) begin
         if (slot_tick[10]) begin
-            y_hold_q <= hold_odd_q ? y_odd_read_q : y_even_read_q;
+            y_hold_q <= hold_odd ? y_odd_read_q : y_even_read_q;
         end
     end
 
@@ -395,11 +390,11 @@ module xpic_regressor_history #(
         .gated_clk   (stage_clk)
     );
 
-    assign x_word_0 = stage_odd_q ? x_odd_read_q : x_even_read_q;
-    assign x_word_1 = (fill_q == 2'd0) ? 48'd0 : (stage_odd_q ? x_even_read_q : x_odd_read_q);
+    assign x_word_0 = stage_odd ? x_odd_read_q : x_even_read_q;
+    assign x_word_1 = (fill_q == 2'd0) ? 48'd0 : (stage_odd ? x_even_read_q : x_odd_read_q);
     assign x_word_2 = (fill_q != 2'd2) ? 48'd0 : x_hold_q;
-    assign y_word_0 = stage_odd_q ? y_odd_read_q : y_even_read_q;
-    assign y_word_1 = (fill_q == 2'd0) ? 48'd0 : (stage_odd_q ? y_even_read_q : y_odd_read_q);
+    assign y_word_0 = stage_odd ? y_odd_read_q : y_even_read_q;
+    assign y_word_1 = (fill_q == 2'd0) ? 48'd0 : (stage_odd ? y_even_read_q : y_odd_read_q);
     assign y_word_2 = (fill_q != 2'd2) ? 48'd0 : y_hold_q;
 
     // Taps 0 to 5 are the later and earlier samples of words n, n-1, n-2

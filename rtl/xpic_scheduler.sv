@@ -1,5 +1,5 @@
 // ============================================================================
-// xpic_scheduler.sv   Slot start and slot timing strobes
+// xpic_scheduler.sv   Slot start, slot timing and scrub strobes
 // ============================================================================
 
 module xpic_scheduler #(
@@ -9,10 +9,15 @@ module xpic_scheduler #(
     input  logic        core_reset,
     input  logic        pair_available,
     input  logic        credit_available,
-    output logic [31:0] slot_tick
+    output logic [31:0] slot_tick,
+    output logic        scrub
 );
 
     localparam int S = 24 / LANES;
+
+    // ------------------------------------------------------------------------
+    // Slot strobes
+    // ------------------------------------------------------------------------
 
     // The start of cycle t is registered in cycle t-1 from the intake count
     // and the credits held at the start of t-1. Neither takes a port in the
@@ -28,6 +33,24 @@ module xpic_scheduler #(
             slot_tick <= '0;
         end else begin
             slot_tick <= {slot_tick[30:0], start_next};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scrub strobe
+    // ------------------------------------------------------------------------
+
+    // Opens every gated bank of triple registers once in 256 cycles, so that
+    // a copy that no write or access reaches is still mended
+    logic [7:0] scrub_count_q;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            scrub_count_q <= 8'd0;
+            scrub         <= 1'b0;
+        end else begin
+            scrub_count_q <= scrub_count_q + 8'd1;
+            scrub         <= (scrub_count_q == 8'hFF);
         end
     end
 
