@@ -20,8 +20,8 @@ VIEWER     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                 flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/config.mk flow/regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/read_registers.tcl \
-                flow/place_repair.tcl
+PLACE_INPUTS := flow/config.mk flow/regions.tcl flow/scan_stitch.tcl flow/copy_fences.tcl flow/spares.tcl \
+                flow/read_registers.tcl flow/place_repair.tcl
 CTS_INPUTS   := flow/config.mk flow/corner_rc.tcl flow/cts_prepare.tcl flow/cts.tcl flow/sram_ties.tcl $(LAYOUT_SDC) \
                 constraints/common.tcl constraints/links.tcl constraints/async.tcl
 ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/global_route.tcl flow/corner_rc.tcl
@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        XPIC_ROOT=$(XPIC_ROOT) XPIC_NETLIST=$(NETLIST) XPIC_SDC=$(abspath $(LAYOUT_SDC)) \
        $(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place report images cts grt route fill final gds routed_image clean FORCE
+.PHONY: synth floorplan place report images cts grt route fill final gds routed_image copies_image clean FORCE
 
 synth:        $(NETLIST)
 floorplan:    $(BUILD)/floorplan.done
@@ -45,6 +45,7 @@ fill:         $(BUILD)/fill.done
 final:        $(BUILD)/final.done
 gds:          $(BUILD)/gds.done
 routed_image: runs/xpic_routed.png
+copies_image: runs/xpic_copies.png
 
 # ----------------------------------------------------------------------------
 # Signatures
@@ -188,6 +189,13 @@ runs/xpic_placed.png runs/xpic_congestion.png &: $(BUILD)/place.done flow/images
 # The routed picture is cut to 64 colours to stay under 300 kB.
 runs/xpic_routed.png: $(BUILD)/final.done flow/routed_image.tcl
 	DEF=$(RESULTS)/6_final.def IMAGE=$(XPIC_ROOT)/$@ $(VIEWER) flow/routed_image.tcl > $(BUILD)/routed_image.log 2>&1
+	convert $@ -colors 64 $@
+
+# Cells of copies A, B and C of the protected registers in red, green and
+# blue, in their fences, drawn with the Python that holds the klayout module.
+runs/xpic_copies.png: $(BUILD)/final.done flow/copies_image.py
+	$(KLAYOUT_PYTHON) flow/copies_image.py $(RESULTS)/6_final.def $@ > $(BUILD)/copies_image.log 2>&1 || \
+	  { cat $(BUILD)/copies_image.log; exit 1; }
 	convert $@ -colors 64 $@
 
 clean:

@@ -17,6 +17,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source constraints/common.tcl
 
+# The SRAMs' inputs lost 0.02 to 0.07 ns of hold at the fast corner between
+# the repair at global route and sign-off's extraction of the routed block.
+# Their clock pins therefore take 0.05 ns more hold uncertainty than the
+# rest, for the layout's repair alone.
+set sram_hold_uncertainty 0.10
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins -hierarchical */A_CLK]
+}
+
 # ----------------------------------------------------------------------------
 # Functional ports
 # ----------------------------------------------------------------------------

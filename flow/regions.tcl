@@ -109,7 +109,11 @@ proc row_box {x0 y0 x1 y1} {
     list $x0 $lowest $x1 $highest
 }
 
+# Copies of protected registers stay out, since they are fenced by copy
+# after the first placement (copy_fences.tcl). Their voters and the logic
+# that reads them still join.
 proc fence {name box insts} {
+    set insts [lmap inst $insts { expr {[regexp {\.copy_[abc]} [$inst getName]] ? [continue] : $inst} }]
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType EXCLUSIVE

@@ -35,6 +35,7 @@ proc report_utilization {label} {
 }
 
 report_utilization "without spares"
+source [file dirname [info script]]/copy_fences.tcl
 source [file dirname [info script]]/spares.tcl
 report_utilization "with spares"
 
