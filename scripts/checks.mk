@@ -13,7 +13,7 @@ CHAIN_FILE    ?= $(RESULTS)/scan_chains.txt
 ASYNC_INPUTS  := core_rst_n ring_rst_n
 
 # Lines of a check's log that go to the console
-CHECK_LINES = grep -E '^(ok|MISS|note) |check:'
+CHECK_LINES = grep -E '^(ok|MISS|LISTED|note) |check:'
 
 FINAL_ODB     ?= $(RESULTS)/6_final.odb
 FINAL_DEF     ?= $(RESULTS)/6_final.def
@@ -117,6 +117,73 @@ targets: $(FINAL_ODB) $(FINAL_DEF) $(ROUTE_ODB) $(FIRST_ODB) $(CHAIN_FILE)
 	echo "targets: $$failed of 5 checks failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Copies of the protected registers
+# ----------------------------------------------------------------------------
+# Every protected bit is held in three flops, copy_a, copy_b and copy_c,
+# which synthesis must not merge and layout must keep 20 um apart. Each
+# netlist of a revision is counted against the list, and its final DEF is
+# measured. The revisions of the late change carry its registers too, and
+# the metal-only revision's spare flops are read under the registers'
+# names. The faults show both checks failing on a merged pair of copies and
+# on two copies 20 um apart centre to centre.
+PROTECTED_BITS := scripts/protected_bits.txt
+COPY_LEFS       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+COPY_FAULTS     = $(CHECKS)/copies/faults
+
+.PHONY: copies copies-placed eco-copies meco-copies copies-fault
+
+# $(1) log folder, $(2) options (--patched, --renamed FILE), $(3) netlists, $(4) DEF
+define copy_checks
+	@mkdir -p $(1); failed=0; count=0; \
+	for netlist in $(3); do \
+	  count=$$((count + 1)); \
+	  python3 scripts/copies.py count --list $(PROTECTED_BITS) $(2) $$netlist > $(1)/count_$$count.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep -E '^(ok|MISS) |^copies' $(1)/count_$$count.log; \
+	done; \
+	python3 scripts/copies.py spacing --list $(PROTECTED_BITS) $(2) $(addprefix --lef ,$(COPY_LEFS)) $(4) \
+	  > $(1)/spacing.log 2>&1 || failed=$$((failed + 1)); \
+	cat $(1)/spacing.log; \
+	echo "copies: $$failed of $$((count + 1)) checks failed"; [ $$failed -eq 0 ]
+endef
+
+copies:
+	$(call copy_checks,$(CHECKS)/copies/base,,$(NETLIST) $(RESULTS)/6_final.v,$(FINAL_DEF))
+
+copies-placed:
+	$(call copy_checks,$(CHECKS)/copies/placed,,$(NETLIST),$(PLACED_DEF))
+
+# The all-layer revision has its synthesized netlist, the base netlist with
+# the changed cones, which its layout starts from, and its final netlist.
+ECO_COPY_NETLISTS = $(ECO_NETLIST) $(ECO_BUILD)/xpic_patched.v $(ECO_RESULTS)/6_final.v
+MECO_COPY_OPTIONS = --patched --renamed $(MECO_BUILD)/renamed.txt
+
+eco-copies:
+	$(call copy_checks,$(CHECKS)/copies/eco,--patched,$(ECO_COPY_NETLISTS),$(ECO_RESULTS)/6_final.def)
+
+meco-copies:
+	$(call copy_checks,$(CHECKS)/copies/meco,$(MECO_COPY_OPTIONS),$(MECO_RESULTS)/6_final.v,$(MECO_RESULTS)/6_final.def)
+
+# Each faulty input must fail its check with misses and exit code 1, which
+# an input that cannot be read does not give (exit code 2). The faults are
+# made from the placed layout, which CI builds too.
+copies-fault:
+	@rm -rf $(COPY_FAULTS) && mkdir -p $(COPY_FAULTS)
+	@python3 scripts/copy_faults.py $(PROTECTED_BITS) $(NETLIST) $(PLACED_DEF) $(COPY_FAULTS)
+	@python3 scripts/copies.py count --list $(PROTECTED_BITS) $(COPY_FAULTS)/merged.v \
+	  > $(COPY_FAULTS)/merged.log 2>&1; status=$$?; \
+	  grep -E '^MISS |^copies' $(COPY_FAULTS)/merged.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^MISS ' $(COPY_FAULTS)/merged.log; then \
+	    echo "merged copies: exit $$status and no miss, exit 1 with misses expected"; exit 1; fi; \
+	  echo "merged copies: caught, exit $$status"
+	@python3 scripts/copies.py spacing --list $(PROTECTED_BITS) $(addprefix --lef ,$(COPY_LEFS)) \
+	  $(COPY_FAULTS)/close.def > $(COPY_FAULTS)/close.log 2>&1; status=$$?; \
+	  grep -E '^MISS |^copy spacing' $(COPY_FAULTS)/close.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^MISS ' $(COPY_FAULTS)/close.log; then \
+	    echo "close copies: exit $$status and no miss, exit 1 with misses expected"; exit 1; fi; \
+	  echo "close copies: caught, exit $$status"
+
+# ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
 # The scan flush runs on the placed netlist unless FLUSH_ODB names another.
@@ -139,16 +206,80 @@ xcheck:
 	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/xcheck/sim.log | grep -q '^XCHECK PASS'; then \
 	    echo "four-state check failed (exit $$status), see $(CHECKS)/xcheck/sim.log"; exit 1; fi
 
-# The upset check runs on the project's RTL unless UPSET_RTL names other files.
-UPSET_RTL ?= $(RTL)
+# The upset check runs on the project's RTL unless UPSET_RTL names other
+# files, and UPSET_DEFINES=XPIC_LATE_CHANGE selects the late change. Its
+# traffic comes from the model. It runs in four states in the simulator and
+# in two states in Verilator, as the sign-off bench does, and fails if
+# either run fails. The two runs go side by side. The logs keep a line for
+# every measured run, and the console gets the summary lines.
+UPSET_RTL       ?= $(RTL)
+UPSET_DEFINES   ?=
+UPSET_OUT       ?= $(CHECKS)/upset
+VERILATOR       ?= verilator
+UPSET_VERILATOR  = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 +define+FUNCTIONAL
+UPSET_SUMMARY    = '^UPSET (geometry|class|history|slot strobes|reference word|group|PASS|FAIL)'
 
 upset:
-	@mkdir -p $(CHECKS)/upset
-	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(UPSET_RTL) scripts/upset_tb.sv > $(CHECKS)/upset/files.f
-	@$(call SIM_CMD,$(CHECKS)/upset/files.f,upset_tb,) > $(CHECKS)/upset/sim.log 2>&1; status=$$?; \
-	  grep -E '^ERROR' $(CHECKS)/upset/sim.log | head -20; grep '^UPSET' $(CHECKS)/upset/sim.log; \
-	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/upset/sim.log | grep -q '^UPSET PASS'; then \
-	    echo "upset check failed (exit $$status), see $(CHECKS)/upset/sim.log"; exit 1; fi
+	@rm -rf $(UPSET_OUT) && mkdir -p $(UPSET_OUT)
+	@python3 scripts/upset_stream.py $(UPSET_OUT)/stream > $(UPSET_OUT)/stream.log 2>&1 \
+	  || { cat $(UPSET_OUT)/stream.log; exit 1; }
+	@printf '%s\n' $(addprefix +define+,$(UPSET_DEFINES)) $(CELL_MODELS) $(SRAM_MODELS) $(UPSET_RTL) \
+	  scripts/upset_tb.sv > $(UPSET_OUT)/files.f
+	@{ if $(UPSET_VERILATOR) -f $(UPSET_OUT)/files.f --top-module upset_tb --Mdir $(UPSET_OUT)/verilator \
+	       -o upset_tb > $(UPSET_OUT)/verilator_build.log 2>&1; then \
+	     $(UPSET_OUT)/verilator/upset_tb +stream=$(UPSET_OUT)/stream +verilator+error+limit+100000 \
+	       > $(UPSET_OUT)/verilator.log 2>&1; echo $$? > $(UPSET_OUT)/verilator.status; \
+	   else echo build > $(UPSET_OUT)/verilator.status; fi; } & \
+	$(call SIM_CMD,$(UPSET_OUT)/files.f,upset_tb,+stream=$(UPSET_OUT)/stream) > $(UPSET_OUT)/sim.log 2>&1; status=$$?; \
+	wait; failed=0; \
+	echo "== four states"; \
+	grep -E '^ERROR' $(UPSET_OUT)/sim.log | head -20; grep -E $(UPSET_SUMMARY) $(UPSET_OUT)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep '^UPSET' $(UPSET_OUT)/sim.log | tail -1 | grep -q '^UPSET PASS'; then \
+	  echo "four-state upset run failed (exit $$status), see $(UPSET_OUT)/sim.log"; failed=1; fi; \
+	echo "== two states"; \
+	status=$$(cat $(UPSET_OUT)/verilator.status); \
+	if [ "$$status" = build ]; then \
+	  tail -20 $(UPSET_OUT)/verilator_build.log; echo "two-state upset build failed"; failed=1; \
+	else \
+	  grep -E '%Error' $(UPSET_OUT)/verilator.log | head -20; grep -E $(UPSET_SUMMARY) $(UPSET_OUT)/verilator.log; \
+	  if [ $$status -ne 0 ] || ! grep '^UPSET' $(UPSET_OUT)/verilator.log | tail -1 | grep -q '^UPSET PASS'; then \
+	    echo "two-state upset run failed (exit $$status), see $(UPSET_OUT)/verilator.log"; failed=1; fi; \
+	fi; \
+	[ $$failed -eq 0 ]
+
+# The check must fail on a copy of the RTL in which copy B of every triple
+# register takes copy A in place of the vote, and on one whose deskew
+# register gates lack the scrub term. Each copy lies outside rtl/, and the
+# settings group of both runs must report failed runs.
+UPSET_FAULTS := $(CHECKS)/upset_faults
+UPSET_VOTER  := s/copy_b <= load\[1\] ? d : q;/copy_b <= load[1] ? d : ((copy_a \& copy_a) | (copy_a \& copy_c) | (copy_a \& copy_c));/
+UPSET_SCRUB  := s/core_reset | scrub | reg_write/core_reset | reg_write/
+
+.PHONY: upset-faults
+
+upset-faults:
+	@rm -rf $(UPSET_FAULTS) && mkdir -p $(UPSET_FAULTS)/voter/rtl $(UPSET_FAULTS)/scrub/rtl
+	@cp $(RTL) $(UPSET_FAULTS)/voter/rtl/ && sed -i '$(UPSET_VOTER)' $(UPSET_FAULTS)/voter/rtl/xpic_triple.sv
+	@cp $(RTL) $(UPSET_FAULTS)/scrub/rtl/ && sed -i '$(UPSET_SCRUB)' $(UPSET_FAULTS)/scrub/rtl/xpic_deskew.sv
+	@for fault in voter/rtl/xpic_triple.sv scrub/rtl/xpic_deskew.sv; do \
+	  if cmp -s $(UPSET_FAULTS)/$$fault rtl/$$(basename $$fault); then echo "$$fault: the fault was not made"; exit 1; fi; \
+	  diff rtl/$$(basename $$fault) $(UPSET_FAULTS)/$$fault | grep '^>'; \
+	done
+	@for fault in voter scrub; do \
+	  files="$(addprefix $(UPSET_FAULTS)/$$fault/rtl/,$(notdir $(RTL)))"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) upset UPSET_RTL="$$files" \
+	    UPSET_OUT=$(UPSET_FAULTS)/$$fault/check > $(UPSET_FAULTS)/$$fault/check.log 2>&1; status=$$?; \
+	  caught=0; \
+	  for log in sim.log verilator.log; do \
+	    grep -q '^UPSET group settings across a scrub: [0-9]* runs, [1-9][0-9]* failed' \
+	      $(UPSET_FAULTS)/$$fault/check/$$log && caught=$$((caught + 1)); \
+	  done; \
+	  echo "== $$fault"; \
+	  grep -E '^(ERROR: .*u_|UPSET group settings|UPSET FAIL)' $(UPSET_FAULTS)/$$fault/check/sim.log | head -8; \
+	  if [ $$status -eq 0 ] || [ $$caught -ne 2 ]; then \
+	    echo "$$fault: not caught (exit $$status, settings group failed in $$caught of 2 runs)"; exit 1; fi; \
+	  echo "$$fault: caught in both runs"; \
+	done
 
 # ----------------------------------------------------------------------------
 # CI
@@ -170,7 +301,7 @@ ci:
 	step assertions $(MAKE) --no-print-directory assertions; \
 	step place $(CI_MAKE) place setup-check; \
 	if [ $$result = FAILED ]; then placed=0; fi; \
-	for target in equiv early floorplan-check; do \
+	for target in equiv early floorplan-check copies-placed copies-fault; do \
 	  if [ $$placed = 1 ]; then step $$target $(CI_MAKE) $$target; \
 	  else echo "== $$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -199,7 +330,7 @@ signoff:
 	base=not-run; eco=not-run; meco=not-run; \
 	step layout $(CI_MAKE) gds views; \
 	if [ $$result = FAILED ]; then built=0; fi; \
-	for target in targets scan-flush xcheck upset clock-report; do \
+	for target in targets scan-flush xcheck upset clock-report copies copies-fault; do \
 	  if [ $$built = 1 ]; then step $$target $(CI_MAKE) $$target FLUSH_ODB=$(FINAL_ODB); \
 	  else echo "== $$target not run, the layout failed"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -211,19 +342,21 @@ signoff:
 	else echo "== eco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
 	if [ $$result = passed ]; then \
 	  step eco-checks $(CI_MAKE) eco-checks; \
+	  step eco-copies $(CI_MAKE) eco-copies; \
 	  step eco-equiv $(CI_MAKE) eco-equiv; \
 	  step eco-sign-off signoff_step $(CHECKS)/signoff_xpic_eco.log signoff/xpic_eco.toml; \
 	  eco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_eco.log | tail -1 | cut -d' ' -f2); \
-	else echo "== ECO checks, equivalence and sign-off not run, the ECO layout failed"; failed=$$((failed + 3)); fi; \
+	else echo "== ECO checks, copies, equivalence and sign-off not run, the ECO layout failed"; failed=$$((failed + 4)); fi; \
 	if [ $$built = 1 ]; then step meco-layout $(CI_MAKE) meco-layout meco-views; \
 	else echo "== meco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
 	if [ $$result = passed ]; then \
 	  step meco-masks $(CI_MAKE) meco-masks meco-masks-fault; \
 	  step meco-checks $(CI_MAKE) meco-checks; \
+	  step meco-copies $(CI_MAKE) meco-copies; \
 	  step meco-equiv $(CI_MAKE) meco-equiv; \
 	  step meco-sign-off signoff_step $(CHECKS)/signoff_xpic_meco.log signoff/xpic_meco.toml; \
 	  meco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_meco.log | tail -1 | cut -d' ' -f2); \
-	else echo "== metal-only masks, checks, equivalence and sign-off not run, its layout failed"; failed=$$((failed + 4)); fi; \
+	else echo "== metal-only masks, checks, copies, equivalence and sign-off not run, its layout failed"; failed=$$((failed + 5)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic, xpic_eco and xpic_meco, and every own check passed"; \
 	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, xpic_meco $${meco:-none}, $$failed steps failed"; fi; \

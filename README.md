@@ -126,7 +126,7 @@ described in `tools/README.rst`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases, bench with mutants and coverage, bound assertions, flow through placement, equivalence, early sign-off, floorplan check |
+| `make ci` | the test command: model self-test, generated cases, bench with mutants and coverage, bound assertions, flow through placement, equivalence, early sign-off, floorplan check, copies of the protected registers in the placed layout |
 | `make place` | synthesis, floorplan and timing-driven placement in `build/xpic` |
 | `make gds` | clock trees, routing, fill and GDS |
 | `make targets` | the own target checks on the final layout |
@@ -136,9 +136,12 @@ described in `tools/README.rst`.
 | `make meco-layout`, `make meco-equiv`, `make meco-checks`, `make meco-views` | the late change rewired onto the base's spares on metal alone, its equivalence proof, its own checks and its hand-off views |
 | `make meco-masks`, `make meco-masks-fault` | the layer-by-layer comparison of the metal-only GDS with the base's, and its demonstration on a base-layer change |
 | `signoff run signoff/xpic_eco.toml`, `signoff run signoff/xpic_meco.toml` | the sign-off of the two revisions of the late change |
+| `make copies`, `make eco-copies`, `make meco-copies`, `make copies-fault` | the three copies of every protected bit (`scripts/protected_bits.txt`) counted in each netlist of a revision and measured 20 um apart in its final DEF, and both checks shown failing on a merged and on a close pair of copies |
+| `make copies_image` | `runs/xpic_copies.png`, the fences of copies A, B and C in red, green and blue |
 | `make clock-report` | clock latency and skew for each clock, mode and corner, and the setup and hold of every clock gate's enable |
 | `make power-table`, `make eco-power-table` | power by unit and the registers behind each clock gate, from the last sign-off's power table (POWER_TABLE names another run's) |
 | `make netlist-skew` | four-state maximum-skew run on the routed netlist |
+| `make upset`, `make upset-faults` | the upset bench on the RTL against a copy without upsets, in four states and in two, and its demonstration on two broken copies of the RTL (a swapped voter input, a gate without its scrub term) |
 | `make views` | hand-off views of the base (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chains) |
 | `make unit-sizes` | standard cells, registers and area by unit |
 | `signoff run signoff/xpic.toml` | the whole sign-off |
