@@ -836,6 +836,14 @@ that row's branch. 255 means never skip, so software written for the base
 revision, which never writes the register, sees no change. It is not part
 of the base revision.
 
+ERROR_THRESHOLD is a protected setting. It is held in three voted copies
+(u_update.u_coeff_write.u_threshold) on core_clk, with its reset value built
+in the data logic, and a write to it while UPSET_INJECT is not zero loads
+the named copy alone. Copies that differ set the update engine's upset
+flag (u_update.upset), which the base holds for STEP_SIZE alone. Like the
+base's copies, the three copies of each bit lie at least 20 um apart,
+outline to outline, and each copy's next-state gates lie beside it.
+
 The change can be built in two ways. The all-layer revision (xpic_eco) adds
 new cells to the routed base and may move up to 200 of its cells. The
 metal-only revision (xpic_meco) uses spare cells that the base already holds
@@ -858,45 +866,73 @@ a legal site, so later placement and repair leave it where it stands.
 
 The kit's floor is the late change mapped onto the library by synthesis,
 on the base's own signals: the held error registers, the slot strobes
-u_sched.slot_tick[16], [17], [22] and [23], the register bus of
-xpic_core_regs (address, write data, write and read strobes), core_reset,
-and the present state and next state of the update flags. It is mapped in
-two parts. The threshold's address decode (eco/spare_bus.sv) gives 6 gates
-and two selects, and lies beside the register bus. The rest
-(eco/spare_logic.sv with eco/spare_logic.sdc) gives 170 gates and 9
-flip-flops, and lies beside the coefficient write. The threshold's
-synchronous reset to ones is built in the data logic, so the spare flops'
-reset pins stay tied off. make spare-kit repeats the mapping and fails if
-a cluster holds any cell type of its part less than twice.
+u_sched.slot_tick[16], [17], [22] and [23], the address and write data
+registers of the register bus, the copies of the bus controller's state and
+access kind and of UPSET_INJECT, core_reset, the present and next state of
+the update flags, and the next state of the update engine's upset flag.
+The base holds the register strobes and the copy select only as gates, so
+the floor decodes them again from the votes of their copies. The floor is
+mapped in the four parts given in the following table.
+
+=================  ======================  ================================  ==============================
+Part               Module                  Mapping                           Place
+=================  ======================  ================================  ==============================
+Address decode     spare_bus.sv            25 gates                          beside the register bus
+Coefficient write  spare_logic             203 gates, 1 flip-flop            north of the coefficient write
+Threshold copy     spare_copy              10 gates, 8 flip-flops, built     one zone for each copy
+                                           three times
+Upset flag         spare_upset             1 gate                            beside u_update.upset
+=================  ======================  ================================  ==============================
+
+The last three modules are in eco/spare_logic.sv, with eco/spare_logic.sdc.
+The coefficient write part holds the skip flag, the read data, the
+threshold's vote and the flag of differing copies. The majority gates
+serve all three copies, and each copy's part holds only its next-state
+gates, so that these lie beside its flops. The threshold's synchronous
+reset to ones is built in the data logic, so the spare flops' reset pins
+stay tied off. make spare-kit repeats the mapping and fails if a cluster
+holds any cell type of its part less than twice as often as the change
+uses that part.
 
 The kit is given in the following table. The local copies and extras lie
 north of the coefficient write fence, so its free sites stay for the
-all-layer revision. The bus cluster lies at the centre of the register
-bus's registers, and each strobe cluster beside its slot strobe register
-as the first placement put it.
+all-layer revision. The copy clusters of copy A lie beyond the west end of
+the fence, those of copy B over its middle and those of copy C beyond its
+east end, one zone for each copy, 46 um north of the fence. Each zone holds
+that copy from both local copies, so a copy that falls back on the other
+local copy's spares stays apart from the other two copies as well.
+flow/spares.tcl measures the gap between the flops of any two copies and
+stops below 20 um. The bus cluster lies at the centre of the register bus's
+registers, and the upset cluster and each strobe cluster beside their
+registers as the first placement put them.
 
 ==============  ========  =====================================================  ==========
 Cluster         Count     Content                                                Area (um2)
 ==============  ========  =====================================================  ==========
-Local copies    2         each the whole coefficient write part: 170 gates of    2 x 2,241
-                          19 types and 9 scan flip-flops, with 2 tie cells and
-                          2 antenna diodes
+Local copies    2         each the coefficient write part: 203 gates of 20       2 x 2,054
+                          types and a scan flip-flop, with 2 tie cells and 2
+                          antenna diodes
+Copy clusters   6         each the threshold copy part: 8 a22oi_1, a nor2_1, a   6 x 626
+                          nor2b_1 and 8 scan flip-flops, with 2 tie cells;
+                          copies A, B and C for each local copy
 Local extras    1         4 inv_2, 2 nand2_2, 2 nor2_2, 2 a21oi_2, 4 buf_2,        352
                           4 buf_4, 8 dlygate4sd3_1, 2 tie cells, 2 diodes
-Bus             1         the decode twice and 12 buf_4, with ties and diodes      312
+Bus             1         the decode twice and 14 buf_4, with ties and diodes      715
+Upset           1         2 or2_1, with ties                                        33
 Strobes         4         2 buf_4 each, with ties and diodes                     4 x 54
 Background      6         inv, nand2, nor2, a21oi, o21ai, xor2, mux2, buf_2,     6 x 185
                           dlygate4sd3_1, a scan flip-flop, 2 tie cells and
                           2 diodes each, along the middle band
-Total           532                                                              6,474
+Total           746                                                              10,291
 ==============  ========  =====================================================  ==========
 
-The spares' area is 0.26% of the core. The first placement holds 52.22%
-without them and 52.48% with them, both within the 51.5 to 52.5% window of
-section 13.2. The spares take 0.16 mW of the workload's power, nearly all
-in the spare flops' clock pins. The base's router would run its wires over
-an open output pin, so a short Metal2 obstruction over each spare gate's
-output keeps a landing free, and the metal-only change removes it.
+The spares' area is 0.41% of the core. On the base of the release 1.3 RTL,
+the first placement holds 53.19% without them and 53.60% with them. The
+base's router would run its wires over an open output pin, so a short
+Metal2 obstruction over each spare gate's output keeps a landing free, and
+the metal-only change removes it. The router's report counts spacing
+markers between a tie net and such an obstruction, which stand for no
+shape of the GDS.
 
 14.3 Metal-Only Revision
 ------------------------
@@ -909,18 +945,26 @@ instance names.
   its type near the cells that it reads. Gates of one type then trade
   spares while the wire length of their nets falls, and gates with four or
   more loads take the drive-2 and buf_4 spares of the extras.
-- The nine new registers take the copy's spare flip-flops, whose outputs
-  already lead on along the scan chain.
-- The address decode takes the bus cluster. The two selects and the eight
-  write data bits cross the die through buf_4 repeaters of the bus
-  cluster, so that no base net takes the long wire.
-- The four slot strobes come from their registers' own outputs through the
-  strobe clusters' buffers, so that the strobes' trees in the base keep
-  their loads.
+- Each copy of the threshold takes the copy cluster of its own zone in that
+  local copy, its eight flops and its next-state gates. The skip flag takes
+  the local copy's flop. The flops' outputs already lead on along the scan
+  chain.
+- The address decode takes the bus cluster. The three copy loads, the read
+  select and the eight write data bits cross the die through buf_4
+  repeaters of the bus cluster, so that no base net takes the long wire.
+- The flag of differing copies runs some 1 mm west through a buffer of the
+  extras to the upset cluster, whose OR gate adds it to the update engine's
+  upset flag ahead of u_update.upset.
+- Each slot strobe is taken through a buffer of the strobe or background
+  clusters, from its register's output or from a copy in its tree whose
+  driver has a drive of 4 or more and fewer than 8 loads. The pair with the
+  shortest way to the fence is taken, with 50 um counted for each stage of
+  the tree ahead of the copy, so that the strobes' trees in the base keep
+  their wires.
 - A gate reads any other base signal from the buffered copy whose driver
   lies nearest, if that copy drives fewer than 8 loads.
-- The data pins of update_x, update_y and reg_rdata[7:0] move to the new
-  logic's outputs, and the old next-state logic of the update flags is read
+- The data pins of update_x, update_y, reg_rdata[7:0] and u_update.upset
+  move to the new logic's outputs, and their old next-state logic is read
   as an input, so no base logic is replaced or left without a load.
 
 Only the nets whose pins changed are routed (eco/meco_route.tcl). In a
@@ -931,6 +975,12 @@ Routing stays on Metal2 to Metal5. Diode insertion is off and fill is never
 touched. A spare whose pins the router cannot reach is passed over and the
 change is mapped again. eco/meco_final.tcl checks the antenna rules on the
 result, and the flow's final report and GDS steps write the views.
+
+Metal1 is kept as the base's. A via that the router lands on a spare pin
+left open in the base can reach beyond the cell's Metal1, so
+eco/metal1_spares.py compares Metal1 with the base's GDS after each round,
+and a spare under a difference is passed over and the change mapped again.
+A difference that lies on no spare stops the build.
 
 The masks that may differ from the base are Metal1 to Metal5 and Via1 to
 Via4. make meco-masks compares the two GDS files layer by layer

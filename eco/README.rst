@@ -25,7 +25,11 @@ is issued in T+G+12 (X) or T+2G+12 (Y).
 ===========
 
 The register is given in the following table. It is decoded in
-xpic_coeff_write on the ungated core clock and cleared by the core reset.
+xpic_coeff_write on the ungated core clock and set to its reset value by
+the core reset. It is a protected setting, held in three voted copies
+(u_threshold) like the settings of the base, and a write while UPSET_INJECT
+is not zero loads the named copy alone. Copies that differ set the update
+engine's upset flag, which UPSET_COUNT counts.
 
 =======  ===============  ====  =======  ====================================
 Address  Name             Type  Reset    Fields
@@ -39,9 +43,11 @@ revision sees no change on its outputs.
 3. Flip-Flops and Gates
 =======================
 
-The change adds nine flip-flops (threshold[7:0] and skip) and changes the
-data inputs of update_x, update_y and reg_rdata[7:0]. Synthesis of the
-patched RTL at LANES = 2 gives 4,508 registers, nine more than the base.
+The change adds 25 flip-flops (u_threshold.copy_a[7:0], copy_b[7:0],
+copy_c[7:0] and skip) and changes the data inputs of update_x, update_y,
+reg_rdata[7:0] and the update engine's upset flag (u_update.upset).
+Synthesis of the patched RTL of release 1.3 at LANES = 2 gives 4,809
+registers, 25 more than the base.
 
 4. Build
 ========
@@ -65,18 +71,35 @@ eco-equiv       proves the patched RTL equal to the patched netlist, and
 eco-checks      the own target checks and the scan flush on the ECO layout
 ==============  ==========================================================
 
-The changed registers are those that the patch alters: threshold[7:0] and
-skip (new), and update_x, update_y and reg_rdata[7:0] (new data inputs).
-Their cones are traced back to registers, ports and ties, which the base
-has under the same names, and are copied whole, so they share no gate with
-the base. The cells that fed only the old data inputs are removed.
+The changed registers are those that the patch alters: the threshold's
+copies and skip (new), and update_x, update_y, reg_rdata[7:0] and
+u_update.upset (new data inputs). Their cones are traced back to
+registers, ports and ties, which the base has under the same names, and
+are copied whole, so they share no gate with the base. The cones hold the
+decode of the register strobes from the bus controller's copies, and the
+upset flag's cone holds that of STEP_SIZE again. The cells that fed only
+the old data inputs are removed.
 
-Every base cell is locked while the new cells are legalized, each near
-the cells it connects to and within 60 um of the changed registers. Each new flip-flop is the scan twin of its
-synthesized cell, joins the nearest ungated leaf of core_clk that clocks
-registers alone and has fewer than eight sinks, and is stitched into the shortest core chain ahead of
-that chain's nearest flop, so the chains stay within one flop of each
-other.
+The threshold's copies are seated first. Each copy takes its flops and its
+voter, the cells that drive its data pins alone up to two logic levels
+back, as the base's copy fences take them. The majority gates serve all
+three copies and go with the rest. Each copy is seated on free sites
+outside every fence, in the square nearest the coefficient write fence
+that holds its cells one and a half times over, with room for its flops,
+and at least 26 um from the squares of the other copies. The margin over
+the rule of 20 um allows for repair. The seated copies keep their size
+through both repair rounds, and each round stops if two copies of the
+threshold come closer than 20 um, outline to outline.
+
+Every base cell and every seated copy is locked while the other new cells
+are legalized, each near the cells it connects to and within 60 um of the
+box of the changed registers that it feeds and the new flops that it
+reads. The upset flag's cone thus lies by its register, some 1 mm west of
+the fence. Each new flip-flop is the scan twin of its synthesized cell,
+joins the nearest ungated leaf of core_clk that clocks registers alone and
+has fewer than eight sinks, and is stitched into the shortest core chain
+ahead of that chain's nearest flop, so the chains stay within one flop of
+each other.
 
 The cones hang on base nets that were buffered for their old loads, and
 their gates keep the sizes of a netlist without wires, so the script then
@@ -91,8 +114,9 @@ wires where the change's cells must spread. On the gated base of release
 1.1 it read the skip flag's path at +0.97 ns, and sign-off at -0.31 ns. A
 second round therefore reads the sign-off command's own extraction of the
 routed change (``signoff run signoff/xpic_eco.toml --only parasitics``
-with an output folder of its own), holds every cell but the change's, and
-repairs setup with a margin of 0.15 ns and hold with 0.05 ns. The cells
+with an output folder of its own), locks every cell but the change's ahead
+of the repair, so that sizing up a cell shifts no neighbour, and repairs
+setup with a margin of 0.15 ns and hold with 0.05 ns. The cells
 that it resizes or adds are legalized with the rest locked, their nets are
 routed again, and a moved base cell stops the round. On release 1.1 it
 resized six cells, and sign-off read +0.132 ns.
@@ -120,14 +144,17 @@ on metal and via masks alone (xpic_meco, block specification, sections
 ==============  ==========================================================
 Target          Step
 ==============  ==========================================================
-spare-kit       maps spare_logic.sv and spare_bus.sv onto library cells
-                and checks that each cluster of the kit holds every cell
-                type of its part twice (spare_map.py)
+spare-kit       maps the four parts of spare_logic.sv and spare_bus.sv onto
+                library cells and checks that each cluster of the kit
+                holds every cell type of its part twice as often as the
+                change uses it (spare_map.py)
 meco-layout     meco.tcl rewires spares on the routed base, meco_route.tcl
                 routes the touched nets with every other net held as fixed
                 metal, def_splice.py puts their wires into the patched
                 DEF, meco_final.tcl checks the antenna rule, and the
-                flow's final report and GDS steps run on the result
+                flow's final report and GDS steps run on the result;
+                metal1_spares.py names the spares where Metal1 differs
+                from the base, and the change is mapped again without them
 meco-equiv      proves the patched netlist of the all-layer revision equal
                 to the metal-only layout, with the taken spare flops under
                 their registers' names (rename_flops.py)

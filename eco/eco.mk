@@ -43,7 +43,7 @@ eco-synth: $(ECO_BUILD)/rtl.done
 # which becomes the fill stage of the flow's variant eco. The same cones in
 # the base netlist give the netlist that the layout is compared with, since
 # a new synthesis of the whole block builds its multipliers otherwise.
-ECO_CHANGED := u_update\.u_coeff_write\.(threshold\[\d\]|skip|update_x|update_y|reg_rdata\[[0-7]\])
+ECO_CHANGED := u_update\.(u_coeff_write\.(u_threshold\.copy_[abc]\[\d\]|skip|update_x|update_y|reg_rdata\[[0-7]\])|upset)
 ECO_WORK    := $(ECO_BUILD)/flow
 ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/xpic/eco
 ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -145,29 +145,285 @@ puts "eco: $removed dead cells removed"
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Each new cell starts at the mean place of the cells it connects to, held
-# within reach of the changed registers, and is then legalized with every
-# base cell locked.
-set anchor_x 0
-set anchor_y 0
-set anchors 0
+# The copies of the threshold are seated first, apart from each other, on
+# free sites near the coefficient write fence. Each other new cell starts
+# at the mean place of the cells it connects to, held within reach of the
+# changed registers that it reads or feeds, and is then legalized with
+# every base cell and every seated copy locked.
+foreach region [$block getRegions] {
+    if {[$region getName] eq "coeff_write"} { set fence [lindex [$region getBoundaries] 0] }
+}
+if {![info exists fence]} { error "eco: no coeff_write fence" }
+set anchor_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
+set anchor_y [expr {([$fence yMin] + [$fence yMax]) / 2}]
+set reach    [expr {60 * $dbu}]
+
+# Copies and their voters
+# A copy's voter is the cells that drive its data pins alone, up to two
+# logic levels back, as the base fences them. The majority gates serve all
+# three copies and are placed with the rest.
+set copy_flops {}
+foreach inst $new_flops {
+    if {[regexp {\.copy_([abc])\[} [key [$inst getName]] -> copy]} { dict lappend copy_flops $copy $inst }
+}
+if {[lsort [dict keys $copy_flops]] ne {a b c}} { error "eco: the change has no threshold copies a, b and c" }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set copy_cells {}
+dict for {copy flops} $copy_flops {
+    set members {}
+    foreach flop $flops { dict set members $flop 1 }
+    set front [lmap flop $flops {list [[$flop findITerm D] getNet] 1}]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry net level
+        set driver [driver_of $net]
+        if {$driver eq "" || [dict exists $members $driver] || $driver ni $added
+            || [[$driver getMaster] isSequential]} continue
+        set own 1
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} { set own 0 }
+            }
+        }
+        if {!$own} continue
+        dict set members $driver 1
+        set next [expr {[regexp {^sg13g2_buf_} [[$driver getMaster] getName]] ? $level : $level + 1}]
+        if {$next > 2} continue
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend front [list [$iterm getNet] $next] }
+        }
+    }
+    dict set copy_cells $copy [dict keys $members]
+    puts "eco: copy $copy of the threshold with [expr {[dict size $members] - [llength $flops]}] voter cells"
+}
+
+# Free spans of the rows within 150 um of the fence: row length that no
+# placed cell, fence or placement blockage covers.
+set window [expr {150 * $dbu}]
+set window_x0 [expr {[$fence xMin] - $window}]
+set window_x1 [expr {[$fence xMax] + $window}]
+set window_y0 [expr {[$fence yMin] - $window}]
+set window_y1 [expr {[$fence yMax] + $window}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set covers {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend covers [$box yMin] [list [$box xMin] [$box xMax]]
+    # An SRAM covers every row it spans.
+    for {set y [expr {[$box yMin] + $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend covers $y [list [$box xMin] [$box xMax]]
+    }
+}
+set obstacles {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] { lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set spans {}
+set row_orient {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {$y < $window_y0 || [$box yMax] > $window_y1} continue
+    set site [$row getSpacing]
+    set row_x0 [$box xMin]
+    dict set row_orient $y [$row getOrient]
+    set taken [expr {[dict exists $covers $y] ? [dict get $covers $y] : {}}]
+    foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$oy0 <= $y && $oy1 >= [$box yMax]} { lappend taken [list $ox0 $ox1] }
+    }
+    set x [expr {max($row_x0, $window_x0)}]
+    set row_end [expr {min([$box xMax], $window_x1)}]
+    set x [expr {$row_x0 + int(ceil(($x - $row_x0) / double($site))) * $site}]
+    foreach cover [lsort -integer -index 0 $taken] {
+        lassign $cover cx0 cx1
+        if {$cx1 <= $x} continue
+        if {$cx0 >= $row_end} break
+        if {$cx0 > $x} { dict lappend spans $y [list $x $cx0] }
+        set x [expr {max($x, $row_x0 + int(ceil(($cx1 - $row_x0) / double($site))) * $site)}]
+    }
+    if {$row_end > $x} { dict lappend spans $y [list $x $row_end] }
+}
+set site_width [[lindex [$block getRows] 0] getSpacing]
+
+# Each copy goes to the square around a point that holds its cells one and
+# a half times over, with room for its flops, nearest the fence and at
+# least 26 um from the squares of the copies seated before it. The margin
+# over the rule of 20 um lets repair resize a voter and legalize it again.
+proc room {x y half} {
+    set length 0
+    set slots 0
+    dict for {row_y row_spans} $::spans {
+        if {$row_y < $y - $half || $row_y + $::row_height > $y + $half} continue
+        foreach span $row_spans {
+            lassign $span sx0 sx1
+            set overlap [expr {min($sx1, $x + $half) - max($sx0, $x - $half)}]
+            if {$overlap <= 0} continue
+            incr length $overlap
+            incr slots [expr {$overlap / $::flop_width}]
+        }
+    }
+    list $length $slots
+}
+
+set copy_gap [expr {26 * $dbu}]
+set squares {}
+dict for {copy cells} $copy_cells {
+    set flop_width [[[lindex [dict get $copy_flops $copy] 0] getMaster] getWidth]
+    set length 0
+    foreach inst $cells { incr length [[$inst getMaster] getWidth] }
+    set candidates {}
+    for {set x $window_x0} {$x <= $window_x1} {incr x [expr {10 * $dbu}]} {
+        for {set y $window_y0} {$y <= $window_y1} {incr y [expr {2 * $row_height}]} {
+            lappend candidates [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $x $y]
+        }
+    }
+    set best ""
+    set best_cost 1e30
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance x y
+        if {$distance + 20 * $dbu >= $best_cost} break
+        for {set half [expr {10 * $dbu}]} {$half <= 40 * $dbu} {incr half [expr {5 * $dbu}]} {
+            set cost [expr {$distance + 2 * $half}]
+            if {$cost >= $best_cost} break
+            set clear 1
+            foreach square $squares {
+                lassign $square other_x other_y other_half
+                if {max(abs($x - $other_x), abs($y - $other_y)) - $other_half - $half < $copy_gap} { set clear 0 }
+            }
+            if {!$clear} break
+            lassign [room $x $y $half] free slots
+            if {$free >= 1.5 * $length && $slots >= 1.5 * [llength [dict get $copy_flops $copy]]} {
+                set best [list $x $y $half]
+                set best_cost $cost
+                break
+            }
+        }
+    }
+    if {$best eq ""} { error "eco: no room for copy $copy of the threshold near the fence" }
+    lappend squares $best
+    dict set copy_squares $copy $best
+}
+
+# Flops first, then voters, each on the free site nearest the square's
+# centre.
+proc seat {inst x y half} {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_cost 1e30
+    dict for {row_y row_spans} $::spans {
+        if {$row_y < $y - $half || $row_y + $::row_height > $y + $half} continue
+        set index 0
+        foreach span $row_spans {
+            lassign $span sx0 sx1
+            set low  [expr {max($sx0, $x - $half)}]
+            set high [expr {min($sx1, $x + $half) - $width}]
+            if {$high >= $low} {
+                set site_x [expr {$sx0 + int(round((min(max($x - $width / 2, $low), $high) - $sx0) / double($::site_width))) * $::site_width}]
+                if {$site_x < $low} { incr site_x $::site_width }
+                if {$site_x > $high} { incr site_x -$::site_width }
+                if {$site_x >= $low && $site_x <= $high} {
+                    set cost [expr {abs($site_x + $width / 2 - $x) + abs($row_y + $::row_height / 2 - $y)}]
+                    if {$cost < $best_cost} {
+                        set best [list $row_y $index $site_x]
+                        set best_cost $cost
+                    }
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} { return 0 }
+    lassign $best row_y index site_x
+    set row_spans [dict get $::spans $row_y]
+    lassign [lindex $row_spans $index] sx0 sx1
+    set pieces {}
+    if {$site_x > $sx0} { lappend pieces [list $sx0 $site_x] }
+    if {$site_x + $width < $sx1} { lappend pieces [list [expr {$site_x + $width}] $sx1] }
+    dict set ::spans $row_y [lreplace $row_spans $index $index {*}$pieces]
+    $inst setOrient [dict get $::row_orient $row_y]
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus PLACED
+    return 1
+}
+
+set seated {}
+dict for {copy cells} $copy_cells {
+    lassign [dict get $copy_squares $copy] x y half
+    set flops [dict get $copy_flops $copy]
+    foreach inst [concat $flops [lmap cell $cells {expr {$cell in $flops ? [continue] : $cell}}]] {
+        set size $half
+        while {![seat $inst $x $y $size]} {
+            incr size [expr {5 * $dbu}]
+            if {$size > 80 * $dbu} { error "eco: no free site for [$inst getName]" }
+        }
+        lappend seated $inst
+    }
+    puts [format "eco: copy %s seated about %.1f %.1f um" $copy [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The rest
+# A cell's reach is the box of the changed registers that it feeds and of
+# the new flops that it reads, widened by 60 um.
+set register_places {}
 foreach register $eco_registers {
     set inst [dict get $base [key [lindex $register 0]]]
-    if {![dict exists $locations [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    incr anchor_x $x
-    incr anchor_y $y
-    incr anchors
+    dict set register_places $inst [expr {[$inst isPlaced] ? [$inst getLocation] : [list $anchor_x $anchor_y]}]
 }
-set anchor_x [expr {$anchor_x / $anchors}]
-set anchor_y [expr {$anchor_y / $anchors}]
-puts [format "eco: cells placed about %.1f %.1f um" [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
-foreach inst $added { $inst setLocation $anchor_x $anchor_y }
+proc reached {inst direction} {
+    set found {}
+    set seen [dict create $inst 1]
+    set work [list $inst]
+    while {[llength $work]} {
+        set work [lassign $work cell]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+            set others [expr {$direction eq "out" ? [lmap other [$net getITerms] {expr {[$other isInputSignal] ? [$other getInst] : [continue]}}]
+                                                   : [list [driver_of $net]]}]
+            foreach other $others {
+                if {$other eq "" || [dict exists $seen $other]} continue
+                dict set seen $other 1
+                if {[dict exists $::register_places $other]} {
+                    if {$direction eq "out" || $other in $::new_flops} { lappend found [dict get $::register_places $other] }
+                } elseif {$other in $::added} {
+                    lappend work $other
+                }
+            }
+        }
+    }
+    return $found
+}
+set boxes {}
+foreach inst $added {
+    if {$inst in $seated} continue
+    set points [concat [reached $inst out] [reached $inst in]]
+    if {![llength $points]} { set points [list [list $anchor_x $anchor_y]] }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+    dict set boxes $inst $box
+    lassign $box x0 y0 x1 y1
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
 
-
-set reach [expr {60 * $dbu}]
 for {set pass 0} {$pass < 20} {incr pass} {
-    foreach inst $added {
+    dict for {inst box} $boxes {
         set sum_x 0.0
         set sum_y 0.0
         set pins 0
@@ -183,21 +439,22 @@ for {set pass 0} {$pass < 20} {incr pass} {
             }
         }
         if {$pins} {
-            set x [expr {min(max(int($sum_x / $pins), $anchor_x - $reach), $anchor_x + $reach)}]
-            set y [expr {min(max(int($sum_y / $pins), $anchor_y - $reach), $anchor_y + $reach)}]
-            $inst setLocation $x $y
+            lassign $box x0 y0 x1 y1
+            $inst setLocation [expr {min(max(int($sum_x / $pins), $x0), $x1)}] [expr {min(max(int($sum_y / $pins), $y0), $y1)}]
         }
     }
 }
 
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ([lsearch -exact $added $inst] < 0 || $inst in $seated)} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-foreach inst $added { $inst setPlacementStatus PLACED }
+foreach inst $added {
+    if {$inst ni $seated} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -358,6 +615,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[lsearch -exact $added $inst] < 0} { $inst setDoNotTouch 1 }
 }
+# The seated copies keep their size, so that no flop moves.
+foreach flop [concat {*}[dict values $copy_flops]] { $flop setDoNotTouch 1 }
 repair_design -cap_margin 20 -slew_margin 20
 # The margin stands for the derating and the routed wires that sign-off
 # sees and this placement estimate does not: with 0.1 ns the skip flag
@@ -419,6 +678,29 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
+
+# ----------------------------------------------------------------------------
+# Copy spacing
+# ----------------------------------------------------------------------------
+set copy_boxes {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_threshold\.copy_([abc])\[} [string map {\\ ""} [$inst getName]] -> copy]} {
+        dict lappend copy_boxes $copy [$inst getBBox]
+    }
+}
+set smallest 1e30
+foreach {first second} {a b a c b c} {
+    foreach one [dict get $copy_boxes $first] {
+        foreach other [dict get $copy_boxes $second] {
+            set dx [expr {max(0, [$other xMin] - [$one xMax], [$one xMin] - [$other xMax])}]
+            set dy [expr {max(0, [$other yMin] - [$one yMax], [$one yMin] - [$other yMax])}]
+            set smallest [expr {min($smallest, hypot($dx, $dy) / double($dbu))}]
+        }
+    }
+}
+puts [format "eco: threshold copies at least %.2f um apart" $smallest]
+if {$smallest < 20} { error "eco: threshold copies closer than 20 um" }
+
 write_db $::env(OUT_ODB)
 
 # Cells of the change, for the repair on extracted wires

@@ -21,6 +21,7 @@ source $platform/setRC.tcl
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -53,10 +54,20 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # The first round timed the change on a placement estimate, which read the
 # skip flag's path 1.3 ns faster than sign-off. These parasitics are the
-# sign-off's own, so a small margin serves.
+# sign-off's own, so a small margin serves. The base cells are locked
+# already, since the repair may shift a neighbour of a cell that it sizes
+# up.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $own [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+        [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 foreach net [$block getNets] { $net setDoNotTouch 1 }
 foreach inst [$block getInsts] {
-    if {![dict exists $own [$inst getName]]} {
+    if {![dict exists $own [$inst getName]] || [string match *u_threshold.copy_* [$inst getName]]} {
         $inst setDoNotTouch 1
         continue
     }
@@ -74,7 +85,6 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 # Legalization of the changed cells
 # ----------------------------------------------------------------------------
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -93,6 +103,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] &&
         ![dict exists $own $name]} {
+        puts "eco repair: $name moved from [dict get $locations $name] to [$inst getLocation]"
         incr moved
     }
 }
@@ -121,11 +132,14 @@ detailed_route -droute_end_iter 64 -verbose 1
 # Antennas
 # ----------------------------------------------------------------------------
 # A net of the change that runs the length of the register bus broke the
-# antenna rule on the base with spares. Diodes go on such nets, with every
-# other cell locked, and the nets are routed again.
+# antenna rule on the base with spares, and a rerouted base net of the
+# history on the base of release 1.3. Diodes or layer hops go on such nets,
+# with every other cell locked, and the nets are routed again, for three
+# rounds at most. A violation left after them stops the run.
 set violations [check_antennas]
 puts "eco repair: $violations antenna violations after routing"
-if {$violations > 0} {
+set antenna_rounds 3
+for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
     set before {}
     set held {}
     foreach inst [$block getInsts] {
@@ -135,7 +149,12 @@ if {$violations > 0} {
             lappend held $inst
         }
     }
-    repair_antennas -iterations 5
+    # Layer hops first; a net that they leave takes diodes
+    if {$round == 1} {
+        repair_antennas -ratio_margin 10
+    } else {
+        repair_antennas -ratio_margin 10 -diode_only
+    }
     foreach inst $held { $inst setPlacementStatus PLACED }
     set diodes 0
     foreach inst [$block getInsts] {
@@ -143,7 +162,7 @@ if {$violations > 0} {
     }
     detailed_route -droute_end_iter 64 -verbose 1
     set violations [check_antennas]
-    puts "eco repair: $diodes diodes added, $violations antenna violations left"
+    puts "eco repair: antenna round $round, $diodes diodes added, $violations antenna violations left"
     set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -154,6 +173,32 @@ if {$violations > 0} {
     }
     if {$moved > 0} { error "eco repair: the antenna repair moved $moved base cells" }
 }
+if {$violations > 0} {
+    error "eco repair: $violations antenna violations left after $antenna_rounds rounds"
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
+
+# ----------------------------------------------------------------------------
+# Copy spacing
+# ----------------------------------------------------------------------------
+set copy_boxes {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_threshold\.copy_([abc])\[} [string map {\\ ""} [$inst getName]] -> copy]} {
+        dict lappend copy_boxes $copy [$inst getBBox]
+    }
+}
+set smallest 1e30
+foreach {first second} {a b a c b c} {
+    foreach one [dict get $copy_boxes $first] {
+        foreach other [dict get $copy_boxes $second] {
+            set dx [expr {max(0, [$other xMin] - [$one xMax], [$one xMin] - [$other xMax])}]
+            set dy [expr {max(0, [$other yMin] - [$one yMax], [$one yMin] - [$other yMax])}]
+            set smallest [expr {min($smallest, hypot($dx, $dy) / double($dbu))}]
+        }
+    }
+}
+puts [format "eco repair: threshold copies at least %.2f um apart" $smallest]
+if {$smallest < 20} { error "eco repair: threshold copies closer than 20 um" }
+
 write_db $::env(OUT_ODB)

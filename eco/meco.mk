@@ -16,9 +16,11 @@ MECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Mapping and kit
 # ----------------------------------------------------------------------------
 # The late change's logic on the base's own signals, mapped by synthesis in
-# two parts: the threshold's address decode beside the register bus, and
-# the rest beside the coefficient write. Each cluster of the kit must hold
-# each cell type of its part at least twice.
+# four parts: the threshold's address decode beside the register bus, the
+# next state of one copy of the threshold, built three times, the gate of
+# the update engine's upset flag beside its register, and the rest beside
+# the coefficient write. Each cluster of the kit must hold each cell type
+# of its part at least twice as often as the change uses it.
 $(MECO_BUILD)/map.sig: FORCE
 	$(call signature,eco/spare_logic.sv eco/spare_bus.sv eco/spare_logic.sdc eco/spare_map.py eco/cone.py \
 	  flow/spares.tcl tools/tools.mk)
@@ -26,13 +28,21 @@ $(MECO_BUILD)/map.sig: FORCE
 $(MECO_BUILD)/map.tcl: $(MECO_BUILD)/map.sig
 	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_logic.v,eco/spare_logic.sv,eco/spare_logic.sdc,spare_logic) \
 	  > $(MECO_BUILD)/spare_synth.log 2>&1 || { tail -20 $(MECO_BUILD)/spare_synth.log; exit 1; }
+	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_copy.v,eco/spare_logic.sv,eco/spare_logic.sdc,spare_copy) \
+	  > $(MECO_BUILD)/spare_copy_synth.log 2>&1 || { tail -20 $(MECO_BUILD)/spare_copy_synth.log; exit 1; }
+	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_upset.v,eco/spare_logic.sv,eco/spare_logic.sdc,spare_upset) \
+	  > $(MECO_BUILD)/spare_upset_synth.log 2>&1 || { tail -20 $(MECO_BUILD)/spare_upset_synth.log; exit 1; }
 	$(call SPARE_SYNTH_CMD,$(MECO_BUILD)/spare_bus.v,eco/spare_bus.sv,eco/spare_logic.sdc,spare_bus) \
 	  > $(MECO_BUILD)/spare_bus_synth.log 2>&1 || { tail -20 $(MECO_BUILD)/spare_bus_synth.log; exit 1; }
-	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_logic.v --kit ../flow/spares.tcl --cluster local --flops 9 \
+	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_logic.v --kit ../flow/spares.tcl --cluster local --flops 1 \
 	  --variable map_cells --out $(MECO_BUILD)/map_logic.tcl
+	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_copy.v --kit ../flow/spares.tcl --cluster copy --flops 8 \
+	  --uses 3 --variable copy_cells --out $(MECO_BUILD)/map_copy.tcl
+	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_upset.v --kit ../flow/spares.tcl --cluster upset \
+	  --variable upset_cells --prefix upset --out $(MECO_BUILD)/map_upset.tcl
 	cd eco && python3 spare_map.py $(MECO_BUILD)/spare_bus.v --kit ../flow/spares.tcl --cluster bus \
 	  --variable bus_cells --prefix bus --out $(MECO_BUILD)/map_bus.tcl
-	cat $(MECO_BUILD)/map_logic.tcl $(MECO_BUILD)/map_bus.tcl > $@
+	cat $(addprefix $(MECO_BUILD)/map_,logic.tcl copy.tcl upset.tcl bus.tcl) > $@
 
 spare-kit: $(MECO_BUILD)/map.tcl
 
@@ -41,15 +51,19 @@ spare-kit: $(MECO_BUILD)/map.tcl
 # ----------------------------------------------------------------------------
 # The change rewires spares on the routed base, and only the nets that it
 # touches are routed, in a session where every other net is fixed metal.
-# A spare whose open output the base's wires shut in is passed over on the
-# next round. The flow's final report and GDS steps then run on the result.
+# The flow's final report and GDS steps then run on the result. Metal1 must
+# stay the base's, but a via that the router lands on a spare pin that the
+# base left open can reach beyond the cell's Metal1 (metal1_spares.py). A
+# spare whose open output the base's wires shut in, or whose Metal1 the
+# change alters, is passed over on the next round.
 MECO_ROUNDS := 1 2 3 4 5 6
+MECO_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 meco-layout: $(MECO_BUILD)/layout.done
 
 $(MECO_BUILD)/layout.sig: FORCE
 	$(call signature,$(MECO_BUILD)/map.tcl $(RESULTS)/6_final.odb eco/meco.tcl eco/meco_route.tcl \
-	  eco/def_splice.py eco/meco_final.tcl flow/fastroute.tcl tools/tools.mk)
+	  eco/def_splice.py eco/meco_final.tcl eco/metal1_spares.py eco/gds_layers.py flow/fastroute.tcl tools/tools.mk)
 
 $(MECO_BUILD)/layout.done: $(MECO_BUILD)/map.tcl $(MECO_BUILD)/layout.sig $(BUILD)/gds.done $(ECO_BUILD)/layout.done
 	@mkdir -p $(MECO_RESULTS)
@@ -63,23 +77,36 @@ $(MECO_BUILD)/layout.done: $(MECO_BUILD)/map.tcl $(MECO_BUILD)/layout.sig $(BUIL
 	  if XPIC_ROOT=$(XPIC_ROOT) PATCHED_DEF=$(MECO_BUILD)/patched.def TOUCHED_NETS=$(MECO_BUILD)/touched.txt \
 	       OUT_DRC=$(MECO_BUILD)/route_drc.rpt OUT_DEF=$(MECO_BUILD)/routed_nets.def \
 	       $(LAYOUT_CMD) eco/meco_route.tcl > $(MECO_BUILD)/route.log 2>&1; then \
-	    grep '^meco route:' $(MECO_BUILD)/route.log; break; fi; \
-	  grep -o 'No access point for [^/ ]*' $(MECO_BUILD)/route.log | cut -d' ' -f5 | sort -u > $(MECO_BUILD)/shut_new.txt; \
-	  if [ ! -s $(MECO_BUILD)/shut_new.txt ] || [ $$round = $(lastword $(MECO_ROUNDS)) ]; then \
-	    tail -20 $(MECO_BUILD)/route.log; echo "metal-only route failed in round $$round"; exit 1; fi; \
-	  echo "round $$round: shut in $$(tr '\n' ' ' < $(MECO_BUILD)/shut_new.txt)"; \
+	    grep '^meco route:' $(MECO_BUILD)/route.log; \
+	    python3 eco/def_splice.py $(MECO_BUILD)/patched.def $(MECO_BUILD)/routed_nets.def \
+	      $(MECO_BUILD)/touched.txt $(MECO_BUILD)/spliced.def || exit 1; \
+	    SPLICED_DEF=$(MECO_BUILD)/spliced.def OUT_ANTENNA=$(MECO_BUILD)/antenna.rpt OUT_ODB=$(MECO_RESULTS)/6_1_fill.odb \
+	      $(LAYOUT_CMD) eco/meco_final.tcl > $(MECO_BUILD)/final.log 2>&1 || { tail -20 $(MECO_BUILD)/final.log; exit 1; }; \
+	    grep '^meco final:' $(MECO_BUILD)/final.log; \
+	    cp $(ECO_BUILD)/xpic_patched.v $(MECO_RESULTS)/1_2_yosys.v; \
+	    cp $(RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc; \
+	    cp $(RESULTS)/5_route.sdc $(MECO_RESULTS)/5_route.sdc; \
+	    cp $(RESULTS)/scan_chains.txt $(MECO_RESULTS)/scan_chains.txt; \
+	    start=$$(date +%s); \
+	    $(MECO_FLOW) do-6_final.sdc do-6_report do-gds > $(MECO_BUILD)/flow_final.log 2>&1 || \
+	      { tail -20 $(MECO_BUILD)/flow_final.log; exit 1; }; \
+	    echo "meco_final $$(( $$(date +%s) - start )) s" >> $(RUNTIMES); \
+	    cd eco && $(KLAYOUT_PYTHON) metal1_spares.py $(RESULTS)/6_final.gds $(MECO_RESULTS)/6_final.gds \
+	      $(MECO_RESULTS)/6_final.def $(addprefix --lef ,$(MECO_LEFS)) --out $(MECO_BUILD)/shut_new.txt \
+	      > $(MECO_BUILD)/metal1.log 2>&1; status=$$?; cd ..; \
+	    tail -1 $(MECO_BUILD)/metal1.log; \
+	    if [ $$status -ne 0 ]; then cat $(MECO_BUILD)/metal1.log; exit 1; fi; \
+	    if [ ! -s $(MECO_BUILD)/shut_new.txt ]; then break; fi; \
+	    echo "round $$round: Metal1 changed at $$(tr '\n' ' ' < $(MECO_BUILD)/shut_new.txt)"; \
+	  else \
+	    grep -o 'No access point for [^/ ]*' $(MECO_BUILD)/route.log | cut -d' ' -f5 | sort -u > $(MECO_BUILD)/shut_new.txt; \
+	    if [ ! -s $(MECO_BUILD)/shut_new.txt ]; then \
+	      tail -20 $(MECO_BUILD)/route.log; echo "metal-only route failed in round $$round"; exit 1; fi; \
+	    echo "round $$round: shut in $$(tr '\n' ' ' < $(MECO_BUILD)/shut_new.txt)"; \
+	  fi; \
+	  if [ $$round = $(lastword $(MECO_ROUNDS)) ]; then echo "metal-only change not placed in $$round rounds"; exit 1; fi; \
 	  cat $(MECO_BUILD)/shut_new.txt >> $(MECO_BUILD)/shut.txt; \
 	done
-	python3 eco/def_splice.py $(MECO_BUILD)/patched.def $(MECO_BUILD)/routed_nets.def \
-	  $(MECO_BUILD)/touched.txt $(MECO_BUILD)/spliced.def
-	SPLICED_DEF=$(MECO_BUILD)/spliced.def OUT_ANTENNA=$(MECO_BUILD)/antenna.rpt OUT_ODB=$(MECO_RESULTS)/6_1_fill.odb \
-	  $(LAYOUT_CMD) eco/meco_final.tcl > $(MECO_BUILD)/final.log 2>&1 || { tail -20 $(MECO_BUILD)/final.log; exit 1; }
-	@grep '^meco final:' $(MECO_BUILD)/final.log
-	cp $(ECO_BUILD)/xpic_patched.v $(MECO_RESULTS)/1_2_yosys.v
-	cp $(RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_route.sdc $(MECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/scan_chains.txt $(MECO_RESULTS)/scan_chains.txt
-	$(call timed,meco_final,$(MECO_FLOW) do-6_final.sdc do-6_report do-gds)
 	touch $@
 
 meco-views: $(MECO_BUILD)/layout.done flow/handoff.tcl

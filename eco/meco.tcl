@@ -2,7 +2,7 @@
 # meco.tcl   Late change rewired onto the base's spare cells
 # ============================================================================
 # Reads the routed base and the mapped logic that spare_map.py wrote. Every
-# mapped gate and the nine new flops take a spare of their own type, which
+# mapped gate and the 25 new flops take a spare of their own type, which
 # keeps its name and place. Writes the patched DEF, with the wires of every
 # net whose pins changed removed, and the list of those nets.
 
@@ -56,14 +56,16 @@ if {[info exists ::env(SHUT_SPARES)] && [file exists $::env(SHUT_SPARES)]} {
 set free {}
 foreach inst [$block getInsts] {
     if {[$inst getName] in $shut} continue
-    if {[regexp {^spare_(local|bus|strobe|field)_\d+_\d+$} [$inst getName]]} {
+    if {[regexp {^spare_((local|bus|upset|strobe|field)_\d+|copy_[abc]\d+)_\d+$} [$inst getName]]} {
         dict lappend free [[$inst getMaster] getName] $inst
     }
 }
 
 # One copy of the floor takes the whole change, so that its wires stay
 # short, and the other copies serve only where a spare is shut in. The
-# address decode takes the bus cluster and the rest the local clusters.
+# address decode takes the bus cluster, each copy of the threshold its own
+# copy cluster, the upset flag's gate the cluster beside its register and
+# the rest the local clusters.
 proc take_spare {master x y {group spare_local_}} {
     set best ""
     set best_distance 1e30
@@ -94,7 +96,10 @@ proc take_spare {master x y {group spare_local_}} {
 }
 
 proc group_of {name} {
-    expr {[string match bus* $name] ? "spare_bus_" : "spare_local_"}
+    if {[string match bus* $name]} { return spare_bus_ }
+    if {[string match upset* $name]} { return spare_upset_ }
+    if {[regexp {^copy_([abc])} $name -> copy]} { return spare_copy_$copy }
+    return spare_local_
 }
 
 set touched {}
@@ -120,8 +125,6 @@ dict set signals judge_x_tick [output_net {u_sched.slot_tick[16]}]
 dict set signals judge_y_tick [output_net {u_sched.slot_tick[22]}]
 dict set signals clear_x_tick [output_net {u_sched.slot_tick[17]}]
 dict set signals clear_y_tick [output_net {u_sched.slot_tick[23]}]
-dict set signals reg_write    [output_net u_regs.reg_write]
-dict set signals reg_read     [output_net u_regs.reg_read]
 for {set bit 0} {$bit < 24} {incr bit} {
     dict set signals "held_error_x\[$bit\]" [output_net "u_update.u_coeff_write.held_error_x\[$bit\]"]
     dict set signals "held_error_y\[$bit\]" [output_net "u_update.u_coeff_write.held_error_y\[$bit\]"]
@@ -136,6 +139,19 @@ foreach branch {x y} {
     set flop [register u_update.u_coeff_write.update_$branch]
     dict set signals update_$branch [output_net u_update.u_coeff_write.update_$branch]
     dict set signals update_${branch}_base [[$flop findITerm D] getNet]
+}
+dict set signals upset_base [[[register u_update.upset] findITerm D] getNet]
+
+# The bus controller's strobes and UPSET_INJECT's copy select are decoded
+# from their registers' copies, since the base has them as gates alone.
+foreach copy {a b c} {
+    for {set bit 0} {$bit < 3} {incr bit} {
+        dict set signals "state_$copy\[$bit\]" [output_net "u_regs.u_state.copy_$copy\[$bit\]"]
+    }
+    for {set bit 0} {$bit < 2} {incr bit} {
+        dict set signals "inject_$copy\[$bit\]" [output_net "u_regs.u_upset_inject.copy_$copy\[$bit\]"]
+    }
+    dict set signals write_$copy [output_net u_regs.u_write.copy_$copy]
 }
 
 # A signal's buffered copies carry the same value. A gate reads the copy
@@ -158,6 +174,7 @@ proc same_nets {net} {
             if {$output eq "NULL"} continue
             set next_parity [expr {$kind eq "inv" ? 1 - $parity : $parity}]
             if {!$next_parity} { lappend result $output }
+            dict set ::stages $output [expr {$depth + 1}]
             lappend queue [list $output $next_parity [expr {$depth + 1}]]
         }
     }
@@ -198,25 +215,29 @@ proc nearest_copy {signal x y} {
 # ----------------------------------------------------------------------------
 # New flops
 # ----------------------------------------------------------------------------
-# Threshold and skip flag take spare scan flops beside the fence's centre.
-# Their outputs already lead on along the scan chain, and their reset pins
-# stay tied off: the threshold's reset to ones is built in D.
+# Each copy of the threshold takes the spare scan flops of its own copy
+# cluster, and the skip flag a flop of the local cluster. Their outputs
+# already lead on along the scan chain, and their reset pins stay tied
+# off: the threshold's reset to ones is built in D.
 lassign [centre [register u_update.u_coeff_write.update_x]] centre_x centre_y
 set flops {}
 set renamed {}
-for {set bit 0} {$bit < 8} {incr bit} {
-    lappend flops "threshold\[$bit\]" "u_update.u_coeff_write.threshold\[$bit\]"
+foreach copy {a b c} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend flops "copy_$copy\[$bit\]" "u_update.u_coeff_write.u_threshold.copy_$copy\[$bit\]" spare_copy_$copy
+    }
 }
-lappend flops skip u_update.u_coeff_write.skip
+lappend flops skip u_update.u_coeff_write.skip spare_local_
 set new_flops {}
-foreach {signal rtl_name} $flops {
-    set flop [take_spare sg13g2_sdfrbpq_1 $centre_x $centre_y]
+foreach {signal rtl_name group} $flops {
+    set flop [take_spare sg13g2_sdfrbpq_1 $centre_x $centre_y $group]
     dict set signals $signal [[$flop findITerm Q] getNet]
     dict set new_flops $signal $flop
     lappend renamed [$flop getName] $rtl_name
 }
 
 set families {}
+set stages {}
 dict for {signal net} $signals {
     dict set families $signal [same_nets $net]
 }
@@ -224,17 +245,17 @@ dict for {signal net} $signals {
 # ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
-# The write data and the decoded selects cross some 1.3 mm from the
-# register bus to the coefficient write. Each is driven across by a buf_4
+# The write data, the copy loads and the read select cross some 1.3 mm
+# from the register bus to the coefficient write. Each is driven across by a buf_4
 # of the bus cluster, so that no base net takes the long wire.
 lassign [centre [register "u_regs.wdata_q\[0\]"]] bus_x bus_y
 set repeaters {}
-proc repeater {source name {group spare_bus_}} {
+proc repeater {source name {group spare_bus_} {master sg13g2_buf_4}} {
     lassign [centre [[lindex [$source getITerms] 0] getInst]] x y
     foreach iterm [$source getITerms] {
         if {[$iterm isOutputSignal]} { lassign [centre [$iterm getInst]] x y }
     }
-    set buffer [take_spare sg13g2_buf_4 $x $y $group]
+    set buffer [take_spare $master $x $y $group]
     set far [odb::dbNet_create $::block meco_${name}_far]
     rewire [$buffer findITerm A] $source
     rewire [$buffer findITerm X] $far
@@ -248,29 +269,59 @@ for {set bit 0} {$bit < 8} {incr bit} {
     dict set families $signal [list $far]
 }
 
-# The slot strobes leave registers 200 to 700 um from the fence, and the
+# The slot strobes leave registers 50 to 800 um from the fence, and the
 # trees that copy them in the base serve timed paths of the update lanes.
-# Each strobe is taken from its register's own output by the spare buffer
-# nearest that register, from the strobe clusters beside the registers,
-# so that the base's nets keep their loads and short wires.
+# Each strobe is taken through a buffer of the strobe or background
+# clusters, from the register's own output or from a copy in its tree
+# whose driver has a drive of 4 or more and fewer than 8 loads. The pair
+# with the shortest way from the copy through the buffer to the fence is
+# taken, so that no base net takes a long wire, where each stage of the
+# tree ahead of the copy counts as 50 um. The weak buffers of the tree are
+# left out, since they carry long wires of their own. The strobe clusters stand where the first placement
+# put the registers, which the timed placement may move far from there.
+# A micron of wire on the base's side counts four times, since the strobe
+# registers also drive the update lanes' critical paths: a register that
+# drove 330 um to another strobe's cluster lost 0.25 ns of setup there.
+set base_weight 4
+set strobe_buffers {}
+foreach master {sg13g2_buf_2 sg13g2_buf_4} {
+    if {![dict exists $free $master]} continue
+    foreach spare [dict get $free $master] {
+        if {[regexp {^spare_(strobe|field)_} [$spare getName]]} { lappend strobe_buffers $spare }
+    }
+}
 foreach signal {judge_x_tick judge_y_tick clear_x_tick clear_y_tick} {
-    set source [dict get $signals $signal]
-    lassign [net_place $source] x y
     set buffer ""
     set best_distance 1e30
-    foreach master {sg13g2_buf_2 sg13g2_buf_4} {
-        if {![dict exists $free $master]} continue
-        foreach spare [dict get $free $master] {
+    foreach copy [dict get $families $signal] {
+        set loads 0
+        set strong 0
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+            if {[$iterm isOutputSignal]} {
+                set strong [regexp {(sdfrbpq_\d|_(4|8|16))$} [[[$iterm getInst] getMaster] getName]]
+            }
+        }
+        if {$loads >= 8 || !$strong} continue
+        lassign [net_place $copy] x y
+        foreach spare $strobe_buffers {
+            if {$spare ni [dict get $free [[$spare getMaster] getName]]} continue
             lassign [centre $spare] spare_x spare_y
-            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            set distance [expr {$base_weight * (abs($spare_x - $x) + abs($spare_y - $y))
+                                + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)
+                                + ([dict exists $stages $copy] ? [dict get $stages $copy] : 0) * 50 * $dbu}]
             if {$distance < $best_distance} {
                 set buffer $spare
+                set source $copy
                 set best_distance $distance
+                set best_wire [expr {abs($spare_x - $x) + abs($spare_y - $y) + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)}]
             }
         }
     }
-    set buffer [take_spare [[$buffer getMaster] getName] {*}[centre $buffer] [regsub {\d+_\d+$} [$buffer getName] ""]]
-    puts [format "meco: %s buffer %s %.0f um from its register" $signal [$buffer getName] [expr {$best_distance / double($dbu)}]]
+    if {$buffer eq ""} { error "meco: no buffer for $signal" }
+    set buffer [take_spare [[$buffer getMaster] getName] {*}[centre $buffer] [regsub {\d+$} [$buffer getName] ""]]
+    puts [format "meco: %s from %s through %s, %.0f um of wire to the fence" $signal [$source getName] [$buffer getName] \
+              [expr {$best_wire / double($dbu)}]]
     set far [odb::dbNet_create $block meco_${signal}_far]
     rewire [$buffer findITerm A] $source
     rewire [$buffer findITerm X] $far
@@ -288,7 +339,28 @@ proc signal_place {signal} {
     net_place [nearest_copy $signal $::centre_x $::centre_y]
 }
 
-set map_cells [concat $map_cells $bus_cells]
+# The copy part is built once for each copy of the threshold, with its own
+# load, and its next state goes to that copy's flops. Its other nets are
+# its own, but the vote and the write data, which the local part drives.
+set copy_load {a {load[0]} b {load[1]} c {load[2]}}
+foreach copy {a b c} {
+    foreach cell $copy_cells {
+        lassign $cell name master pins
+        set copy_pins {}
+        foreach {pin net} $pins {
+            if {$net eq "load"} {
+                set net [dict get $copy_load $copy]
+            } elseif {[string match copy_next* $net]} {
+                set net copy_${copy}_next[string range $net 9 end]
+            } elseif {[string match _* $net]} {
+                set net copy_$copy$net
+            }
+            lappend copy_pins $pin $net
+        }
+        lappend map_cells [list copy_$copy$name $master $copy_pins]
+    }
+}
+set map_cells [concat $map_cells $upset_cells $bus_cells]
 set outputs {}
 foreach cell $map_cells {
     lassign $cell name master pins
@@ -413,14 +485,16 @@ set fixed_points {}
 foreach net [dict keys $net_cells] {
     if {[dict exists $signals $net]} {
         dict set fixed_points $net [list [signal_place $net]]
-    } elseif {[regexp {^(threshold_next|reg_rdata_next)\[(\d+)\]$} $net -> port bit]} {
-        set flop [expr {$port eq "threshold_next" ? [dict get $new_flops "threshold\[$bit\]"] \
-                            : [register "u_update.u_coeff_write.reg_rdata\[$bit\]"]}]
-        dict set fixed_points $net [list [centre $flop]]
+    } elseif {[regexp {^copy_([abc])_next\[(\d+)\]$} $net -> copy bit]} {
+        dict set fixed_points $net [list [centre [dict get $new_flops "copy_$copy\[$bit\]"]]]
+    } elseif {[regexp {^reg_rdata_next\[(\d+)\]$} $net -> bit]} {
+        dict set fixed_points $net [list [centre [register "u_update.u_coeff_write.reg_rdata\[$bit\]"]]]
     } elseif {$net eq "skip_next"} {
         dict set fixed_points $net [list [centre [dict get $new_flops skip]]]
     } elseif {[regexp {^update_(x|y)_next$} $net -> branch]} {
         dict set fixed_points $net [list [centre [register u_update.u_coeff_write.update_$branch]]]
+    } elseif {$net eq "upset_next"} {
+        dict set fixed_points $net [list [centre [register u_update.upset]]]
     }
 }
 set where {}
@@ -519,9 +593,9 @@ foreach cell $map_cells {
     foreach {pin net} $pins {
         set target NULL
         switch -glob -- $net {
-            threshold_next* {
-                regexp {\[(\d+)\]} $net -> bit
-                set target [[dict get $new_flops "threshold\[$bit\]"] findITerm D]
+            copy_?_next* {
+                regexp {^copy_(.)_next\[(\d+)\]} $net -> copy bit
+                set target [[dict get $new_flops "copy_$copy\[$bit\]"] findITerm D]
             }
             skip_next {
                 set target [[dict get $new_flops skip] findITerm D]
@@ -533,6 +607,9 @@ foreach cell $map_cells {
             reg_rdata_next* {
                 regexp {\[(\d+)\]} $net -> bit
                 set target [[register "u_update.u_coeff_write.reg_rdata\[$bit\]"] findITerm D]
+            }
+            upset_next {
+                set target [[register u_update.upset] findITerm D]
             }
         }
         if {$target ne "NULL"} {
@@ -548,19 +625,33 @@ foreach cell $map_cells {
     }
 }
 
-foreach select {write_select read_select} {
+foreach select {load[0] load[1] load[2] read_select} {
     set near [dict get $new_nets $select]
-    set far [repeater $near $select]
+    set far [repeater $near [string map {[ _ ] ""} $select]]
     foreach iterm [$near getITerms] {
-        if {[$iterm isInputSignal] && [string match spare_local_* [[$iterm getInst] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^spare_(local|copy)_} [[$iterm getInst] getName]]} {
             rewire $iterm $far
         }
+    }
+}
+# The flag of differing copies runs some 1 mm west to the upset flag's
+# gate, driven by a buffer of the local extras.
+set near [dict get $new_nets threshold_upset]
+set master sg13g2_buf_4
+if {![dict exists $free $master] ||
+    ![llength [lsearch -all -glob [lmap spare [dict get $free $master] {$spare getName}] spare_local_*]]} {
+    set master sg13g2_buf_2
+}
+set far [repeater $near threshold_upset spare_local_ $master]
+foreach iterm [$near getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_upset_* [[$iterm getInst] getName]]} {
+        rewire $iterm $far
     }
 }
 puts "meco: [dict size $repeaters] repeaters"
 
 # Every output of the mapping must now drive a pin of the base.
-foreach name {threshold_next skip_next update_x_next update_y_next reg_rdata_next} {
+foreach name {copy_a_next copy_b_next copy_c_next skip_next update_x_next update_y_next reg_rdata_next upset_next} {
     set found 0
     dict for {net value} $new_nets {
         if {[string match $name* $net]} { incr found }

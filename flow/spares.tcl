@@ -18,22 +18,27 @@ set dbu   $::spare_dbu
 # Kit
 # ----------------------------------------------------------------------------
 # The floor is the late change as synthesis maps it onto the base's own
-# signals, in two parts. The threshold's address decode (eco/spare_bus.sv,
-# 6 gates) lies beside the register bus, with buffers that drive the
-# selects and the write data across the die. The rest (eco/spare_logic.sv,
-# 170 gates and 9 flops) lies beside the coefficient write. The local kit
-# holds it twice, each copy in one compact cluster so that the mapped logic
-# can stay in one, and a third cluster holds drive-2 variants, buffers for
-# the slot strobes' fanout and delay cells for hold.
+# signals, in four parts. The threshold's address decode (eco/spare_bus.sv,
+# 25 gates) lies beside the register bus, with buffers that drive the
+# copy loads, the read select and the write data across the die. Most of
+# eco/spare_logic.sv lies beside the coefficient write: the skip flag, the
+# read data, the threshold's vote and the flag of differing copies
+# (spare_logic, 203 gates and the skip flop), and the threshold's three
+# copies, each with its next-state gates (spare_copy, 10 gates and 8
+# flops). The local kit holds this twice, and a third cluster holds drive-2
+# variants, buffers for the slot strobes' fanout and for the long nets,
+# and delay cells for hold. The gate that adds the flag of differing
+# copies to the update engine's upset flag (spare_upset) lies beside that
+# flag's register.
 set local_floor {
-    sg13g2_sdfrbpq_1  9
-    sg13g2_a22oi_1   41   sg13g2_inv_1     31   sg13g2_o21ai_1   19
-    sg13g2_xnor2_1   18   sg13g2_nor2_1    17   sg13g2_xor2_1    10
-    sg13g2_nand2_1    7   sg13g2_buf_2      5   sg13g2_a21oi_1    5
-    sg13g2_or2_1      3   sg13g2_nand3_1    3   sg13g2_mux2_1     2
-    sg13g2_buf_1      2   sg13g2_a221oi_1   2   sg13g2_nor3_1     1
-    sg13g2_nor2b_1    1   sg13g2_nand4_1    1   sg13g2_nand2b_1   1
-    sg13g2_a21o_1     1
+    sg13g2_sdfrbpq_1  1
+    sg13g2_a22oi_1   32   sg13g2_nor2_1    31   sg13g2_inv_1     23
+    sg13g2_xnor2_1   22   sg13g2_o21ai_1   21   sg13g2_a21oi_1   16
+    sg13g2_xor2_1    16   sg13g2_nand2_1   13   sg13g2_and2_1     6
+    sg13g2_buf_1      4   sg13g2_nand4_1    4   sg13g2_buf_2      3
+    sg13g2_nand2b_1   3   sg13g2_a221oi_1   2   sg13g2_nand3_1    2
+    sg13g2_nor3_1     1   sg13g2_nor4_1     1   sg13g2_or2_1      1
+    sg13g2_or3_1      1   sg13g2_or4_1      1
 }
 set local_copies 2
 set local_extras {
@@ -41,20 +46,33 @@ set local_extras {
     sg13g2_a21oi_2    2   sg13g2_buf_2      4   sg13g2_buf_4      4
     sg13g2_dlygate4sd3_1 8
 }
+
+# Copies A, B and C of each local copy
+set copy_floor {
+    sg13g2_sdfrbpq_1  8
+    sg13g2_a22oi_1    8   sg13g2_nor2_1     1   sg13g2_nor2b_1    1
+}
+set copy_copies 6
+
 set bus_floor {
-    sg13g2_nor2b_1    2   sg13g2_nor4_1     1   sg13g2_nor3_1     1
-    sg13g2_nand4_1    1   sg13g2_nand2_1    1
+    sg13g2_o21ai_1    6   sg13g2_a21o_1     4   sg13g2_nor2_1     3
+    sg13g2_a21oi_1    2   sg13g2_inv_1      2   sg13g2_nor2b_1    2
+    sg13g2_nor4_1     2   sg13g2_and3_1     1   sg13g2_nand2b_1   1
+    sg13g2_nand4_1    1   sg13g2_xor2_1     1
 }
 set bus_copies 2
 set bus_extras {
-    sg13g2_buf_4     12
+    sg13g2_buf_4     14
 }
+set upset_floor {
+    sg13g2_or2_1      1
+}
+set upset_copies 2
 set background_cluster {
     sg13g2_sdfrbpq_1 1   sg13g2_inv_1 1   sg13g2_nand2_1 1   sg13g2_nor2_1 1
     sg13g2_a21oi_1   1   sg13g2_o21ai_1 1 sg13g2_xor2_1 1    sg13g2_mux2_1 1
     sg13g2_buf_2     1   sg13g2_dlygate4sd3_1 1
 }
-set ::spare_diodes 2
 
 # ----------------------------------------------------------------------------
 # Places
@@ -81,6 +99,16 @@ set local_places [list \
     [list [expr {$fence_x1 - 45}] [expr {$fence_y1 + 14}]] \
     [list [expr {$fence_x0 + 45}] [expr {$fence_y1 + 14}]] \
     [list $fence_xc [expr {$fence_y1 + 8}]]]
+
+# The threshold's copies lie north of these, copy A beyond the west end of
+# the fence, B over its middle and C beyond its east end. Each zone holds
+# that copy from both local copies, so a copy that takes a spare of the
+# other local copy stays apart from the other two copies as well.
+set copy_places [dict create \
+    a [list [expr {$fence_x0 - 10}] [expr {$fence_y1 + 46}]] \
+    b [list $fence_xc               [expr {$fence_y1 + 46}]] \
+    c [list [expr {$fence_x1 + 10}] [expr {$fence_y1 + 46}]]]
+set copy_gap 20.0
 
 # The bus cluster lies at the centre of the register bus's registers.
 set bus_x 0.0
@@ -230,7 +258,7 @@ proc keep_output_open {inst} {
     }
 }
 
-proc build_cluster {prefix cells x y} {
+proc build_cluster {prefix cells x y {diodes 2}} {
     set tie_low  [new_spare ${prefix}_tie_low sg13g2_tielo]
     set tie_high [new_spare ${prefix}_tie_high sg13g2_tiehi]
     set low  [odb::dbNet_create $::spare_block ${prefix}_low]
@@ -262,7 +290,7 @@ proc build_cluster {prefix cells x y} {
         place_near $inst $x $y
         keep_output_open $inst
     }
-    for {set diode 0} {$diode < $::spare_diodes} {incr diode} {
+    for {set diode 0} {$diode < $diodes} {incr diode} {
         set inst [new_spare ${prefix}_diode_$diode sg13g2_antennanp]
         place_near $inst $x $y
         $inst setDoNotTouch 1
@@ -284,6 +312,47 @@ foreach place $local_places cells $local_cells {
     incr cluster
 }
 
+# The copy clusters hold no diodes, to keep the kit small. A net of the
+# change that needs one takes a diode of a main cluster.
+set copy_cells {}
+foreach {master_name count} $copy_floor {
+    lappend copy_cells {*}[lrepeat $count $master_name]
+}
+dict for {copy place} $copy_places {
+    for {set cluster 0} {$cluster < $copy_copies / 3} {incr cluster} {
+        build_cluster spare_copy_$copy$cluster $copy_cells {*}$place 0
+    }
+}
+
+# Every spare flop of one copy must stand the rule's distance from every
+# spare flop of another, outline to outline.
+proc flop_boxes {pattern} {
+    set boxes {}
+    foreach inst [$::spare_block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+set smallest 1e30
+foreach {first second} {a b a c b c} {
+    foreach one [flop_boxes spare_copy_${first}*] {
+        lassign $one ax0 ay0 ax1 ay1
+        foreach other [flop_boxes spare_copy_${second}*] {
+            lassign $other bx0 by0 bx1 by1
+            set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1) / double($dbu)}]
+            set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1) / double($dbu)}]
+            set smallest [expr {min($smallest, hypot($dx, $dy))}]
+        }
+    }
+}
+puts [format "Spare copies: smallest gap between the flops of two copies %.2f um" $smallest]
+if {$smallest < $copy_gap} {
+    error [format "spares: copies of the threshold only %.2f um apart, under %.0f um" $smallest $copy_gap]
+}
+
 set bus_cells {}
 foreach {master_name count} $bus_floor {
     lappend bus_cells {*}[lrepeat [expr {$count * $bus_copies}] $master_name]
@@ -292,6 +361,21 @@ foreach {master_name count} $bus_extras {
     lappend bus_cells {*}[lrepeat $count $master_name]
 }
 build_cluster spare_bus_0 $bus_cells {*}$bus_place
+
+# The update engine's upset flag register lies some 1 mm west of the fence.
+set register NULL
+foreach inst [$block getInsts] {
+    if {[string match {u_update.upset$*} [$inst getName]]} { set register $inst }
+}
+if {$register eq "NULL"} {
+    error "spares: no register u_update.upset"
+}
+lassign [$register getLocation] x y
+set upset_cells {}
+foreach {master_name count} $upset_floor {
+    lappend upset_cells {*}[lrepeat [expr {$count * $upset_copies}] $master_name]
+}
+build_cluster spare_upset_0 $upset_cells [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 0
 
 # The slot strobes that the change reads leave registers some 200 to
 # 700 um from the fence, whose trees in the base serve timed paths of the
@@ -320,8 +404,8 @@ foreach place $background_places {
 }
 
 set core_area [expr {([$core dx] / double($dbu)) * ([$core dy] / double($dbu))}]
-puts [format "Spare cells: %d in %d local, 1 bus, 4 strobe and %d background clusters, %.0f um2 (%.3f%% of the core)" \
-          $::spare_count [llength $local_places] [llength $background_places] $::spare_area \
+puts [format "Spare cells: %d in %d local, %d copy, 1 bus, 1 upset, 4 strobe and %d background clusters, %.0f um2 (%.3f%% of the core)" \
+          $::spare_count [llength $local_places] $copy_copies [llength $background_places] $::spare_area \
           [expr {100.0 * $::spare_area / $core_area}]]
 
 # The grid's connection rules were applied before the spares existed.

@@ -27,8 +27,8 @@ extra_rules = false
 [frozen]
 start  = "build/xpic/flow/results/ihp-sg13g2/xpic/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_update.u_coeff_write.threshold*", "u_update.u_coeff_write.skip*"]
-reason = "the nine flip-flops of the late change join ungated clock leaves of the base tree"
+except = ["u_update.u_coeff_write.u_threshold.*", "u_update.u_coeff_write.skip*"]
+reason = "the 25 flip-flops of the late change join ungated clock leaves of the base tree"
 
 [[goal]]
 figure = "cells_moved"
