@@ -78,7 +78,8 @@
       "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets_both +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_reference +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_reference +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=inject"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,6 +70,8 @@ CONTROL = 0x201
 STATUS = 0x202
 FRAME_COUNT = 0x203
 LOSS_COUNT = 0x204
+UPSET_COUNT = 0x205
+UPSET_INJECT = 0x206
 SKEW_X = 0x210
 SKEW_Y = 0x211
 LOOP_GAIN_X = 0x220
@@ -87,6 +89,8 @@ REGISTER_RESET = {
     STATUS:          0x0000,
     FRAME_COUNT:     0x0000,
     LOSS_COUNT:      0x0000,
+    UPSET_COUNT:     0x0000,
+    UPSET_INJECT:    0x0000,
     SKEW_X:          0x0000,
     SKEW_Y:          0x0000,
     LOOP_GAIN_X:     0x00A4,
@@ -102,6 +106,7 @@ REGISTER_RESET = {
 # Writable bits; read-only registers and ERROR_THRESHOLD take no write
 WRITE_MASK = {
     CONTROL:       0x000F,
+    UPSET_INJECT:  0x0003,
     SKEW_X:        0x03FF,
     SKEW_Y:        0x03FF,
     LOOP_GAIN_X:   0x00F7,
@@ -117,6 +122,13 @@ WRITE_MASK = {
 LATE_CHANGE_RESET = {ERROR_THRESHOLD: 0x00FF}
 LATE_CHANGE_MASK = {ERROR_THRESHOLD: 0x00FF}
 
+# Settings held in three copies, which UPSET_INJECT can write one at a time.
+# ERROR_THRESHOLD is listed in both revisions, so a write there always takes
+# a pending injection, and in the base it does nothing else.
+PROTECTED = (CONTROL, SKEW_X, SKEW_Y, LOOP_GAIN_X, LOOP_GAIN_Y, STEP_SIZE, ERROR_THRESHOLD,
+             FRAME_SLOTS, PILOT_PERIOD, SOF_THRESHOLD, LOSS_LIMIT)
+UPSET_COUNT_MAX = 255
+
 CONTROL_ADAPT = 1
 CONTROL_DECISION = 2
 CONTROL_PILOTS = 4
@@ -126,24 +138,42 @@ CONTROL_CARRIER = 8
 class Registers:
 
     def __init__(self, late_change=False):
+        self.late_change = late_change
+        self.reference = [[None] * 256, [None] * 256]
+        self.reset()
+
+    # Core reset: the reference memories are not reset
+    def reset(self):
         self.value = dict(REGISTER_RESET)
         self.write_mask = dict(WRITE_MASK)
-        if late_change:
+        if self.late_change:
             self.value.update(LATE_CHANGE_RESET)
             self.write_mask.update(LATE_CHANGE_MASK)
-        self.reference = [[None] * 256, [None] * 256]
 
     def write(self, address, data):
         if address < 0x200:
             self.reference[address >> 8][address & 0xFF] = data & 0xFFFFFFFF
+        elif address in PROTECTED and self.value[UPSET_INJECT]:
+            self.inject(address, data)
         elif address in self.write_mask:
             self.value[address] = data & self.write_mask[address]
+
+    # The write loads one copy, which the other two outvote. It counts as an
+    # upset when that copy then differs from them in a bit of the register.
+    def inject(self, address, data):
+        self.value[UPSET_INJECT] = 0
+        mask = self.write_mask.get(address, 0)
+        if (data ^ self.value[address]) & mask:
+            self.value[UPSET_COUNT] = min(self.value[UPSET_COUNT] + 1, UPSET_COUNT_MAX)
 
     def read(self, address):
         if address < 0x200:
             word = self.reference[address >> 8][address & 0xFF]
             return 0 if word is None else word
-        return self.value.get(address, 0)
+        value = self.value.get(address, 0)
+        if address == UPSET_COUNT:
+            self.value[UPSET_COUNT] = 0
+        return value
 
     def reference_code(self, polarization, index):
         index &= 4095
@@ -429,6 +459,7 @@ class XpicModel:
 
             # Frame tracker
             hit_old = hits[n - 3] if n >= 3 else False
+            lost = False
             if not locked:
                 if hit_old:
                     locked = True
@@ -449,6 +480,7 @@ class XpicModel:
                         misses += 1
                         if misses >= loss_limit:
                             locked = False
+                            lost = True
                             loss_count = (loss_count + 1) & 0xFFFF
             index = positions[position] if locked else -1
             known = index >= 0
@@ -501,11 +533,15 @@ class XpicModel:
                 back = back_rotate((ei, eq), branch.phasor, mu)
                 used_phasors.append(branch.phasor)
 
-                # Loop filter and NCO
+                # Loop filter and NCO, back to the reset state after a frame loss
                 kp, ki = gains[row]
-                branch.freq = (branch.freq + (pe >> ki)) & 0xFFFFFF
-                proportional = (pe << kp) & 0xFFFFFF
-                branch.theta = (branch.theta + branch.freq + proportional) & 0xFFFFFF
+                if lost:
+                    branch.freq = 0
+                    branch.theta = 0
+                else:
+                    branch.freq = (branch.freq + (pe >> ki)) & 0xFFFFFF
+                    proportional = (pe << kp) & 0xFFFFFF
+                    branch.theta = (branch.theta + branch.freq + proportional) & 0xFFFFFF
                 branch.phasor = phasor(branch.theta)
 
                 soft.append((sat(rnd(zi, 5), 10), sat(rnd(zq, 5), 10)))

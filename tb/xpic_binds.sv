@@ -2,12 +2,21 @@
 // xpic_binds.sv   Unit assertion binds
 // ===========================================================================
 
-bind xpic_lms_update xpic_update_latency_check #(.LANES(LANES)) u_update_latency_check (
+// The late change's ERROR_THRESHOLD is the voted value of its register. The
+// base has none, and never skips.
+bind xpic_coeff_write xpic_update_latency_check #(.LANES(LANES)) u_update_latency_check (
   .clk            (clk),
   .core_reset     (core_reset),
   .slot_tick      (slot_tick),
   .sym_known      (sym_known),
   .control_adapt  (control_adapt),
+  .held_error_x   (held_error_x),
+  .held_error_y   (held_error_y),
+`ifdef XPIC_LATE_CHANGE
+  .threshold      (threshold),
+`else
+  .threshold      (8'hFF),
+`endif
   .coeff_wr_valid (coeff_wr_valid),
   .coeff_wr_row   (coeff_wr_row),
   .coeff_wr_group (coeff_wr_group)

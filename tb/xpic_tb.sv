@@ -14,15 +14,23 @@ module xpic_tb;
   localparam int      MAX_REGS    = 4096;
 
   // Register map
-  localparam logic [9:0] ID_REG          = 10'h200;
-  localparam logic [9:0] CONTROL_REG     = 10'h201;
-  localparam logic [9:0] STATUS_REG      = 10'h202;
-  localparam logic [9:0] FRAME_COUNT_REG = 10'h203;
-  localparam logic [9:0] LOSS_COUNT_REG  = 10'h204;
-  localparam logic [9:0] FRAME_SLOTS_REG = 10'h240;
-  localparam logic [9:0] PILOT_REG       = 10'h241;
-  localparam logic [9:0] THRESHOLD_REG   = 10'h242;
-  localparam logic [9:0] LOSS_LIMIT_REG  = 10'h243;
+  localparam logic [9:0] ID_REG              = 10'h200;
+  localparam logic [9:0] CONTROL_REG         = 10'h201;
+  localparam logic [9:0] STATUS_REG          = 10'h202;
+  localparam logic [9:0] FRAME_COUNT_REG     = 10'h203;
+  localparam logic [9:0] LOSS_COUNT_REG      = 10'h204;
+  localparam logic [9:0] UPSET_COUNT_REG     = 10'h205;
+  localparam logic [9:0] UPSET_INJECT_REG    = 10'h206;
+  localparam logic [9:0] SKEW_X_REG          = 10'h210;
+  localparam logic [9:0] SKEW_Y_REG          = 10'h211;
+  localparam logic [9:0] LOOP_GAIN_X_REG     = 10'h220;
+  localparam logic [9:0] LOOP_GAIN_Y_REG     = 10'h221;
+  localparam logic [9:0] STEP_SIZE_REG       = 10'h230;
+  localparam logic [9:0] ERROR_THRESHOLD_REG = 10'h231;
+  localparam logic [9:0] FRAME_SLOTS_REG     = 10'h240;
+  localparam logic [9:0] PILOT_REG           = 10'h241;
+  localparam logic [9:0] THRESHOLD_REG       = 10'h242;
+  localparam logic [9:0] LOSS_LIMIT_REG      = 10'h243;
 
   localparam logic [15:0] ID_VALUE          = 16'h5850;
   localparam logic [15:0] CONTROL_RESET     = 16'h000D;
@@ -231,6 +239,10 @@ module xpic_tb;
   // Resets
   // =========================================================================
 
+  // Core edge just before the last release of core_rst_n by power_on or
+  // release_core, from which the scrub strobes are timed
+  longint release_cycle = 0;
+
   // Both clocks run through every reset. The pins move half a nanosecond
   // off any edge of the core clock.
   task automatic power_on();
@@ -244,6 +256,7 @@ module xpic_tb;
     #0.5;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    release_cycle = core_cycle;
     wait_core_ready();
     wait_ring_ready();
   endtask
@@ -687,13 +700,15 @@ module xpic_tb;
   localparam logic [15:0] ERROR_THRESHOLD_WRITABLE = 16'h0000;
 `endif
 
-  localparam int MAP_SIZE = 15;
+  localparam int MAP_SIZE = 17;
   register_t register_map [MAP_SIZE] = '{
     '{10'h200, 16'h5850, 16'h0000},
     '{10'h201, 16'h000D, 16'h000F},
     '{10'h202, 16'h0000, 16'h0000},
     '{10'h203, 16'h0000, 16'h0000},
     '{10'h204, 16'h0000, 16'h0000},
+    '{10'h205, 16'h0000, 16'h0000},
+    '{10'h206, 16'h0000, 16'h0003},
     '{10'h210, 16'h0000, 16'h03FF},
     '{10'h211, 16'h0000, 16'h03FF},
     '{10'h220, 16'h00A4, 16'h00F7},
@@ -706,14 +721,22 @@ module xpic_tb;
     '{10'h243, 16'h0003, 16'h0007}
   };
 
+  function automatic logic [15:0] writable_bits(input logic [9:0] address);
+    foreach (register_map[i])
+      if (register_map[i].address == address) return register_map[i].writable;
+    return 16'h0000;
+  endfunction
+
   // Reset values, writable fields, and unmapped addresses that read zero
   // without the error bit. Each register is put back to its reset value.
+  // UPSET_INJECT is cleared straight after its read-back, or the next
+  // setting would take the write in one copy only.
   task automatic register_map_check();
     logic [15:0] patterns [2] = '{16'hFFFF, 16'h5A5A};
     bit          responded;
     bit          error;
     logic [31:0] rdata;
-    logic [9:0]  unmapped [3] = '{10'h205, 10'h2FF, 10'h3FF};
+    logic [9:0]  unmapped [3] = '{10'h207, 10'h2FF, 10'h3FF};
 
     foreach (register_map[i])
       read_expect(register_map[i].address, register_map[i].reset_value, "reset value");
@@ -723,6 +746,7 @@ module xpic_tb;
         read_expect(register_map[i].address,
                     (patterns[p] & register_map[i].writable) | (register_map[i].reset_value & ~register_map[i].writable),
                     $sformatf("write of %h", patterns[p]));
+        if (register_map[i].address == UPSET_INJECT_REG) ring.write_reg(UPSET_INJECT_REG, 32'h0);
       end
     end
     foreach (register_map[i]) ring.write_reg(register_map[i].address, 32'(register_map[i].reset_value));
@@ -918,6 +942,266 @@ module xpic_tb;
   endtask
 
   // =========================================================================
+  // Upset injection
+  // =========================================================================
+
+  localparam int      SCRUB_PERIOD = 256;
+  localparam int      SCRUB_DELAY  = 260;
+  localparam int      COUNT_WAIT   = 300;
+  localparam realtime EDGE_MARGIN  = 0.05;
+
+  int injections = 0;
+  int counted    = 0;
+
+  // The clock process rounds each half period to 1 ps
+  function automatic realtime half_period();
+    return $floor(core_period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Core edge e is the one that sets core_cycle to e
+  function automatic realtime edge_time(input longint number);
+    return real'(2 * number - 1) * half_period();
+  endfunction
+
+  // First scrub strobe edge after the given edge. The core leaves reset at
+  // the third edge after the release of core_rst_n (two synchronizer stages
+  // and the reset register), and the scheduler's registered strobe then
+  // opens the banks at every 256th edge from the 257th on.
+  function automatic longint next_scrub(input longint after);
+    longint first_strobe;
+    first_strobe = release_cycle + SCRUB_DELAY;
+    if (after < first_strobe) return first_strobe;
+    return first_strobe + ((after - first_strobe) / SCRUB_PERIOD + 1) * SCRUB_PERIOD;
+  endfunction
+
+  // Core edge at which a write loads its register, for a header driven at
+  // the given falling ring edge, or -1 when a core edge lies too close to
+  // the request to tell. The node raises its request at the third rising
+  // ring edge after the header, once the data flit is in. The first core
+  // edge after it fills the first synchronizer stage, the next the second,
+  // the access starts at the third and reg_write is high until the fourth.
+  function automatic longint write_edge(input realtime header_time);
+    realtime request_time;
+    real     position;
+    real     fraction;
+    request_time = header_time + 2.5 * RING_PERIOD;
+    position = (request_time / half_period() + 1.0) / 2.0;
+    fraction = position - $floor(position);
+    if (2.0 * fraction * half_period() < EDGE_MARGIN || 2.0 * (1.0 - fraction) * half_period() < EDGE_MARGIN)
+      return -1;
+    return longint'($floor(position)) + 4;
+  endfunction
+
+  // Writes a register so that it loads at the target edge or at the same
+  // place in a later scrub period, and returns the edge.
+  task automatic timed_write(input logic [9:0] address, input logic [15:0] value, input longint target,
+                             output longint loaded);
+    realtime header;
+    longint  load_edge;
+    @(negedge ring_clk);
+    header = $realtime + 2 * RING_PERIOD;
+    loaded = -1;
+    for (int step = 0; step < 4096 && loaded < 0; step++) begin
+      load_edge = write_edge(header);
+      if (load_edge >= target && (load_edge - target) % SCRUB_PERIOD == 0) loaded = load_edge;
+      else header += RING_PERIOD;
+    end
+    if (loaded < 0) begin
+      fail($sformatf("timed write of %h: no ring edge puts it at edge %0d", address, target));
+      return;
+    end
+    while ($realtime < header - RING_PERIOD - 1.0) @(negedge ring_clk);
+    ring.write_reg(address, 32'(value));
+  endtask
+
+  task automatic read_value(input logic [9:0] address, output logic [15:0] value);
+    logic [31:0] rdata;
+    ring.read_reg(address, rdata);
+    value = rdata[15:0];
+  endtask
+
+  task automatic expect_upsets(input int expected, input string label);
+    logic [31:0] count;
+    ring.read_reg(UPSET_COUNT_REG, count);
+    counted += int'(count[7:0]);
+    $display("%s: UPSET_COUNT %0d at core cycle %0d", label, count[15:0], core_cycle);
+    if (count !== 32'(expected))
+      fail($sformatf("%s: UPSET_COUNT reads %0d, expected %0d", label, count[15:0], expected));
+  endtask
+
+  // One copy takes the value, and the other two outvote it
+  task automatic inject(input int copy, input logic [9:0] address, input logic [15:0] value);
+    ring.write_reg(UPSET_INJECT_REG, 32'(copy));
+    ring.write_reg(address, 32'(value));
+    injections++;
+  endtask
+
+  // Each copy is counted at the next edge of its bank, which for A and B is
+  // the next ring access and for C a scrub strobe, as no access follows it
+  // for 300 cycles. CONTROL's gate stays open to the end of its own access,
+  // which counts every copy there.
+  task automatic inject_copies(input logic [9:0] address, input string name);
+    logic [15:0] current;
+    logic [15:0] value;
+    read_value(address, current);
+    value = current ^ writable_bits(address);
+    for (int copy = 1; copy <= 3; copy++) inject(copy, address, value);
+    repeat (COUNT_WAIT) @(posedge core_clk);
+    expect_upsets(3, name);
+    read_expect(address, current, {name, " after injections"});
+  endtask
+
+  // Copy A loads one edge before a scrub strobe, which counts it before the
+  // read. Copy B loads on a strobe, where the write must win. Its copies
+  // then differ from that edge on, the read's own access is the next edge
+  // of the bank, and the read after it returns the event.
+  task automatic inject_on_scrub(input logic [9:0] address, input string name);
+    logic [15:0] current;
+    logic [15:0] value;
+    longint      loaded;
+    read_value(address, current);
+    value = current ^ writable_bits(address);
+
+    ring.write_reg(UPSET_INJECT_REG, 32'd1);
+    timed_write(address, value, next_scrub(core_cycle + 64) - 1, loaded);
+    injections++;
+    $display("inject: %s copy A loaded at edge %0d, scrub at %0d", name, loaded, next_scrub(loaded));
+    expect_upsets(1, {name, " an edge before a scrub strobe"});
+
+    ring.write_reg(UPSET_INJECT_REG, 32'd2);
+    timed_write(address, value, next_scrub(core_cycle + 64), loaded);
+    injections++;
+    $display("inject: %s copy B loaded at edge %0d, on the scrub strobe", name, loaded);
+    expect_upsets(0, {name, " on a scrub strobe, first read"});
+    expect_upsets(1, {name, " on a scrub strobe, second read"});
+
+    inject(3, address, value);
+    repeat (COUNT_WAIT) @(posedge core_clk);
+    expect_upsets(1, {name, " copy C"});
+    read_expect(address, current, {name, " after injections"});
+  endtask
+
+  // Copy B is followed at once by a write of another value, which must reach
+  // all three copies, and so counts the upset at its own edge.
+  task automatic inject_beside_write(input logic [9:0] address, input string name);
+    logic [15:0] current;
+    logic [15:0] value;
+    logic [15:0] other;
+    read_value(address, current);
+    value = current ^ writable_bits(address);
+    other = current ^ 16'h0001;
+    inject(1, address, value);
+    inject(2, address, value);
+    ring.write_reg(address, 32'(other));
+    read_expect(address, other, {name, " written beside an injection"});
+    ring.write_reg(address, 32'(current));
+    inject(3, address, value);
+    repeat (COUNT_WAIT) @(posedge core_clk);
+    expect_upsets(3, name);
+    read_expect(address, current, {name, " after injections"});
+  endtask
+
+  // A value equal to the register in all its bits is no upset, but still
+  // spends the injection.
+  task automatic inject_equal(input logic [9:0] address, input string name);
+    logic [15:0] current;
+    read_value(address, current);
+    ring.write_reg(UPSET_INJECT_REG, 32'd2);
+    ring.write_reg(address, 32'(current ^ ~writable_bits(address)));
+    read_expect(UPSET_INJECT_REG, 16'h0000, {name, " written with its own value"});
+    repeat (COUNT_WAIT) @(posedge core_clk);
+    expect_upsets(0, {name, " written with its own value"});
+  endtask
+
+  // Copy C loads well clear of the next scrub strobe, and a core reset
+  // follows before any other ring access. The reset clears the count and
+  // every copy, so the upset is never counted.
+  task automatic inject_across_reset(input logic [9:0] address, input logic [15:0] reset_value, input string name);
+    logic [15:0] current;
+    logic [15:0] value;
+    longint      loaded;
+    read_value(address, current);
+    value = current ^ writable_bits(address);
+    ring.write_reg(UPSET_INJECT_REG, 32'd3);
+    timed_write(address, value, next_scrub(core_cycle + 64) + 8, loaded);
+    injections++;
+
+    if (front_end.done()) fail("inject: the case ended before the core reset");
+    core_rst_n = 1'b0;
+    $display("inject: %s copy C loaded at edge %0d, core reset from %0t, next scrub at edge %0d",
+             name, loaded, $realtime, next_scrub(loaded));
+    if ($realtime + 2.0 * half_period() > edge_time(next_scrub(loaded)))
+      fail($sformatf("inject: core reset at %0t acts after the scrub strobe at edge %0d", $realtime, next_scrub(loaded)));
+    front_end.stop();
+    decoder.stop(1'b0);
+    $display("inject: first pass stopped with %0d symbols checked, %0d mismatches", decoder.received, decoder.mismatches);
+    release_core();
+    repeat (COUNT_WAIT) @(posedge core_clk);
+    expect_upsets(0, {name, " across a core reset"});
+    read_expect(address, reset_value, {name, " after the core reset"});
+  endtask
+
+  task automatic release_core();
+    #(RESET_LOW);
+    @(posedge core_clk);
+    #0.5;
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    wait_core_ready();
+    wait_core_seen();
+  endtask
+
+  // Every copy of every protected setting in turn during traffic, then an
+  // injection across a core reset, a pending injection dropped by another,
+  // and the case again from its start.
+  task automatic inject_test();
+    bring_up("workload");
+    start_traffic(n_samples);
+
+    inject_copies(CONTROL_REG, "CONTROL");
+    inject_copies(SKEW_Y_REG, "SKEW_Y");
+    inject_copies(LOOP_GAIN_X_REG, "LOOP_GAIN_X");
+    inject_copies(LOOP_GAIN_Y_REG, "LOOP_GAIN_Y");
+    inject_on_scrub(STEP_SIZE_REG, "STEP_SIZE");
+    inject_copies(FRAME_SLOTS_REG, "FRAME_SLOTS");
+    inject_equal(FRAME_SLOTS_REG, "FRAME_SLOTS");
+    inject_copies(PILOT_REG, "PILOT_PERIOD");
+    inject_copies(THRESHOLD_REG, "SOF_THRESHOLD");
+    inject_beside_write(LOSS_LIMIT_REG, "LOSS_LIMIT");
+`ifdef XPIC_LATE_CHANGE
+    inject_copies(ERROR_THRESHOLD_REG, "ERROR_THRESHOLD");
+`else
+    // ERROR_THRESHOLD is reserved in the base, and a write there only
+    // spends the injection
+    ring.write_reg(UPSET_INJECT_REG, 32'd1);
+    ring.write_reg(ERROR_THRESHOLD_REG, 32'h0000_00AA);
+    read_expect(UPSET_INJECT_REG, 16'h0000, "ERROR_THRESHOLD write with an injection pending");
+    read_expect(ERROR_THRESHOLD_REG, 16'h0000, "ERROR_THRESHOLD write with an injection pending");
+`endif
+
+    // SKEW_X: copies A and B, then C across a core reset
+    begin
+      logic [15:0] current;
+      read_value(SKEW_X_REG, current);
+      inject(1, SKEW_X_REG, current ^ writable_bits(SKEW_X_REG));
+      inject(2, SKEW_X_REG, current ^ writable_bits(SKEW_X_REG));
+      repeat (COUNT_WAIT) @(posedge core_clk);
+      expect_upsets(2, "SKEW_X");
+    end
+    inject_across_reset(SKEW_X_REG, 16'h0000, "SKEW_X");
+
+    // The case's first write, SKEW_X, would reach one copy alone if the
+    // pending injection outlived the reset
+    ring.write_reg(UPSET_INJECT_REG, 32'd2);
+    core_rst_n = 1'b0;
+    release_core();
+    read_expect(UPSET_INJECT_REG, 16'h0000, "UPSET_INJECT after a core reset");
+    program_case();
+    run_case("inject after core reset", n_samples);
+    $display("inject: %0d injections, %0d counted", injections, counted);
+  endtask
+
+  // =========================================================================
   // Tests
   // =========================================================================
 
@@ -1065,8 +1349,7 @@ module xpic_tb;
   // Late change: error threshold
   // =========================================================================
 
-  localparam logic [9:0]  ERROR_THRESHOLD_REG = 10'h231;
-  localparam logic [15:0] NEVER_SKIP          = 16'h00FF;
+  localparam logic [15:0] NEVER_SKIP = 16'h00FF;
 
   function automatic logic [15:0] case_threshold();
     for (int i = 0; i < n_regs; i++)
@@ -1094,34 +1377,37 @@ module xpic_tb;
       fail($sformatf("%s: output equals that without skips, so no update was skipped", label));
   endtask
 
-  // The pilot errors of the first case come back at a branch phase of 45
-  // degrees in the second, and the model skips the same pilot rows in both.
-  task automatic threshold_test();
-    load_threshold_case("threshold");
-    power_on();
-    program_case();
-    threshold_traffic("threshold at 0 degrees");
-
+  task automatic threshold_reset();
     pulse_reset(1'b1, 1'b0, RESET_LOW);
     wait_core_ready();
     wait_core_seen();
     read_expect(ERROR_THRESHOLD_REG, NEVER_SKIP, "threshold after core reset");
-    load_threshold_case("threshold_45");
-    program_case();
-    threshold_traffic("threshold at 45 degrees");
   endtask
 
-  // The case holds a pilot error of (-2048, -2048), whose magnitude of
-  // 4,096 lies above 16 * 255 + 15.
-  task automatic threshold_never_test();
+  // The pilot errors of the first case come back at a branch phase of 45
+  // degrees in the second, and the model skips the same pilot rows in both.
+  // The first case then runs again with ERROR_THRESHOLD = 255. It holds a
+  // pilot error of (-2048, -2048), whose magnitude of 4,096 lies above
+  // 16 * 255 + 15, and the output must be that without skips.
+  task automatic threshold_test();
     load_threshold_case("threshold");
     power_on();
     read_expect(ERROR_THRESHOLD_REG, NEVER_SKIP, "threshold reset value");
     program_case();
+    threshold_traffic("threshold at 0 degrees");
+
+    threshold_reset();
+    load_threshold_case("threshold_45");
+    program_case();
+    threshold_traffic("threshold at 45 degrees");
+
+    threshold_reset();
+    load_threshold_case("threshold");
+    program_case();
     ring.write_reg(ERROR_THRESHOLD_REG, 32'(NEVER_SKIP));
     read_expect(ERROR_THRESHOLD_REG, NEVER_SKIP, "threshold written back to 255");
     decoder.expect_unskipped();
-    run_case("threshold_never", n_samples);
+    run_case("threshold at 255", n_samples);
   endtask
 `endif
 
@@ -1146,12 +1432,18 @@ module xpic_tb;
       "resets_core":     core_reset_test(1'b0);
       "resets_both":     core_reset_test(1'b1);
       "reset_reference": reference_test();
+      "inject":          inject_test();
 `ifdef XPIC_LATE_CHANGE
       "threshold":       threshold_test();
-      "threshold_never": threshold_never_test();
 `endif
-      default:           fail($sformatf("unknown test %s", test));
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_run();
+      end
     endcase
+
+    // No other run injects, and the last core reset of inject clears its count
+    expect_upsets(0, {test, " end of run"});
     finish_run();
   end
 

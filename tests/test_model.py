@@ -3,6 +3,7 @@
 # test_model.py   Hand-computed checks of the reference model
 # =============================================================================
 
+import math
 import os
 import sys
 
@@ -180,6 +181,132 @@ def test_skip_per_branch():
     _, known, base = threshold_run(63, late_change=False)
     assert not any(any(entry["skipped"]) for entry in known)
     assert base == never
+
+
+# -----------------------------------------------------------------------------
+# Upset registers
+# -----------------------------------------------------------------------------
+
+def test_upset_registers():
+    regs = xm.Registers()
+    assert regs.read(xm.UPSET_COUNT) == 0
+    assert regs.read(xm.UPSET_INJECT) == 0
+    regs.write(xm.UPSET_COUNT, 0xFFFF)
+    regs.write(xm.UPSET_INJECT, 0xFFFF)
+    assert regs.read(xm.UPSET_COUNT) == 0
+    assert regs.read(xm.UPSET_INJECT) == 3
+
+    # One copy takes the write and is outvoted, and the injection is spent
+    regs.write(xm.SKEW_X, 0x0155)
+    assert regs.read(xm.SKEW_X) == 0
+    assert regs.read(xm.UPSET_INJECT) == 0
+    regs.write(xm.SKEW_X, 0x0155)
+    assert regs.read(xm.SKEW_X) == 0x0155
+
+    # Counted once, and cleared by its read
+    assert regs.read(xm.UPSET_COUNT) == 1
+    assert regs.read(xm.UPSET_COUNT) == 0
+
+    # A value equal in every bit of the register is not an upset
+    regs.write(xm.UPSET_INJECT, 2)
+    regs.write(xm.LOOP_GAIN_X, 0x00A4 | 0x0F08)
+    assert regs.read(xm.UPSET_COUNT) == 0
+    regs.write(xm.UPSET_INJECT, 2)
+    regs.write(xm.LOOP_GAIN_X, 0x00A5)
+    assert regs.read(xm.UPSET_COUNT) == 1
+    assert regs.read(xm.LOOP_GAIN_X) == 0x00A4
+
+    # Unprotected addresses leave the injection pending
+    regs.write(xm.UPSET_INJECT, 1)
+    regs.write(xm.ID, 0)
+    regs.write(0x0005, 0x1234)
+    regs.write(xm.UPSET_INJECT, 3)
+    assert regs.read(xm.UPSET_INJECT) == 3
+    regs.write(xm.LOSS_LIMIT, 5)
+    assert regs.read(xm.LOSS_LIMIT) == 3
+
+    # Saturation at 255
+    for _ in range(300):
+        regs.write(xm.UPSET_INJECT, 1)
+        regs.write(xm.CONTROL, 0)
+    assert regs.read(xm.UPSET_COUNT) == 255
+    assert regs.read(xm.CONTROL) == 0x000D
+
+    # Core reset drops a pending injection and the count
+    regs.write(xm.UPSET_INJECT, 1)
+    regs.write(xm.STEP_SIZE, 1)
+    regs.write(xm.UPSET_INJECT, 2)
+    regs.reset()
+    assert regs.read(xm.UPSET_INJECT) == 0
+    assert regs.read(xm.UPSET_COUNT) == 0
+    regs.write(xm.STEP_SIZE, 1)
+    assert regs.read(xm.STEP_SIZE) == 1
+    assert regs.read(xm.SKEW_X) == 0
+
+
+def test_upset_error_threshold():
+    # The base takes the injection at 0x231 and counts nothing
+    base = xm.Registers()
+    base.write(xm.UPSET_INJECT, 1)
+    base.write(xm.ERROR_THRESHOLD, 0x00AA)
+    assert base.read(xm.UPSET_INJECT) == 0
+    assert base.read(xm.UPSET_COUNT) == 0
+    assert base.read(xm.ERROR_THRESHOLD) == 0
+
+    late = xm.Registers(late_change=True)
+    late.write(xm.UPSET_INJECT, 3)
+    late.write(xm.ERROR_THRESHOLD, 0x00AA)
+    assert late.read(xm.UPSET_INJECT) == 0
+    assert late.read(xm.UPSET_COUNT) == 1
+    assert late.read(xm.ERROR_THRESHOLD) == 0x00FF
+
+
+# -----------------------------------------------------------------------------
+# Carrier loop after a frame loss
+# -----------------------------------------------------------------------------
+
+def loss_run():
+    """Points at 53 degrees turning a quarter turn a symbol give SOF hits,
+    and the tracker locks. From symbol 120 the point stands still, which
+    gives no hit, so 180-symbol frames and LOSS_LIMIT = 1 lose the frame at
+    the next SOF check."""
+    n_symbols = 260
+    model = xm.XpicModel(2)
+    model.write(xm.CONTROL, xm.CONTROL_CARRIER | xm.CONTROL_DECISION | xm.CONTROL_PILOTS)
+    model.write(xm.FRAME_SLOTS, 1)
+    model.write(xm.LOSS_LIMIT, 1)
+    model.write(xm.SOF_THRESHOLD, 10)
+    for word in range(6):
+        model.write(word, 0)
+        model.write(0x100 + word, 0)
+    samples = []
+    for n in range(n_symbols):
+        angle = math.radians(53 + 90 * min(n, 120))
+        point = (round(300 * math.cos(angle)), round(300 * math.sin(angle)))
+        samples += [point, point]
+    sched = xm.schedule(2, 2 * n_symbols, [1], [1])
+    model.run(samples, samples, sched.starts)
+    return model
+
+
+def test_carrier_reset_on_loss():
+    model = loss_run()
+    trace = model.trace
+    changes = [n for n in range(1, len(trace)) if trace[n]["locked"] != trace[n - 1]["locked"]]
+    assert len(changes) == 2
+    lock, loss = changes
+    assert trace[lock]["locked"] and not trace[loss]["locked"]
+    assert loss == lock + 180
+    assert model.regs.read(xm.LOSS_COUNT) == 1
+
+    # Symbol m keeps its own phasor, and m+1 starts from the reset state
+    assert trace[loss - 1]["theta"] != (0, 0)
+    assert trace[loss]["phasor"] == trace[loss - 1]["phasor"] != [xm.phasor(0)] * 2
+    assert trace[loss]["theta"] == (0, 0)
+    assert trace[loss + 1]["phasor"] == [(2047, 6), (2047, 6)]
+
+    # From there the loop runs as after a reset, on the same input
+    assert trace[loss + 1]["theta"] == trace[1]["theta"] != (0, 0)
 
 
 # -----------------------------------------------------------------------------
