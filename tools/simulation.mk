@@ -13,7 +13,7 @@ SIM_MODELS  := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
                $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_TESTS   := workload pulses pilot_gaps skew frame_loss decision saturation \
-               resets_ring resets_core resets_both reset_reference
+               resets_ring resets_core resets_both reset_reference inject
 
 .PHONY: assertions
 
