@@ -158,8 +158,9 @@ the fix, the test or run that covers it, and its state in this revision.
        the slot strobes at every phase of a slot, in traffic and before a
        decoder stall. It fails on the earlier design, whose credit register
        disagreed with the buffer after such an upset.
-     - closed for the credits: ``make upset`` passes in the Closing Run;
-       open for the state of section 2
+     - closed for the credits (Closing Run) and, in release 1.3, for the
+       state of section 2, which is held in voted copies (review findings
+       U1 to U5); double upsets stay open
    * - S5
      - A core reset after the first sample of a symbol made the block pair
        samples across symbol boundaries from then on.
@@ -172,33 +173,33 @@ the fix, the test or run that covers it, and its state in this revision.
 2. State Without Upset Protection
 =================================
 
-Review finding S4 is closed only for the output credits. The state that
-traffic never refreshes, and that one upset can leave wrong until software
-or a core reset mends it, is given in the following table. The entries
-were found by reading the RTL. Only the output buffer's count and the slot
-strobes are simulated with upsets (``make upset``).
+Release 1.3 holds the state that traffic never refreshes in three voted
+copies (block specification, section 16). What stays without protection
+is given in the following table. The entries were found by reading the
+RTL, and the upset bench measures those marked so.
 
 ==============================  ===========================  ====================================
 State                           Unit                         Effect of one upset, and recovery
 ==============================  ===========================  ====================================
-CONTROL, SKEW_X, SKEW_Y,        xpic_core_regs, units'       wrong setting until the ring writes
-LOOP_GAIN_X, LOOP_GAIN_Y,       register slices              the register again or core reset
-STEP_SIZE, FRAME_SLOTS,
-PILOT_PERIOD, SOF_THRESHOLD,
-LOSS_LIMIT, ERROR_THRESHOLD
-(ECO revision)
-Reference words (2 SRAMs)       xpic_reference_memory        wrong pilot or header code, so wrong
-                                                             errors on those symbols, until the
-                                                             ring loads the word again
-Intake write pointer and pair   xpic_intake                  samples land in the wrong entry or
-select (write_select_q,                                      pairs cross symbols, until core
-read_upper_q)                                                reset
-Output buffer pointers          xpic_output_buffer           symbols lost or repeated; slot
-(head_q, tail_q, queued_q)                                   starts go on (``make upset``)
+Reference words (2 SRAMs)       xpic_reference_memory        wrong codes on those symbols until
+                                                             software's read-back loads the word
+                                                             again (``make upset``)
+Coefficients                    xpic_coeff_bank              one tap wrong until adaptation
+                                                             corrects it; kept while
+                                                             CONTROL.adapt is 0
+Ring node control               xpic_ring_node               no response until a ring reset,
+                                                             which leaves the core running
+History write word              xpic_regressor_history       one pass of the history at most
+                                                             (``make upset``)
+Slot strobes                    xpic_scheduler               one symbol lost or added, settled
+                                                             within 5 symbols (``make upset``)
+Two copies of one bit           any triple register          wrong until written or core reset
+within one scrub period                                      (outside the protection)
 ==============================  ===========================  ====================================
 
 The frame tracker and the loops are left out of the table, since an upset
-there is worked off by the next frame loss and lock, or by the loop itself.
+there is worked off by the next frame loss and lock, or by the loop
+itself, and the carrier frequencies are held in copies.
 
 
 3. Review of the Clock Gating
@@ -379,7 +380,8 @@ case are given in the following table.
        three attempts is recorded as a miss.
      - Floorplan check of the new base's first placement with and without
        spares, and its final cell area beside release 1.2's.
-     - open
+     - miss, listed: 53.70% with spares and 53.29% without after three
+       attempts (Sargodha-XPIC Upset Protection and Release 1.3, section 2)
    * - U2
      - An upset of u_carrier_x.freq[22] turns each X symbol a quarter turn
        further than the last, the tracker unlocks and no symbol is known
@@ -393,7 +395,10 @@ case are given in the following table.
      - Own upset bench: every frequency bit of both branches flipped in
        mid-frame, and the controller's state and access kind flipped after
        a read.
-     - open
+     - closed: the settings stay unchanged after the controller's upsets
+       around a read, and each copy of freq is outvoted; freq itself is
+       held three times, since the loop reset alone did not relock with
+       CONTROL.adapt set
    * - U3
      - Software loads only the reference words in use, so a signature over
        all 256 words never matches one taken from the ring writes, and the
@@ -405,7 +410,9 @@ case are given in the following table.
      - Own upset bench: a bit of a used reference word flipped, found by
        the bench's read-back, loaded again, and the output recovers, in
        two and four states.
-     - open
+     - closed: the read-back finds each flipped word and the output is
+       unchanged or settled within a frame of the reload, in two and four
+       states
    * - U4
      - From reset the three copies stay equal, so a voter that reads the
        wrong copy or a gate without its scrub term changes no output, and
@@ -418,13 +425,17 @@ case are given in the following table.
      - Bench run inject on the RTL and the final netlists of the three
        revisions; own upset bench on the RTL; both seen to fail with a
        voter input swapped and with a scrub term removed.
-     - open
+     - closed: inject passes on the RTL and in sign-off gatesim on the
+       netlists of the three revisions, ``make upset`` passes, and both
+       fail on the two faults (``make upset-faults``)
    * - U5
      - A scan flip-flop is 16.8 um wide, so two copies in one row with
        centres 20 um apart leave 3.2 um between their outlines.
      - medium
      - The outlines of any two copies lie at least 20 um apart, measured
        between cell outlines in the final DEF of each revision.
-     - ``make copy-spacing`` on each revision's final DEF, seen to fail on
-       two copies 20 um apart centre to centre in one row.
-     - open
+     - ``make copies``, ``eco-copies`` and ``meco-copies`` on each
+       revision's final DEF, seen to fail on two copies 20 um apart centre
+       to centre in one row.
+     - closed: smallest gap 24.48 um in each revision; ``make
+       copies-fault`` fails at 3.20 um

@@ -17,17 +17,18 @@ south. Its pins lie on the edges of the interface specification (section
 
 Three revisions are handed over. The base revision is the frozen RTL with
 the changes listed in section 13.4 of the block specification, and holds
-532 spare cells for a metal-only change. The ECO revision adds the late
+746 spare cells for a metal-only change. The ECO revision adds the late
 change (block specification, section 14) to the routed base as a scripted
 ECO on every layer. The metal-only revision builds the same change on the
 base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.2. Their figures come from its record runs
-and closing run (Sargodha-XPIC Spare Cells, Metal-Only Revision and
-Release 1.2). Where the revisions differ, each figure is given. Earlier
-releases had the same outline, pins and supplies.
+These notes are for release 1.3. Their figures come from its record runs
+and closing run (Sargodha-XPIC Upset Protection and Release 1.3). Where
+the revisions differ, each figure is given. Earlier releases had the same
+outline, pins and supplies. Release 1.3 holds the block's lasting state in
+voted copies against single upsets (section 11).
 
 2. Supplies
 ===========
@@ -208,9 +209,9 @@ run on it.
 9. Spare Cells and the Metal-Only Revision
 ==========================================
 
-The base holds 532 spare cells, 6,474 um2, named spare_CLUSTER_N (block
+The base holds 746 spare cells, 10,291 um2, named spare_CLUSTER_N (block
 specification, section 14.2). Their inputs are tied through the tie cells
-of their cluster and their outputs are open. The 24 spare flops are scan
+of their cluster and their outputs are open. The 56 spare flops are scan
 flops on ungated leaves of core_clk, stitched into the chains, so the
 chip's scan patterns shift through them. A spare gate's output pin has a
 short Metal2 obstruction over it in the base database, which keeps a
@@ -267,3 +268,22 @@ revision's patched netlist as the netlist that sign-off compares it with,
 so make meco-layout builds the ECO revision too. Its second repair round reads the sign-off command's
 extraction of the first round's layout, so that command must be installed
 to rebuild the ECO database.
+
+11. Upset Protection
+====================
+
+Every setting, the register bus controller's state, the intake's and
+output buffer's pointers and the carrier frequencies are held in three
+voted copies, 399 flip-flops in the base and 423 in the late-change
+revisions (block specification, section 16). One upset is outvoted at
+once and mended within 256 core cycles, with no effect at the ports. The
+copies of one bit lie at least 20 um apart, outline to outline, in every
+revision, so a chip-level fill or ECO must not move them. They are scan
+flip-flops in the chains like any other register.
+
+Software has three duties, which the interface specification gives in
+section 4.1. One reader owns UPSET_COUNT, whose read clears it. Only test
+software writes UPSET_INJECT. Both reference memories are loaded in full,
+unused words with zero, and read back and loaded again where they differ
+at least once a second and after every frame loss, since they have no
+protection of their own.
