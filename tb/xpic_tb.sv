@@ -1165,7 +1165,9 @@ module xpic_tb;
     inject_on_scrub(STEP_SIZE_REG, "STEP_SIZE");
     inject_copies(FRAME_SLOTS_REG, "FRAME_SLOTS");
     inject_equal(FRAME_SLOTS_REG, "FRAME_SLOTS");
-    inject_copies(PILOT_REG, "PILOT_PERIOD");
+    // The tracker's bank on a scrub strobe as well, whose first read must
+    // miss the upset, so a gate that opens when idle shows
+    inject_on_scrub(PILOT_REG, "PILOT_PERIOD");
     inject_copies(THRESHOLD_REG, "SOF_THRESHOLD");
     inject_beside_write(LOSS_LIMIT_REG, "LOSS_LIMIT");
 `ifdef XPIC_LATE_CHANGE
