@@ -1,43 +1,43 @@
 name,figure,value
 xpic,bench_cycles_per_symbol,12
-xpic,cell_area_um2,731924
+xpic,cell_area_um2,761228
 xpic,core_area_um2,2.52047e+06
 xpic,die_area_um2,2.60895e+06
-xpic,excepted_endpoints,9724
+xpic,excepted_endpoints,10368
 xpic,exceptions,10
-xpic,hold_slack_ns,0.038575
+xpic,hold_slack_ns,0.084179
 xpic,max_delays_ns,67.142
 xpic,period_ns,7.142
-xpic,power_mw,27.0679
-xpic,setup_slack_ns,0.366093
-xpic,synth_cells,43285
-xpic,timed_endpoints,23921
-xpic,wire_length_um,2.98517e+06
+xpic,power_mw,27.9683
+xpic,setup_slack_ns,0.439111
+xpic,synth_cells,44596
+xpic,timed_endpoints,25451
+xpic,wire_length_um,3.01089e+06
 xpic_eco,bench_cycles_per_symbol,12
-xpic_eco,cell_area_um2,734790
+xpic_eco,cell_area_um2,766366
 xpic_eco,core_area_um2,2.52047e+06
 xpic_eco,die_area_um2,2.60895e+06
-xpic_eco,excepted_endpoints,9742
+xpic_eco,excepted_endpoints,10418
 xpic_eco,exceptions,10
-xpic_eco,hold_slack_ns,0.034948
+xpic_eco,hold_slack_ns,0.079967
 xpic_eco,max_delays_ns,67.142
 xpic_eco,period_ns,7.142
-xpic_eco,power_mw,27.2206
-xpic_eco,setup_slack_ns,0.256817
-xpic_eco,synth_cells,43591
-xpic_eco,timed_endpoints,23982
-xpic_eco,wire_length_um,3.03563e+06
+xpic_eco,power_mw,28.2405
+xpic_eco,setup_slack_ns,0.210207
+xpic_eco,synth_cells,45065
+xpic_eco,timed_endpoints,25592
+xpic_eco,wire_length_um,3.09135e+06
 xpic_meco,bench_cycles_per_symbol,12
-xpic_meco,cell_area_um2,731924
+xpic_meco,cell_area_um2,761228
 xpic_meco,core_area_um2,2.52047e+06
 xpic_meco,die_area_um2,2.60895e+06
-xpic_meco,excepted_endpoints,9724
+xpic_meco,excepted_endpoints,10368
 xpic_meco,exceptions,10
-xpic_meco,hold_slack_ns,0.040979
+xpic_meco,hold_slack_ns,0.085591
 xpic_meco,max_delays_ns,67.142
 xpic_meco,period_ns,7.142
-xpic_meco,power_mw,27.1638
-xpic_meco,setup_slack_ns,0.201254
-xpic_meco,synth_cells,43591
-xpic_meco,timed_endpoints,23955
-xpic_meco,wire_length_um,3.01492e+06
+xpic_meco,power_mw,28.0643
+xpic_meco,setup_slack_ns,0.309404
+xpic_meco,synth_cells,45065
+xpic_meco,timed_endpoints,25517
+xpic_meco,wire_length_um,3.05899e+06
