@@ -11,30 +11,31 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.2: the base of release 1.1.1 with 532 spare cells and the fast
-corner's hold fixed at its cause, the ECO revision with the late change on
-every layer, and the metal-only revision with the same change rewired onto
-the spares (block specification, section 14). The block is summarized in
-the following table, with the figures of run U, the closing run of release 1.2,
-`make signoff` of commit 9cff15e from a clean checkout (Sargodha-XPIC
-Spare Cells, Metal-Only Revision and Release 1.2). Every figure of this
-report comes from that run unless a table names another.
+release 1.3: the base of release 1.2 with its lasting state held in three
+voted copies against single upsets (block specification, section 16), the
+ECO revision with the late change on every layer, and the metal-only
+revision with the same change rewired onto the spares. The block is
+summarized in the following table, from the record runs of release 1.3 on
+the layouts of commit 2ef638b (Sargodha-XPIC Upset Protection and Release
+1.3). Section 2 keeps the figures of release 1.2 (run U of commit 9cff15e)
+for the classes that the record of release 1.3 does not give again, and
+each of its tables names its run. Section 6 gives the upset protection.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
 ==============================  ==========================  ==========================  ==========================
 Die                             3,195.36 x 816.48 um        same                        same
 Core                            3,175.20 x 793.80 um        same                        same
-Synthesized standard cells      43,285                      43,591                      43,591 (patched netlist)
-Registers                       4,538                       4,547                       4,547, 9 on spare flops
-Spare cells                     532 (6,474 um2)             532, none used              199 used, 333 left
-Clock gates                     43                          43                          43
-SRAMs                           8 x 256x48, 2 x 256x32      same                        same
-Standard-cell area after route  731,924 um2                 734,790 um2                 731,924 um2
-Lanes, slot                     LANES = 2, 12 cycles        same                        same
-Throughput                      11.67 Mbaud a polarization  same                        same
-Power on the workload, typical  27.1 mW (goal 31.0 mW)      27.2 mW                     27.2 mW
-Sign-off verdict                SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+Synthesized standard cells      44,596                      45,065                      45,065 (patched netlist)
+Registers                       4,824                       4,849                       4,849, 25 on spare flops
+Protected bits (flip-flops)     133 (399)                   141 (423)                   141 (423)
+Spare cells                     746 (10,291 um2)            746, none used              301 used, 445 left
+First placement, with spares    53.70% (listed miss)        same                        same
+Standard-cell area after route  761,228 um2                 766,370 um2                 761,228 um2
+Power on the workload, typical  28.0 mW (goal 31.0 mW)      28.2 mW                     28.1 mW
+Setup, slow; hold, fast         +0.439 ns; +0.084 ns        +0.210 ns; +0.080 ns        +0.309 ns; +0.086 ns
+Sign-off verdict                SIGNOFF PASS (record run,   FAIL: clock-pin slew,       not run in full
+                                29 checks)                  8 pins (release run)
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
@@ -280,25 +281,26 @@ table, with their reasons.
 ==================================  ====================================================
 Item                                Reason
 ==================================  ====================================================
-Upset protection beyond the         review finding S4 is closed for the output credits
-output credits                      only; the state that traffic never refreshes is
-                                    listed in the design review table, section 2
-Cell count                          43,285 standard cells against the estimate of
+Upset protection                    single upsets of the lasting state are outvoted
+                                    (section 6); two upsets in the copies of one bit
+                                    within a scrub period, the bus controller's address
+                                    and data in flight, the ring node and transients
+                                    on the clock, reset and scan trees are not
+                                    protected (design review table, section 2)
+First placement                     53.70% with spares against the window of 51.5 to
+                                    52.5%, a listed miss after three attempts
+Cell count                          44,596 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
-Hold margin at fast                 +0.039 ns (base), +0.035 ns (ECO) and +0.041 ns
-                                    (metal-only), on the scan input port scan_in[1]
-                                    into the first flop of its chain, with the
-                                    0.05 ns hold uncertainty counted; the SRAM inputs
-                                    keep +0.056 ns or more on the base
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Full proof to the RTL               306 of 15,725 compare points of the multipliers
-                                    (283 and 304 of 15,752 on the revisions) of the
-                                    sign-off rtl check rest on 20,000 random cycles,
+Full proof to the RTL               287 of 4,824 registers' next states, multiplier
+                                    products, of the sign-off rtl check of release 1.3
+                                    rest on 64 random runs of 20,000 cycles,
                                     not a proof; the equivalence to the synthesized
                                     netlist is proved
-Surviving mutants                   28 (bit 11 of 'difference + 2' stuck at 0 in the
+Surviving mutants                   27 (28 in release 1.2; bit 11 of 'difference + 2'
+                                    stuck at 0 in the
                                     carrier error's saturation compare) is equivalent
                                     to the RTL: the bit is bit 9 of the 15-bit value
                                     compared with -2048, and clearing it can only
@@ -307,7 +309,8 @@ Surviving mutants                   28 (bit 11 of 'difference + 2' stuck at 0 in
                                     An exhaustive run over every input of the
                                     function and a proof of the mutated module
                                     against the original both found no difference.
-                                    4 (u_regs.request_before_q stuck at 0) differs
+                                    3 (4 in release 1.2; u_regs.request_before_q stuck
+                                    at 0) differs
                                     only in the first cycle after a core reset, if
                                     the ring's request is still seen then. The node
                                     drops it within 9.4 core cycles of the reset's
@@ -317,7 +320,9 @@ Surviving mutants                   28 (bit 11 of 'difference + 2' stuck at 0 in
                                     input sequence within the interface tells the
                                     mutant apart; a 64 ns reset does, and a core
                                     clock of 137.5 MHz or slower in test mode would.
-                                    The bars hold (28 of 30)
+                                    The bars hold (28 of 30). Control mutant 103 of
+                                    release 1.3 is caught by the injection run since
+                                    commit de25aca
 Coverage                            99.6% of lines and 98.5% of branches; the else
                                     branches of the load conditions kept inside gated
                                     banks are reached only in scan shift
@@ -355,3 +360,23 @@ Its main figures were setup +0.275 ns (base) and +0.252 ns (ECO), hold
 +0.037 ns, clock-pin slew 95.6 ps and 103.9 ps, IR drop 0.067%, and
 36.5 mW and 36.7 mW on the workload. The late change then added 299
 cells, removed 5 and counted 1 base cell as moved.
+
+6. Upset Protection
+===================
+
+The protection was closed by the runs in the following table (review
+findings U1 to U5, Sargodha-XPIC Upset Protection and Release 1.3).
+
+==================================  =================================================
+Item                                Result
+==================================  =================================================
+Copies counted in every netlist     399 of 399 (base), 423 of 423 (ECO, metal-only)
+Smallest gap between two copies     24.48 um in each revision (limit 20 um)
+Injection run (bench, gatesim)      bit-exact, UPSET_COUNT as implied
+Own upset bench                     pass; fails with a swapped voter input and with
+                                    a scrub term removed
+First placement                     53.70% with spares, listed miss after three
+                                    attempts at room
+Power                               +0.90 mW over release 1.2
+==================================  =================================================
+

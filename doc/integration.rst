@@ -24,8 +24,9 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.3. Their figures come from its record runs
-and closing run (Sargodha-XPIC Upset Protection and Release 1.3). Where
+These notes are for release 1.3, which is not yet signed off. Their
+figures come from its record runs (Sargodha-XPIC Upset Protection and
+Release 1.3). Where
 the revisions differ, each figure is given. Earlier releases had the same
 outline, pins and supplies. Release 1.3 holds the block's lasting state in
 voted copies against single upsets (section 11).

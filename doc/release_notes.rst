@@ -6,17 +6,103 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
-Release 1.2 is commit 68139c1. It is release 1.1.1 (section 2)
+Release 1.3 is not released yet. It is release 1.2 (section 2) with the block's
+lasting state held in three voted copies against single upsets, in all
+three revisions. Its RTL, constraints and scripts are those of commit
+2ef638b, whose base gave SIGNOFF PASS in its record run, while a release
+run of the ECO revision failed the clock-pin slew limit (Sargodha-XPIC
+Upset Protection and Release 1.3, section 6).
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.2, with the changes in the
+following table.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+RTL                            triple registers for the settings, the bus
+                               controller, the intake and output pointers and
+                               the carrier frequencies, a scrub strobe,
+                               UPSET_COUNT and UPSET_INJECT, the carrier loops
+                               reset on frame loss, and the history and hit
+                               counts derived from the slot strobes (block
+                               specification, section 16)
+Late change                    ERROR_THRESHOLD held three times, in the patch,
+                               the all-layer ECO and the spare kit (746 spares)
+Layout scripts                 copy fences 24 um apart; no setup repair after
+                               global routing; 0.05 ns more hold uncertainty at
+                               the SRAM clock pins for the layout's repair
+Testbench and model            the injection run, UPSET_COUNT read by every run,
+                               the loop reset in the model and the frame-loss case
+Own checks                     copy count and spacing on every revision, the
+                               upset bench on the protected state, the floorplan
+                               check's listed miss
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+The RTL change of this release is commit 7e09253, with review finding S4
+as its reason: one upset of a setting, a pointer, the bus controller or a
+carrier frequency left the block wrong until software or a core reset
+acted (block specification, section 13.4).
+
+1.3 Figures
+-----------
+
+The changes in the signed-off figures are given in the following table,
+base first and ECO revision second, with the metal-only revision in the
+last column.
+
+==============================  ======================  ======================  ============
+Figure                          Release 1.2             Release 1.3             Metal-only
+==============================  ======================  ======================  ============
+Power on the workload           27.07 mW, 27.22 mW      27.97 mW, 28.24 mW      28.06 mW
+Setup slack, slow               +0.366 ns, +0.257 ns    +0.439 ns, +0.210 ns    +0.309 ns
+Hold slack, fast                +0.039 ns, +0.035 ns    +0.084 ns, +0.080 ns    +0.086 ns
+Hold into SRAM inputs, fast     +0.056 ns, +0.063 ns    +0.086 ns, +0.086 ns    +0.086 ns
+First placement with spares     52.48%                  53.70% (listed miss)    same
+Synthesized cells               43,285, 43,591          44,596, 45,065          45,065
+Standard-cell area              731,924, 734,790 um2    761,228, 766,370 um2    761,228 um2
+Late change: added, moved       277, 0                  440, 3                  0, 0
+==============================  ======================  ======================  ============
+
+1.4 Integration changes
+-----------------------
+
+The copies of a protected bit lie at least 20 um apart and must stay so.
+Software owns UPSET_COUNT, leaves UPSET_INJECT at zero outside tests, and
+scrubs the reference memories (interface specification, section 4.1;
+integration notes, section 11). The base holds 746 spare cells.
+
+1.5 Known limitations
+---------------------
+
+The first placement holds 53.70% with spares, above the window of 51.5 to
+52.5%, a listed miss after three attempts at room. Two upsets in the
+copies of one bit within a scrub period, upsets of the bus controller's
+address or data in flight, the ring node and transients on the clock,
+reset and scan trees are not protected, and a double upset of a high
+frequency bit with CONTROL.adapt set is not recovered. Power rose by
+0.90 mW, within the goal. The other limitations are those of release 1.2
+(section 2.4).
+
+2. Release 1.2
+==============
+
+Release 1.2 is commit 68139c1. It is release 1.1.1 (section 3)
 with spare cells in the base, the late change built a second way on those
 spares and on metal masks alone (xpic_meco), and the fast corner's hold
 fixed at its cause. Its RTL, constraints and scripts are those of commit
 9cff15e, which run U (Sargodha-XPIC Spare Cells,
 Metal-Only Revision and Release 1.2) signed off on the three levels.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.1.1, with the changes in the
@@ -42,7 +128,7 @@ Testbench                      the saturation run and case, which drive the
                                carrier error past both limits
 =============================  ====================================================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -65,7 +151,7 @@ The area and about 1.2 mW of the power come from the repairs, which now
 see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
 the spare flops.
 
-1.3 Integration changes
+2.3 Integration changes
 -----------------------
 
 The base holds spare cells, which the chip must keep (integration notes,
@@ -74,10 +160,10 @@ the base and nothing else. The mean register arrival of core_clk at the
 slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
 from it and are met.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1.1 (section 2.4), except that hold
+The limitations are those of release 1.1.1 (section 3.4), except that hold
 at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
 into the first flop of its chain in the functional mode, and +0.056 ns at
 the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
@@ -85,17 +171,17 @@ need a core reset shorter than the interface allows (closure report,
 section 4). The sign-off proof to the RTL leaves 306 compare points of the
 multipliers to random simulation on the base.
 
-2. Release 1.1.1
+3. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
-(section 3) with two corrections to the clock tree, found on the layouts of
+(section 4) with two corrections to the clock tree, found on the layouts of
 release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
 which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items of release 1.1, with the changes in the
@@ -111,7 +197,7 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -129,7 +215,7 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-2.3 Integration changes
+3.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
@@ -138,17 +224,17 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1 (section 3.4), except that the
+The limitations are those of release 1.1 (section 4.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
 +0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
 data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -161,10 +247,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-3.1 Contents
+4.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 4.1), with the
+The release contains the items of release 1.0 (section 5.1), with the
 following changes.
 
 =============================  ====================================================
@@ -183,7 +269,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-3.2 RTL changes after freeze
+4.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -200,7 +286,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-3.3 Integration changes
+4.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -209,7 +295,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -228,7 +314,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -239,7 +325,7 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -263,7 +349,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-4.2 RTL changes after freeze
+5.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -282,7 +368,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

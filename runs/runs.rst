@@ -276,3 +276,43 @@ A dash marks a figure that the run did not reach.
      - 0 (main and extra rules)
      - 731,924, 734,790 and 731,924
      - the three PASS at 27.07, 27.22 and 27.16 mW, every own check passes; release 1.2
+   * - Threshold Copies in the Late Change Builds, trials
+     - working tree ahead of 7e09253
+     - ECO and metal-only layouts, slack and electrical
+     - +0.232, +0.251
+     - 0
+     - +0.041, +0.046
+     - -
+     - -
+     - -
+     - the threshold's copies 107 and 62 um apart; the strobe source of the metal-only build
+   * - Upset Protection and Release 1.3, area trials
+     - 63d72d9 and working trees ahead of 7e09253
+     - base layouts, slack, electrical and power
+     - +0.387 (1.2 without the repair), +0.281 (high synthesis effort)
+     - 0
+     - +0.028, +0.096
+     - -
+     - -
+     - 714,600 (1.2 without the repair)
+     - the setup repair after global routing left out; synthesis effort kept
+   * - Upset Protection and Release 1.3, record runs
+     - 2ef638b
+     - whole sign-off of the base, recorded; the ECO and metal-only figures from the checks that measure them
+     - +0.439, +0.210, +0.309
+     - 0
+     - +0.084, +0.080, +0.086
+     - -
+     - 0 (main rules, base)
+     - 761,228, 766,370 and 761,228
+     - base PASS at 27.97 mW; 28.24 and 28.06 mW recorded
+   * - Upset Protection and Release 1.3, ECO release run
+     - 2ef638b
+     - sign-off of the ECO revision with the release bars, stopped after its clock check
+     - +0.210
+     - 0
+     - +0.080
+     - -
+     - -
+     - 766,370
+     - clock-pin slew fails on 8 pins at 174 ps (limit 150 ps); the ECO's clock leaves are open

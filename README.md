@@ -11,16 +11,24 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
+**Release 1.3 (not released):** the work of commits 93a3022 to 2ef638b. It holds the block's lasting state against
+single upsets in all three revisions: every setting, the register bus
+controller's state, the intake's and output buffer's pointers and the
+carrier frequencies are held in three voted copies (133 bits in 399
+flip-flops, 141 in 423 with the late change), mended within 256 cycles by
+a scrub strobe, counted in UPSET_COUNT and made to differ on purpose
+through UPSET_INJECT. The copies of one bit lie at least 20 um apart in
+every layout. The carrier loops return to their reset state when the
+frame is lost. The block specification gives the design in section 16,
+and the record is Sargodha-XPIC Upset Protection and Release 1.3 in
+`runs/`.
+
 **Release 1.2:** commit 68139c1, with three revisions: the base,
-which now holds 532 spare cells (6,474 um2) for a metal-only change; the ECO
+which holds 532 spare cells (6,474 um2) for a metal-only change; the ECO
 revision xpic_eco, the late change applied to the routed base on every
 layer as a scripted ECO (`eco/`); and the metal-only revision xpic_meco, the
 same change rewired onto the base's spares by a script on its final
-database, changing only Via1 to Metal5. Hold at the fast corner is fixed at
-its cause: the flow's repairs now see each corner's wire RC as sign-off
-extracts it. Contents, RTL changes after freeze and known limitations are
-in the release notes (`doc/release_notes.rst`), and the closure report is
-`doc/closure_report.rst`.
+database, changing only Via1 to Metal5 (run U of commit 9cff15e).
 
 **Release 1.1.1:** commit 286560b (run S of commit b7fb86c), with the base
 and the ECO revision: release 1.1 with the clock tree's leaf buffers placed
@@ -37,84 +45,94 @@ Release 1.1, commit 785421f).
 of that time, which had no power goal (run B of Sargodha-XPIC Closing Run,
 commit 92e09d3).
 
-**RTL freeze:** commit 0ff030d, with six changes since, each with its reason
-from a report or a review finding: the ring input register (c9781ca), the
-output credit count (00b5dd0), the registered slot start (0cbbce8), and
-for release 1.1 the clock gates (b5c2c61), the packed intake array
-(22d8cb0) and the registered gate enables (0bd174d); see the block
-specification, section 13.4. Release 1.2 changes no RTL. The outline is
-fixed at the die of 3,195.36 x 816.48 um.
+Contents, RTL changes after freeze and known limitations of every release
+are in the release notes (`doc/release_notes.rst`), and the closure report
+is `doc/closure_report.rst`.
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
-9cff15e (run U) gave SIGNOFF PASS on xpic (30 checks), xpic_eco (31 checks)
-and xpic_meco (31 checks), and every own check passed (16 steps, 0
-failed). The release runs (`signoff run --release`) on those layouts gave
-SIGNOFF PASS on the three levels, and the kit's extra design rules, run on
-their own on layouts whose DEFs are the same byte for byte, passed on the
-three. The commits after 9cff15e up to the release change only documents,
-run records and pictures. These check counts include the lock check, which
-compares the project with the specification's locked files and is not
-applicable where those files are not beside the checkout. The design is
-flat, so there is no hierarchy to time flat.
+**RTL freeze:** commit 0ff030d, with seven changes since, each with its
+reason from a report or a review finding: the ring input register
+(c9781ca), the output credit count (00b5dd0), the registered slot start
+(0cbbce8), for release 1.1 the clock gates (b5c2c61), the packed intake
+array (22d8cb0) and the registered gate enables (0bd174d), and for release
+1.3 the upset protection (7e09253, review finding S4); see the block
+specification, section 13.4. The outline is fixed at the die of
+3,195.36 x 816.48 um.
+
+**Status: release 1.3 not signed off.** The record run of the base on
+the layouts of commit 2ef638b gave SIGNOFF PASS (29 checks), and the ECO
+and metal-only revisions' figures were recorded by runs of the checks that
+measure them. A release run of the ECO revision then failed the
+clock-pin slew check: the late change's 25 flip-flops filled ungated
+clock leaves to 8 sinks, and 8 clock pins reached 174 ps against 150 ps.
+Keeping each leaf at 7 sinks with one new flop each left 7 pins at
+157 ps, and taking strong leaf drivers only gave 264 ps; neither is
+committed. The clean-checkout `make signoff` of 2ef638b, the release runs
+and the kit's extra rules had not ended when this was written. Release 1.2
+(commit 68139c1) stays the signed-off release.
 
 ## Targets and results
 
-Figures come from run U, the closing run of release 1.2, `make signoff` from a clean
-checkout of commit 9cff15e, whose figures equal those of the record runs (record: Sargodha-XPIC Spare Cells,
-Metal-Only Revision and Release 1.2, in `runs/`). The column 1.1.1 base
-gives run S of release 1.1.1 for comparison.
+The base column comes from the record run of release 1.3 on the layouts
+of commit 2ef638b (SIGNOFF PASS), the ECO and metal-only columns from
+the record runs of the checks that measure their figures (bench, size, power, slack, exceptions, routing, goals, placement), on the same layouts. The column 1.2 base gives run U of release 1.2 for
+comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
+`runs/`).
 
-| Target | Specification | Base | ECO | Metal-only | Check | 1.1.1 base |
+| Target | Specification | Base | ECO | Metal-only | Check | 1.2 base |
 |---|---|---|---|---|---|---|
-| Power on the workload | at most 31.0 mW (from release 1.1) | 27.07 mW | 27.22 mW | 27.16 mW | sign-off power, goals | 25.75 mW |
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.366 ns (func), +19.19 ns (shift) | +0.257 ns, +19.19 ns | +0.201 ns, +19.16 ns | sign-off slack | +0.330 ns |
-| Hold at slow and fast | slack at least 0 | +0.039 ns at fast, +0.163 ns at slow | +0.035 ns, +0.156 ns | +0.041 ns, +0.160 ns | sign-off slack | +0.024 ns |
-| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.056 ns | +0.063 ns | +0.051 ns | sign-off slack reports | +0.024 ns |
-| Clock gate enables | gate checks met at every corner and mode | worst setup +2.505 ns, hold +0.346 ns | +2.500 ns, +0.346 ns | +2.498 ns, +0.343 ns | own clock report, sign-off slack | +1.985 ns, +0.320 ns |
+| Power on the workload | at most 31.0 mW (from release 1.1) | 27.97 mW | 28.24 mW | 28.06 mW | sign-off power, goals | 27.07 mW |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.439 ns (func), +19.62 ns (shift) | +0.210 ns, +19.58 ns | +0.309 ns, +19.56 ns | sign-off slack | +0.366 ns |
+| Hold at slow and fast | slack at least 0 | +0.084 ns at fast, +0.304 ns at slow | +0.080 ns, +0.257 ns | +0.086 ns, +0.325 ns | sign-off slack | +0.039 ns |
+| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.086 ns | +0.086 ns | +0.086 ns | sign-off slack reports | +0.056 ns |
 | Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | 12 cycles | bench workload, sign-off goals | 12 |
-| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2), 52.48% at first placement with spares, 52.22% without | same outline | same outline | sign-off goals, own floorplan check | 52.22% |
-| Spare cells | (release 1.2) | 532 cells, 6,474 um2, 0.156 mW | kept, none used | 199 used, 333 left | own floorplan check, `make spare-kit` | none |
-| Size | about 31,000 cells (estimate) | 43,285 synthesized cells | 43,591 | 43,591 (patched netlist) | sign-off size, specification section 13.5 | 43,285 |
-| Pin edges | FE north, decoder south, ring in west, ring out and scan east | met (52, 42, 19, 37 pins) | same | same | own floorplan check | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met; only Via1 to Metal5 differ from the base | own routing-layer check, `make meco-masks` | met |
-| Static IR drop | 3% per rail | 0.044% (worst rail) | 0.045% | 0.045% | sign-off ir | 0.041% |
-| Channel overflow | none in the macro channels | none | none | none | own channel check | none |
-| Hold buffers | under 10% of cell area | 0.48% | 0.48% | 0.48% | own hold-buffer check | 0.50% |
-| Port registers | within 250 um of their pins | all, farthest 217.1 um | same | same | own port-register check | 202.7 um |
-| Clock-pin slew at typical | at most 150 ps | 91.3 ps | 105.7 ps | 92.5 ps | sign-off clocks | 93.6 ps |
-| Late change | 200 moved cells at most, frozen tree | (none) | 277 cells added, 6 removed, 0 moved; tree, pins and outline unchanged; no spare used or removed | 0 cells added, removed or moved; 290 nets routed, 8 masks | sign-off frozen, goals | (1.1.1 ECO: 289, 7, 1) |
-| RTL testbench | bit-exact against the model | 11 runs pass | 12 runs pass | 12 runs pass | sign-off bench | 10 runs |
-| Netlist simulation | bench on synthesized and final netlists | pass | pass | pass | sign-off gatesim | pass |
-| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | 99.6%, 98.5% | 99.6%, 98.5% | sign-off coverage | same |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | same |
-| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 306 of 15,725 (283 and 304 of 15,752 on the revisions) compare points on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) and by sign-off equiv and rtl | sign-off equiv, rtl; own proofs | proved |
-| Crossings | each with its scheme | pass | pass | pass | sign-off crossings | pass |
-| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | clean (main and extra rules) | sign-off drc, lvs | clean |
-| Scan | nine chains shift a flush pattern, every gate open in shift | pass on the routed netlist | pass | pass | own scan flush | pass |
-| Credit upset | no stall after an upset (review S4) | pass | pass (patched RTL) | (as ECO) | own upset check | pass |
+| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.70% at first placement with spares, 53.29% without: listed miss (U1) | same outline | same outline | sign-off goals, own floorplan check | 52.48%, 52.22% |
+| Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | own copy count (`make copies`) on every netlist | none |
+| Copies' smallest gap | 20 um outline to outline (U5) | 24.48 um | 24.48 um; threshold 82.67 um | 24.48 um; threshold 61.92 um | own copy spacing on the final DEF | - |
+| UPSET_COUNT | counts every injected upset | run inject: 29 of 30 injections counted as the model implies, every run reads 0 otherwise | 32 of 33 | as ECO | sign-off bench, gatesim | - |
+| Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | own upset bench (`make upset`) | credits only |
+| Recovery outside the protection | stated (specification, section 16.8) | slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | own upset bench | - |
+| Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | own floorplan check, `make spare-kit` | 532 |
+| Size | about 31,000 cells (estimate) | 44,596 synthesized cells | 45,065 | 45,065 (patched netlist) | sign-off size, specification section 13.5 | 43,285 |
+| Standard-cell area | - | 761,228 um2 | 766,370 um2 | 761,228 um2 | sign-off size | 731,924 um2 |
+| Late change | 200 moved cells at most, frozen tree | (none) | 440 cells added, 15 removed, 3 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
+| RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench | 11 runs |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 (survivor 103 caught by the injection run since) | not run on 2ef638b | not run on 2ef638b | sign-off mutants | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | not run on 2ef638b | not run on 2ef638b | sign-off coverage | 99.6%, 98.5% |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 4,824 registers on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) | sign-off equiv, rtl; own proofs | proved |
+| DRC, LVS, IR | clean; 3% per rail | clean; 0.055% (worst rail) | not run on 2ef638b | not run on 2ef638b | sign-off drc, lvs, ir | clean |
+| Port registers | within 250 um of their pins | all, farthest 221.9 um | same | same | own port-register check | 217.1 um |
+| Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | own scan flush | pass |
 
 ## Open items
 
-- State other than the output credits that traffic never refreshes has no
-  upset protection (review finding S4). The design review table lists it.
-- The cell count is 43,285 against the estimate of 31,000. The
+- The first placement holds 53.70% with spares (53.29% without), above
+  the window of 51.5 to 52.5%, after three attempts at room (finding U1).
+  The floorplan check lists the miss and holds that figure.
+- Two upsets in two copies of one bit within a scrub period, upsets of the
+  bus controller's address or data in flight, the ring node, and
+  transients on the clock, reset and scan trees are outside the
+  protection. Double upsets of a carrier frequency's high bits with
+  CONTROL.adapt set are not recovered within 11 frames.
+- Power rose by 0.90 mW over release 1.2, above the plan's estimate of
+  under 0.5 mW, within the goal.
+- The cell count is 44,596 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
-- Mutants 4 (u_regs.request_before_q stuck at 0) and 28 (a bit of the
-  carrier error's saturation compare) survive, 28 of 30 caught within the
-  bars. Mutant 28 is equivalent to the RTL, and mutant 4 shows only with a
-  core reset shorter than the interface allows; the closure report,
-  section 4, gives both arguments. The new saturation run drives the
-  error past both limits.
-- The sign-off rtl check leaves 306 of 15,725 (283 and 304 of 15,752 on the revisions) compare points, multiplier
-  products, to random cycles; the own `make equiv` proves the synthesized
-  netlist equal to the RTL.
+- Mutants 3 (u_regs.request_before_q stuck at 0) and 27 (a bit of the
+  carrier error's saturation compare) survive; the closure report, section
+  4, gives why no in-spec test tells them apart.
+- The sign-off rtl check leaves 287 of 4,824 registers' next states,
+  multiplier products, to random cycles; the own `make equiv` proves the
+  synthesized netlist equal to the RTL.
 - Power figures leave out glitch power, since the workload runs without
   cell delays.
 - The kit's density rules were not run, since the block has no metal fill
   of its own; the chip's fill must cover it.
-- The kit's extra design rules are not part of `make signoff`, as for a
-  block over 10,000 cells; they run on their own (section 6 of the
-  release 1.2 record).
+- The ECO revision fails the clock-pin slew limit (8 pins, 174 ps
+  against 150 ps) on the threshold copies' clock leaves. The tree is
+  frozen for that revision, so the fix must choose leaves that keep the
+  slew, or seat the copies beside leaves with room.
+- The kit's extra design rules, the release runs and the clean-checkout
+  `make signoff` have not been completed on the layouts of 2ef638b.
 
 ## Building
 
