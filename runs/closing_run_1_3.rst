@@ -246,12 +246,27 @@ fill to 8 sinks, where the tree builds 6.
     FAIL  clocks       14 of 16 items passed, 948 s
             fail slew/func/typ_1p20V_25C: 173.65 ps (at most 150), u_update.u_coeff_write.u_threshold.copy_a[3]$_SDFF_PP1_/CLK; 8 of 4905 pins over
 
-Two trials were made on the working tree and are not committed. Leaves of
-at most 7 sinks with one new flop each left 7 pins at 156.6 ps, and leaves
-with drivers of drive 4 or more only gave 44 pins at 263.7 ps, since those
-lie farther from the copies. The fix that remains is to seat each copy
-beside leaves with room, or to choose leaves by the wire that the new
-flop adds. The clean-checkout ``make signoff`` of 2ef638b, the release
+Five trials of the leaf choice were made on the working tree after that
+run, each timed by ``signoff run --only clocks``, and none is committed.
+They are given in the following table.
+
+=====  ================================================================  ===============
+Trial  Leaf for each new flop                                            Slew over 150 ps
+=====  ================================================================  ===============
+1      nearest driver, at most 6 sinks before, one new flop a leaf       7 pins, 156.6 ps
+2      as 1, drivers of drive 4 or more only                             44 pins, 263.7 ps
+3      nearest sink, at most 6 sinks before, one new flop a leaf         7 pins, 157.4 ps
+4      as 3, drivers of drive 4 or more only                             44 pins, 270.1 ps
+5      as 3, weak drivers only for a flop within their sinks' box        17 pins, 196.5 ps
+=====  ================================================================  ===============
+
+Trials 1 and 3 fail on the seven sinks of one weak leaf
+(clknet_leaf_62_core_clk), and the stronger leaves lie too far from the
+copies that eco.tcl seats apart. The choice of leaf alone does not close
+it. The fix that remains is to seat each copy beside leaves with room
+before the leaves are chosen, since the tree is frozen in this revision.
+
+The clean-checkout ``make signoff`` of 2ef638b, the release
 runs and the kit's extra rules had not ended at the commit of this
 record.
 
