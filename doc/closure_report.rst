@@ -34,8 +34,8 @@ First placement, with spares    53.70% (listed miss)        same                
 Standard-cell area after route  761,228 um2                 766,370 um2                 761,228 um2
 Power on the workload, typical  28.0 mW (goal 31.0 mW)      28.2 mW                     28.1 mW
 Setup, slow; hold, fast         +0.439 ns; +0.084 ns        +0.210 ns; +0.080 ns        +0.309 ns; +0.086 ns
-Sign-off verdict                SIGNOFF PASS (record run,   FAIL: clock-pin slew,       not run in full
-                                29 checks)                  8 pins (release run)
+Sign-off verdict (run V)        SIGNOFF PASS (30 checks)    FAIL: clock-pin slew,       SIGNOFF PASS (31 checks)
+                                                            8 pins (30 checks pass)
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with

@@ -12,9 +12,10 @@ Sargodha-XPIC Release Notes
 Release 1.3 is not released yet. It is release 1.2 (section 2) with the block's
 lasting state held in three voted copies against single upsets, in all
 three revisions. Its RTL, constraints and scripts are those of commit
-2ef638b, whose base gave SIGNOFF PASS in its record run, while a release
-run of the ECO revision failed the clock-pin slew limit (Sargodha-XPIC
-Upset Protection and Release 1.3, section 6).
+2ef638b, whose run V (``make signoff`` from a clean checkout) gave
+SIGNOFF PASS on the base and the metal-only revision and SIGNOFF FAIL on
+the ECO revision, on the clock-pin slew limit alone (Sargodha-XPIC Upset
+Protection and Release 1.3, section 6).
 
 1.1 Contents
 ------------

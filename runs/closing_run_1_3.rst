@@ -219,7 +219,7 @@ metal-only revision). The figures are given in the following table.
 ==============================  ==================  ==================  ==================
 Figure                          xpic                xpic_eco            xpic_meco
 ==============================  ==================  ==================  ==================
-Verdict                         SIGNOFF PASS        see below           not run in full
+Verdict (record run, run V)     SIGNOFF PASS        FAIL (run V)        PASS (run V)
 Power on the workload           27.97 mW            28.24 mW            28.06 mW
 Setup, slow, func               +0.439 ns           +0.210 ns           +0.309 ns
 Hold, fast, func                +0.084 ns           +0.080 ns           +0.086 ns
@@ -227,9 +227,9 @@ Hold into the SRAM inputs       +0.086 ns           +0.086 ns           +0.086 n
 Standard-cell area              761,228 um2         766,370 um2         761,228 um2
 Cells added, removed, moved     -                   440, 15, 3          0, 0, 0
 Nets routed again or new        -                   799                 415
-Mutants, all and control        28 of 30, 19 of 20  not run             not run
-Coverage, lines and branches    99.6%, 98.5%        not run             not run
-IR drop, worst rail             0.055%              not run             not run
+Mutants, all and control        28 of 30, 19 of 20  pass (run V)        pass (run V)
+Coverage, lines and branches    99.6%, 98.5%        pass (run V)        pass (run V)
+IR drop, worst rail             0.055%              pass (run V)        pass (run V)
 ==============================  ==================  ==================  ==================
 
 ::
@@ -266,9 +266,28 @@ copies that eco.tcl seats apart. The choice of leaf alone does not close
 it. The fix that remains is to seat each copy beside leaves with room
 before the leaves are chosen, since the tree is frozen in this revision.
 
-The clean-checkout ``make signoff`` of 2ef638b, the release
-runs and the kit's extra rules had not ended at the commit of this
-record.
+Run V is ``make signoff`` of commit 2ef638b from a clean checkout, with
+build/ empty (73 minutes). Its layouts equal those of the record runs byte
+for byte. It ended as follows.
+
+::
+
+    == sign-off passed in 1216 s
+    == eco-sign-off FAILED in 904 s
+    == meco-masks passed in 485 s
+    == meco-sign-off passed in 867 s
+    19 passed, 1 failed
+    not signed off: xpic PASS, xpic_eco FAIL, xpic_meco PASS, 1 steps failed
+
+Its sign-off verdicts were SIGNOFF PASS on xpic (30 checks, the record
+check included) and xpic_meco (31 checks), and SIGNOFF FAIL on xpic_eco,
+with 30 checks passed and the clock-pin slew failed as above. The kit's
+extra rules (the configurations signoff/\*_extra_rules.toml with
+``--only drc``) passed on the base and metal-only layouts in 9,192 s and
+9,242 s. The run on the ECO layout was stopped, since that layout must
+change.
+
+
 
 
 7. Not Checked

@@ -306,6 +306,16 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules, base)
      - 761,228, 766,370 and 761,228
      - base PASS at 27.97 mW; 28.24 and 28.06 mW recorded
+   * - Upset Protection and Release 1.3, run V
+     - 2ef638b
+     - ``make signoff`` of the three levels from a clean checkout; extra rules on the base and metal-only layouts
+     - +0.439, +0.210, +0.309
+     - 0
+     - +0.084, +0.080, +0.086
+     - -
+     - 0 (main and extra rules, base and metal-only)
+     - 761,228, 766,370 and 761,228
+     - base and metal-only PASS; ECO FAIL on clock-pin slew (8 pins, 174 ps)
    * - Upset Protection and Release 1.3, ECO release run
      - 2ef638b
      - sign-off of the ECO revision with the release bars, stopped after its clock check

@@ -65,10 +65,14 @@ measure them. A release run of the ECO revision then failed the
 clock-pin slew check: the late change's 25 flip-flops filled ungated
 clock leaves to 8 sinks, and 8 clock pins reached 174 ps against 150 ps.
 Keeping each leaf at 7 sinks with one new flop each left 7 pins at
-157 ps, and taking strong leaf drivers only gave 264 ps; neither is
-committed. The clean-checkout `make signoff` of 2ef638b, the release runs
-and the kit's extra rules had not ended when this was written. Release 1.2
-(commit 68139c1) stays the signed-off release.
+157 ps, and three other leaf choices did worse; none is committed. Run V,
+`make signoff` of 2ef638b from a clean checkout (73 minutes), ended with
+19 own steps passed and 1 failed: SIGNOFF PASS on xpic (30 checks) and
+xpic_meco (31 checks), and SIGNOFF FAIL on xpic_eco, whose only failed
+check is that clock-pin slew (30 checks passed). The kit's extra rules
+passed on the base and metal-only layouts, whose DEFs equal run V's byte
+for byte, in 9,192 s and 9,242 s; they were not run to the end on the ECO
+layout. Release 1.2 (commit 68139c1) stays the signed-off release.
 
 ## Targets and results
 
@@ -96,10 +100,10 @@ comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
 | Standard-cell area | - | 761,228 um2 | 766,370 um2 | 761,228 um2 | sign-off size | 731,924 um2 |
 | Late change | 200 moved cells at most, frozen tree | (none) | 440 cells added, 15 removed, 3 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
 | RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench | 11 runs |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 (survivor 103 caught by the injection run since) | not run on 2ef638b | not run on 2ef638b | sign-off mutants | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | not run on 2ef638b | not run on 2ef638b | sign-off coverage | 99.6%, 98.5% |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 (survivor 103 caught by the injection run since) | within the bars (run V) | within the bars (run V) | sign-off mutants | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar (run V) | within the bar (run V) | sign-off coverage | 99.6%, 98.5% |
 | Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 4,824 registers on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) | sign-off equiv, rtl; own proofs | proved |
-| DRC, LVS, IR | clean; 3% per rail | clean; 0.055% (worst rail) | not run on 2ef638b | not run on 2ef638b | sign-off drc, lvs, ir | clean |
+| DRC, LVS, IR | clean; 3% per rail | clean, extra rules too; 0.055% (worst rail) | clean (main rules, run V) | clean, extra rules too (run V) | sign-off drc, lvs, ir | clean |
 | Port registers | within 250 um of their pins | all, farthest 221.9 um | same | same | own port-register check | 217.1 um |
 | Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | own scan flush | pass |
 
@@ -131,8 +135,8 @@ comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
   against 150 ps) on the threshold copies' clock leaves. The tree is
   frozen for that revision, so the fix must choose leaves that keep the
   slew, or seat the copies beside leaves with room.
-- The kit's extra design rules, the release runs and the clean-checkout
-  `make signoff` have not been completed on the layouts of 2ef638b.
+- The kit's extra design rules and the release runs were not completed on
+  the ECO layout of 2ef638b.
 
 ## Building
 
