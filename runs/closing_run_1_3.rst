@@ -285,7 +285,9 @@ with 30 checks passed and the clock-pin slew failed as above. The kit's
 extra rules (the configurations signoff/\*_extra_rules.toml with
 ``--only drc``) passed on the base and metal-only layouts in 9,192 s and
 9,242 s. The run on the ECO layout was stopped, since that layout must
-change.
+change. The release runs (``signoff run --release``, an output folder
+each) on the same layouts gave SIGNOFF PASS on xpic (30 checks) and
+xpic_meco (31 checks).
 
 
 

@@ -72,7 +72,9 @@ xpic_meco (31 checks), and SIGNOFF FAIL on xpic_eco, whose only failed
 check is that clock-pin slew (30 checks passed). The kit's extra rules
 passed on the base and metal-only layouts, whose DEFs equal run V's byte
 for byte, in 9,192 s and 9,242 s; they were not run to the end on the ECO
-layout. Release 1.2 (commit 68139c1) stays the signed-off release.
+layout. The release runs (`signoff run --release`) on the same layouts
+gave SIGNOFF PASS on xpic and xpic_meco. Release 1.2 (commit 68139c1)
+stays the signed-off release.
 
 ## Targets and results
 
@@ -135,7 +137,7 @@ comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
   against 150 ps) on the threshold copies' clock leaves. The tree is
   frozen for that revision, so the fix must choose leaves that keep the
   slew, or seat the copies beside leaves with room.
-- The kit's extra design rules and the release runs were not completed on
+- The kit's extra design rules and the release run were not completed on
   the ECO layout of 2ef638b.
 
 ## Building
