@@ -469,9 +469,14 @@ puts "eco: $moved base cells moved"
 # Clock leaves
 # ----------------------------------------------------------------------------
 # Each new flop joins the nearest leaf of core_clk that no clock gate
-# drives, that clocks registers alone and that has fewer than eight sinks.
-# A leaf that feeds a clock gate or an SRAM is taken at an earlier point of
-# the tree, and a flop on it would be clocked early.
+# drives, that clocks registers alone, that has fewer than eight sinks and
+# whose buffer is larger than the smallest. A leaf that feeds a clock gate
+# or an SRAM is taken at an earlier point of the tree, and a flop on it
+# would be clocked early. The tree sized a leaf's buffer for the load it
+# had; a sg13g2_buf_1 leaf has no drive to spare: two copy flops on one
+# took its clock pins to 174 ps at the typical corner, against the limit
+# of 150 ps, where sg13g2_buf_2 leaves with eight sinks, two of them new,
+# stayed under 115 ps.
 proc gated {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         set driver ""
@@ -502,13 +507,20 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} { lappend leaves [list $net {*}[[$iterm getInst] getLocation]] }
     }
 }
+set weak_leaves {}
+foreach leaf $leaves {
+    set net [lindex $leaf 0]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_1"} { lappend weak_leaves $net }
+    }
+}
 foreach flop $new_flops {
     lassign [$flop getLocation] flop_x flop_y
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
         lassign $leaf net x y
-        if {[llength [$net getITerms]] - 1 >= 8} continue
+        if {[llength [$net getITerms]] - 1 >= 8 || $net in $weak_leaves} continue
         set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
         if {$distance < $best_distance} {
             set best $net
