@@ -19,14 +19,14 @@ xpic_eco,core_area_um2,2.52047e+06
 xpic_eco,die_area_um2,2.60895e+06
 xpic_eco,excepted_endpoints,10418
 xpic_eco,exceptions,10
-xpic_eco,hold_slack_ns,0.079967
+xpic_eco,hold_slack_ns,0.086131
 xpic_eco,max_delays_ns,67.142
 xpic_eco,period_ns,7.142
-xpic_eco,power_mw,28.2405
-xpic_eco,setup_slack_ns,0.210207
+xpic_eco,power_mw,28.2399
+xpic_eco,setup_slack_ns,0.1681
 xpic_eco,synth_cells,45065
 xpic_eco,timed_endpoints,25592
-xpic_eco,wire_length_um,3.09135e+06
+xpic_eco,wire_length_um,3.0913e+06
 xpic_meco,bench_cycles_per_symbol,12
 xpic_meco,cell_area_um2,761228
 xpic_meco,core_area_um2,2.52047e+06
