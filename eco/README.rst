@@ -99,7 +99,9 @@ the fence. Each new flip-flop is the scan twin of its synthesized cell,
 joins the nearest ungated leaf of core_clk that clocks registers alone and
 has fewer than eight sinks, and is stitched into the shortest core chain
 ahead of that chain's nearest flop, so the chains stay within one flop of
-each other.
+each other. A leaf driven by sg13g2_buf_1 is passed over, since the tree
+sized it for its own load: two copy flops on such a leaf took its clock
+pins to 174 ps at typical, over the limit of 150 ps.
 
 The cones hang on base nets that were buffered for their old loads, and
 their gates keep the sizes of a netlist without wires, so the script then
