@@ -15,9 +15,9 @@ release 1.3: the base of release 1.2 with its lasting state held in three
 voted copies against single upsets (block specification, section 16), the
 ECO revision with the late change on every layer, and the metal-only
 revision with the same change rewired onto the spares. The block is
-summarized in the following table, from the record runs of release 1.3 on
-the layouts of commit 2ef638b (Sargodha-XPIC Upset Protection and Release
-1.3). Section 2 keeps the figures of release 1.2 (run U of commit 9cff15e)
+summarized in the following table, from run W of release 1.3, ``make
+signoff`` of commit a8ed55a from a clean checkout (Sargodha-XPIC Upset
+Protection and Release 1.3). Section 2 keeps the figures of release 1.2 (run U of commit 9cff15e)
 for the classes that the record of release 1.3 does not give again, and
 each of its tables names its run. Section 6 gives the upset protection.
 
@@ -31,11 +31,11 @@ Registers                       4,824                       4,849               
 Protected bits (flip-flops)     133 (399)                   141 (423)                   141 (423)
 Spare cells                     746 (10,291 um2)            746, none used              301 used, 445 left
 First placement, with spares    53.70% (listed miss)        same                        same
-Standard-cell area after route  761,228 um2                 766,370 um2                 761,228 um2
+Standard-cell area after route  761,228 um2                 766,366 um2                 761,228 um2
 Power on the workload, typical  28.0 mW (goal 31.0 mW)      28.2 mW                     28.1 mW
-Setup, slow; hold, fast         +0.439 ns; +0.084 ns        +0.210 ns; +0.080 ns        +0.309 ns; +0.086 ns
-Sign-off verdict (run V)        SIGNOFF PASS (30 checks)    FAIL: clock-pin slew,       SIGNOFF PASS (31 checks)
-                                                            8 pins (30 checks pass)
+Setup, slow; hold, fast         +0.439 ns; +0.084 ns        +0.168 ns; +0.086 ns        +0.309 ns; +0.086 ns
+Clock-pin slew at typical       98.6 ps                     109.9 ps                    98.9 ps
+Sign-off verdict (run W)        SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
@@ -335,6 +335,14 @@ Metal-only flow                     the change is mapped once, by its own synthe
 
 5. Earlier Releases
 ===================
+
+Release 1.2 is commit 68139c1. Its RTL, constraints and scripts are those
+of commit 9cff15e, which run U of Sargodha-XPIC Spare Cells, Metal-Only
+Revision and Release 1.2 signed off on the three levels. Its main figures
+were 27.07 mW, 27.22 mW and 27.16 mW on the workload (base, ECO and
+metal-only), setup +0.366 ns, +0.257 ns and +0.201 ns, hold +0.039 ns,
++0.035 ns and +0.041 ns at fast, and clock-pin slew 91.3 ps, 105.7 ps and
+92.5 ps.
 
 Release 1.1.1 is commit 286560b. Its RTL, constraints and scripts are
 those of commit b7fb86c, which run S of Sargodha-XPIC Clock Leaves, SRAM

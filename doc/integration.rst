@@ -24,10 +24,10 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.3, which is not yet signed off. Their
-figures come from its record runs (Sargodha-XPIC Upset Protection and
-Release 1.3). Where
-the revisions differ, each figure is given. Earlier releases had the same
+These notes are for release 1.3 (release notes, section 1).
+The figures come from run W, ``make signoff`` of commit a8ed55a from a
+clean checkout (Sargodha-XPIC Upset Protection and Release 1.3). Where the
+revisions differ, each figure is given. Earlier releases had the same
 outline, pins and supplies. Release 1.3 holds the block's lasting state in
 voted copies against single upsets (section 11).
 
@@ -54,8 +54,8 @@ with fewer or narrower straps must repeat the analysis.
 =========  ==============================  ==============================
 Rail       Base                            ECO
 =========  ==============================  ==============================
-VDD        0.040% (0.49 mV)                0.040% (0.49 mV)
-VSS        0.041% (0.49 mV)                0.041% (0.49 mV)
+VDD        0.040% (0.48 mV)                0.040% (0.48 mV)
+VSS        0.055% (0.66 mV)                0.057% (0.68 mV)
 =========  ==============================  ==============================
 
 3. Clocks
@@ -66,55 +66,69 @@ clocks are asynchronous to each other, and the block contains every
 synchronizer that it needs. Each has one tree from its port, and the SRAM
 clock pins hang on the core_clk tree. The core_clk tree holds 43 clock
 gates (block specification, section 12.2), each ahead of its bank's
-subtree, and 3,696 of the 4,411 core_clk registers lie behind them. Every
-gate passes the clock while scan_en is high. The trees are the same in
-modes func and shift, so the figures below hold for both.
+subtree. Behind them lie 3,929 of the 4,753 core_clk registers of the
+base and metal-only revisions, and 3,929 of the 4,778 of the ECO revision,
+whose 25 new flip-flops hang on ungated leaves. The counts include the 56
+spare flops, which are ungated. Every gate passes the clock while scan_en
+is high. The trees are the same in modes func and shift, so the figures
+below hold for both.
 
 The insertion delay from the clock port to every clock pin, SRAMs included,
 is given in the following table for the base revision, as make clock-report
 reads it at each corner with the final parasitics and the sign-off
-constraints (rising edges). The other revisions' figures differ by 40 ps
-at most. The gates add a stage ahead of their subtrees, so core_clk's latest
-arrival at the slow corner grew from 1.371 ns in release 1.0 to 1.654 ns
-in release 1.1. In release 1.2 it is 1.753 ns, at the reference address
-registers u_refs.x_addr_q, and the earliest pins are SRAM clock pins fed
-higher in the tree than before (0.878 to 1.569 ns in release 1.1.1).
+constraints (rising edges). The other revisions' arrivals are later, by
+71 ps at most in the ECO revision and 116 ps at most in the metal-only
+revision, both at core_clk's latest pin at the slow corner (1.759 and
+1.804 ns). The metal-only revision's new wires run the length of the
+core beside the clock trunks and couple onto them, so that
+clknet_1_0_0_ring_clk, for one, extracts 23% more capacitance at sign-off with
+the same route. The gates add a stage ahead of their subtrees, so core_clk's
+latest arrival at the slow corner grew from 1.371 ns in release 1.0 to
+1.654 ns in release 1.1 and 1.753 ns in release 1.2. In release 1.3 it is
+1.688 ns, at the history's read registers u_history.x_odd_read_q.
 
 ==========  ===========  ==============  ==============  ==========
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
 ==========  ===========  ==============  ==============  ==========
-core_clk    slow         0.690           1.753           1.063
-core_clk    typical      0.449           1.128           0.679
-core_clk    fast         0.302           0.750           0.448
-ring_clk    slow         0.999           1.128           0.129
-ring_clk    typical      0.666           0.753           0.087
-ring_clk    fast         0.474           0.540           0.066
+core_clk    slow         0.872           1.688           0.816
+core_clk    typical      0.574           1.089           0.515
+core_clk    fast         0.392           0.743           0.351
+ring_clk    slow         0.903           1.027           0.124
+ring_clk    typical      0.605           0.701           0.096
+ring_clk    fast         0.428           0.507           0.079
 ==========  ===========  ==============  ==============  ==========
 
 The clock gates' own clock pins are not in this table. They are clocked
 ahead of their registers by the gate and its subtree's buffers, and each gate's
-enable comes from a register beside it or from a short path. The worst
-enable has 2.50 ns of setup at the slow corner and 0.34 ns of hold at the
-fast corner, on each of the three revisions.
+enable comes from a register beside it or from a short path. In mode
+func the worst enable has 2.506 ns of setup at the slow corner and
+0.313 ns of hold at the fast corner in the base revision, 2.429 and
+0.313 ns in the ECO revision and 2.370 and 0.315 ns in the metal-only
+revision.
 
 The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
 buffer of its own beside its pin, fed from a tree net two to four stages
 above the leaves, chosen by the hold of the SRAM's inputs and by distance,
 so it is clocked ahead of the registers. This eases the hold of the SRAM
-inputs and gives the read more time. The port budgets count from the mean arrival at
-the registers, which the sign-off clock check reads as given in the
-following table. Port registers lie within the skew given of that mean.
+inputs and gives the read more time. The port budgets count from the mean
+arrival at the registers, which the sign-off clock check reads in mode func
+as given in the following table for the base revision. Port registers lie
+within the skew given of that mean.
 
 ==========  ===========  ==================  ==================
 Clock       Corner       Mean arrival (ns)   Port skew (ns)
 ==========  ===========  ==================  ==================
-core_clk    slow         1.497               0.105
-core_clk    typical      0.952               0.061
-core_clk    fast         0.640               0.055
-ring_clk    slow         1.178               0.009
-ring_clk    typical      0.787               0.008
-ring_clk    fast         0.559               0.009
+core_clk    slow         1.636               0.107
+core_clk    typical      1.049               0.078
+core_clk    fast         0.720               0.060
+ring_clk    slow         1.056               0.029
+ring_clk    typical      0.699               0.026
+ring_clk    fast         0.488               0.026
 ==========  ===========  ==================  ==================
+
+The means of the ECO revision are up to 14 ps later than these and those
+of the metal-only revision up to 41 ps later. Their port skews differ from
+the base's by 6 ps at most.
 
 4. Resets
 =========
@@ -172,20 +186,20 @@ xpic_scan_chains.txt of each revision.
 ==========  ==========  =================  =================
 Chains      Clock       Base (registers)   ECO (registers)
 ==========  ==========  =================  =================
-0           core_clk    551                552
-1           core_clk    551                553
-2           core_clk    552                553
-3, 4        core_clk    551 each           553 each
-5           core_clk    552                552
-6           core_clk    551                552
-7           core_clk    552                552
+0 to 3      core_clk    594 each           597 each
+4, 5        core_clk    594 each           598 each
+6           core_clk    594                597
+7           core_clk    595                597
 8           ring_clk    127                127
 ==========  ==========  =================  =================
 
-The ECO revision's nine new registers join chains 0 to 7 beside their
-nearest neighbours. Every clock gate takes scan_en on its test enable, so
-the gated registers shift too. A scan flush through every chain passes on
-the routed netlist of each revision (make scan-flush).
+The ECO revision's 25 new registers, the threshold's 24 copies and the
+skip flag of the coefficient write, join chains 0 to 7 beside their
+nearest neighbours, two to four in each. The metal-only revision keeps the
+base's chains, since its flops are spares that are already in them. Every
+clock gate takes scan_en on its test enable, so the gated registers shift
+too. A scan flush through every chain passes on the routed netlist of each
+revision (make scan-flush).
 
 7. Late-Change Register
 =======================

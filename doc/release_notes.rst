@@ -9,12 +9,11 @@ Sargodha-XPIC Release Notes
 1. Release 1.3
 ==============
 
-Release 1.3 is not released yet. It is release 1.2 (section 2) with the block's
-lasting state held in three voted copies against single upsets, in all
-three revisions. Its RTL, constraints and scripts are those of commit
-2ef638b, whose run V (``make signoff`` from a clean checkout) gave
-SIGNOFF PASS on the base and the metal-only revision and SIGNOFF FAIL on
-the ECO revision, on the clock-pin slew limit alone (Sargodha-XPIC Upset
+Release 1.3 is the commit that adds these notes. It is release 1.2
+(section 2) with the block's lasting state held in three voted copies
+against single upsets, in all three revisions. Its RTL, constraints and
+scripts are those of commit a8ed55a, which run W (``make signoff`` from a
+clean checkout) signed off on the three levels (Sargodha-XPIC Upset
 Protection and Release 1.3, section 6).
 
 1.1 Contents
@@ -34,7 +33,9 @@ RTL                            triple registers for the settings, the bus
                                counts derived from the slot strobes (block
                                specification, section 16)
 Late change                    ERROR_THRESHOLD held three times, in the patch,
-                               the all-layer ECO and the spare kit (746 spares)
+                               the all-layer ECO and the spare kit (746 spares);
+                               the ECO's new flip-flops join no clock leaf of
+                               the smallest buffer
 Layout scripts                 copy fences 24 um apart; no setup repair after
                                global routing; 0.05 ns more hold uncertainty at
                                the SRAM clock pins for the layout's repair
@@ -58,18 +59,19 @@ acted (block specification, section 13.4).
 
 The changes in the signed-off figures are given in the following table,
 base first and ECO revision second, with the metal-only revision in the
-last column.
+last column. The figures of release 1.3 are those of run W.
 
 ==============================  ======================  ======================  ============
 Figure                          Release 1.2             Release 1.3             Metal-only
 ==============================  ======================  ======================  ============
 Power on the workload           27.07 mW, 27.22 mW      27.97 mW, 28.24 mW      28.06 mW
-Setup slack, slow               +0.366 ns, +0.257 ns    +0.439 ns, +0.210 ns    +0.309 ns
-Hold slack, fast                +0.039 ns, +0.035 ns    +0.084 ns, +0.080 ns    +0.086 ns
+Setup slack, slow               +0.366 ns, +0.257 ns    +0.439 ns, +0.168 ns    +0.309 ns
+Hold slack, fast                +0.039 ns, +0.035 ns    +0.084 ns, +0.086 ns    +0.086 ns
+Clock-pin slew at typical       91.3 ps, 105.7 ps       98.6 ps, 109.9 ps       98.9 ps
 Hold into SRAM inputs, fast     +0.056 ns, +0.063 ns    +0.086 ns, +0.086 ns    +0.086 ns
 First placement with spares     52.48%                  53.70% (listed miss)    same
 Synthesized cells               43,285, 43,591          44,596, 45,065          45,065
-Standard-cell area              731,924, 734,790 um2    761,228, 766,370 um2    761,228 um2
+Standard-cell area              731,924, 734,790 um2    761,228, 766,366 um2    761,228 um2
 Late change: added, moved       277, 0                  440, 3                  0, 0
 ==============================  ======================  ======================  ============
 

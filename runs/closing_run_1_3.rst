@@ -214,61 +214,24 @@ commit 2ef638b gave SIGNOFF PASS with 29 checks and rewrote its rows of
 runs/signoff.csv. The ECO and metal-only revisions' rows were written by
 record runs of the checks that measure their figures (bench, size, power,
 slack, exceptions, routing, goals and placement, and frozen for the
-metal-only revision). The figures are given in the following table.
+metal-only revision). The ECO revision's rows were written again on the
+layout of commit a8ed55a, after the clock leaf fix below.
 
-==============================  ==================  ==================  ==================
-Figure                          xpic                xpic_eco            xpic_meco
-==============================  ==================  ==================  ==================
-Verdict (record run, run V)     SIGNOFF PASS        FAIL (run V)        PASS (run V)
-Power on the workload           27.97 mW            28.24 mW            28.06 mW
-Setup, slow, func               +0.439 ns           +0.210 ns           +0.309 ns
-Hold, fast, func                +0.084 ns           +0.080 ns           +0.086 ns
-Hold into the SRAM inputs       +0.086 ns           +0.086 ns           +0.086 ns
-Standard-cell area              761,228 um2         766,370 um2         761,228 um2
-Cells added, removed, moved     -                   440, 15, 3          0, 0, 0
-Nets routed again or new        -                   799                 415
-Mutants, all and control        28 of 30, 19 of 20  pass (run V)        pass (run V)
-Coverage, lines and branches    99.6%, 98.5%        pass (run V)        pass (run V)
-IR drop, worst rail             0.055%              pass (run V)        pass (run V)
-==============================  ==================  ==================  ==================
-
-::
-
-    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-A release run of the ECO revision (``signoff run --release``) failed the
-clock-pin slew check, after which it was stopped. The late change's 25
-flip-flops join ungated leaves of the frozen tree, and eco.tcl let a leaf
-fill to 8 sinks, where the tree builds 6.
+A release run of the ECO revision (``signoff run --release``) on the
+layouts of 2ef638b failed the clock-pin slew check, after which it was
+stopped. The late change's 25 flip-flops join ungated leaves of the frozen
+tree, and eco.tcl let a leaf fill to 8 sinks, where the tree builds 6.
 
 ::
 
     FAIL  clocks       14 of 16 items passed, 948 s
             fail slew/func/typ_1p20V_25C: 173.65 ps (at most 150), u_update.u_coeff_write.u_threshold.copy_a[3]$_SDFF_PP1_/CLK; 8 of 4905 pins over
 
-Five trials of the leaf choice were made on the working tree after that
-run, each timed by ``signoff run --only clocks``, and none is committed.
-They are given in the following table.
-
-=====  ================================================================  ===============
-Trial  Leaf for each new flop                                            Slew over 150 ps
-=====  ================================================================  ===============
-1      nearest driver, at most 6 sinks before, one new flop a leaf       7 pins, 156.6 ps
-2      as 1, drivers of drive 4 or more only                             44 pins, 263.7 ps
-3      nearest sink, at most 6 sinks before, one new flop a leaf         7 pins, 157.4 ps
-4      as 3, drivers of drive 4 or more only                             44 pins, 270.1 ps
-5      as 3, weak drivers only for a flop within their sinks' box        17 pins, 196.5 ps
-=====  ================================================================  ===============
-
-Trials 1 and 3 fail on the seven sinks of one weak leaf
-(clknet_leaf_62_core_clk), and the stronger leaves lie too far from the
-copies that eco.tcl seats apart. The choice of leaf alone does not close
-it. The fix that remains is to seat each copy beside leaves with room
-before the leaves are chosen, since the tree is frozen in this revision.
-
 Run V is ``make signoff`` of commit 2ef638b from a clean checkout, with
 build/ empty (73 minutes). Its layouts equal those of the record runs byte
-for byte. It ended as follows.
+for byte. It gave SIGNOFF PASS on xpic (30 checks, the record check
+included) and xpic_meco (31 checks), and SIGNOFF FAIL on xpic_eco, with
+30 checks passed and the clock-pin slew failed as above.
 
 ::
 
@@ -279,18 +242,89 @@ for byte. It ended as follows.
     19 passed, 1 failed
     not signed off: xpic PASS, xpic_eco FAIL, xpic_meco PASS, 1 steps failed
 
-Its sign-off verdicts were SIGNOFF PASS on xpic (30 checks, the record
-check included) and xpic_meco (31 checks), and SIGNOFF FAIL on xpic_eco,
-with 30 checks passed and the clock-pin slew failed as above. The kit's
-extra rules (the configurations signoff/\*_extra_rules.toml with
-``--only drc``) passed on the base and metal-only layouts in 9,192 s and
-9,242 s. The run on the ECO layout was stopped, since that layout must
-change. The release runs (``signoff run --release``, an output folder
-each) on the same layouts gave SIGNOFF PASS on xpic (30 checks) and
-xpic_meco (31 checks).
+Six trials of the leaf choice were made on a working tree, each timed by
+``signoff run --only clocks``. They are given in the following table.
+Trial 6 is committed (a8ed55a).
 
+=====  ================================================================  ===============
+Trial  Leaf for each new flop                                            Slew over 150 ps
+=====  ================================================================  ===============
+1      nearest driver, at most 6 sinks before, one new flop a leaf       7 pins, 156.6 ps
+2      as 1, drivers of drive 4 or more only                             44 pins, 263.7 ps
+3      nearest sink, at most 6 sinks before, one new flop a leaf         7 pins, 157.4 ps
+4      as 3, drivers of drive 4 or more only                             44 pins, 270.1 ps
+5      as 3, weak drivers only for a flop within their sinks' box        17 pins, 196.5 ps
+6      nearest driver, up to 8 sinks, no leaf of sg13g2_buf_1            none, 109.9 ps
+=====  ================================================================  ===============
 
+The failing pins of trials 1 and 3 all hang on one leaf,
+clknet_leaf_62_core_clk, which the tree built with sg13g2_buf_1. A
+timing run of the failed layout at the typical corner read every leaf that
+took new flops. The sg13g2_buf_2 and sg13g2_buf_4 leaves with eight sinks,
+two of them new, stayed at 72 to 113 ps, and only the sg13g2_buf_1 leaf
+went over. Trials 2 and 4 took only the strongest leaves, which lie too far
+from the seated copies. Trial 6 keeps the rule of 2ef638b and passes over
+the leaves of the smallest buffer, so no new flop moves far. It leaves
+setup on the skip flag's path at +0.168 ns, 0.042 ns under 2ef638b's, and
+hold at +0.086 ns.
 
+Run W is ``make signoff`` of commit a8ed55a from a clean checkout, with
+build/ empty (82 minutes). Its base and ECO DEFs equal those of the trial
+byte for byte, and its base and metal-only DEFs equal run V's. It gave
+SIGNOFF PASS on all three levels, and every own step passed.
+
+::
+
+    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xpic_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xpic_meco: 31 passed; not applicable: rebuilt, levels, faults
+    20 passed, 0 failed
+    signed off: SIGNOFF PASS on xpic, xpic_eco and xpic_meco, and every own check passed
+
+The ECO revision's clock and frozen checks in run W read as follows.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 307 s
+    PASS  clocks       16 of 16 items passed, 560 s
+            slew/func/typ_1p20V_25C: 109.91 ps (at most 150), u_update.u_coeff_write.u_threshold.copy_b[5]$_SDFF_PP1_/CLK; 0 of 4905 pins over
+
+The figures of run W are given in the following table.
+
+==============================  ==================  ==================  ==================
+Figure                          xpic                xpic_eco            xpic_meco
+==============================  ==================  ==================  ==================
+Verdict (run W)                 SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Power on the workload           27.97 mW            28.24 mW            28.06 mW
+Setup, slow, func               +0.439 ns           +0.168 ns           +0.309 ns
+Hold, fast, func                +0.084 ns           +0.086 ns           +0.086 ns
+Hold into the SRAM inputs       +0.086 ns           +0.086 ns           +0.086 ns
+Clock-pin slew, typical         98.6 ps             109.9 ps            98.9 ps
+Standard-cell area              761,228 um2         766,366 um2         761,228 um2
+Cells added, removed, moved     -                   440, 15, 3          0, 0, 0
+Nets routed again or new        -                   798                 415
+IR drop, worst rail             0.055%              0.057%              0.059%
+==============================  ==================  ==================  ==================
+
+The release runs (``signoff run --release``, an output folder each) on
+run W's layouts gave SIGNOFF PASS on xpic (30 checks, 24 minutes),
+xpic_eco (31 checks, 28 minutes) and xpic_meco (31 checks, 24 minutes),
+run side by side. The kit's extra rules (the configurations
+signoff/\*_extra_rules.toml with ``--only drc``, an output folder each)
+passed on the ECO layout of the trial in 5,835 s, whose DEF equals run W's
+and whose GDS differs only in its time stamps. They passed on the base and
+metal-only layouts of run V, run side by side, in 9,192 s and 9,242 s, and
+those DEFs equal run W's. The ECO run came later, on its own, so the three
+were not run side by side.
+
+::
+
+    PASS  drc          3 of 3 items passed, 5835 s
+            deck: ran 862 KLayout rules
+
+The routed base of run W is shown in the following picture.
+
+.. image:: xpic_routed.png
 
 7. Not Checked
 ==============

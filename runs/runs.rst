@@ -326,3 +326,23 @@ A dash marks a figure that the run did not reach.
      - -
      - 766,370
      - clock-pin slew fails on 8 pins at 174 ps (limit 150 ps); the ECO's clock leaves are open
+   * - Upset Protection and Release 1.3, leaf trial 6
+     - a8ed55a
+     - ECO layout and its clock, slack, electrical, frozen and antenna checks
+     - +0.168
+     - 0
+     - +0.086
+     - -
+     - -
+     - 766,366
+     - new flip-flops join no leaf of the smallest buffer; clock-pin slew 109.9 ps, committed
+   * - Upset Protection and Release 1.3, run W
+     - a8ed55a
+     - ``make signoff`` of the three levels from a clean checkout; release runs; extra rules on the ECO layout
+     - +0.439, +0.168, +0.309
+     - 0
+     - +0.084, +0.086, +0.086
+     - -
+     - 0 (main rules; extra rules on the ECO layout)
+     - 761,228, 766,366 and 761,228
+     - SIGNOFF PASS on the three levels, 20 own steps passed; release 1.3

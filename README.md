@@ -11,17 +11,17 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.3 (not released):** the work of commits 93a3022 to 2ef638b. It holds the block's lasting state against
-single upsets in all three revisions: every setting, the register bus
-controller's state, the intake's and output buffer's pointers and the
-carrier frequencies are held in three voted copies (133 bits in 399
-flip-flops, 141 in 423 with the late change), mended within 256 cycles by
-a scrub strobe, counted in UPSET_COUNT and made to differ on purpose
-through UPSET_INJECT. The copies of one bit lie at least 20 um apart in
-every layout. The carrier loops return to their reset state when the
-frame is lost. The block specification gives the design in section 16,
-and the record is Sargodha-XPIC Upset Protection and Release 1.3 in
-`runs/`.
+**Release 1.3:** the commit that adds these notes (run W of commit
+a8ed55a). It holds the block's lasting state against single upsets in all
+three revisions: every setting, the register bus controller's state, the
+intake's and output buffer's pointers and the carrier frequencies are held
+in three voted copies (133 bits in 399 flip-flops, 141 in 423 with the
+late change), mended within 256 cycles by a scrub strobe, counted in
+UPSET_COUNT and made to differ on purpose through UPSET_INJECT. The copies
+of one bit lie at least 20 um apart in every layout. The carrier loops
+return to their reset state when the frame is lost. The block
+specification gives the design in section 16, and the record is
+Sargodha-XPIC Upset Protection and Release 1.3 in `runs/`.
 
 **Release 1.2:** commit 68139c1, with three revisions: the base,
 which holds 532 spare cells (6,474 um2) for a metal-only change; the ECO
@@ -58,38 +58,34 @@ array (22d8cb0) and the registered gate enables (0bd174d), and for release
 specification, section 13.4. The outline is fixed at the die of
 3,195.36 x 816.48 um.
 
-**Status: release 1.3 not signed off.** The record run of the base on
-the layouts of commit 2ef638b gave SIGNOFF PASS (29 checks), and the ECO
-and metal-only revisions' figures were recorded by runs of the checks that
-measure them. A release run of the ECO revision then failed the
-clock-pin slew check: the late change's 25 flip-flops filled ungated
-clock leaves to 8 sinks, and 8 clock pins reached 174 ps against 150 ps.
-Keeping each leaf at 7 sinks with one new flop each left 7 pins at
-157 ps, and three other leaf choices did worse; none is committed. Run V,
-`make signoff` of 2ef638b from a clean checkout (73 minutes), ended with
-19 own steps passed and 1 failed: SIGNOFF PASS on xpic (30 checks) and
-xpic_meco (31 checks), and SIGNOFF FAIL on xpic_eco, whose only failed
-check is that clock-pin slew (30 checks passed). The kit's extra rules
-passed on the base and metal-only layouts, whose DEFs equal run V's byte
-for byte, in 9,192 s and 9,242 s; they were not run to the end on the ECO
-layout. The release runs (`signoff run --release`) on the same layouts
-gave SIGNOFF PASS on xpic and xpic_meco. Release 1.2 (commit 68139c1)
-stays the signed-off release.
+**Status: release 1.3 signed off on all three levels.** Run W, `make
+signoff` of commit a8ed55a from a clean checkout (82 minutes), ended with
+20 own steps passed and none failed and gave SIGNOFF PASS on xpic (30
+checks), xpic_eco (31 checks) and xpic_meco (31 checks). The release runs
+(`signoff run --release`) on run W's layouts, an output folder each, gave
+SIGNOFF PASS on all three. The kit's extra rules passed on the three
+layouts: on the ECO layout in 5,835 s, and on the base and metal-only
+layouts of run V, which equal run W's byte for byte, in 9,192 s and 9,242
+s. The ECO revision's clock-pin slew, which failed in run V of 2ef638b at
+174 ps, is 109.9 ps against the limit of 150 ps, since its new flip-flops
+no longer join clock leaves of the smallest buffer. The first placement's
+utilization stays a listed miss (finding U1).
 
 ## Targets and results
 
-The base column comes from the record run of release 1.3 on the layouts
-of commit 2ef638b (SIGNOFF PASS), the ECO and metal-only columns from
-the record runs of the checks that measure their figures (bench, size, power, slack, exceptions, routing, goals, placement), on the same layouts. The column 1.2 base gives run U of release 1.2 for
-comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
-`runs/`).
+The columns come from run W, `make signoff` of commit a8ed55a (SIGNOFF PASS
+on all three levels), whose base layout equals that of the record run of
+commit 2ef638b byte for byte. The column 1.2 base gives run U of release
+1.2 for comparison (record: Sargodha-XPIC Upset Protection and Release
+1.3, in `runs/`).
 
 | Target | Specification | Base | ECO | Metal-only | Check | 1.2 base |
 |---|---|---|---|---|---|---|
 | Power on the workload | at most 31.0 mW (from release 1.1) | 27.97 mW | 28.24 mW | 28.06 mW | sign-off power, goals | 27.07 mW |
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.439 ns (func), +19.62 ns (shift) | +0.210 ns, +19.58 ns | +0.309 ns, +19.56 ns | sign-off slack | +0.366 ns |
-| Hold at slow and fast | slack at least 0 | +0.084 ns at fast, +0.304 ns at slow | +0.080 ns, +0.257 ns | +0.086 ns, +0.325 ns | sign-off slack | +0.039 ns |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.439 ns (func), +19.62 ns (shift) | +0.168 ns, +19.58 ns | +0.309 ns, +19.56 ns | sign-off slack | +0.366 ns |
+| Hold at slow and fast | slack at least 0 | +0.084 ns at fast, +0.304 ns at slow | +0.086 ns, +0.289 ns | +0.086 ns, +0.325 ns | sign-off slack | +0.039 ns |
 | Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.086 ns | +0.086 ns | +0.086 ns | sign-off slack reports | +0.056 ns |
+| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 98.6 ps | 109.9 ps | 98.9 ps | sign-off clocks | 91.3 ps |
 | Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | 12 cycles | bench workload, sign-off goals | 12 |
 | Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.70% at first placement with spares, 53.29% without: listed miss (U1) | same outline | same outline | sign-off goals, own floorplan check | 52.48%, 52.22% |
 | Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | own copy count (`make copies`) on every netlist | none |
@@ -99,13 +95,13 @@ comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
 | Recovery outside the protection | stated (specification, section 16.8) | slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | own upset bench | - |
 | Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | own floorplan check, `make spare-kit` | 532 |
 | Size | about 31,000 cells (estimate) | 44,596 synthesized cells | 45,065 | 45,065 (patched netlist) | sign-off size, specification section 13.5 | 43,285 |
-| Standard-cell area | - | 761,228 um2 | 766,370 um2 | 761,228 um2 | sign-off size | 731,924 um2 |
+| Standard-cell area | - | 761,228 um2 | 766,366 um2 | 761,228 um2 | sign-off size | 731,924 um2 |
 | Late change | 200 moved cells at most, frozen tree | (none) | 440 cells added, 15 removed, 3 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
 | RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench | 11 runs |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 (survivor 103 caught by the injection run since) | within the bars (run V) | within the bars (run V) | sign-off mutants | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar (run V) | within the bar (run V) | sign-off coverage | 99.6%, 98.5% |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 (survivor 103 caught by the injection run since) | within the bars | within the bars | sign-off mutants | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar | within the bar | sign-off coverage | 99.6%, 98.5% |
 | Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 4,824 registers on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) | sign-off equiv, rtl; own proofs | proved |
-| DRC, LVS, IR | clean; 3% per rail | clean, extra rules too; 0.055% (worst rail) | clean (main rules, run V) | clean, extra rules too (run V) | sign-off drc, lvs, ir | clean |
+| DRC, LVS, IR | clean; 3% per rail | clean, extra rules too; 0.055% (worst rail) | clean, extra rules too; 0.057% | clean, extra rules too; 0.059% | sign-off drc, lvs, ir | clean |
 | Port registers | within 250 um of their pins | all, farthest 221.9 um | same | same | own port-register check | 217.1 um |
 | Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | own scan flush | pass |
 
@@ -133,12 +129,6 @@ comparison (record: Sargodha-XPIC Upset Protection and Release 1.3, in
   cell delays.
 - The kit's density rules were not run, since the block has no metal fill
   of its own; the chip's fill must cover it.
-- The ECO revision fails the clock-pin slew limit (8 pins, 174 ps
-  against 150 ps) on the threshold copies' clock leaves. The tree is
-  frozen for that revision, so the fix must choose leaves that keep the
-  slew, or seat the copies beside leaves with room.
-- The kit's extra design rules and the release run were not completed on
-  the ECO layout of 2ef638b.
 
 ## Building
 
@@ -171,10 +161,10 @@ described in `tools/README.rst`.
 | `signoff run signoff/xpic.toml` | the whole sign-off |
 
 `build/` may be a link to a folder outside the checkout. A fresh clone of
-commit 9cff15e ran `bash .ci/run` with an empty HOME (8 passed, 0 failed)
-in about 13 minutes, on a machine that ran other jobs beside it, and
-`make signoff` in another took 76 minutes (run U,
-Sargodha-XPIC Spare Cells, Metal-Only Revision and Release 1.2).
+commit 0a6ef04 ran `bash .ci/run` with an empty HOME (10 passed, 0 failed)
+in about 5 minutes, on a machine that ran other jobs beside it, and
+`make signoff` in another took 82 minutes (run W, Sargodha-XPIC Upset
+Protection and Release 1.3).
 
 ## Documents
 
@@ -185,7 +175,7 @@ Sargodha-XPIC Spare Cells, Metal-Only Revision and Release 1.2).
 | `doc/design_review.rst` | review findings and the test or run for each |
 | `doc/integration.rst` | integration notes for the three revisions: supplies, clocks, resets, port budgets, scan, the threshold register, fill, spare cells, views and rebuilding |
 | `doc/closure_report.rst` | closure by class, the late change, and what is open |
-| `doc/release_notes.rst` | contents of releases 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
+| `doc/release_notes.rst` | contents of releases 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
 | `eco/README.rst` | the late change as a patch, and its all-layer and metal-only builds |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
