@@ -11,15 +11,16 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.3: the base of release 1.2 with its lasting state held in three
-voted copies against single upsets (block specification, section 16), the
-ECO revision with the late change on every layer, and the metal-only
-revision with the same change rewired onto the spares. The block is
-summarized in the following table, from run W of release 1.3, ``make
-signoff`` of commit a8ed55a from a clean checkout (Sargodha-XPIC Upset
-Protection and Release 1.3). Section 2 keeps the figures of release 1.2 (run U of commit 9cff15e)
-for the classes that the record of release 1.3 does not give again, and
-each of its tables names its run. Section 6 gives the upset protection.
+release 1.3 (commit 4277cf5): the base of release 1.2 with its lasting
+state held in three voted copies against single upsets (block
+specification, section 16), the ECO revision with the late change on every
+layer, and the metal-only revision with the same change rewired onto the
+spares. The block is summarized in the following table, from run W of
+release 1.3, ``make signoff`` of commit a8ed55a from a clean checkout
+(Sargodha-XPIC Upset Protection and Release 1.3). Section 2 keeps the
+figures of release 1.2 (run U of commit 9cff15e) for the classes that the
+record of release 1.3 does not give again, and each of its tables names
+its run. Section 6 gives the upset protection.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only

@@ -24,7 +24,7 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.3 (release notes, section 1).
+These notes are for release 1.3, commit 4277cf5.
 The figures come from run W, ``make signoff`` of commit a8ed55a from a
 clean checkout (Sargodha-XPIC Upset Protection and Release 1.3). Where the
 revisions differ, each figure is given. Earlier releases had the same

@@ -9,12 +9,12 @@ Sargodha-XPIC Release Notes
 1. Release 1.3
 ==============
 
-Release 1.3 is the commit that adds these notes. It is release 1.2
-(section 2) with the block's lasting state held in three voted copies
-against single upsets, in all three revisions. Its RTL, constraints and
-scripts are those of commit a8ed55a, which run W (``make signoff`` from a
-clean checkout) signed off on the three levels (Sargodha-XPIC Upset
-Protection and Release 1.3, section 6).
+Release 1.3 is commit 4277cf5. It is release 1.2 (section 2) with the
+block's lasting state held in three voted copies against single upsets, in
+all three revisions. Its RTL, constraints and scripts are those of commit
+a8ed55a, which run W (``make signoff`` from a clean checkout) signed off
+on the three levels (Sargodha-XPIC Upset Protection and Release 1.3,
+section 6).
 
 1.1 Contents
 ------------

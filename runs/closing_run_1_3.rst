@@ -271,7 +271,8 @@ hold at +0.086 ns.
 Run W is ``make signoff`` of commit a8ed55a from a clean checkout, with
 build/ empty (82 minutes). Its base and ECO DEFs equal those of the trial
 byte for byte, and its base and metal-only DEFs equal run V's. It gave
-SIGNOFF PASS on all three levels, and every own step passed.
+SIGNOFF PASS on all three levels, and every own step passed. Release
+1.3 is commit 4277cf5, which adds this record to a8ed55a's sources.
 
 ::
 

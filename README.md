@@ -11,17 +11,17 @@ over LANES = 2 complex multiply-accumulate lanes.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.3:** the commit that adds these notes (run W of commit
-a8ed55a). It holds the block's lasting state against single upsets in all
-three revisions: every setting, the register bus controller's state, the
-intake's and output buffer's pointers and the carrier frequencies are held
-in three voted copies (133 bits in 399 flip-flops, 141 in 423 with the
-late change), mended within 256 cycles by a scrub strobe, counted in
-UPSET_COUNT and made to differ on purpose through UPSET_INJECT. The copies
-of one bit lie at least 20 um apart in every layout. The carrier loops
-return to their reset state when the frame is lost. The block
-specification gives the design in section 16, and the record is
-Sargodha-XPIC Upset Protection and Release 1.3 in `runs/`.
+**Release 1.3:** commit 4277cf5 (run W of commit a8ed55a). It holds the
+block's lasting state against single upsets in all three revisions: every
+setting, the register bus controller's state, the intake's and output
+buffer's pointers and the carrier frequencies are held in three voted
+copies (133 bits in 399 flip-flops, 141 in 423 with the late change),
+mended within 256 cycles by a scrub strobe, counted in UPSET_COUNT and
+made to differ on purpose through UPSET_INJECT. The copies of one bit lie
+at least 20 um apart in every layout. The carrier loops return to their
+reset state when the frame is lost. The block specification gives the
+design in section 16, and the record is Sargodha-XPIC Upset Protection and
+Release 1.3 in `runs/`.
 
 **Release 1.2:** commit 68139c1, with three revisions: the base,
 which holds 532 spare cells (6,474 um2) for a metal-only change; the ECO
