@@ -2,8 +2,16 @@
 // xpic.sv   Sargodha-XPIC cross-polar interference canceller, top
 // ============================================================================
 
+// The lane count of a level is set in that level's design file through the
+// define XPIC_LANES, which the default of LANES reads, since the bench
+// instantiates the top without parameters. Without the define the lane count
+// is 2, that of xpic and its revisions; the speed grade xpic_lanes3 sets 3.
+`ifndef XPIC_LANES
+`define XPIC_LANES 2
+`endif
+
 module xpic #(
-    parameter int LANES = 2
+    parameter int LANES = `XPIC_LANES
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
