@@ -30,7 +30,7 @@ EQUIV_SYNTH_CMD = XPIC_THREADS=$(CHECK_THREADS) $(SYNTHESIS) $(XPIC_ROOT)/tools/
 
 # $(1) output folder. The RTL ties the scan outputs low, and the netlist
 # copies lose them, so they are compared in neither job.
-EQUIV_REF_CMD = $(SYNTHESIS) ref --top xpic $(addprefix --lib ,$(EQUIV_LIBS)) -G LANES=$(LANES) \
+EQUIV_REF_CMD = $(SYNTHESIS) ref --top xpic $(addprefix --lib ,$(EQUIV_LIBS)) -D XPIC_LANES=$(LANES) \
                 --remove-port scan_out --findings $(1)/findings.txt -o $(1)/ref.v $(RTL)
 
 # $(1) working folder, $(2) job file. The checker refuses a path through a

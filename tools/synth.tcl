@@ -53,7 +53,7 @@ if {$by_unit} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top xpic -parameter LANES=$lanes {*}$::env(XPIC_SOURCES)
+read_rtl -top xpic -define XPIC_LANES=$lanes {*}$::env(XPIC_SOURCES)
 link_design xpic
 
 # The clock gates are instances of the kit's cell. One that is always
