@@ -366,16 +366,45 @@ signoff:
 # Generated cases
 # ----------------------------------------------------------------------------
 # The committed cases must be what the model makes of the current
-# specification, so they are made again and compared.
-.PHONY: cases cases-check
+# specification, so they are made again at both lane counts and compared:
+# those of LANES = 2 in tests/cases, those of the speed grade xpic_lanes3
+# (LANES = 3) in tests/cases/lanes3. CASES_DIR names another folder to
+# compare, which cases-fault uses.
+.PHONY: cases cases-check cases-fault
+
+CASES_DIR   ?= tests/cases
+CASES_FAULT := $(CHECKS)/cases_fault
 
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/gen_cases.py --lanes 3 --out tests/cases/lanes3
 
 cases-check:
-	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)
-	@python3 tests/gen_cases.py --out $(CHECKS)/cases > $(CHECKS)/cases.log 2>&1 || { cat $(CHECKS)/cases.log; exit 1; }
-	@diff -r -q tests/cases $(CHECKS)/cases && echo "cases: committed cases equal the generator's"
+	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
+	@python3 tests/gen_cases.py --out $(CHECKS)/cases/lanes2 > $(CHECKS)/cases/lanes2.log 2>&1 \
+	  || { cat $(CHECKS)/cases/lanes2.log; exit 1; }
+	@python3 tests/gen_cases.py --lanes 3 --out $(CHECKS)/cases/lanes3 > $(CHECKS)/cases/lanes3.log 2>&1 \
+	  || { cat $(CHECKS)/cases/lanes3.log; exit 1; }
+	@failed=0; \
+	diff -r -q -x lanes3 $(CASES_DIR) $(CHECKS)/cases/lanes2 || failed=1; \
+	diff -r -q $(CASES_DIR)/lanes3 $(CHECKS)/cases/lanes3 || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "cases: committed cases differ from the generator's"; exit 1; fi; \
+	echo "cases: committed cases equal the generator's at LANES = 2 and LANES = 3"
+
+# The check must fail on a copy of the cases in which one expected output
+# word of a LANES = 3 case is changed.
+cases-fault:
+	@rm -rf $(CASES_FAULT) && mkdir -p $(CASES_FAULT)
+	@cp -r tests/cases $(CASES_FAULT)/committed
+	@sed -i '10y/0123456789abcdef/123456789abcdef0/' $(CASES_FAULT)/committed/lanes3/workload/expect.hex
+	@if cmp -s tests/cases/lanes3/workload/expect.hex $(CASES_FAULT)/committed/lanes3/workload/expect.hex; then \
+	  echo "cases-fault: the fault was not made"; exit 1; fi
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cases-check CASES_DIR=$(CASES_FAULT)/committed \
+	  CHECKS=$(CASES_FAULT) > $(CASES_FAULT)/check.log 2>&1; status=$$?; \
+	  grep -E '^Files|^cases' $(CASES_FAULT)/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'lanes3/workload/expect.hex' $(CASES_FAULT)/check.log; then \
+	    echo "cases-fault: the edited LANES = 3 case was not caught (exit $$status)"; exit 1; fi; \
+	  echo "cases-fault: the edited LANES = 3 case was caught"
 
 # ----------------------------------------------------------------------------
 # Clock latency and skew for each clock, mode and corner

@@ -543,8 +543,12 @@ def patterns(case, lanes):
     n_samples = len(case["samples"][0])
     if name == "frame_loss":
         # One front-end pause in the second frame, long enough to empty the
-        # intake, so that a single slot starts one cycle late.
+        # intake, so that a single slot starts one cycle late. The pause's
+        # start is given in cycles at LANES = 2 (12-cycle slot) and scales
+        # with the slot, so that it falls in the same frame at every lane
+        # count.
         first, length = case["spec"]["pause"]
+        first = first * 2 // lanes
         return [1] * first + [0] * length + [1], [1] * 16, None
     if name in ("workload", "skew", "decision", "saturation", "threshold", "threshold_45"):
         return [1] * 16, [1] * 16, None
