@@ -4,13 +4,30 @@
 
 include tools/tools.mk
 
-LANES      ?= 2
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+# xpic and its revisions run at LANES = 2. The speed grade xpic_lanes3
+# (LEVEL=xpic_lanes3) builds in a folder of its own, and its lane count
+# comes from the define in its design file.
+LEVEL      ?= xpic
+XPIC_ROOT  := $(CURDIR)
+
+ifeq ($(LEVEL),xpic_lanes3)
+DESIGN_FILE := design_lanes3.json
+BUILD       ?= $(XPIC_ROOT)/build/xpic_lanes3
+CHECKS      ?= $(BUILD)/checks
+else
+DESIGN_FILE := design.json
+BUILD       ?= $(XPIC_ROOT)/build/xpic
+endif
+IMAGE_NAME := $(if $(filter xpic_lanes3,$(LEVEL)),xpic_lanes3,xpic)
+
+LANES      ?= $(or $(shell sed -n 's/.*"XPIC_LANES=\([0-9]*\)".*/\1/p' $(DESIGN_FILE)),2)
 SDC        ?= constraints/flow.sdc
 LAYOUT_SDC ?= $(SDC)
 RTL        ?= $(sort $(wildcard rtl/*.sv))
 
-XPIC_ROOT  := $(CURDIR)
-BUILD      ?= $(XPIC_ROOT)/build/xpic
 SYNTH_DIR  := $(BUILD)/synth/lanes$(LANES)
 NETLIST    := $(SYNTH_DIR)/xpic.v
 WORK_HOME  := $(BUILD)/flow
@@ -29,6 +46,7 @@ ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/global_route.tcl flow/cor
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(XPIC_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        XPIC_ROOT=$(XPIC_ROOT) XPIC_NETLIST=$(NETLIST) XPIC_SDC=$(abspath $(LAYOUT_SDC)) \
+       XPIC_LEVEL=$(LEVEL) XPIC_LANES=$(LANES) \
        $(LAYOUT_FLOW_VARS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place report images cts grt route fill final gds routed_image copies_image clean FORCE
@@ -37,14 +55,14 @@ synth:        $(NETLIST)
 floorplan:    $(BUILD)/floorplan.done
 place:        $(BUILD)/place.done
 report:       $(BUILD)/place_timing.rpt $(BUILD)/place_congestion.log
-images:       runs/xpic_placed.png runs/xpic_congestion.png
+images:       runs/$(IMAGE_NAME)_placed.png runs/$(IMAGE_NAME)_congestion.png
 cts:          $(BUILD)/cts.done
 grt:          $(BUILD)/grt.done
 route:        $(BUILD)/route.done
 fill:         $(BUILD)/fill.done
 final:        $(BUILD)/final.done
 gds:          $(BUILD)/gds.done
-routed_image: runs/xpic_routed.png
+routed_image: runs/$(IMAGE_NAME)_routed.png
 copies_image: runs/xpic_copies.png
 
 # ----------------------------------------------------------------------------
@@ -182,12 +200,12 @@ $(BUILD)/place_congestion.log: $(BUILD)/place.done flow/congestion.tcl flow/fast
 # Pictures
 # ----------------------------------------------------------------------------
 # A palette of 128 colours keeps each picture to about 100 kB.
-runs/xpic_placed.png runs/xpic_congestion.png &: $(BUILD)/place.done flow/images.tcl
-	DEF=$(RESULTS)/3_place.def IMAGES=$(XPIC_ROOT)/runs $(VIEWER) flow/images.tcl > $(BUILD)/images.log 2>&1
-	for image in runs/xpic_placed.png runs/xpic_congestion.png; do convert $$image -colors 128 $$image; done
+runs/$(IMAGE_NAME)_placed.png runs/$(IMAGE_NAME)_congestion.png &: $(BUILD)/place.done flow/images.tcl
+	DEF=$(RESULTS)/3_place.def IMAGES=$(XPIC_ROOT)/runs IMAGE_NAME=$(IMAGE_NAME) $(VIEWER) flow/images.tcl > $(BUILD)/images.log 2>&1
+	for image in runs/$(IMAGE_NAME)_placed.png runs/$(IMAGE_NAME)_congestion.png; do convert $$image -colors 128 $$image; done
 
 # The routed picture is cut to 64 colours to stay under 300 kB.
-runs/xpic_routed.png: $(BUILD)/final.done flow/routed_image.tcl
+runs/$(IMAGE_NAME)_routed.png: $(BUILD)/final.done flow/routed_image.tcl
 	DEF=$(RESULTS)/6_final.def IMAGE=$(XPIC_ROOT)/$@ $(VIEWER) flow/routed_image.tcl > $(BUILD)/routed_image.log 2>&1
 	convert $@ -colors 64 $@
 

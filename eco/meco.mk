@@ -69,7 +69,7 @@ $(MECO_BUILD)/layout.done: $(MECO_BUILD)/map.tcl $(MECO_BUILD)/layout.sig $(BUIL
 	@mkdir -p $(MECO_RESULTS)
 	@: > $(MECO_BUILD)/shut.txt; \
 	for round in $(MECO_ROUNDS); do \
-	  XPIC_ROOT=$(XPIC_ROOT) BASE_ODB=$(RESULTS)/6_final.odb MAP_DATA=$(MECO_BUILD)/map.tcl \
+	  XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) BASE_ODB=$(RESULTS)/6_final.odb MAP_DATA=$(MECO_BUILD)/map.tcl \
 	    SHUT_SPARES=$(MECO_BUILD)/shut.txt OUT_NETS=$(MECO_BUILD)/touched.txt OUT_SPARES=$(MECO_BUILD)/spares_used.txt \
 	    OUT_RENAMED=$(MECO_BUILD)/renamed.txt OUT_DEF=$(MECO_BUILD)/patched.def \
 	    $(LAYOUT_CMD) eco/meco.tcl > $(MECO_BUILD)/meco.log 2>&1 || { tail -20 $(MECO_BUILD)/meco.log; exit 1; }; \

@@ -117,14 +117,15 @@ proc rewire {iterm net} {
 # ----------------------------------------------------------------------------
 # Signals of the base
 # ----------------------------------------------------------------------------
-# The judged and cleared slots of each branch, for LANES = 2 (G = 6):
-# judged in T+G+10 and T+2G+10, cleared in T+G+11 and T+2G+11.
+# The judged and cleared slots of each branch: judged in T+G+10 and
+# T+2G+10, cleared in T+G+11 and T+2G+11, with G = 12 / LANES.
+set group [expr {12 / $::env(XPIC_LANES)}]
 set signals {}
 dict set signals core_reset   [output_net core_reset]
-dict set signals judge_x_tick [output_net {u_sched.slot_tick[16]}]
-dict set signals judge_y_tick [output_net {u_sched.slot_tick[22]}]
-dict set signals clear_x_tick [output_net {u_sched.slot_tick[17]}]
-dict set signals clear_y_tick [output_net {u_sched.slot_tick[23]}]
+dict set signals judge_x_tick [output_net "u_sched.slot_tick\[[expr {$group + 10}]\]"]
+dict set signals judge_y_tick [output_net "u_sched.slot_tick\[[expr {2 * $group + 10}]\]"]
+dict set signals clear_x_tick [output_net "u_sched.slot_tick\[[expr {$group + 11}]\]"]
+dict set signals clear_y_tick [output_net "u_sched.slot_tick\[[expr {2 * $group + 11}]\]"]
 for {set bit 0} {$bit < 24} {incr bit} {
     dict set signals "held_error_x\[$bit\]" [output_net "u_update.u_coeff_write.held_error_x\[$bit\]"]
     dict set signals "held_error_y\[$bit\]" [output_net "u_update.u_coeff_write.held_error_y\[$bit\]"]

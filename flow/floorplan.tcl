@@ -55,10 +55,23 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Frozen core and die
 # ----------------------------------------------------------------------------
-# The margin is 10 um rounded up to whole sites and rows, so that the rows
-# and the tracks share an origin.
-set frozen_core {10.080 11.340 3185.280 805.140}
-set frozen_die  {0 0 3195.360 816.480}
+# One outline a level, each derived from the level's first synthesis. The
+# margin is 10 um rounded up to whole sites and rows, so that the rows and
+# the tracks share an origin.
+set margin_x 10.080
+set margin_y 11.340
+set frozen_cores {
+    xpic        {3175.200 793.800}
+    xpic_lanes3 {3326.400 831.600}
+}
+set level $::env(XPIC_LEVEL)
+if {![dict exists $frozen_cores $level]} {
+    error "no frozen outline for the level $level"
+}
+lassign [dict get $frozen_cores $level] core_width_frozen core_height_frozen
+set frozen_core [list $margin_x $margin_y \
+                     [expr {$margin_x + $core_width_frozen}] [expr {$margin_y + $core_height_frozen}]]
+set frozen_die  [list 0 0 [expr {$core_width_frozen + 2 * $margin_x}] [expr {$core_height_frozen + 2 * $margin_y}]]
 lassign $frozen_core core_x0 core_y0 core_x1 core_y1
 set frozen_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
@@ -75,7 +88,7 @@ set core_height [expr {ceil(sqrt($core_area * $aspect) / $row_height) * $row_hei
 set core_width  [expr {ceil($core_height / $aspect / $site_width) * $site_width}]
 set starting    [expr {100 * $placed_area / $frozen_area}]
 
-puts "Outline derivation"
+puts "Outline derivation of $level"
 puts [format "  standard cells         %8d cells  %12.1f um2" $cells $cell_area]
 puts [format "  scan growth            %8d flops  %12.1f um2" $flops $scan_growth]
 puts [format "  macros                                %12.1f um2" $macro_area]

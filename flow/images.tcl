@@ -12,8 +12,8 @@ read_lef $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_def $::env(DEF)
 
 # Placed layout, ground grid shown
-save_image -width 1400 -display_option {{Nets/Power} false} $::env(IMAGES)/xpic_placed.png
+save_image -width 1400 -display_option {{Nets/Power} false} $::env(IMAGES)/$::env(IMAGE_NAME)_placed.png
 
 # Congestion estimate from the placed pins (RUDY)
 save_image -width 1400 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    $::env(IMAGES)/xpic_congestion.png
+    $::env(IMAGES)/$::env(IMAGE_NAME)_congestion.png

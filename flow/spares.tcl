@@ -380,8 +380,10 @@ build_cluster spare_upset_0 $upset_cells [expr {$x / double($dbu)}] [expr {$y / 
 # The slot strobes that the change reads leave registers some 200 to
 # 700 um from the fence, whose trees in the base serve timed paths of the
 # update lanes. Two buffers beside each such register let the change take
-# the strobe from the register's own output.
-foreach tick {16 17 22 23} {
+# the strobe from the register's own output. The change judges and clears
+# on strobes G + 10, G + 11, 2G + 10 and 2G + 11 (G = 12 / LANES).
+set group [expr {12 / $::env(XPIC_LANES)}]
+foreach tick [list [expr {$group + 10}] [expr {$group + 11}] [expr {2 * $group + 10}] [expr {2 * $group + 11}]] {
     set register NULL
     foreach inst [$block getInsts] {
         if {[string match "u_sched.slot_tick\\\[$tick\\\]*" [string map {\\ ""} [$inst getName]]]} { set register $inst }

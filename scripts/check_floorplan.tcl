@@ -19,7 +19,7 @@ proc pass {text} {
     puts "ok    $text"
 }
 
-foreach name {DEF FIRST_DEF CHAINS CONFIG} {
+foreach name {DEF FIRST_DEF CHAINS CONFIG PENDING} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "MISS  no readable file in $name"
         exit 1
@@ -49,12 +49,24 @@ proc um {value} {
 set utilization_low  51.5
 set utilization_high 52.5
 
-# The upset protection of release 1.3 took the first placement above the
-# window in the fixed outline, and three attempts at room left it there.
-# That miss is listed with its best figure, which the check still holds:
-# a figure above it fails, and one within the window passes as before.
-set utilization_listed 53.70
-set listed_reason "listed miss of release 1.3: the triple registers of the upset protection in the fixed outline (specification, section 16.8)"
+# A level whose first placement missed the window stands in the open list
+# under floorplan-utilization-LEVEL, with its best figure, which the check
+# still holds: a figure above it fails, and one within the window passes.
+set level $::env(LEVEL)
+set lanes $::env(LANES)
+set utilization_listed $utilization_high
+set listed_reason ""
+set pending [open $::env(PENDING)]
+while {[gets $pending line] >= 0} {
+    if {[lindex [split [string trim $line]] 0] ne "floorplan-utilization-$level"} continue
+    if {![regexp {(\d+\.\d+)%} $line -> utilization_listed]} {
+        miss "the open row floorplan-utilization-$level gives no figure"
+        set utilization_listed $utilization_high
+    }
+    set listed_reason "listed in signoff/pending"
+}
+close $pending
+set aspect_target    4.0
 set pin_edge_keepout 40.0
 set side_keepout     10.0
 set min_row_width    80.0
@@ -88,6 +100,15 @@ foreach row $rows {
 set die [$block getDieArea]
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts "Core ([um $core_x0], [um $core_y0]) to ([um $core_x1], [um $core_y1]) um, die [um [$die dx]] x [um [$die dy]] um"
+
+# The core is 4:1 to a site and a row.
+set aspect [expr {double($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+set aspect_text [format "core aspect %.4f:1 (target %.0f:1)" $aspect $aspect_target]
+if {abs(($core_x1 - $core_x0) - $aspect_target * ($core_y1 - $core_y0)) > 3.78 * $aspect_target * $dbu} {
+    miss $aspect_text
+} else {
+    pass $aspect_text
+}
 
 # ----------------------------------------------------------------------------
 # Utilization at the first placement
@@ -412,6 +433,52 @@ if {[llength $north_row] == 4 && [llength $south_row] == 4} {
         } else {
             pass "$patterns pins over the $gap_name gap ([um $left] to [um $right] um)"
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Strobe buffers of the spare kit
+# ----------------------------------------------------------------------------
+# The late change judges and clears on slot strobes G + 10, G + 11, 2G + 10
+# and 2G + 11, so each of these registers has its two buffers beside it,
+# and no other strobe register has any. The buffers are seated beside the
+# register at the first global placement, and the timed placement then
+# moves the register, so their distance is reported and not bounded. The
+# metal-only revision's timing judges it.
+set group [expr {12 / $lanes}]
+set strobe_ticks [list [expr {$group + 10}] [expr {$group + 11}] [expr {2 * $group + 10}] [expr {2 * $group + 11}]]
+set strobe_clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_strobe_(\d+)_\d+$} [$inst getName] -> tick]} {
+        dict lappend strobe_clusters $tick $inst
+    }
+}
+foreach tick [dict keys $strobe_clusters] {
+    if {$tick ni $strobe_ticks} {
+        miss "strobe buffers beside u_sched.slot_tick\[$tick\], which the change does not read (LANES = $lanes)"
+    }
+}
+foreach tick $strobe_ticks {
+    set register NULL
+    foreach inst [$block getInsts] {
+        if {[string match "u_sched.slot_tick\\\[$tick\\\]*" [string map {\\ ""} [$inst getName]]]} { set register $inst }
+    }
+    if {$register eq "NULL" || ![dict exists $strobe_clusters $tick]} {
+        miss "no strobe buffers beside u_sched.slot_tick\[$tick\]"
+        continue
+    }
+    lassign [box_of $register] rx0 ry0 rx1 ry1
+    set far 0.0
+    foreach inst [dict get $strobe_clusters $tick] {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set far [expr {max($far, hypot(($x0 + $x1 - $rx0 - $rx1) / 2.0, ($y0 + $y1 - $ry0 - $ry1) / 2.0) / $dbu)}]
+    }
+    set text [format "strobe cluster spare_strobe_%d: %d buffers for u_sched.slot_tick\[%d\], at most %.1f um from it" \
+                  $tick [llength [dict get $strobe_clusters $tick]] $tick $far]
+    if {[llength [dict get $strobe_clusters $tick]] != 2} {
+        miss $text
+    } else {
+        pass $text
     }
 }
 

@@ -41,12 +41,13 @@ setup-check: $(PLACED_ODB)
 # The first placement is written anew each time, since several builds
 # share this folder.
 FIRST_DEF    = $(CHECKS)/floorplan/first_place.def
+FLOORPLAN_VARS = LEVEL=$(LEVEL) LANES=$(LANES) PENDING=signoff/pending
 EXPORT_FIRST = mkdir -p $(CHECKS)/floorplan && ODB=$(FIRST_ODB) DEF=$(FIRST_DEF) \
                $(CHECK_LAYOUT) flow/export_def.tcl > $(CHECKS)/floorplan/export.log 2>&1
 
 floorplan-check: $(FIRST_ODB) $(PLACED_DEF) $(CHAIN_FILE)
 	@$(EXPORT_FIRST)
-	@DEF=$(PLACED_DEF) FIRST_DEF=$(FIRST_DEF) CHAINS=$(CHAIN_FILE) CONFIG=flow/config.mk \
+	@DEF=$(PLACED_DEF) FIRST_DEF=$(FIRST_DEF) CHAINS=$(CHAIN_FILE) CONFIG=flow/config.mk $(FLOORPLAN_VARS) \
 	  $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/check.log 2>&1; \
 	  status=$$?; $(CHECK_LINES) $(CHECKS)/floorplan/check.log; \
 	  if [ $$status -ne 0 ]; then echo "floorplan check failed (exit $$status), see $(CHECKS)/floorplan/check.log"; exit 1; fi
@@ -111,7 +112,7 @@ targets: $(FINAL_ODB) $(FINAL_DEF) $(ROUTE_ODB) $(FIRST_ODB) $(CHAIN_FILE)
 	echo "== routing layers"; \
 	python3 scripts/route_layers.py $(addprefix --lef ,$(CHECK_LEFS)) $(FINAL_DEF) || failed=$$((failed + 1)); \
 	echo "== pin edges, macros and chains"; \
-	DEF=$(FINAL_DEF) FIRST_DEF=$(FIRST_DEF) CHAINS=$(CHAIN_FILE) CONFIG=flow/config.mk \
+	DEF=$(FINAL_DEF) FIRST_DEF=$(FIRST_DEF) CHAINS=$(CHAIN_FILE) CONFIG=flow/config.mk $(FLOORPLAN_VARS) \
 	  $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECKS)/targets/floorplan.log 2>&1 || failed=$$((failed + 1)); \
 	$(CHECK_LINES) $(CHECKS)/targets/floorplan.log; \
 	echo "targets: $$failed of 5 checks failed"; [ $$failed -eq 0 ]
