@@ -439,3 +439,68 @@ case are given in the following table.
        to centre in one row.
      - closed: smallest gap 24.48 um in each revision; ``make
        copies-fault`` fails at 3.20 um
+
+6. Review of the Speed Grade
+============================
+
+Release 1.4 adds the speed grade xpic_lanes3, the block at LANES = 3
+(specification, section 17). The findings on its plan, each with a
+failing case, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - L1
+     - The power goal first rested on an estimate about 3 mW low. The
+       butterfly and update lanes run on the free clock and are busy in
+       every cycle, so their power grows with the lane count, which the
+       estimate missed.
+     - high
+     - The goal is the base's measured energy per symbol taken to
+       17.5 Mbaud, 41.9 mW, and the estimate is derived by unit
+       (specification, section 17.5).
+     - Sign-off power and goals on the workload of xpic_lanes3, and the
+       power by unit of the first routed derivative beside the estimate.
+     - open
+   * - L2
+     - The spare kit's strobe buffers and the metal-only script took slot
+       strobe bits 16, 17, 22 and 23 (G+10, G+11, 2G+10 and 2G+11 at
+       G = 6). At LANES = 3 the change reads bits 14, 15, 18 and 19, and
+       both scripts would build the strobe clusters beside the wrong
+       registers without an error.
+     - medium
+     - Both scripts take the strobe bits from G.
+     - A trial metal-only mapping on the derivative's routed database,
+       timed on the sign-off's extraction, with the slack of the skip
+       flag's path recorded. The floorplan check of the derivative lists
+       the strobe clusters beside bits 14, 15, 18 and 19.
+     - open
+   * - L3
+     - The upset bench ran at LANES = 2 alone, with the 12-cycle slot,
+       G = 6 and the write strobe 2G+10 fixed in it.
+     - medium
+     - The bench takes the level's lane count and derives the slot, G and
+       the strobes from it, and its stream is generated at that lane
+       count.
+     - ``make upset`` and ``make upset-faults`` at LANES = 3, the latter
+       failing on both faults.
+     - open
+   * - L4
+     - The derivative's cases would clash with the case check, and the
+       name of the power run was ambiguous, since several run names hold
+       the word workload.
+     - low
+     - The cases stand in tests/cases/lanes3. The case check makes the
+       cases of both lane counts again and compares both folders
+       (``make cases-check``), and ``make cases-fault`` shows it failing on
+       an edited LANES = 3 case. The derivative's sign-off configuration
+       names its power run.
+     - The case check in CI, and sign-off power on the named run.
+     - open

@@ -1235,3 +1235,224 @@ while CONTROL.adapt is 0, the ring node in the ring clock domain, whose
 stuck handshake a ring reset clears without disturbing the core, the
 statistics FRAME_COUNT, LOSS_COUNT and UPSET_COUNT, and registers that
 traffic reloads within one pass.
+
+17. Speed Grade
+===============
+
+Release 1.4 adds the speed grade xpic_lanes3, the block at LANES = 3. It
+carries one symbol of each polarization every 8 cycles, 17.5 Mbaud at
+140 MHz. Its RTL is that of the release 1.3 base, with the upset
+protection of section 16 and without the late change of section 14, and it
+is laid out in an outline of its own. Whatever this section does not give
+follows the earlier sections read at S = 8 and G = 4.
+
+17.1 Lane count
+---------------
+
+The lane count of a level is set in its design file. The default of the
+top's LANES parameter is the define XPIC_LANES, or 2 where the define is
+not set, because the testbench instantiates the top without parameters.
+Synthesis takes the make variable LANES (2 when not given) and passes it as
+the same define. The lane count of each level is given in the following
+table.
+
+===========  ==================  ==============  =====  ============
+Level        Design file         Define          LANES  Late change
+===========  ==================  ==============  =====  ============
+xpic         design.json         none            2      not applied
+xpic_eco     design_eco.json     none            2      all layers
+xpic_meco    design_eco.json     none            2      metal only
+xpic_lanes3  design_lanes3.json  XPIC_LANES=3    3      not applied
+===========  ==================  ==============  =====  ============
+
+The testbench runs the speed grade on its own cases in tests/cases/lanes3,
+which tests/gen_cases.py --lanes 3 makes from the reference model. The
+front-end pause of the frame-loss case starts at a cycle that scales with
+the slot, and the LANES = 2 cases are unchanged.
+
+17.2 Schedule
+-------------
+
+The timing within a slot is the LANES = 3 row of the tables of section
+5.2. The loop budgets of sections 5.3 to 5.5 come out as given in the
+following table, with A the last X accumulation (T+9) and E the X error
+(T+13).
+
+==================================  ==============  ===========  ============
+Figure                              Rule            LANES = 3    Budget
+==================================  ==============  ===========  ============
+X phasor registered                 A+7             T+16         A+8
+Next X symbol's first derotation    A+S+2           T+19
+Carrier loop cycles to spare        S-6             2
+Last X coefficient write            E+3+12/LANES    E+7, T+20
+Last Y coefficient write            E+3+24/LANES    E+11, T+24   E+16
+Update cycles from E                2G+3            11           16
+First slot start to see an update   T_n+G+10        T_n+14
+Delay for slot n+1 to see it        10-G            6 cycles
+==================================  ==============  ===========  ============
+
+The Y carrier loop has the same margin, G cycles later. At full rate slot
+n+2 starts 16 cycles after slot n and sees its update.
+
+The strobes of the output buffer write and of the late change move with G
+as given in the following table.
+
+=====================================  ======  =========  =========
+Strobe                                 Rule    LANES = 2  LANES = 3
+=====================================  ======  =========  =========
+Output buffer write (section 10)       2G+10   22         18
+X error judged (late change)           G+10    16         14
+update_x cleared (late change)         G+11    17         15
+Y error judged (late change)           2G+10   22         18
+update_y cleared (late change)         2G+11   23         19
+=====================================  ======  =========  =========
+
+The speed grade does not apply the late change, but carries the spare kit
+of section 14.2 so that the change can later go in on metal alone. Such a
+change reads bits 14, 15, 18 and 19, so the strobe clusters of the spare
+kit and the strobes of the metal-only mapping (section 14.3) are taken
+from G, and lie beside bits 14, 15, 18 and 19 at LANES = 3 in place of
+bits 16, 17, 22 and 23.
+The last strobe that the RTL uses is T+3G+11 (T+23), so synthesis keeps 24
+strobe bits in place of 30.
+
+17.3 Planned size
+-----------------
+
+The size of each unit at both lane counts is given in the following table,
+from make unit-sizes and make unit-sizes LANES=3 on the same RTL, made as
+in section 13.5. Each unit includes its submodules, and the area is that
+of the standard cells.
+
+=========================  ========  ========  =========  ==========  ==========  =========
+Unit                       Cells, 2  Cells, 3  Increment  Area, 2     Area, 3     Increment
+                                                          (um2)       (um2)       (um2)
+=========================  ========  ========  =========  ==========  ==========  =========
+xpic_lms_update               9,249    12,646     +3,397      99,433     133,952    +34,519
+xpic_carrier (2)             12,537    12,638       +101     141,672     142,486       +814
+xpic_butterfly                7,806    11,386     +3,580      88,658     128,917    +40,259
+xpic_coeff_bank               4,293     4,596       +303      73,130      74,554     +1,424
+xpic_regressor_history        2,198     2,189         -9      48,640      48,729        +89
+xpic_deskew (2)               1,862     1,841        -21      37,653      37,407       -246
+top-level logic               1,690     1,695         +5      15,222      15,217         -5
+xpic_frame_tracker            1,594     1,612        +18      26,857      26,939        +82
+xpic_output_buffer              758       776        +18      14,024      14,082        +58
+xpic_intake                     734       735         +1      15,329      15,358        +29
+xpic_core_regs                  612       618         +6      11,700      11,717        +17
+xpic_tap_line                   608       617         +9      16,957      16,994        +37
+xpic_ring_node                  467       466         -1       9,078       9,081         +3
+xpic_reference_memory           359       361         +2       8,190       8,190          0
+xpic_scheduler                   99        88        -11       2,538       2,152       -386
+xpic_reset_sync (2)               6         6          0         232         232          0
+Total                        44,872    52,270     +7,398     609,314     686,009    +76,695
+=========================  ========  ========  =========  ==========  ==========  =========
+
+The butterfly and the update engine take 6,977 of the 7,398 cells added,
+in the third multiply-accumulate lane and the third update lane, and the
+coefficient bank, whose write port carries three values, takes 303 more. The
+registers grow from 4,824 to 5,008, the third butterfly lane's 154 and 36
+in the update engine, less six slot strobes.
+
+The flat synthesis figures of both lane counts are given in the following
+table, besides the ten SRAMs. The total by unit at LANES = 3 lies 272
+cells (0.5%) above the flat count.
+
+=========================  ============  ============  ============
+Figure                     LANES = 2     LANES = 3     Increment
+=========================  ============  ============  ============
+Standard cells             44,596        51,998        +7,402
+Registers                  4,824         5,008         +184
+Clock gates                43            43            0
+Standard-cell area         607,240 um2   684,020 um2   +76,780 um2
+=========================  ============  ============  ============
+
+17.4 Outline
+------------
+
+The outline is derived from the first synthesis at LANES = 3 by the rule of
+section 13.2. The standard cells after scan replacement, the ten SRAMs and
+the spare kit fill a 4:1 core to 52% at the first placement, and the
+margins to the die are those of the base, 10.08 um at the sides and
+11.34 um at the top and bottom. The derivation is given in the following
+table.
+
+=======================================  ==============  ===============
+Item                                     Count           Area (um2)
+=======================================  ==============  ===============
+Standard cells of the netlist            51,998          684,242.9
+Scan replacement of the flip-flops       5,008           72,692.1
+SRAMs                                    10              665,776.2
+Spare kit                                746             10,291
+At the first placement                                   1,432,937
+Core at 52%                                              2,755,648
+=======================================  ==============  ===============
+
+The height of a 4:1 core of that area is 830.0 um, which rounds up to 220
+rows of 3.78 um, 831.60 um. The width is four times the height, 3,326.40 um
+or 6,930 sites. The outline of each level is given in the following table.
+
+=============  ======================  ======================  ===========  =============
+Level          Core (um)               Die (um)                Die (mm2)    First
+                                                                            placement
+=============  ======================  ======================  ===========  =============
+xpic           3,175.20 x 793.80       3,195.36 x 816.48       2.609        53.70%
+xpic_lanes3    3,326.40 x 831.60       3,346.56 x 854.28       2.859        51.80%
+=============  ======================  ======================  ===========  =============
+
+The outline is fixed in the floorplan script, and the floorplan check
+holds the first placement of xpic_lanes3 to 51.5 to 52.5% and its core to
+4:1. The middle band between the SRAM rows gains 37.8 um of height and the
+core 151.2 um of width. The macro rows, the reference memories, the pins
+and the fences of sections 13.3 and 16.7 are placed by query from the
+core, as in the base.
+
+17.5 Power estimate
+-------------------
+
+The power limit of the speed grade is 41.9 mW on its own workload
+(tests/cases/lanes3/workload, the power run that its sign-off
+configuration names). This is the release 1.3 base's measured 27.97 mW at
+11.67 Mbaud taken to 17.5 Mbaud, the same energy per symbol.
+
+The estimate is built by unit. No power by unit is on record for release
+1.3, so the release 1.3 column below takes the figures of the record run
+of xpic in release 1.2 (27.068 mW, Sargodha-XPIC Spare Cells, Metal-Only
+Revision and Release 1.2, section 7) and adds the 0.902 mW by which the
+release 1.3 record run exceeds it (27.97 mW, Sargodha-XPIC Upset
+Protection and Release 1.3, section 2) as the share of the upset
+protection. Each share falls in one of three groups.
+
+* Power that does not grow with the symbol rate: the shared clock tree,
+  the register ring, the scheduler, the coefficient write registers on the
+  free clock, the spare cells, the reset synchronizers and the copies of
+  the upset protection.
+* The butterfly and update lanes, which run on the free clock and are busy
+  in every cycle of a slot, so their power grows with the lane count, by
+  3/2. Each filter lane takes about 3.5 mW and each update lane about
+  1.5 mW, so the third pair adds about 5.0 mW.
+* All other power, which grows with the symbol rate, by 12/8 = 3/2.
+
+The estimate is given in the following table.
+
+=================================  ==========================  ===========  ============  ===========
+Share                              Units                       Release 1.3  Grows with    LANES = 3
+                                                               (mW)                       (mW)
+=================================  ==========================  ===========  ============  ===========
+Shared clock tree                  clock tree, shared                1.942  none                1.942
+Register ring                      u_ring                            0.429  none                0.429
+Scheduler                          u_sched                           0.238  none                0.238
+Coefficient write registers        u_update.u_coeff_write            0.720  none                0.720
+Spare cells                        spare cells                       0.156  none                0.156
+Reset synchronizers                u_ring_reset_sync,                0.025  none                0.025
+                                   u_core_reset_sync
+Upset protection                   release 1.3 less 1.2              0.902  none                0.902
+Butterfly lanes                    u_butterfly.g_lane[0..1]          7.040  lane count         10.560
+Update lanes                       u_update.g_lane[0..1]             3.034  lane count          4.551
+Other units, top level, repair     all others                       13.484  symbol rate        20.226
+Total                                                               27.970                     39.749
+=================================  ==========================  ===========  ============  ===========
+
+The power that does not grow comes to 4.41 mW, the lanes add 5.04 mW and
+the symbol rate 6.74 mW. The estimate of about 39.7 mW lies 2.2 mW under
+the limit of 41.9 mW. It does not include the longer clock trunk of the
+larger core, which adds to the shared clock tree.
