@@ -88,7 +88,7 @@ equiv: $(PLACED_ODB) $(RESULTS)/1_2_yosys.v
 # ----------------------------------------------------------------------------
 early: $(PLACED_DEF)
 	@mkdir -p $(CHECKS)/early
-	@signoff run signoff/xpic.toml --early $(PLACED_DEF) > $(CHECKS)/early/run.log 2>&1; status=$$?; \
+	@signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(CHECKS)/early/signoff > $(CHECKS)/early/run.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/early/run.log; \
 	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS)/early/run.log | grep -q '^SIGNOFF PARTIAL'; then \
 	    echo "early sign-off did not reach SIGNOFF PARTIAL (exit $$status)"; exit 1; fi
@@ -297,7 +297,7 @@ STEP = step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
 ci:
 	@passed=0; failed=0; placed=1; $(STEP); \
 	step model python3 tests/test_model.py; \
-	step cases $(MAKE) --no-print-directory cases-check; \
+	step cases $(MAKE) --no-print-directory cases-check cases-fault; \
 	step bench signoff run signoff/xpic.toml --only lock,design,bench,mutants,coverage -j 8; \
 	step assertions $(MAKE) --no-print-directory assertions; \
 	step place $(CI_MAKE) place setup-check; \
@@ -305,6 +305,14 @@ ci:
 	for target in equiv early floorplan-check copies-placed copies-fault; do \
 	  if [ $$placed = 1 ]; then step $$target $(CI_MAKE) $$target; \
 	  else echo "== $$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	step lanes3-bench signoff run signoff/xpic_lanes3.toml --only lock,design,bench -j 8 \
+	  --out $(XPIC_ROOT)/build/signoff/xpic_lanes3_bench; \
+	step lanes3-place $(CI_MAKE) LEVEL=xpic_lanes3 place setup-check; \
+	if [ $$result = FAILED ]; then placed=0; else placed=1; fi; \
+	for target in early floorplan-check; do \
+	  if [ $$placed = 1 ]; then step lanes3-$$target $(CI_MAKE) LEVEL=xpic_lanes3 $$target; \
+	  else echo "== lanes3-$$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -328,7 +336,7 @@ SIGNOFF_STEP = signoff_step() { log=$$1; shift; signoff run "$$@" -j 8 > $$log 2
 
 signoff:
 	@passed=0; failed=0; built=1; $(STEP); $(SIGNOFF_STEP); mkdir -p $(CHECKS); \
-	base=not-run; eco=not-run; meco=not-run; \
+	base=not-run; eco=not-run; meco=not-run; lanes3=not-run; \
 	step layout $(CI_MAKE) gds views; \
 	if [ $$result = FAILED ]; then built=0; fi; \
 	for target in targets scan-flush xcheck upset clock-report copies copies-fault; do \
@@ -358,9 +366,17 @@ signoff:
 	  step meco-sign-off signoff_step $(CHECKS)/signoff_xpic_meco.log signoff/xpic_meco.toml; \
 	  meco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_meco.log | tail -1 | cut -d' ' -f2); \
 	else echo "== metal-only masks, checks, copies, equivalence and sign-off not run, its layout failed"; failed=$$((failed + 5)); fi; \
+	step lanes3-layout $(CI_MAKE) LEVEL=xpic_lanes3 gds views; \
+	if [ $$result = passed ]; then \
+	  for target in targets scan-flush xcheck upset clock-report copies copies-fault; do \
+	    step lanes3-$$target $(CI_MAKE) LEVEL=xpic_lanes3 $$target FLUSH_ODB=$(XPIC_ROOT)/build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.odb; \
+	  done; \
+	  step lanes3-sign-off signoff_step $(CHECKS)/signoff_xpic_lanes3.log signoff/xpic_lanes3.toml; \
+	  lanes3=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_lanes3.log | tail -1 | cut -d' ' -f2); \
+	else echo "== xpic_lanes3 checks and sign-off not run, its layout failed"; failed=$$((failed + 8)); fi; \
 	echo "$$passed passed, $$failed failed"; \
-	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic, xpic_eco and xpic_meco, and every own check passed"; \
-	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, xpic_meco $${meco:-none}, $$failed steps failed"; fi; \
+	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic, xpic_eco, xpic_meco and xpic_lanes3, and every own check passed"; \
+	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, xpic_meco $${meco:-none}, xpic_lanes3 $${lanes3:-none}, $$failed steps failed"; fi; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
@@ -435,8 +451,10 @@ clock-report: $(FINAL_ODB)
 # ----------------------------------------------------------------------------
 .PHONY: power-sources
 
+POWER_SOURCES ?= signoff/$(if $(filter xpic_lanes3,$(LEVEL)),power_sources_lanes3,power_sources).toml
+
 power-sources: $(FINAL_DEF)
-	python3 scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+	python3 scripts/power_sources.py $(FINAL_DEF) $(POWER_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Power by unit

@@ -5,7 +5,8 @@
 # its design file, in its own outline. Modes, ports, crossings and scan are
 # those of xpic.
 
-include = ["signoff/xpic_lanes3.limits.toml", "signoff/xpic_setup.toml"]
+include = ["signoff/xpic_lanes3.limits.toml", "signoff/power_sources_lanes3.toml",
+           "signoff/xpic_setup.toml"]
 
 design = "design_lanes3.json"
 
@@ -18,6 +19,14 @@ gds   = "build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
 # upset injection read the workload case too and their names hold the word.
 [power]
 workload = "test=workload,case_dir=tests/cases/lanes3/workload"
+
+# Outline fixed at the first synthesis at LANES = 3: die 3,346.56 x
+# 854.28 um around a 4:1 core of 3,326.40 x 831.60 um at 51.80% starting
+# utilization. It joins the locked limits at their next revision.
+[[goal]]
+figure = "die_area_um2"
+min    = 2858910.0
+max    = 2858925.0
 
 # Design rule decks: as for xpic, the kit's extra rules run on their own
 # with signoff/xpic_lanes3_extra_rules.toml (drc only).
