@@ -60,6 +60,7 @@ Target          Step
 ==============  ==========================================================
 eco-rtl         copies rtl/ to build/eco/rtl and applies late_change.patch
 eco-synth       synthesizes the patched RTL as the base is synthesized
+eco-netlist     cone.py alone: the cones and the patched netlist
 eco-layout      cone.py takes the changed registers and their fan-in cones
                 from that netlist, and eco.tcl adds them to the routed base
                 (build/eco/flow, flow variant eco), then the flow's final
@@ -169,3 +170,14 @@ meco-masks      compares the GDS with the base's layer by layer
 The revision is signed off with signoff/xpic_meco.toml, whose [frozen]
 table holds base_layers, pins, outline and clock_tree against the base's
 final DEF, and TopVia1 and TopMetal1.
+
+6. Speed Grade
+==============
+
+With LEVEL=xpic_lanes3 the targets above build the change on the speed
+grade's layout, in build/xpic_lanes3/eco and build/xpic_lanes3/meco. The
+strobe bits follow the lane count (G = 4, so slots 14, 15, 18 and 19). The
+metal-only layout then takes the patched netlist of eco-netlist, and no
+ECO layout is built. The project has no sign-off configuration of the
+speed grade's ECO layout, so eco-layout stops unless ECO_SIGNOFF names one
+for the repair round's extraction.

@@ -2,7 +2,12 @@
 # eco.mk   Late change: patched RTL, netlist and layout
 # ============================================================================
 
+# The speed grade takes the change in a folder of its own.
+ifeq ($(LEVEL),xpic_lanes3)
+ECO_BUILD := $(XPIC_ROOT)/build/xpic_lanes3/eco
+else
 ECO_BUILD := $(XPIC_ROOT)/build/eco
+endif
 BASE_RTL  := $(sort $(wildcard rtl/*.sv))
 ECO_RTL   := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(BASE_RTL))
 
@@ -51,7 +56,7 @@ ECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                XPIC_ROOT=$(XPIC_ROOT) XPIC_NETLIST=$(ECO_NETLIST) XPIC_SDC=$(abspath $(LAYOUT_SDC)) \
                $(LAYOUT_FLOW_VARS)
 
-.PHONY: eco-layout
+.PHONY: eco-layout eco-netlist
 eco-layout: $(ECO_BUILD)/layout.done
 
 $(ECO_BUILD)/layout.sig: eco-synth FORCE
@@ -75,13 +80,32 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.sig $(BUILD)/gds.done
 	$(call timed,eco_final,$(ECO_FLOW) do-6_final.sdc do-6_report do-gds)
 	touch $@
 
+# The cones and the patched netlist alone, for a metal-only revision
+# without an ECO layout.
+eco-netlist: $(ECO_BUILD)/netlist.done
+
+$(ECO_BUILD)/netlist.sig: eco-synth FORCE
+	$(call signature,$(ECO_NETLIST) $(NETLIST) eco/cone.py,$(ECO_CHANGED))
+
+$(ECO_BUILD)/netlist.done: $(ECO_BUILD)/netlist.sig
+	python3 eco/cone.py $(ECO_NETLIST) --changed '$(ECO_CHANGED)' --out $(ECO_BUILD)/cones.tcl \
+	  --base $(NETLIST) --patched $(ECO_BUILD)/xpic_patched.v
+	touch $@
+
 # Second round: the change's cells are repaired on the sign-off's own
 # extraction of the first round's layout, since the placement estimate of
 # the first round read the skip flag's path 1.3 ns faster than sign-off.
+# The project holds no sign-off configuration of the speed grade's ECO
+# layout, so ECO_SIGNOFF must name one for that level.
 ECO_PARASITICS = $(ECO_BUILD)/parasitics
+ifeq ($(LEVEL),xpic_lanes3)
+ECO_SIGNOFF ?= $(error no sign-off configuration of the ECO layout of $(LEVEL): set ECO_SIGNOFF)
+else
+ECO_SIGNOFF ?= signoff/xpic_eco.toml
+endif
 define ECO_REPAIR
 	rm -rf $(ECO_PARASITICS) && mkdir -p $(ECO_PARASITICS)
-	signoff run signoff/xpic_eco.toml --only parasitics --out $(ECO_PARASITICS) > $(ECO_BUILD)/parasitics.log 2>&1 || \
+	signoff run $(ECO_SIGNOFF) --only parasitics --out $(ECO_PARASITICS) > $(ECO_BUILD)/parasitics.log 2>&1 || \
 	  { tail -5 $(ECO_BUILD)/parasitics.log; exit 1; }
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  [ -s $(ECO_PARASITICS)/parasitics/$$corner.spef ] || { echo "no extraction for $$corner"; exit 1; }; done

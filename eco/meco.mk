@@ -2,7 +2,11 @@
 # meco.mk   Metal-only revision on the base's spare cells
 # ============================================================================
 
+ifeq ($(LEVEL),xpic_lanes3)
+MECO_BUILD   := $(XPIC_ROOT)/build/xpic_lanes3/meco
+else
 MECO_BUILD   := $(XPIC_ROOT)/build/meco
+endif
 MECO_WORK    := $(MECO_BUILD)/flow
 MECO_RESULTS := $(MECO_WORK)/results/ihp-sg13g2/xpic/meco
 MECO_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -59,13 +63,22 @@ spare-kit: $(MECO_BUILD)/map.tcl
 MECO_ROUNDS := 1 2 3 4 5 6
 MECO_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
+# The layout takes the patched netlist of the all-layer revision alone. The
+# speed grade builds no ECO layout, since its ECO repair would need a
+# sign-off configuration of its own.
+ifeq ($(LEVEL),xpic_lanes3)
+MECO_ECO := $(ECO_BUILD)/netlist.done
+else
+MECO_ECO := $(ECO_BUILD)/layout.done
+endif
+
 meco-layout: $(MECO_BUILD)/layout.done
 
 $(MECO_BUILD)/layout.sig: FORCE
 	$(call signature,$(MECO_BUILD)/map.tcl $(RESULTS)/6_final.odb eco/meco.tcl eco/meco_route.tcl \
 	  eco/def_splice.py eco/meco_final.tcl eco/metal1_spares.py eco/gds_layers.py flow/fastroute.tcl tools/tools.mk)
 
-$(MECO_BUILD)/layout.done: $(MECO_BUILD)/map.tcl $(MECO_BUILD)/layout.sig $(BUILD)/gds.done $(ECO_BUILD)/layout.done
+$(MECO_BUILD)/layout.done: $(MECO_BUILD)/map.tcl $(MECO_BUILD)/layout.sig $(BUILD)/gds.done $(MECO_ECO)
 	@mkdir -p $(MECO_RESULTS)
 	@: > $(MECO_BUILD)/shut.txt; \
 	for round in $(MECO_ROUNDS); do \
@@ -120,7 +133,7 @@ meco-views: $(MECO_BUILD)/layout.done flow/handoff.tcl
 # layout. The spare flops take their registers' names for the proof.
 MECO_EQUIV := $(MECO_BUILD)/equiv
 
-meco-equiv: $(MECO_BUILD)/layout.done $(ECO_BUILD)/layout.done
+meco-equiv: $(MECO_BUILD)/layout.done $(MECO_ECO)
 	rm -rf $(addprefix $(MECO_EQUIV)/,patched placed layout)
 	mkdir -p $(addprefix $(MECO_EQUIV)/,patched placed layout)
 	ODB=$(MECO_RESULTS)/6_final.odb NETLIST=$(MECO_EQUIV)/placed/xpic_spares.v $(CHECK_LAYOUT) scripts/write_netlist.tcl \
@@ -202,3 +215,19 @@ runs/xpic_meco_change.png: $(MECO_BUILD)/layout.done eco/meco_image.py
 	$(KLAYOUT_PYTHON) eco/meco_image.py $(MECO_RESULTS)/6_final.def $(MECO_BUILD)/spares_used.txt \
 	  $(MECO_BUILD)/touched.txt $@ > $(MECO_BUILD)/image.log 2>&1 || { cat $(MECO_BUILD)/image.log; exit 1; }
 	convert $@ -colors 64 $@
+
+# ----------------------------------------------------------------------------
+# Trial on the speed grade
+# ----------------------------------------------------------------------------
+# The late change mapped onto xpic_lanes3's spares and timed on the
+# sign-off's extraction, which shows that its kit suffices. Run it with
+# LEVEL=xpic_lanes3. The result is a record, not a released revision.
+.PHONY: meco-trial
+
+meco-trial: $(MECO_BUILD)/layout.done
+	@if [ "$(LEVEL)" != xpic_lanes3 ]; then echo "meco-trial is the speed grade's: give LEVEL=xpic_lanes3"; exit 1; fi
+	@signoff run signoff/xpic_lanes3_meco_trial.toml --only design,slack,electrical,clocks -j 8 \
+	  --out $(MECO_BUILD)/signoff_trial > $(MECO_BUILD)/signoff_trial.log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' $(MECO_BUILD)/signoff_trial.log | tail -1); echo "$${verdict:-no verdict}"; \
+	  grep -E '^(PASS|FAIL|ERROR) ' $(MECO_BUILD)/signoff_trial.log; \
+	  case "$$verdict" in "SIGNOFF PARTIAL "*) ! grep -q -E '^(FAIL|ERROR) ' $(MECO_BUILD)/signoff_trial.log;; *) exit 1;; esac

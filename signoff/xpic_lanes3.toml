@@ -18,7 +18,7 @@ gds   = "build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
 # The power run is named, since the runs of the reset tests and of the
 # upset injection read the workload case too and their names hold the word.
 [power]
-workload = "test=workload,case_dir=tests/cases/lanes3/workload"
+workload = "test=workload,case_dir=workload"
 
 # Outline fixed at the first synthesis at LANES = 3: die 3,346.56 x
 # 854.28 um around a 4:1 core of 3,326.40 x 831.60 um at 51.80% starting
