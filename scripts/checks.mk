@@ -208,13 +208,16 @@ xcheck:
 	    echo "four-state check failed (exit $$status), see $(CHECKS)/xcheck/sim.log"; exit 1; fi
 
 # The upset check runs on the project's RTL unless UPSET_RTL names other
-# files, and UPSET_DEFINES=XPIC_LATE_CHANGE selects the late change. Its
-# traffic comes from the model. It runs in four states in the simulator and
-# in two states in Verilator, as the sign-off bench does, and fails if
-# either run fails. The two runs go side by side. The logs keep a line for
-# every measured run, and the console gets the summary lines.
+# files, and UPSET_DEFINES=XPIC_LATE_CHANGE selects the late change. The
+# block, the bench and the traffic, which comes from the model, take the
+# lane count UPSET_LANES, so LANES=3 checks the speed grade's schedule. It
+# runs in four states in the simulator and in two states in Verilator, as
+# the sign-off bench does, and fails if either run fails. The two runs go
+# side by side. The logs keep a line for every measured run, and the
+# console gets the summary lines.
 UPSET_RTL       ?= $(RTL)
 UPSET_DEFINES   ?=
+UPSET_LANES     ?= $(LANES)
 UPSET_OUT       ?= $(CHECKS)/upset
 VERILATOR       ?= verilator
 UPSET_VERILATOR  = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 +define+FUNCTIONAL
@@ -222,9 +225,9 @@ UPSET_SUMMARY    = '^UPSET (geometry|class|history|slot strobes|reference word|g
 
 upset:
 	@rm -rf $(UPSET_OUT) && mkdir -p $(UPSET_OUT)
-	@python3 scripts/upset_stream.py $(UPSET_OUT)/stream > $(UPSET_OUT)/stream.log 2>&1 \
+	@python3 scripts/upset_stream.py --lanes $(UPSET_LANES) $(UPSET_OUT)/stream > $(UPSET_OUT)/stream.log 2>&1 \
 	  || { cat $(UPSET_OUT)/stream.log; exit 1; }
-	@printf '%s\n' $(addprefix +define+,$(UPSET_DEFINES)) $(CELL_MODELS) $(SRAM_MODELS) $(UPSET_RTL) \
+	@printf '%s\n' $(addprefix +define+,XPIC_LANES=$(UPSET_LANES) $(UPSET_DEFINES)) $(CELL_MODELS) $(SRAM_MODELS) $(UPSET_RTL) \
 	  scripts/upset_tb.sv > $(UPSET_OUT)/files.f
 	@{ if $(UPSET_VERILATOR) -f $(UPSET_OUT)/files.f --top-module upset_tb --Mdir $(UPSET_OUT)/verilator \
 	       -o upset_tb > $(UPSET_OUT)/verilator_build.log 2>&1; then \

@@ -4,10 +4,18 @@
 
 `timescale 1ns / 1ps
 
+// The lane count comes from the define of the level under test, which
+// also sets the default of the block's LANES
+`ifndef XPIC_LANES
+`define XPIC_LANES 2
+`endif
+
 module upset_tb;
 
-    localparam int SLOT          = 12;
-    localparam int G             = 6;
+    // Slot schedule
+    localparam int LANES         = `XPIC_LANES;
+    localparam int SLOT          = 24 / LANES;
+    localparam int G             = 12 / LANES;
     localparam int WRITE         = 2 * G + 10;
     localparam int HELD          = 4;
     localparam int HISTORY_WORDS = 512;
@@ -78,9 +86,9 @@ module upset_tb;
     logic [8:0]  golden_scan_out;
 
     // The upsets land in dut alone, and golden runs on the same inputs
-    xpic #(.LANES(2)) dut (.*);
+    xpic #(.LANES(LANES)) dut (.*);
 
-    xpic #(.LANES(2)) golden (
+    xpic #(.LANES(LANES)) golden (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .fe_valid       (fe_valid),
@@ -159,7 +167,11 @@ module upset_tb;
         stream_samples = int'(meta[1]);
         write_count    = int'(meta[2]);
         stream_symbols = int'(meta[5]);
-        if (meta[0] != 32'd2 || stream_samples < 2 || stream_samples > MAX_SAMPLES
+        if (meta[0] != 32'(LANES)) begin
+            fail($sformatf("stream: made at LANES = %0d, the block has LANES = %0d", meta[0], LANES));
+            $finish;
+        end
+        if (stream_samples < 2 || stream_samples > MAX_SAMPLES
             || write_count > MAX_WRITES || stream_symbols != stream_samples / 2) begin
             fail($sformatf("stream: bad meta.hex (lanes %0d, samples %0d, writes %0d, symbols %0d)",
                            meta[0], meta[1], meta[2], meta[5]));
@@ -423,7 +435,7 @@ module upset_tb;
         left = symbols - start;
     endtask
 
-    // A 12-cycle spacing, less one symbol for the window's alignment
+    // One symbol a slot, less one for the window's alignment
     task automatic check_rate(string name, int cycles);
         int left;
         count(cycles, left);
@@ -457,8 +469,10 @@ module upset_tb;
         check_rate("steady traffic", 600);
     endtask
 
-    // Under steady traffic a slot's symbol leaves at the end of its 24th
-    // cycle, and at phase p the two latest slots are at strobes p and p + 12.
+    // Under steady traffic a slot's symbol leaves two cycles after its write
+    // strobe, so at phase p the newest slot is at strobe (WRITE + 2 + p) %
+    // SLOT and the others follow a slot apart, up to two of them between
+    // start and write at LANES = 2 and up to three at LANES = 3.
     task automatic at_phase(string name, int phase);
         int waited = 0;
         do begin
@@ -895,8 +909,8 @@ module upset_tb;
         if (stream_symbols < (WATCH_FRAMES + 5) * frame_length)
             fail($sformatf("stream: %0d symbols, too short to watch %0d frames after the third",
                            stream_symbols, WATCH_FRAMES));
-        $display("UPSET geometry: frame %0d symbols, LOSS_LIMIT %0d, relock bound %0d symbols, settle bound %0d symbols",
-                 frame_length, loss_limit, recovery_bound, settle_bound);
+        $display("UPSET geometry: LANES %0d, slot %0d cycles, frame %0d symbols, LOSS_LIMIT %0d, relock bound %0d symbols, settle bound %0d symbols",
+                 LANES, SLOT, frame_length, loss_limit, recovery_bound, settle_bound);
     endtask
 
     // Waits for the golden tracker's second SOF hit, then for the given
@@ -1368,16 +1382,19 @@ module upset_tb;
             end
         end
 
-        // Queue count cleared during a stall. The last slot that fills the
-        // buffer starts 24 cycles into the stall, so the upset finds it at
-        // strobe 12 + phase, and finds the queue full at phase 11.
+        // Queue count cleared during a stall. The fourth slot after the
+        // timing transfer fills the buffer and starts 4 * SLOT - WRITE - 2 -
+        // phase cycles into the stall, so an upset 3 * SLOT cycles in finds
+        // it at strobe WRITE + 2 - SLOT + phase. The phases thus reach every
+        // strobe from WRITE + 2 - SLOT to WRITE, and the last finds the
+        // queue full.
         for (int phase = 0; phase < SLOT; phase++) begin
             name = $sformatf("queued_q 0 in a stall, phase %0d", phase);
             run_label = name;
             restart_traffic();
             earlier = failures;
             at_phase(name, phase);
-            stall(name, 3 * SLOT + phase, QUEUED_EMPTY);
+            stall(name, 3 * SLOT, QUEUED_EMPTY);
             record("queued_q 0 in a stall", earlier);
         end
 
