@@ -389,3 +389,40 @@ First placement                     53.70% with spares, listed miss after three
 Power                               +0.90 mW over release 1.2
 ==================================  =================================================
 
+The standard-cell area of release 1.3 is 46,628 um2 above that of the
+release 1.2 base without the setup repair after global routing (761,228
+against 714,600 um2). Its area after each stage of the flow is given in the
+following table, from run W and from a rebuild of release 1.2 without that
+repair (Sargodha-XPIC Speed Grade and Release 1.4, section 5).
+
+==========================================  ===========  ===========  ==========
+Stage                                       1.2 (um2)    1.3 (um2)    Growth
+==========================================  ===========  ===========  ==========
+First placement, with spares                656,844      687,698      +30,854
+Timed global placement and its repairs      693,137      728,418      +35,281
+Clock tree, before its repair               707,095      744,066      +36,971
+Repair after the clock tree                 707,172      756,794      +49,622
+Global route and its repairs                714,578      761,223      +46,645
+Final                                       714,600      761,228      +46,628
+==========================================  ===========  ===========  ==========
+
+The first placement takes 30,854 um2 of the growth, for the copies, their
+voters and the larger spare kit. The setup part of the repair after the
+clock tree takes another 11,100 um2. In release 1.3 this repair starts
+with no failing endpoint (+0.008 ns by the flow's estimate), yet it
+rebuilds 1,919 cones and resizes 6,226 cells, because it sizes all cells
+together for slack and area. Of its area, 7,400 um2 went to the products
+of the update lanes and the rest to the coefficient banks and the carrier
+rotators. In release 1.2 the same step mended three failing endpoints and
+left the area almost unchanged. The remaining 4,700 um2 are the timed
+placement's buffers, 103 more clock-tree buffers and 152 more hold cells,
+less what the repairs after global routing saved.
+
+Sign-off does not need that step. A trial of commit 4277cf5 with hold
+repair alone after the clock tree ended at 747,919 um2 and passed the
+sign-off slack, electrical, routing and antenna checks, at +0.220 ns of
+setup in place of +0.439 ns and +0.066 ns of hold at fast in place of
++0.084 ns. Its clocks, DRC, LVS and power were not run. The step stays in
+the flow, since it holds half the setup margin of the update lanes for
+13,300 um2, 1.7% of the cell area.
+

@@ -25,8 +25,8 @@ workload = "test=workload,case_dir=workload"
 # utilization. It joins the locked limits at their next revision.
 [[goal]]
 figure = "die_area_um2"
-min    = 2858910.0
-max    = 2858925.0
+min    = 2858892.0
+max    = 2858907.0
 
 # Design rule decks: as for xpic, the kit's extra rules run on their own
 # with signoff/xpic_lanes3_extra_rules.toml (drc only).
