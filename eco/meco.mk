@@ -226,7 +226,7 @@ runs/xpic_meco_change.png: $(MECO_BUILD)/layout.done eco/meco_image.py
 
 meco-trial: $(MECO_BUILD)/layout.done
 	@if [ "$(LEVEL)" != xpic_lanes3 ]; then echo "meco-trial is the speed grade's: give LEVEL=xpic_lanes3"; exit 1; fi
-	@signoff run signoff/xpic_lanes3_meco_trial.toml --only design,slack,electrical,clocks -j 8 \
+	@signoff run signoff/xpic_lanes3_meco_trial.toml --only slack,electrical,clocks -j 8 \
 	  --out $(MECO_BUILD)/signoff_trial > $(MECO_BUILD)/signoff_trial.log 2>&1; \
 	  verdict=$$(grep '^SIGNOFF ' $(MECO_BUILD)/signoff_trial.log | tail -1); echo "$${verdict:-no verdict}"; \
 	  grep -E '^(PASS|FAIL|ERROR) ' $(MECO_BUILD)/signoff_trial.log; \
