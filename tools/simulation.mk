@@ -12,29 +12,42 @@ SIM_MODELS  := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
                $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SIM_TESTS   := workload pulses pilot_gaps skew frame_loss decision saturation \
-               resets_ring resets_core resets_both reset_reference inject
+# The design file gives the sources, defines and bench runs, each run with
+# its case folder (LEVEL=xpic_lanes3 takes design_lanes3.json). Verilator's
+# own plusargs are dropped, since these runs start from X.
+DESIGN      ?= $(DESIGN_FILE)
+SIM_RUNS    := $(SIM_BUILD)/$(basename $(notdir $(DESIGN)))
 
 .PHONY: assertions
 
-$(SIM_BUILD)/files.f: tb/files.f tb/assertions.f design.json
+$(SIM_RUNS)/files.f: tb/files.f tb/assertions.f $(DESIGN)
 	@mkdir -p $(@D)
 	@{ grep -v -x -F -f tb/assertions.f tb/files.f | grep -v 'xpic_tb.sv'; \
 	   cat tb/assertions.f; echo tb/xpic_tb.sv; \
-	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	   python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	     print("\n".join(design["files"] + ["+define+" + name for name in \
+	       (design.get("defines") or []) + (design["bench"].get("defines") or [])]))' $(DESIGN); \
 	   for model in $(SIM_MODELS); do echo $$model; done; } > $@
 
-assertions: $(SIM_BUILD)/files.f
+$(SIM_RUNS)/runs.txt: $(DESIGN)
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; \
+	  runs = [" ".join(word for word in run.split() if not word.startswith("+verilator+")) \
+	          for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]; \
+	  assert runs, "no bench run"; open(sys.argv[2], "w").write("\n".join(runs) + "\n")' $(DESIGN) $@
+
+assertions: $(SIM_RUNS)/files.f $(SIM_RUNS)/runs.txt
 	@failed=0; \
-	for test in $(SIM_TESTS); do \
-	    log=$(SIM_BUILD)/$$test.log; \
-	    if $(SIMULATOR) sim -f $< +define+FUNCTIONAL --top xpic_tb --seed 1 +test=$$test +period_ns=7.142 > $$log 2>&1 \
+	while read -r plusargs; do \
+	    test=$${plusargs#+test=}; test=$${test%% *}; \
+	    log=$(SIM_RUNS)/$$test.log; \
+	    if $(SIMULATOR) sim -f $< +define+FUNCTIONAL --top xpic_tb --seed 1 $$plusargs +period_ns=7.142 > $$log 2>&1 \
 	       && [ "$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "assertions $$test: pass"; \
 	    else \
 	        echo "assertions $$test: FAIL (see $$log)"; failed=1; \
 	    fi; \
-	done; \
+	done < $(SIM_RUNS)/runs.txt; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
