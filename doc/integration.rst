@@ -302,3 +302,54 @@ software writes UPSET_INJECT. Both reference memories are loaded in full,
 unused words with zero, and read back and loaded again where they differ
 at least once a second and after every frame loss, since they have no
 protection of their own.
+
+12. Speed Grade xpic_lanes3
+===========================
+
+xpic_lanes3 is the block at LANES = 3, one symbol of each polarization
+every 8 cycles, 17.5 Mbaud (block specification, section 17). Its ports,
+port names, clocks, resets, modes, register map and SRAMs are those of
+xpic, and so are its port budgets (section 5), supply stripes, pin edges
+and layers. Its outline is larger, so it is a macro of its own and not a
+drop-in for the LANES = 2 revisions. The figures below come from its
+sign-off run of release 1.4 (Sargodha-XPIC Speed Grade and Release 1.4).
+
+The die is 3,346.56 x 854.28 um (3.92:1) around a 4:1 core of
+3,326.40 x 831.60 um. The pins lie on the same edges and layers as in
+xpic, centred over the SRAM row gaps, which lie 75.36 um further east than
+in xpic. The chip's TopMetal2 straps at the pitch of section 2 meet 352
+stripes of each net. The static drop at these feed points is 0.041% on
+VDD (0.50 mV) and 0.041% on VSS (0.49 mV).
+
+core_clk clocks 4,937 registers, 3,929 of them behind the 43 clock gates,
+and the ten SRAMs. The insertion delay of each clock at each corner, read
+as in section 3, is given in the following table.
+
+==========  ===========  ==============  ==============  ==========  ==================
+Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)   Mean arrival (ns)
+==========  ===========  ==============  ==============  ==========  ==================
+core_clk    slow         0.741           1.666           0.925       1.599
+core_clk    typical      0.479           1.066           0.587       1.005
+core_clk    fast         0.322           0.712           0.389       0.664
+ring_clk    slow         0.965           1.113           0.148       1.150
+ring_clk    typical      0.643           0.736           0.093       0.753
+ring_clk    fast         0.457           0.522           0.065       0.534
+==========  ===========  ==============  ==============  ==========  ==================
+
+The earliest core_clk pins are again the SRAMs' A_CLK. The port registers
+lie within 0.106 ns of the mean arrival. The worst clock-gate enable has
+1.986 ns of setup at the slow corner and 0.301 ns of hold at the fast
+corner.
+
+The nine scan chains hold 617 registers each in chains 0 to 6, 618 in
+chain 7 and 127 ring_clk registers in chain 8. The spare kit of section 9
+is the same, 746 cells and 10,291 um2, with the strobe buffers beside slot
+strobes 14, 15, 18 and 19. A trial of the late change on these spares, on
+metal alone, met timing on the sign-off's extraction, but the late change
+is not part of this speed grade's release.
+
+The workload draws 37.97 mW at 17.5 Mbaud (typical corner, 1.2 V).
+
+The databases and views are rebuilt with make gds views LEVEL=xpic_lanes3
+into build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base and
+build/xpic_lanes3/views, with the file names of section 10.

@@ -1456,3 +1456,31 @@ The power that does not grow comes to 4.41 mW, the lanes add 5.04 mW and
 the symbol rate 6.74 mW. The estimate of about 39.7 mW lies 2.2 mW under
 the limit of 41.9 mW. It does not include the longer clock trunk of the
 larger core, which adds to the shared clock tree.
+
+The first routed speed grade draws 37.97 mW on its workload, read by unit
+with make power-table from its sign-off power table (Sargodha-XPIC Speed
+Grade and Release 1.4, section 3). The measurement and the estimate are
+given side by side in the following table, in which the upset
+protection's share lies within the units that hold its copies.
+
+=================================  ============  ============
+Share                              Estimate      Measured
+                                   (mW)          (mW)
+=================================  ============  ============
+Shared clock tree                  1.942         2.123
+Register ring                      0.429         0.378
+Scheduler                          0.238         0.251
+Coefficient write registers        0.720         0.706
+Spare cells                        0.156         0.371
+Reset synchronizers                0.025         0.021
+Butterfly lanes (3)                10.560        9.969
+Update lanes (3)                   4.551         4.212
+Other units, top level, repair     21.128        19.940
+Total                              39.749        37.971
+=================================  ============  ============
+
+The measurement lies 1.8 mW under the estimate and 3.9 mW under the limit.
+The shared clock tree grew by the longer trunk as expected, and the spare
+flops draw more than the estimate took, since they sit on ungated leaves.
+Each butterfly lane draws 3.3 mW and each update lane 1.4 mW, a little
+under the release 1.2 figures that the estimate scaled.

@@ -27,6 +27,20 @@ xpic_eco,setup_slack_ns,0.1681
 xpic_eco,synth_cells,45065
 xpic_eco,timed_endpoints,25592
 xpic_eco,wire_length_um,3.0913e+06
+xpic_lanes3,bench_cycles_per_symbol,8
+xpic_lanes3,cell_area_um2,837634
+xpic_lanes3,core_area_um2,2.76623e+06
+xpic_lanes3,die_area_um2,2.8589e+06
+xpic_lanes3,excepted_endpoints,10736
+xpic_lanes3,exceptions,10
+xpic_lanes3,hold_slack_ns,0.080395
+xpic_lanes3,max_delays_ns,67.142
+xpic_lanes3,period_ns,7.142
+xpic_lanes3,power_mw,37.9708
+xpic_lanes3,setup_slack_ns,0.343952
+xpic_lanes3,synth_cells,51998
+xpic_lanes3,timed_endpoints,26369
+xpic_lanes3,wire_length_um,3.26007e+06
 xpic_meco,bench_cycles_per_symbol,12
 xpic_meco,cell_area_um2,761228
 xpic_meco,core_area_um2,2.52047e+06
