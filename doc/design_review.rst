@@ -468,7 +468,9 @@ failing case, are given in the following table.
        (specification, section 17.5).
      - Sign-off power and goals on the workload of xpic_lanes3, and the
        power by unit of the first routed derivative beside the estimate.
-     - open
+     - closed: 37.97 mW on the named run against 41.9 mW, and 37.97 mW
+       by unit against the estimate of 39.75 mW (specification, section
+       17.5)
    * - L2
      - The spare kit's strobe buffers and the metal-only script took slot
        strobe bits 16, 17, 22 and 23 (G+10, G+11, 2G+10 and 2G+11 at
@@ -481,7 +483,9 @@ failing case, are given in the following table.
        timed on the sign-off's extraction, with the slack of the skip
        flag's path recorded. The floorplan check of the derivative lists
        the strobe clusters beside bits 14, 15, 18 and 19.
-     - open
+     - closed: skip flag +0.548 ns at slow, block +0.202 ns, 301 spares
+       and Via1 to Metal5 alone; the check lists the four clusters and
+       fails on a layout read at the other lane count
    * - L3
      - The upset bench ran at LANES = 2 alone, with the 12-cycle slot,
        G = 6 and the write strobe 2G+10 fixed in it.
@@ -491,7 +495,8 @@ failing case, are given in the following table.
        count.
      - ``make upset`` and ``make upset-faults`` at LANES = 3, the latter
        failing on both faults.
-     - open
+     - closed: every group passes at both lane counts; both faults are
+       caught in both simulators at both lane counts
    * - L4
      - The derivative's cases would clash with the case check, and the
        name of the power run was ambiguous, since several run names hold
@@ -503,4 +508,5 @@ failing case, are given in the following table.
        an edited LANES = 3 case. The derivative's sign-off configuration
        names its power run.
      - The case check in CI, and sign-off power on the named run.
-     - open
+     - closed: both folders equal the generator's; the edited case is
+       caught; power reads the named run
