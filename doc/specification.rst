@@ -781,6 +781,10 @@ b5c2c61  power report of release 1.0: 36.5 mW on     35 clock gates on the banks
          controller or a carrier frequency left the  and UPSET_INJECT, voted bus
          block wrong until software or a core reset  strobes, loop reset on frame
          acted                                       loss (section 16)
+f598c5f  speed grade of release 1.4: the bench       LANES defaults to the define
+         instantiates the top without parameters,    XPIC_LANES, 2 when unset
+         so a level's lane count needs another way   (section 17.1); no LANES = 2
+         in                                          netlist changes
 =======  ==========================================  ===========================
 
 13.5 Planned size
