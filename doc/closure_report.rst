@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. closure_report.rst   Closure of the three revisions
+.. closure_report.rst   Closure of the revisions and the speed grade
 .. ===========================================================================
 
 ===============================
@@ -11,16 +11,19 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.3 (commit 4277cf5): the base of release 1.2 with its lasting
-state held in three voted copies against single upsets (block
-specification, section 16), the ECO revision with the late change on every
-layer, and the metal-only revision with the same change rewired onto the
-spares. The block is summarized in the following table, from run W of
-release 1.3, ``make signoff`` of commit a8ed55a from a clean checkout
-(Sargodha-XPIC Upset Protection and Release 1.3). Section 2 keeps the
-figures of release 1.2 (run U of commit 9cff15e) for the classes that the
-record of release 1.3 does not give again, and each of its tables names
-its run. Section 6 gives the upset protection.
+release 1.4, the commit that adds it. It holds the three LANES = 2
+revisions of release 1.3: the base with its lasting state held in three voted copies
+against single upsets (block specification, section 16), the ECO revision
+with the late change on every layer, and the metal-only revision with the
+same change rewired onto the spares. Release 1.4 adds the speed grade
+xpic_lanes3, the base at LANES = 3 in an outline of its own (section 7).
+The LANES = 2 revisions are summarized in the following table, from run W
+of release 1.3, ``make signoff`` of commit a8ed55a from a clean checkout
+(Sargodha-XPIC Upset Protection and Release 1.3), which run X of release
+1.4 repeated on the same layouts. Section 2 keeps the figures of release
+1.2 (run U of commit 9cff15e) for the classes that the record of release
+1.3 does not give again, and each of its tables names its run. Section 6
+gives the upset protection.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
@@ -332,10 +335,29 @@ Power                               from a run without cell delays, so glitch po
 Metal-only flow                     the change is mapped once, by its own synthesis;
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
+Speed grade's testbench run         the locked testbench's pulses run fails at
+                                    LANES = 3 on a race of its own (section 7); it,
+                                    its gate-level runs and the coverage and mutant
+                                    checks stand in signoff/pending, so xpic_lanes3
+                                    is SIGNOFF OPEN and its release run fails
+Speed grade's proof to the RTL      371 of 17,135 compare points of the sign-off rtl
+                                    check rest on random cycles
+Speed grade's strobe registers      moved up to 286 um from their spare strobe
+                                    buffers by the timed placement; the metal-only
+                                    trial met timing with the block at +0.202 ns
+Speed grade's late change           its ECO and metal-only revisions are not built;
+                                    one metal-only trial was timed
+Upset bench at LANES = 3            drops no middle slot's strobe in its credit
+                                    groups; its traffic is that of LANES = 2
 ==================================  ====================================================
 
 5. Earlier Releases
 ===================
+
+Release 1.3 is commit 4277cf5. Its RTL, constraints and scripts are those
+of commit a8ed55a, which run W of Sargodha-XPIC Upset Protection and
+Release 1.3 signed off on the three levels. Its figures are those of the
+table of section 1.
 
 Release 1.2 is commit 68139c1. Its RTL, constraints and scripts are those
 of commit 9cff15e, which run U of Sargodha-XPIC Spare Cells, Metal-Only
@@ -425,4 +447,40 @@ setup in place of +0.439 ns and +0.066 ns of hold at fast in place of
 +0.084 ns. Its clocks, DRC, LVS and power were not run. The step stays in
 the flow, since it holds half the setup margin of the update lanes for
 13,300 um2, 1.7% of the cell area.
+
+7. Speed Grade
+==============
+
+xpic_lanes3 is the release 1.3 base at LANES = 3, 8 cycles a symbol and
+17.5 Mbaud, in a die of 3,346.56 x 854.28 um derived from its first
+synthesis (block specification, section 17). Its first layout met every
+limit of xpic with the flow's settings unchanged. Its figures are given in
+the following table, from run X (Sargodha-XPIC Speed Grade and Release
+1.4).
+
+==============================  ==========================
+Item                            xpic_lanes3
+==============================  ==========================
+Core                            3,326.40 x 831.60 um
+Synthesized standard cells      51,998
+Registers                       5,008
+First placement, with spares    51.80%
+Standard-cell area after route  837,634 um2
+Power on the workload, typical  37.97 mW (goal 41.9 mW)
+Setup, slow; hold, fast         +0.344 ns; +0.080 ns
+Hold into the SRAM inputs       +0.098 ns
+Clock-pin slew at typical       99.5 ps
+IR drop, worst rail             0.041%
+Sign-off verdict (run X)        SIGNOFF OPEN (26 passed, 4 open)
+==============================  ==========================
+
+Every check passes but those that the testbench's pulses run stops. That
+run fails at LANES = 3 on a race in the locked testbench: its credit stall
+stops the front end 0.2 ns after the falling edge of its last cycle, after
+its schedule model has counted that cycle's sample. At S = 8 fe_ready is
+high in that cycle, so the model's intake count stays one too high. The
+block takes no sample there, as the interface requires. Coverage and
+mutants meet the bars on the other eleven runs (99.55% of lines, 98.52%
+of branches, 28 of 30 and 20 of 20 mutants, with the base's two
+survivors).
 

@@ -6,17 +6,111 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
-Release 1.3 is commit 4277cf5. It is release 1.2 (section 2) with the
+Release 1.4 is the commit that adds these notes. It adds the speed grade
+xpic_lanes3, the block at LANES = 3 (17.5 Mbaud) in an outline of its
+own, beside the three revisions of release 1.3 (section 2), which are
+unchanged. Its RTL, constraints and scripts are those of commit 31e54f5.
+Run X (``make signoff`` from a clean checkout) built the four levels and
+gave SIGNOFF PASS on the three LANES = 2 revisions and SIGNOFF OPEN on the
+speed grade, on the rows of one testbench run (section 1.5, and
+Sargodha-XPIC Speed Grade and Release 1.4, section 7).
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.3, with the changes in the
+following table.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+RTL                            the top's lane count reads the define XPIC_LANES
+                               (2 when unset); the synthesized netlist of the
+                               three LANES = 2 revisions is unchanged byte for byte
+Levels                         xpic_lanes3 with its design file, sign-off
+                               configuration, supply feed points and an outline
+                               of 3,346.56 x 854.28 um (block specification,
+                               section 17)
+Cases                          the LANES = 3 cases in tests/cases/lanes3, from the
+                               model; the frame-loss pause starts at a cycle that
+                               scales with the slot
+Layout scripts                 an outline per level; the spare kit's strobe
+                               buffers and the metal-only script take their
+                               strobe bits from G
+Own checks                     the case check at both lane counts with its fault,
+                               the upset bench at the level's lane count, the
+                               floorplan check's core aspect and strobe clusters,
+                               coverage and mutants of the speed grade on eleven
+                               runs, and a metal-only trial on the speed grade
+Open list                      signoff/pending replaces the testbench's list
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+The only RTL change is the define that sets the lane count of a level
+(commit f598c5f). It changes no netlist of the LANES = 2 revisions, which
+the byte-for-byte compare with release 1.3's synthesis and the equivalence
+proofs of run X show.
+
+1.3 Figures
+-----------
+
+The figures of the speed grade beside those of the base are given in the
+following table, both from run X.
+
+==============================  ======================  ======================
+Figure                          xpic                    xpic_lanes3
+==============================  ======================  ======================
+Throughput                      12 cycles, 11.67 Mbaud  8 cycles, 17.5 Mbaud
+Power on the workload           27.97 mW                37.97 mW (limit 41.9)
+Setup slack, slow               +0.439 ns               +0.344 ns
+Hold slack, fast                +0.084 ns               +0.080 ns
+Hold into SRAM inputs, fast     +0.086 ns               +0.098 ns
+Clock-pin slew at typical       98.6 ps                 99.5 ps
+IR drop, worst rail             0.055%                  0.041%
+First placement with spares     53.70% (listed miss)    51.80%
+Die                             3,195.36 x 816.48 um    3,346.56 x 854.28 um
+Synthesized cells               44,596                  51,998
+Standard-cell area              761,228 um2             837,634 um2
+==============================  ======================  ======================
+
+1.4 Integration changes
+-----------------------
+
+The speed grade is a macro of its own, with the ports, clocks, modes,
+register map, port budgets, pin edges and supply stripes of xpic in a
+larger outline (integration notes, section 12). Nothing changes for the
+three LANES = 2 revisions.
+
+1.5 Known limitations
+---------------------
+
+The testbench's pulses run fails at LANES = 3 on a race of its own: its
+credit stall stops the front end 0.2 ns after the falling edge of its last
+cycle, after its schedule model has counted that cycle's sample, and at
+S = 8 fe_ready is high in that cycle. The block takes no sample there, as
+the interface requires, and the case itself runs bit-exact. The run, its
+gate-level runs and the coverage and mutant checks that it stops are open
+rows of signoff/pending, so the speed grade's sign-off reads SIGNOFF OPEN.
+Coverage and mutants meet the bars on its other eleven runs (make
+lanes3-function). The other limitations are those of release 1.3
+(section 2.5).
+
+2. Release 1.3
+==============
+
+Release 1.3 is commit 4277cf5. It is release 1.2 (section 3) with the
 block's lasting state held in three voted copies against single upsets, in
 all three revisions. Its RTL, constraints and scripts are those of commit
 a8ed55a, which run W (``make signoff`` from a clean checkout) signed off
 on the three levels (Sargodha-XPIC Upset Protection and Release 1.3,
 section 6).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.2, with the changes in the
@@ -46,7 +140,7 @@ Own checks                     copy count and spacing on every revision, the
                                check's listed miss
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 The RTL change of this release is commit 7e09253, with review finding S4
@@ -54,7 +148,7 @@ as its reason: one upset of a setting, a pointer, the bus controller or a
 carrier frequency left the block wrong until software or a core reset
 acted (block specification, section 13.4).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -75,7 +169,7 @@ Standard-cell area              731,924, 734,790 um2    761,228, 766,366 um2    
 Late change: added, moved       277, 0                  440, 3                  0, 0
 ==============================  ======================  ======================  ============
 
-1.4 Integration changes
+2.4 Integration changes
 -----------------------
 
 The copies of a protected bit lie at least 20 um apart and must stay so.
@@ -83,7 +177,7 @@ Software owns UPSET_COUNT, leaves UPSET_INJECT at zero outside tests, and
 scrubs the reference memories (interface specification, section 4.1;
 integration notes, section 11). The base holds 746 spare cells.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 The first placement holds 53.70% with spares, above the window of 51.5 to
@@ -93,19 +187,19 @@ address or data in flight, the ring node and transients on the clock,
 reset and scan trees are not protected, and a double upset of a high
 frequency bit with CONTROL.adapt set is not recovered. Power rose by
 0.90 mW, within the goal. The other limitations are those of release 1.2
-(section 2.4).
+(section 3.4).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-Release 1.2 is commit 68139c1. It is release 1.1.1 (section 3)
+Release 1.2 is commit 68139c1. It is release 1.1.1 (section 4)
 with spare cells in the base, the late change built a second way on those
 spares and on metal masks alone (xpic_meco), and the fast corner's hold
 fixed at its cause. Its RTL, constraints and scripts are those of commit
 9cff15e, which run U (Sargodha-XPIC Spare Cells,
 Metal-Only Revision and Release 1.2) signed off on the three levels.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items of release 1.1.1, with the changes in the
@@ -131,7 +225,7 @@ Testbench                      the saturation run and case, which drive the
                                carrier error past both limits
 =============================  ====================================================
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -154,7 +248,7 @@ The area and about 1.2 mW of the power come from the repairs, which now
 see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
 the spare flops.
 
-2.3 Integration changes
+3.3 Integration changes
 -----------------------
 
 The base holds spare cells, which the chip must keep (integration notes,
@@ -163,10 +257,10 @@ the base and nothing else. The mean register arrival of core_clk at the
 slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
 from it and are met.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1.1 (section 3.4), except that hold
+The limitations are those of release 1.1.1 (section 4.4), except that hold
 at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
 into the first flop of its chain in the functional mode, and +0.056 ns at
 the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
@@ -174,17 +268,17 @@ need a core reset shorter than the interface allows (closure report,
 section 4). The sign-off proof to the RTL leaves 306 compare points of the
 multipliers to random simulation on the base.
 
-3. Release 1.1.1
+4. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
-(section 4) with two corrections to the clock tree, found on the layouts of
+(section 5) with two corrections to the clock tree, found on the layouts of
 release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
 which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items of release 1.1, with the changes in the
@@ -200,7 +294,7 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -218,7 +312,7 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-3.3 Integration changes
+4.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
@@ -227,17 +321,17 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1 (section 4.4), except that the
+The limitations are those of release 1.1 (section 5.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
 +0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
 data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -250,10 +344,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-4.1 Contents
+5.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 5.1), with the
+The release contains the items of release 1.0 (section 6.1), with the
 following changes.
 
 =============================  ====================================================
@@ -272,7 +366,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-4.2 RTL changes after freeze
+5.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -289,7 +383,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-4.3 Integration changes
+5.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -298,7 +392,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -317,7 +411,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -328,7 +422,7 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -352,7 +446,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-5.2 RTL changes after freeze
+6.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -371,7 +465,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

@@ -346,3 +346,53 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules; extra rules on the ECO layout)
      - 761,228, 766,366 and 761,228
      - SIGNOFF PASS on the three levels, 20 own steps passed; release 1.3
+   * - Speed Grade and Release 1.4, first layout
+     - 299aa57
+     - xpic_lanes3 placed, routed and signed off (whole run, before the open rows)
+     - +0.344
+     - 0
+     - +0.080
+     - 0 (placed, global route)
+     - 0 (main rules)
+     - 837,634
+     - outline fixed at 51.80%; every layout check passes; bench fails on the testbench's pulses run
+   * - Speed Grade and Release 1.4, area trials
+     - 68139c1 and 4277cf5
+     - release 1.2 rebuilt without the setup repair after global routing; release 1.3 with hold repair alone after the tree
+     - +0.220 (trial)
+     - 0
+     - +0.066 (trial)
+     - -
+     - -
+     - 714,600 (1.2); 747,919 (trial)
+     - the setup repair after the tree stays (half the setup margin for 1.7% of the area)
+   * - Speed Grade and Release 1.4, metal-only trial
+     - d103b85
+     - late change on xpic_lanes3's spares, slack, electrical and clocks
+     - +0.202
+     - 0
+     - +0.093
+     - -
+     - -
+     - -
+     - skip flag +0.548 ns; 301 spares; Via1 to Metal5 alone; the kit suffices
+   * - Speed Grade and Release 1.4, record run
+     - 3ee6e13
+     - whole sign-off of xpic_lanes3, recorded
+     - +0.344
+     - 0
+     - +0.080
+     - -
+     - 0 (main rules)
+     - 837,634
+     - SIGNOFF OPEN on the listed rows of the pulses run alone; 37.97 mW
+   * - Speed Grade and Release 1.4, run X
+     - 31e54f5
+     - ``make signoff`` of the four levels from a clean checkout; release runs; extra rules on the speed grade's layout
+     - +0.439, +0.168, +0.309, +0.344
+     - 0
+     - +0.084, +0.086, +0.086, +0.080
+     - -
+     - 0 (main rules; extra rules on the speed grade)
+     - 761,228, 766,366, 761,228 and 837,634
+     - SIGNOFF PASS on the three LANES = 2 levels (layouts equal to run W's), SIGNOFF OPEN on xpic_lanes3; 29 own steps passed, 1 failed; release 1.4

@@ -7,9 +7,20 @@ into the other with a 2x2 fractionally spaced butterfly of 6-tap complex
 filters, tracks each branch's carrier phase, adapts the butterfly from the
 PL header and pilot symbols, and hands soft symbols to the LDPC/BCH decoder.
 It is one flat block in IHP SG13G2 at 140 MHz with ten SRAMs, time-shared
-over LANES = 2 complex multiply-accumulate lanes.
+over complex multiply-accumulate lanes, in two speed grades: xpic and its
+revisions at LANES = 2 (one symbol of each polarization every 12 cycles,
+11.67 Mbaud), and xpic_lanes3 at LANES = 3 (every 8 cycles, 17.5 Mbaud),
+the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
+
+**Release 1.4:** the commit that adds these notes (run X of commit
+31e54f5). It adds the speed grade xpic_lanes3: the release 1.3 base with
+LANES = 3, set by the define XPIC_LANES in its design file, laid out in a
+3,346.56 x 854.28 um die derived from its first synthesis. The three LANES = 2 revisions are
+those of release 1.3, with the same netlists and layouts. The block
+specification gives the speed grade in section 17, and the record is
+Sargodha-XPIC Speed Grade and Release 1.4 in `runs/`.
 
 **Release 1.3:** commit 4277cf5 (run W of commit a8ed55a). It holds the
 block's lasting state against single upsets in all three revisions: every
@@ -49,67 +60,95 @@ Contents, RTL changes after freeze and known limitations of every release
 are in the release notes (`doc/release_notes.rst`), and the closure report
 is `doc/closure_report.rst`.
 
-**RTL freeze:** commit 0ff030d, with seven changes since, each with its
+**RTL freeze:** commit 0ff030d, with eight changes since, each with its
 reason from a report or a review finding: the ring input register
 (c9781ca), the output credit count (00b5dd0), the registered slot start
 (0cbbce8), for release 1.1 the clock gates (b5c2c61), the packed intake
-array (22d8cb0) and the registered gate enables (0bd174d), and for release
-1.3 the upset protection (7e09253, review finding S4); see the block
-specification, section 13.4. The outline is fixed at the die of
-3,195.36 x 816.48 um.
+array (22d8cb0) and the registered gate enables (0bd174d), for release
+1.3 the upset protection (7e09253, review finding S4), and for release 1.4
+the define that sets a level's lane count (f598c5f), which changes no
+LANES = 2 netlist; see the block specification, section 13.4. The outline
+of xpic is fixed at the die of 3,195.36 x 816.48 um, and that of
+xpic_lanes3 at 3,346.56 x 854.28 um.
 
-**Status: release 1.3 signed off on all three levels.** Run W, `make
-signoff` of commit a8ed55a from a clean checkout (82 minutes), ended with
-20 own steps passed and none failed and gave SIGNOFF PASS on xpic (30
-checks), xpic_eco (31 checks) and xpic_meco (31 checks). The release runs
-(`signoff run --release`) on run W's layouts, an output folder each, gave
-SIGNOFF PASS on all three. The kit's extra rules passed on the three
-layouts: on the ECO layout in 5,835 s, and on the base and metal-only
-layouts of run V, which equal run W's byte for byte, in 9,192 s and 9,242
-s. The ECO revision's clock-pin slew, which failed in run V of 2ef638b at
-174 ps, is 109.9 ps against the limit of 150 ps, since its new flip-flops
-no longer join clock leaves of the smallest buffer. The first placement's
-utilization stays a listed miss (finding U1).
+**Status: release 1.4.** Run X, `make signoff` of commit 31e54f5 from a
+clean checkout (79 minutes), gave SIGNOFF PASS on xpic, xpic_eco and
+xpic_meco, whose layouts equal run W's byte for byte, and SIGNOFF OPEN on
+xpic_lanes3, with 29 own steps passed and 1 (the speed grade's sign-off)
+failed. Every layout, timing, power and electrical check of the speed
+grade passes. What stays open is one testbench run: the locked testbench's
+pulses run fails at LANES = 3 on a race of its own, which also stops its
+gate-level runs and the coverage and mutant checks. Those rows stand in
+`signoff/pending`, and coverage and mutants meet the bars on the other
+eleven runs (`make lanes3-function`). The release runs (`signoff run
+--release`) on run X's layouts, an output folder each, gave SIGNOFF PASS
+on the three LANES = 2 levels and SIGNOFF FAIL on xpic_lanes3, whose
+release bars let no open row stand. The kit's extra rules passed on the
+speed grade's layout in 11,642 s, and on the LANES = 2 layouts in release
+1.3. The first placement of xpic stays a listed miss (finding U1), in
+`signoff/pending`.
 
 ## Targets and results
 
-The columns come from run W, `make signoff` of commit a8ed55a (SIGNOFF PASS
-on all three levels), whose base layout equals that of the record run of
-commit 2ef638b byte for byte. The column 1.2 base gives run U of release
-1.2 for comparison (record: Sargodha-XPIC Upset Protection and Release
-1.3, in `runs/`).
+The columns of xpic, xpic_eco and xpic_meco come from run W of release 1.3
+(commit a8ed55a), which run X repeats on the same layouts; the column of
+xpic_lanes3 comes from run X and the runs of its record (Sargodha-XPIC
+Speed Grade and Release 1.4, in `runs/`). The column 1.2 base gives run U
+of release 1.2 for comparison. The speed grade's limits are those of xpic
+but for throughput (8 cycles) and power (41.9 mW).
 
-| Target | Specification | Base | ECO | Metal-only | Check | 1.2 base |
-|---|---|---|---|---|---|---|
-| Power on the workload | at most 31.0 mW (from release 1.1) | 27.97 mW | 28.24 mW | 28.06 mW | sign-off power, goals | 27.07 mW |
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.439 ns (func), +19.62 ns (shift) | +0.168 ns, +19.58 ns | +0.309 ns, +19.56 ns | sign-off slack | +0.366 ns |
-| Hold at slow and fast | slack at least 0 | +0.084 ns at fast, +0.304 ns at slow | +0.086 ns, +0.289 ns | +0.086 ns, +0.325 ns | sign-off slack | +0.039 ns |
-| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.086 ns | +0.086 ns | +0.086 ns | sign-off slack reports | +0.056 ns |
-| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 98.6 ps | 109.9 ps | 98.9 ps | sign-off clocks | 91.3 ps |
-| Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | 12 cycles | bench workload, sign-off goals | 12 |
-| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.70% at first placement with spares, 53.29% without: listed miss (U1) | same outline | same outline | sign-off goals, own floorplan check | 52.48%, 52.22% |
-| Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | own copy count (`make copies`) on every netlist | none |
-| Copies' smallest gap | 20 um outline to outline (U5) | 24.48 um | 24.48 um; threshold 82.67 um | 24.48 um; threshold 61.92 um | own copy spacing on the final DEF | - |
-| UPSET_COUNT | counts every injected upset | run inject: 29 of 30 injections counted as the model implies, every run reads 0 otherwise | 32 of 33 | as ECO | sign-off bench, gatesim | - |
-| Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | own upset bench (`make upset`) | credits only |
-| Recovery outside the protection | stated (specification, section 16.8) | slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | own upset bench | - |
-| Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | own floorplan check, `make spare-kit` | 532 |
-| Size | about 31,000 cells (estimate) | 44,596 synthesized cells | 45,065 | 45,065 (patched netlist) | sign-off size, specification section 13.5 | 43,285 |
-| Standard-cell area | - | 761,228 um2 | 766,366 um2 | 761,228 um2 | sign-off size | 731,924 um2 |
-| Late change | 200 moved cells at most, frozen tree | (none) | 440 cells added, 15 removed, 3 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
-| RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench | 11 runs |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 19 of 20 (survivor 103 caught by the injection run since) | within the bars | within the bars | sign-off mutants | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar | within the bar | sign-off coverage | 99.6%, 98.5% |
-| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 4,824 registers on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) | sign-off equiv, rtl; own proofs | proved |
-| DRC, LVS, IR | clean; 3% per rail | clean, extra rules too; 0.055% (worst rail) | clean, extra rules too; 0.057% | clean, extra rules too; 0.059% | sign-off drc, lvs, ir | clean |
-| Port registers | within 250 um of their pins | all, farthest 221.9 um | same | same | own port-register check | 217.1 um |
-| Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | own scan flush | pass |
+| Target | Specification | Base | ECO | Metal-only | xpic_lanes3 | Check | 1.2 base |
+|---|---|---|---|---|---|---|---|
+| Power on the workload | at most 31.0 mW (from release 1.1) | 27.97 mW | 28.24 mW | 28.06 mW | 37.97 mW (limit 41.9 mW) | sign-off power, goals | 27.07 mW |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.439 ns (func), +19.62 ns (shift) | +0.168 ns, +19.58 ns | +0.309 ns, +19.56 ns | +0.344 ns, +19.04 ns | sign-off slack | +0.366 ns |
+| Hold at slow and fast | slack at least 0 | +0.084 ns at fast, +0.304 ns at slow | +0.086 ns, +0.289 ns | +0.086 ns, +0.325 ns | +0.080 ns, +0.295 ns | sign-off slack | +0.039 ns |
+| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.086 ns | +0.086 ns | +0.086 ns | +0.098 ns | sign-off slack reports | +0.056 ns |
+| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 98.6 ps | 109.9 ps | 98.9 ps | 99.5 ps | sign-off clocks | 91.3 ps |
+| Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | 12 cycles | 8 cycles (17.5 Mbaud), limit 8 | bench workload, sign-off goals | 12 |
+| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.70% at first placement with spares, 53.29% without: listed miss (U1) | same outline | same outline | 3,346.56 x 854.28 um (2,858,899 um2), 4:1 core; 51.80% at first placement | sign-off goals, own floorplan check | 52.48%, 52.22% |
+| Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | 133 in 399 | own copy count (`make copies`) on every netlist | none |
+| Copies' smallest gap | 20 um outline to outline (U5) | 24.48 um | 24.48 um; threshold 82.67 um | 24.48 um; threshold 61.92 um | 24.48 um | own copy spacing on the final DEF | - |
+| UPSET_COUNT | counts every injected upset | run inject: 29 of 30 injections counted as the model implies, every run reads 0 otherwise | 32 of 33 | as ECO | 29 of 30 | sign-off bench, gatesim | - |
+| Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | LANES = 3: same groups pass | own upset bench (`make upset`) | credits only |
+| Recovery outside the protection | stated (specification, section 16.8) | slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | slot strobe within 6 symbols, others same | own upset bench | - |
+| Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | 746 cells, 10,291 um2; metal-only trial: 301 used | own floorplan check, `make spare-kit` | 532 |
+| Size | about 31,000 cells (estimate) | 44,596 synthesized cells | 45,065 | 45,065 (patched netlist) | 51,998 | sign-off size, specification section 13.5 | 43,285 |
+| Standard-cell area | - | 761,228 um2 | 766,366 um2 | 761,228 um2 | 837,634 um2 | sign-off size | 731,924 um2 |
+| Late change | 200 moved cells at most, frozen tree | (none) | 440 cells added, 15 removed, 3 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | (none); metal-only trial: 415 nets, Via1 to Metal5 | sign-off frozen, goals | - |
+| RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | 11 of 12 runs pass; pulses fails on the testbench's race (listed) | sign-off bench | 11 runs |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 on the eleven passing runs (listed) | sign-off mutants | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar | within the bar | 99.55% lines, 98.52% branches, eleven runs (listed) | sign-off coverage | 99.6%, 98.5% |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 4,824 registers on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) | proved (sign-off equiv; rtl with 371 of 17,135 points on random cycles; `make equiv LEVEL=xpic_lanes3`) | sign-off equiv, rtl; own proofs | proved |
+| DRC, LVS, IR | clean; 3% per rail | clean, extra rules too; 0.055% (worst rail) | clean, extra rules too; 0.057% | clean, extra rules too; 0.059% | clean, extra rules too; 0.041% | sign-off drc, lvs, ir | clean |
+| Port registers | within 250 um of their pins | all, farthest 221.9 um | same | same | all, farthest 222.4 um | own port-register check | 217.1 um |
+| Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | pass | own scan flush | pass |
 
 ## Open items
 
+- xpic_lanes3 is SIGNOFF OPEN: the locked testbench's pulses run fails at
+  LANES = 3. Its credit stall stops the front end 0.2 ns after the falling
+  edge of its last cycle, after its schedule model has counted that
+  cycle's sample, and at S = 8 fe_ready is high in that cycle, so the
+  model reads fe_ready 1 against 0 in cycles 9663 to 9666. The block takes
+  no sample there, as the interface requires. The run, its gate-level runs
+  and the coverage and mutant checks that it stops are rows of
+  `signoff/pending`, so the speed grade's release run fails on them.
+  Coverage and mutants were measured on its other eleven runs instead.
+- The cases of LANES = 3 come from the generator with one change: the
+  frame-loss case's pause starts at a cycle that scales with the slot,
+  since at its fixed start the generator refused the case at LANES = 3.
+  The LANES = 2 cases are unchanged byte for byte.
+- In xpic_lanes3 the timed placement moves the slot strobe registers 14,
+  15, 18 and 19 up to 286 um from the spare strobe buffers seated beside
+  them at the first placement. The metal-only trial of the late change
+  met timing (skip flag +0.548 ns), but lowered the block's setup slack
+  from +0.344 to +0.202 ns through the extra load on slot_tick[19].
+- The speed grade's late-change revisions are not built, and its ECO
+  layout has no sign-off configuration.
 - The first placement holds 53.70% with spares (53.29% without), above
   the window of 51.5 to 52.5%, after three attempts at room (finding U1).
-  The floorplan check lists the miss and holds that figure.
+  It stands in `signoff/pending` as floorplan-utilization-xpic, whose
+  figure the floorplan check holds.
 - Two upsets in two copies of one bit within a scrub period, upsets of the
   bus controller's address or data in flight, the ring node, and
   transients on the clock, reset and scan trees are outside the
@@ -120,11 +159,17 @@ commit 2ef638b byte for byte. The column 1.2 base gives run U of release
 - The cell count is 44,596 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
 - Mutants 3 (u_regs.request_before_q stuck at 0) and 27 (a bit of the
-  carrier error's saturation compare) survive; the closure report, section
-  4, gives why no in-spec test tells them apart.
-- The sign-off rtl check leaves 287 of 4,824 registers' next states,
-  multiplier products, to random cycles; the own `make equiv` proves the
-  synthesized netlist equal to the RTL.
+  carrier error's saturation compare, 26 at LANES = 3) survive at both lane
+  counts; the closure report, section 4, gives why no in-spec test tells
+  them apart.
+- The sign-off rtl check leaves 287 of 4,824 registers' next states
+  (xpic) and 371 of 17,135 compare points (xpic_lanes3), multiplier
+  products, to random cycles; the own `make equiv` proves each synthesized
+  netlist equal to its RTL.
+- At LANES = 3 the upset bench drops no middle slot's strobe in its
+  credit groups (three slots lie between start and write), its strobe runs
+  at ticks 24 to 31 touch no strobe that the RTL reads, and its traffic is
+  that of LANES = 2.
 - Power figures leave out glitch power, since the workload runs without
   cell delays.
 - The kit's density rules were not run, since the block has no metal fill
@@ -140,11 +185,15 @@ described in `tools/README.rst`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases, bench with mutants and coverage, bound assertions, flow through placement, equivalence, early sign-off, floorplan check, copies of the protected registers in the placed layout |
+| `make ci` | the test command: model self-test, generated cases at both lane counts and their fault, bench with mutants and coverage, bound assertions, flow through placement, equivalence, early sign-off, floorplan check, copies of the protected registers in the placed layout; then xpic_lanes3's lock, design and bench, coverage and mutants on eleven runs, and its flow through placement with the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan and timing-driven placement in `build/xpic` |
 | `make gds` | clock trees, routing, fill and GDS |
 | `make targets` | the own target checks on the final layout |
-| `make signoff` | the three revisions from the RTL: layout and views, the own target checks, scan flush, four-state and upset checks, clock report and the whole sign-off of the base, then the late change on every layer and on metal alone, each with its checks, equivalence proof and sign-off, and the metal-only revision's mask comparison; a level counts as signed off only on SIGNOFF PASS |
+| `make signoff` | the four levels from the RTL: layout and views, the own target checks, scan flush, four-state and upset checks, clock report and the whole sign-off of the base, then the late change on every layer and on metal alone, each with its checks, equivalence proof and sign-off, and the metal-only revision's mask comparison, then xpic_lanes3 with its layout, views, own checks and sign-off; a level counts as signed off only on SIGNOFF PASS |
+| `make ... LEVEL=xpic_lanes3` | the same targets for the speed grade in `build/xpic_lanes3` (`place`, `gds`, `views`, `targets`, `floorplan-check`, `early`, `equiv`, `upset`, `upset-faults`, `assertions`, `copies`, `clock-report`, `power-sources`, `power-table`, `images`, `routed_image`) |
+| `make cases-check`, `make cases-fault` | the cases made again at LANES = 2 and 3 and compared with `tests/cases` and `tests/cases/lanes3`, and the check shown failing on an edited LANES = 3 case |
+| `make lanes3-function` | coverage and mutants of xpic_lanes3 on the eleven runs that pass |
+| `make meco-trial LEVEL=xpic_lanes3` | the late change on the speed grade's spares, on metal alone, timed on the sign-off's extraction |
 | `make eco-layout`, `make eco-equiv`, `make eco-checks`, `make eco-views` | the late change as an ECO on the routed base, its equivalence proof, its own checks and its hand-off views |
 | `make spare-kit` | the mapping of the late change onto library cells, and the check that the spare kit holds each mapped cell type twice |
 | `make meco-layout`, `make meco-equiv`, `make meco-checks`, `make meco-views` | the late change rewired onto the base's spares on metal alone, its equivalence proof, its own checks and its hand-off views |
@@ -158,24 +207,24 @@ described in `tools/README.rst`.
 | `make upset`, `make upset-faults` | the upset bench on the RTL against a copy without upsets, in four states and in two, and its demonstration on two broken copies of the RTL (a swapped voter input, a gate without its scrub term) |
 | `make views` | hand-off views of the base (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chains) |
 | `make unit-sizes` | standard cells, registers and area by unit |
-| `signoff run signoff/xpic.toml` | the whole sign-off |
+| `signoff run signoff/xpic.toml`, `signoff run signoff/xpic_lanes3.toml` | the whole sign-off of each speed grade |
 
 `build/` may be a link to a folder outside the checkout. A fresh clone of
-commit 0a6ef04 ran `bash .ci/run` with an empty HOME (10 passed, 0 failed)
-in about 5 minutes, on a machine that ran other jobs beside it, and
-`make signoff` in another took 82 minutes (run W, Sargodha-XPIC Upset
-Protection and Release 1.3).
+commit 31e54f5 ran `bash .ci/run` with an empty HOME (15 passed, 0 failed)
+in 9 minutes, on a machine that ran other jobs beside it, and `make
+signoff` in another took 79 minutes (run X, Sargodha-XPIC Speed Grade and
+Release 1.4).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | the block specification: schedule, formats, units, resets, clock gating, floorplan |
+| `doc/specification.rst` | the block specification: schedule, formats, units, resets, clock gating, floorplan, the speed grade |
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | review findings and the test or run for each |
-| `doc/integration.rst` | integration notes for the three revisions: supplies, clocks, resets, port budgets, scan, the threshold register, fill, spare cells, views and rebuilding |
+| `doc/integration.rst` | integration notes for the three revisions and the speed grade: supplies, clocks, resets, port budgets, scan, the threshold register, fill, spare cells, views and rebuilding |
 | `doc/closure_report.rst` | closure by class, the late change, and what is open |
-| `doc/release_notes.rst` | contents of releases 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
+| `doc/release_notes.rst` | contents of releases 1.4, 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
 | `eco/README.rst` | the late change as a patch, and its all-layer and metal-only builds |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
