@@ -11,7 +11,7 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.4, the commit that adds it. It holds the three LANES = 2
+release 1.4 (commit a64f9b9). It holds the three LANES = 2
 revisions of release 1.3: the base with its lasting state held in three voted copies
 against single upsets (block specification, section 16), the ECO revision
 with the late change on every layer, and the metal-only revision with the

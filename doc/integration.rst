@@ -24,7 +24,7 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.4, the commit that adds them. The figures
+These notes are for release 1.4, commit a64f9b9. The figures
 of the three revisions come from run W, ``make signoff`` of commit a8ed55a
 from a clean checkout (Sargodha-XPIC Upset Protection and Release 1.3),
 whose layouts run X of release 1.4 built again byte for byte. Where the

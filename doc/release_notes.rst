@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.4
 ==============
 
-Release 1.4 is the commit that adds these notes. It adds the speed grade
+Release 1.4 is commit a64f9b9. It adds the speed grade
 xpic_lanes3, the block at LANES = 3 (17.5 Mbaud) in an outline of its
 own, beside the three revisions of release 1.3 (section 2), which are
 unchanged. Its RTL, constraints and scripts are those of commit 31e54f5.

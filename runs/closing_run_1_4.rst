@@ -299,7 +299,8 @@ layout of its record run, whose DEF equals run X's byte for byte. The
 three LANES = 2 layouts are those on which the extra rules passed in
 release 1.3 (runs V and W).
 
-A fresh clone of commit 31e54f5 ran ``bash .ci/run`` with an empty HOME
+Release 1.4 is commit a64f9b9, which adds the documents of these runs to
+commit 31e54f5. A fresh clone of commit 31e54f5 ran ``bash .ci/run`` with an empty HOME
 in 9 minutes, with 15 steps passed and none failed, the speed grade's
 bench, coverage and mutants on eleven runs, placement, early sign-off and
 floorplan check among them.
