@@ -300,10 +300,10 @@ three LANES = 2 layouts are those on which the extra rules passed in
 release 1.3 (runs V and W).
 
 Release 1.4 is commit a64f9b9, which adds the documents of these runs to
-commit 31e54f5. A fresh clone of commit 31e54f5 ran ``bash .ci/run`` with an empty HOME
-in 9 minutes, with 15 steps passed and none failed, the speed grade's
-bench, coverage and mutants on eleven runs, placement, early sign-off and
-floorplan check among them.
+commit 31e54f5. A fresh clone of commit 31e54f5 ran ``bash .ci/run`` with
+an empty HOME in 9 minutes, with 15 steps passed and none failed, the
+speed grade's bench, coverage and mutants on eleven runs, placement, early
+sign-off and floorplan check among them.
 
 8. Not Checked
 ==============

@@ -14,9 +14,10 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.4:** commit a64f9b9 (run X of commit 31e54f5). It adds the speed grade xpic_lanes3: the release 1.3 base with
-LANES = 3, set by the define XPIC_LANES in its design file, laid out in a
-3,346.56 x 854.28 um die derived from its first synthesis. The three LANES = 2 revisions are
+**Release 1.4:** commit a64f9b9 (run X of commit 31e54f5). It adds the
+speed grade xpic_lanes3: the release 1.3 base with LANES = 3, set by the
+define XPIC_LANES in its design file, laid out in a 3,346.56 x 854.28 um
+die derived from its first synthesis. The three LANES = 2 revisions are
 those of release 1.3, with the same netlists and layouts. The block
 specification gives the speed grade in section 17, and the record is
 Sargodha-XPIC Speed Grade and Release 1.4 in `runs/`.
