@@ -72,5 +72,11 @@ max = 8.0
 figure = "power_mw"
 max = 41.9
 
-# The die area joins these limits once the derivative's outline is fixed
-# at its first synthesis (4:1 core at 52% starting utilization).
+# Outline fixed at the derivative's first synthesis: die 3,346.56 x
+# 854.28 um around a 4:1 core of 3,326.40 x 831.60 um at 52% starting
+# utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 2858892.0
+max = 2858907.0

@@ -20,14 +20,6 @@ gds   = "build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
 [power]
 workload = "test=workload,case_dir=workload"
 
-# Outline fixed at the first synthesis at LANES = 3: die 3,346.56 x
-# 854.28 um around a 4:1 core of 3,326.40 x 831.60 um at 51.80% starting
-# utilization. It joins the locked limits at their next revision.
-[[goal]]
-figure = "die_area_um2"
-min    = 2858892.0
-max    = 2858907.0
-
 # Design rule decks: as for xpic, the kit's extra rules run on their own
 # with signoff/xpic_lanes3_extra_rules.toml (drc only).
 [decks]
