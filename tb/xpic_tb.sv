@@ -513,6 +513,12 @@ module xpic_tb;
       if (dec_valid === 1'b1 && dec_ready === 1'b1) transfers_seen.push_back(cycle);
       if (cycle < stall && fe_valid === 1'b1 && fe_ready === 1'b1) taken++;
     end
+
+    // Stop the front end after the edge that closes the last cycle. The
+    // driver and the schedule model count a push at the falling edge, so
+    // an earlier stop would withdraw a push that both have counted.
+    @(posedge core_clk);
+    #0.5;
     front_end.stop();
     repeat (4 * slot) @(posedge core_clk);
 
