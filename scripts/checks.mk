@@ -286,24 +286,6 @@ upset-faults:
 	done
 
 # ----------------------------------------------------------------------------
-# Coverage and mutants of the speed grade
-# ----------------------------------------------------------------------------
-# The testbench's pulses run fails at LANES = 3 on a race of its own
-# (signoff/pending), which stops these checks in the speed grade's sign-off.
-# They run here on its other eleven runs. Only SIGNOFF PARTIAL with every
-# check passed counts.
-.PHONY: lanes3-function
-
-lanes3-function:
-	@mkdir -p $(XPIC_ROOT)/build/signoff
-	@signoff run signoff/xpic_lanes3_function.toml --only bench,coverage,mutants -v -j 8 \
-	  --out $(XPIC_ROOT)/build/signoff/xpic_lanes3_function > $(XPIC_ROOT)/build/signoff/xpic_lanes3_function.log 2>&1; \
-	  status=$$?; log=$(XPIC_ROOT)/build/signoff/xpic_lanes3_function.log; \
-	  grep -E '^(PASS|FAIL|ERROR|OPEN) |pass (lines|branches|all|control)|survivor|^SIGNOFF' $$log | cut -c1-200; \
-	  if [ $$status -ne 0 ] || grep -q -E '^(FAIL|ERROR|OPEN) ' $$log || ! tail -1 $$log | grep -q '^SIGNOFF PARTIAL'; then \
-	    echo "speed grade coverage and mutants failed (exit $$status), see $$log"; exit 1; fi
-
-# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 # Each step runs in a make of its own, so that one failure stops no other.
@@ -327,9 +309,8 @@ ci:
 	  if [ $$placed = 1 ]; then step $$target $(CI_MAKE) $$target; \
 	  else echo "== $$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
 	done; \
-	step lanes3-bench signoff run signoff/xpic_lanes3.toml --only lock,design,bench -j 8 \
+	step lanes3-bench signoff run signoff/xpic_lanes3.toml --only lock,design,bench,mutants,coverage -j 8 \
 	  --out $(XPIC_ROOT)/build/signoff/xpic_lanes3_bench; \
-	step lanes3-function $(CI_MAKE) lanes3-function; \
 	step lanes3-place $(CI_MAKE) LEVEL=xpic_lanes3 place setup-check; \
 	if [ $$result = FAILED ]; then placed=0; else placed=1; fi; \
 	for target in early floorplan-check; do \
@@ -393,10 +374,9 @@ signoff:
 	  for target in targets scan-flush xcheck upset clock-report copies copies-fault; do \
 	    step lanes3-$$target $(CI_MAKE) LEVEL=xpic_lanes3 $$target FLUSH_ODB=$(XPIC_ROOT)/build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.odb; \
 	  done; \
-	  step lanes3-function $(CI_MAKE) lanes3-function; \
 	  step lanes3-sign-off signoff_step $(CHECKS)/signoff_xpic_lanes3.log signoff/xpic_lanes3.toml; \
 	  lanes3=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_lanes3.log | tail -1 | cut -d' ' -f2); \
-	else echo "== xpic_lanes3 checks and sign-off not run, its layout failed"; failed=$$((failed + 9)); fi; \
+	else echo "== xpic_lanes3 checks and sign-off not run, its layout failed"; failed=$$((failed + 8)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic, xpic_eco, xpic_meco and xpic_lanes3, and every own check passed"; \
 	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, xpic_meco $${meco:-none}, xpic_lanes3 $${lanes3:-none}, $$failed steps failed"; fi; \

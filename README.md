@@ -185,14 +185,13 @@ described in `tools/README.rst`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases at both lane counts and their fault, bench with mutants and coverage, bound assertions, flow through placement, equivalence, early sign-off, floorplan check, copies of the protected registers in the placed layout; then xpic_lanes3's lock, design and bench, coverage and mutants on eleven runs, and its flow through placement with the early sign-off and the floorplan check |
+| `make ci` | the test command: model self-test, generated cases at both lane counts and their fault, bench with mutants and coverage, bound assertions, flow through placement, equivalence, early sign-off, floorplan check, copies of the protected registers in the placed layout; then xpic_lanes3's lock, design, bench, coverage and mutants, and its flow through placement with the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan and timing-driven placement in `build/xpic` |
 | `make gds` | clock trees, routing, fill and GDS |
 | `make targets` | the own target checks on the final layout |
 | `make signoff` | the four levels from the RTL: layout and views, the own target checks, scan flush, four-state and upset checks, clock report and the whole sign-off of the base, then the late change on every layer and on metal alone, each with its checks, equivalence proof and sign-off, and the metal-only revision's mask comparison, then xpic_lanes3 with its layout, views, own checks and sign-off; a level counts as signed off only on SIGNOFF PASS |
 | `make ... LEVEL=xpic_lanes3` | the same targets for the speed grade in `build/xpic_lanes3` (`place`, `gds`, `views`, `targets`, `floorplan-check`, `early`, `equiv`, `upset`, `upset-faults`, `assertions`, `copies`, `clock-report`, `power-sources`, `power-table`, `images`, `routed_image`) |
 | `make cases-check`, `make cases-fault` | the cases made again at LANES = 2 and 3 and compared with `tests/cases` and `tests/cases/lanes3`, and the check shown failing on an edited LANES = 3 case |
-| `make lanes3-function` | coverage and mutants of xpic_lanes3 on the eleven runs that pass |
 | `make meco-trial LEVEL=xpic_lanes3` | the late change on the speed grade's spares, on metal alone, timed on the sign-off's extraction |
 | `make eco-layout`, `make eco-equiv`, `make eco-checks`, `make eco-views` | the late change as an ECO on the routed base, its equivalence proof, its own checks and its hand-off views |
 | `make spare-kit` | the mapping of the late change onto library cells, and the check that the spare kit holds each mapped cell type twice |
