@@ -221,7 +221,7 @@ UPSET_LANES     ?= $(LANES)
 UPSET_OUT       ?= $(CHECKS)/upset
 VERILATOR       ?= verilator
 UPSET_VERILATOR  = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 +define+FUNCTIONAL
-UPSET_SUMMARY    = '^UPSET (geometry|class|history|slot strobes|reference word|group|PASS|FAIL)'
+UPSET_SUMMARY    = '^UPSET (geometry|class|history|slot strobes|reference word|paced traffic|group|PASS|FAIL)'
 
 upset:
 	@rm -rf $(UPSET_OUT) && mkdir -p $(UPSET_OUT)

@@ -12,17 +12,23 @@
 
 module upset_tb;
 
-    // Slot schedule
+    // Slot schedule. Up to IN_FLIGHT slots lie between tick 1 and the write
+    // strobe, and no unit reads a strobe after LAST_TICK, the last regressor
+    // select and coefficient issue.
     localparam int LANES         = `XPIC_LANES;
     localparam int SLOT          = 24 / LANES;
     localparam int G             = 12 / LANES;
     localparam int WRITE         = 2 * G + 10;
+    localparam int IN_FLIGHT     = (WRITE + SLOT - 1) / SLOT;
+    localparam int LAST_TICK     = 3 * G + 11;
     localparam int HELD          = 4;
     localparam int HISTORY_WORDS = 512;
     localparam int WATCH_FRAMES  = 10;
     localparam int MAX_SAMPLES   = 16384;
     localparam int MAX_SYMBOLS   = 8192;
     localparam int MAX_WRITES    = 64;
+    localparam int MAX_PACED     = 131072;
+    localparam int PACED_POINTS  = 4;
 
     // Register map
     localparam logic [9:0] CONTROL         = 10'h201;
@@ -151,6 +157,18 @@ module upset_tb;
     logic [9:0]  written_address [$];
     logic [15:0] written_value [$];
 
+    // Paced traffic, scheduled by the model at the level's lane count
+    logic [31:0] paced_meta [16];
+    logic        paced_offers [MAX_PACED];
+    logic        paced_readies [MAX_PACED];
+    logic [39:0] paced_expected [MAX_SYMBOLS];
+    int          paced_offer_count = 0;
+    int          paced_ready_count = 0;
+    int          paced_holds = 0;
+    int          paced_waits = 0;
+    int          paced_last = 0;
+    int          paced_cycles = 0;
+
     task automatic load_stream();
         int handle;
 
@@ -181,6 +199,28 @@ module upset_tb;
         $readmemh({stream_folder, "/expect.hex"}, expected, 0, stream_symbols - 1);
         $readmemh({stream_folder, "/regs.hex"}, stream_writes, 0, write_count - 1);
 
+        foreach (paced_meta[i]) paced_meta[i] = '0;
+        $readmemh({stream_folder, "/paced_meta.hex"}, paced_meta);
+        paced_offer_count = int'(paced_meta[1]);
+        paced_ready_count = int'(paced_meta[2]);
+        paced_holds       = int'(paced_meta[4]);
+        paced_waits       = int'(paced_meta[5]);
+        paced_last        = int'(paced_meta[6]);
+        paced_cycles      = int'(paced_meta[7]);
+        if (paced_meta[0] != 32'(LANES)) begin
+            fail($sformatf("stream: paced traffic made at LANES = %0d, the block has LANES = %0d", paced_meta[0], LANES));
+            $finish;
+        end
+        if (paced_offer_count < 1 || paced_offer_count > MAX_PACED || paced_ready_count < 1
+            || paced_ready_count > MAX_PACED || paced_meta[3] != 32'(stream_symbols) || paced_holds == 0) begin
+            fail($sformatf("stream: bad paced_meta.hex (offers %0d, readies %0d, symbols %0d, held starts %0d)",
+                           paced_meta[1], paced_meta[2], paced_meta[3], paced_meta[4]));
+            $finish;
+        end
+        $readmemh({stream_folder, "/paced_fe_valid.hex"}, paced_offers, 0, paced_offer_count - 1);
+        $readmemh({stream_folder, "/paced_dec_ready.hex"}, paced_readies, 0, paced_ready_count - 1);
+        $readmemh({stream_folder, "/paced_expect.hex"}, paced_expected, 0, stream_symbols - 1);
+
         foreach (reference_copy[w]) reference_copy[w] = '0;
         for (int i = 0; i < write_count; i++) begin
             if (stream_writes[i][41]) begin
@@ -205,8 +245,13 @@ module upset_tb;
     logic [39:0] golden_output [MAX_SYMBOLS];
     bit          dut_locked [MAX_SYMBOLS];
     bit          model_check = 1'b0;
+    bit          model_paced = 1'b0;
     int          model_misses = 0;
     string       first_model_miss;
+
+    function automatic logic [39:0] model_symbol(int index);
+        return model_paced ? paced_expected[index] : expected[index];
+    endfunction
 
     // Samples leave in stream order from each core reset, so that the run
     // without upsets repeats the model's case from its start. Each block
@@ -237,11 +282,11 @@ module upset_tb;
             if (golden_dec_valid && dec_ready) begin
                 golden_output[golden_symbols % MAX_SYMBOLS] = {golden_dec_data_x, golden_dec_data_y};
                 if (model_check && golden_symbols < stream_symbols
-                    && {golden_dec_data_x, golden_dec_data_y} !== expected[golden_symbols]) begin
+                    && {golden_dec_data_x, golden_dec_data_y} !== model_symbol(golden_symbols)) begin
                     if (model_misses == 0)
                         first_model_miss = $sformatf("symbol %0d is %h, the model gives %h", golden_symbols,
                                                      {golden_dec_data_x, golden_dec_data_y},
-                                                     expected[golden_symbols]);
+                                                     model_symbol(golden_symbols));
                     model_misses++;
                 end
                 golden_symbols++;
@@ -264,6 +309,48 @@ module upset_tb;
             ready_state ^= ready_state >> 17;
             ready_state ^= ready_state << 5;
             dec_ready = (ready_state[1:0] != 2'd0);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Paced traffic
+    // ------------------------------------------------------------------------
+
+    // The patterns replay from traffic cycle 0, past their end as ones. A
+    // sample offered stays offered until golden takes it, so golden keeps
+    // the model's schedule whatever an upset does to dut.
+    bit paced = 1'b0;
+    int paced_cycle = 0;
+    bit paced_ready_before = 1'b1;
+    int golden_holds = 0;
+    int golden_waits = 0;
+    bit golden_held = 1'b0;
+    int golden_last = -1;
+
+    // A start is held for a credit when a pair waits, the slot is free and
+    // no credit is left
+    function automatic bit start_held(bit golden_block);
+        if (golden_block)
+            return golden.u_sched.pair_available === 1'b1 && golden.u_sched.credit_available === 1'b0
+                   && golden.u_sched.slot_active_next === 1'b0;
+        return dut.u_sched.pair_available === 1'b1 && dut.u_sched.credit_available === 1'b0
+               && dut.u_sched.slot_active_next === 1'b0;
+    endfunction
+
+    always @(negedge core_clk) begin
+        if (paced) begin
+            fe_valid  = golden_samples < stream_samples
+                        && (paced_cycle >= paced_offer_count || paced_offers[paced_cycle]
+                            || (fe_valid && !paced_ready_before));
+            dec_ready = paced_cycle >= paced_ready_count || paced_readies[paced_cycle];
+            paced_ready_before = golden_fe_ready;
+            if (golden_dec_valid === 1'b1 && dec_ready) golden_last = paced_cycle;
+            if (start_held(1'b1)) begin
+                golden_holds++;
+                if (!golden_held) golden_waits++;
+            end
+            golden_held = start_held(1'b1);
+            paced_cycle++;
         end
     end
 
@@ -410,9 +497,9 @@ module upset_tb;
     // ------------------------------------------------------------------------
 
     // Both blocks start again with the stream's settings, and traffic from
-    // the stream's first sample. The node sees the core out of reset 10
-    // ring cycles after the release.
-    task automatic restart();
+    // the stream's first sample, at full rate or paced. The node sees the
+    // core out of reset 10 ring cycles after the release.
+    task automatic restart(bit traffic = 1'b1);
         @(negedge core_clk);
         core_rst_n = 1'b0;
         fe_valid   = 1'b0;
@@ -422,7 +509,35 @@ module upset_tb;
         repeat (10) @(negedge ring_clk);
         write_settings();
         @(negedge core_clk);
-        fe_valid = 1'b1;
+        fe_valid = traffic;
+    endtask
+
+    // The patterns start at a rising edge, so that the driver alone sets
+    // the ports from the next falling edge on
+    task automatic restart_paced();
+        restart(1'b0);
+        model_check = 1'b1;
+        model_paced = 1'b1;
+        @(posedge core_clk);
+        paced_cycle        = 0;
+        paced_ready_before = 1'b1;
+        golden_holds       = 0;
+        golden_waits       = 0;
+        golden_held        = 1'b0;
+        golden_last        = -1;
+        paced              = 1'b1;
+    endtask
+
+    // The patterns stop at a rising edge, and the ports are left with
+    // dec_ready high and fe_valid as given
+    task automatic stop_paced(bit traffic);
+        @(posedge core_clk);
+        paced = 1'b0;
+        @(negedge core_clk);
+        model_check = 1'b0;
+        model_paced = 1'b0;
+        fe_valid    = traffic;
+        dec_ready   = 1'b1;
     endtask
 
     // ------------------------------------------------------------------------
@@ -503,15 +618,33 @@ module upset_tb;
         endcase
     endfunction
 
-    // A lost strobe is that of the oldest slot not yet written, and an added
-    // one lies half a slot behind the newest.
-    task automatic inject(string name, credit_upset kind);
-        int oldest = 0;
-        int newest = 0;
+    // Slots between start and write, oldest first. Slot 0 is the oldest and
+    // slot IN_FLIGHT - 1 the newest, and the slots between them are there
+    // only while all IN_FLIGHT are in flight. The strobe of a slot that is
+    // not there is given as tick 0.
+    function automatic int lost_tick(int slot);
+        int ticks [$];
 
         for (int tick = WRITE; tick >= 1; tick--) begin
-            if (oldest == 0 && dut.u_sched.slot_tick[tick]) oldest = tick;
+            if (dut.u_sched.slot_tick[tick] === 1'b1) ticks.push_back(tick);
         end
+        if (slot == IN_FLIGHT - 1 && ticks.size() > 1) return ticks[ticks.size() - 1];
+        if (slot < ticks.size() - 1 || (slot == 0 && ticks.size() == 1)) return ticks[slot];
+        return 0;
+    endfunction
+
+    function automatic string slot_label(int slot);
+        if (slot == 0) return "oldest";
+        if (slot == IN_FLIGHT - 1) return "newest";
+        return "middle";
+    endfunction
+
+    // A lost strobe is that of the given slot in flight, and an added one
+    // lies half a slot behind the newest strobe.
+    task automatic inject(string name, credit_upset kind, int slot = 0);
+        int lost = lost_tick(slot);
+        int newest = 0;
+
         for (int tick = WRITE; tick >= 0; tick--) begin
             if (dut.u_sched.slot_tick[tick]) newest = tick;
         end
@@ -528,8 +661,8 @@ module upset_tb;
                 dut.u_out.u_queued.copy_c = 2'd0;
             end
             STROBE_LOST: begin
-                if (oldest == 0) fail($sformatf("%s: no slot between start and write", name));
-                else dut.u_sched.slot_tick[oldest] = 1'b0;
+                if (lost == 0) fail($sformatf("%s: no %s slot between start and write", name, slot_label(slot)));
+                else dut.u_sched.slot_tick[lost] = 1'b0;
             end
             STROBE_ADDED: dut.u_sched.slot_tick[newest + SLOT / 2] = 1'b1;
         endcase
@@ -553,6 +686,81 @@ module upset_tb;
         end
         if (burst > HELD) fail($sformatf("%s: %0d symbols back to back after the stall", name, burst));
         check_recovery(name);
+    endtask
+
+    // The whole stream in paced traffic. Golden must give the model's
+    // symbols, hold the model's starts for a credit and pass its last
+    // symbol in the model's cycle, and dut must stay in lockstep.
+    task automatic paced_control();
+        int waited = 0;
+
+        restart_paced();
+        lockstep = 1'b1;
+        while ((golden_symbols < stream_symbols || symbols < stream_symbols) && waited < paced_cycles + 1000) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        repeat (2 * SLOT) @(negedge core_clk);
+        stop_paced(1'b0);
+        lockstep = 1'b0;
+
+        if (golden_symbols != stream_symbols || symbols != stream_symbols)
+            fail($sformatf("paced traffic: %0d and %0d symbols, the model gives %0d", golden_symbols, symbols,
+                           stream_symbols));
+        if (golden_holds != paced_holds || golden_waits != paced_waits)
+            fail($sformatf("paced traffic: %0d starts held for a credit in %0d waits, the model holds %0d in %0d",
+                           golden_holds, golden_waits, paced_holds, paced_waits));
+        if (golden_last != paced_last)
+            fail($sformatf("paced traffic: last symbol in cycle %0d, the model's in %0d", golden_last, paced_last));
+        $display("UPSET paced traffic: LANES %0d, %0d symbols, last in cycle %0d (model %0d), %0d starts held for a credit in %0d waits (model %0d in %0d)",
+                 LANES, golden_symbols, golden_last, paced_last, golden_holds, golden_waits, paced_holds, paced_waits);
+    endtask
+
+    function automatic bit upset_changes(credit_upset kind, int slot);
+        case (kind)
+            QUEUED_FULL:  return dut.u_out.queued_q !== 2'd3;
+            QUEUED_EMPTY: return dut.u_out.queued_q !== 2'd0;
+            STROBE_LOST:  return lost_tick(slot) != 0;
+            default:      return 1'b1;
+        endcase
+    endfunction
+
+    // The upset lands in the first cycle in which it changes dut, from the
+    // start of the given wait for a credit on. The paced traffic runs on for
+    // 16 slots, and the decoder then stalls at full rate.
+    task automatic paced_upset(credit_upset kind, int slot, int wait_number, output string name);
+        int waited = 0;
+        int waits = 0;
+        bit held = 1'b0;
+        int queued;
+        int in_flight;
+
+        name = $sformatf("%s in paced traffic, wait %0d", label(kind), wait_number);
+        if (kind == STROBE_LOST)
+            name = $sformatf("%s in paced traffic, %s slot, wait %0d", label(kind), slot_label(slot), wait_number);
+        run_label = name;
+        restart_paced();
+        lockstep = 1'b1;
+        while (waits < wait_number && waited < paced_cycles) begin
+            @(negedge core_clk);
+            if (start_held(1'b0) && !held) waits++;
+            held = start_held(1'b0);
+            waited++;
+        end
+        while (!upset_changes(kind, slot) && waited < paced_cycles) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        if (waited >= paced_cycles) fail($sformatf("%s: no cycle to place the upset in", name));
+
+        queued    = int'(dut.u_out.queued_q);
+        in_flight = int'(dut.u_out.in_flight);
+        lockstep  = 1'b0;
+        inject(name, kind, slot);
+        $display("UPSET %s: at symbol %0d, queued_q %0d, in_flight %0d", name, symbols, queued, in_flight);
+        repeat (16 * SLOT) @(negedge core_clk);
+        stop_paced(1'b1);
+        stall(name);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1286,19 +1494,24 @@ module upset_tb;
     // ------------------------------------------------------------------------
 
     credit_upset traffic_kinds[3]     = '{QUEUED_FULL, STROBE_LOST, STROBE_ADDED};
+    credit_upset paced_kinds[4]       = '{QUEUED_FULL, QUEUED_EMPTY, STROBE_LOST, STROBE_ADDED};
     logic [2:0]  controller_states[4] = '{STATE_STROBE, STATE_REGISTER_WAIT, STATE_ACK, STATE_IDLE};
 
     string groups[$];
     int    runs[string];
     int    missed[string];
+    string notes[string];
+
+    task automatic add_group(string group);
+        if (runs.exists(group)) return;
+        runs[group]   = 0;
+        missed[group] = 0;
+        groups.push_back(group);
+    endtask
 
     // A run fails on a failure or port mismatch since the last one
     task automatic record(string group, int earlier);
-        if (!runs.exists(group)) begin
-            runs[group]   = 0;
-            missed[group] = 0;
-            groups.push_back(group);
-        end
+        add_group(group);
         runs[group]++;
         if (mismatches != 0)
             fail($sformatf("%s, %s: %0d port mismatches, first %s", group, run_label, mismatches, first_mismatch));
@@ -1308,6 +1521,22 @@ module upset_tb;
         if (failures != earlier) missed[group]++;
         mismatches   = 0;
         model_misses = 0;
+    endtask
+
+    // Every slot in flight must have lost its strobe in some run of the
+    // group, or the group fails
+    task automatic check_slots(string group, int dropped [IN_FLIGHT]);
+        string text = ", runs by slot";
+
+        add_group(group);
+        for (int slot = 0; slot < IN_FLIGHT; slot++) begin
+            text = {text, slot == 0 ? " " : ", ", $sformatf("%s %0d", slot_label(slot), dropped[slot])};
+            if (dropped[slot] == 0) begin
+                fail($sformatf("%s: no run lost the strobe of the %s slot", group, slot_label(slot)));
+                missed[group]++;
+            end
+        end
+        notes[group] = text;
     endtask
 
     initial begin
@@ -1325,6 +1554,10 @@ module upset_tb;
         int        bit_index;
         int        worst_settled;
         int        worst_exact;
+        string     group;
+        int        slots;
+        int        dropped [IN_FLIGHT];
+        int        wait_number;
 
         if ($value$plusargs("seed=%d", seed)) random_state ^= seed;
         load_stream();
@@ -1354,31 +1587,32 @@ module upset_tb;
             fail($sformatf("control: %0d pairs taken, %0d symbols left", samples / 2, symbols));
         record("control", earlier);
 
-        // Credit upsets in mid-traffic
-        foreach (traffic_kinds[k]) begin
-            for (int phase = 0; phase < SLOT; phase++) begin
-                name = $sformatf("%s, phase %0d", label(traffic_kinds[k]), phase);
-                run_label = name;
-                restart_traffic();
-                earlier = failures;
-                at_phase(name, phase);
-                inject(name, traffic_kinds[k]);
-                check_recovery(name);
-                record(label(traffic_kinds[k]), earlier);
-            end
-        end
-
-        // Credit upsets followed by a decoder stall
-        foreach (traffic_kinds[k]) begin
-            for (int phase = 0; phase < SLOT; phase++) begin
-                name = $sformatf("%s then stall, phase %0d", label(traffic_kinds[k]), phase);
-                run_label = name;
-                restart_traffic();
-                earlier = failures;
-                at_phase(name, phase);
-                inject(name, traffic_kinds[k]);
-                stall(name);
-                record({label(traffic_kinds[k]), " then stall"}, earlier);
+        // Credit upsets in mid-traffic, then the same followed by a decoder
+        // stall. Each slot in flight loses its strobe in turn, and a phase
+        // with fewer slots in flight skips the middle ones, or the newest
+        // if it holds one slot.
+        for (int then_stall = 0; then_stall < 2; then_stall++) begin
+            foreach (traffic_kinds[k]) begin
+                group = then_stall ? {label(traffic_kinds[k]), " then stall"} : label(traffic_kinds[k]);
+                slots = (traffic_kinds[k] == STROBE_LOST) ? IN_FLIGHT : 1;
+                foreach (dropped[s]) dropped[s] = 0;
+                for (int phase = 0; phase < SLOT; phase++) begin
+                    for (int slot = 0; slot < slots; slot++) begin
+                        name = $sformatf("%s, phase %0d", group, phase);
+                        if (slots > 1) name = $sformatf("%s, %s slot, phase %0d", group, slot_label(slot), phase);
+                        run_label = name;
+                        restart_traffic();
+                        earlier = failures;
+                        at_phase(name, phase);
+                        if (slots > 1 && lost_tick(slot) == 0) continue;
+                        dropped[slot]++;
+                        inject(name, traffic_kinds[k], slot);
+                        if (then_stall) stall(name);
+                        else check_recovery(name);
+                        record(group, earlier);
+                    end
+                end
+                if (slots > 1) check_slots(group, dropped);
             end
         end
 
@@ -1396,6 +1630,31 @@ module upset_tb;
             at_phase(name, phase);
             stall(name, 3 * SLOT, QUEUED_EMPTY);
             record("queued_q 0 in a stall", earlier);
+        end
+
+        // Paced traffic without an upset
+        earlier   = failures;
+        run_label = "paced control";
+        paced_control();
+        record("paced control", earlier);
+
+        // Credit upsets in paced traffic, each after another wait for a
+        // credit, and every slot in flight losing its strobe
+        wait_number = 5;
+        foreach (paced_kinds[k]) begin
+            group = {label(paced_kinds[k]), " in paced traffic"};
+            slots = (paced_kinds[k] == STROBE_LOST) ? IN_FLIGHT : 1;
+            foreach (dropped[s]) dropped[s] = 0;
+            for (int slot = 0; slot < slots; slot++) begin
+                for (int point = 0; point < PACED_POINTS; point++) begin
+                    earlier = failures;
+                    paced_upset(paced_kinds[k], slot, wait_number, name);
+                    dropped[slot]++;
+                    record(group, earlier);
+                    wait_number += 7;
+                end
+            end
+            if (slots > 1) check_slots(group, dropped);
         end
 
         // Protected state, one copy at a time
@@ -1529,10 +1788,10 @@ module upset_tb;
             end
         end
 
-        // Slot strobes, each tick lost and added
+        // Slot strobes, each tick that the block reads lost and added
         lockstep      = 1'b0;
         worst_settled = 0;
-        for (int tick = 0; tick < 32; tick++) begin
+        for (int tick = 0; tick <= LAST_TICK; tick++) begin
             for (int added = 0; added < 2; added++) begin
                 earlier = failures;
                 flip_strobe(tick, added, result);
@@ -1540,12 +1799,14 @@ module upset_tb;
                 record("slot strobe", earlier);
             end
         end
-        $display("UPSET slot strobes: settled %s, bound %0d symbols", settle_text(worst_settled), settle_bound);
+        $display("UPSET slot strobes: ticks 0 to %0d, settled %s, bound %0d symbols", LAST_TICK,
+                 settle_text(worst_settled), settle_bound);
 
         // Summary
         if (unknown != 0) fail($sformatf("dec_valid unknown in %0d cycles", unknown));
         foreach (groups[g])
-            $display("UPSET group %s: %0d runs, %0d failed", groups[g], runs[groups[g]], missed[groups[g]]);
+            $display("UPSET group %s: %0d runs, %0d failed%s", groups[g], runs[groups[g]], missed[groups[g]],
+                     notes.exists(groups[g]) ? notes[groups[g]] : "");
         if (failures == 0) begin
             $display("UPSET PASS");
         end else begin
