@@ -11,16 +11,20 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.4 (commit a64f9b9). It holds the three LANES = 2
-revisions of release 1.3: the base with its lasting state held in three voted copies
-against single upsets (block specification, section 16), the ECO revision
-with the late change on every layer, and the metal-only revision with the
-same change rewired onto the spares. Release 1.4 adds the speed grade
-xpic_lanes3, the base at LANES = 3 in an outline of its own (section 7).
+release 1.4.1 (the commit that adds these notes). It holds the three
+LANES = 2 revisions of release 1.3: the base with its lasting state held
+in three voted copies against single upsets (block specification, section
+16), the ECO revision with the late change on every layer, and the
+metal-only revision with the same change rewired onto the spares. Release
+1.4 added the speed grade xpic_lanes3, the base at LANES = 3 in an outline
+of its own (section 7), and release 1.4.1 signs it off. Run Z, ``make
+signoff`` of commit ea03fe6 from a clean checkout (Sargodha-XPIC Speed
+Grade Sign-off and Release 1.4.1), gave SIGNOFF PASS on all four levels
+on layouts equal to run X's byte for byte.
 The LANES = 2 revisions are summarized in the following table, from run W
 of release 1.3, ``make signoff`` of commit a8ed55a from a clean checkout
-(Sargodha-XPIC Upset Protection and Release 1.3), which run X of release
-1.4 repeated on the same layouts. Section 2 keeps the figures of release
+(Sargodha-XPIC Upset Protection and Release 1.3), which runs X, Y and Z
+repeated on the same layouts. Section 2 keeps the figures of release
 1.2 (run U of commit 9cff15e) for the classes that the record of release
 1.3 does not give again, and each of its tables names its run. Section 6
 gives the upset protection.
@@ -335,11 +339,6 @@ Power                               from a run without cell delays, so glitch po
 Metal-only flow                     the change is mapped once, by its own synthesis;
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
-Speed grade's testbench run         the locked testbench's pulses run fails at
-                                    LANES = 3 on a race of its own (section 7); it,
-                                    its gate-level runs and the coverage and mutant
-                                    checks stand in signoff/pending, so xpic_lanes3
-                                    is SIGNOFF OPEN and its release run fails
 Speed grade's proof to the RTL      371 of 17,135 compare points of the sign-off rtl
                                     check rest on random cycles
 Speed grade's strobe registers      moved up to 286 um from their spare strobe
@@ -347,12 +346,22 @@ Speed grade's strobe registers      moved up to 286 um from their spare strobe
                                     trial met timing with the block at +0.202 ns
 Speed grade's late change           its ECO and metal-only revisions are not built;
                                     one metal-only trial was timed
-Upset bench at LANES = 3            drops no middle slot's strobe in its credit
-                                    groups; its traffic is that of LANES = 2
+Upset bench                         compares no dut symbol in paced traffic after a
+                                    credit upset, only recovery and the burst after
+                                    a stall; an upset of all three copies of the
+                                    queue count to 3 in a wait lets the credit count
+                                    wrap; the paced files of the two lane counts were
+                                    compared once, outside make
 ==================================  ====================================================
 
 5. Earlier Releases
 ===================
+
+Release 1.4 is commit a64f9b9. Its RTL, constraints and scripts are those
+of commit 31e54f5, which run X of Sargodha-XPIC Speed Grade and Release
+1.4 signed off on the three LANES = 2 levels. The speed grade was SIGNOFF
+OPEN on the testbench's pulses run alone. Its figures are those of
+sections 1 and 7.
 
 Release 1.3 is commit 4277cf5. Its RTL, constraints and scripts are those
 of commit a8ed55a, which run W of Sargodha-XPIC Upset Protection and
@@ -456,7 +465,7 @@ xpic_lanes3 is the release 1.3 base at LANES = 3, 8 cycles a symbol and
 synthesis (block specification, section 17). Its first layout met every
 limit of xpic with the flow's settings unchanged. Its figures are given in
 the following table, from run X (Sargodha-XPIC Speed Grade and Release
-1.4).
+1.4), which run Z repeated on the same layout.
 
 ==============================  ==========================
 Item                            xpic_lanes3
@@ -471,16 +480,14 @@ Setup, slow; hold, fast         +0.344 ns; +0.080 ns
 Hold into the SRAM inputs       +0.098 ns
 Clock-pin slew at typical       99.5 ps
 IR drop, worst rail             0.041%
-Sign-off verdict (run X)        SIGNOFF OPEN (26 passed, 4 open)
+Sign-off verdict (run Z)        SIGNOFF PASS (30 checks)
 ==============================  ==========================
 
-Every check passes but those that the testbench's pulses run stops. That
-run fails at LANES = 3 on a race in the locked testbench: its credit stall
-stops the front end 0.2 ns after the falling edge of its last cycle, after
-its schedule model has counted that cycle's sample. At S = 8 fe_ready is
-high in that cycle, so the model's intake count stays one too high. The
-block takes no sample there, as the interface requires. Coverage and
-mutants meet the bars on the other eleven runs (99.55% of lines, 98.52%
-of branches, 28 of 30 and 20 of 20 mutants, with the base's two
-survivors).
-
+Run X of release 1.4 left the speed grade SIGNOFF OPEN on the testbench's
+pulses run, whose credit stall stopped the front end after its schedule
+model had counted the last cycle's sample. At S = 8 fe_ready is high in
+that cycle, so the model's intake count stayed one too high. The stall
+now stops the front end after the rising edge that closes that cycle, and
+run Z signs the speed grade off with all twelve runs on the RTL and both
+netlists, 99.55% of lines, 98.52% of branches, and 28 of 30 and 20 of 20
+mutants, with the base's two survivors.

@@ -496,7 +496,10 @@ failing case, are given in the following table.
      - ``make upset`` and ``make upset-faults`` at LANES = 3, the latter
        failing on both faults.
      - closed: every group passes at both lane counts; both faults are
-       caught in both simulators at both lane counts
+       caught in both simulators at both lane counts. Since release
+       1.4.1 the bench also drops each of the three slots in flight at
+       S = 8, runs its strobe upsets over ticks 0 to 3G+11 and adds paced
+       traffic that the model schedules at the level's lane count
    * - L4
      - The derivative's cases would clash with the case check, and the
        name of the power run was ambiguous, since several run names hold

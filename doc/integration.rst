@@ -24,15 +24,16 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.4, commit a64f9b9. The figures
+These notes are for release 1.4.1, the commit that adds them. The figures
 of the three revisions come from run W, ``make signoff`` of commit a8ed55a
 from a clean checkout (Sargodha-XPIC Upset Protection and Release 1.3),
-whose layouts run X of release 1.4 built again byte for byte. Where the
-revisions differ, each figure is given. Earlier releases had the same
-outline, pins and supplies. Release 1.3 holds the block's lasting state in
-voted copies against single upsets (section 11). Release 1.4 adds the
-speed grade xpic_lanes3, a macro of its own in a larger outline
-(section 12).
+whose layouts runs X, Y and Z built again byte for byte. Where the revisions
+differ, each figure is given. Earlier releases had the same outline, pins
+and supplies. Release 1.3 holds the block's lasting state in voted copies
+against single upsets (section 11). Release 1.4 adds the speed grade
+xpic_lanes3, a macro of its own in a larger outline (section 12), which
+release 1.4.1 signs off. Nothing at the block's boundary changes in
+release 1.4.1.
 
 2. Supplies
 ===========
@@ -315,7 +316,9 @@ port names, clocks, resets, modes, register map and SRAMs are those of
 xpic, and so are its port budgets (section 5), supply stripes, pin edges
 and layers. Its outline is larger, so it is a macro of its own and not a
 drop-in for the LANES = 2 revisions. The figures below come from run X
-of release 1.4 (Sargodha-XPIC Speed Grade and Release 1.4).
+of release 1.4 (Sargodha-XPIC Speed Grade and Release 1.4). Run Z of
+release 1.4.1 signed the speed grade off on the same layout
+(Sargodha-XPIC Speed Grade Sign-off and Release 1.4.1).
 
 The die is 3,346.56 x 854.28 um (3.92:1) around a 4:1 core of
 3,326.40 x 831.60 um. The pins lie on the same edges and layers as in

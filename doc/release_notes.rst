@@ -6,19 +6,82 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.4
+1. Release 1.4.1
+================
+
+Release 1.4.1 is the commit that adds these notes. It signs off the speed
+grade xpic_lanes3 beside the three LANES = 2 revisions, with the same RTL,
+netlists and layouts as release 1.4 (section 2). Its testbench, upset
+bench, constraints and scripts are those of commit ea03fe6, which run Z
+(``make signoff`` from a clean checkout) signed off on all four levels
+(Sargodha-XPIC Speed Grade Sign-off and Release 1.4.1, section 4).
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.4, with the changes in the
+following table.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+Testbench                      the credit stall stops the front end after the
+                               rising edge that closes its last cycle, so the
+                               block takes the push that the schedule model
+                               counts; the pulses run passes at LANES = 3
+Limits                         the speed grade's locked limits hold its die-area
+                               goal, and the project's own copy is gone
+Own checks                     the upset bench drops every slot in flight, runs
+                               its strobe upsets up to the last tick read and
+                               adds paced traffic made at the level's lane count;
+                               the speed grade's coverage and mutants run in its
+                               sign-off and in CI, and make lanes3-function is
+                               gone
+Open list                      the four rows of the pulses run leave
+                               signoff/pending
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+None. The netlists and layouts of the four levels equal release 1.4's byte
+for byte.
+
+1.3 Figures
+-----------
+
+The figures of the four levels are those of release 1.4 (section 2.3 for
+the speed grade, section 3.3 for the LANES = 2 revisions), which run Z
+repeats on identical layouts. The speed grade's coverage and mutants on
+all twelve runs are 99.55% of lines, 98.52% of branches, 28 of 30 mutants
+and 20 of 20 in control.
+
+1.4 Integration changes
+-----------------------
+
+None.
+
+1.5 Known limitations
+---------------------
+
+The speed grade's late-change revisions are not built, and only one
+metal-only trial of the change on its spares was timed. The other
+limitations are those of release 1.3 (section 3.5), and the upset bench's
+weaknesses are listed in the record of this release (section 5).
+
+2. Release 1.4
 ==============
 
 Release 1.4 is commit a64f9b9. It adds the speed grade
 xpic_lanes3, the block at LANES = 3 (17.5 Mbaud) in an outline of its
-own, beside the three revisions of release 1.3 (section 2), which are
+own, beside the three revisions of release 1.3 (section 3), which are
 unchanged. Its RTL, constraints and scripts are those of commit 31e54f5.
 Run X (``make signoff`` from a clean checkout) built the four levels and
 gave SIGNOFF PASS on the three LANES = 2 revisions and SIGNOFF OPEN on the
-speed grade, on the rows of one testbench run (section 1.5, and
+speed grade, on the rows of one testbench run (section 2.5, and
 Sargodha-XPIC Speed Grade and Release 1.4, section 7).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.3, with the changes in the
@@ -48,7 +111,7 @@ Own checks                     the case check at both lane counts with its fault
 Open list                      signoff/pending replaces the testbench's list
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 The only RTL change is the define that sets the lane count of a level
@@ -56,7 +119,7 @@ The only RTL change is the define that sets the lane count of a level
 the byte-for-byte compare with release 1.3's synthesis and the equivalence
 proofs of run X show.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of the speed grade beside those of the base are given in the
@@ -78,7 +141,7 @@ Synthesized cells               44,596                  51,998
 Standard-cell area              761,228 um2             837,634 um2
 ==============================  ======================  ======================
 
-1.4 Integration changes
+2.4 Integration changes
 -----------------------
 
 The speed grade is a macro of its own, with the ports, clocks, modes,
@@ -86,7 +149,7 @@ register map, port budgets, pin edges and supply stripes of xpic in a
 larger outline (integration notes, section 12). Nothing changes for the
 three LANES = 2 revisions.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 The testbench's pulses run fails at LANES = 3 on a race of its own: its
@@ -98,19 +161,19 @@ gate-level runs and the coverage and mutant checks that it stops are open
 rows of signoff/pending, so the speed grade's sign-off reads SIGNOFF OPEN.
 Coverage and mutants meet the bars on its other eleven runs (make
 lanes3-function). The other limitations are those of release 1.3
-(section 2.5).
+(section 3.5). Release 1.4.1 fixes the race (section 1).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-Release 1.3 is commit 4277cf5. It is release 1.2 (section 3) with the
+Release 1.3 is commit 4277cf5. It is release 1.2 (section 4) with the
 block's lasting state held in three voted copies against single upsets, in
 all three revisions. Its RTL, constraints and scripts are those of commit
 a8ed55a, which run W (``make signoff`` from a clean checkout) signed off
 on the three levels (Sargodha-XPIC Upset Protection and Release 1.3,
 section 6).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items of release 1.2, with the changes in the
@@ -140,7 +203,7 @@ Own checks                     copy count and spacing on every revision, the
                                check's listed miss
 =============================  ====================================================
 
-2.2 RTL changes after freeze
+3.2 RTL changes after freeze
 ----------------------------
 
 The RTL change of this release is commit 7e09253, with review finding S4
@@ -148,7 +211,7 @@ as its reason: one upset of a setting, a pointer, the bus controller or a
 carrier frequency left the block wrong until software or a core reset
 acted (block specification, section 13.4).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -169,7 +232,7 @@ Standard-cell area              731,924, 734,790 um2    761,228, 766,366 um2    
 Late change: added, moved       277, 0                  440, 3                  0, 0
 ==============================  ======================  ======================  ============
 
-2.4 Integration changes
+3.4 Integration changes
 -----------------------
 
 The copies of a protected bit lie at least 20 um apart and must stay so.
@@ -177,7 +240,7 @@ Software owns UPSET_COUNT, leaves UPSET_INJECT at zero outside tests, and
 scrubs the reference memories (interface specification, section 4.1;
 integration notes, section 11). The base holds 746 spare cells.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The first placement holds 53.70% with spares, above the window of 51.5 to
@@ -187,19 +250,19 @@ address or data in flight, the ring node and transients on the clock,
 reset and scan trees are not protected, and a double upset of a high
 frequency bit with CONTROL.adapt set is not recovered. Power rose by
 0.90 mW, within the goal. The other limitations are those of release 1.2
-(section 3.4).
+(section 4.4).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-Release 1.2 is commit 68139c1. It is release 1.1.1 (section 4)
+Release 1.2 is commit 68139c1. It is release 1.1.1 (section 5)
 with spare cells in the base, the late change built a second way on those
 spares and on metal masks alone (xpic_meco), and the fast corner's hold
 fixed at its cause. Its RTL, constraints and scripts are those of commit
 9cff15e, which run U (Sargodha-XPIC Spare Cells,
 Metal-Only Revision and Release 1.2) signed off on the three levels.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items of release 1.1.1, with the changes in the
@@ -225,7 +288,7 @@ Testbench                      the saturation run and case, which drive the
                                carrier error past both limits
 =============================  ====================================================
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -248,7 +311,7 @@ The area and about 1.2 mW of the power come from the repairs, which now
 see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
 the spare flops.
 
-3.3 Integration changes
+4.3 Integration changes
 -----------------------
 
 The base holds spare cells, which the chip must keep (integration notes,
@@ -257,10 +320,10 @@ the base and nothing else. The mean register arrival of core_clk at the
 slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
 from it and are met.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1.1 (section 4.4), except that hold
+The limitations are those of release 1.1.1 (section 5.4), except that hold
 at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
 into the first flop of its chain in the functional mode, and +0.056 ns at
 the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
@@ -268,17 +331,17 @@ need a core reset shorter than the interface allows (closure report,
 section 4). The sign-off proof to the RTL leaves 306 compare points of the
 multipliers to random simulation on the base.
 
-4. Release 1.1.1
+5. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
-(section 5) with two corrections to the clock tree, found on the layouts of
+(section 6) with two corrections to the clock tree, found on the layouts of
 release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
 which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items of release 1.1, with the changes in the
@@ -294,7 +357,7 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -312,7 +375,7 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-4.3 Integration changes
+5.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
@@ -321,17 +384,17 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1 (section 5.4), except that the
+The limitations are those of release 1.1 (section 6.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
 +0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
 data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -344,10 +407,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-5.1 Contents
+6.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 6.1), with the
+The release contains the items of release 1.0 (section 7.1), with the
 following changes.
 
 =============================  ====================================================
@@ -366,7 +429,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-5.2 RTL changes after freeze
+6.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -383,7 +446,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-5.3 Integration changes
+6.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -392,7 +455,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -411,7 +474,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -422,7 +485,7 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -446,7 +509,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-6.2 RTL changes after freeze
+7.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -465,7 +528,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

@@ -396,3 +396,23 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules; extra rules on the speed grade)
      - 761,228, 766,366, 761,228 and 837,634
      - SIGNOFF PASS on the three LANES = 2 levels (layouts equal to run W's), SIGNOFF OPEN on xpic_lanes3; 29 own steps passed, 1 failed; release 1.4
+   * - Speed Grade Sign-off and Release 1.4.1, run Y
+     - 3cfa949
+     - ``make signoff`` of the four levels from a clean checkout
+     - +0.439, +0.168, +0.309, +0.344
+     - 0
+     - +0.084, +0.086, +0.086, +0.080
+     - -
+     - 0 (main rules)
+     - 761,228, 766,366, 761,228 and 837,634
+     - SIGNOFF PASS on all four levels, layouts equal to run X's; 26 own steps passed, 3 failed (floorplan check, open list emptied)
+   * - Speed Grade Sign-off and Release 1.4.1, run Z
+     - ea03fe6
+     - ``make signoff`` of the four levels from a clean checkout; release runs
+     - +0.439, +0.168, +0.309, +0.344
+     - 0
+     - +0.084, +0.086, +0.086, +0.080
+     - -
+     - 0 (main rules; extra rules of release 1.4 on the same speed-grade layout)
+     - 761,228, 766,366, 761,228 and 837,634
+     - SIGNOFF PASS on all four levels, layouts equal to run X's; 29 own steps passed; release runs PASS; release 1.4.1

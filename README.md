@@ -14,6 +14,15 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
+**Release 1.4.1:** the commit that adds these notes (run Z of commit
+ea03fe6). It signs off the speed grade xpic_lanes3: the testbench's credit
+stall now stops the front end after the rising edge that closes its last
+cycle, so its pulses run passes at LANES = 3, and the upset bench drops
+every slot in flight, runs its strobe upsets up to the last tick read and
+adds paced traffic made at the level's lane count. The RTL, netlists and
+layouts are those of release 1.4. The record is Sargodha-XPIC Speed Grade
+Sign-off and Release 1.4.1 in `runs/`.
+
 **Release 1.4:** commit a64f9b9 (run X of commit 31e54f5). It adds the
 speed grade xpic_lanes3: the release 1.3 base with LANES = 3, set by the
 define XPIC_LANES in its design file, laid out in a 3,346.56 x 854.28 um
@@ -71,31 +80,26 @@ LANES = 2 netlist; see the block specification, section 13.4. The outline
 of xpic is fixed at the die of 3,195.36 x 816.48 um, and that of
 xpic_lanes3 at 3,346.56 x 854.28 um.
 
-**Status: release 1.4.** Run X, `make signoff` of commit 31e54f5 from a
-clean checkout (79 minutes), gave SIGNOFF PASS on xpic, xpic_eco and
-xpic_meco, whose layouts equal run W's byte for byte, and SIGNOFF OPEN on
-xpic_lanes3, with 29 own steps passed and 1 (the speed grade's sign-off)
-failed. Every layout, timing, power and electrical check of the speed
-grade passes. What stays open is one testbench run: the locked testbench's
-pulses run fails at LANES = 3 on a race of its own, which also stops its
-gate-level runs and the coverage and mutant checks. Those rows stand in
-`signoff/pending`, and coverage and mutants meet the bars on the other
-eleven runs (`make lanes3-function`). The release runs (`signoff run
---release`) on run X's layouts, an output folder each, gave SIGNOFF PASS
-on the three LANES = 2 levels and SIGNOFF FAIL on xpic_lanes3, whose
-release bars let no open row stand. The kit's extra rules passed on the
-speed grade's layout in 11,642 s, and on the LANES = 2 layouts in release
-1.3. The first placement of xpic stays a listed miss (finding U1), in
-`signoff/pending`.
+**Status: release 1.4.1, signed off on all four levels.** Run Z, `make
+signoff` of commit ea03fe6 from a clean checkout (74 minutes), gave
+SIGNOFF PASS on xpic, xpic_eco, xpic_meco and xpic_lanes3, with every own
+step passing (29 steps). The four layouts equal run X's byte for byte, so
+the kit's extra rules, which passed on the speed grade's layout in release
+1.4 (11,642 s) and on the LANES = 2 layouts in release 1.3, stand for
+them. The release runs (`signoff run --release`) on run Z's layouts, an
+output folder each, gave SIGNOFF PASS on all four levels. The first
+placement of xpic stays a listed miss (finding U1), in `signoff/pending`.
 
 ## Targets and results
 
 The columns of xpic, xpic_eco and xpic_meco come from run W of release 1.3
-(commit a8ed55a), which run X repeats on the same layouts; the column of
-xpic_lanes3 comes from run X and the runs of its record (Sargodha-XPIC
-Speed Grade and Release 1.4, in `runs/`). The column 1.2 base gives run U
-of release 1.2 for comparison. The speed grade's limits are those of xpic
-but for throughput (8 cycles) and power (41.9 mW).
+(commit a8ed55a), which runs X, Y and Z repeat on the same layouts; the
+column of xpic_lanes3 comes from run Z of commit ea03fe6 (Sargodha-XPIC
+Speed Grade Sign-off and Release 1.4.1, in `runs/`), whose layout and
+figures equal run X's, and from the runs of the record Sargodha-XPIC Speed
+Grade and Release 1.4. The column 1.2 base gives run U of release 1.2 for
+comparison. The speed grade's limits are those of xpic but for throughput
+(8 cycles) and power (41.9 mW).
 
 | Target | Specification | Base | ECO | Metal-only | xpic_lanes3 | Check | 1.2 base |
 |---|---|---|---|---|---|---|---|
@@ -115,9 +119,9 @@ but for throughput (8 cycles) and power (41.9 mW).
 | Size | about 31,000 cells (estimate) | 44,596 synthesized cells | 45,065 | 45,065 (patched netlist) | 51,998 | sign-off size, specification section 13.5 | 43,285 |
 | Standard-cell area | - | 761,228 um2 | 766,366 um2 | 761,228 um2 | 837,634 um2 | sign-off size | 731,924 um2 |
 | Late change | 200 moved cells at most, frozen tree | (none) | 440 cells added, 15 removed, 3 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | (none); metal-only trial: 415 nets, Via1 to Metal5 | sign-off frozen, goals | - |
-| RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | 11 of 12 runs pass; pulses fails on the testbench's race (listed) | sign-off bench | 11 runs |
-| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 on the eleven passing runs (listed) | sign-off mutants | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar | within the bar | 99.55% lines, 98.52% branches, eleven runs (listed) | sign-off coverage | 99.6%, 98.5% |
+| RTL testbench | bit-exact against the model | 12 runs pass | 12 runs pass | 12 runs pass | 12 runs pass | sign-off bench | 11 runs |
+| Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches (sign-off bar) | 99.6% lines, 98.5% branches | within the bar | within the bar | 99.55% lines, 98.52% branches | sign-off coverage | 99.6%, 98.5% |
 | Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 4,824 registers on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`) | proved to the patched netlist (`make meco-equiv`) | proved (sign-off equiv; rtl with 371 of 17,135 points on random cycles; `make equiv LEVEL=xpic_lanes3`) | sign-off equiv, rtl; own proofs | proved |
 | DRC, LVS, IR | clean; 3% per rail | clean, extra rules too; 0.055% (worst rail) | clean, extra rules too; 0.057% | clean, extra rules too; 0.059% | clean, extra rules too; 0.041% | sign-off drc, lvs, ir | clean |
 | Port registers | within 250 um of their pins | all, farthest 221.9 um | same | same | all, farthest 222.4 um | own port-register check | 217.1 um |
@@ -125,19 +129,6 @@ but for throughput (8 cycles) and power (41.9 mW).
 
 ## Open items
 
-- xpic_lanes3 is SIGNOFF OPEN: the locked testbench's pulses run fails at
-  LANES = 3. Its credit stall stops the front end 0.2 ns after the falling
-  edge of its last cycle, after its schedule model has counted that
-  cycle's sample, and at S = 8 fe_ready is high in that cycle, so the
-  model reads fe_ready 1 against 0 in cycles 9663 to 9666. The block takes
-  no sample there, as the interface requires. The run, its gate-level runs
-  and the coverage and mutant checks that it stops are rows of
-  `signoff/pending`, so the speed grade's release run fails on them.
-  Coverage and mutants were measured on its other eleven runs instead.
-- The cases of LANES = 3 come from the generator with one change: the
-  frame-loss case's pause starts at a cycle that scales with the slot,
-  since at its fixed start the generator refused the case at LANES = 3.
-  The LANES = 2 cases are unchanged byte for byte.
 - In xpic_lanes3 the timed placement moves the slot strobe registers 14,
   15, 18 and 19 up to 286 um from the spare strobe buffers seated beside
   them at the first placement. The metal-only trial of the late change
@@ -154,8 +145,6 @@ but for throughput (8 cycles) and power (41.9 mW).
   transients on the clock, reset and scan trees are outside the
   protection. Double upsets of a carrier frequency's high bits with
   CONTROL.adapt set are not recovered within 11 frames.
-- Power rose by 0.90 mW over release 1.2, above the plan's estimate of
-  under 0.5 mW, within the goal.
 - The cell count is 44,596 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
 - Mutants 3 (u_regs.request_before_q stuck at 0) and 27 (a bit of the
@@ -166,10 +155,12 @@ but for throughput (8 cycles) and power (41.9 mW).
   (xpic) and 371 of 17,135 compare points (xpic_lanes3), multiplier
   products, to random cycles; the own `make equiv` proves each synthesized
   netlist equal to its RTL.
-- At LANES = 3 the upset bench drops no middle slot's strobe in its
-  credit groups (three slots lie between start and write), its strobe runs
-  at ticks 24 to 31 touch no strobe that the RTL reads, and its traffic is
-  that of LANES = 2.
+- The upset bench compares no symbol of the upset block in paced traffic
+  after a credit upset. It requires only recovery and no more than four
+  symbols back to back after a stall. An upset of all three copies of the
+  output queue count to 3 during a wait lets the credit count wrap, which
+  no single upset can do. The paced traffic of the two lane counts was
+  compared once by hand, and make does not repeat it.
 - Power figures leave out glitch power, since the workload runs without
   cell delays.
 - The kit's density rules were not run, since the block has no metal fill
