@@ -24,10 +24,10 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.4.1, the commit that adds them. The figures
-of the three revisions come from run W, ``make signoff`` of commit a8ed55a
-from a clean checkout (Sargodha-XPIC Upset Protection and Release 1.3),
-whose layouts runs X, Y and Z built again byte for byte. Where the revisions
+These notes are for release 1.4.1, commit 79752d1. The figures of the
+three revisions come from run W, ``make signoff`` of commit a8ed55a from a
+clean checkout (Sargodha-XPIC Upset Protection and Release 1.3), whose
+layouts runs X, Y and Z built again byte for byte. Where the revisions
 differ, each figure is given. Earlier releases had the same outline, pins
 and supplies. Release 1.3 holds the block's lasting state in voted copies
 against single upsets (section 11). Release 1.4 adds the speed grade

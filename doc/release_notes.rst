@@ -9,12 +9,13 @@ Sargodha-XPIC Release Notes
 1. Release 1.4.1
 ================
 
-Release 1.4.1 is the commit that adds these notes. It signs off the speed
-grade xpic_lanes3 beside the three LANES = 2 revisions, with the same RTL,
-netlists and layouts as release 1.4 (section 2). Its testbench, upset
-bench, constraints and scripts are those of commit ea03fe6, which run Z
-(``make signoff`` from a clean checkout) signed off on all four levels
-(Sargodha-XPIC Speed Grade Sign-off and Release 1.4.1, section 4).
+Release 1.4.1 is commit 79752d1, which adds these notes to commit ea03fe6.
+It signs off the speed grade xpic_lanes3 beside the three LANES = 2
+revisions, with the same RTL, netlists and layouts as release 1.4 (section
+2). Its testbench, upset bench, constraints and scripts are those of
+commit ea03fe6, which run Z (``make signoff`` from a clean checkout)
+signed off on all four levels (Sargodha-XPIC Speed Grade Sign-off and
+Release 1.4.1, section 4).
 
 1.1 Contents
 ------------

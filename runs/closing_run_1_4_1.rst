@@ -180,6 +180,9 @@ xpic_lanes3     SIGNOFF PASS (30)   23
 
 Each ran on four threads beside run Z.
 
+Release 1.4.1 is commit 79752d1, which adds the documents of these runs to
+commit ea03fe6.
+
 5. Not Checked
 ==============
 

@@ -14,14 +14,14 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.4.1:** the commit that adds these notes (run Z of commit
-ea03fe6). It signs off the speed grade xpic_lanes3: the testbench's credit
-stall now stops the front end after the rising edge that closes its last
-cycle, so its pulses run passes at LANES = 3, and the upset bench drops
-every slot in flight, runs its strobe upsets up to the last tick read and
-adds paced traffic made at the level's lane count. The RTL, netlists and
-layouts are those of release 1.4. The record is Sargodha-XPIC Speed Grade
-Sign-off and Release 1.4.1 in `runs/`.
+**Release 1.4.1:** commit 79752d1 (run Z of commit ea03fe6). It signs off
+the speed grade xpic_lanes3: the testbench's credit stall now stops the
+front end after the rising edge that closes its last cycle, so its pulses
+run passes at LANES = 3, and the upset bench drops every slot in flight,
+runs its strobe upsets up to the last tick read and adds paced traffic
+made at the level's lane count. The RTL, netlists and layouts are those of
+release 1.4. The record is Sargodha-XPIC Speed Grade Sign-off and Release
+1.4.1 in `runs/`.
 
 **Release 1.4:** commit a64f9b9 (run X of commit 31e54f5). It adds the
 speed grade xpic_lanes3: the release 1.3 base with LANES = 3, set by the
