@@ -98,14 +98,14 @@ alike:
     UPSET group strobe lost in paced traffic: 12 runs, 0 failed, runs by slot oldest 4, middle 4, newest 4
 
 The paced files differ between the lane counts, and the full-rate files
-differ only in the lane count of their header. make upset-faults catches
-both broken copies in both simulators at both lane counts, in 52 and 12 of
-the 78 settings runs. The new checks were seen to fail on a bench that
-skipped the middle slot (no run lost its strobe), on paced traffic of the
-other lane count (refused at load, and with the header forced, 21,871
-held starts against the model's 9,480), and on an RTL copy whose credit
-count left out the write tick (4,277 symbols against 4,641). The old
-groups catch that RTL fault too.
+differ only in the lane count of their header. make upset-faults, run on
+commit ea03fe6, catches both broken copies in both simulators at both lane
+counts, in 52 and 12 of the 78 settings runs. The new checks were seen to
+fail on a bench that skipped the middle slot (no run lost its strobe), on
+paced traffic of the other lane count (refused at load, and with the
+header forced, 21,871 held starts against the model's 9,480), and on an
+RTL copy whose credit count left out the write tick (4,277 symbols against
+4,641). The old groups catch that RTL fault too.
 
 4. Runs Y and Z
 ===============

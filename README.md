@@ -113,7 +113,7 @@ comparison. The speed grade's limits are those of xpic but for throughput
 | Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | 133 in 399 | own copy count (`make copies`) on every netlist | none |
 | Copies' smallest gap | 20 um outline to outline (U5) | 24.48 um | 24.48 um; threshold 82.67 um | 24.48 um; threshold 61.92 um | 24.48 um | own copy spacing on the final DEF | - |
 | UPSET_COUNT | counts every injected upset | run inject: 29 of 30 injections counted as the model implies, every run reads 0 otherwise | 32 of 33 | as ECO | 29 of 30 | sign-off bench, gatesim | - |
-| Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | LANES = 3: same groups pass | own upset bench (`make upset`) | credits only |
+| Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | LANES = 3: same groups pass, each of three slots in flight losing its strobe, and credit upsets in paced traffic made at LANES = 3 | own upset bench (`make upset`) | credits only |
 | Recovery outside the protection | stated (specification, section 16.8) | slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | slot strobe within 6 symbols, others same | own upset bench | - |
 | Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | 746 cells, 10,291 um2; metal-only trial: 301 used | own floorplan check, `make spare-kit` | 532 |
 | Size | about 31,000 cells (estimate) | 44,596 synthesized cells | 45,065 | 45,065 (patched netlist) | 51,998 | sign-off size, specification section 13.5 | 43,285 |
