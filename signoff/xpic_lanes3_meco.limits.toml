@@ -1,0 +1,2 @@
+# The speed grade's metal-only revision is held to the limits of the speed grade.
+include = "signoff/xpic_lanes3.limits.toml"
