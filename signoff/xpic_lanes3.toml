@@ -15,10 +15,9 @@ synth = "build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/1_2_yosys.v"
 def   = "build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.def"
 gds   = "build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.gds"
 
-# The power run is named, since the runs of the reset tests and of the
-# upset injection read the workload case too and their names hold the word.
+# The power run is named, so that no other run's name can take its place.
 [power]
-workload = "test=workload,case_dir=workload"
+workload = "test=workload,case_root=lanes3"
 
 # Design rule decks: as for xpic, the kit's extra rules run on their own
 # with signoff/xpic_lanes3_extra_rules.toml (drc only).

@@ -13,6 +13,13 @@ module xpic_tb;
   localparam realtime RESET_LOW   = 4 * RING_PERIOD;
   localparam int      MAX_REGS    = 4096;
 
+  // Lane count of the block, from the define that sets its LANES default
+`ifdef XPIC_LANES
+  localparam int      BLOCK_LANES = `XPIC_LANES;
+`else
+  localparam int      BLOCK_LANES = 2;
+`endif
+
   // Register map
   localparam logic [9:0] ID_REG              = 10'h200;
   localparam logic [9:0] CONTROL_REG         = 10'h201;
@@ -199,7 +206,9 @@ module xpic_tb;
 
   task automatic load_case(input string name);
     string files[6];
-    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"tests/cases/", name};
+    string case_root;
+    if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases";
+    case_dir = {case_root, "/", name};
     files = '{"meta.hex", "regs.hex", "samples.hex", "fe_valid.hex", "dec_ready.hex", "expect.hex"};
     foreach (files[i]) begin
       if (!file_exists({case_dir, "/", files[i]})) begin
@@ -224,9 +233,13 @@ module xpic_tb;
       finish_run();
     end
 
-    // The lane count of the case must be the design's, or the throughput
-    // and the update visibility of section 5.5 differ from the case.
-    slot = 24 / int'(meta[0]);
+    // A case made for another lane count has another schedule, throughput
+    // and update visibility (section 5.5), so it is refused.
+    if (int'(meta[0]) != BLOCK_LANES) begin
+      fail($sformatf("case %s is made for LANES = %0d, the block has LANES = %0d", case_dir, meta[0], BLOCK_LANES));
+      finish_run();
+    end
+    slot = 24 / BLOCK_LANES;
 
     if (n_regs > 0) $readmemh({case_dir, "/regs.hex"}, regs, 0, n_regs - 1);
     front_end.load(case_dir, n_samples, n_valid);
@@ -1419,10 +1432,9 @@ module xpic_tb;
   endtask
 `endif
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    $display("test %s, core period %0.3f ns", test, core_period);
-    case (test)
+  task automatic run_test(input string name);
+    $display("test %s, core period %0.3f ns", name, core_period);
+    case (name)
       "workload": begin
         traffic_test("workload");
         report_throughput();
@@ -1445,10 +1457,24 @@ module xpic_tb;
       "threshold":       threshold_test();
 `endif
       default: begin
-        fail($sformatf("unknown test %s", test));
+        fail($sformatf("unknown test %s", name));
         finish_run();
       end
     endcase
+  endtask
+
+  // A run holds one test, or two with +then, because the sign-off takes at
+  // most twelve runs and the late change's revisions have thirteen tests.
+  // The schedule model stops between them, since the second test starts
+  // with both resets.
+  initial begin
+    string then_test;
+    void'($value$plusargs("test=%s", test));
+    run_test(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      schedule_on = 1'b0;
+      run_test(then_test);
+    end
 
     // No other run injects, and the last core reset of inject clears its count
     expect_upsets(0, {test, " end of run"});
