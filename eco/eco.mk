@@ -95,11 +95,9 @@ $(ECO_BUILD)/netlist.done: $(ECO_BUILD)/netlist.sig
 # Second round: the change's cells are repaired on the sign-off's own
 # extraction of the first round's layout, since the placement estimate of
 # the first round read the skip flag's path 1.3 ns faster than sign-off.
-# The project holds no sign-off configuration of the speed grade's ECO
-# layout, so ECO_SIGNOFF must name one for that level.
 ECO_PARASITICS = $(ECO_BUILD)/parasitics
 ifeq ($(LEVEL),xpic_lanes3)
-ECO_SIGNOFF ?= $(error no sign-off configuration of the ECO layout of $(LEVEL): set ECO_SIGNOFF)
+ECO_SIGNOFF ?= signoff/xpic_lanes3_eco.toml
 else
 ECO_SIGNOFF ?= signoff/xpic_eco.toml
 endif
@@ -201,12 +199,54 @@ eco-checks: $(ECO_BUILD)/layout.done
 # cells, with the Python interpreter that holds the klayout module.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-runs/xpic_eco_cells.png: $(ECO_BUILD)/layout.done eco/eco_image.py
+runs/$(IMAGE_NAME)_eco_cells.png: $(ECO_BUILD)/layout.done eco/eco_image.py
 	$(KLAYOUT_PYTHON) eco/eco_image.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@ > $(ECO_BUILD)/image.log 2>&1 || \
 	  { cat $(ECO_BUILD)/image.log; exit 1; }
+	convert $@ -colors 64 $@
+
+# The routed revision, drawn as the base's routed picture is.
+runs/$(IMAGE_NAME)_eco_routed.png: $(ECO_BUILD)/layout.done flow/routed_image.tcl
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(XPIC_ROOT)/$@ $(VIEWER) flow/routed_image.tcl > $(ECO_BUILD)/routed_image.log 2>&1
 	convert $@ -colors 64 $@
 
 .PHONY: eco-power-table
 eco-power-table:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-table LEVEL=xpic_eco \
 	  FINAL_ODB=$(ECO_RESULTS)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Upset bench on the patched RTL
+# ----------------------------------------------------------------------------
+# The same groups as on the base, with the threshold's copies among the
+# settings, at the level's lane count.
+.PHONY: eco-upset
+eco-upset: $(ECO_BUILD)/rtl.done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) upset UPSET_RTL="$(ECO_RTL)" \
+	  UPSET_DEFINES=XPIC_LATE_CHANGE UPSET_OUT=$(ECO_BUILD)/checks/upset
+
+# ----------------------------------------------------------------------------
+# Bench and early sign-off for CI
+# ----------------------------------------------------------------------------
+# The patched RTL's bench, coverage and mutants, and the early sign-off of
+# both revisions of the level on the patched RTL's own synthesis, since CI
+# lays out neither of them.
+ECO_NAME := $(basename $(notdir $(ECO_SIGNOFF)))
+
+.PHONY: eco-bench eco-early
+
+eco-bench: $(ECO_BUILD)/rtl.done
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 \
+	  --out $(XPIC_ROOT)/build/signoff/$(ECO_NAME)_bench
+
+eco-early: eco-synth
+	@rm -rf $(ECO_BUILD)/early && mkdir -p $(ECO_BUILD)/early
+	@failed=0; \
+	for level in $(ECO_NAME) $(subst _eco,_meco,$(ECO_NAME)); do \
+	  signoff run signoff/$$level.toml --early $(ECO_NETLIST) --out $(ECO_BUILD)/early/$$level \
+	    > $(ECO_BUILD)/early/$$level.log 2>&1; status=$$?; \
+	  tail -1 $(ECO_BUILD)/early/$$level.log; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(ECO_BUILD)/early/$$level.log | grep -q '^SIGNOFF PARTIAL'; then \
+	    grep -E '^(FAIL|ERROR) |^ +fail ' $(ECO_BUILD)/early/$$level.log; \
+	    echo "early sign-off of $$level did not reach SIGNOFF PARTIAL (exit $$status)"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -2,10 +2,17 @@
 # meco.mk   Metal-only revision on the base's spare cells
 # ============================================================================
 
+# The speed grade takes its slot strobes from the nearest pin of their
+# trees (eco/meco.tcl) and keeps the change's wires a track from the clock
+# nets (eco/meco_route.tcl). xpic_meco is built as in release 1.4.1.
 ifeq ($(LEVEL),xpic_lanes3)
-MECO_BUILD   := $(XPIC_ROOT)/build/xpic_lanes3/meco
+MECO_BUILD      := $(XPIC_ROOT)/build/xpic_lanes3/meco
+MECO_STROBE_TAP := wire
+MECO_CLOCK_GAP  := 1
 else
-MECO_BUILD   := $(XPIC_ROOT)/build/meco
+MECO_BUILD      := $(XPIC_ROOT)/build/meco
+MECO_STROBE_TAP := driver
+MECO_CLOCK_GAP  := 0
 endif
 MECO_WORK    := $(MECO_BUILD)/flow
 MECO_RESULTS := $(MECO_WORK)/results/ihp-sg13g2/xpic/meco
@@ -63,31 +70,28 @@ spare-kit: $(MECO_BUILD)/map.tcl
 MECO_ROUNDS := 1 2 3 4 5 6
 MECO_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-# The layout takes the patched netlist of the all-layer revision alone. The
-# speed grade builds no ECO layout, since its ECO repair would need a
-# sign-off configuration of its own.
-ifeq ($(LEVEL),xpic_lanes3)
-MECO_ECO := $(ECO_BUILD)/netlist.done
-else
+# The layout takes the patched netlist of the all-layer revision alone.
 MECO_ECO := $(ECO_BUILD)/layout.done
-endif
 
 meco-layout: $(MECO_BUILD)/layout.done
 
 $(MECO_BUILD)/layout.sig: FORCE
 	$(call signature,$(MECO_BUILD)/map.tcl $(RESULTS)/6_final.odb eco/meco.tcl eco/meco_route.tcl \
-	  eco/def_splice.py eco/meco_final.tcl eco/metal1_spares.py eco/gds_layers.py flow/fastroute.tcl tools/tools.mk)
+	  eco/def_splice.py eco/meco_final.tcl eco/metal1_spares.py eco/gds_layers.py flow/fastroute.tcl tools/tools.mk,\
+	  MECO_STROBE_TAP=$(MECO_STROBE_TAP) MECO_CLOCK_GAP=$(MECO_CLOCK_GAP))
 
 $(MECO_BUILD)/layout.done: $(MECO_BUILD)/map.tcl $(MECO_BUILD)/layout.sig $(BUILD)/gds.done $(MECO_ECO)
 	@mkdir -p $(MECO_RESULTS)
 	@: > $(MECO_BUILD)/shut.txt; \
 	for round in $(MECO_ROUNDS); do \
-	  XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) BASE_ODB=$(RESULTS)/6_final.odb MAP_DATA=$(MECO_BUILD)/map.tcl \
+	  XPIC_ROOT=$(XPIC_ROOT) XPIC_LANES=$(LANES) MECO_STROBE_TAP=$(MECO_STROBE_TAP) \
+	    BASE_ODB=$(RESULTS)/6_final.odb MAP_DATA=$(MECO_BUILD)/map.tcl \
 	    SHUT_SPARES=$(MECO_BUILD)/shut.txt OUT_NETS=$(MECO_BUILD)/touched.txt OUT_SPARES=$(MECO_BUILD)/spares_used.txt \
 	    OUT_RENAMED=$(MECO_BUILD)/renamed.txt OUT_DEF=$(MECO_BUILD)/patched.def \
 	    $(LAYOUT_CMD) eco/meco.tcl > $(MECO_BUILD)/meco.log 2>&1 || { tail -20 $(MECO_BUILD)/meco.log; exit 1; }; \
 	  grep '^meco:' $(MECO_BUILD)/meco.log; \
-	  if XPIC_ROOT=$(XPIC_ROOT) PATCHED_DEF=$(MECO_BUILD)/patched.def TOUCHED_NETS=$(MECO_BUILD)/touched.txt \
+	  if XPIC_ROOT=$(XPIC_ROOT) MECO_CLOCK_GAP=$(MECO_CLOCK_GAP) \
+	       PATCHED_DEF=$(MECO_BUILD)/patched.def TOUCHED_NETS=$(MECO_BUILD)/touched.txt \
 	       OUT_DRC=$(MECO_BUILD)/route_drc.rpt OUT_DEF=$(MECO_BUILD)/routed_nets.def \
 	       $(LAYOUT_CMD) eco/meco_route.tcl > $(MECO_BUILD)/route.log 2>&1; then \
 	    grep '^meco route:' $(MECO_BUILD)/route.log; \
@@ -211,23 +215,7 @@ meco-masks-fault: $(BUILD)/gds.done eco/gds_layers.py
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-runs/xpic_meco_change.png: $(MECO_BUILD)/layout.done eco/meco_image.py
+runs/$(IMAGE_NAME)_meco_change.png: $(MECO_BUILD)/layout.done eco/meco_image.py
 	$(KLAYOUT_PYTHON) eco/meco_image.py $(MECO_RESULTS)/6_final.def $(MECO_BUILD)/spares_used.txt \
 	  $(MECO_BUILD)/touched.txt $@ > $(MECO_BUILD)/image.log 2>&1 || { cat $(MECO_BUILD)/image.log; exit 1; }
 	convert $@ -colors 64 $@
-
-# ----------------------------------------------------------------------------
-# Trial on the speed grade
-# ----------------------------------------------------------------------------
-# The late change mapped onto xpic_lanes3's spares and timed on the
-# sign-off's extraction, which shows that its kit suffices. Run it with
-# LEVEL=xpic_lanes3. The result is a record, not a released revision.
-.PHONY: meco-trial
-
-meco-trial: $(MECO_BUILD)/layout.done
-	@if [ "$(LEVEL)" != xpic_lanes3 ]; then echo "meco-trial is the speed grade's: give LEVEL=xpic_lanes3"; exit 1; fi
-	@signoff run signoff/xpic_lanes3_meco_trial.toml --only slack,electrical,clocks -j 8 \
-	  --out $(MECO_BUILD)/signoff_trial > $(MECO_BUILD)/signoff_trial.log 2>&1; \
-	  verdict=$$(grep '^SIGNOFF ' $(MECO_BUILD)/signoff_trial.log | tail -1); echo "$${verdict:-no verdict}"; \
-	  grep -E '^(PASS|FAIL|ERROR) ' $(MECO_BUILD)/signoff_trial.log; \
-	  case "$$verdict" in "SIGNOFF PARTIAL "*) ! grep -q -E '^(FAIL|ERROR) ' $(MECO_BUILD)/signoff_trial.log;; *) exit 1;; esac

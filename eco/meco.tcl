@@ -283,7 +283,17 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # A micron of wire on the base's side counts four times, since the strobe
 # registers also drive the update lanes' critical paths: a register that
 # drove 330 um to another strobe's cluster lost 0.25 ns of setup there.
+#
+# With MECO_STROBE_TAP set to wire, which the speed grade's build sets, a
+# copy whose net already runs to the cluster is taken whatever its
+# driver's strength, and its distance counts from the nearest pin on its
+# net, since the wire there already exists. At LANES = 3 the timed
+# placement left slot_tick[19] 271 to 286 um from its strobe buffers with
+# no other spare nearer than 230 um, while the register's own tree already
+# carries the strobe to within 10 um of them. Taking the strobe there
+# keeps the register's own net at its base load.
 set base_weight 4
+set tap_wire [expr {[info exists ::env(MECO_STROBE_TAP)] && $::env(MECO_STROBE_TAP) eq "wire"}]
 set strobe_buffers {}
 foreach master {sg13g2_buf_2 sg13g2_buf_4} {
     if {![dict exists $free $master]} continue
@@ -303,19 +313,25 @@ foreach signal {judge_x_tick judge_y_tick clear_x_tick clear_y_tick} {
                 set strong [regexp {(sdfrbpq_\d|_(4|8|16))$} [[[$iterm getInst] getMaster] getName]]
             }
         }
-        if {$loads >= 8 || !$strong} continue
-        lassign [net_place $copy] x y
+        if {$loads >= 8 || (!$strong && !$tap_wire)} continue
+        set points [list [net_place $copy]]
+        if {$tap_wire} {
+            set points [lmap iterm [$copy getITerms] {centre [$iterm getInst]}]
+        }
         foreach spare $strobe_buffers {
             if {$spare ni [dict get $free [[$spare getMaster] getName]]} continue
             lassign [centre $spare] spare_x spare_y
-            set distance [expr {$base_weight * (abs($spare_x - $x) + abs($spare_y - $y))
-                                + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)
-                                + ([dict exists $stages $copy] ? [dict get $stages $copy] : 0) * 50 * $dbu}]
-            if {$distance < $best_distance} {
-                set buffer $spare
-                set source $copy
-                set best_distance $distance
-                set best_wire [expr {abs($spare_x - $x) + abs($spare_y - $y) + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)}]
+            foreach point $points {
+                lassign $point x y
+                set distance [expr {$base_weight * (abs($spare_x - $x) + abs($spare_y - $y))
+                                    + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)
+                                    + ([dict exists $stages $copy] ? [dict get $stages $copy] : 0) * 50 * $dbu}]
+                if {$distance < $best_distance} {
+                    set buffer $spare
+                    set source $copy
+                    set best_distance $distance
+                    set best_wire [expr {abs($spare_x - $x) + abs($spare_y - $y) + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)}]
+                }
             }
         }
     }

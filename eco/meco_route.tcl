@@ -58,6 +58,43 @@ foreach net [$block getNets] {
 }
 puts "meco route: $held nets held as fixed metal ($shapes shapes), [dict size $touched] to route"
 
+# Clock gap
+# With MECO_CLOCK_GAP set, which the speed grade's build sets, the tracks
+# beside the clock trunks' wires on Metal3 to Metal5 are blocked for this
+# route. At LANES = 3 the change's long strobe wires otherwise ran beside
+# clock trunks and added up to 41 fF to one of them, which skewed the slot
+# strobes' clocks by 0.13 ns. The leaf nets, which drive registers and
+# SRAMs, stay open, since blocking them too left the skip flag's gates
+# long detours round the coefficient write.
+proc clock_trunk {net} {
+    if {[$net getSigType] ne "CLOCK"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {sdfrbpq|dfrbp|dllrq|RM_IHPSG13} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+if {[info exists ::env(MECO_CLOCK_GAP)] && $::env(MECO_CLOCK_GAP) == 1} {
+    set gaps 0
+    foreach net [$block getNets] {
+        if {![clock_trunk $net]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni {Metal3 Metal4 Metal5}} continue
+                set gap [$layer getPitch]
+                odb::dbObstruction_create $block $layer [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                    [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]
+                incr gaps
+            }
+        }
+    }
+    puts "meco route: $gaps clock trunk wires kept one track apart"
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------

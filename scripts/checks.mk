@@ -309,8 +309,13 @@ ci:
 	  if [ $$placed = 1 ]; then step $$target $(CI_MAKE) $$target; \
 	  else echo "== $$target not run, the placement failed"; failed=$$((failed + 1)); fi; \
 	done; \
+	step eco-bench $(CI_MAKE) eco-bench; \
+	step eco-early $(CI_MAKE) eco-early; \
 	step lanes3-bench signoff run signoff/xpic_lanes3.toml --only lock,design,bench,mutants,coverage -j 8 \
 	  --out $(XPIC_ROOT)/build/signoff/xpic_lanes3_bench; \
+	step lanes3-eco-bench $(CI_MAKE) LEVEL=xpic_lanes3 eco-bench; \
+	step lanes3-eco-early $(CI_MAKE) LEVEL=xpic_lanes3 eco-early; \
+	step bench-faults $(CI_MAKE) bench-faults; \
 	step lanes3-place $(CI_MAKE) LEVEL=xpic_lanes3 place setup-check; \
 	if [ $$result = FAILED ]; then placed=0; else placed=1; fi; \
 	for target in early floorplan-check; do \
@@ -323,10 +328,12 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout is built first, and every check then runs on it, so that one
-# miss hides no other. The scan flush runs on the routed netlist. The late
-# change is then applied to the routed base and checked the same way, once
-# on every layer and once on metal alone, with the base's spare cells.
+# Each speed grade's layout is built first, and every check then runs on
+# it, so that one miss hides no other. The scan flush runs on the routed
+# netlist. The late change is then applied to that routed layout and
+# checked the same way, once on every layer and once on metal alone, with
+# the level's spare cells. The steps of xpic_lanes3 and its revisions
+# carry the prefix lanes3-.
 # A sign-off step passes on SIGNOFF PASS alone. SIGNOFF OPEN exits 0 but is
 # not signed off, so it fails the step and its open items are printed.
 SIGNOFF_STEP = signoff_step() { log=$$1; shift; signoff run "$$@" -j 8 > $$log 2>&1; \
@@ -337,49 +344,52 @@ SIGNOFF_STEP = signoff_step() { log=$$1; shift; signoff run "$$@" -j 8 > $$log 2
 	    *) grep -E '^(FAIL|ERROR) |^ +fail ' $$log | cut -c1-200; return 1;; \
 	  esac; }
 
+SIGNOFF_LEVELS := xpic xpic_eco xpic_meco xpic_lanes3 xpic_lanes3_eco xpic_lanes3_meco
+
 signoff:
-	@passed=0; failed=0; built=1; $(STEP); $(SIGNOFF_STEP); mkdir -p $(CHECKS); \
-	base=not-run; eco=not-run; meco=not-run; lanes3=not-run; \
-	step layout $(CI_MAKE) gds views; \
-	if [ $$result = FAILED ]; then built=0; fi; \
-	for target in targets scan-flush xcheck upset clock-report copies copies-fault; do \
-	  if [ $$built = 1 ]; then step $$target $(CI_MAKE) $$target FLUSH_ODB=$(FINAL_ODB); \
-	  else echo "== $$target not run, the layout failed"; failed=$$((failed + 1)); fi; \
-	done; \
-	if [ $$built = 1 ]; then \
-	  step sign-off signoff_step $(CHECKS)/signoff_xpic.log signoff/xpic.toml; \
-	  base=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic.log | tail -1 | cut -d' ' -f2); \
-	else echo "== sign-off not run, the layout failed"; failed=$$((failed + 1)); fi; \
-	if [ $$built = 1 ]; then step eco-layout $(CI_MAKE) eco-layout eco-views; \
-	else echo "== eco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
-	if [ $$result = passed ]; then \
-	  step eco-checks $(CI_MAKE) eco-checks; \
-	  step eco-copies $(CI_MAKE) eco-copies; \
-	  step eco-equiv $(CI_MAKE) eco-equiv; \
-	  step eco-sign-off signoff_step $(CHECKS)/signoff_xpic_eco.log signoff/xpic_eco.toml; \
-	  eco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_eco.log | tail -1 | cut -d' ' -f2); \
-	else echo "== ECO checks, copies, equivalence and sign-off not run, the ECO layout failed"; failed=$$((failed + 4)); fi; \
-	if [ $$built = 1 ]; then step meco-layout $(CI_MAKE) meco-layout meco-views; \
-	else echo "== meco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
-	if [ $$result = passed ]; then \
-	  step meco-masks $(CI_MAKE) meco-masks meco-masks-fault; \
-	  step meco-checks $(CI_MAKE) meco-checks; \
-	  step meco-copies $(CI_MAKE) meco-copies; \
-	  step meco-equiv $(CI_MAKE) meco-equiv; \
-	  step meco-sign-off signoff_step $(CHECKS)/signoff_xpic_meco.log signoff/xpic_meco.toml; \
-	  meco=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_meco.log | tail -1 | cut -d' ' -f2); \
-	else echo "== metal-only masks, checks, copies, equivalence and sign-off not run, its layout failed"; failed=$$((failed + 5)); fi; \
-	step lanes3-layout $(CI_MAKE) LEVEL=xpic_lanes3 gds views; \
-	if [ $$result = passed ]; then \
+	@passed=0; failed=0; $(STEP); $(SIGNOFF_STEP); mkdir -p $(CHECKS); \
+	rm -f $(addprefix $(CHECKS)/signoff_,$(addsuffix .log,$(SIGNOFF_LEVELS))); \
+	for level in xpic xpic_lanes3; do \
+	  if [ $$level = xpic ]; then prefix=; else prefix=lanes3-; fi; \
+	  make_level="$(CI_MAKE) LEVEL=$$level"; \
+	  final=$(XPIC_ROOT)/build/$$level/flow/results/ihp-sg13g2/xpic/base/6_final.odb; \
+	  step $${prefix}layout $$make_level gds views; \
+	  built=1; if [ $$result = FAILED ]; then built=0; fi; \
 	  for target in targets scan-flush xcheck upset clock-report copies copies-fault; do \
-	    step lanes3-$$target $(CI_MAKE) LEVEL=xpic_lanes3 $$target FLUSH_ODB=$(XPIC_ROOT)/build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base/6_final.odb; \
+	    if [ $$built = 1 ]; then step $$prefix$$target $$make_level $$target FLUSH_ODB=$$final; \
+	    else echo "== $$prefix$$target not run, the layout failed"; failed=$$((failed + 1)); fi; \
 	  done; \
-	  step lanes3-sign-off signoff_step $(CHECKS)/signoff_xpic_lanes3.log signoff/xpic_lanes3.toml; \
-	  lanes3=$$(grep '^SIGNOFF ' $(CHECKS)/signoff_xpic_lanes3.log | tail -1 | cut -d' ' -f2); \
-	else echo "== xpic_lanes3 checks and sign-off not run, its layout failed"; failed=$$((failed + 8)); fi; \
+	  if [ $$built = 1 ]; then step $${prefix}sign-off signoff_step $(CHECKS)/signoff_$$level.log signoff/$$level.toml; \
+	  else echo "== $${prefix}sign-off not run, the layout failed"; failed=$$((failed + 1)); fi; \
+	  if [ $$built = 1 ]; then step $${prefix}eco-layout $$make_level eco-layout eco-views; \
+	  else echo "== $${prefix}eco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
+	  if [ $$result = passed ]; then \
+	    step $${prefix}eco-checks $$make_level eco-checks; \
+	    step $${prefix}eco-copies $$make_level eco-copies; \
+	    step $${prefix}eco-upset $$make_level eco-upset; \
+	    step $${prefix}eco-equiv $$make_level eco-equiv; \
+	    step $${prefix}eco-sign-off signoff_step $(CHECKS)/signoff_$${level}_eco.log signoff/$${level}_eco.toml; \
+	  else echo "== $${prefix}ECO checks, copies, upsets, equivalence and sign-off not run, the ECO layout failed"; \
+	    failed=$$((failed + 5)); fi; \
+	  if [ $$built = 1 ]; then step $${prefix}meco-layout $$make_level meco-layout meco-views; \
+	  else echo "== $${prefix}meco-layout not run, the layout failed"; failed=$$((failed + 1)); result=FAILED; fi; \
+	  if [ $$result = passed ]; then \
+	    step $${prefix}meco-masks $$make_level meco-masks meco-masks-fault; \
+	    step $${prefix}meco-checks $$make_level meco-checks; \
+	    step $${prefix}meco-copies $$make_level meco-copies; \
+	    step $${prefix}meco-equiv $$make_level meco-equiv; \
+	    step $${prefix}meco-sign-off signoff_step $(CHECKS)/signoff_$${level}_meco.log signoff/$${level}_meco.toml; \
+	  else echo "== $${prefix}metal-only masks, checks, copies, equivalence and sign-off not run, its layout failed"; \
+	    failed=$$((failed + 5)); fi; \
+	done; \
+	verdicts=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(grep -s '^SIGNOFF ' $(CHECKS)/signoff_$$level.log | tail -1 | cut -d' ' -f2); \
+	  verdicts="$$verdicts $$level $${verdict:-none},"; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
-	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on xpic, xpic_eco, xpic_meco and xpic_lanes3, and every own check passed"; \
-	else echo "not signed off: xpic $${base:-none}, xpic_eco $${eco:-none}, xpic_meco $${meco:-none}, xpic_lanes3 $${lanes3:-none}, $$failed steps failed"; fi; \
+	if [ $$failed -eq 0 ]; then echo "signed off: SIGNOFF PASS on$${verdicts%,}, and every own check passed" | sed 's/ PASS,/,/g; s/ PASS$$//'; \
+	else echo "not signed off:$${verdicts%,}, $$failed steps failed"; fi; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
@@ -425,6 +435,45 @@ cases-fault:
 	  if [ $$status -eq 0 ] || ! grep -q 'lanes3/workload/expect.hex' $(CASES_FAULT)/check.log; then \
 	    echo "cases-fault: the edited LANES = 3 case was not caught (exit $$status)"; exit 1; fi; \
 	  echo "cases-fault: the edited LANES = 3 case was caught"
+
+# ----------------------------------------------------------------------------
+# Case root and lane count of the testbench
+# ----------------------------------------------------------------------------
+# The threshold run of xpic_lanes3_eco, on the patched RTL at LANES = 3,
+# must pass on the committed cases and load threshold_45 from the speed
+# grade's case root. The testbench must then refuse a LANES = 2 case on
+# that block, and the threshold run must fail on a copy of the cases in
+# which one expected word of threshold_45 is changed.
+BENCH_FAULTS := $(XPIC_ROOT)/build/checks/bench_faults
+BENCH_DESIGN := design_lanes3_eco.json
+
+.PHONY: bench-faults
+
+bench-faults:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=xpic_lanes3 eco-rtl > /dev/null
+	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(design["files"] + design["bench"]["files"] + ["+define+" + name for name in \
+	    (design.get("defines") or []) + (design["bench"].get("defines") or [])]))' $(BENCH_DESIGN) > $(BENCH_FAULTS)/files.f
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) >> $(BENCH_FAULTS)/files.f
+	@cp -r tests/cases/lanes3 $(BENCH_FAULTS)/cases
+	@sed -i '10y/0123456789abcdef/123456789abcdef0/' $(BENCH_FAULTS)/cases/threshold_45/expect.hex
+	@if cmp -s tests/cases/lanes3/threshold_45/expect.hex $(BENCH_FAULTS)/cases/threshold_45/expect.hex; then \
+	  echo "bench-faults: the edited case was not made"; exit 1; fi
+	@run() { $(call SIM_CMD,$(BENCH_FAULTS)/files.f,xpic_tb,+define+FUNCTIONAL --seed 1 $$2 +period_ns=7.142) \
+	    > $(BENCH_FAULTS)/$$1.log 2>&1; grep -E '^case |BENCH (PASS|FAIL)' $(BENCH_FAULTS)/$$1.log | sed "s/^/$$1: /"; }; \
+	verdict() { grep -E 'BENCH (PASS|FAIL)' $(BENCH_FAULTS)/$$1.log | tail -1 | cut -d' ' -f2; }; \
+	failed=0; \
+	run threshold "+test=threshold +case_root=tests/cases/lanes3"; \
+	if [ "$$(verdict threshold)" != PASS ] || ! grep -q '^case tests/cases/lanes3/threshold_45:' $(BENCH_FAULTS)/threshold.log; then \
+	  echo "bench-faults: the threshold run did not pass with tests/cases/lanes3/threshold_45"; failed=1; fi; \
+	run lanes2_case "+test=workload +case_root=tests/cases"; \
+	if [ "$$(verdict lanes2_case)" != FAIL ] || ! grep -q 'is made for LANES = 2, the block has LANES = 3' $(BENCH_FAULTS)/lanes2_case.log; then \
+	  echo "bench-faults: the LANES = 2 case was not refused"; failed=1; fi; \
+	run edited_case "+test=threshold +case_root=$(BENCH_FAULTS)/cases"; \
+	if [ "$$(verdict edited_case)" != FAIL ] || ! grep -q -E 'threshold at 45 degrees: [0-9]+ symbols checked, [1-9][0-9]* mismatches' $(BENCH_FAULTS)/edited_case.log; then \
+	  echo "bench-faults: the edited threshold_45 expectation was not caught"; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "bench-faults: threshold_45 loaded from the case root, the LANES = 2 case refused, the edited case caught"
 
 # ----------------------------------------------------------------------------
 # Clock latency and skew for each clock, mode and corner
