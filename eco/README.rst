@@ -175,9 +175,34 @@ final DEF, and TopVia1 and TopMetal1.
 ==============
 
 With LEVEL=xpic_lanes3 the targets above build the change on the speed
-grade's layout, in build/xpic_lanes3/eco and build/xpic_lanes3/meco. The
-strobe bits follow the lane count (G = 4, so slots 14, 15, 18 and 19). The
-metal-only layout then takes the patched netlist of eco-netlist, and no
-ECO layout is built. The project has no sign-off configuration of the
-speed grade's ECO layout, so eco-layout stops unless ECO_SIGNOFF names one
-for the repair round's extraction.
+grade's layout, in build/xpic_lanes3/eco and build/xpic_lanes3/meco, as
+the levels xpic_lanes3_eco and xpic_lanes3_meco (signoff/xpic_lanes3_eco.toml
+and signoff/xpic_lanes3_meco.toml). The strobe bits follow the lane count
+(G = 4, so slots 14, 15, 18 and 19). The ECO layout's repair round reads
+the extraction of signoff/xpic_lanes3_eco.toml, and the metal-only layout
+takes the patched netlist of that ECO layout, as xpic_meco does.
+
+The metal-only build of the speed grade sets two rules that xpic_meco
+does not use, so that xpic_meco's layout stays as it was.
+
+* MECO_STROBE_TAP=wire. A slot strobe may be taken from any net of its
+  register's buffer tree with fewer than eight loads, whatever its
+  driver's drive, and the distance to a strobe buffer counts from the
+  nearest pin on that net. The timed placement left slot_tick[19] 271 to
+  286 um from its strobe buffers, with no spare nearer than 230 um, while
+  its own tree already runs to within 10 um of them. Driving that wire
+  from the register loaded it with 61 fF in place of 12 fF and took the
+  block's setup from +0.344 to +0.202 ns.
+* MECO_CLOCK_GAP=1. For the route of the touched nets the tracks beside
+  the clock trunks' wires on Metal3 to Metal5 are blocked, the trunks
+  being the clock nets that drive no register or SRAM. Without it the
+  change's long strobe wires ran beside trunks and added up to 41 fF to
+  one of them, which skewed the strobes' clocks by 0.13 ns.
+
+Other targets of the late change take the level too. eco-upset runs the
+upset bench on the patched RTL at the level's lane count, eco-bench runs
+the revision's bench, coverage and mutants, eco-early runs the early
+sign-off of both revisions on the patched RTL's own synthesis, and
+meco-spares lists the kit's cells used and left by type (spare_use.py).
+spread.py gives the distance of the ECO's added cells from the changed
+registers.

@@ -219,3 +219,12 @@ runs/$(IMAGE_NAME)_meco_change.png: $(MECO_BUILD)/layout.done eco/meco_image.py
 	$(KLAYOUT_PYTHON) eco/meco_image.py $(MECO_RESULTS)/6_final.def $(MECO_BUILD)/spares_used.txt \
 	  $(MECO_BUILD)/touched.txt $@ > $(MECO_BUILD)/image.log 2>&1 || { cat $(MECO_BUILD)/image.log; exit 1; }
 	convert $@ -colors 64 $@
+
+# ----------------------------------------------------------------------------
+# Spares used
+# ----------------------------------------------------------------------------
+# The kit's cells by type, with those that the change used and those left,
+# tie cells aside.
+.PHONY: meco-spares
+meco-spares: $(MECO_BUILD)/layout.done
+	@python3 eco/spare_use.py $(RESULTS)/6_final.def $(MECO_BUILD)/spares_used.txt
