@@ -513,3 +513,58 @@ failing case, are given in the following table.
      - The case check in CI, and sign-off power on the named run.
      - closed: both folders equal the generator's; the edited case is
        caught; power reads the named run
+
+7. Review of the Late Change on the Speed Grade
+===============================================
+
+Release 1.5 applies the late change to the speed grade, on all layers and
+on metal alone (specification, section 17.6). The findings on that plan,
+each with a failing case, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - E1
+     - The testbench took one case folder for a whole run and ignored the
+       case's name, so the threshold run at LANES = 3 would load the
+       threshold case three times and never the 45-degree case, and the
+       skip's independence of the carrier phase (R5) would go untested
+       there. Without the folder it loaded the LANES = 2 cases, and it
+       took the slot from the case without comparing the case's lane
+       count with the block's. The ECO design file lacked the base's
+       saturation run.
+     - high
+     - The testbench joins a case root from the design file with each
+       case's name, and refuses a case made for another lane count. Each
+       revision's design file runs every test of its base and the
+       threshold test, the saturation case after the decision case in one
+       run, since the sign-off takes at most twelve runs.
+     - ``make bench-faults``: the threshold run's log names
+       tests/cases/lanes3/threshold_45 and passes, a LANES = 2 case is
+       refused by the block at LANES = 3, and the threshold run fails on an
+       edited threshold_45 expectation.
+     - closed: all three outcomes as required; the sign-off bench of
+       xpic_lanes3_eco, xpic_eco and xpic_meco runs all thirteen tests
+   * - E2
+     - The only strobe buffers of u_sched.slot_tick[19] stand 271 to
+       286 um from the register, and no spare may move, so the block's
+       setup after the metal-only change stays near +0.20 ns. A new strobe
+       rule in the metal-only script, which xpic_meco shares, would
+       rebuild xpic_meco with other wires.
+     - medium
+     - No spare lies within 230 um of the register. The script takes the
+       strobe from a net of the register's own tree that already runs
+       beside the strobe buffers, and routes the change a track away from
+       the clock trunks. Both rules apply to the speed grade alone.
+     - xpic_meco's final DEF equal to that of release 1.4.1; the block's
+       worst setup path and the slot_tick[19] paths recorded before and
+       after on the speed grade.
+     - closed: see Sargodha-XPIC Late Change on the Speed Grade and
+       Release 1.5, section 3

@@ -1260,17 +1260,22 @@ Synthesis takes the make variable LANES (2 when not given) and passes it as
 the same define. The lane count of each level is given in the following
 table.
 
-===========  ==================  ==============  =====  ============
-Level        Design file         Define          LANES  Late change
-===========  ==================  ==============  =====  ============
-xpic         design.json         none            2      not applied
-xpic_eco     design_eco.json     none            2      all layers
-xpic_meco    design_eco.json     none            2      metal only
-xpic_lanes3  design_lanes3.json  XPIC_LANES=3    3      not applied
-===========  ==================  ==============  =====  ============
+================  ======================  ==============  =====  ============
+Level             Design file             Define          LANES  Late change
+================  ======================  ==============  =====  ============
+xpic              design.json             none            2      not applied
+xpic_eco          design_eco.json         none            2      all layers
+xpic_meco         design_eco.json         none            2      metal only
+xpic_lanes3       design_lanes3.json      XPIC_LANES=3    3      not applied
+xpic_lanes3_eco   design_lanes3_eco.json  XPIC_LANES=3    3      all layers
+xpic_lanes3_meco  design_lanes3_eco.json  XPIC_LANES=3    3      metal only
+================  ======================  ==============  =====  ============
 
-The testbench runs the speed grade on its own cases in tests/cases/lanes3,
-which tests/gen_cases.py --lanes 3 makes from the reference model. The
+The testbench runs the speed grade's levels on their own cases in
+tests/cases/lanes3, which tests/gen_cases.py --lanes 3 makes from the
+reference model. Every run of those levels gives that folder as the case
+root, and the testbench refuses a case whose lane count differs from the
+block's. The
 front-end pause of the frame-loss case starts at a cycle that scales with
 the slot, and the LANES = 2 cases are unchanged.
 
@@ -1311,7 +1316,7 @@ Y error judged (late change)           2G+10   22         18
 update_y cleared (late change)         2G+11   23         19
 =====================================  ======  =========  =========
 
-The speed grade does not apply the late change, but carries the spare kit
+xpic_lanes3 does not apply the late change, but carries the spare kit
 of section 14.2 so that the change can later go in on metal alone. Such a
 change reads bits 14, 15, 18 and 19, so the strobe clusters of the spare
 kit and the strobes of the metal-only mapping (section 14.3) are taken
@@ -1488,3 +1493,42 @@ The shared clock tree grew by the longer trunk as expected, and the spare
 flops draw more than the estimate took, since they sit on ungated leaves.
 Each butterfly lane draws 3.3 mW and each update lane 1.4 mW, a little
 under the release 1.2 figures that the estimate scaled.
+
+17.6 Late change on the speed grade
+-----------------------------------
+
+Release 1.5 applies the late change of section 14 to xpic_lanes3 in the
+two ways that the base has it. Both revisions start from the final layout
+of xpic_lanes3, which does not change, and are held to the limits of
+xpic_lanes3. Their function is the patched RTL at LANES = 3, which judges
+and clears on strobes 14, 15, 18 and 19 (section 17.2).
+
+xpic_lanes3_eco is the script of section 14.1 run on the routed speed
+grade. Its new flip-flops join ungated clock leaves of the base tree, and
+the [frozen] table of its sign-off configuration lists them alone under
+its exceptions.
+
+xpic_lanes3_meco maps the change onto the speed grade's spares by the
+script of section 14.3, with two rules that apply to this level alone, so
+that xpic_meco is built as before.
+
+* A slot strobe is taken from any net of its register's buffer tree with
+  fewer than eight loads, whatever the drive of that net's driver, and its
+  distance to a strobe buffer counts from the nearest pin on the net. The
+  timed placement left u_sched.slot_tick[19] 271 to 286 um from its strobe
+  buffers, and its own tree already carries the strobe to within 10 um of
+  them.
+* The router keeps the change's wires a track away from the wires of the
+  clock trunks on Metal3 to Metal5, the clock nets that drive no register
+  or SRAM.
+
+The strobes and their taps are given in the following table.
+
+=================  ====  ===============================  =================
+Strobe             Bit   Source net                       Buffer
+=================  ====  ===============================  =================
+X judged           14    register output                  spare_strobe_14_2
+update_x cleared   15    register output                  spare_strobe_14_1
+Y judged           18    tree net _002059_                spare_strobe_18_2
+update_y cleared   19    tree net net7152 (rebuffer7161)  spare_strobe_19_1
+=================  ====  ===============================  =================

@@ -41,6 +41,34 @@ xpic_lanes3,setup_slack_ns,0.343952
 xpic_lanes3,synth_cells,51998
 xpic_lanes3,timed_endpoints,26369
 xpic_lanes3,wire_length_um,3.26007e+06
+xpic_lanes3_eco,bench_cycles_per_symbol,8
+xpic_lanes3_eco,cell_area_um2,842782
+xpic_lanes3_eco,core_area_um2,2.76623e+06
+xpic_lanes3_eco,die_area_um2,2.8589e+06
+xpic_lanes3_eco,excepted_endpoints,10786
+xpic_lanes3_eco,exceptions,10
+xpic_lanes3_eco,hold_slack_ns,0.0991
+xpic_lanes3_eco,max_delays_ns,67.142
+xpic_lanes3_eco,period_ns,7.142
+xpic_lanes3_eco,power_mw,38.2869
+xpic_lanes3_eco,setup_slack_ns,0.171775
+xpic_lanes3_eco,synth_cells,52462
+xpic_lanes3_eco,timed_endpoints,26510
+xpic_lanes3_eco,wire_length_um,3.34453e+06
+xpic_lanes3_meco,bench_cycles_per_symbol,8
+xpic_lanes3_meco,cell_area_um2,837634
+xpic_lanes3_meco,core_area_um2,2.76623e+06
+xpic_lanes3_meco,die_area_um2,2.8589e+06
+xpic_lanes3_meco,excepted_endpoints,10736
+xpic_lanes3_meco,exceptions,10
+xpic_lanes3_meco,hold_slack_ns,0.082695
+xpic_lanes3_meco,max_delays_ns,67.142
+xpic_lanes3_meco,period_ns,7.142
+xpic_lanes3_meco,power_mw,38.0725
+xpic_lanes3_meco,setup_slack_ns,0.332169
+xpic_lanes3_meco,synth_cells,52462
+xpic_lanes3_meco,timed_endpoints,26435
+xpic_lanes3_meco,wire_length_um,3.31034e+06
 xpic_meco,bench_cycles_per_symbol,12
 xpic_meco,cell_area_um2,761228
 xpic_meco,core_area_um2,2.52047e+06
