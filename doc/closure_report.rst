@@ -11,13 +11,16 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.4.1 (commit 79752d1). It holds the three LANES = 2 revisions of
+release 1.5, the commit that adds its release notes to commit 33d0671. It holds the three LANES = 2 revisions of
 release 1.3: the base with its lasting state held in three voted copies
 against single upsets (block specification, section 16), the ECO revision
 with the late change on every layer, and the metal-only revision with the
 same change rewired onto the spares. Release 1.4 added the speed grade
 xpic_lanes3, the base at LANES = 3 in an outline of its own (section 7),
-and release 1.4.1 signs it off. Run Z, ``make signoff`` of commit ea03fe6
+and release 1.4.1 signs it off. Release 1.5 adds the late change on the
+speed grade, on all layers and on metal alone (section 8), and run AA,
+``make signoff`` of commit 33d0671 from a clean checkout, signs off all
+six levels. Run Z, ``make signoff`` of commit ea03fe6
 from a clean checkout (Sargodha-XPIC Speed Grade Sign-off and Release
 1.4.1), gave SIGNOFF PASS on all four levels on layouts equal to run X's
 byte for byte. The LANES = 2 revisions are summarized in the following
@@ -339,12 +342,13 @@ Metal-only flow                     the change is mapped once, by its own synthe
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
 Speed grade's proof to the RTL      371 of 17,135 compare points of the sign-off rtl
-                                    check rest on random cycles
+                                    check of xpic_lanes3, and 371 of 17,210 of
+                                    xpic_lanes3_eco, rest on random cycles; the own
+                                    proofs cover them
 Speed grade's strobe registers      moved up to 286 um from their spare strobe
                                     buffers by the timed placement; the metal-only
-                                    trial met timing with the block at +0.202 ns
-Speed grade's late change           its ECO and metal-only revisions are not built;
-                                    one metal-only trial was timed
+                                    revision takes the far strobes from their own
+                                    trees (section 8)
 Upset bench                         compares no dut symbol in paced traffic after a
                                     credit upset, only recovery and the burst after
                                     a stall; an upset of all three copies of the
@@ -355,6 +359,11 @@ Upset bench                         compares no dut symbol in paced traffic afte
 
 5. Earlier Releases
 ===================
+
+Release 1.4.1 is commit 79752d1. Its testbench, upset bench, constraints
+and scripts are those of commit ea03fe6, which run Z of Sargodha-XPIC
+Speed Grade Sign-off and Release 1.4.1 signed off on the four levels, on
+the layouts that run AA builds again.
 
 Release 1.4 is commit a64f9b9. Its RTL, constraints and scripts are those
 of commit 31e54f5, which run X of Sargodha-XPIC Speed Grade and Release
@@ -490,3 +499,46 @@ now stops the front end after the rising edge that closes that cycle, and
 run Z signs the speed grade off with all twelve runs on the RTL and both
 netlists, 99.55% of lines, 98.52% of branches, and 28 of 30 and 20 of 20
 mutants, with the base's two survivors.
+
+8. Late Change on the Speed Grade
+=================================
+
+Release 1.5 applies the late change to xpic_lanes3 on all layers
+(xpic_lanes3_eco) and on metal and via masks alone over its spares
+(xpic_lanes3_meco), both from its final layout, which does not change.
+Their figures are given in the following table, from their record runs
+on the layouts that run AA rebuilt (Sargodha-XPIC Late Change on the
+Speed Grade and Release 1.5).
+
+==============================  ==========================  ==========================
+Item                            xpic_lanes3_eco             xpic_lanes3_meco
+==============================  ==========================  ==========================
+Registers                       5,033                       5,033, 25 on spare flops
+Cells added, removed, moved     435, 16, 1                  0, 0, 0
+Spare cells                     746, none used              301 used of 704, 42 ties
+Nets routed again               827                         416
+Masks changed                   all layers                  Via1 to Via4, Metal2 to
+                                                            Metal5
+Standard-cell area after route  842,782 um2                 837,634 um2
+Power on the workload, typical  38.29 mW (goal 41.9 mW)     38.07 mW
+Setup, slow; hold, fast         +0.172 ns; +0.099 ns        +0.332 ns; +0.083 ns
+Clock-pin slew at typical       107.6 ps                    99.5 ps
+IR drop, worst rail             0.041%                      0.041%
+DRC                             clean, extra rules too      clean, extra rules too
+Sign-off verdict (run AA)       SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+==============================  ==========================  ==========================
+
+The all-layer revision's worst path is the skip flag's, through the
+change's cells, as in xpic_eco. Its added logic cells lie a median of
+41.7 um from the nearest changed register, 90% of them within 247 um.
+
+The metal-only script of release 1.4 gave the block +0.202 ns on the
+speed grade, because the clear strobe's new wire loaded slot_tick[19]'s
+own output with 49 fF more, and no spare lies within 230 um of that
+register. The released revision takes the strobe from a net of the
+register's buffer tree that already runs beside the strobe buffer, and
+keeps the change's wires a track away from the clock trunks, which the
+long strobe wires had loaded by up to 41 fF. Both rules apply to the
+speed grade alone, and xpic_meco's layout is unchanged. The block's setup
+after the change is +0.332 ns against +0.344 ns before it.
+

@@ -24,16 +24,18 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.4.1, commit 79752d1. The figures of the
-three revisions come from run W, ``make signoff`` of commit a8ed55a from a
-clean checkout (Sargodha-XPIC Upset Protection and Release 1.3), whose
-layouts runs X, Y and Z built again byte for byte. Where the revisions
+These notes are for release 1.5, the commit that adds the release notes
+of release 1.5 to commit 33d0671. The figures of the three revisions come
+from run W, ``make signoff`` of commit a8ed55a from a clean checkout
+(Sargodha-XPIC Upset Protection and Release 1.3), whose layouts runs X,
+Y, Z and AA built again byte for byte. Where the revisions
 differ, each figure is given. Earlier releases had the same outline, pins
 and supplies. Release 1.3 holds the block's lasting state in voted copies
 against single upsets (section 11). Release 1.4 adds the speed grade
 xpic_lanes3, a macro of its own in a larger outline (section 12), which
-release 1.4.1 signs off. Nothing at the block's boundary changes in
-release 1.4.1.
+release 1.4.1 signs off. Release 1.5 adds the late change on the speed
+grade, on all layers and on metal alone (section 13), with the boundary
+of xpic_lanes3.
 
 2. Supplies
 ===========
@@ -350,12 +352,63 @@ corner.
 The nine scan chains hold 617 registers each in chains 0 to 6, 618 in
 chain 7 and 127 ring_clk registers in chain 8. The spare kit of section 9
 is the same, 746 cells and 10,291 um2, with the strobe buffers beside slot
-strobes 14, 15, 18 and 19. A trial of the late change on these spares, on
-metal alone, met timing on the sign-off's extraction, but the late change
-is not part of this speed grade's release.
+strobes 14, 15, 18 and 19. The late change on these spares, and on all
+layers, is given in section 13.
 
 The workload draws 37.97 mW at 17.5 Mbaud (typical corner, 1.2 V).
 
 The databases and views are rebuilt with make gds views LEVEL=xpic_lanes3
 into build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base and
 build/xpic_lanes3/views, with the file names of section 10.
+
+13. Late Change on the Speed Grade
+==================================
+
+xpic_lanes3_eco and xpic_lanes3_meco hold the late change on the speed
+grade (block specification, section 17.6), on all layers and on metal
+alone. Both keep the ports, pins, pin order, outline, supply stripes and
+clock tree of xpic_lanes3, so either drops into the place of xpic_lanes3.
+ERROR_THRESHOLD (section 7) is present in both, with its reset value of
+0x00FF. The figures below come from their record runs (Sargodha-XPIC Late
+Change on the Speed Grade and Release 1.5), on the layouts that run AA
+rebuilt.
+
+The mean clock arrival at the registers of each revision, read by the
+sign-off as in section 3, is given in the following table, with the port
+skew.
+
+==========  ===========  ==============  ===============  ================
+Clock       Corner       xpic_lanes3     xpic_lanes3_eco  xpic_lanes3_meco
+==========  ===========  ==============  ===============  ================
+core_clk    slow         1.599 ns        1.611 ns         1.606 ns
+core_clk    typical      1.005 ns        1.014 ns         1.009 ns
+core_clk    fast         0.664 ns        0.669 ns         0.667 ns
+ring_clk    slow         1.150 ns        1.169 ns         1.152 ns
+Port skew   slow         0.106 ns        0.154 ns         0.108 ns
+==========  ===========  ==============  ===============  ================
+
+The all-layer revision's 25 new flip-flops join ungated leaves of
+core_clk and the core chains, which then hold 620 or 621 registers each in
+chains 0 to 7 (127 in chain 8). The metal-only revision uses spare flops
+that already stand in the chains, which keep the lengths of xpic_lanes3.
+The metal-only revision uses 301 of the 704 spare cells (746 with tie
+cells), so 403 remain for a later change.
+
+The static drop is 0.041% on the worst rail in both revisions. The
+workload draws 38.29 mW (all layers) and 38.07 mW (metal alone) at
+17.5 Mbaud.
+
+The databases and views are rebuilt with the targets of section 10 and
+LEVEL=xpic_lanes3, as given in the following table.
+
+================  ===========================================  ==========================================================
+Revision          Command                                      Routed database and views
+================  ===========================================  ==========================================================
+xpic_lanes3_eco   make eco-layout eco-views LEVEL=xpic_lanes3  build/xpic_lanes3/eco/flow/results/ihp-sg13g2/xpic/eco,
+                                                               build/xpic_lanes3/eco/views
+xpic_lanes3_meco  make meco-layout meco-views                  build/xpic_lanes3/meco/flow/results/ihp-sg13g2/xpic/meco,
+                  LEVEL=xpic_lanes3                            build/xpic_lanes3/meco/views
+================  ===========================================  ==========================================================
+
+The metal-only revision differs from xpic_lanes3 in the masks Via1 to Via4
+and Metal2 to Metal5 alone.

@@ -6,7 +6,89 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.4.1
+1. Release 1.5
+==============
+
+Release 1.5 is the commit that adds these notes to commit 33d0671. It
+adds the late change on the speed grade, in the two ways that the base
+has it: xpic_lanes3_eco on every layer and xpic_lanes3_meco on metal and
+via masks alone over the speed grade's spares (block specification,
+section 17.6). The four levels of release 1.4.1 keep their RTL, netlists
+and layouts. Run AA (``make signoff`` of commit 33d0671 from a clean
+checkout) signed off all six levels (Sargodha-XPIC Late Change on the
+Speed Grade and Release 1.5, section 6).
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.4.1, with the changes in the
+following table.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+Levels                         xpic_lanes3_eco and xpic_lanes3_meco, each with
+                               its sign-off configuration, locked limits (those of
+                               xpic_lanes3), [frozen] table, hand-off views and
+                               extra-rules configuration; the metal-only trial's
+                               configuration and make meco-trial are gone
+Testbench                      cases load from a case root joined with the case's
+                               name; a case of another lane count is refused;
+                               +then runs a second test in the same run, so the
+                               revisions run all thirteen tests in twelve runs
+Metal-only script              on the speed grade alone, slot strobes are taken
+                               from the nearest pin of their registers' trees, and
+                               the change's wires keep a track from the clock
+                               trunks; xpic_meco is built as before
+Own checks                     make bench-faults, make eco-upset, make eco-early,
+                               make eco-bench, make meco-spares and eco/spread.py;
+                               make signoff builds and signs off six levels
+CI                             both revisions' benches with coverage and mutants,
+                               their early sign-off and make bench-faults
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+None. The late change is the patch of release 1.1 (eco/late_change.patch),
+applied at LANES = 3.
+
+1.3 Figures
+-----------
+
+The figures of the two new levels are given in the following table, from
+their record runs on the layouts that run AA rebuilt byte for byte. The
+four levels of release 1.4.1 keep their figures.
+
+============================  ====================  ====================
+Figure                        xpic_lanes3_eco       xpic_lanes3_meco
+============================  ====================  ====================
+Setup, slow, func             +0.172 ns             +0.332 ns
+Hold, fast                    +0.099 ns             +0.083 ns
+Power on the workload         38.29 mW (goal 41.9)  38.07 mW
+Throughput                    8 cycles a symbol     8 cycles a symbol
+Cells added, removed, moved   435, 16, 1            0, 0, 0
+Spares used                   none                  301 of 704
+Masks changed                 all layers            Via1 to Metal5 (8)
+============================  ====================  ====================
+
+1.4 Integration changes
+-----------------------
+
+The speed grade's revisions have the ports, pins, outline, supplies and
+clock tree of xpic_lanes3, and its hand-off views' names (integration
+notes, section 13).
+
+1.5 Known limitations
+---------------------
+
+The limitations are those of release 1.4.1 (section 2.5), except that the
+speed grade's late-change revisions are now built. The sign-off's rtl
+check leaves 371 compare points of xpic_lanes3_eco to random cycles, which
+the project's own proof covers. Glitch power is not counted and the
+density rules were not run.
+
+2. Release 1.4.1
 ================
 
 Release 1.4.1 is commit 79752d1, which adds these notes to commit ea03fe6.
@@ -17,7 +99,7 @@ commit ea03fe6, which run Z (``make signoff`` from a clean checkout)
 signed off on all four levels (Sargodha-XPIC Speed Grade Sign-off and
 Release 1.4.1, section 4).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.4, with the changes in the
@@ -42,47 +124,47 @@ Open list                      the four rows of the pulses run leave
                                signoff/pending
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 None. The netlists and layouts of the four levels equal release 1.4's byte
 for byte.
 
-1.3 Figures
+2.3 Figures
 -----------
 
-The figures of the four levels are those of release 1.4 (section 2.3 for
-the speed grade, section 3.3 for the LANES = 2 revisions), which run Z
+The figures of the four levels are those of release 1.4 (section 3.3 for
+the speed grade, section 4.3 for the LANES = 2 revisions), which run Z
 repeats on identical layouts. The speed grade's coverage and mutants on
 all twelve runs are 99.55% of lines, 98.52% of branches, 28 of 30 mutants
 and 20 of 20 in control.
 
-1.4 Integration changes
+2.4 Integration changes
 -----------------------
 
 None.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 The speed grade's late-change revisions are not built, and only one
 metal-only trial of the change on its spares was timed. The other
-limitations are those of release 1.3 (section 3.5), and the upset bench's
+limitations are those of release 1.3 (section 4.5), and the upset bench's
 weaknesses are listed in the record of this release (section 5).
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is commit a64f9b9. It adds the speed grade
 xpic_lanes3, the block at LANES = 3 (17.5 Mbaud) in an outline of its
-own, beside the three revisions of release 1.3 (section 3), which are
+own, beside the three revisions of release 1.3 (section 4), which are
 unchanged. Its RTL, constraints and scripts are those of commit 31e54f5.
 Run X (``make signoff`` from a clean checkout) built the four levels and
 gave SIGNOFF PASS on the three LANES = 2 revisions and SIGNOFF OPEN on the
-speed grade, on the rows of one testbench run (section 2.5, and
+speed grade, on the rows of one testbench run (section 3.5, and
 Sargodha-XPIC Speed Grade and Release 1.4, section 7).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items of release 1.3, with the changes in the
@@ -112,7 +194,7 @@ Own checks                     the case check at both lane counts with its fault
 Open list                      signoff/pending replaces the testbench's list
 =============================  ====================================================
 
-2.2 RTL changes after freeze
+3.2 RTL changes after freeze
 ----------------------------
 
 The only RTL change is the define that sets the lane count of a level
@@ -120,7 +202,7 @@ The only RTL change is the define that sets the lane count of a level
 the byte-for-byte compare with release 1.3's synthesis and the equivalence
 proofs of run X show.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of the speed grade beside those of the base are given in the
@@ -142,7 +224,7 @@ Synthesized cells               44,596                  51,998
 Standard-cell area              761,228 um2             837,634 um2
 ==============================  ======================  ======================
 
-2.4 Integration changes
+3.4 Integration changes
 -----------------------
 
 The speed grade is a macro of its own, with the ports, clocks, modes,
@@ -150,7 +232,7 @@ register map, port budgets, pin edges and supply stripes of xpic in a
 larger outline (integration notes, section 12). Nothing changes for the
 three LANES = 2 revisions.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The testbench's pulses run fails at LANES = 3 on a race of its own: its
@@ -162,19 +244,19 @@ gate-level runs and the coverage and mutant checks that it stops are open
 rows of signoff/pending, so the speed grade's sign-off reads SIGNOFF OPEN.
 Coverage and mutants meet the bars on its other eleven runs (make
 lanes3-function). The other limitations are those of release 1.3
-(section 3.5). Release 1.4.1 fixes the race (section 1).
+(section 4.5). Release 1.4.1 fixes the race (section 2).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-Release 1.3 is commit 4277cf5. It is release 1.2 (section 4) with the
+Release 1.3 is commit 4277cf5. It is release 1.2 (section 5) with the
 block's lasting state held in three voted copies against single upsets, in
 all three revisions. Its RTL, constraints and scripts are those of commit
 a8ed55a, which run W (``make signoff`` from a clean checkout) signed off
 on the three levels (Sargodha-XPIC Upset Protection and Release 1.3,
 section 6).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items of release 1.2, with the changes in the
@@ -204,7 +286,7 @@ Own checks                     copy count and spacing on every revision, the
                                check's listed miss
 =============================  ====================================================
 
-3.2 RTL changes after freeze
+4.2 RTL changes after freeze
 ----------------------------
 
 The RTL change of this release is commit 7e09253, with review finding S4
@@ -212,7 +294,7 @@ as its reason: one upset of a setting, a pointer, the bus controller or a
 carrier frequency left the block wrong until software or a core reset
 acted (block specification, section 13.4).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -233,7 +315,7 @@ Standard-cell area              731,924, 734,790 um2    761,228, 766,366 um2    
 Late change: added, moved       277, 0                  440, 3                  0, 0
 ==============================  ======================  ======================  ============
 
-3.4 Integration changes
+4.4 Integration changes
 -----------------------
 
 The copies of a protected bit lie at least 20 um apart and must stay so.
@@ -241,7 +323,7 @@ Software owns UPSET_COUNT, leaves UPSET_INJECT at zero outside tests, and
 scrubs the reference memories (interface specification, section 4.1;
 integration notes, section 11). The base holds 746 spare cells.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The first placement holds 53.70% with spares, above the window of 51.5 to
@@ -251,19 +333,19 @@ address or data in flight, the ring node and transients on the clock,
 reset and scan trees are not protected, and a double upset of a high
 frequency bit with CONTROL.adapt set is not recovered. Power rose by
 0.90 mW, within the goal. The other limitations are those of release 1.2
-(section 4.4).
+(section 5.4).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-Release 1.2 is commit 68139c1. It is release 1.1.1 (section 5)
+Release 1.2 is commit 68139c1. It is release 1.1.1 (section 6)
 with spare cells in the base, the late change built a second way on those
 spares and on metal masks alone (xpic_meco), and the fast corner's hold
 fixed at its cause. Its RTL, constraints and scripts are those of commit
 9cff15e, which run U (Sargodha-XPIC Spare Cells,
 Metal-Only Revision and Release 1.2) signed off on the three levels.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items of release 1.1.1, with the changes in the
@@ -289,7 +371,7 @@ Testbench                      the saturation run and case, which drive the
                                carrier error past both limits
 =============================  ====================================================
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -312,7 +394,7 @@ The area and about 1.2 mW of the power come from the repairs, which now
 see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
 the spare flops.
 
-4.3 Integration changes
+5.3 Integration changes
 -----------------------
 
 The base holds spare cells, which the chip must keep (integration notes,
@@ -321,10 +403,10 @@ the base and nothing else. The mean register arrival of core_clk at the
 slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
 from it and are met.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1.1 (section 5.4), except that hold
+The limitations are those of release 1.1.1 (section 6.4), except that hold
 at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
 into the first flop of its chain in the functional mode, and +0.056 ns at
 the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
@@ -332,17 +414,17 @@ need a core reset shorter than the interface allows (closure report,
 section 4). The sign-off proof to the RTL leaves 306 compare points of the
 multipliers to random simulation on the base.
 
-5. Release 1.1.1
+6. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
-(section 6) with two corrections to the clock tree, found on the layouts of
+(section 7) with two corrections to the clock tree, found on the layouts of
 release 1.1. Its RTL, constraints and scripts are those of commit b7fb86c,
 which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items of release 1.1, with the changes in the
@@ -358,7 +440,7 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -376,7 +458,7 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-5.3 Integration changes
+6.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
@@ -385,17 +467,17 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1 (section 6.4), except that the
+The limitations are those of release 1.1 (section 7.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
 +0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
 data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -408,10 +490,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-6.1 Contents
+7.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 7.1), with the
+The release contains the items of release 1.0 (section 8.1), with the
 following changes.
 
 =============================  ====================================================
@@ -430,7 +512,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-6.2 RTL changes after freeze
+7.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -447,7 +529,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-6.3 Integration changes
+7.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -456,7 +538,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-6.4 Known limitations
+7.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -475,7 +557,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -486,7 +568,7 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -510,7 +592,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-7.2 RTL changes after freeze
+8.2 RTL changes after freeze
 ----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -529,7 +611,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-7.3 Known limitations
+8.3 Known limitations
 ---------------------
 
 The limitations of release 1.0 are the open items of the closure report

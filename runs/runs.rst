@@ -416,3 +416,34 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules; extra rules of release 1.4 on the same speed-grade layout)
      - 761,228, 766,366, 761,228 and 837,634
      - SIGNOFF PASS on all four levels, layouts equal to run X's; 29 own steps passed; release runs PASS; release 1.4.1
+
+   * - Late Change on the Speed Grade and Release 1.5, metal-only attempts 0 to 3
+     - e8de5ed and the working tree of f873756
+     - metal-only layout of xpic_lanes3 with slack, electrical and clocks on the sign-off's extraction
+     - +0.202, +0.271, -0.007, +0.332
+     - 0 in attempts 0, 1 and 3
+     - +0.093, +0.092, (not read), +0.083
+     - -
+     - -
+     - 837,634
+     - attempt 3 (strobe taps on the trees, track gap beside the clock trunks) released
+   * - Late Change on the Speed Grade and Release 1.5, record runs
+     - f873756 (layouts of 33d0671)
+     - whole sign-off of xpic_lanes3_eco and xpic_lanes3_meco, recorded
+     - +0.172, +0.332
+     - 0
+     - +0.099, +0.083
+     - -
+     - 0 (main rules)
+     - 842,782 and 837,634
+     - SIGNOFF PASS on both; 38.29 and 38.07 mW
+   * - Late Change on the Speed Grade and Release 1.5, run AA
+     - 33d0671
+     - ``make signoff`` of the six levels from a clean checkout; release runs; extra rules on both new layouts
+     - +0.439, +0.168, +0.309, +0.344, +0.172, +0.332
+     - 0
+     - +0.084, +0.086, +0.086, +0.080, +0.099, +0.083
+     - -
+     - 0 (main rules; extra rules on the two new layouts)
+     - 761,228, 766,366, 761,228, 837,634, 842,782 and 837,634
+     - SIGNOFF PASS on all six levels, four layouts equal to run Z's; 42 own steps passed; release runs PASS; release 1.5
