@@ -11,8 +11,8 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.5, the commit that adds its release notes to commit 33d0671. It holds the three LANES = 2 revisions of
-release 1.3: the base with its lasting state held in three voted copies
+release 1.5 (commit 99b072f, which adds its documents to commit
+33d0671). It holds the three LANES = 2 revisions of release 1.3: the base with its lasting state held in three voted copies
 against single upsets (block specification, section 16), the ECO revision
 with the late change on every layer, and the metal-only revision with the
 same change rewired onto the spares. Release 1.4 added the speed grade

@@ -24,8 +24,8 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.5, the commit that adds the release notes
-of release 1.5 to commit 33d0671. The figures of the three revisions come
+These notes are for release 1.5, commit 99b072f, which adds the
+documents of release 1.5 to commit 33d0671. The figures of the three revisions come
 from run W, ``make signoff`` of commit a8ed55a from a clean checkout
 (Sargodha-XPIC Upset Protection and Release 1.3), whose layouts runs X,
 Y, Z and AA built again byte for byte. Where the revisions

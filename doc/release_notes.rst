@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.5
 ==============
 
-Release 1.5 is the commit that adds these notes to commit 33d0671. It
+Release 1.5 is commit 99b072f, which adds these notes to commit 33d0671. It
 adds the late change on the speed grade, in the two ways that the base
 has it: xpic_lanes3_eco on every layer and xpic_lanes3_meco on metal and
 via masks alone over the speed grade's spares (block specification,

@@ -303,8 +303,8 @@ release runs. The machine ran out of memory once in that time, and the
 first release runs of xpic_eco (killed by the kernel) and xpic_meco
 (stopped to free memory) were started again and passed.
 
-Release 1.5 is the commit that adds the documents of these runs to commit
-33d0671.
+Release 1.5 is commit 99b072f, which adds the documents of these runs to
+commit 33d0671.
 
 7. Extra Rules
 ==============

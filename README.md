@@ -14,8 +14,7 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.5:** the commit that adds its release notes to commit 33d0671
-(run AA). It adds the late change on the speed grade in both of the
+**Release 1.5:** commit 99b072f (run AA of commit 33d0671). It adds the late change on the speed grade in both of the
 base's ways: xpic_lanes3_eco, the ECO script on xpic_lanes3's routed
 layout, and xpic_lanes3_meco, the change rewired onto the speed grade's
 spares on metal and via masks alone, with the block's setup at +0.332 ns
