@@ -11,25 +11,26 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.5 (commit 99b072f, which adds its documents to commit
-33d0671). It holds the three LANES = 2 revisions of release 1.3: the base with its lasting state held in three voted copies
-against single upsets (block specification, section 16), the ECO revision
-with the late change on every layer, and the metal-only revision with the
-same change rewired onto the spares. Release 1.4 added the speed grade
-xpic_lanes3, the base at LANES = 3 in an outline of its own (section 7),
-and release 1.4.1 signs it off. Release 1.5 adds the late change on the
-speed grade, on all layers and on metal alone (section 8), and run AA,
-``make signoff`` of commit 33d0671 from a clean checkout, signs off all
-six levels. Run Z, ``make signoff`` of commit ea03fe6
-from a clean checkout (Sargodha-XPIC Speed Grade Sign-off and Release
-1.4.1), gave SIGNOFF PASS on all four levels on layouts equal to run X's
-byte for byte. The LANES = 2 revisions are summarized in the following
-table, from run W of release 1.3, ``make signoff`` of commit a8ed55a from
-a clean checkout (Sargodha-XPIC Upset Protection and Release 1.3), which
-runs X, Y and Z repeated on the same layouts. Section 2 keeps the figures
-of release 1.2 (run U of commit 9cff15e) for the classes that the record
-of release 1.3 does not give again, and each of its tables names its run.
-Section 6 gives the upset protection.
+release 1.5 (commit 99b072f, which adds its documents to commit 33d0671).
+It holds the three LANES = 2 revisions of release 1.3: the base with its
+lasting state held in three voted copies against single upsets (block
+specification, section 16), the ECO revision with the late change on every
+layer, and the metal-only revision with the same change rewired onto the
+spares. Release 1.4 added the speed grade xpic_lanes3, the base at LANES =
+3 in an outline of its own (section 7), and release 1.4.1 signs it off.
+Release 1.5 adds the late change on the speed grade, on all layers and on
+metal alone (section 8), and run AA, ``make signoff`` of commit 33d0671
+from a clean checkout, signs off all six levels. Run Z, ``make signoff``
+of commit ea03fe6 from a clean checkout (Sargodha-XPIC Speed Grade
+Sign-off and Release 1.4.1), gave SIGNOFF PASS on all four levels on
+layouts equal to run X's byte for byte. The LANES = 2 revisions are
+summarized in the following table, from run W of release 1.3, ``make
+signoff`` of commit a8ed55a from a clean checkout (Sargodha-XPIC Upset
+Protection and Release 1.3), which runs X, Y and Z repeated on the same
+layouts. Section 2 keeps the figures of release 1.2 (run U of commit
+9cff15e) for the classes that the record of release 1.3 does not give
+again, and each of its tables names its run. Section 6 gives the upset
+protection.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
