@@ -347,12 +347,16 @@ clear, or when CONTROL.carrier is clear. The error e = sat(round(d - z, 2),
 
 With kp and ki from the branch's LOOP_GAIN register, symbol n gives
 
-    freq(n+1)  = (freq(n) + (pe >> ki)) mod 2^24
+    freq(n+1)  = (freq(n) + round(pe, ki)) mod 2^24
     prop       = (pe << kp) mod 2^24
     theta(n+1) = (theta(n) + freq(n+1) + prop) mod 2^24
 
-with pe sign-extended and an arithmetic right shift. Symbol n+1 is
-derotated by the phasor of theta(n+1). freq and theta reset to 0 and the
+with pe sign-extended. The integral term must be rounded. A plain
+arithmetic shift rounds towards minus infinity and moves freq by about
+half an LSB at every known symbol whose pe is not zero, and with
+CONTROL.adapt set the coefficient update cancels the phase error that
+would pull freq back, so freq runs away. Symbol n+1 is derotated by the
+phasor of theta(n+1). freq and theta reset to 0 and the
 phasor to (2047, 6), the table's value for theta = 0.
 
 The table T has 256 entries, T[i] = round-half-up of 2047 sin(2 pi (i + 0.5)
@@ -388,7 +392,8 @@ of y, from symbol n's window):
     P.q = b.q*r.i - b.i*r.q
     h   = sat(h + round(P, 6), 18)    for each part
 
-The update of known symbol n is applied when CONTROL.adapt is set. Group g
+The update of known symbol n is applied when CONTROL.adapt is set and the
+tracker's miss count is zero (section 9.3). Group g
 of a row covers entries g * LANES to g * LANES + LANES - 1. The update lane
 forms the partial products in its first cycle and adds the stored
 coefficient as a third row in its second, so a group is read and written in
@@ -397,8 +402,8 @@ the same cycle.
 8.3 Coefficient write and the reserved threshold
 ------------------------------------------------
 
-xpic_coeff_write generates the row write enables from the known flag, the
-adapt bit and the update group counter, and holds the unrotated error of
+xpic_coeff_write generates the row write enables from the tracker's update
+flag, the adapt bit and the update group counter, and holds the unrotated error of
 each branch. It decodes the ERROR_THRESHOLD register, which reads as zero
 and ignores writes in the base revision. Its flip-flops are on an ungated
 clock. The late change (section 14) adds the threshold.
@@ -448,8 +453,17 @@ after reset see no hit.
   increments it. The tracker unlocks at this symbol when the miss count
   reaches LOSS_LIMIT.
 * Symbol m is known when the tracker is locked at m and its position is in
-  the header or a pilot block. FRAME_COUNT counts hits that lock or confirm,
-  and LOSS_COUNT counts unlocks.
+  the header or a pilot block. A known symbol updates the coefficients only
+  while the miss count, after this symbol's check, is zero. FRAME_COUNT
+  counts hits that lock or confirm, and LOSS_COUNT counts unlocks.
+
+A frame whose SOF was missed may be noise, so its known symbols do not
+adapt the butterfly. Were they to, a burst that loses the frame would drive
+the coefficients away from the channel, and the SOF count would then stay
+below SOF_THRESHOLD, with nothing adapting while the tracker is unlocked. A
+frame lost to the channel is therefore found again on the first clean SOF,
+without software action. The header symbols before position 28 of a frame
+whose SOF is then missed still update.
 
 The reference word of a known symbol is read in T_m+1 from both memories,
 and its codes reach each carrier by T_m+G+9 through staging registers
@@ -1021,8 +1035,9 @@ error [23:0]              carrier, update                  combinational in cycl
                                                            update engine's error register
 phasor [23:0]             carrier, update                  {c[11:0], s[11:0]} of the current symbol
 soft [19:0]               carrier, output buffer           loaded at T+OFF+9
-sym_known, sym_code_x,    tracker, carriers and update     symbol n's values from T+10 to T+S+9
+sym_known, sym_code_x,    tracker, carriers                symbol n's values from T+10 to T+S+9
 sym_code_y
+sym_update                tracker, update                  symbol n's update flag from T+10 to T+S+9
 history window            history, update                  taps 0 to 5 of x then of y, from T+G+12 to T+3G+11
 [12][23:0]
 reg_addr[9:0],            core registers, every unit       one-cycle strobes reg_write and reg_read; units

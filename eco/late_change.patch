@@ -41,13 +41,13 @@
          if (core_reset) begin
 @@ -64,9 +63,40 @@
              if (slot_tick[G + 9]) begin
-                 update_x <= sym_known & control_adapt;
+                 update_x <= sym_update & control_adapt;
              end
 +            if (slot_tick[G + 11]) begin
 +                update_x <= update_x & ~skip;
 +            end
              if (slot_tick[2*G + 9]) begin
-                 update_y <= sym_known & control_adapt;
+                 update_y <= sym_update & control_adapt;
              end
 +            if (slot_tick[2*G + 11]) begin
 +                update_y <= update_y & ~skip;

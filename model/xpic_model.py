@@ -539,7 +539,7 @@ class XpicModel:
                     branch.freq = 0
                     branch.theta = 0
                 else:
-                    branch.freq = (branch.freq + (pe >> ki)) & 0xFFFFFF
+                    branch.freq = (branch.freq + rnd(pe, ki)) & 0xFFFFFF
                     proportional = (pe << kp) & 0xFFFFFF
                     branch.theta = (branch.theta + branch.freq + proportional) & 0xFFFFFF
                 branch.phasor = phasor(branch.theta)
@@ -551,7 +551,7 @@ class XpicModel:
 
             # Coefficient update, each row judged on its own branch's error
             skipped = [False, False]
-            if known and adapt:
+            if known and adapt and misses == 0:
                 skipped = [skips_row(unrotated[row], error_threshold) for row in (0, 1)]
                 rows = [row for row in (0, 1) if not skipped[row]]
                 updated = update_bank(stored, errors, regressor, rows)

@@ -322,6 +322,7 @@ module xpic #(
     // ------------------------------------------------------------------------
 
     logic        sym_known;
+    logic        sym_update;
     logic [1:0]  sym_code_x;
     logic [1:0]  sym_code_y;
     logic [31:0] z_x;
@@ -407,7 +408,7 @@ module xpic #(
         .error_y        (error_y),
         .phasor_x       (phasor_x),
         .phasor_y       (phasor_y),
-        .sym_known      (sym_known),
+        .sym_update     (sym_update),
         .control_adapt  (control_adapt),
         .window         (window),
         .coeffs         (coeffs),
@@ -452,6 +453,7 @@ module xpic #(
         .ref_data_x        (ref_data_x),
         .ref_data_y        (ref_data_y),
         .sym_known         (sym_known),
+        .sym_update        (sym_update),
         .sym_code_x        (sym_code_x),
         .sym_code_y        (sym_code_y),
         .frame_loss_strobe (frame_loss_strobe),

@@ -322,12 +322,20 @@ module xpic_carrier #(
         end
     end
 
+    // The integral term is rounded, because a truncating shift adds half an
+    // LSB against the frequency at every known symbol and the coefficient
+    // update cancels the phase error that would pull it back. The round bit
+    // goes in as the adder's carry.
+    logic round_bit;
+
+    assign round_bit = (ki != 4'd0) & phase_wide[ki - 4'd1];
+
     // Loop filter. Traffic does not pull in an upset of the upper frequency
     // bits, so the frequency is held in three copies.
     always_comb begin
         freq_next = freq;
         if (slot_tick[FILTER]) begin
-            freq_next = loop_reset_q ? '0 : freq + 24'(phase_wide >>> ki);
+            freq_next = loop_reset_q ? '0 : freq + 24'(phase_wide >>> ki) + {23'd0, round_bit};
         end
     end
 

@@ -13,7 +13,7 @@ module xpic_coeff_write #(
     input  logic [31:0]              slot_tick,
     input  logic [23:0]              error_x,
     input  logic [23:0]              error_y,
-    input  logic                     sym_known,
+    input  logic                     sym_update,
     input  logic                     control_adapt,
     input  logic [9:0]               reg_addr,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -62,10 +62,10 @@ module xpic_coeff_write #(
             update_y <= 1'b0;
         end else begin
             if (slot_tick[G + 9]) begin
-                update_x <= sym_known & control_adapt;
+                update_x <= sym_update & control_adapt;
             end
             if (slot_tick[2*G + 9]) begin
-                update_y <= sym_known & control_adapt;
+                update_y <= sym_update & control_adapt;
             end
         end
     end

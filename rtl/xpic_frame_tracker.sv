@@ -28,6 +28,7 @@ module xpic_frame_tracker #(
     input  logic [31:0] ref_data_x,
     input  logic [31:0] ref_data_y,
     output logic        sym_known,
+    output logic        sym_update,
     output logic [1:0]  sym_code_x,
     output logic [1:0]  sym_code_y,
     output logic        frame_loss_strobe,
@@ -304,6 +305,7 @@ module xpic_frame_tracker #(
     logic [4:0]  period_q;
     logic [2:0]  miss_q;
     logic        known_q;
+    logic        update_q;
     logic [11:0] index_q;
     logic        locked_d;
     logic [1:0]  segment_d;
@@ -312,6 +314,7 @@ module xpic_frame_tracker #(
     logic [4:0]  period_d;
     logic [2:0]  miss_d;
     logic        known_d;
+    logic        update_d;
     logic [11:0] index_d;
     logic        frame_hit;
     logic        frame_loss;
@@ -389,6 +392,10 @@ module xpic_frame_tracker #(
 
         known_d = locked_d & (segment_d != SEGMENT_DATA);
 
+        // A frame whose SOF was missed may be noise, so its known symbols
+        // update no coefficient until an SOF is found again.
+        update_d = known_d & (miss_d == 3'd0);
+
         if (!locked_q) begin
             index_d = 12'd28;
         end else if (segment_d == SEGMENT_HEADER && position_d == 7'd0) begin
@@ -418,6 +425,7 @@ module xpic_frame_tracker #(
             period_q      <= 5'd0;
             miss_q        <= 3'd0;
             known_q       <= 1'b0;
+            update_q      <= 1'b0;
             index_q       <= 12'd0;
         end else if (slot_tick[0]) begin
             locked_q      <= locked_d;
@@ -427,6 +435,7 @@ module xpic_frame_tracker #(
             period_q      <= period_d;
             miss_q        <= miss_d;
             known_q       <= known_d;
+            update_q      <= update_d;
             index_q       <= index_d;
         end
     end
@@ -485,19 +494,24 @@ module xpic_frame_tracker #(
     assign ref_word = index_d[11:4];
 
     logic       stage_known_q;
+    logic       stage_update_q;
     logic [1:0] stage_code_x_q;
     logic [1:0] stage_code_y_q;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            stage_known_q <= 1'b0;
-            sym_known     <= 1'b0;
+            stage_known_q  <= 1'b0;
+            stage_update_q <= 1'b0;
+            sym_known      <= 1'b0;
+            sym_update     <= 1'b0;
         end else begin
             if (slot_tick[3]) begin
-                stage_known_q <= known_q;
+                stage_known_q  <= known_q;
+                stage_update_q <= update_q;
             end
             if (slot_tick[9]) begin
-                sym_known <= stage_known_q;
+                sym_known  <= stage_known_q;
+                sym_update <= stage_update_q;
             end
         end
     end

@@ -8,7 +8,7 @@ bind xpic_coeff_write xpic_update_latency_check #(.LANES(LANES)) u_update_latenc
   .clk            (clk),
   .core_reset     (core_reset),
   .slot_tick      (slot_tick),
-  .sym_known      (sym_known),
+  .sym_update     (sym_update),
   .control_adapt  (control_adapt),
   .held_error_x   (held_error_x),
   .held_error_y   (held_error_y),

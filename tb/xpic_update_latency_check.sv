@@ -10,7 +10,7 @@ module xpic_update_latency_check #(
   input logic        clk,
   input logic        core_reset,
   input logic [31:0] slot_tick,
-  input logic        sym_known,
+  input logic        sym_update,
   input logic        control_adapt,
   input logic [23:0] held_error_x,
   input logic [23:0] held_error_y,
@@ -121,7 +121,7 @@ module xpic_update_latency_check #(
         retire();
       end
 
-      if (slot_tick[HALF + 9] && sym_known && control_adapt) begin
+      if (slot_tick[HALF + 9] && sym_update && control_adapt) begin
         if (pending == PENDING) begin
           xpic_tb_pkg::fail($sformatf("update: more than %0d updates pending", PENDING));
         end else begin
