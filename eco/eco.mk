@@ -179,9 +179,11 @@ eco-equiv: $(ECO_BUILD)/layout.done
 # Own checks of the ECO layout
 # ----------------------------------------------------------------------------
 # The target checks and the scan flush of the base, run on the ECO layout
-# and its chains.
+# and its chains. The channel check routes the ECO layout's own final
+# database again, since the base's clock-tree database holds no ECO cell.
 ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
-                 FINAL_DEF=$(ECO_RESULTS)/6_final.def CHAIN_FILE=$(ECO_RESULTS)/scan_chains.txt
+                 FINAL_DEF=$(ECO_RESULTS)/6_final.def CHAIN_FILE=$(ECO_RESULTS)/scan_chains.txt \
+                 ROUTE_ODB=$(ECO_RESULTS)/6_final.odb
 
 .PHONY: eco-checks
 eco-checks: $(ECO_BUILD)/layout.done

@@ -154,8 +154,10 @@ meco-equiv: $(MECO_BUILD)/layout.done $(MECO_ECO)
 # ----------------------------------------------------------------------------
 # Own checks of the metal-only layout
 # ----------------------------------------------------------------------------
+# The channel check routes the metal-only layout's own final database again.
 MECO_CHECK_VARS = CHECKS=$(MECO_BUILD)/checks FINAL_ODB=$(MECO_RESULTS)/6_final.odb \
-                  FINAL_DEF=$(MECO_RESULTS)/6_final.def CHAIN_FILE=$(MECO_RESULTS)/scan_chains.txt
+                  FINAL_DEF=$(MECO_RESULTS)/6_final.def CHAIN_FILE=$(MECO_RESULTS)/scan_chains.txt \
+                  ROUTE_ODB=$(MECO_RESULTS)/6_final.odb
 
 meco-checks: $(MECO_BUILD)/layout.done
 	@failed=0; \
