@@ -144,11 +144,12 @@ on its own clock through a two-stage synchronizer. Both clocks must run
 while either reset is low. The minimum low time of each is 80 ns, four
 ring_clk cycles (interface specification, section 3). The two resets may be
 asserted and released in either order, since a core reset does not disturb
-the ring node and a ring reset does not disturb the core. A ring access
-that meets a core reset is answered with the error bit. After core_rst_n is
-released, fe_ready rises within 8 core_clk cycles, and the front end must
-restart on a symbol boundary. After ring_rst_n is released, a flit is taken
-from the fourth ring_clk edge. In test_mode both synchronizers are bypassed.
+the ring node and a ring reset does not disturb the core. The outcome of a
+ring access around a core reset is given in the same section of the
+interface specification. After core_rst_n is released, fe_ready rises
+within 8 core_clk cycles, and the front end must restart on a symbol
+boundary. After ring_rst_n is released, a flit is taken from the fourth
+ring_clk edge. In test_mode both synchronizers are bypassed.
 
 5. Port Budgets
 ===============
@@ -182,11 +183,14 @@ budgets with the delays of their own registers and wires.
 =======
 
 The block has nine scan chains, shifted at 25 MHz in mode shift with
-test_mode and scan_en at 1. Chain i runs from scan_in[i] to scan_out[i].
-Chains 0 to 7 hold core_clk registers and chain 8 the ring_clk registers,
-so no chain crosses a clock. Every register is in exactly one chain, and no
-chain ends on a synchronizer's first stage. The lengths are given in the
-following table, and the order of the registers in each chain is the view
+test_mode and scan_en at 1. core_rst_n and ring_rst_n are held high while
+the chains shift, because test_mode bypasses the reset synchronizers and a
+low pin would clear the asynchronously reset registers of its domain in
+mid-shift. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 7 hold
+core_clk registers and chain 8 the ring_clk registers, so no chain crosses
+a clock. Every register is in exactly one chain, and no chain ends on a
+synchronizer's first stage. The lengths are given in the following table,
+and the order of the registers in each chain is the view
 xpic_scan_chains.txt of each revision.
 
 ==========  ==========  =================  =================

@@ -70,8 +70,11 @@ Flits are sampled on ring_clk when ring_in_valid is high. ring_out_valid
 and ring_out_data are registered. The packet format and the request and
 response rules are those of section 11 of the block specification
 (Sargodha-XPIC Cross-Polar Interference Canceller). A forwarded flit leaves
-two ring_clk cycles after it arrived. ring_out_valid is low while the ring is
-in reset.
+two ring_clk cycles after it arrived. The header of a response leaves at
+most 14 ring_clk cycles after the last flit of its request arrived, unless a
+ring reset cuts the request. The slowest case is a reference access that
+waits one core_clk cycle for a tracker read. ring_out_valid is low while the
+ring is in reset.
 
 3. Resets
 =========
@@ -84,14 +87,22 @@ low. The minimum low time is given in the following table.
 Reset       Minimum low time             First access after release
 ==========  ===========================  ==================================
 core_rst_n  4 ring_clk cycles (80 ns)    fe_ready rises within 8 core_clk
-                                         cycles of the release
-ring_rst_n  4 ring_clk cycles (80 ns)    a flit is taken from the 4th
-                                         ring_clk edge after the release
+                                         cycles of the release.
+ring_rst_n  4 ring_clk cycles (80 ns)    A flit is taken from the 4th
+                                         ring_clk edge after the release.
+                                         The master sends none before it.
 ==========  ===========================  ==================================
 
-A ring access that meets a core reset is answered with the error bit. A
-core reset does not disturb the ring node, and a ring reset does not
-disturb the core or its registers.
+With test_mode low, a ring request whose last flit arrives from the first
+ring_clk edge after core_rst_n falls until the second edge after it rises
+gets the error bit and is not performed. One whose last flit arrives at the
+third edge after the release is either refused in this way or performed,
+depending on the phase of the two clocks. From the fourth edge on, every
+request is performed. A request in flight when core_rst_n falls may or may
+not be performed, with its own address and data, and a response without
+the error bit means that it was. A read answered with the error bit returns
+zero data. A core reset does not disturb the ring node, and a ring reset
+does not disturb the core or its registers.
 
 4. Register Map
 ===============
@@ -147,7 +158,7 @@ one reader must own it.
 UPSET_INJECT lets software and test make the copies differ on purpose.
 After UPSET_INJECT is written with 1, 2 or 3, the next write to a setting
 loads only copy A, B or C, so the setting keeps its old value and
-UPSET_COUNT counts one upset if the written value differed in any bit.
+UPSET_COUNT counts at most one upset (block specification, section 16.3).
 Software that does not test the protection never writes UPSET_INJECT. A
 write of 0 cancels a pending injection.
 
@@ -174,8 +185,9 @@ it is updated                                   A read returns the value before 
 Ring write to a control register while slots    The write takes effect at the end of its core cycle.
 run                                             A slot uses SKEW values held at its start, LOOP_GAIN and
                                                 STEP_SIZE values held at its loop and update cycles, and
-                                                frame geometry held at each symbol's position step.
-                                                Which symbol first sees the new value is not defined.
+                                                frame geometry at the steps given in the block
+                                                specification, section 9.3. Which symbol first sees the
+                                                new value is not defined.
 Ring write or read of a reference word against  The tracker's read has priority in the cycle in which a
 a frame-tracker read                            slot starts; the ring access takes the next free cycle.
                                                 A tracker read in the same slot as a ring write to that
@@ -190,5 +202,5 @@ Forwarded flit against a response               Excluded by the ring protocol (o
                                                 flit is lost.
 Request while the node is busy                  Excluded by the ring protocol; the request is dropped
                                                 without a response.
-Ring access during core reset                   Answered with the error bit; a write does nothing.
+Ring access around a core reset                 As given in section 3.
 ==============================================  =========================================================

@@ -418,7 +418,8 @@ A PL frame holds a 90-symbol PL header (26-symbol SOF, 64-symbol PLSC), then
 FRAME_SLOTS data slots of 90 symbols. With CONTROL.pilots set, a 36-symbol
 pilot block follows every PILOT_PERIOD slots, except after the frame's last
 slot. The frame is FRAME_SLOTS * 90 + 90 + 36 * floor((FRAME_SLOTS - 1) /
-PILOT_PERIOD) symbols long. A register value of 0 acts as 1.
+PILOT_PERIOD) symbols long with CONTROL.pilots set, and FRAME_SLOTS * 90 +
+90 with it clear. A register value of 0 acts as 1.
 
 Known symbols are the header and the pilots. Their reference index counts
 the known symbols of a frame: header symbol p has index p, and symbol j of
@@ -430,9 +431,10 @@ polarization holds code 2i+1 .. 2i of word w at index 16w + i, so it holds
 -------------------
 
 Each branch maps z to a quadrant q = 0, 1, 2, 3 for the signs (+,+), (-,+),
-(-,-), (+,-) of (z.i, z.q), and keeps the last 26 quadrants. The SOF bits
-are b_0 .. b_25 of 0x18D2E82 (b_0 the most significant), and SOF symbol i
-has quadrant p_i = (2 b_i + i) mod 4. For the window ending at symbol n the
+(-,-), (+,-) of (z.i, z.q), with a zero part counted as +, and keeps the
+last 26 quadrants (quadrant 0 after core reset). The SOF bits are b_0 ..
+b_25 of 0x18D2E82 (b_0 the most significant), and SOF symbol i has
+quadrant p_i = (2 b_i + i) mod 4. For the window ending at symbol n the
 branch count is the number of i = 1 .. 25 with
 (q(n-25+i) - q(n-26+i)) mod 4 = (p_i - p_(i-1)) mod 4. The combined count
 is the sum of both branches' counts (0 to 50), and symbol n is a hit when it
@@ -450,12 +452,23 @@ after reset see no hit.
 * Locked: the position advances by one and wraps to 0 at the frame length.
   When symbol m is at position 28 of a frame other than the first, the hit
   of symbol m-3 is checked: a hit clears the miss count, and a miss
-  increments it. The tracker unlocks at this symbol when the miss count
-  reaches LOSS_LIMIT.
+  increments it. The tracker unlocks at this symbol when the miss count is
+  LOSS_LIMIT or more.
 * Symbol m is known when the tracker is locked at m and its position is in
   the header or a pilot block. A known symbol updates the coefficients only
   while the miss count, after this symbol's check, is zero. FRAME_COUNT
   counts hits that lock or confirm, and LOSS_COUNT counts unlocks.
+
+While the tracker is locked, FRAME_SLOTS, PILOT_PERIOD and CONTROL.pilots
+are used only at the end of each data slot, to choose whether the next
+header, a pilot block or another slot follows. A value written then acts
+from the end of the first data slot that ends after the write. A
+FRAME_SLOTS at or below the number of the current slot, counted from 1,
+ends the frame after that slot. A PILOT_PERIOD at or below the slots
+counted toward the next pilot block, the current slot included, places one
+after that slot when CONTROL.pilots is set. The frame then departs from
+section 9.1, so the SOF checks that follow may miss and the frame may be
+lost.
 
 A frame whose SOF was missed may be noise, so its known symbols do not
 adapt the butterfly. Were they to, a burst that loses the frame would drive
@@ -507,15 +520,16 @@ Bits     Field     Meaning
 A packet is a header and its data flits, low half first: a write request
 carries two data flits for a reference word (address below 0x200) and one
 for a register; a read response carries the same; a read request and a write
-response carry none. The node's address is NODE_ID = 1. The node takes every
-request whose node field is NODE_ID and forwards every other packet whole,
-two ring cycles later, because every flit is registered at the ring inputs
-on the west edge and again in the ring output register at the east edge.
-Every request that the node takes gets exactly one response. The ring
-master sends no further packet to any node until the response to its last
-request has arrived, so a forwarded flit and a response never meet. A
-request that arrives while the node is still busy is dropped without a
-response.
+response carry none. A response carries the write flag and address of its
+request. The node's address is NODE_ID = 1. The node takes every request
+whose node field is NODE_ID and forwards every other packet whole, two ring
+cycles later, because every flit is registered at the ring inputs on the
+west edge and again in the ring output register at the east edge. Every
+request that the node takes gets exactly one response, unless a ring reset
+cuts it (section 11.3). The ring master sends no further packet to any node
+until the response to its last request has arrived, so a forwarded flit and
+a response never meet. A request that arrives while the node is still busy
+is dropped without a response.
 
 11.2 Crossing
 -------------
@@ -535,14 +549,17 @@ acknowledge when it sees the request low.
 
 * The state of each reset is passed to the other domain through a
   synchronizer.
-* A request that arrives while the node sees the core in reset, or whose
-  handshake is cut by a core reset, completes with the error bit set. A
-  write answered with an error may or may not have been performed, with its
-  own address and data; a read answered with an error returns zero data.
+* A request that arrives while the node sees the core in reset is answered
+  at once with the error bit, without a handshake. A handshake that a core
+  reset cuts ends with the error bit when the node sees the reset before it
+  starts the response. The ring_clk edges that bound each case and the
+  outcome of the access are given in the Sargodha-XPIC Interface
+  Specification, section 3.
 * Either reset returns the handshake to idle. After its own reset, the core
   ignores the request until it has seen it low, so that no access is
   repeated. After a ring reset the node waits for the acknowledge to fall
-  before it loads new held values.
+  before it loads new held values. A write cut by a ring reset gets no
+  response and may or may not be performed, with its own address and data.
 
 12. Resets, Clocks and Test
 ===========================
@@ -1150,12 +1167,12 @@ reserved ERROR_THRESHOLD only clears UPSET_INJECT. UPSET_INJECT is itself a
 triple register. Core reset clears both registers.
 
 An injected write changes no output, since the other two copies outvote it.
-If its value differs from the register's in any bit, UPSET_COUNT counts
-exactly one edge, at the next edge of that register's bank: the next ring
-access of any address, the next scrub strobe or a core reset, whichever
-comes first. A core reset also clears UPSET_COUNT, so an injection that a
-reset mends is not counted. A read at least 300 cycles after an injection
-sees it.
+If the written field differs from the register's in any bit, UPSET_COUNT
+counts exactly one edge, at the next edge of that register's bank: the next
+ring access of any address, the next scrub strobe or a core reset,
+whichever comes first. Reserved bits of the written value do not count. A
+core reset also clears UPSET_COUNT, so an injection that a reset mends is
+not counted. A read at least 300 cycles after an injection sees it.
 
 16.4 Bus controller
 -------------------
