@@ -3,7 +3,8 @@
 # ============================================================================
 # Reads ODB and writes the congested gcells to REPORT. The channels are the
 # centre gaps of both rows, the reference channel and the strips along the
-# SRAM pin edges, 40 um deep as the rows are cut.
+# SRAM pin edges, 40 um deep as the rows are cut. ODB may be routed, as a
+# late-change revision's final database is.
 
 set strip 40.0
 
@@ -11,6 +12,26 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+
+# The router skips nets that already have wires, and guides and markers of
+# earlier routes would be read as this one's, so a routed database loses
+# all three in memory before the route. Nothing is written back.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+foreach category [$block getMarkerCategories] {
+    odb::dbMarkerCategory_destroy $category
+}
+puts "note  $cleared routed nets cleared before the route"
 
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -24,6 +45,23 @@ set route_markers 0
 foreach category [$block getMarkerCategories] {
     incr route_markers [$category getMarkerCount]
 }
+
+# Every net with two or more pins must have been routed
+set routable 0
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr routable
+    if {[llength [$net getGuides]] == 0} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    puts "MISS  $unrouted of $routable nets have no route guide"
+    exit 1
+}
+puts "note  $routable nets routed"
 
 # ----------------------------------------------------------------------------
 # Channels
