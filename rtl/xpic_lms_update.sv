@@ -108,7 +108,7 @@ module xpic_lms_update #(
         .slot_tick      (slot_tick),
         .error_x        (error_x),
         .error_y        (error_y),
-        .sym_update      (sym_update),
+        .sym_update     (sym_update),
         .control_adapt  (control_adapt),
         .reg_addr       (reg_addr),
         .reg_wdata      (reg_wdata),
