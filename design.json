@@ -72,9 +72,8 @@
       "+test=pulses",
       "+test=pilot_gaps",
       "+test=skew",
-      "+test=frame_loss",
-      "+test=decision",
-      "+test=saturation",
+      "+test=frame_loss +then=relock",
+      "+test=decision +then=saturation,carrier_drift",
       "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets_both +verilator+rand+reset+2 +verilator+seed+9",

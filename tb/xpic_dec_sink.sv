@@ -18,6 +18,8 @@ module xpic_dec_sink (
   logic [39:0] expected      [0:MAX_SYMBOLS-1];
   logic        ready_pattern [0:MAX_SYMBOLS*2-1];
   longint      arrival       [0:MAX_SYMBOLS-1];
+  logic [39:0] captured      [0:MAX_SYMBOLS-1];
+  logic [5:0]  sent          [0:MAX_SYMBOLS-1];
 
   int          n_expect = 0;
   int          n_ready = 0;
@@ -50,6 +52,11 @@ module xpic_dec_sink (
     n_used   = symbols;
     $readmemh({directory, "/expect.hex"}, expected, 0, symbols - 1);
     if (ready_entries > 0) $readmemh({directory, "/dec_ready.hex"}, ready_pattern, 0, ready_entries - 1);
+  endtask
+
+  // Judged flags and sent codes of each symbol, for the cases that carry them
+  task automatic load_sent(input string directory, input int symbols);
+    $readmemh({directory, "/sent.hex"}, sent, 0, symbols - 1);
   endtask
 
 `ifdef XPIC_LATE_CHANGE
@@ -148,6 +155,7 @@ module xpic_dec_sink (
         if (seen !== unskipped[received]) departures++;
 `endif
         arrival[received] = traffic_cycle;
+        captured[received] = seen;
         received++;
       end
     end

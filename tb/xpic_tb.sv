@@ -158,7 +158,7 @@ module xpic_tb;
   // Result reporting
   // =========================================================================
 
-  // The longest run ends near 2.8 ms of simulated time
+  // The longest run ends near 3.1 ms of simulated time
   string   test = "workload";
   realtime deadline = 5.0e6;
 
@@ -194,6 +194,7 @@ module xpic_tb;
   int          n_ready;
   int          n_expect;
   bit          loss_expected;
+  bit          judged;
   int          slot = 8;
 
   function automatic bit file_exists(input string path);
@@ -225,6 +226,7 @@ module xpic_tb;
     n_ready       = int'(meta[4]);
     n_expect      = int'(meta[5]);
     loss_expected = meta[6][0];
+    judged        = meta[6][2];
     if (!(meta[0] inside {32'd2, 32'd3, 32'd4}) || n_samples <= 0 || n_samples % 2 != 0 || n_expect != n_samples / 2
         || n_samples > front_end.MAX_SAMPLES || n_valid > front_end.MAX_SAMPLES
         || n_ready > 2 * decoder.MAX_SYMBOLS || n_regs > MAX_REGS || n_regs < 0) begin
@@ -244,6 +246,13 @@ module xpic_tb;
     if (n_regs > 0) $readmemh({case_dir, "/regs.hex"}, regs, 0, n_regs - 1);
     front_end.load(case_dir, n_samples, n_valid);
     decoder.load(case_dir, n_expect, n_ready);
+    if (judged) begin
+      if (!file_exists({case_dir, "/sent.hex"})) begin
+        fail($sformatf("case file %s/sent.hex is missing", case_dir));
+        finish_run();
+      end
+      decoder.load_sent(case_dir, n_expect);
+    end
     $display("case %s: %0d samples, %0d register writes, %0d valid and %0d ready entries, flags %h",
              case_dir, n_samples, n_regs, n_valid, n_ready, meta[6]);
   endtask
@@ -1241,6 +1250,112 @@ module xpic_tb;
              name, schedule_cycle, credit_waits);
   endtask
 
+  // =========================================================================
+  // Output against the sent symbols
+  // =========================================================================
+
+  localparam int SOFT_UNIT = 64;
+
+  // Each judged symbol of a frame counts one decision per polarization,
+  // wrong if either part has the sign opposite to the sent point, and the
+  // squared distance of both parts from that point. Meta words 9 to 12 give
+  // the frame length, the output index of the first frame's first symbol,
+  // the limit of the mean square error in tenths of an LSB squared and the
+  // wrong decisions allowed in a frame.
+  task automatic judge_frames(input string name);
+    int          length;
+    int          first;
+    int          frames;
+    int          decisions;
+    int          wrong;
+    int          parts;
+    longint      squares;
+    logic [5:0]  mark;
+    logic [19:0] soft_symbol;
+    logic [1:0]  code;
+    int          soft_i;
+    int          soft_q;
+    int          point_i;
+    int          point_q;
+    string       figure;
+
+    length = int'(meta[9]);
+    first  = int'(meta[10]);
+    if (length <= 0 || decoder.received <= first) begin
+      fail($sformatf("%s: no frame to judge (length %0d, %0d symbols)", name, length, decoder.received));
+      return;
+    end
+    frames = (decoder.received - first + length - 1) / length;
+
+    for (int frame = 0; frame < frames; frame++) begin
+      decisions = 0;
+      wrong     = 0;
+      parts     = 0;
+      squares   = 0;
+      for (int n = first + frame * length; n < first + (frame + 1) * length && n < decoder.received; n++) begin
+        mark = decoder.sent[n];
+        if (!mark[4]) continue;
+        for (int polarization = 0; polarization < 2; polarization++) begin
+          soft_symbol = polarization == 0 ? decoder.captured[n][39:20] : decoder.captured[n][19:0];
+          code        = polarization == 0 ? mark[3:2] : mark[1:0];
+          soft_i      = int'(signed'(soft_symbol[19:10]));
+          soft_q      = int'(signed'(soft_symbol[9:0]));
+          point_i     = code[1] ? -SOFT_UNIT : SOFT_UNIT;
+          point_q     = code[0] ? -SOFT_UNIT : SOFT_UNIT;
+          decisions++;
+          if ((soft_i < 0) != code[1] || (soft_q < 0) != code[0]) wrong++;
+          if (mark[5]) begin
+            parts   += 2;
+            squares += longint'((soft_i - point_i) * (soft_i - point_i) + (soft_q - point_q) * (soft_q - point_q));
+          end
+        end
+      end
+      if (decisions == 0) begin
+        $display("%s: frame %0d not judged", name, frame);
+        continue;
+      end
+
+      figure = parts == 0 ? "not judged"
+             : $sformatf("%0.2f", real'(squares) / real'(parts));
+      $display("%s: frame %0d, %0d of %0d decisions wrong, mean square error per part %s",
+               name, frame, wrong, decisions, figure);
+      if (wrong > int'(meta[12]))
+        fail($sformatf("%s: frame %0d has %0d of %0d decisions wrong, limit %0d", name, frame, wrong,
+                       decisions, meta[12]));
+      if (parts > 0 && 10 * squares > longint'(meta[11]) * parts)
+        fail($sformatf("%s: frame %0d has a mean square error of %s per part, limit %0.1f", name, frame,
+                       figure, real'(meta[11]) / 10.0));
+    end
+  endtask
+
+  // Tracker counters at the end of the case, against meta words 13 to 15
+  task automatic check_counters(input string name);
+    logic [31:0] status;
+    logic [31:0] frame_count;
+    logic [31:0] loss_count;
+    ring.read_reg(STATUS_REG, status);
+    ring.read_reg(FRAME_COUNT_REG, frame_count);
+    ring.read_reg(LOSS_COUNT_REG, loss_count);
+    $display("%s: STATUS %h, FRAME_COUNT %0d, LOSS_COUNT %0d", name, status[15:0], frame_count[15:0],
+             loss_count[15:0]);
+    if (status[15:0] !== meta[15][15:0])
+      fail($sformatf("%s: STATUS reads %h at the end of the case, expected %h", name, status[15:0], meta[15][15:0]));
+    if (frame_count[15:0] !== meta[13][15:0])
+      fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d", name, frame_count[15:0], meta[13]));
+    if (loss_count[15:0] !== meta[14][15:0])
+      fail($sformatf("%s: LOSS_COUNT reads %0d, expected %0d", name, loss_count[15:0], meta[14]));
+  endtask
+
+  task automatic judged_test(input string name);
+    traffic_test(name);
+    if (!judged) begin
+      fail($sformatf("case %s carries no sent symbols", case_dir));
+      return;
+    end
+    judge_frames(name);
+    check_counters(name);
+  endtask
+
   task automatic frame_loss_test();
     logic [31:0] loss_count;
     logic [31:0] frame_count;
@@ -1447,6 +1562,8 @@ module xpic_tb;
       "decision":        traffic_test("decision");
       "saturation":      traffic_test("saturation");
       "frame_loss":      frame_loss_test();
+      "carrier_drift":   judged_test("carrier_drift");
+      "relock":          judged_test("relock");
       "skew":            skew_test();
       "resets_ring":     ring_reset_test();
       "resets_core":     core_reset_test(1'b0);
@@ -1463,17 +1580,23 @@ module xpic_tb;
     endcase
   endtask
 
-  // A run holds one test, or two with +then, because the sign-off takes at
-  // most twelve runs and the late change's revisions have thirteen tests.
-  // The schedule model stops between them, since the second test starts
-  // with both resets.
+  // A run holds one test, or more with +then=A,B, because the sign-off
+  // takes at most twelve runs. The schedule model stops before each later
+  // test, since every test starts with both resets.
   initial begin
-    string then_test;
+    string then_tests;
+    int    from;
     void'($value$plusargs("test=%s", test));
     run_test(test);
-    if ($value$plusargs("then=%s", then_test)) begin
-      schedule_on = 1'b0;
-      run_test(then_test);
+    if ($value$plusargs("then=%s", then_tests)) begin
+      from = 0;
+      for (int i = 0; i <= then_tests.len(); i++) begin
+        if (i == then_tests.len() || then_tests[i] == ",") begin
+          schedule_on = 1'b0;
+          run_test(then_tests.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
     end
 
     // No other run injects, and the last core reset of inject clears its count
