@@ -2,8 +2,9 @@
 # eco_repair.tcl   Late change repaired on extracted wires
 # ============================================================================
 # Reads the routed ECO database, the sign-off's extracted parasitics of it
-# and the list of the change's cells. Only those cells may be resized or
-# buffered, and no base cell moves.
+# and the list of the change's cells. Those cells may be resized or
+# buffered, and so may the logic cells of base paths that the change's
+# routing left within 0.05 ns of failing. No other base cell moves.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -39,6 +40,31 @@ puts "Before repair"
 report_worst_slack -max
 report_worst_slack -min
 
+# ----------------------------------------------------------------------------
+# Base paths near failing
+# ----------------------------------------------------------------------------
+# The change's wires and the reroute of its neighbours move the coupling of
+# base nets. A base path within the margin on these parasitics is repaired
+# with the change: its logic cells may be resized or buffered. Flip-flops,
+# clock cells and the change's own cells stay as they are here.
+set base_margin 0.05
+set base_path_cells {}
+foreach path [find_timing_paths -path_delay max -slack_max $base_margin -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    puts "eco repair: path to [get_full_name [get_property $path endpoint]],\
+          slack [format %.4f [get_property $path slack]]"
+    foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set name [get_full_name $inst]
+        if {[dict exists $own $name]} continue
+        set master [[[$block findInst $name] getMaster] getName]
+        if {[regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} $master] || [string match clkbuf_* $name]} continue
+        dict set base_path_cells $name 1
+    }
+}
+puts "eco repair: [dict size $base_path_cells] base cells on paths within $base_margin ns"
+
 set locations {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -57,9 +83,10 @@ global_route -start_incremental
 # sign-off's own, so a small margin serves. The base cells are locked
 # already, since the repair may shift a neighbour of a cell that it sizes
 # up.
+set free [dict merge $own $base_path_cells]
 set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $own [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
         [[$inst getMaster] getType] eq "CORE"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -67,7 +94,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] { $net setDoNotTouch 1 }
 foreach inst [$block getInsts] {
-    if {![dict exists $own [$inst getName]] || [string match *u_threshold.copy_* [$inst getName]]} {
+    if {![dict exists $free [$inst getName]] || [string match *u_threshold.copy_* [$inst getName]]} {
         $inst setDoNotTouch 1
         continue
     }
@@ -99,16 +126,22 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set moved 0
+set path_moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] &&
         ![dict exists $own $name]} {
         puts "eco repair: $name moved from [dict get $locations $name] to [$inst getLocation]"
-        incr moved
+        if {[dict exists $base_path_cells $name]} {
+            incr path_moved
+        } else {
+            incr moved
+        }
     }
 }
-puts "eco repair: [llength $changed] cells added or resized, $moved base cells moved"
-if {$moved > 0} { error "eco repair: a base cell moved" }
+puts "eco repair: [llength $changed] cells added or resized, $path_moved base path cells moved,\
+      $moved other base cells moved"
+if {$moved > 0} { error "eco repair: a base cell off the repaired paths moved" }
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -167,7 +200,7 @@ for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] &&
-            ![dict exists $own $name]} {
+            ![dict exists $free $name]} {
             incr moved
         }
     }
