@@ -182,8 +182,30 @@ $(BUILD)/final.done: $(BUILD)/final.sig $(BUILD)/fill.done
 	$(call timed,final,$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	touch $@
 
-$(BUILD)/gds.done: $(BUILD)/final.done
+# A round on the sign-off's extraction of that GDS repairs the paths within
+# 0.15 ns of failing, writes the fill stage again, and the final report and
+# GDS are then made again from it. With no such path the first GDS stands.
+REPAIR_DIR := $(BUILD)/repair
+
+$(BUILD)/repair.sig: FORCE
+	$(call signature,flow/signoff_repair.tcl flow/fastroute.tcl signoff/$(LEVEL).toml tools/tools.mk)
+
+$(BUILD)/gds.done: $(BUILD)/final.done $(BUILD)/repair.sig
 	$(call timed,gds,$(FLOW) do-gds)
+	rm -rf $(REPAIR_DIR) && mkdir -p $(REPAIR_DIR)
+	signoff run signoff/$(LEVEL).toml --only parasitics --out $(REPAIR_DIR)/parasitics \
+	  > $(REPAIR_DIR)/parasitics.log 2>&1 || { tail -5 $(REPAIR_DIR)/parasitics.log; exit 1; }
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  [ -s $(REPAIR_DIR)/parasitics/parasitics/$$corner.spef ] || { echo "no extraction for $$corner"; exit 1; }; done
+	XPIC_ROOT=$(XPIC_ROOT) ODB=$(RESULTS)/6_1_fill.odb SDC=$(RESULTS)/6_final.sdc \
+	  SPEF_SLOW=$(REPAIR_DIR)/parasitics/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(REPAIR_DIR)/parasitics/parasitics/fast_1p32V_m40C.spef OUT_ODB=$(RESULTS)/6_1_fill.odb \
+	  $(LAYOUT_CMD) flow/signoff_repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 || \
+	  { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
+	@grep '^repair:' $(REPAIR_DIR)/repair.log
+	@if ! grep -q '^repair: no path' $(REPAIR_DIR)/repair.log; then \
+	  start=$$(date +%s); $(FLOW) do-6_final.sdc do-6_report do-gds || exit 1; \
+	  echo "gds_repaired $$(( $$(date +%s) - start )) s" >> $(RUNTIMES); fi
 	touch $@
 
 # ----------------------------------------------------------------------------
