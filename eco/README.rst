@@ -119,10 +119,12 @@ second round therefore reads the sign-off command's own extraction of the
 routed change (``signoff run signoff/xpic_eco.toml --only parasitics``
 with an output folder of its own), locks every cell but the change's ahead
 of the repair, so that sizing up a cell shifts no neighbour, and repairs
-setup with a margin of 0.15 ns and hold with 0.05 ns. The cells
+setup with a margin of 0.15 ns and hold with 0.05 ns. The logic cells of
+any base path within 0.05 ns of failing on that extraction are freed as
+well, since the change's wires couple onto base nets beside them. The cells
 that it resizes or adds are legalized with the rest locked, their nets are
-routed again, and a moved base cell stops the round. On release 1.1 it
-resized six cells, and sign-off read +0.132 ns.
+routed again, and a moved base cell off those paths stops the round. On
+release 1.1 it resized six cells, and sign-off read +0.132 ns.
 
 The netlist that sign-off compares the ECO layout with is the base netlist
 with the same cones (build/eco/xpic_patched.v, written by cone.py). A
