@@ -24,18 +24,18 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.5, commit 99b072f, which adds the
-documents of release 1.5 to commit 33d0671. The figures of the three revisions come
-from run W, ``make signoff`` of commit a8ed55a from a clean checkout
-(Sargodha-XPIC Upset Protection and Release 1.3), whose layouts runs X,
-Y, Z and AA built again byte for byte. Where the revisions
-differ, each figure is given. Earlier releases had the same outline, pins
-and supplies. Release 1.3 holds the block's lasting state in voted copies
-against single upsets (section 11). Release 1.4 adds the speed grade
-xpic_lanes3, a macro of its own in a larger outline (section 12), which
-release 1.4.1 signs off. Release 1.5 adds the late change on the speed
-grade, on all layers and on metal alone (section 13), with the boundary
-of xpic_lanes3.
+These notes are for release 1.6. The figures of all six levels come from
+run AB, ``make signoff`` of commit a1c042d from a clean checkout
+(Sargodha-XPIC Carrier Loop Rounding, Frame Recovery and Release 1.6).
+Where the revisions differ, each figure is given. Earlier releases had the
+same outline, pins and supplies. Release 1.3 holds the block's lasting
+state in voted copies against single upsets (section 11). Release 1.4 adds
+the speed grade xpic_lanes3, a macro of its own in a larger outline
+(section 12), which release 1.4.1 signs off. Release 1.5 adds the late
+change on the speed grade, on all layers and on metal alone (section 13).
+Release 1.6 rounds the carrier loop's integral term and withholds
+coefficient updates while an SOF is missed (block specification, sections
+7.4, 9.3 and 13.4), so every level was laid out again.
 
 2. Supplies
 ===========
@@ -57,12 +57,12 @@ specification's limit of 3% per rail. The block's share of a chip-level
 budget must also hold the drop in the chip's own straps above it. A chip
 with fewer or narrower straps must repeat the analysis.
 
-=========  ==============================  ==============================
-Rail       Base                            ECO
-=========  ==============================  ==============================
-VDD        0.040% (0.48 mV)                0.040% (0.48 mV)
-VSS        0.055% (0.66 mV)                0.057% (0.68 mV)
-=========  ==============================  ==============================
+=========  ====================  ====================  ====================
+Rail       Base                  ECO                   Metal-only
+=========  ====================  ====================  ====================
+VDD        0.047% (0.56 mV)      0.047% (0.56 mV)      0.049% (0.59 mV)
+VSS        0.049% (0.58 mV)      0.049% (0.58 mV)      0.049% (0.58 mV)
+=========  ====================  ====================  ====================
 
 3. Clocks
 =========
@@ -72,8 +72,8 @@ clocks are asynchronous to each other, and the block contains every
 synchronizer that it needs. Each has one tree from its port, and the SRAM
 clock pins hang on the core_clk tree. The core_clk tree holds 43 clock
 gates (block specification, section 12.2), each ahead of its bank's
-subtree. Behind them lie 3,929 of the 4,753 core_clk registers of the
-base and metal-only revisions, and 3,929 of the 4,778 of the ECO revision,
+subtree. Behind them lie 3,930 of the 4,756 core_clk registers of the
+base and metal-only revisions, and 3,930 of the 4,781 of the ECO revision,
 whose 25 new flip-flops hang on ungated leaves. The counts include the 56
 spare flops, which are ungated. Every gate passes the clock while scan_en
 is high. The trees are the same in modes func and shift, so the figures
@@ -83,33 +83,33 @@ The insertion delay from the clock port to every clock pin, SRAMs included,
 is given in the following table for the base revision, as make clock-report
 reads it at each corner with the final parasitics and the sign-off
 constraints (rising edges). The other revisions' arrivals are later, by
-71 ps at most in the ECO revision and 116 ps at most in the metal-only
-revision, both at core_clk's latest pin at the slow corner (1.759 and
-1.804 ns). The metal-only revision's new wires run the length of the
+72 ps at most in the ECO revision and 110 ps at most in the metal-only
+revision, both in core_clk's latest arrival at the slow corner (1.581 and
+1.619 ns). The metal-only revision's new wires run the length of the
 core beside the clock trunks and couple onto them, so that
-clknet_1_0_0_ring_clk, for one, extracts 23% more capacitance at sign-off with
-the same route. The gates add a stage ahead of their subtrees, so core_clk's
-latest arrival at the slow corner grew from 1.371 ns in release 1.0 to
-1.654 ns in release 1.1 and 1.753 ns in release 1.2. In release 1.3 it is
-1.688 ns, at the history's read registers u_history.x_odd_read_q.
+clknet_5_14__f_core_clk, for one, extracts 31% more capacitance at sign-off
+with the same route. The gates add a stage ahead of their subtrees, so
+core_clk's latest arrival at the slow corner grew from 1.371 ns in
+release 1.0 to 1.654 ns in release 1.1 and 1.753 ns in release 1.2. In
+release 1.6 it is 1.509 ns, at the spare flop spare_copy_c1_8.
 
 ==========  ===========  ==============  ==============  ==========
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
 ==========  ===========  ==============  ==============  ==========
-core_clk    slow         0.872           1.688           0.816
-core_clk    typical      0.574           1.089           0.515
-core_clk    fast         0.392           0.743           0.351
-ring_clk    slow         0.903           1.027           0.124
-ring_clk    typical      0.605           0.701           0.096
-ring_clk    fast         0.428           0.507           0.079
+core_clk    slow         0.689           1.509           0.820
+core_clk    typical      0.446           0.965           0.520
+core_clk    fast         0.303           0.645           0.342
+ring_clk    slow         0.856           0.965           0.109
+ring_clk    typical      0.573           0.644           0.071
+ring_clk    fast         0.413           0.462           0.049
 ==========  ===========  ==============  ==============  ==========
 
 The clock gates' own clock pins are not in this table. They are clocked
 ahead of their registers by the gate and its subtree's buffers, and each gate's
 enable comes from a register beside it or from a short path. In mode
-func the worst enable has 2.506 ns of setup at the slow corner and
-0.313 ns of hold at the fast corner in the base revision, 2.429 and
-0.313 ns in the ECO revision and 2.370 and 0.315 ns in the metal-only
+func the worst enable has 2.882 ns of setup at the slow corner and
+0.275 ns of hold at the fast corner in the base revision, 2.822 and
+0.276 ns in the ECO revision and 2.558 and 0.275 ns in the metal-only
 revision.
 
 The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
@@ -124,17 +124,18 @@ within the skew given of that mean.
 ==========  ===========  ==================  ==================
 Clock       Corner       Mean arrival (ns)   Port skew (ns)
 ==========  ===========  ==================  ==================
-core_clk    slow         1.636               0.107
-core_clk    typical      1.049               0.078
-core_clk    fast         0.720               0.060
-ring_clk    slow         1.056               0.029
-ring_clk    typical      0.699               0.026
-ring_clk    fast         0.488               0.026
+core_clk    slow         1.412               0.087
+core_clk    typical      0.881               0.060
+core_clk    fast         0.580               0.047
+ring_clk    slow         1.014               0.008
+ring_clk    typical      0.680               0.012
+ring_clk    fast         0.486               0.011
 ==========  ===========  ==================  ==================
 
-The means of the ECO revision are up to 14 ps later than these and those
-of the metal-only revision up to 41 ps later. Their port skews differ from
-the base's by 6 ps at most.
+The means of the ECO revision are up to 7 ps later than these and those
+of the metal-only revision up to 37 ps later. Their port skews differ from
+the base's by 2 ps at most in the ECO revision and by 10 ps at most in the
+metal-only revision.
 
 4. Resets
 =========
@@ -196,10 +197,9 @@ xpic_scan_chains.txt of each revision.
 ==========  ==========  =================  =================
 Chains      Clock       Base (registers)   ECO (registers)
 ==========  ==========  =================  =================
-0 to 3      core_clk    594 each           597 each
-4, 5        core_clk    594 each           598 each
-6           core_clk    594                597
-7           core_clk    595                597
+0, 2, 4, 6  core_clk    594 each           598 each
+1           core_clk    595                598
+3, 5, 7     core_clk    595 each           597 each
 8           ring_clk    127                127
 ==========  ==========  =================  =================
 
@@ -290,9 +290,11 @@ metal-only  make meco-layout meco-views  build/meco/flow/results/ihp-sg13g2/xpic
 The ECO and metal-only revisions are built on the routed base, so their
 targets build the base first. The metal-only revision takes the ECO
 revision's patched netlist as the netlist that sign-off compares it with,
-so make meco-layout builds the ECO revision too. Its second repair round reads the sign-off command's
-extraction of the first round's layout, so that command must be installed
-to rebuild the ECO database.
+so make meco-layout builds the ECO revision too. The base's make gds
+repairs the paths within 0.15 ns of failing on the sign-off command's
+extraction of its first GDS, and the ECO revision's second repair round
+reads that command's extraction of the first round's layout, so the
+command must be installed to rebuild any database.
 
 11. Upset Protection
 ====================
@@ -321,45 +323,44 @@ every 8 cycles, 17.5 Mbaud (block specification, section 17). Its ports,
 port names, clocks, resets, modes, register map and SRAMs are those of
 xpic, and so are its port budgets (section 5), supply stripes, pin edges
 and layers. Its outline is larger, so it is a macro of its own and not a
-drop-in for the LANES = 2 revisions. The figures below come from run X
-of release 1.4 (Sargodha-XPIC Speed Grade and Release 1.4). Run Z of
-release 1.4.1 signed the speed grade off on the same layout
-(Sargodha-XPIC Speed Grade Sign-off and Release 1.4.1).
+drop-in for the LANES = 2 revisions. The figures below come from run AB
+of release 1.6 (Sargodha-XPIC Carrier Loop Rounding, Frame Recovery and
+Release 1.6).
 
 The die is 3,346.56 x 854.28 um (3.92:1) around a 4:1 core of
 3,326.40 x 831.60 um. The pins lie on the same edges and layers as in
 xpic, centred over the SRAM row gaps, which lie 75.36 um further east than
 in xpic. The chip's TopMetal2 straps at the pitch of section 2 meet 352
-stripes of each net. The static drop at these feed points is 0.041% on
-VDD (0.50 mV) and 0.041% on VSS (0.49 mV).
+stripes of each net. The static drop at these feed points is 0.043% on
+VDD (0.52 mV) and 0.046% on VSS (0.55 mV).
 
-core_clk clocks 4,937 registers, 3,929 of them behind the 43 clock gates,
+core_clk clocks 4,940 registers, 3,930 of them behind the 43 clock gates,
 and the ten SRAMs. The insertion delay of each clock at each corner, read
 as in section 3, is given in the following table.
 
 ==========  ===========  ==============  ==============  ==========  ==================
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)   Mean arrival (ns)
 ==========  ===========  ==============  ==============  ==========  ==================
-core_clk    slow         0.741           1.666           0.925       1.599
-core_clk    typical      0.479           1.066           0.587       1.005
-core_clk    fast         0.322           0.712           0.389       0.664
-ring_clk    slow         0.965           1.113           0.148       1.150
-ring_clk    typical      0.643           0.736           0.093       0.753
-ring_clk    fast         0.457           0.522           0.065       0.534
+core_clk    slow         0.824           1.702           0.878       1.632
+core_clk    typical      0.528           1.086           0.558       1.018
+core_clk    fast         0.346           0.721           0.374       0.666
+ring_clk    slow         0.949           1.098           0.149       1.142
+ring_clk    typical      0.642           0.727           0.085       0.757
+ring_clk    fast         0.458           0.522           0.064       0.539
 ==========  ===========  ==============  ==============  ==========  ==================
 
 The earliest core_clk pins are again the SRAMs' A_CLK. The port registers
-lie within 0.106 ns of the mean arrival. The worst clock-gate enable has
-1.986 ns of setup at the slow corner and 0.301 ns of hold at the fast
+lie within 0.101 ns of the mean arrival. The worst clock-gate enable has
+2.477 ns of setup at the slow corner and 0.300 ns of hold at the fast
 corner.
 
-The nine scan chains hold 617 registers each in chains 0 to 6, 618 in
-chain 7 and 127 ring_clk registers in chain 8. The spare kit of section 9
-is the same, 746 cells and 10,291 um2, with the strobe buffers beside slot
-strobes 14, 15, 18 and 19. The late change on these spares, and on all
-layers, is given in section 13.
+The nine scan chains hold 617 registers each in chains 0, 2, 4 and 6, 618
+in chains 1, 3, 5 and 7 and 127 ring_clk registers in chain 8. The spare
+kit of section 9 is the same, 746 cells and 10,291 um2, with the strobe
+buffers beside slot strobes 14, 15, 18 and 19. The late change on these
+spares, and on all layers, is given in section 13.
 
-The workload draws 37.97 mW at 17.5 Mbaud (typical corner, 1.2 V).
+The workload draws 37.71 mW at 17.5 Mbaud (typical corner, 1.2 V).
 
 The databases and views are rebuilt with make gds views LEVEL=xpic_lanes3
 into build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base and
@@ -373,9 +374,8 @@ grade (block specification, section 17.6), on all layers and on metal
 alone. Both keep the ports, pins, pin order, outline, supply stripes and
 clock tree of xpic_lanes3, so either drops into the place of xpic_lanes3.
 ERROR_THRESHOLD (section 7) is present in both, with its reset value of
-0x00FF. The figures below come from their record runs (Sargodha-XPIC Late
-Change on the Speed Grade and Release 1.5), on the layouts that run AA
-rebuilt.
+0x00FF. The figures below come from run AB of release 1.6, as in
+section 12.
 
 The mean clock arrival at the registers of each revision, read by the
 sign-off as in section 3, is given in the following table, with the port
@@ -384,11 +384,11 @@ skew.
 ==========  ===========  ==============  ===============  ================
 Clock       Corner       xpic_lanes3     xpic_lanes3_eco  xpic_lanes3_meco
 ==========  ===========  ==============  ===============  ================
-core_clk    slow         1.599 ns        1.611 ns         1.606 ns
-core_clk    typical      1.005 ns        1.014 ns         1.009 ns
-core_clk    fast         0.664 ns        0.669 ns         0.667 ns
-ring_clk    slow         1.150 ns        1.169 ns         1.152 ns
-Port skew   slow         0.106 ns        0.154 ns         0.108 ns
+core_clk    slow         1.632 ns        1.643 ns         1.635 ns
+core_clk    typical      1.018 ns        1.026 ns         1.020 ns
+core_clk    fast         0.666 ns        0.671 ns         0.667 ns
+ring_clk    slow         1.142 ns        1.149 ns         1.160 ns
+Port skew   slow         0.101 ns        0.106 ns         0.103 ns
 ==========  ===========  ==============  ===============  ================
 
 The all-layer revision's 25 new flip-flops join ungated leaves of
@@ -398,9 +398,9 @@ that already stand in the chains, which keep the lengths of xpic_lanes3.
 The metal-only revision uses 301 of the 704 spare cells (746 with tie
 cells), so 403 remain for a later change.
 
-The static drop is 0.041% on the worst rail in both revisions. The
-workload draws 38.29 mW (all layers) and 38.07 mW (metal alone) at
-17.5 Mbaud.
+The static drop is 0.046% (0.55 mV) on the worst rail, VSS, in both
+revisions, as in xpic_lanes3. The workload draws 38.02 mW (all layers) and
+37.80 mW (metal alone) at 17.5 Mbaud.
 
 The databases and views are rebuilt with the targets of section 10 and
 LEVEL=xpic_lanes3, as given in the following table.
