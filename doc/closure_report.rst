@@ -11,42 +11,34 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.5 (commit 99b072f, which adds its documents to commit 33d0671).
-It holds the three LANES = 2 revisions of release 1.3: the base with its
-lasting state held in three voted copies against single upsets (block
-specification, section 16), the ECO revision with the late change on every
-layer, and the metal-only revision with the same change rewired onto the
-spares. Release 1.4 added the speed grade xpic_lanes3, the base at LANES =
-3 in an outline of its own (section 7), and release 1.4.1 signs it off.
-Release 1.5 adds the late change on the speed grade, on all layers and on
-metal alone (section 8), and run AA, ``make signoff`` of commit 33d0671
-from a clean checkout, signs off all six levels. Run Z, ``make signoff``
-of commit ea03fe6 from a clean checkout (Sargodha-XPIC Speed Grade
-Sign-off and Release 1.4.1), gave SIGNOFF PASS on all four levels on
-layouts equal to run X's byte for byte. The LANES = 2 revisions are
-summarized in the following table, from run W of release 1.3, ``make
-signoff`` of commit a8ed55a from a clean checkout (Sargodha-XPIC Upset
-Protection and Release 1.3), which runs X, Y and Z repeated on the same
-layouts. Section 2 keeps the figures of release 1.2 (run U of commit
-9cff15e) for the classes that the record of release 1.3 does not give
-again, and each of its tables names its run. Section 6 gives the upset
-protection.
+release 1.6, which rounds the carrier loop's integral term, withholds
+coefficient updates while an SOF is missed, and lays out all six levels
+again (section 9). The levels are the base with its lasting state held in
+three voted copies against single upsets (block specification, section
+16), the ECO revision with the late change on every layer, the metal-only
+revision with the same change rewired onto the spares, and the speed grade
+xpic_lanes3 at LANES = 3 in an outline of its own with its two revisions
+(sections 7 and 8). Run AB, ``make signoff`` of commit a1c042d from a clean
+checkout (Sargodha-XPIC Carrier Loop Rounding, Frame Recovery and Release
+1.6), signs off all six levels. The LANES = 2 revisions are summarized in
+the following table, from run AB. Sections 2 to 8 describe the closure of
+earlier releases, and each of their tables names its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
 ==============================  ==========================  ==========================  ==========================
 Die                             3,195.36 x 816.48 um        same                        same
 Core                            3,175.20 x 793.80 um        same                        same
-Synthesized standard cells      44,596                      45,065                      45,065 (patched netlist)
-Registers                       4,824                       4,849                       4,849, 25 on spare flops
+Synthesized standard cells      44,708                      45,171                      45,171 (patched netlist)
+Registers                       4,827                       4,852                       4,852, 25 on spare flops
 Protected bits (flip-flops)     133 (399)                   141 (423)                   141 (423)
 Spare cells                     746 (10,291 um2)            746, none used              301 used, 445 left
-First placement, with spares    53.70% (listed miss)        same                        same
-Standard-cell area after route  761,228 um2                 766,366 um2                 761,228 um2
-Power on the workload, typical  28.0 mW (goal 31.0 mW)      28.2 mW                     28.1 mW
-Setup, slow; hold, fast         +0.439 ns; +0.084 ns        +0.168 ns; +0.086 ns        +0.309 ns; +0.086 ns
-Clock-pin slew at typical       98.6 ps                     109.9 ps                    98.9 ps
-Sign-off verdict (run W)        SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+First placement, with spares    53.74% (listed miss)        same                        same
+Standard-cell area after route  747,213 um2                 752,414 um2                 747,213 um2
+Power on the workload, typical  27.2 mW (goal 31.0 mW)      27.5 mW                     27.3 mW
+Setup, slow; hold, fast         +0.247 ns; +0.080 ns        +0.184 ns; +0.075 ns        +0.178 ns; +0.073 ns
+Clock-pin slew at typical       97.0 ps                     109.5 ps                    102.4 ps
+Sign-off verdict (run AB)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
@@ -298,19 +290,24 @@ Upset protection                    single upsets of the lasting state are outvo
                                     and data in flight, the ring node and transients
                                     on the clock, reset and scan trees are not
                                     protected (design review table, section 2)
-First placement                     53.70% with spares against the window of 51.5 to
+First placement                     53.74% with spares against the window of 51.5 to
                                     52.5%, a listed miss after three attempts
-Cell count                          44,596 standard cells against the estimate of
+Cell count                          44,708 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Full proof to the RTL               287 of 4,824 registers' next states, multiplier
-                                    products, of the sign-off rtl check of release 1.3
-                                    rest on 64 random runs of 20,000 cycles,
-                                    not a proof; the equivalence to the synthesized
-                                    netlist is proved
-Surviving mutants                   27 (28 in release 1.2; bit 11 of 'difference + 2'
+Kit's extra rules                   passed on xpic and xpic_lanes3; started on the
+                                    four revisions and stopped unfinished to keep
+                                    memory for run AB, so not run on them in release
+                                    1.6
+Full proof to the RTL               316 of 16,592 compare points of xpic and 287 of
+                                    16,667 of xpic_eco, multiplier products mostly,
+                                    of the sign-off rtl check of run AB rest on 64
+                                    random runs of 20,000 cycles, not a proof; the
+                                    equivalence to the synthesized netlist is proved
+Surviving mutants                   28, 27 at LANES = 3 (27 and 26 in release 1.5;
+                                    bit 11 of 'difference + 2'
                                     stuck at 0 in the
                                     carrier error's saturation compare) is equivalent
                                     to the RTL: the bit is bit 9 of the 15-bit value
@@ -334,7 +331,7 @@ Surviving mutants                   27 (28 in release 1.2; bit 11 of 'difference
                                     The bars hold (28 of 30). Control mutant 103 of
                                     release 1.3 is caught by the injection run since
                                     commit de25aca
-Coverage                            99.6% of lines and 98.5% of branches; the else
+Coverage                            99.82% of lines and 98.82% of branches; the else
                                     branches of the load conditions kept inside gated
                                     banks are reached only in scan shift
 Power                               from a run without cell delays, so glitch power
@@ -342,11 +339,11 @@ Power                               from a run without cell delays, so glitch po
 Metal-only flow                     the change is mapped once, by its own synthesis;
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
-Speed grade's proof to the RTL      371 of 17,135 compare points of the sign-off rtl
-                                    check of xpic_lanes3, and 371 of 17,210 of
-                                    xpic_lanes3_eco, rest on random cycles; the own
-                                    proofs cover them
-Speed grade's strobe registers      moved up to 286 um from their spare strobe
+Speed grade's proof to the RTL      373 of 17,144 compare points of the sign-off rtl
+                                    check of xpic_lanes3, and 370 of 17,219 of
+                                    xpic_lanes3_eco and of xpic_lanes3_meco, rest on
+                                    random cycles in run AB; the own proofs cover them
+Speed grade's strobe registers      moved up to 289 um from their spare strobe
                                     buffers by the timed placement; the metal-only
                                     revision takes the far strobes from their own
                                     trees (section 8)
@@ -543,3 +540,56 @@ long strobe wires had loaded by up to 41 fF. Both rules apply to the
 speed grade alone, and xpic_meco's layout is unchanged. The block's setup
 after the change is +0.332 ns against +0.344 ns before it.
 
+
+9. Carrier Loop and Frame Recovery
+==================================
+
+Release 1.6 rounds the loop filter's integral term (block specification,
+section 7.4) and withholds coefficient updates while the tracker's miss
+count is not zero (section 9.3). The bench runs carrier_drift and relock
+fail on the RTL before the change and pass after it (testbench, section 2).
+The new RTL moved the placement of every level. On the first layout of
+xpic the worst setup path at sign-off was u_carrier_x.theta[22] to
+u_carrier_x.phasor[13] at +0.020 ns, where the flow's own timing read
++0.43 ns. The carrier's theta registers stand in its copy bank, 1.7 mm
+from the sine tables, and two small inverters drove about 210 fF each
+across that gap. The late-change revisions took 61 to 65 ps more from the
+same path and failed. A repair round on the sign-off's own extraction of
+the first GDS now frees the logic cells of paths within 0.15 ns of
+failing. It resized one cell on xpic and found no such path on
+xpic_lanes3, whose layout is unchanged by it. The ECO script's repair
+round frees base paths within 0.05 ns in the same way.
+
+The speed grade's levels are summarized in the following table, from run
+AB.
+
+==============================  ==========================  ==========================  ==========================
+Item                            xpic_lanes3                 xpic_lanes3_eco             xpic_lanes3_meco
+==============================  ==========================  ==========================  ==========================
+Synthesized standard cells      51,735                      52,188                      52,188 (patched netlist)
+Registers                       5,011                       5,036                       5,036, 25 on spare flops
+First placement, with spares    51.69%                      same                        same
+Cells added, removed, moved     -                           447, 16, 0                  0, 0, 0
+Standard-cell area after route  831,503 um2                 836,683 um2                 831,503 um2
+Power on the workload, typical  37.7 mW (goal 41.9 mW)      38.0 mW                     37.8 mW
+Setup, slow; hold, fast         +0.223 ns; +0.080 ns        +0.083 ns; +0.077 ns        +0.184 ns; +0.087 ns
+Clock-pin slew at typical       93.0 ps                     138.1 ps                    93.0 ps
+Sign-off verdict (run AB)       SIGNOFF PASS                SIGNOFF PASS                SIGNOFF PASS
+==============================  ==========================  ==========================  ==========================
+
+The macro channels of every level were routed again by the own channel
+check on the level's own database, the base's clock-tree database for the
+bases and the final database for the revisions. No channel overflows at
+any level. The congested gcell edges outside the channels are given in the
+following table.
+
+==================  =====================================================
+Level               Congested gcell edges outside the channels (tracks)
+==================  =====================================================
+xpic                8 (9 tracks)
+xpic_eco            11 (6 tracks)
+xpic_meco           8 (9 tracks)
+xpic_lanes3         0
+xpic_lanes3_eco     0
+xpic_lanes3_meco    0
+==================  =====================================================

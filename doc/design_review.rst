@@ -380,8 +380,9 @@ case are given in the following table.
        three attempts is recorded as a miss.
      - Floorplan check of the new base's first placement with and without
        spares, and its final cell area beside release 1.2's.
-     - miss, listed: 53.70% with spares and 53.29% without after three
-       attempts (Sargodha-XPIC Upset Protection and Release 1.3, section 2)
+     - miss, listed: 53.74% with spares and 53.33% without in release 1.6,
+       53.70% and 53.29% after the three attempts of release 1.3
+       (Sargodha-XPIC Upset Protection and Release 1.3, section 2)
    * - U2
      - An upset of u_carrier_x.freq[22] turns each X symbol a quarter turn
        further than the last, the tracker unlocks and no symbol is known
@@ -568,3 +569,59 @@ each with a failing case, are given in the following table.
        after on the speed grade.
      - closed: see Sargodha-XPIC Late Change on the Speed Grade and
        Release 1.5, section 3
+
+8. Review of the Carrier Loop and Frame Recovery
+================================================
+
+Release 1.6 changes the carrier loop filter and the coefficient update
+(specification, sections 7.4 and 9.3). The failing cases that led to it,
+and the check of the late-change revisions' channels, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 25 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - At the reset settings, clean QPSK with constant carrier phases and
+       no frequency offset: the integral term pe >> ki rounds towards
+       minus infinity, so freq falls by about half an LSB at every known
+       symbol, the coefficient update cancels the phase error that would
+       pull it back, and the error grows frame after frame until the
+       decisions fail.
+     - high
+     - The integral term is round(pe, ki), in the RTL, the model and
+       section 7.4.
+     - Bench run carrier_drift at both lane counts and in the late
+       change: no wrong decision and a mean square error of at most 3.0
+       LSB squared per part in every frame after the first.
+     - closed: fails on the RTL before the fix, passes in run AB at all six
+       levels
+   * - C2
+     - A noise burst of five frames with the carrier loops off: every
+       known symbol of the locked tracker updates the coefficients with a
+       full-scale error, the frame is lost, the SOF count no longer reaches
+       SOF_THRESHOLD, and nothing adapts while unlocked, so the block
+       never locks again without a core reset.
+     - high
+     - A known symbol updates the coefficients only while the miss count
+       is zero (section 9.3).
+     - Bench run relock at both lane counts and in the late change: no
+       wrong decision in the clean frames, STATUS.locked set, LOSS_COUNT 1
+       and FRAME_COUNT 8 at the end.
+     - closed: fails on the RTL before the fix, passes in run AB at all six
+       levels
+   * - C3
+     - The channel check of the four late-change revisions global-routed
+       the base's clock-tree database, so it could not see the change.
+     - medium
+     - Each revision's check routes its own final database.
+     - Target checks of every revision in ``make signoff``, and the check
+       failing on a copy of its script that keeps the routed wires.
+     - closed: no channel overflows at any level in run AB

@@ -447,3 +447,33 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules; extra rules on the two new layouts)
      - 761,228, 766,366, 761,228, 837,634, 842,782 and 837,634
      - SIGNOFF PASS on all six levels, four layouts equal to run Z's; 42 own steps passed; release runs PASS; release 1.5
+   * - Carrier Loop Rounding, Frame Recovery and Release 1.6, record runs of the first layouts
+     - 4c5cf48
+     - whole sign-off of the six levels, recorded
+     - +0.020, -0.041, -0.045, +0.223, +0.083, +0.184
+     - -0.041 (xpic_eco), -0.045 (xpic_meco), else 0
+     - +0.080, +0.087, +0.071, +0.080, +0.077, +0.087
+     - none in any channel
+     - 0 (main rules)
+     - 747,212, 752,412, 747,212, 831,503, 836,683 and 831,503
+     - xpic_eco and xpic_meco FAIL on u_carrier_x.theta[22] to phasor[13]; the repair round on the sign-off's extraction followed
+   * - Carrier Loop Rounding, Frame Recovery and Release 1.6, record runs after the repair round
+     - 10d31d1 (layouts of a1c042d)
+     - whole sign-off of xpic, xpic_eco and xpic_meco, recorded
+     - +0.247, +0.184, +0.178
+     - 0
+     - +0.080, +0.075, +0.073
+     - none in any channel
+     - 0 (main rules)
+     - 747,213, 752,414 and 747,213
+     - SIGNOFF PASS on all three; runs/signoff.csv of a1c042d
+   * - Carrier Loop Rounding, Frame Recovery and Release 1.6, run AB
+     - a1c042d
+     - ``make signoff`` of the six levels from a clean checkout; release runs; extra rules on xpic and xpic_lanes3
+     - +0.247, +0.184, +0.178, +0.223, +0.083, +0.184
+     - 0
+     - +0.080, +0.075, +0.073, +0.080, +0.077, +0.087
+     - none in any channel
+     - 0 (main rules)
+     - 747,213, 752,414, 747,213, 831,503, 836,683 and 831,503
+     - SIGNOFF PASS on all six levels, layouts equal to the record runs'; every own step passed; release runs PASS; extra rules PASS on both bases; release 1.6
