@@ -11,7 +11,8 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.6, which rounds the carrier loop's integral term, withholds
+release 1.6 (commit 801a33b, which adds its documents to commit a1c042d),
+which rounds the carrier loop's integral term, withholds
 coefficient updates while an SOF is missed, and lays out all six levels
 again (section 9). The levels are the base with its lasting state held in
 three voted copies against single upsets (block specification, section

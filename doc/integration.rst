@@ -24,7 +24,8 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.6. The figures of all six levels come from
+These notes are for release 1.6, commit 801a33b, which adds the documents
+of release 1.6 to commit a1c042d. The figures of all six levels come from
 run AB, ``make signoff`` of commit a1c042d from a clean checkout
 (Sargodha-XPIC Carrier Loop Rounding, Frame Recovery and Release 1.6).
 Where the revisions differ, each figure is given. Earlier releases had the

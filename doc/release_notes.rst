@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.6
 ==============
 
-Release 1.6 is the commit that adds these notes to commit a1c042d. It
+Release 1.6 is commit 801a33b, which adds these notes to commit a1c042d. It
 mends two faults of the carrier loop and the frame tracker at every level
 (findings C1 and C2 of the design review) and lays all six levels out
 again. Run AB (``make signoff`` of commit a1c042d from a clean checkout)

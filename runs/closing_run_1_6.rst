@@ -215,6 +215,9 @@ whose final DEFs equal run AB's byte for byte. All six passed:
     SIGNOFF PASS xpic_lanes3_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS xpic_lanes3_meco: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 1.6 is commit 801a33b, which adds the documents of these runs to
+commit a1c042d.
+
 8. Extra Rules
 ==============
 

@@ -14,8 +14,7 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.6:** the commit that adds these notes (run AB of commit
-a1c042d). The carrier loop's frequency integrator now rounds its integral
+**Release 1.6:** commit 801a33b (run AB of commit a1c042d). The carrier loop's frequency integrator now rounds its integral
 term, so a clean stream at the reset settings stays clean (finding C1),
 and a frame whose SOF was missed no longer adapts the butterfly, so the
 block locks again on the first clean SOF after a frame lost to the
