@@ -10,7 +10,7 @@
      input  logic [31:0]              slot_tick,
      input  logic [23:0]              error_x,
      input  logic [23:0]              error_y,
-@@ -18,8 +16,8 @@
+@@ -20,8 +18,8 @@
      input  logic [9:0]               reg_addr,
      /* verilator lint_off UNUSEDSIGNAL */
      input  logic [31:0]              reg_wdata,
@@ -20,7 +20,7 @@
      input  logic                     reg_read,
      output logic [31:0]              reg_rdata,
      output logic [23:0]              held_error_x,
-@@ -33,8 +31,8 @@
+@@ -37,8 +35,8 @@
  
      localparam int G = 12 / LANES;
  
@@ -31,7 +31,7 @@
  
      // ------------------------------------------------------------------------
      // Error registers
-@@ -55,6 +53,7 @@
+@@ -59,6 +57,7 @@
  
      logic update_x;
      logic update_y;
@@ -39,7 +39,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -64,9 +63,40 @@
+@@ -68,9 +67,40 @@
              if (slot_tick[G + 9]) begin
                  update_x <= sym_update & control_adapt;
              end
@@ -80,7 +80,7 @@
          end
      end
  
-@@ -111,15 +141,28 @@
+@@ -153,15 +183,28 @@
      // ERROR_THRESHOLD register
      // ------------------------------------------------------------------------
  

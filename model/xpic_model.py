@@ -437,6 +437,7 @@ class XpicModel:
         stored = reset_bank()
         in_use = [row[:] for row in stored]
         pending = deque()
+        kept = [stored[0][MAIN_TAP], stored[1][6 + MAIN_TAP]]
 
         branches = [Branch(), Branch()]
         history = [deque([0] * SOF_LENGTH, maxlen=SOF_LENGTH) for _ in range(2)]
@@ -460,12 +461,14 @@ class XpicModel:
             # Frame tracker
             hit_old = hits[n - 3] if n >= 3 else False
             lost = False
+            confirmed = False
             if not locked:
                 if hit_old:
                     locked = True
                     position = 28
                     first_frame = True
                     misses = 0
+                    confirmed = True
                     frame_count = (frame_count + 1) & 0xFFFF
             else:
                 position += 1
@@ -475,6 +478,7 @@ class XpicModel:
                 if position == 28 and not first_frame:
                     if hit_old:
                         misses = 0
+                        confirmed = True
                         frame_count = (frame_count + 1) & 0xFFFF
                     else:
                         misses += 1
@@ -548,6 +552,17 @@ class XpicModel:
                 errors.append(back)
                 unrotated.append((ei, eq))
                 z_values.append((zi, zq))
+
+            # Main taps kept at each hit, before this symbol's update
+            if confirmed:
+                kept = [stored[0][MAIN_TAP], stored[1][6 + MAIN_TAP]]
+
+            # Restart of the bank in place of the update of a lost symbol
+            if lost and adapt:
+                stored = reset_bank()
+                stored[0][MAIN_TAP] = kept[0]
+                stored[1][6 + MAIN_TAP] = kept[1]
+                pending.append((start, stored))
 
             # Coefficient update, each row judged on its own branch's error
             skipped = [False, False]

@@ -292,6 +292,8 @@ module xpic #(
     logic [863:0]         coeffs;
     logic [55:0]          branch_sum;
     logic                 coeff_wr_valid;
+    logic                 coeff_wr_keep;
+    logic                 coeff_wr_restart;
     logic                 coeff_wr_row;
     logic [2:0]           coeff_wr_group;
     logic [LANES*36-1:0]  coeff_wr_data;
@@ -307,14 +309,16 @@ module xpic #(
     );
 
     xpic_coeff_bank #(.LANES(LANES)) u_coeffs (
-        .clk            (core_clk),
-        .core_reset     (core_reset),
-        .scan_en        (scan_en),
-        .coeff_wr_valid (coeff_wr_valid),
-        .coeff_wr_row   (coeff_wr_row),
-        .coeff_wr_group (coeff_wr_group),
-        .coeff_wr_data  (coeff_wr_data),
-        .coeffs         (coeffs)
+        .clk              (core_clk),
+        .core_reset       (core_reset),
+        .scan_en          (scan_en),
+        .coeff_wr_valid   (coeff_wr_valid),
+        .coeff_wr_keep    (coeff_wr_keep),
+        .coeff_wr_restart (coeff_wr_restart),
+        .coeff_wr_row     (coeff_wr_row),
+        .coeff_wr_group   (coeff_wr_group),
+        .coeff_wr_data    (coeff_wr_data),
+        .coeffs           (coeffs)
     );
 
     // ------------------------------------------------------------------------
@@ -323,6 +327,8 @@ module xpic #(
 
     logic        sym_known;
     logic        sym_update;
+    logic        sym_found;
+    logic        sym_lost;
     logic [1:0]  sym_code_x;
     logic [1:0]  sym_code_y;
     logic [31:0] z_x;
@@ -398,30 +404,34 @@ module xpic #(
     // ------------------------------------------------------------------------
 
     xpic_lms_update #(.LANES(LANES)) u_update (
-        .clk            (core_clk),
-        .core_reset     (core_reset),
-        .scan_en        (scan_en),
-        .scrub          (scrub),
-        .write_copy     (write_copy),
-        .slot_tick      (slot_tick),
-        .error_x        (error_x),
-        .error_y        (error_y),
-        .phasor_x       (phasor_x),
-        .phasor_y       (phasor_y),
-        .sym_update     (sym_update),
-        .control_adapt  (control_adapt),
-        .window         (window),
-        .coeffs         (coeffs),
-        .reg_addr       (reg_addr),
-        .reg_wdata      (reg_wdata),
-        .reg_write      (reg_write),
-        .reg_read       (reg_read),
-        .reg_rdata      (update_rdata),
-        .coeff_wr_valid (coeff_wr_valid),
-        .coeff_wr_row   (coeff_wr_row),
-        .coeff_wr_group (coeff_wr_group),
-        .coeff_wr_data  (coeff_wr_data),
-        .upset          (update_upset)
+        .clk              (core_clk),
+        .core_reset       (core_reset),
+        .scan_en          (scan_en),
+        .scrub            (scrub),
+        .write_copy       (write_copy),
+        .slot_tick        (slot_tick),
+        .error_x          (error_x),
+        .error_y          (error_y),
+        .phasor_x         (phasor_x),
+        .phasor_y         (phasor_y),
+        .sym_update       (sym_update),
+        .sym_found        (sym_found),
+        .sym_lost         (sym_lost),
+        .control_adapt    (control_adapt),
+        .window           (window),
+        .coeffs           (coeffs),
+        .reg_addr         (reg_addr),
+        .reg_wdata        (reg_wdata),
+        .reg_write        (reg_write),
+        .reg_read         (reg_read),
+        .reg_rdata        (update_rdata),
+        .coeff_wr_valid   (coeff_wr_valid),
+        .coeff_wr_keep    (coeff_wr_keep),
+        .coeff_wr_restart (coeff_wr_restart),
+        .coeff_wr_row     (coeff_wr_row),
+        .coeff_wr_group   (coeff_wr_group),
+        .coeff_wr_data    (coeff_wr_data),
+        .upset            (update_upset)
     );
 
     // ------------------------------------------------------------------------
@@ -454,6 +464,8 @@ module xpic #(
         .ref_data_y        (ref_data_y),
         .sym_known         (sym_known),
         .sym_update        (sym_update),
+        .sym_found         (sym_found),
+        .sym_lost          (sym_lost),
         .sym_code_x        (sym_code_x),
         .sym_code_y        (sym_code_y),
         .frame_loss_strobe (frame_loss_strobe),

@@ -16,6 +16,8 @@ module xpic_lms_update #(
     input  logic [23:0]           phasor_x,
     input  logic [23:0]           phasor_y,
     input  logic                  sym_update,
+    input  logic                  sym_found,
+    input  logic                  sym_lost,
     input  logic                  control_adapt,
     input  logic [287:0]          window,
     input  logic [863:0]          coeffs,
@@ -25,6 +27,8 @@ module xpic_lms_update #(
     input  logic                  reg_read,
     output logic [31:0]           reg_rdata,
     output logic                  coeff_wr_valid,
+    output logic                  coeff_wr_keep,
+    output logic                  coeff_wr_restart,
     output logic                  coeff_wr_row,
     output logic [2:0]            coeff_wr_group,
     output logic [LANES*36-1:0]   coeff_wr_data,
@@ -63,8 +67,8 @@ module xpic_lms_update #(
     );
 
     xpic_triple #(
-        .WIDTH  (4),
-        .RESET  (4'd6)
+        .WIDTH (4),
+        .RESET (4'd6)
     ) u_mu (
         .clk    (register_clk),
         .reset  (core_reset),
@@ -100,28 +104,32 @@ module xpic_lms_update #(
     logic [S-1:0] write_select;
 
     xpic_coeff_write #(
-        .LANES          (LANES)
+        .LANES (LANES)
     ) u_coeff_write (
-        .clk            (clk),
-        .core_reset     (core_reset),
-        .write_copy     (write_copy),
-        .slot_tick      (slot_tick),
-        .error_x        (error_x),
-        .error_y        (error_y),
-        .sym_update     (sym_update),
-        .control_adapt  (control_adapt),
-        .reg_addr       (reg_addr),
-        .reg_wdata      (reg_wdata),
-        .reg_write      (reg_write),
-        .reg_read       (reg_read),
-        .reg_rdata      (write_rdata),
-        .held_error_x   (held_error_x),
-        .held_error_y   (held_error_y),
-        .write_select   (write_select),
-        .coeff_wr_valid (coeff_wr_valid),
-        .coeff_wr_row   (coeff_wr_row),
-        .coeff_wr_group (coeff_wr_group),
-        .upset          (threshold_upset)
+        .clk              (clk),
+        .core_reset       (core_reset),
+        .write_copy       (write_copy),
+        .slot_tick        (slot_tick),
+        .error_x          (error_x),
+        .error_y          (error_y),
+        .sym_update       (sym_update),
+        .sym_found        (sym_found),
+        .sym_lost         (sym_lost),
+        .control_adapt    (control_adapt),
+        .reg_addr         (reg_addr),
+        .reg_wdata        (reg_wdata),
+        .reg_write        (reg_write),
+        .reg_read         (reg_read),
+        .reg_rdata        (write_rdata),
+        .held_error_x     (held_error_x),
+        .held_error_y     (held_error_y),
+        .write_select     (write_select),
+        .coeff_wr_valid   (coeff_wr_valid),
+        .coeff_wr_keep    (coeff_wr_keep),
+        .coeff_wr_restart (coeff_wr_restart),
+        .coeff_wr_row     (coeff_wr_row),
+        .coeff_wr_group   (coeff_wr_group),
+        .upset            (threshold_upset)
     );
 
     // ------------------------------------------------------------------------
@@ -216,7 +224,7 @@ module xpic_lms_update #(
         end
 
         xpic_update_lane #(
-            .LANES         (LANES)
+            .LANES (LANES)
         ) u_lane (
             .clk           (clk),
             .slot_tick     (slot_tick),
