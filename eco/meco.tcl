@@ -292,8 +292,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # no other spare nearer than 230 um, while the register's own tree already
 # carries the strobe to within 10 um of them. Taking the strobe there
 # keeps the register's own net at its base load.
+#
+# A stage of a tapped copy's tree then counts 150 um, about the wire that
+# its delay of some 0.13 ns would buy, so that a short wire deep in a tree
+# of weak buffers is not taken over the register's own output.
 set base_weight 4
 set tap_wire [expr {[info exists ::env(MECO_STROBE_TAP)] && $::env(MECO_STROBE_TAP) eq "wire"}]
+set stage_weight [expr {$tap_wire ? 150 : 50}]
 set strobe_buffers {}
 foreach master {sg13g2_buf_2 sg13g2_buf_4} {
     if {![dict exists $free $master]} continue
@@ -325,7 +330,7 @@ foreach signal {judge_x_tick judge_y_tick clear_x_tick clear_y_tick} {
                 lassign $point x y
                 set distance [expr {$base_weight * (abs($spare_x - $x) + abs($spare_y - $y))
                                     + abs($spare_x - $centre_x) + abs($spare_y - $centre_y)
-                                    + ([dict exists $stages $copy] ? [dict get $stages $copy] : 0) * 50 * $dbu}]
+                                    + ([dict exists $stages $copy] ? [dict get $stages $copy] : 0) * $stage_weight * $dbu}]
                 if {$distance < $best_distance} {
                     set buffer $spare
                     set source $copy
