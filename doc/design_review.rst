@@ -574,9 +574,10 @@ each with a failing case, are given in the following table.
 ================================================
 
 Release 1.6 changes the carrier loop filter and the coefficient update
-(specification, sections 7.4 and 9.3). The failing cases that led to it,
-and the check of the late-change revisions' channels, are given in the
-following table.
+(specification, sections 7.4 and 9.3), and release 1.7 restarts the
+coefficient bank at a frame loss (section 9.3). The failing cases that led
+to them, and the check of the late-change revisions' channels, are given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -625,3 +626,19 @@ following table.
      - Target checks of every revision in ``make signoff``, and the check
        failing on a copy of its script that keeps the routed wires.
      - closed: no channel overflows at any level in run AB
+   * - C4
+     - A noise burst of 1,500 LSB per part from position 40 of a frame
+       whose SOF was found to the end of the third frame after it, at the
+       reset settings: the miss count is still zero until the next SOF
+       check, so about a frame of known symbols updates the coefficients
+       with the burst's errors and drives the main taps near zero. The
+       frame is lost, and the block never locks again without a core
+       reset. C2's fix covers only a burst that begins at a frame
+       boundary.
+     - high
+     - At the loss every entry of the bank takes its reset value, and the
+       main taps the values kept at the last SOF hit (section 9.3).
+     - Bench run burst at both lane counts and in the late change: no
+       wrong decision in the clean frames, STATUS.locked set, LOSS_COUNT 1
+       and FRAME_COUNT 9 at the end.
+     - open

@@ -393,7 +393,9 @@ of y, from symbol n's window):
     h   = sat(h + round(P, 6), 18)    for each part
 
 The update of known symbol n is applied when CONTROL.adapt is set and the
-tracker's miss count is zero (section 9.3). Group g
+tracker's miss count is zero (section 9.3). The symbol at which the tracker
+unlocks writes the restart of section 9.3 in the same cycles instead, so a
+restart follows the visibility rule of section 5.5 as an update does. Group g
 of a row covers entries g * LANES to g * LANES + LANES - 1. The update lane
 forms the partial products in its first cycle and adds the stored
 coefficient as a third row in its second, so a group is read and written in
@@ -403,8 +405,9 @@ the same cycle.
 ------------------------------------------------
 
 xpic_coeff_write generates the row write enables from the tracker's update
-flag, the adapt bit and the update group counter, and holds the unrotated error of
-each branch. It decodes the ERROR_THRESHOLD register, which reads as zero
+flag, the adapt bit and the update group counter, and the keep and restart
+strobes of section 9.3 from the tracker's hit and loss flags. It holds the
+unrotated error of each branch. It decodes the ERROR_THRESHOLD register, which reads as zero
 and ignores writes in the base revision. Its flip-flops are on an ungated
 clock. The late change (section 14) adds the threshold.
 
@@ -466,17 +469,33 @@ from the end of the first data slot that ends after the write. A
 FRAME_SLOTS at or below the number of the current slot, counted from 1,
 ends the frame after that slot. A PILOT_PERIOD at or below the slots
 counted toward the next pilot block, the current slot included, places one
-after that slot when CONTROL.pilots is set. The frame then departs from
-section 9.1, so the SOF checks that follow may miss and the frame may be
-lost.
+after that slot when CONTROL.pilots is set. While CONTROL.pilots is clear,
+the count restarts at 1 in the slot after the one in which it reaches
+PILOT_PERIOD. The frame then departs from section 9.1, so the SOF checks
+that follow may miss and the frame may be lost.
 
 A frame whose SOF was missed may be noise, so its known symbols do not
-adapt the butterfly. Were they to, a burst that loses the frame would drive
-the coefficients away from the channel, and the SOF count would then stay
-below SOF_THRESHOLD, with nothing adapting while the tracker is unlocked. A
-frame lost to the channel is therefore found again on the first clean SOF,
-without software action. The header symbols before position 28 of a frame
-whose SOF is then missed still update.
+adapt the butterfly. The known symbols between the last hit and the first
+missed check still update, and a burst that begins after a check can drive
+the coefficients far from the channel before the miss. The SOF count would
+then stay below SOF_THRESHOLD, with nothing adapting while the tracker is
+unlocked. The bank therefore restarts at the loss:
+
+* At each symbol whose hit locks or confirms, the main taps h_xx[3] and
+  h_yy[3] are kept as they stand before that symbol's own update.
+* At the symbol at which the tracker unlocks, with CONTROL.adapt set, every
+  entry takes its reset value in place of the symbol's update, except the
+  main taps, which take their kept values.
+
+The kept main taps hold the channel's gain and phase, which the SOF count
+needs while the carrier loops restart from zero (section 16.5). A bank
+reset in full would lose them. In the model's frame-loss case the SOF count
+then stays at 28 to 36 of 50 after the loss, and the case started from a
+core reset at symbol 700, 1,000 or 1,200 never locks either. A frame lost
+to the channel is therefore found again on the first clean SOF, without
+software action, whatever the known symbols after the last hit did to the
+bank. With CONTROL.adapt clear nothing writes the bank, and it keeps its
+values.
 
 The reference word of a known symbol is read in T_m+1 from both memories,
 and its codes reach each carrier by T_m+G+9 through staging registers
@@ -822,20 +841,27 @@ f598c5f  speed grade of release 1.4: the bench       LANES defaults to the defin
          lost the frame left the block unlocked      is not zero (9.3), with an
          until a core reset                          update flag from the
                                                      tracker (3 flops)
+bff9a61  failing case of release 1.7: a noise burst  restart of the coefficient
+         that began after an SOF check drove the     bank at the loss, with the
+         coefficients near zero before the first     main taps kept at the last
+         missed check, and the block never locked    SOF hit (9.3), 84 flops
+         again                                       and 2 clock gates
 =======  ==========================================  ===========================
 
 13.5 Planned size
 -----------------
 
 The requirements estimated about 31,000 standard cells. The block as built
-at LANES = 2 holds 44,708 standard cells (4,827 registers, 43 clock gates)
-in the flat netlist of the current RTL, 44% above that estimate, besides
+at LANES = 2 holds 45,098 standard cells (4,911 registers, 45 clock gates)
+in the flat netlist of the current RTL, 45% above that estimate, besides
 the ten SRAMs. This is the corrected planned size. No logic was added or
 removed to move the count. The clock gating of section 12.2 added 123
 cells and 25 registers to the 43,162 cells of release 1.0, and the upset
 protection of section 16 added 1,311 cells and 286 registers to the
 43,285 cells of release 1.2. The rounded integral term and the update flag
-of release 1.6 added 112 cells and 3 registers.
+of release 1.6 added 112 cells and 3 registers, and the restart of the
+coefficient bank of release 1.7 added 390 cells, 84 registers and 2 clock
+gates.
 
 The share of each unit is given in the following table, generated by
 make unit-sizes (scripts/unit_sizes.py) from a synthesis of the same RTL
@@ -1052,7 +1078,8 @@ pair_x, pair_y [47:0]     intake, deskew                   head pair of the inta
 deskewed_x, _y [47:0]     deskew, tap lines and history    combinational in cycle T+3
 tap_x, tap_y [6][23:0]    tap lines, butterfly             loaded at T+3
 coeffs [24][35:0]         coefficient bank, lanes, update  entry r*12+j, {i[17:0], q[17:0]}, r = 0 for row X
-coeff write port          update, coefficient bank         valid, row, group, LANES values, in the write cycle
+coeff write port          update, coefficient bank         valid, keep, restart, row, group, LANES values, in
+                                                           the write cycle
 branch_sum [55:0]         butterfly, carriers              {i[27:0], q[27:0]}, loaded at T+G+6 (X), T+2G+6 (Y)
 z [31:0]                  carrier, tracker                 derotated symbol, loaded at T+OFF+8 (OFF = G or 2G)
 error [23:0]              carrier, update                  combinational in cycle T+OFF+9, registered in the
@@ -1062,6 +1089,8 @@ soft [19:0]               carrier, output buffer           loaded at T+OFF+9
 sym_known, sym_code_x,    tracker, carriers                symbol n's values from T+10 to T+S+9
 sym_code_y
 sym_update                tracker, update                  symbol n's update flag from T+10 to T+S+9
+sym_found, sym_lost       tracker, update                  symbol n's hit and loss flags (section 9.3) from
+                                                           T+10 to T+S+9
 history window            history, update                  taps 0 to 5 of x then of y, from T+G+12 to T+3G+11
 [12][23:0]
 reg_addr[9:0],            core registers, every unit       one-cycle strobes reg_write and reg_read; units
@@ -1116,14 +1145,9 @@ of the intake and the output buffer must agree with each other, and
 nothing resynchronizes them after an upset.
 
 A carrier's frequency is loop state, but an upset of bit 13 or above is
-pulled in over thousands of symbols. One of bit 16 or above can make the
-tracker lose the frame, and until the first missed SOF the coefficient
-update follows the spinning phase, after some bits so far that the
-tracker does not lock again while CONTROL.adapt is set (section 16.8).
-Restarting the coefficients on frame loss does not help, because reset
-coefficients do not cancel the cross-polar leak, and the frame-loss case
-then no longer locks again. freq is therefore held in three copies as
-well.
+pulled in over thousands of symbols, and one of bit 16 or above can make
+the tracker lose the frame (section 16.8). freq is therefore held in three
+copies as well.
 
 Two other counts are derived in every cycle instead of being held, as the
 output credits are. The regressor history's read word and its two
@@ -1200,10 +1224,10 @@ theta(m+1) = 0, so symbol m+1 is derotated by the phasor of theta = 0,
 (2047, 6). Later symbols follow section 7.4. Without this, an upset of a
 high frequency bit turns each symbol a quarter turn or more, the SOF count
 no longer reaches SOF_THRESHOLD, and freq, which then sees no known symbol,
-would never move again. The coefficients keep their values, and the known
-symbols of a frame whose SOF was missed do not update them (section 9.3),
-so after a frame lost to the channel the tracker locks on the first clean
-SOF. The tracker and the loops otherwise recover through traffic. With freq
+would never move again. The coefficient bank restarts at the same symbol,
+with the main taps kept at the last hit (section 9.3), so after a frame
+lost to the channel the tracker locks on the first clean SOF. The tracker
+and the loops otherwise recover through traffic. With freq
 held three times, this reset is what remains for two upsets in one bit's
 copies, and for a frame lost to the channel. The times measured by the
 upset bench are given in section 16.8.
@@ -1245,9 +1269,9 @@ workload is given in the run record, against the goal of 31.0 mW.
 The times that the upset bench measured after upsets outside the
 protection, or in state that traffic refreshes, are given in the following
 table, in symbols after the upset, at LANES = 2 for frames of 306 symbols
-and a LOSS_LIMIT of 3. At LANES = 3 bits 19 and 23 of Y are not locked
-again within 11 frames either, and the other figures differ by a few
-symbols.
+and a LOSS_LIMIT of 3. At LANES = 3 the figures differ by a few symbols,
+except that bit 19 of Y settles within 2,388 symbols and bit 20 of Y is
+lost 1,428 symbols after the upset and locked again three frames later.
 
 ==============================================  ==================================================
 Upset                                           Recovery
@@ -1260,19 +1284,16 @@ all three copies of freq bit 12 (adapt 1) or    settled within 1,274 symbols (ad
 all three copies of freq bit 13 to 15, 17 and   not settled within 11 frames; the frame is kept,
 18 (adapt 1, X also 16 and 19) or 14 to 20      as the loop pulls the error in slowly
 (adapt 0)
-all three copies of freq bit 21 to 23,          frame lost 660 to 707 symbols after the upset, the
+all three copies of freq bit 21 to 23,          frame lost 661 to 707 symbols after the upset, the
 CONTROL.adapt = 0                               loops reset, locked again one frame later and
                                                 settled 17 symbols after that
-all three copies of freq bit 22 and 23 (X) or   frame lost 695 to 965 symbols after the upset,
-16 (Y), CONTROL.adapt = 1                       locked again one frame later and settled within
-                                                2,031 symbols
-all three copies of freq bit 19 and 23 (Y),     frame lost 803 to 1,106 symbols after the upset,
-CONTROL.adapt = 1                               locked again 1,224 to 2,142 symbols later, not
-                                                settled within 11 frames
-all three copies of freq bit 20 and 21 (X) or   frame lost 796 to 1,734 symbols after the upset,
-20 to 22 (Y), CONTROL.adapt = 1                 not locked again within 11 frames: until the first
-                                                missed SOF the coefficient update follows the
-                                                spinning phase, and a core reset is needed
+all three copies of freq bit 20 to 23 (X) or    frame lost 695 to 1,106 symbols after the upset,
+16, 19 and 21 to 23 (Y), CONTROL.adapt = 1      the loops and the coefficient bank restart, locked
+                                                again one frame later and settled within 2,145
+                                                symbols of the upset
+all three copies of freq bit 20 (Y),            frame lost 1,734 symbols after the upset, locked
+CONTROL.adapt = 1                               again two frames later, not settled within 11
+                                                frames
 history write word, any bit                     within 1 LSB at once, one pass of the history
                                                 (512 symbols) at most
 one slot strobe lost or added                   settled within 5 symbols (one symbol lost or
