@@ -1564,6 +1564,7 @@ module xpic_tb;
       "frame_loss":      frame_loss_test();
       "carrier_drift":   judged_test("carrier_drift");
       "relock":          judged_test("relock");
+      "burst":           judged_test("burst");
       "skew":            skew_test();
       "resets_ring":     ring_reset_test();
       "resets_core":     core_reset_test(1'b0);
