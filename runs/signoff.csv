@@ -1,46 +1,46 @@
 name,figure,value
 xpic,bench_cycles_per_symbol,12
-xpic,cell_area_um2,747213
+xpic,cell_area_um2,758789
 xpic,core_area_um2,2.52047e+06
 xpic,die_area_um2,2.60895e+06
-xpic,excepted_endpoints,10374
+xpic,excepted_endpoints,10546
 xpic,exceptions,10
-xpic,hold_slack_ns,0.080379
+xpic,hold_slack_ns,0.090593
 xpic,max_delays_ns,67.142
 xpic,period_ns,7.142
-xpic,power_mw,27.2362
-xpic,setup_slack_ns,0.246657
-xpic,synth_cells,44708
-xpic,timed_endpoints,25466
-xpic,wire_length_um,3.00291e+06
+xpic,power_mw,27.9174
+xpic,setup_slack_ns,0.376835
+xpic,synth_cells,45098
+xpic,timed_endpoints,25892
+xpic,wire_length_um,3.05338e+06
 xpic_eco,bench_cycles_per_symbol,12
-xpic_eco,cell_area_um2,752414
+xpic_eco,cell_area_um2,763815
 xpic_eco,core_area_um2,2.52047e+06
 xpic_eco,die_area_um2,2.60895e+06
-xpic_eco,excepted_endpoints,10424
+xpic_eco,excepted_endpoints,10596
 xpic_eco,exceptions,10
-xpic_eco,hold_slack_ns,0.074547
+xpic_eco,hold_slack_ns,0.090503
 xpic_eco,max_delays_ns,67.142
 xpic_eco,period_ns,7.142
-xpic_eco,power_mw,27.5139
-xpic_eco,setup_slack_ns,0.184115
-xpic_eco,synth_cells,45171
-xpic_eco,timed_endpoints,25607
-xpic_eco,wire_length_um,3.08603e+06
+xpic_eco,power_mw,28.1961
+xpic_eco,setup_slack_ns,0.312238
+xpic_eco,synth_cells,45558
+xpic_eco,timed_endpoints,26033
+xpic_eco,wire_length_um,3.13561e+06
 xpic_lanes3,bench_cycles_per_symbol,8
-xpic_lanes3,cell_area_um2,831503
+xpic_lanes3,cell_area_um2,842078
 xpic_lanes3,core_area_um2,2.76623e+06
 xpic_lanes3,die_area_um2,2.8589e+06
-xpic_lanes3,excepted_endpoints,10738
+xpic_lanes3,excepted_endpoints,10914
 xpic_lanes3,exceptions,10
-xpic_lanes3,hold_slack_ns,0.08035
+xpic_lanes3,hold_slack_ns,0.06274
 xpic_lanes3,max_delays_ns,67.142
 xpic_lanes3,period_ns,7.142
-xpic_lanes3,power_mw,37.7053
-xpic_lanes3,setup_slack_ns,0.223486
-xpic_lanes3,synth_cells,51735
-xpic_lanes3,timed_endpoints,26384
-xpic_lanes3,wire_length_um,3.29627e+06
+xpic_lanes3,power_mw,38.0878
+xpic_lanes3,setup_slack_ns,0.368524
+xpic_lanes3,synth_cells,51987
+xpic_lanes3,timed_endpoints,26810
+xpic_lanes3,wire_length_um,3.35066e+06
 xpic_lanes3_eco,bench_cycles_per_symbol,8
 xpic_lanes3_eco,cell_area_um2,836683
 xpic_lanes3_eco,core_area_um2,2.76623e+06
@@ -70,16 +70,16 @@ xpic_lanes3_meco,synth_cells,52188
 xpic_lanes3_meco,timed_endpoints,26450
 xpic_lanes3_meco,wire_length_um,3.34741e+06
 xpic_meco,bench_cycles_per_symbol,12
-xpic_meco,cell_area_um2,747213
+xpic_meco,cell_area_um2,758789
 xpic_meco,core_area_um2,2.52047e+06
 xpic_meco,die_area_um2,2.60895e+06
-xpic_meco,excepted_endpoints,10374
+xpic_meco,excepted_endpoints,10546
 xpic_meco,exceptions,10
-xpic_meco,hold_slack_ns,0.072552
+xpic_meco,hold_slack_ns,0.094691
 xpic_meco,max_delays_ns,67.142
 xpic_meco,period_ns,7.142
-xpic_meco,power_mw,27.3327
-xpic_meco,setup_slack_ns,0.178166
-xpic_meco,synth_cells,45171
-xpic_meco,timed_endpoints,25532
-xpic_meco,wire_length_um,3.05052e+06
+xpic_meco,power_mw,28.032
+xpic_meco,setup_slack_ns,0.038456
+xpic_meco,synth_cells,45558
+xpic_meco,timed_endpoints,25958
+xpic_meco,wire_length_um,3.10203e+06
