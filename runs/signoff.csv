@@ -42,33 +42,33 @@ xpic_lanes3,synth_cells,51987
 xpic_lanes3,timed_endpoints,26810
 xpic_lanes3,wire_length_um,3.35066e+06
 xpic_lanes3_eco,bench_cycles_per_symbol,8
-xpic_lanes3_eco,cell_area_um2,836683
+xpic_lanes3_eco,cell_area_um2,847111
 xpic_lanes3_eco,core_area_um2,2.76623e+06
 xpic_lanes3_eco,die_area_um2,2.8589e+06
-xpic_lanes3_eco,excepted_endpoints,10788
+xpic_lanes3_eco,excepted_endpoints,10964
 xpic_lanes3_eco,exceptions,10
-xpic_lanes3_eco,hold_slack_ns,0.077037
+xpic_lanes3_eco,hold_slack_ns,0.073074
 xpic_lanes3_eco,max_delays_ns,67.142
 xpic_lanes3_eco,period_ns,7.142
-xpic_lanes3_eco,power_mw,38.0151
-xpic_lanes3_eco,setup_slack_ns,0.082851
-xpic_lanes3_eco,synth_cells,52188
-xpic_lanes3_eco,timed_endpoints,26525
-xpic_lanes3_eco,wire_length_um,3.38326e+06
+xpic_lanes3_eco,power_mw,38.3851
+xpic_lanes3_eco,setup_slack_ns,0.19406
+xpic_lanes3_eco,synth_cells,52440
+xpic_lanes3_eco,timed_endpoints,26951
+xpic_lanes3_eco,wire_length_um,3.43769e+06
 xpic_lanes3_meco,bench_cycles_per_symbol,8
-xpic_lanes3_meco,cell_area_um2,831503
+xpic_lanes3_meco,cell_area_um2,842078
 xpic_lanes3_meco,core_area_um2,2.76623e+06
 xpic_lanes3_meco,die_area_um2,2.8589e+06
-xpic_lanes3_meco,excepted_endpoints,10738
+xpic_lanes3_meco,excepted_endpoints,10914
 xpic_lanes3_meco,exceptions,10
-xpic_lanes3_meco,hold_slack_ns,0.086881
+xpic_lanes3_meco,hold_slack_ns,0.057588
 xpic_lanes3_meco,max_delays_ns,67.142
 xpic_lanes3_meco,period_ns,7.142
-xpic_lanes3_meco,power_mw,37.8023
-xpic_lanes3_meco,setup_slack_ns,0.184499
-xpic_lanes3_meco,synth_cells,52188
-xpic_lanes3_meco,timed_endpoints,26450
-xpic_lanes3_meco,wire_length_um,3.34741e+06
+xpic_lanes3_meco,power_mw,38.1869
+xpic_lanes3_meco,setup_slack_ns,0.185467
+xpic_lanes3_meco,synth_cells,52440
+xpic_lanes3_meco,timed_endpoints,26876
+xpic_lanes3_meco,wire_length_um,3.40249e+06
 xpic_meco,bench_cycles_per_symbol,12
 xpic_meco,cell_area_um2,758789
 xpic_meco,core_area_um2,2.52047e+06
