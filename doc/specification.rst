@@ -1591,7 +1591,9 @@ that xpic_meco is built as before.
   distance to a strobe buffer counts from the nearest pin on the net. The
   timed placement left u_sched.slot_tick[19] 271 to 286 um from its strobe
   buffers, and its own tree already carries the strobe to within 10 um of
-  them.
+  them. Each stage of the tree ahead of such a net counts 150 um, about
+  the wire that one stage's 0.13 ns buys, so that a short wire deep in a
+  tree of weak buffers is not taken over the register's own output.
 * The router keeps the change's wires a track away from the wires of the
   clock trunks on Metal3 to Metal5, the clock nets that drive no register
   or SRAM.
@@ -1601,8 +1603,8 @@ The strobes and their taps are given in the following table.
 =================  ====  ===============================  =================
 Strobe             Bit   Source net                       Buffer
 =================  ====  ===============================  =================
-X judged           14    register output                  spare_strobe_14_2
-update_x cleared   15    register output                  spare_strobe_14_1
-Y judged           18    tree net _002059_                spare_strobe_18_2
-update_y cleared   19    tree net net7152 (rebuffer7161)  spare_strobe_19_1
+X judged           14    register output                  spare_strobe_14_1
+update_x cleared   15    register output                  spare_strobe_18_2
+Y judged           18    register output                  spare_strobe_19_1
+update_y cleared   19    tree net net2158 (rebuffer2167)  spare_strobe_19_2
 =================  ====  ===============================  =================
