@@ -657,7 +657,10 @@ with the share of the workload's cycles in which each gate opens.
 ==========================  =================================  =========  =======================================  =======
 Unit                        Bank                               Registers  Enable                                   Opens
 ==========================  =================================  =========  =======================================  =======
-xpic_coeff_bank             coefficient row X, row Y           2 x 432    core_reset, a write to the row           16.2%
+xpic_coeff_bank             coefficient row X, row Y           2 x 432    core_reset, a write or restart of the    16.2%
+                                                                          row
+xpic_coeff_bank             kept main tap, X, Y                2 x 36     core_reset, a keep at the main tap's     -
+                                                                          group
 xpic_regressor_history      regressor staging                  288        copy of slot_tick[G+11]                  7.9%
 xpic_regressor_history      addresses and write data, X, Y     2 x 64     copy of slot_tick[3], [7], [8]           23.6%
 xpic_regressor_history      read registers, four macros        4 x 48     read flag of the macro                   11.8%
@@ -689,7 +692,9 @@ netlist, in which synthesis removes read-data bits that are always zero.
 The shares were read from the gates' clock outputs in the power
 analysis of the trial layout of release 1.1 (run records, Power Recovery
 by Clock Gating). An SRAM that the workload never reads (the deskew line of
-a polarization whose skew is zero) leaves its read gate closed.
+a polarization whose skew is zero) leaves its read gate closed. The kept
+main taps of release 1.7 load once a frame, and their share was not
+measured.
 
 The banks in the following table stay on the free clock.
 
