@@ -11,35 +11,36 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.6 (commit 801a33b, which adds its documents to commit a1c042d),
-which rounds the carrier loop's integral term, withholds
-coefficient updates while an SOF is missed, and lays out all six levels
-again (section 9). The levels are the base with its lasting state held in
-three voted copies against single upsets (block specification, section
-16), the ECO revision with the late change on every layer, the metal-only
+release 1.7 (the commit that adds its documents to commit 5f2d675), which
+restarts the coefficient bank at a frame loss and lays out all six levels
+again (section 10). The levels are the base with its lasting state held in
+three voted copies against single upsets (block specification, section 16),
+the ECO revision with the late change on every layer, the metal-only
 revision with the same change rewired onto the spares, and the speed grade
 xpic_lanes3 at LANES = 3 in an outline of its own with its two revisions
-(sections 7 and 8). Run AB, ``make signoff`` of commit a1c042d from a clean
-checkout (Sargodha-XPIC Carrier Loop Rounding, Frame Recovery and Release
-1.6), signs off all six levels. The LANES = 2 revisions are summarized in
-the following table, from run AB. Sections 2 to 8 describe the closure of
-earlier releases, and each of their tables names its run.
+(sections 7 and 8). Run AC, ``make signoff`` of commit 5f2d675 from a clean
+checkout (Sargodha-XPIC Frame Recovery After a Burst and Release 1.7),
+gives SIGNOFF PASS on all six levels. Four own steps fail on two listed
+misses (section 4), so the block is not signed off. The LANES = 2 revisions
+are summarized in the following table, from run AC. Sections 2 to 9
+describe the closure of earlier releases, and each of their tables names
+its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
 ==============================  ==========================  ==========================  ==========================
 Die                             3,195.36 x 816.48 um        same                        same
 Core                            3,175.20 x 793.80 um        same                        same
-Synthesized standard cells      44,708                      45,171                      45,171 (patched netlist)
-Registers                       4,827                       4,852                       4,852, 25 on spare flops
+Synthesized standard cells      45,098                      45,558                      45,558 (patched netlist)
+Registers                       4,911                       4,936                       4,936, 25 on spare flops
 Protected bits (flip-flops)     133 (399)                   141 (423)                   141 (423)
 Spare cells                     746 (10,291 um2)            746, none used              301 used, 445 left
-First placement, with spares    53.74% (listed miss)        same                        same
-Standard-cell area after route  747,213 um2                 752,414 um2                 747,213 um2
-Power on the workload, typical  27.2 mW (goal 31.0 mW)      27.5 mW                     27.3 mW
-Setup, slow; hold, fast         +0.247 ns; +0.080 ns        +0.184 ns; +0.075 ns        +0.178 ns; +0.073 ns
-Clock-pin slew at typical       97.0 ps                     109.5 ps                    102.4 ps
-Sign-off verdict (run AB)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+First placement, with spares    54.04% (listed miss)        same                        same
+Standard-cell area after route  758,789 um2                 763,815 um2                 758,789 um2
+Power on the workload, typical  27.9 mW (goal 31.0 mW)      28.2 mW                     28.0 mW
+Setup, slow; hold, fast         +0.377 ns; +0.091 ns        +0.312 ns; +0.091 ns        +0.038 ns; +0.095 ns
+Clock-pin slew at typical       92.1 ps                     111.6 ps                    102.1 ps
+Sign-off verdict (run AC)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
@@ -291,20 +292,24 @@ Upset protection                    single upsets of the lasting state are outvo
                                     and data in flight, the ring node and transients
                                     on the clock, reset and scan trees are not
                                     protected (design review table, section 2)
-First placement                     53.74% with spares against the window of 51.5 to
+First placement                     54.04% with spares against the window of 51.5 to
                                     52.5%, a listed miss after three attempts
-Cell count                          44,708 standard cells against the estimate of
+Port registers of xpic_lanes3       up to 257.6 um from their pins (fe_data_y[13] to
+                                    u_intake.entry_q[13]) in xpic_lanes3 and its two
+                                    revisions, against 250 um; a listed miss, one
+                                    trial did not place (section 10)
+Channel of xpic_meco                1 track over capacity in one gcell of the north
+                                    gap in the global route of its final database; a
+                                    listed miss, not mended yet (section 10)
+Cell count                          45,098 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Kit's extra rules                   passed on xpic and xpic_lanes3; started on the
-                                    four revisions and stopped unfinished to keep
-                                    memory for run AB, so not run on them in release
-                                    1.6
-Full proof to the RTL               316 of 16,592 compare points of xpic and 287 of
-                                    16,667 of xpic_eco, multiplier products mostly,
-                                    of the sign-off rtl check of run AB rest on 64
+Kit's extra rules                   not run on the layouts of release 1.7
+Full proof to the RTL               314 of 16,844 compare points of xpic and 316 of
+                                    16,919 of xpic_eco, multiplier products mostly,
+                                    of the sign-off rtl check of run AC rest on 64
                                     random runs of 20,000 cycles, not a proof; the
                                     equivalence to the synthesized netlist is proved
 Surviving mutants                   28, 27 at LANES = 3 (27 and 26 in release 1.5;
@@ -332,7 +337,7 @@ Surviving mutants                   28, 27 at LANES = 3 (27 and 26 in release 1.
                                     The bars hold (28 of 30). Control mutant 103 of
                                     release 1.3 is caught by the injection run since
                                     commit de25aca
-Coverage                            99.82% of lines and 98.82% of branches; the else
+Coverage                            99.83% of lines and 98.83% of branches; the else
                                     branches of the load conditions kept inside gated
                                     banks are reached only in scan shift
 Power                               from a run without cell delays, so glitch power
@@ -340,14 +345,15 @@ Power                               from a run without cell delays, so glitch po
 Metal-only flow                     the change is mapped once, by its own synthesis;
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
-Speed grade's proof to the RTL      373 of 17,144 compare points of the sign-off rtl
-                                    check of xpic_lanes3, and 370 of 17,219 of
+Speed grade's proof to the RTL      371 of 17,396 compare points of the sign-off rtl
+                                    check of xpic_lanes3, and 370 of 17,471 of
                                     xpic_lanes3_eco and of xpic_lanes3_meco, rest on
-                                    random cycles in run AB; the own proofs cover them
-Speed grade's strobe registers      moved up to 289 um from their spare strobe
-                                    buffers by the timed placement; the metal-only
-                                    revision takes the far strobes from their own
-                                    trees (section 8)
+                                    random cycles in run AC; the own proofs cover them
+Strobe registers                    moved up to 429 um (xpic, slot_tick[16]) and 253
+                                    um (xpic_lanes3, slot_tick[15]) from their spare
+                                    strobe buffers by the timed placement; xpic_meco
+                                    keeps +0.038 ns of setup on the skip flag's path
+                                    (section 10)
 Upset bench                         compares no dut symbol in paced traffic after a
                                     credit upset, only recovery and the burst after
                                     a stall; an upset of all three copies of the
@@ -593,4 +599,64 @@ xpic_meco           8 (9 tracks)
 xpic_lanes3         0
 xpic_lanes3_eco     0
 xpic_lanes3_meco    0
+==================  =====================================================
+
+10. Frame Recovery After a Burst
+================================
+
+Release 1.7 restarts the coefficient bank at the symbol at which the
+tracker unlocks: every entry takes its reset value, and the main taps the
+values kept at the last SOF hit (block specification, section 9.3). The
+bench run burst, a noise burst that begins after an SOF check, fails on
+the RTL before the change and passes after it (testbench, section 2). The
+new RTL adds 390 cells at LANES = 2 and moved the placement of every
+level, which was laid out again with the scripts of release 1.6. On the
+first layouts every level met setup at sign-off but xpic_lanes3_meco,
+whose metal-only script took the judge strobe of X from deep in
+slot_tick[14]'s tree (-0.508 ns). The script now counts 150 um for each
+stage of a tapped tree, takes the register's own output, and the path has
++0.185 ns. xpic_meco keeps +0.038 ns on the same kind of path, since the
+timed placement left slot_tick[16] 429 um from its strobe buffers, and a
+metal-only change cannot resize a spare.
+
+The speed grade's levels are summarized in the following table, from run
+AC.
+
+==============================  ==========================  ==========================  ==========================
+Item                            xpic_lanes3                 xpic_lanes3_eco             xpic_lanes3_meco
+==============================  ==========================  ==========================  ==========================
+Synthesized standard cells      51,987                      52,440                      52,440 (patched netlist)
+Registers                       5,095                       5,120                       5,120, 25 on spare flops
+First placement, with spares    51.97%                      same                        same
+Cells added, removed, moved     -                           427, 16, 1                  0, 0, 0
+Standard-cell area after route  842,078 um2                 847,111 um2                 842,078 um2
+Power on the workload, typical  38.1 mW (goal 41.9 mW)      38.4 mW                     38.2 mW
+Setup, slow; hold, fast         +0.369 ns; +0.063 ns        +0.194 ns; +0.073 ns        +0.185 ns; +0.058 ns
+Clock-pin slew at typical       95.7 ps                     103.1 ps                    95.7 ps
+Sign-off verdict (run AC)       SIGNOFF PASS                SIGNOFF PASS                SIGNOFF PASS
+==============================  ==========================  ==========================  ==========================
+
+Two own targets are missed and stand in signoff/pending. In xpic_lanes3
+and its revisions the register of fe_data_y[13] lies 257.6 um from its
+pin, against 250 um (235.3 um at most in release 1.6). The front-end fence
+is 160 um square and 70% full under pins that span 200 um, so parts of it
+lie more than 250 um from some pins, and the timed placement put that
+register there. In xpic_meco the channel check's global route of the
+final database, with every wire cleared, finds one gcell of the north gap
+one track over its adjusted capacity, on base nets of the intake, where
+the base's own route has none and the router reports free tracks. No
+mend was found in this release: one trial of a front-end fence 10 um
+from the SRAMs' sides and 145 um tall did not place, since the rows beside
+the SRAMs end at their halos. The congested gcell
+edges outside the channels are given in the following table.
+
+==================  =====================================================
+Level               Congested gcell edges outside the channels (tracks)
+==================  =====================================================
+xpic                0
+xpic_eco            5 (3 tracks)
+xpic_meco           6 (6 tracks)
+xpic_lanes3         0
+xpic_lanes3_eco     1 (1 track)
+xpic_lanes3_meco    2 (2 tracks)
 ==================  =====================================================

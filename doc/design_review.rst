@@ -641,4 +641,5 @@ in the following table.
      - Bench run burst at both lane counts and in the late change: no
        wrong decision in the clean frames, STATUS.locked set, LOSS_COUNT 1
        and FRAME_COUNT 9 at the end.
-     - open
+     - closed: fails on the RTL before the fix, passes in run AC at all six
+       levels

@@ -6,7 +6,91 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is the commit that adds these notes to commit 5f2d675. It mends one fault of the frame recovery at every level
+(finding C4 of the design review) and lays all six levels out again. Run
+AC (``make signoff`` of commit 5f2d675 from a clean checkout) gave
+SIGNOFF PASS on all six levels, and four own steps failed on two listed
+misses, so the block is not signed off (Sargodha-XPIC Frame Recovery After
+a Burst and Release 1.7).
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.6, with the changes in the
+following table.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+RTL                            the coefficient bank restarts at a frame loss, with
+                               the main taps kept at the last SOF hit (section
+                               1.2)
+Reference model and cases      the same rule; the frame_loss and relock cases
+                               made again, the burst case added
+Testbench                      run burst: a noise burst that begins after an SOF
+                               check, judged against the sent points and the
+                               tracker's counters
+Layout                         every level laid out again; the speed grade's
+                               metal-only script counts 150 um for each stage of
+                               a tapped strobe tree
+Documents                      the restart in the block specification (sections
+                               8.2, 8.3, 9.3, 15, 16.1, 16.5) and the recovery
+                               times of section 16.8 measured again; the pilot
+                               count while CONTROL.pilots is clear (section 9.3)
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+Commit bff9a61 adds the restart of the coefficient bank at the symbol at
+which the tracker unlocks (block specification, section 9.3): every entry
+takes its reset value, and the main taps h_xx[3] and h_yy[3] the values
+kept at the last symbol that locked or confirmed, in the write cycles of
+that symbol's update, with CONTROL.adapt set. It adds 84 registers, 2
+clock gates and 390 cells at LANES = 2.
+
+1.3 Figures
+-----------
+
+The figures of the six levels are given in the following table, from run
+AC.
+
+============================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                        xpic         xpic_eco     xpic_meco    xpic_lanes3  lanes3_eco   lanes3_meco
+============================  ===========  ===========  ===========  ===========  ===========  ===========
+Setup, slow, func (ns)        +0.377       +0.312       +0.038       +0.369       +0.194       +0.185
+Hold, fast (ns)               +0.091       +0.091       +0.095       +0.063       +0.073       +0.058
+Power on the workload (mW)    27.92        28.20        28.03        38.09        38.39        38.19
+Synthesized cells             45,098       45,558       45,558       51,987       52,440       52,440
+Cells added, removed, moved   -            422, 15, 2   0, 0, 0      -            427, 16, 1   0, 0, 0
+============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+1.4 Integration changes
+-----------------------
+
+None at the boundary: the outlines, pins, supplies and power grid are
+those of release 1.6. The clock arrivals and the other figures of the
+integration notes are those of the new layouts. After a frame lost to the
+channel, software need not act: the tracker locks again on the first
+clean SOF.
+
+1.5 Known limitations
+---------------------
+
+The limitations are those of release 1.6 (section 2.5), except that every
+three-copy upset of a carrier frequency bit that loses the frame is now
+found again (block specification, section 16.8), with the following
+additions. The port registers of xpic_lanes3 and its two revisions lie up
+to 257.6 um from their pins, against the limit of 250 um, and the channel
+check of xpic_meco finds 1 track over capacity in one gcell of the north
+gap. Both stand in signoff/pending, and their checks fail. xpic_meco keeps
++0.038 ns of setup on the skip flag's path. The kit's extra rules were not
+run on this release.
+
+2. Release 1.6
 ==============
 
 Release 1.6 is commit 801a33b, which adds these notes to commit a1c042d. It
@@ -16,7 +100,7 @@ again. Run AB (``make signoff`` of commit a1c042d from a clean checkout)
 signed off all six levels (Sargodha-XPIC Carrier Loop Rounding, Frame
 Recovery and Release 1.6).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.5, with the changes in the
@@ -27,7 +111,7 @@ Item                           Change
 =============================  ====================================================
 RTL                            the carrier's integral term rounded; coefficient
                                updates withheld while the tracker's miss count is
-                               not zero (section 1.2)
+                               not zero (section 2.2)
 Reference model and cases      the same two rules; every case made again
 Testbench                      runs carrier_drift and relock, each judged against
                                the sent points and the tracker's counters; +then
@@ -47,7 +131,7 @@ Documents                      interface and specification rules for geometry
                                writes and resets during scan shift
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 Commit 34b6a77 rounds the loop filter's integral term, round(pe, ki) in
@@ -55,7 +139,7 @@ place of pe >> ki (block specification, section 7.4), and adds the
 tracker's update flag, which the coefficient write enables follow (section
 9.3). Commit f90caad aligns one port connection and changes no netlist.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of the six levels are given in the following table, from run
@@ -71,24 +155,24 @@ Synthesized cells             44,708       45,171       45,171       51,735     
 Cells added, removed, moved   -            452, 14, 6   0, 0, 0      -            447, 16, 0   0, 0, 0
 ============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-1.4 Integration changes
+2.4 Integration changes
 -----------------------
 
 None at the boundary: the outlines, pins, supplies and power grid are
 those of release 1.5. The clock arrivals and the other figures of the
 integration notes are those of the new layouts.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-The limitations are those of release 1.5 (section 2.5), except that
+The limitations are those of release 1.5 (section 3.5), except that
 CONTROL.adapt no longer keeps the block unlocked after a frame lost to
 the channel. Upsets of all three copies of a carrier frequency's bit 20
 to 22 with CONTROL.adapt set are still not recovered within 11 frames
 (block specification, section 16.8). The kit's extra rules passed on the
 two bases and were not run on the four revisions of this release.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is commit 99b072f, which adds these notes to commit 33d0671. It
@@ -100,7 +184,7 @@ and layouts. Run AA (``make signoff`` of commit 33d0671 from a clean
 checkout) signed off all six levels (Sargodha-XPIC Late Change on the
 Speed Grade and Release 1.5, section 6).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items of release 1.4.1, with the changes in the
@@ -129,13 +213,13 @@ CI                             both revisions' benches with coverage and mutants
                                their early sign-off and make bench-faults
 =============================  ====================================================
 
-2.2 RTL changes after freeze
+3.2 RTL changes after freeze
 ----------------------------
 
 None. The late change is the patch of release 1.1 (eco/late_change.patch),
 applied at LANES = 3.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of the two new levels are given in the following table, from
@@ -154,23 +238,23 @@ Spares used                   none                  301 of 704
 Masks changed                 all layers            Via1 to Metal5 (8)
 ============================  ====================  ====================
 
-2.4 Integration changes
+3.4 Integration changes
 -----------------------
 
 The speed grade's revisions have the ports, pins, outline, supplies and
 clock tree of xpic_lanes3, and its hand-off views' names (integration
 notes, section 13).
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
-The limitations are those of release 1.4.1 (section 3.5), except that the
+The limitations are those of release 1.4.1 (section 4.5), except that the
 speed grade's late-change revisions are now built. The sign-off's rtl
 check leaves 371 compare points of xpic_lanes3_eco to random cycles, which
 the project's own proof covers. Glitch power is not counted and the
 density rules were not run.
 
-3. Release 1.4.1
+4. Release 1.4.1
 ================
 
 Release 1.4.1 is commit 79752d1, which adds these notes to commit ea03fe6.
@@ -181,7 +265,7 @@ commit ea03fe6, which run Z (``make signoff`` from a clean checkout)
 signed off on all four levels (Sargodha-XPIC Speed Grade Sign-off and
 Release 1.4.1, section 4).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items of release 1.4, with the changes in the
@@ -206,35 +290,35 @@ Open list                      the four rows of the pulses run leave
                                signoff/pending
 =============================  ====================================================
 
-3.2 RTL changes after freeze
+4.2 RTL changes after freeze
 ----------------------------
 
 None. The netlists and layouts of the four levels equal release 1.4's byte
 for byte.
 
-3.3 Figures
+4.3 Figures
 -----------
 
-The figures of the four levels are those of release 1.4 (section 4.3 for
-the speed grade, section 5.3 for the LANES = 2 revisions), which run Z
+The figures of the four levels are those of release 1.4 (section 5.3 for
+the speed grade, section 6.3 for the LANES = 2 revisions), which run Z
 repeats on identical layouts. The speed grade's coverage and mutants on
 all twelve runs are 99.55% of lines, 98.52% of branches, 28 of 30 mutants
 and 20 of 20 in control.
 
-3.4 Integration changes
+4.4 Integration changes
 -----------------------
 
 None.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The speed grade's late-change revisions are not built, and only one
 metal-only trial of the change on its spares was timed. The other
-limitations are those of release 1.3 (section 5.5), and the upset bench's
+limitations are those of release 1.3 (section 6.5), and the upset bench's
 weaknesses are listed in the record of this release (section 5).
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is commit a64f9b9. It adds the speed grade
@@ -243,10 +327,10 @@ own, beside the three revisions of release 1.3 (section 4), which are
 unchanged. Its RTL, constraints and scripts are those of commit 31e54f5.
 Run X (``make signoff`` from a clean checkout) built the four levels and
 gave SIGNOFF PASS on the three LANES = 2 revisions and SIGNOFF OPEN on the
-speed grade, on the rows of one testbench run (section 4.5, and
+speed grade, on the rows of one testbench run (section 5.5, and
 Sargodha-XPIC Speed Grade and Release 1.4, section 7).
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items of release 1.3, with the changes in the
@@ -276,7 +360,7 @@ Own checks                     the case check at both lane counts with its fault
 Open list                      signoff/pending replaces the testbench's list
 =============================  ====================================================
 
-4.2 RTL changes after freeze
+5.2 RTL changes after freeze
 ----------------------------
 
 The only RTL change is the define that sets the lane count of a level
@@ -284,7 +368,7 @@ The only RTL change is the define that sets the lane count of a level
 the byte-for-byte compare with release 1.3's synthesis and the equivalence
 proofs of run X show.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of the speed grade beside those of the base are given in the
@@ -306,7 +390,7 @@ Synthesized cells               44,596                  51,998
 Standard-cell area              761,228 um2             837,634 um2
 ==============================  ======================  ======================
 
-4.4 Integration changes
+5.4 Integration changes
 -----------------------
 
 The speed grade is a macro of its own, with the ports, clocks, modes,
@@ -314,7 +398,7 @@ register map, port budgets, pin edges and supply stripes of xpic in a
 larger outline (integration notes, section 12). Nothing changes for the
 three LANES = 2 revisions.
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
 The testbench's pulses run fails at LANES = 3 on a race of its own: its
@@ -326,9 +410,9 @@ gate-level runs and the coverage and mutant checks that it stops are open
 rows of signoff/pending, so the speed grade's sign-off reads SIGNOFF OPEN.
 Coverage and mutants meet the bars on its other eleven runs (make
 lanes3-function). The other limitations are those of release 1.3
-(section 5.5). Release 1.4.1 fixes the race (section 3).
+(section 6.5). Release 1.4.1 fixes the race (section 4).
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is commit 4277cf5. It is release 1.2 (section 5) with the
@@ -338,7 +422,7 @@ a8ed55a, which run W (``make signoff`` from a clean checkout) signed off
 on the three levels (Sargodha-XPIC Upset Protection and Release 1.3,
 section 6).
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items of release 1.2, with the changes in the
@@ -368,7 +452,7 @@ Own checks                     copy count and spacing on every revision, the
                                check's listed miss
 =============================  ====================================================
 
-5.2 RTL changes after freeze
+6.2 RTL changes after freeze
 ----------------------------
 
 The RTL change of this release is commit 7e09253, with review finding S4
@@ -376,7 +460,7 @@ as its reason: one upset of a setting, a pointer, the bus controller or a
 carrier frequency left the block wrong until software or a core reset
 acted (block specification, section 13.4).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -397,7 +481,7 @@ Standard-cell area              731,924, 734,790 um2    761,228, 766,366 um2    
 Late change: added, moved       277, 0                  440, 3                  0, 0
 ==============================  ======================  ======================  ============
 
-5.4 Integration changes
+6.4 Integration changes
 -----------------------
 
 The copies of a protected bit lie at least 20 um apart and must stay so.
@@ -405,7 +489,7 @@ Software owns UPSET_COUNT, leaves UPSET_INJECT at zero outside tests, and
 scrubs the reference memories (interface specification, section 4.1;
 integration notes, section 11). The base holds 746 spare cells.
 
-5.5 Known limitations
+6.5 Known limitations
 ---------------------
 
 The first placement holds 53.70% with spares, above the window of 51.5 to
@@ -414,10 +498,10 @@ copies of one bit within a scrub period, upsets of the bus controller's
 address or data in flight, the ring node and transients on the clock,
 reset and scan trees are not protected, and a double upset of a high
 frequency bit with CONTROL.adapt set is not recovered. Power rose by
-0.90 mW, within the goal. The other limitations are those of release 1.2
-(section 6.4).
+1.90 mW, within the goal. The other limitations are those of release 1.2
+(section 7.4).
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is commit 68139c1. It is release 1.1.1 (section 6)
@@ -427,7 +511,7 @@ fixed at its cause. Its RTL, constraints and scripts are those of commit
 9cff15e, which run U (Sargodha-XPIC Spare Cells,
 Metal-Only Revision and Release 1.2) signed off on the three levels.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items of release 1.1.1, with the changes in the
@@ -453,7 +537,7 @@ Testbench                      the saturation run and case, which drive the
                                carrier error past both limits
 =============================  ====================================================
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -476,7 +560,7 @@ The area and about 1.2 mW of the power come from the repairs, which now
 see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
 the spare flops.
 
-6.3 Integration changes
+7.3 Integration changes
 -----------------------
 
 The base holds spare cells, which the chip must keep (integration notes,
@@ -485,10 +569,10 @@ the base and nothing else. The mean register arrival of core_clk at the
 slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
 from it and are met.
 
-6.4 Known limitations
+7.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1.1 (section 7.4), except that hold
+The limitations are those of release 1.1.1 (section 8.4), except that hold
 at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
 into the first flop of its chain in the functional mode, and +0.056 ns at
 the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
@@ -496,7 +580,7 @@ need a core reset shorter than the interface allows (closure report,
 section 4). The sign-off proof to the RTL leaves 306 compare points of the
 multipliers to random simulation on the base.
 
-7. Release 1.1.1
+8. Release 1.1.1
 ================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
@@ -506,7 +590,7 @@ which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release contains the items of release 1.1, with the changes in the
@@ -522,7 +606,7 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -540,7 +624,7 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-7.3 Integration changes
+8.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
@@ -549,17 +633,17 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-7.4 Known limitations
+8.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1 (section 7.4), except that the
+The limitations are those of release 1.1 (section 9.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
 +0.024 ns on the base and +0.027 ns on the ECO revision, on a gated write
 data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -572,10 +656,10 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-8.1 Contents
+9.1 Contents
 ------------
 
-The release contains the items of release 1.0 (section 9.1), with the
+The release contains the items of release 1.0 (section 10.1), with the
 following changes.
 
 =============================  ====================================================
@@ -594,7 +678,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-8.2 RTL changes after freeze
+9.2 RTL changes after freeze
 ----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -611,16 +695,16 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-8.3 Integration changes
+9.3 Integration changes
 -----------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
-1.371 ns in release 1.0), since each gate adds a stage ahead of its
+2.371 ns in release 1.0), since each gate adds a stage ahead of its
 subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-8.4 Known limitations
+9.4 Known limitations
 ---------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -639,8 +723,8 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
 revision, and the ECO revision with the late change. It is commit 65dfc34.
@@ -650,8 +734,8 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-9.1 Contents
-------------
+10.1 Contents
+-------------
 
 The release contains the items in the following table. Databases, GDS,
 SPEF and views are not committed. They are rebuilt from the checkout by
@@ -674,8 +758,8 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-9.2 RTL changes after freeze
-----------------------------
+10.2 RTL changes after freeze
+-----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
 in the following table, each with its reason (block specification, section
@@ -693,8 +777,8 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-9.3 Known limitations
----------------------
+10.3 Known limitations
+----------------------
 
 The limitations of release 1.0 are the open items of the closure report
 (section 4). In short:

@@ -477,3 +477,33 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules)
      - 747,213, 752,414, 747,213, 831,503, 836,683 and 831,503
      - SIGNOFF PASS on all six levels, layouts equal to the record runs'; every own step passed; release runs PASS; extra rules PASS on both bases; release 1.6
+   * - Frame Recovery After a Burst and Release 1.7, first layouts
+     - bff9a61
+     - ``signoff run --only parasitics,slack`` of the six levels
+     - +0.377, +0.312, +0.038, +0.369, +0.194, -0.508
+     - -0.508 (xpic_lanes3_meco), else 0
+     - +0.091, +0.091, +0.095, +0.063, +0.073, +0.058
+     - -
+     - -
+     - -
+     - xpic_lanes3_meco FAIL on u_sched.slot_tick[14] to the skip flag through a deep tap of the strobe tree; the tap rule followed
+   * - Frame Recovery After a Burst and Release 1.7, record runs
+     - 62ee6c7 (figures in 8edee5f and c842fa0)
+     - whole sign-off of the six levels, recorded
+     - +0.377, +0.312, +0.038, +0.369, +0.194, +0.185
+     - 0
+     - +0.091, +0.091, +0.095, +0.063, +0.073, +0.058
+     - none in any channel but 1 track in xpic_meco's north gap (own check)
+     - 0 (main rules)
+     - 758,789, 763,815, 758,789, 842,078, 847,111 and 842,078
+     - SIGNOFF PASS on all six; runs/signoff.csv of 8edee5f and c842fa0; own checks miss port registers at LANES = 3 (257.6 um) and xpic_meco's channel
+   * - Frame Recovery After a Burst and Release 1.7, run AC
+     - 5f2d675
+     - ``make signoff`` of the six levels from a clean checkout; release runs on the record runs' layouts
+     - +0.377, +0.312, +0.038, +0.369, +0.194, +0.185
+     - 0
+     - +0.091, +0.091, +0.095, +0.063, +0.073, +0.058
+     - 1 track in one gcell of xpic_meco's north gap, none in the other channels
+     - 0 (main rules)
+     - 758,789, 763,815, 758,789, 842,078, 847,111 and 842,078
+     - SIGNOFF PASS on all six levels, layouts equal to the record runs'; 38 of 42 own steps passed, 4 failed on the two listed misses; release runs PASS; release 1.7

@@ -14,125 +14,141 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.6:** commit 801a33b (run AB of commit a1c042d). The carrier loop's frequency integrator now rounds its integral
-term, so a clean stream at the reset settings stays clean (finding C1),
-and a frame whose SOF was missed no longer adapts the butterfly, so the
-block locks again on the first clean SOF after a frame lost to the
-channel (finding C2). Two bench runs show both. All six levels were laid
-out again, and the layout gained a repair round on the sign-off's own
-extraction. The channel check of each late-change revision now routes
-that revision's own layout. The record is Sargodha-XPIC Carrier Loop
-Rounding, Frame Recovery and Release 1.6 in `runs/`.
+**Release 1.7:** the commit that adds these notes to commit 5f2d675 (run
+AC of that commit). A frame lost to a noise burst that begins after an SOF
+check is now found again on the first clean SOF: at the loss the
+coefficient bank restarts, every entry at its reset value but the main
+taps, which keep their values of the last SOF hit (finding C4). The bench
+run burst shows it. All six levels were laid out again. The record is
+Sargodha-XPIC Frame Recovery After a Burst and Release 1.7 in `runs/`.
 
-Earlier releases, each with its run and record in `runs/`: 1.5 (commit
-99b072f, the late change on the speed grade), 1.4.1 (79752d1, the speed
-grade signed off), 1.4 (a64f9b9, the speed grade xpic_lanes3), 1.3
-(4277cf5, upset protection), 1.2 (68139c1, the metal-only revision), 1.1.1
-(286560b), 1.1 (679d11e, clock gating) and 1.0 (65dfc34). Their contents,
-RTL changes after freeze and known limitations are in the release notes
+Earlier releases, each with its run and record in `runs/`: 1.6 (commit
+801a33b, carrier loop rounding and frame recovery), 1.5 (99b072f, the late
+change on the speed grade), 1.4.1 (79752d1, the speed grade signed off),
+1.4 (a64f9b9, the speed grade xpic_lanes3), 1.3 (4277cf5, upset
+protection), 1.2 (68139c1, the metal-only revision), 1.1.1 (286560b), 1.1
+(679d11e, clock gating) and 1.0 (65dfc34). Their contents, RTL changes
+after freeze and known limitations are in the release notes
 (`doc/release_notes.rst`), and the closure report is
 `doc/closure_report.rst`.
 
-**RTL freeze:** commit 0ff030d, with nine changes since, each with its
-reason from a report, a review finding or a failing case: the ring input register
-(c9781ca), the output credit count (00b5dd0), the registered slot start
-(0cbbce8), for release 1.1 the clock gates (b5c2c61), the packed intake
-array (22d8cb0) and the registered gate enables (0bd174d), for release
-1.3 the upset protection (7e09253, review finding S4), and for release 1.4
-the define that sets a level's lane count (f598c5f), which changes no
-LANES = 2 netlist, and for release 1.6 the carrier loop's rounded integral
-term with the update flag that withholds coefficient updates while an SOF
-is missed (34b6a77, findings C1 and C2); see the block specification,
-section 13.4. The outline of xpic is fixed at the die of 3,195.36 x
-816.48 um, and that of xpic_lanes3 at 3,346.56 x 854.28 um.
+**RTL freeze:** commit 0ff030d, with ten changes since, each with its
+reason from a report, a review finding or a failing case: the ring input
+register (c9781ca), the output credit count (00b5dd0), the registered slot
+start (0cbbce8), for release 1.1 the clock gates (b5c2c61), the packed
+intake array (22d8cb0) and the registered gate enables (0bd174d), for
+release 1.3 the upset protection (7e09253, review finding S4), and for
+release 1.4 the define that sets a level's lane count (f598c5f), which
+changes no LANES = 2 netlist, and for release 1.6 the carrier loop's
+rounded integral term with the update flag that withholds coefficient
+updates while an SOF is missed (34b6a77, findings C1 and C2), and for
+release 1.7 the restart of the coefficient bank at a frame loss (bff9a61,
+finding C4); see the block specification, section 13.4. The outline of
+xpic is fixed at the die of 3,195.36 x 816.48 um, and that of xpic_lanes3
+at 3,346.56 x 854.28 um.
 
-**Status: release 1.6, signed off on all six levels.** Run AB, `make
-signoff` of commit a1c042d from a clean checkout (175 minutes, beside
-other jobs), gave SIGNOFF PASS on xpic, xpic_eco, xpic_meco, xpic_lanes3,
-xpic_lanes3_eco and xpic_lanes3_meco, with every own step passing (42
-steps). The release runs (`signoff run --release`) on run AB's layouts, an
-output folder each, gave SIGNOFF PASS on all six levels. The kit's extra rules passed with no
-marker on the two bases, xpic (6,056 s) and xpic_lanes3 (7,077 s). Those of the
-four revisions were started beside run AB and stopped unfinished, to keep
-the machine's memory for run AB and the release runs, so they were not
-run on this release. The first placement of xpic stays a listed miss (finding
-U1), in `signoff/pending`.
+**Status: release 1.7, SIGNOFF PASS on all six levels, not signed off:
+four own steps fail on two listed misses.** Run AC, `make signoff` in a
+clean checkout that stands for commit 5f2d675 (181 minutes, beside other
+jobs), gave SIGNOFF PASS on xpic, xpic_eco, xpic_meco, xpic_lanes3,
+xpic_lanes3_eco and xpic_lanes3_meco, and 38 of its 42 own steps passed.
+The port-register check of xpic_lanes3 and its two revisions (257.6 um
+against 250 um) and the channel check of xpic_meco (1 track over capacity
+in one gcell of the north gap) fail, and both stand in `signoff/pending`
+with the first placement of xpic (finding U1). The release runs (`signoff
+run --release`, an output folder each) on the record runs' layouts, whose
+final DEFs run AC built again byte for byte, gave SIGNOFF PASS on all six
+levels. The kit's extra rules were not run on this release.
 
 ## Targets and results
 
-Every column but the last comes from run AB, `make signoff` of commit
-a1c042d from a clean checkout, and from its own checks (Sargodha-XPIC
-Carrier Loop Rounding, Frame Recovery and Release 1.6, in `runs/`). The
-column 1.5 base gives the base of release 1.5 (run W of commit a8ed55a,
-which run AA repeated) for comparison. The speed grade's limits are those
-of xpic but for throughput (8 cycles) and power (41.9 mW).
+Every column but the last comes from run AC, `make signoff` of commit
+5f2d675 from a clean checkout, and from its own checks (Sargodha-XPIC
+Frame Recovery After a Burst and Release 1.7, in `runs/`). The column 1.6
+base gives the base of release 1.6 (run AB of commit a1c042d) for
+comparison. The speed grade's limits are those of xpic but for throughput
+(8 cycles) and power (41.9 mW).
 
-| Target | Specification | Base | ECO | Metal-only | xpic_lanes3 | xpic_lanes3_eco | xpic_lanes3_meco | Check | 1.5 base |
+| Target | Specification | Base | ECO | Metal-only | xpic_lanes3 | xpic_lanes3_eco | xpic_lanes3_meco | Check | 1.6 base |
 |---|---|---|---|---|---|---|---|---|---|
-| Power on the workload | at most 31.0 mW (from release 1.1) | 27.24 mW | 27.51 mW | 27.33 mW | 37.71 mW (limit 41.9 mW) | 38.02 mW | 37.80 mW | sign-off power, goals | 27.97 mW |
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.247 ns (func), +19.56 ns (shift) | +0.184 ns, +19.54 ns | +0.178 ns, +19.52 ns | +0.223 ns, +19.17 ns | +0.083 ns, +19.16 ns | +0.184 ns, +19.16 ns | sign-off slack | +0.439 ns |
-| Hold at slow and fast | slack at least 0 | +0.080 ns at fast, +0.304 ns at slow | +0.075 ns, +0.300 ns | +0.073 ns, +0.294 ns | +0.080 ns, +0.279 ns | +0.077 ns, +0.261 ns | +0.087 ns, +0.299 ns | sign-off slack | +0.084 ns |
-| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.080 ns | +0.075 ns | +0.073 ns | +0.095 ns | +0.099 ns | +0.096 ns | sign-off slack of every endpoint | +0.086 ns |
-| Hold buffers | under 10% of standard-cell area | 394 cells, 4,266 um2, 0.57% | 399 cells, 0.57% | 394 cells, 0.57% | 266 cells, 3,086 um2, 0.37% | 269 cells, 0.37% | 266 cells, 0.37% | own hold-buffer count on the final DEF | - |
-| Global-route overflow in the macro channels | none | none; 8 congested gcells (9 tracks) elsewhere | none; 11 (6 tracks) elsewhere | none; 8 (9 tracks) elsewhere | none, none elsewhere | none, none elsewhere | none, none elsewhere | own channel check, each level's own database | none |
+| Power on the workload | at most 31.0 mW (from release 1.1) | 27.92 mW | 28.20 mW | 28.03 mW | 38.09 mW (limit 41.9 mW) | 38.39 mW | 38.19 mW | sign-off power, goals | 27.24 mW |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.377 ns (func), +19.69 ns (shift) | +0.312 ns, +19.69 ns | +0.038 ns, +19.67 ns | +0.369 ns, +18.97 ns | +0.194 ns, +18.95 ns | +0.185 ns, +18.94 ns | sign-off slack | +0.247 ns |
+| Hold at slow and fast | slack at least 0 | +0.091 ns at fast, +0.304 ns at slow | +0.091 ns, +0.262 ns | +0.095 ns, +0.313 ns | +0.063 ns, +0.235 ns | +0.073 ns, +0.265 ns | +0.058 ns, +0.223 ns | sign-off slack | +0.080 ns |
+| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.094 ns | +0.096 ns | above +0.095 ns (not among the 15 worst) | +0.063 ns | +0.073 ns | +0.058 ns | sign-off slack of every endpoint | +0.080 ns |
+| Hold buffers | under 10% of standard-cell area | 409 cells, 4,367 um2, 0.58% | 410 cells, 0.57% | 409 cells, 0.58% | 404 cells, 4,884 um2, 0.58% | 409 cells, 0.58% | 404 cells, 0.58% | own hold-buffer count on the final DEF | 394 cells, 0.57% |
+| Global-route overflow in the macro channels | none | none; none elsewhere | none; 5 congested gcells (3 tracks) elsewhere | **1 track in one gcell of the north gap (listed miss)**; 6 gcells (6 tracks) elsewhere | none, none elsewhere | none; 1 (1 track) elsewhere | none; 2 (2 tracks) elsewhere | own channel check, each level's own database | none |
 | Pin edges | front end north, decoder south, ring in west, ring out and scan east | north 52, south 42, west 19, east 37 pins, each on its edge | same | same | same | same | same | own floorplan check | same |
 | Routing and supply layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal1 to Metal5 only; supply on Metal1 rails, Metal5 and TopMetal1 stripes; nothing on TopMetal2 | same | same | same | same | same | own routing-layer and floorplan checks, sign-off routing | same |
-| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 97.0 ps | 109.5 ps | 102.4 ps | 93.0 ps | 138.1 ps | 93.0 ps | sign-off clocks | 98.6 ps |
+| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 92.1 ps | 111.6 ps | 102.1 ps | 95.7 ps | 103.1 ps | 95.7 ps | sign-off clocks | 97.0 ps |
 | Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | 12 cycles | 8 cycles (17.5 Mbaud), limit 8 | 8 cycles | 8 cycles | bench workload, sign-off goals | 12 |
-| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.74% at first placement with spares, 53.33% without: listed miss (U1) | same outline | same outline | 3,346.56 x 854.28 um (2,858,899 um2), 4:1 core; 51.69% at first placement | same outline as xpic_lanes3 | same outline as xpic_lanes3 | sign-off goals, own floorplan check | 53.70%, 53.29% |
+| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 54.04% at first placement with spares, 53.64% without: listed miss (U1) | same outline | same outline | 3,346.56 x 854.28 um (2,858,899 um2), 4:1 core; 51.97% at first placement | same outline as xpic_lanes3 | same outline as xpic_lanes3 | sign-off goals, own floorplan check | 53.74%, 53.33% |
 | Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | 133 in 399 | 141 in 423 | 141 in 423 | own copy count (`make copies`) on every netlist | same |
 | Copies' smallest gap | 20 um outline to outline (U5) | 24.48 um | 24.48 um | 24.48 um | 24.48 um | 24.48 um | 24.48 um | own copy spacing on the final DEF | 24.48 um |
 | UPSET_COUNT | counts every injected upset | run inject: 29 of 30 injections counted as the model implies, every run reads 0 otherwise | 32 of 33 | as ECO | 29 of 30 | as ECO | as ECO | sign-off bench, gatesim | same |
 | Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | LANES = 3: same groups pass, each of three slots in flight losing its strobe, and credit upsets in paced traffic made at LANES = 3 | (patched RTL at LANES = 3) every group passes, 84 settings runs | as xpic_lanes3_eco | own upset bench (`make upset`) | same |
-| Recovery outside the protection | stated (specification, section 16.8) | slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | slot strobe within 6 symbols, others same | as xpic_lanes3 | as xpic_lanes3 | own upset bench | same |
+| Recovery outside the protection | stated (specification, section 16.8) | every frame lost to three-copy frequency upsets found again; slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | as xpic, slot strobe within 6 symbols | as xpic_lanes3 | as xpic_lanes3 | own upset bench | three-copy upsets of frequency bits 20 to 22 not locked again |
 | Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | own floorplan check, `make spare-kit` | 746 |
-| Size | about 31,000 cells (estimate) | 44,708 synthesized cells | 45,171 | 45,171 (patched netlist) | 51,735 | 52,188 (patched netlist) | 52,188 (patched netlist) | sign-off size, specification section 13.5 | 44,596 |
-| Standard-cell area | - | 747,213 um2 | 752,414 um2 | 747,213 um2 | 831,503 um2 | 836,683 um2 | 831,503 um2 | sign-off size | 761,228 um2 |
-| Late change | 200 moved cells at most, frozen tree | (none) | 452 cells added, 14 removed, 6 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 416 nets routed, 8 masks | (none) | 447 cells added, 16 removed, 0 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
-| RTL testbench | bit-exact against the model | 14 tests in 11 runs pass | 15 tests in 12 runs pass | 15 tests in 12 runs pass | 14 tests in 11 runs pass | 15 tests in 12 runs pass | 15 tests in 12 runs pass | sign-off bench | 12 runs |
+| Size | about 31,000 cells (estimate) | 45,098 synthesized cells | 45,558 | 45,558 (patched netlist) | 51,987 | 52,440 (patched netlist) | 52,440 (patched netlist) | sign-off size, specification section 13.5 | 44,708 |
+| Standard-cell area | - | 758,789 um2 | 763,815 um2 | 758,789 um2 | 842,078 um2 | 847,111 um2 | 842,078 um2 | sign-off size | 747,213 um2 |
+| Late change | 200 moved cells at most, frozen tree | (none) | 422 cells added, 15 removed, 2 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 417 nets routed, 8 masks | (none) | 427 cells added, 16 removed, 1 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 417 nets routed, 8 masks | sign-off frozen, goals | - |
+| RTL testbench | bit-exact against the model | 15 tests in 11 runs pass | 16 tests in 12 runs pass | 16 tests in 12 runs pass | 15 tests in 11 runs pass | 16 tests in 12 runs pass | 16 tests in 12 runs pass | sign-off bench | 14 tests in 11 runs |
 | Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches (sign-off bar) | 99.82% lines, 98.82% branches | 99.82%, 98.83% | 99.82%, 98.83% | 99.82% lines, 98.82% branches | 99.82%, 98.83% | 99.82%, 98.83% | sign-off coverage | 99.6%, 98.5% |
-| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 316 of 16,592 points on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`); rtl with 287 of 16,667 points on random cycles | proved to the patched netlist (`make meco-equiv`) | proved (sign-off equiv; rtl with 373 of 17,144 points on random cycles; `make equiv LEVEL=xpic_lanes3`) | proved to the patched RTL at LANES = 3 (`make eco-equiv LEVEL=xpic_lanes3`); rtl with 370 of 17,219 points on random cycles | proved to the patched netlist (`make meco-equiv LEVEL=xpic_lanes3`) | sign-off equiv, rtl; own proofs | proved |
-| DRC, LVS, IR | clean; 3% per rail | clean; 0.049% (worst rail) | clean; 0.049% | clean; 0.049% | clean; 0.046% | clean; 0.046% | clean; 0.046% | sign-off drc, lvs, ir; kit's extra rules in the text | clean |
-| Port registers | within 250 um of their pins | all, farthest 231.4 um | same | same | all, farthest 235.3 um | same as xpic_lanes3 | same as xpic_lanes3 | own port-register check | 221.9 um |
+| Coverage | 90% lines and branches (sign-off bar) | 99.83% lines, 98.83% branches | 99.83%, 98.85% | 99.83%, 98.85% | 99.83% lines, 98.83% branches | 99.83%, 98.85% | 99.83%, 98.85% | sign-off coverage | 99.82%, 98.82% |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 314 of 16,844 points on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`); rtl with 316 of 16,919 points on random cycles | proved to the patched netlist (`make meco-equiv`) | proved (sign-off equiv; rtl with 371 of 17,396 points on random cycles; `make equiv LEVEL=xpic_lanes3`) | proved to the patched RTL at LANES = 3 (`make eco-equiv LEVEL=xpic_lanes3`); rtl with 370 of 17,471 points on random cycles | proved to the patched netlist (`make meco-equiv LEVEL=xpic_lanes3`) | sign-off equiv, rtl; own proofs | proved |
+| DRC, LVS, IR | clean; 3% per rail | clean; 0.046% (worst rail) | clean; 0.047% | clean; 0.052% | clean; 0.054% | clean; 0.052% | clean; 0.054% | sign-off drc, lvs, ir; kit's extra rules in the text | clean |
+| Port registers | within 250 um of their pins | all, farthest 206.2 um | same | same | **farthest 257.6 um, fe_data_y[13] (listed miss)** | same as xpic_lanes3 | same as xpic_lanes3 | own port-register check | 231.4 um |
 | Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | pass | pass | pass | own scan flush | pass |
 
 ## Open items
 
-- In xpic_lanes3 the timed placement moves the slot strobe registers 15,
-  18 and 19 up to 289 um from the spare strobe buffers seated beside them
-  at the first placement. xpic_lanes3_meco takes the far strobes from the
-  registers' own trees; a later change on the spares meets the same
+- The port registers of xpic_lanes3 and its two revisions lie up to 257.6
+  um from their pins (fe_data_y[13] to u_intake.entry_q[13]), against the
+  limit of 250 um: the timed placement of the release 1.7 netlist put that
+  bit's register at the far corner of the front-end fence. One trial of a
+  wider, shallower fence did not place. The port-register check fails on
+  it in all three levels, and it stands in `signoff/pending`.
+- The channel check of xpic_meco finds 1 track over capacity in one gcell
+  of the north gap in the global route of its final database, on base nets
+  of the intake. The base's own route has no overflow there, and the
+  router reports free tracks in that gcell. It is not mended yet. The
+  check fails on it, and it stands in `signoff/pending`.
+- In xpic the timed placement left the slot strobe register 16 up to
+  429 um from the spare strobe buffers seated beside it at the first
+  placement (xpic_lanes3: up to 253 um, register 15). xpic_meco takes the
+  strobe through that cluster and keeps +0.038 ns of setup on the skip
+  flag's path, and a later change on the spares meets the same
   distances.
-- The first placement holds 53.74% with spares (53.33% without), above
+- The first placement holds 54.04% with spares (53.64% without), above
   the window of 51.5 to 52.5%, after three attempts at room (finding U1).
   It stands in `signoff/pending` as floorplan-utilization-xpic, whose
   figure the floorplan check holds.
 - Two upsets in two copies of one bit within a scrub period, upsets of the
   bus controller's address or data in flight, the ring node, and
   transients on the clock, reset and scan trees are outside the
-  protection. Upsets of all three copies of a carrier frequency's bit 20
-  to 22 (and of Y's bits 19 and 23 at LANES = 3) with CONTROL.adapt set are
-  not recovered within 11 frames (specification, section 16.8).
-- The cell count is 44,708 against the estimate of 31,000. The
+  protection. After an upset of all three copies of Y's carrier frequency
+  bit 20 with CONTROL.adapt set, the frame is found again but the output
+  does not settle within 11 frames (specification, section 16.8).
+- The cell count is 45,098 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
 - Mutants 3 (u_regs.request_before_q stuck at 0) and 28 (a bit of the
   carrier error's saturation compare, 27 at LANES = 3) survive at both
   lane counts; the closure report, section 4, gives why no in-spec test
   tells them apart.
-- The sign-off rtl check of run AB leaves some compare points,
-  multiplier products mostly, to random cycles: 316 of 16,592 in xpic,
-  287 of 16,667 in xpic_eco, 317 of 16,667 in xpic_meco, 373 of 17,144 in
-  xpic_lanes3, and 370 of 17,219 in xpic_lanes3_eco and in
+- The sign-off rtl check of run AC leaves some compare points,
+  multiplier products mostly, to random cycles: 314 of 16,844 in xpic,
+  316 of 16,919 in xpic_eco, 288 of 16,919 in xpic_meco, 371 of 17,396 in
+  xpic_lanes3, and 370 of 17,471 in xpic_lanes3_eco and in
   xpic_lanes3_meco. The own `make equiv` and `make eco-equiv` prove each
   netlist equal to its RTL.
-- The relock run judges the mean square error of its clean frames against
-  a loose limit (1,024 LSB squared per part), since the header symbols of
-  the burst's first frame before the SOF check still update the
-  coefficients (specification, section 9.3), and the error then falls over
-  three frames. Its decisions and the tracker's counters are held exactly.
-- CI took 27 minutes beside run AB and the extra rules, against its aim of
-  20; the two new bench runs lengthen each of its four mutant runs.
+- The relock and burst runs judge the mean square error of their clean
+  frames against a loose limit (1,024 LSB squared per part), since the
+  restarted bank, and in burst the restarted carrier loops, settle over
+  the first frames after the lock (relock reads 58.8, 32.0 and 21.6,
+  burst 22.0 and then below 2). Their decisions and the tracker's
+  counters are held exactly.
+- CI took 28 minutes beside run AC, the record runs and the release runs,
+  against its aim of 20; the burst run lengthens each of its four mutant
+  runs.
 - The upset bench compares no symbol of the upset block in paced traffic
   after a credit upset. It requires only recovery and no more than four
   symbols back to back after a stall. An upset of all three copies of the
@@ -143,8 +159,7 @@ of xpic but for throughput (8 cycles) and power (41.9 mW).
   cell delays.
 - The kit's density rules were not run, since the block has no metal fill
   of its own; the chip's fill must cover it.
-- The kit's extra rules were not run on the four late-change revisions of
-  this release (stopped unfinished to keep memory for run AB).
+- The kit's extra rules were not run on the layouts of this release.
 
 ## Building
 
@@ -182,11 +197,11 @@ described in `tools/README.rst`.
 | `signoff run signoff/xpic.toml`, `signoff run signoff/xpic_lanes3.toml` | the whole sign-off of each speed grade |
 
 `build/` may be a link to a folder outside the checkout. A fresh clone of
-commit a1c042d ran `bash .ci/run` with an empty HOME (19 passed, 0 failed)
-in 27 minutes, beside run AB and the kit's extra rules, and `make signoff`
-in another took 175 minutes (run AB, Sargodha-XPIC Carrier Loop
-Rounding, Frame Recovery and Release 1.6). The layout step of each speed
-grade now calls the sign-off command for its extraction.
+commit c2c360f ran `bash .ci/run` with an empty HOME (19 passed, 0 failed)
+in 28 minutes, beside run AC and the release runs, and `make signoff` in
+another took 181 minutes (run AC, Sargodha-XPIC Frame Recovery After a
+Burst and Release 1.7). The layout step of each speed grade calls the
+sign-off command for its extraction.
 
 ## Documents
 
@@ -197,7 +212,7 @@ grade now calls the sign-off command for its extraction.
 | `doc/design_review.rst` | review findings and the test or run for each |
 | `doc/integration.rst` | integration notes for the three revisions, the speed grade and its two revisions: supplies, clocks, resets, port budgets, scan, the threshold register, fill, spare cells, views and rebuilding |
 | `doc/closure_report.rst` | closure by class, the late change, and what is open |
-| `doc/release_notes.rst` | contents of releases 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
+| `doc/release_notes.rst` | contents of releases 1.7, 1.6, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
 | `eco/README.rst` | the late change as a patch, and its all-layer and metal-only builds |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
