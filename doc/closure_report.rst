@@ -11,20 +11,20 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.7 (the commit that adds its documents to commit 5f2d675), which
-restarts the coefficient bank at a frame loss and lays out all six levels
-again (section 10). The levels are the base with its lasting state held in
-three voted copies against single upsets (block specification, section 16),
-the ECO revision with the late change on every layer, the metal-only
-revision with the same change rewired onto the spares, and the speed grade
-xpic_lanes3 at LANES = 3 in an outline of its own with its two revisions
-(sections 7 and 8). Run AC, ``make signoff`` of commit 5f2d675 from a clean
-checkout (Sargodha-XPIC Frame Recovery After a Burst and Release 1.7),
-gives SIGNOFF PASS on all six levels. Four own steps fail on two listed
-misses (section 4), so the block is not signed off. The LANES = 2 revisions
-are summarized in the following table, from run AC. Sections 2 to 9
-describe the closure of earlier releases, and each of their tables names
-its run.
+release 1.7 (commit 711c620, which adds its documents to commit 5f2d675),
+which restarts the coefficient bank at a frame loss and lays out all six
+levels again (section 10). The levels are the base with its lasting state
+held in three voted copies against single upsets (block specification,
+section 16), the ECO revision with the late change on every layer, the
+metal-only revision with the same change rewired onto the spares, and the
+speed grade xpic_lanes3 at LANES = 3 in an outline of its own with its two
+revisions (sections 7 and 8). Run AC, ``make signoff`` of commit 5f2d675
+from a clean checkout (Sargodha-XPIC Frame Recovery After a Burst and
+Release 1.7), gives SIGNOFF PASS on all six levels. Four own steps fail on
+two listed misses (section 4), so the block is not signed off. The LANES =
+2 revisions are summarized in the following table, from run AC. Sections 2
+to 9 describe the closure of earlier releases, and each of their tables
+names its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only

@@ -24,21 +24,21 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.7, the commit that adds the documents of
-release 1.7 to commit 5f2d675. The figures of all six levels
-come from run AC, ``make signoff`` of commit 5f2d675 from a clean
-checkout (Sargodha-XPIC Frame Recovery After a Burst and Release 1.7).
-Where the revisions differ, each figure is given. Earlier releases had the
-same outline, pins and supplies. Release 1.3 holds the block's lasting
-state in voted copies against single upsets (section 11). Release 1.4 adds
-the speed grade xpic_lanes3, a macro of its own in a larger outline
-(section 12), which release 1.4.1 signs off. Release 1.5 adds the late
-change on the speed grade, on all layers and on metal alone (section 13).
-Release 1.6 rounds the carrier loop's integral term and withholds
-coefficient updates while an SOF is missed (block specification, sections
-7.4, 9.3 and 13.4). Release 1.7 restarts the coefficient bank at a frame
-loss, with the main taps kept at the last SOF hit (block specification,
-sections 9.3 and 13.4), so every level was laid out again.
+These notes are for release 1.7, commit 711c620, which adds the documents
+of release 1.7 to commit 5f2d675. The figures of all six levels come from
+run AC, ``make signoff`` of commit 5f2d675 from a clean checkout
+(Sargodha-XPIC Frame Recovery After a Burst and Release 1.7). Where the
+revisions differ, each figure is given. Earlier releases had the same
+outline, pins and supplies. Release 1.3 holds the block's lasting state in
+voted copies against single upsets (section 11). Release 1.4 adds the speed
+grade xpic_lanes3, a macro of its own in a larger outline (section 12),
+which release 1.4.1 signs off. Release 1.5 adds the late change on the
+speed grade, on all layers and on metal alone (section 13). Release 1.6
+rounds the carrier loop's integral term and withholds coefficient updates
+while an SOF is missed (block specification, sections 7.4, 9.3 and 13.4).
+Release 1.7 restarts the coefficient bank at a frame loss, with the main
+taps kept at the last SOF hit (block specification, sections 9.3 and 13.4),
+so every level was laid out again.
 
 2. Supplies
 ===========

@@ -9,12 +9,12 @@ Sargodha-XPIC Release Notes
 1. Release 1.7
 ==============
 
-Release 1.7 is the commit that adds these notes to commit 5f2d675. It mends one fault of the frame recovery at every level
-(finding C4 of the design review) and lays all six levels out again. Run
-AC (``make signoff`` of commit 5f2d675 from a clean checkout) gave
-SIGNOFF PASS on all six levels, and four own steps failed on two listed
-misses, so the block is not signed off (Sargodha-XPIC Frame Recovery After
-a Burst and Release 1.7).
+Release 1.7 is commit 711c620, which adds these notes to commit 5f2d675. It
+mends one fault of the frame recovery at every level (finding C4 of the
+design review) and lays all six levels out again. Run AC (``make signoff``
+of commit 5f2d675 from a clean checkout) gave SIGNOFF PASS on all six
+levels, and four own steps failed on two listed misses, so the block is not
+signed off (Sargodha-XPIC Frame Recovery After a Burst and Release 1.7).
 
 1.1 Contents
 ------------

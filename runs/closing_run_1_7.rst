@@ -280,6 +280,9 @@ passed, 0 failed, in 28 minutes beside run AC, the record runs and the
 release runs, against the aim of 20. The burst run lengthens each of the
 four mutant runs.
 
+Release 1.7 is commit 711c620, which adds the documents of these runs to
+commit 5f2d675.
+
 9. Not Checked
 ==============
 
@@ -287,8 +290,8 @@ The model runs of sections 1 and 2 came from a script outside the tree,
 and only the bench run burst stands in the tree. The old RTL was run with
 the burst case at LANES = 2 alone. The kit's extra rules and density
 rules were not run on this release, and glitch power is not counted. The
-power by unit was not broken down for the new layouts. For the two own-check
-misses of section 6, one trial was made outside the tree: a front-end
+power by unit was not broken down for the new layouts. For the two
+own-check misses of section 6, one trial was made outside the tree: a front-end
 fence reaching 10 um from the SRAMs' sides and 145 um tall, to hold the
 same cells nearer the pins. It did not place (the placer read 104% of the
 fence's rows taken), since the rows beside the SRAMs end at their

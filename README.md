@@ -14,13 +14,13 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.7:** the commit that adds these notes to commit 5f2d675 (run
-AC of that commit). A frame lost to a noise burst that begins after an SOF
-check is now found again on the first clean SOF: at the loss the
-coefficient bank restarts, every entry at its reset value but the main
-taps, which keep their values of the last SOF hit (finding C4). The bench
-run burst shows it. All six levels were laid out again. The record is
-Sargodha-XPIC Frame Recovery After a Burst and Release 1.7 in `runs/`.
+**Release 1.7:** commit 711c620 (run AC of commit 5f2d675). A frame lost
+to a noise burst that begins after an SOF check is now found again on the
+first clean SOF: at the loss the coefficient bank restarts, every entry at
+its reset value but the main taps, which keep their values of the last SOF
+hit (finding C4). The bench run burst shows it. All six levels were laid
+out again. The record is Sargodha-XPIC Frame Recovery After a Burst and
+Release 1.7 in `runs/`.
 
 Earlier releases, each with its run and record in `runs/`: 1.6 (commit
 801a33b, carrier loop rounding and frame recovery), 1.5 (99b072f, the late
