@@ -10,7 +10,7 @@
      input  logic [31:0]              slot_tick,
      input  logic [23:0]              error_x,
      input  logic [23:0]              error_y,
-@@ -20,8 +18,8 @@
+@@ -19,8 +17,8 @@
      input  logic [9:0]               reg_addr,
      /* verilator lint_off UNUSEDSIGNAL */
      input  logic [31:0]              reg_wdata,
@@ -20,7 +20,7 @@
      input  logic                     reg_read,
      output logic [31:0]              reg_rdata,
      output logic [23:0]              held_error_x,
-@@ -37,8 +35,8 @@
+@@ -35,8 +33,8 @@
  
      localparam int G = 12 / LANES;
  
@@ -31,7 +31,7 @@
  
      // ------------------------------------------------------------------------
      // Error registers
-@@ -59,6 +57,7 @@
+@@ -57,6 +55,7 @@
  
      logic update_x;
      logic update_y;
@@ -39,7 +39,7 @@
  
      always_ff @(posedge clk) begin
          if (core_reset) begin
-@@ -68,9 +67,40 @@
+@@ -66,9 +65,40 @@
              if (slot_tick[G + 9]) begin
                  update_x <= sym_update & control_adapt;
              end
@@ -80,7 +80,7 @@
          end
      end
  
-@@ -153,15 +183,28 @@
+@@ -141,15 +171,28 @@
      // ERROR_THRESHOLD register
      // ------------------------------------------------------------------------
  

@@ -369,6 +369,10 @@ def update_bank(stored, back_errors, regressor, rows):
 
 NEVER_SKIP = 255
 
+# Phase detector output opposite a known point, four times its figure at 90
+# degrees
+PULL = 16384
+
 
 def error_magnitude(error):
     return abs(error[0]) + abs(error[1])
@@ -437,7 +441,6 @@ class XpicModel:
         stored = reset_bank()
         in_use = [row[:] for row in stored]
         pending = deque()
-        kept = [stored[0][MAIN_TAP], stored[1][6 + MAIN_TAP]]
 
         branches = [Branch(), Branch()]
         history = [deque([0] * SOF_LENGTH, maxlen=SOF_LENGTH) for _ in range(2)]
@@ -461,14 +464,12 @@ class XpicModel:
             # Frame tracker
             hit_old = hits[n - 3] if n >= 3 else False
             lost = False
-            confirmed = False
             if not locked:
                 if hit_old:
                     locked = True
                     position = 28
                     first_frame = True
                     misses = 0
-                    confirmed = True
                     frame_count = (frame_count + 1) & 0xFFFF
             else:
                 position += 1
@@ -478,7 +479,6 @@ class XpicModel:
                 if position == 28 and not first_frame:
                     if hit_old:
                         misses = 0
-                        confirmed = True
                         frame_count = (frame_count + 1) & 0xFFFF
                     else:
                         misses += 1
@@ -528,7 +528,11 @@ class XpicModel:
                     di = -2048 if zi < 0 else 2048
                     dq = -2048 if zq < 0 else 2048
                 pe = (zq if di > 0 else -zq) - (zi if dq > 0 else -zi)
-                if (not known and not decision) or not carrier:
+                # Opposite the reference point the detector gives its full pull
+                if (di < 0) != (zi < 0) and (dq < 0) != (zq < 0):
+                    pe = -PULL if pe < 0 else PULL
+                # A searching tracker knows no symbol, and each is decided
+                if (not known and not decision and locked) or not carrier:
                     pe = 0
                 ei = sat(rnd(di - zi, 2), 12)
                 eq = sat(rnd(dq - zq, 2), 12)
@@ -553,15 +557,9 @@ class XpicModel:
                 unrotated.append((ei, eq))
                 z_values.append((zi, zq))
 
-            # Main taps kept at each hit, before this symbol's update
-            if confirmed:
-                kept = [stored[0][MAIN_TAP], stored[1][6 + MAIN_TAP]]
-
             # Restart of the bank in place of the update of a lost symbol
             if lost and adapt:
                 stored = reset_bank()
-                stored[0][MAIN_TAP] = kept[0]
-                stored[1][6 + MAIN_TAP] = kept[1]
                 pending.append((start, stored))
 
             # Coefficient update, each row judged on its own branch's error

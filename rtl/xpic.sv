@@ -292,7 +292,6 @@ module xpic #(
     logic [863:0]         coeffs;
     logic [55:0]          branch_sum;
     logic                 coeff_wr_valid;
-    logic                 coeff_wr_keep;
     logic                 coeff_wr_restart;
     logic                 coeff_wr_row;
     logic [2:0]           coeff_wr_group;
@@ -313,7 +312,6 @@ module xpic #(
         .core_reset       (core_reset),
         .scan_en          (scan_en),
         .coeff_wr_valid   (coeff_wr_valid),
-        .coeff_wr_keep    (coeff_wr_keep),
         .coeff_wr_restart (coeff_wr_restart),
         .coeff_wr_row     (coeff_wr_row),
         .coeff_wr_group   (coeff_wr_group),
@@ -327,7 +325,7 @@ module xpic #(
 
     logic        sym_known;
     logic        sym_update;
-    logic        sym_found;
+    logic        sym_search;
     logic        sym_lost;
     logic [1:0]  sym_code_x;
     logic [1:0]  sym_code_y;
@@ -354,6 +352,7 @@ module xpic #(
         .slot_tick         (slot_tick),
         .branch_sum        (branch_sum),
         .sym_known         (sym_known),
+        .sym_search        (sym_search),
         .sym_code          (sym_code_x),
         .control_decision  (control_decision),
         .control_carrier   (control_carrier),
@@ -383,6 +382,7 @@ module xpic #(
         .slot_tick         (slot_tick),
         .branch_sum        (branch_sum),
         .sym_known         (sym_known),
+        .sym_search        (sym_search),
         .sym_code          (sym_code_y),
         .control_decision  (control_decision),
         .control_carrier   (control_carrier),
@@ -415,7 +415,6 @@ module xpic #(
         .phasor_x         (phasor_x),
         .phasor_y         (phasor_y),
         .sym_update       (sym_update),
-        .sym_found        (sym_found),
         .sym_lost         (sym_lost),
         .control_adapt    (control_adapt),
         .window           (window),
@@ -426,7 +425,6 @@ module xpic #(
         .reg_read         (reg_read),
         .reg_rdata        (update_rdata),
         .coeff_wr_valid   (coeff_wr_valid),
-        .coeff_wr_keep    (coeff_wr_keep),
         .coeff_wr_restart (coeff_wr_restart),
         .coeff_wr_row     (coeff_wr_row),
         .coeff_wr_group   (coeff_wr_group),
@@ -464,7 +462,7 @@ module xpic #(
         .ref_data_y        (ref_data_y),
         .sym_known         (sym_known),
         .sym_update        (sym_update),
-        .sym_found         (sym_found),
+        .sym_search        (sym_search),
         .sym_lost          (sym_lost),
         .sym_code_x        (sym_code_x),
         .sym_code_y        (sym_code_y),

@@ -18,6 +18,7 @@ module xpic_carrier #(
     input  logic [31:0]  slot_tick,
     input  logic [55:0]  branch_sum,
     input  logic         sym_known,
+    input  logic         sym_search,
     input  logic [1:0]   sym_code,
     input  logic         control_decision,
     input  logic         control_carrier,
@@ -236,13 +237,30 @@ module xpic_carrier #(
 
     logic signed [17:0] term_i;
     logic signed [17:0] term_q;
+    logic signed [17:0] difference;
+    logic signed [17:0] pull;
+    logic               opposite;
     logic signed [17:0] detected;
     logic               detect_enable;
 
-    assign term_i        = negative_i ? -18'(z_q) : 18'(z_q);
-    assign term_q        = negative_q ? -18'(z_i) : 18'(z_i);
-    assign detect_enable = control_carrier & (sym_known | control_decision);
-    assign detected      = detect_enable ? term_i - term_q : 18'sd0;
+    assign term_i     = negative_i ? -18'(z_q) : 18'(z_q);
+    assign term_q     = negative_q ? -18'(z_i) : 18'(z_i);
+    assign difference = term_i - term_q;
+
+    // The detector has no slope at 180 degrees. A symbol in the quadrant
+    // opposite its known point pulls with 16,384, four times the figure at
+    // 90 degrees, so that a loop locked half a turn out leaves it within the
+    // header.
+    assign opposite = (negative_i != z_i[15]) & (negative_q != z_q[15]);
+    assign pull     = {{3{difference[17]}}, 1'b1, 14'd0};
+
+    // While the tracker searches, every symbol is taken by its decision, so
+    // that the loop turns a carrier phase near 45 degrees towards a quadrant
+    // centre, where the SOF can be found.
+    assign detect_enable = control_carrier & (sym_known | control_decision | sym_search);
+    assign detected      = !detect_enable ? 18'sd0
+                         : opposite       ? pull
+                         :                  difference;
 
     // ------------------------------------------------------------------------
     // Frame loss

@@ -9,7 +9,6 @@ module xpic_coeff_bank #(
     input  logic                  core_reset,
     input  logic                  scan_en,
     input  logic                  coeff_wr_valid,
-    input  logic                  coeff_wr_keep,
     input  logic                  coeff_wr_restart,
     input  logic                  coeff_wr_row,
     input  logic [2:0]            coeff_wr_group,
@@ -26,8 +25,7 @@ module xpic_coeff_bank #(
     localparam logic [35:0] UNITY      = {18'sd65536, 18'sd0};
 
     for (genvar r = 0; r < 2; r++) begin : g_row
-        localparam int MAIN_TAP   = (r == 0) ? MAIN_TAP_X : MAIN_TAP_Y;
-        localparam int MAIN_GROUP = MAIN_TAP / LANES;
+        localparam int MAIN_TAP = (r == 0) ? MAIN_TAP_X : MAIN_TAP_Y;
 
         logic row_clk;
         logic row_enable;
@@ -42,49 +40,18 @@ module xpic_coeff_bank #(
             .gated_clk   (row_clk)
         );
 
-        // Main tap kept at each SOF hit, before that symbol's own write
-        logic        kept_clk;
-        logic        kept_enable;
-        logic [35:0] kept;
-
-        assign kept_enable = core_reset
-                           | (coeff_wr_keep & (coeff_wr_row == 1'(r)) & (coeff_wr_group == 3'(MAIN_GROUP)));
-
-        xpic_clock_gate u_kept_gate (
-            .clk         (clk),
-            .enable      (kept_enable),
-            .test_enable (scan_en),
-            .gated_clk   (kept_clk)
-        );
-
-        always_ff @(posedge kept_clk) begin
-            if (core_reset) begin
-                kept <= UNITY;
-            end else begin
-                kept <= coeffs[(r*12 + MAIN_TAP)*36 +: 36];
-            end
-        end
-
         for (genvar g = 0; g < G; g++) begin : g_group
             for (genvar l = 0; l < LANES; l++) begin : g_entry
                 localparam int          J           = g * LANES + l;
                 localparam logic [35:0] RESET_VALUE = (J == MAIN_TAP) ? UNITY : 36'd0;
 
                 logic [35:0] entry;
-                logic [35:0] restart_value;
-
-                // Restart to the reset state, with the main tap as kept
-                if (J == MAIN_TAP) begin : g_main
-                    assign restart_value = kept;
-                end else begin : g_other
-                    assign restart_value = RESET_VALUE;
-                end
 
                 always_ff @(posedge row_clk) begin
                     if (core_reset) begin
                         entry <= RESET_VALUE;
                     end else if (coeff_wr_restart && coeff_wr_group == 3'(g)) begin
-                        entry <= restart_value;
+                        entry <= RESET_VALUE;
                     end else if (coeff_wr_valid && coeff_wr_group == 3'(g)) begin
                         entry <= coeff_wr_data[l*36 +: 36];
                     end

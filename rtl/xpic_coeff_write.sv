@@ -14,7 +14,6 @@ module xpic_coeff_write #(
     input  logic [23:0]              error_x,
     input  logic [23:0]              error_y,
     input  logic                     sym_update,
-    input  logic                     sym_found,
     input  logic                     sym_lost,
     input  logic                     control_adapt,
     input  logic [9:0]               reg_addr,
@@ -28,7 +27,6 @@ module xpic_coeff_write #(
     output logic [23:0]              held_error_y,
     output logic [2*(12/LANES)-1:0]  write_select,
     output logic                     coeff_wr_valid,
-    output logic                     coeff_wr_keep,
     output logic                     coeff_wr_restart,
     output logic                     coeff_wr_row,
     output logic [2:0]               coeff_wr_group,
@@ -75,29 +73,23 @@ module xpic_coeff_write #(
     end
 
     // ------------------------------------------------------------------------
-    // Row keep and restart flags
+    // Row restart flags
     // ------------------------------------------------------------------------
 
-    // A symbol whose SOF check hits keeps the main taps, and a lost symbol
-    // restarts the bank, both in the write sequence of its own update.
-    logic keep_x;
-    logic keep_y;
+    // A lost symbol restarts the bank in the write sequence of its own
+    // update.
     logic restart_x;
     logic restart_y;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            keep_x    <= 1'b0;
-            keep_y    <= 1'b0;
             restart_x <= 1'b0;
             restart_y <= 1'b0;
         end else begin
             if (slot_tick[G + 9]) begin
-                keep_x    <= sym_found;
                 restart_x <= sym_lost & control_adapt;
             end
             if (slot_tick[2*G + 9]) begin
-                keep_y    <= sym_found;
                 restart_y <= sym_lost & control_adapt;
             end
         end
@@ -112,12 +104,10 @@ module xpic_coeff_write #(
     logic [2*G-1:0] issue;
     logic [2*G-1:0] issue_enabled;
 
-    logic [2*G-1:0] issue_keep;
     logic [2*G-1:0] issue_restart;
 
     assign issue         = slot_tick[G + 12 +: 2*G];
     assign issue_enabled = issue & {{G{update_y}}, {G{update_x}}};
-    assign issue_keep    = issue & {{G{keep_y}}, {G{keep_x}}};
     assign issue_restart = issue & {{G{restart_y}}, {G{restart_x}}};
 
     logic [2:0] next_group;
@@ -135,14 +125,12 @@ module xpic_coeff_write #(
         if (core_reset) begin
             write_select     <= '0;
             coeff_wr_valid   <= 1'b0;
-            coeff_wr_keep    <= 1'b0;
             coeff_wr_restart <= 1'b0;
             coeff_wr_row     <= 1'b0;
             coeff_wr_group   <= '0;
         end else begin
             write_select     <= issue;
             coeff_wr_valid   <= |issue_enabled;
-            coeff_wr_keep    <= |issue_keep;
             coeff_wr_restart <= |issue_restart;
             coeff_wr_row     <= |issue[2*G-1:G];
             coeff_wr_group   <= next_group;

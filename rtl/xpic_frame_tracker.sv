@@ -29,7 +29,7 @@ module xpic_frame_tracker #(
     input  logic [31:0] ref_data_y,
     output logic        sym_known,
     output logic        sym_update,
-    output logic        sym_found,
+    output logic        sym_search,
     output logic        sym_lost,
     output logic [1:0]  sym_code_x,
     output logic [1:0]  sym_code_y,
@@ -308,7 +308,6 @@ module xpic_frame_tracker #(
     logic [2:0]  miss_q;
     logic        known_q;
     logic        update_q;
-    logic        found_q;
     logic        lost_q;
     logic [11:0] index_q;
     logic        locked_d;
@@ -430,7 +429,6 @@ module xpic_frame_tracker #(
             miss_q        <= 3'd0;
             known_q       <= 1'b0;
             update_q      <= 1'b0;
-            found_q       <= 1'b0;
             lost_q        <= 1'b0;
             index_q       <= 12'd0;
         end else if (slot_tick[0]) begin
@@ -442,7 +440,6 @@ module xpic_frame_tracker #(
             miss_q        <= miss_d;
             known_q       <= known_d;
             update_q      <= update_d;
-            found_q       <= frame_hit;
             lost_q        <= frame_loss;
             index_q       <= index_d;
         end
@@ -503,7 +500,7 @@ module xpic_frame_tracker #(
 
     logic       stage_known_q;
     logic       stage_update_q;
-    logic       stage_found_q;
+    logic       stage_search_q;
     logic       stage_lost_q;
     logic [1:0] stage_code_x_q;
     logic [1:0] stage_code_y_q;
@@ -512,23 +509,23 @@ module xpic_frame_tracker #(
         if (core_reset) begin
             stage_known_q  <= 1'b0;
             stage_update_q <= 1'b0;
-            stage_found_q  <= 1'b0;
+            stage_search_q <= 1'b1;
             stage_lost_q   <= 1'b0;
             sym_known      <= 1'b0;
             sym_update     <= 1'b0;
-            sym_found      <= 1'b0;
+            sym_search     <= 1'b1;
             sym_lost       <= 1'b0;
         end else begin
             if (slot_tick[3]) begin
                 stage_known_q  <= known_q;
                 stage_update_q <= update_q;
-                stage_found_q  <= found_q;
+                stage_search_q <= ~locked_q;
                 stage_lost_q   <= lost_q;
             end
             if (slot_tick[9]) begin
                 sym_known  <= stage_known_q;
                 sym_update <= stage_update_q;
-                sym_found  <= stage_found_q;
+                sym_search <= stage_search_q;
                 sym_lost   <= stage_lost_q;
             end
         end

@@ -461,7 +461,11 @@ CLIPPED_CODE = 3
 # Errors of exactly 16t + 15 and 16t + 16 on the first two known symbols:
 # (frame position, polarization, magnitude above 16t, kind). These come
 # before the phase step and before the first update, so both cases share
-# them.
+# them. The loops turn while the tracker searches, so the branch phase is
+# not zero there. The error of 16t + 15 lies on a diagonal and that of
+# 16t + 16 on an axis. A turn by the branch phasor can only lower the
+# magnitude of the first and raise that of the second, so the rotated error
+# decides both rows alike.
 BOUNDS = [(28, 0, 15, "diagonal"), (29, 1, 16, "axis")]
 STEP_POSITION = 30
 
@@ -489,17 +493,38 @@ def reset_bank_error(sample, rotation, code):
     return xm.sat(xm.rnd(di - zi, 2), 12), xm.sat(xm.rnd(dq - zq, 2), 12)
 
 
+def bound_targets(natural, magnitude, kind):
+    """Errors of the given magnitude on an axis or a diagonal, on the side of the natural error."""
+    sign_i = -1 if natural[0] < 0 else 1
+    sign_q = -1 if natural[1] < 0 else 1
+    if kind == "axis":
+        return [(sign_i * magnitude, 0), (0, sign_q * magnitude)]
+    half = magnitude // 2
+    other = magnitude - half
+    return [(sign_i * half, sign_q * other), (sign_i * other, sign_q * half)]
+
+
 def bound_sample(sample, rotation, code, magnitude, kind):
-    """Nearest main-tap sample whose error has the given magnitude."""
-    for step in sorted(range(-2048, 2048), key=abs):
-        for extra in ((0,) if kind == "axis" else (0, 1)):
-            trial = (sample[0] + step, sample[1] + (step + extra if kind == "diagonal" else 0))
-            if max(abs(part) for part in trial) > 2047:
-                continue
-            error = reset_bank_error(trial, rotation, code)
-            if xm.error_magnitude(error) == magnitude:
-                return trial
-    raise RuntimeError("no sample gives an error of magnitude %d" % magnitude)
+    """Nearest main-tap sample whose error is a bound target exactly."""
+    di = -2048 if code & 2 else 2048
+    dq = -2048 if code & 1 else 2048
+    c, s = rotation
+    natural = reset_bank_error(sample, rotation, code)
+    found = []
+    for target in bound_targets(natural, magnitude, kind):
+        # Sample that the derotation takes to the point of the target error
+        z = complex(di - 4 * target[0], dq - 4 * target[1])
+        centre = z * complex(c, s) * 2048 / (c * c + s * s) / 4
+        for step_i in range(-4, 5):
+            for step_q in range(-4, 5):
+                trial = (int(round(centre.real)) + step_i, int(round(centre.imag)) + step_q)
+                if max(abs(part) for part in trial) > 2047:
+                    continue
+                if reset_bank_error(trial, rotation, code) == target:
+                    found.append(trial)
+    if not found:
+        raise RuntimeError("no sample gives an error of magnitude %d" % magnitude)
+    return min(found, key=lambda trial: (trial[0] - sample[0]) ** 2 + (trial[1] - sample[1]) ** 2)
 
 
 def place_impulses(case, lanes):

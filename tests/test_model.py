@@ -301,12 +301,102 @@ def test_carrier_reset_on_loss():
 
     # Symbol m keeps its own phasor, and m+1 starts from the reset state
     assert trace[loss - 1]["theta"] != (0, 0)
-    assert trace[loss]["phasor"] == trace[loss - 1]["phasor"] != [xm.phasor(0)] * 2
+    kept = [xm.phasor(theta) for theta in trace[loss - 1]["theta"]]
+    assert trace[loss]["phasor"] == kept != [xm.phasor(0)] * 2
     assert trace[loss]["theta"] == (0, 0)
     assert trace[loss + 1]["phasor"] == [(2047, 6), (2047, 6)]
 
     # From there the loop runs as after a reset, on the same input
     assert trace[loss + 1]["theta"] == trace[1]["theta"] != (0, 0)
+
+
+# -----------------------------------------------------------------------------
+# Phase detector while searching and opposite a known point
+# -----------------------------------------------------------------------------
+
+def search_run(control, n_symbols=300):
+    """A point at 30 degrees on both polarizations, and an SOF_THRESHOLD above
+    the largest combined count, so the tracker searches throughout."""
+    model = xm.XpicModel(2)
+    model.write(xm.CONTROL, control)
+    model.write(xm.SOF_THRESHOLD, 63)
+    samples = [(433, 250)] * (2 * n_symbols)
+    sched = xm.schedule(2, 2 * n_symbols, [1], [1])
+    model.run(samples, samples, sched.starts)
+    return model.trace
+
+
+def test_decided_while_searching():
+    trace = search_run(0x000D)
+    assert not any(entry["locked"] for entry in trace)
+
+    # Symbol 1 is decided (+, +): pe = 994 - 1734 = -740, freq = round(-740 / 1024)
+    # = -1 and theta = -1 - 16 * 740
+    assert trace[1]["z"][0] == (1734, 994)
+    assert trace[1]["theta"][0] == (-1 - (740 << 4)) & 0xFFFFFF
+
+    # The loop turns the point to the quadrant centre
+    zi, zq = trace[-1]["z"][0]
+    assert abs(math.degrees(math.atan2(zq, zi)) - 45.0) < 0.5
+
+    # CONTROL.decision makes no difference while searching, and a carrier
+    # loop that is off stays at the reset phase
+    decided = search_run(0x000F)
+    assert [entry["theta"] for entry in decided] == [entry["theta"] for entry in trace]
+    assert all(entry["theta"] == (0, 0) for entry in search_run(0x0005))
+
+
+def pull_run(point_x, point_y):
+    """SOF_THRESHOLD = 0 makes every symbol a hit, so the tracker locks at
+    symbol 3 on header position 28, and every reference point is (+, +). The
+    loop gains kp = 0 and ki = 15 leave freq at zero for |pe| below 16,384,
+    so a step of theta is pe itself."""
+    n_symbols = 190
+    model = xm.XpicModel(2)
+    model.write(xm.LOOP_GAIN_X, 0x00F0)
+    model.write(xm.LOOP_GAIN_Y, 0x00F0)
+    model.write(xm.SOF_THRESHOLD, 0)
+    model.write(xm.FRAME_SLOTS, 1)
+    for word in range(6):
+        model.write(word, 0)
+        model.write(0x100 + word, 0)
+    sched = xm.schedule(2, 2 * n_symbols, [1], [1])
+    model.run([point_x] * 2 * n_symbols, [point_y] * 2 * n_symbols, sched.starts)
+    return model.trace
+
+
+def theta_step(trace, n, row):
+    return xm.to_signed(trace[n]["theta"][row] - trace[n - 1]["theta"][row], 24)
+
+
+def test_opposite_quadrant_pull():
+    trace = pull_run((-400, -380), (-380, -400))
+    assert not trace[2]["locked"]
+    assert trace[3]["known"] and trace[3]["position"] == 28
+
+    # While searching, (-, -) is decided, and pe = zi - zq
+    assert trace[1]["z"][0] == (-1604, -1515)
+    assert theta_step(trace, 1, 0) == -89
+
+    # Known (+, +) with the point opposite: the output of 71 on X and -71 on
+    # Y becomes 16,384 and -16,384. X rounds 16,384 / 2**15 up to a freq of 1.
+    assert trace[3]["z"] == [(-1595, -1524), (-1524, -1595)]
+    assert theta_step(trace, 3, 0) == 1 + 16384
+    assert theta_step(trace, 3, 1) == -16384
+
+    # Once locked, a data symbol gives pe = 0, so theta moves by freq alone
+    data = [n for n, entry in enumerate(trace) if entry["locked"] and not entry["known"]]
+    assert len(data) > 80
+    assert len({theta_step(trace, n, 0) for n in data}) == 1
+    assert {theta_step(trace, n, 1) for n in data} == {0}
+
+    # A point in a quadrant next to the reference keeps the plain output
+    trace = pull_run((-400, 380), (400, -380))
+    for row in (0, 1):
+        zi, zq = trace[3]["z"][row]
+        assert (zi < 0) != (zq < 0)
+        assert 0 < abs(zq - zi) < 16384
+        assert theta_step(trace, 3, row) == zq - zi
 
 
 # -----------------------------------------------------------------------------
