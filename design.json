@@ -72,7 +72,7 @@
       "+test=pulses",
       "+test=pilot_gaps",
       "+test=skew",
-      "+test=frame_loss +then=relock,burst",
+      "+test=frame_loss +then=relock,burst,phase_45",
       "+test=decision +then=saturation,carrier_drift",
       "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets_core +verilator+rand+reset+2 +verilator+seed+8",

@@ -1565,6 +1565,7 @@ module xpic_tb;
       "carrier_drift":   judged_test("carrier_drift");
       "relock":          judged_test("relock");
       "burst":           judged_test("burst");
+      "phase_45":        judged_test("phase_45");
       "skew":            skew_test();
       "resets_ring":     ring_reset_test();
       "resets_core":     core_reset_test(1'b0);
