@@ -192,25 +192,37 @@ foreach bank [dict keys $pinned_banks] {
     if {$region eq "NULL"} { error "copy fences: no fence [dict get $pinned_banks $bank] for $bank" }
     set fence_group [lindex [$region getGroups] 0]
     set box [lindex [$region getBoundaries] 0]
-    set flop_width  [[[lindex $flops($bank,a) 0] getMaster] getWidth]
-    set columns     [expr {int(ceil([llength $flops($bank,a)] / double($pinned_rows)))}]
-    set block_width [expr {$columns * $flop_width}]
-    set span        [expr {3 * $block_width + 2 * $gap_x}]
+
+    # Each row of a block is filled at the widths of its own flops, since
+    # synthesis can give a pointer of high fanout a flop of drive 2.
+    set block_width 0
+    foreach copy {a b c} {
+        set widths [lrepeat $pinned_rows 0]
+        foreach inst $flops($bank,$copy) slot [lsearch -all [lrepeat [llength $flops($bank,$copy)] x] x] {
+            set row_slot [expr {$slot % $pinned_rows}]
+            lset widths $row_slot [expr {[lindex $widths $row_slot] + [[$inst getMaster] getWidth]}]
+        }
+        set block_width [expr {max($block_width, [tcl::mathfunc::max {*}$widths])}]
+    }
+    set span [expr {3 * $block_width + 2 * $gap_x}]
     if {$span > [$box dx]} { error "copy fences: the copies of $bank do not fit across [$region getName]" }
     set x_start [expr {$grid_x0 + (([$box xMin] + [$box xMax] - $span) / 2 - $grid_x0) / $site * $site}]
     set top_rows [lrange [lsort -integer -decreasing [lmap y $row_bottoms {
         expr {$y >= [$box yMin] && $y + $row_pitch <= [$box yMax] ? $y : [continue]}}]] 1 $pinned_rows]
     foreach copy {a b c} index {0 1 2} {
         set x0 [expr {$x_start + $index * ($block_width + $gap_x)}]
+        set cursors [lrepeat $pinned_rows $x0]
         foreach inst $flops($bank,$copy) slot [lsearch -all [lrepeat [llength $flops($bank,$copy)] x] x] {
-            set row [lindex $top_rows [expr {$slot % $pinned_rows}]]
+            set row_slot [expr {$slot % $pinned_rows}]
+            set row [lindex $top_rows $row_slot]
             set orient $::copy_row_orient($row)
             set group [$inst getGroup]
             if {$group ne "NULL"} { $group removeInst $inst }
             $fence_group addInst $inst
             $inst setOrient $orient
-            $inst setLocation [expr {$x0 + ($slot / $pinned_rows) * $flop_width}] $row
+            $inst setLocation [lindex $cursors $row_slot] $row
             $inst setPlacementStatus FIRM
+            lset cursors $row_slot [expr {[lindex $cursors $row_slot] + [[$inst getMaster] getWidth]}]
         }
         puts [format "  %-20s %4d flops FIRM in %s at %8.2f %7.2f" [string map {. _} $bank]_copy_$copy \
                   [llength $flops($bank,$copy)] [$region getName] [expr {$x0 / double($dbu)}] \
