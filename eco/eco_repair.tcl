@@ -168,7 +168,8 @@ detailed_route -droute_end_iter 64 -verbose 1
 # antenna rule on the base with spares, and a rerouted base net of the
 # history on the base of release 1.3. Diodes or layer hops go on such nets,
 # with every other cell locked, and the nets are routed again, for three
-# rounds at most. A violation left after them stops the run.
+# rounds at most. A violation left after them stops the run, unless a
+# diode of the spare kit mends it.
 set violations [check_antennas]
 puts "eco repair: $violations antenna violations after routing"
 set antenna_rounds 3
@@ -206,8 +207,63 @@ for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
     }
     if {$moved > 0} { error "eco repair: the antenna repair moved $moved base cells" }
 }
+
+# A net that neither bridges nor diodes mend, for want of a free site beside
+# its gate, takes the nearest free diode of the spare kit, whose clusters
+# stand over the coefficient write, and is routed again.
+set diode_reach 60.0
 if {$violations > 0} {
-    error "eco repair: $violations antenna violations left after $antenna_rounds rounds"
+    set spare_diodes {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_diode_* [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+            lappend spare_diodes $inst
+        }
+    }
+    # The nets of the change's cells and of every cell that the repair and
+    # the rounds added or resized
+    set suspects $touched
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set suspects [$net getName] $net }
+        }
+    }
+    global_route -start_incremental
+    foreach net [dict values $suspects] {
+        if {[check_antennas -net [$net getName]] == 0} continue
+        set best ""
+        set best_distance 1e30
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] gate_x gate_y
+            foreach diode $spare_diodes {
+                lassign [$diode getLocation] diode_x diode_y
+                set distance [expr {(abs($diode_x - $gate_x) + abs($diode_y - $gate_y)) / double($dbu)}]
+                if {$distance < $best_distance} {
+                    set best $diode
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq "" || $best_distance > $diode_reach} {
+            puts "eco repair: no spare diode within $diode_reach um of [$net getName]"
+            continue
+        }
+        [$best findITerm A] connect $net
+        set spare_diodes [lsearch -all -inline -not -exact $spare_diodes $best]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts [format "eco repair: spare diode %s joined to %s, %.1f um from its gate" \
+                  [$best getName] [$net getName] $best_distance]
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1
+    set violations [check_antennas]
+    puts "eco repair: $violations antenna violations left after the spare diodes"
+}
+if {$violations > 0} {
+    error "eco repair: $violations antenna violations left after $antenna_rounds rounds and the spare diodes"
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
