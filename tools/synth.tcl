@@ -69,10 +69,17 @@ read_sdc -read_dir /opt/signoff $::env(XPIC_SDC)
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-# High effort takes about a minute at LANES = 2 and gives 1,200 fewer
-# cells and 6,300 um2 less area than the default at the same clock, room
-# that the outline fixed at RTL freeze needs.
-synthesize -effort high
+# The outline of LANES = 2 was fixed at RTL freeze for 42,823 cells, and
+# the changes since need the room that high effort gives back: about a
+# minute, 1,200 fewer cells and 6,300 um2 less area at the same clock. The
+# speed grade's outline was sized on a synthesis at the default effort,
+# and high effort would take its first placement under 52% by more than
+# half a point.
+if {$lanes == 2} {
+    synthesize -effort high
+} else {
+    synthesize
+}
 write_netlist $netlist
 
 report_design_area > $reports/area.rpt
