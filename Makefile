@@ -157,7 +157,7 @@ $(BUILD)/grt.done: $(BUILD)/grt.sig $(BUILD)/cts.done
 	touch $@
 
 $(BUILD)/route.sig: FORCE
-	$(call signature,flow/config.mk tools/tools.mk)
+	$(call signature,flow/config.mk flow/route_antennas.tcl tools/tools.mk)
 
 $(BUILD)/route.done: $(BUILD)/route.sig $(BUILD)/grt.done
 	$(call timed,route,$(FLOW) do-5_2_route)

@@ -99,6 +99,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(XPIC_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(XPIC_ROOT)/flow/route_antennas.tcl
 
 # Decap cells break rule M1.b of the kit's deck, so only fill cells go in.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
