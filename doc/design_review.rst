@@ -380,9 +380,10 @@ case are given in the following table.
        three attempts is recorded as a miss.
      - Floorplan check of the new base's first placement with and without
        spares, and its final cell area beside release 1.2's.
-     - miss, listed: 53.74% with spares and 53.33% without in release 1.6,
-       53.70% and 53.29% after the three attempts of release 1.3
-       (Sargodha-XPIC Upset Protection and Release 1.3, section 2)
+     - miss, listed: 53.46% with spares and 53.05% without in release 1.8,
+       after synthesis at high effort; 53.70% and 53.29% after the three
+       attempts of release 1.3 (Sargodha-XPIC Upset Protection and
+       Release 1.3, section 2)
    * - U2
      - An upset of u_carrier_x.freq[22] turns each X symbol a quarter turn
        further than the last, the tracker unlocks and no symbol is known
@@ -574,10 +575,12 @@ each with a failing case, are given in the following table.
 ================================================
 
 Release 1.6 changes the carrier loop filter and the coefficient update
-(specification, sections 7.4 and 9.3), and release 1.7 restarts the
-coefficient bank at a frame loss (section 9.3). The failing cases that led
-to them, and the check of the late-change revisions' channels, are given
-in the following table.
+(specification, sections 7.4 and 9.3), release 1.7 restarts the
+coefficient bank at a frame loss (section 9.3), and release 1.8 lets the
+phase detector decide every symbol while the tracker searches and pull a
+known symbol that lies opposite its reference point (section 7.3). The
+failing cases that led to them, and the check of the late-change
+revisions' channels, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -636,10 +639,29 @@ in the following table.
        reset. C2's fix covers only a burst that begins at a frame
        boundary.
      - high
-     - At the loss every entry of the bank takes its reset value, and the
-       main taps the values kept at the last SOF hit (section 9.3).
+     - At the loss every entry of the bank takes its reset value (section
+       9.3). Release 1.7 kept the main taps of the last SOF hit, because a
+       full reset then left the loops at a phase that C5 describes. With
+       C5's fix the full reset relocks, and the kept taps were removed.
      - Bench run burst at both lane counts and in the late change: no
        wrong decision in the clean frames, STATUS.locked set, LOSS_COUNT 1
        and FRAME_COUNT 9 at the end.
      - closed: fails on the RTL before the fix, passes in run AC at all six
        levels
+   * - C5
+     - A clean stream at one constant carrier phase of 45 degrees, at the
+       reset settings: the SOF symbols lie on the axes, about half of the
+       50 comparisons fail, and with CONTROL.decision clear no symbol
+       moves the loop while the tracker is unlocked, so the block never
+       locks. Near 180 degrees the tracker locks, but the known symbols'
+       detector has no slope there, the coefficient update drives the
+       main taps through zero, and the frame is lost again and again.
+     - high
+     - While the tracker searches every symbol is decided, and a known
+       symbol in the quadrant opposite its reference point pulls with a
+       fixed 16,384 (section 7.3).
+     - Bench run phase_45 at both lane counts and in the late change:
+       bit-exact, no wrong decision once locked, STATUS.locked set,
+       FRAME_COUNT 12 and LOSS_COUNT 0 at the end.
+     - open: fails on the RTL before the fix, passes on the RTL after it;
+       the layouts are signed off in the run record of release 1.8

@@ -136,6 +136,11 @@ Address  Name             Type  Reset    Fields
 0x243    LOSS_LIMIT       RW    0x0003   [2:0] missed SOFs before frame loss (0 acts as 1)
 =======  ===============  ====  =======  =====================================================
 
+CONTROL.decision lets the data symbols' hard decisions steer the carrier
+loops while the frame tracker is locked. While it searches, every symbol
+steers them whatever the bit says, so that the tracker locks at any
+constant carrier phase (block specification, section 7.3).
+
 In the late-change revision ERROR_THRESHOLD is a read-write register with
 reset value 0x00FF and field [7:0], the threshold t in units of 16 error
 LSBs (block specification, section 14). A write takes effect from the

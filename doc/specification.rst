@@ -333,14 +333,29 @@ u = sat(round(s, 8), 16) is multiplied by the conjugate of the branch phasor
 The reference point of a symbol is d = (+-2048, +-2048). For a known symbol
 (section 9) it comes from the reference code (b1, b0): d.i = -2048 if b1
 else +2048, d.q = -2048 if b0 else +2048. For another symbol it is the hard
-decision on z (d.i = -2048 if z.i < 0), used only when CONTROL.decision is
-set. The phase error, 18 bits, is
+decision on z (d.i = -2048 if z.i < 0). The phase error, 18 bits, is
 
-    pe = (z.q if d.i > 0 else -z.q) - (z.i if d.q > 0 else -z.i)
+    p  = (z.q if d.i > 0 else -z.q) - (z.i if d.q > 0 else -z.i)
+    pe = (-16384 if p < 0 else +16384) if opposite else p
 
-and is forced to 0 when the symbol is not known and CONTROL.decision is
-clear, or when CONTROL.carrier is clear. The error e = sat(round(d - z, 2),
-12) is formed for every symbol.
+where opposite holds when z.i and z.q both differ in sign from d.i and d.q,
+a sign of zero counting as positive. Only a known symbol can lie in the
+quadrant opposite its reference point. The detector has no slope at 180
+degrees, and this fixed pull, four times its figure at 90 degrees, takes a
+loop that locked half a turn out back to the reference phase within the
+header.
+
+pe is forced to 0 when CONTROL.carrier is clear, and when the tracker is
+locked, the symbol is not known and CONTROL.decision is clear. While the
+tracker searches (section 9.3), every symbol is decided, whatever
+CONTROL.decision says. The loop then turns any constant carrier phase
+towards a quadrant centre, where the SOF correlation of section 9.2 holds.
+Without it a phase near 45 degrees would put the SOF symbols on the axes,
+about half of the SOF comparisons would fail, and the tracker would never
+lock. The decided symbols leave the loop at a multiple of 90 degrees from
+the reference phase, which the SOF correlation does not see, and the known
+symbols after the lock turn it to the reference phase. The error e =
+sat(round(d - z, 2), 12) is formed for every symbol.
 
 7.4 Loop filter and NCO
 -----------------------
@@ -405,8 +420,8 @@ the same cycle.
 ------------------------------------------------
 
 xpic_coeff_write generates the row write enables from the tracker's update
-flag, the adapt bit and the update group counter, and the keep and restart
-strobes of section 9.3 from the tracker's hit and loss flags. It holds the
+flag, the adapt bit and the update group counter, and the restart strobe of
+section 9.3 from the tracker's loss flag. It holds the
 unrotated error of each branch. It decodes the ERROR_THRESHOLD register, which reads as zero
 and ignores writes in the base revision. Its flip-flops are on an ungated
 clock. The late change (section 14) adds the threshold.
@@ -479,27 +494,20 @@ adapt the butterfly. The known symbols between the last hit and the first
 missed check still update, and a burst that begins after a check can drive
 the coefficients far from the channel before the miss. The SOF count would
 then stay below SOF_THRESHOLD, with nothing adapting while the tracker is
-unlocked. The bank therefore restarts at the loss:
-
-* At each symbol whose hit locks or confirms, the main taps h_xx[3] and
-  h_yy[3] are kept as they stand before that symbol's own update.
-* At the symbol at which the tracker unlocks, with CONTROL.adapt set, every
-  entry takes its reset value in place of the symbol's update, except the
-  main taps, which take their kept values.
-
-The kept main taps hold the channel's gain and phase, which the SOF count
-needs while the carrier loops restart from zero (section 16.5). A bank
-reset in full would lose them. In the model's frame-loss case the SOF count
-then stays at 28 to 36 of 50 after the loss, and the case started from a
-core reset at symbol 700, 1,000 or 1,200 never locks either. A frame lost
-to the channel is therefore found again on the first clean SOF, without
-software action, whatever the known symbols after the last hit did to the
-bank. With CONTROL.adapt clear nothing writes the bank, and it keeps its
-values.
+unlocked. The bank therefore restarts at the loss. At the symbol at which
+the tracker unlocks, with CONTROL.adapt set, every entry takes its reset
+value in place of the symbol's update. The carrier loops restart from zero
+at the same symbol (section 16.5), and the search of section 7.3 turns them
+towards the channel's phase, as after a core reset. A frame lost to the
+channel is therefore found again on the first clean SOFs, without software
+action, whatever the known symbols after the last hit did to the bank. With
+CONTROL.adapt clear nothing writes the bank, and it keeps its values.
 
 The reference word of a known symbol is read in T_m+1 from both memories,
 and its codes reach each carrier by T_m+G+9 through staging registers
-loaded at T_m+3 and T_m+9.
+loaded at T_m+3 and T_m+9. The known, update, loss and search flags of
+symbol m (the last set while the tracker is unlocked at m) are staged with
+them.
 
 10. Output Buffer
 =================
@@ -659,8 +667,6 @@ Unit                        Bank                               Registers  Enable
 ==========================  =================================  =========  =======================================  =======
 xpic_coeff_bank             coefficient row X, row Y           2 x 432    core_reset, a write or restart of the    16.2%
                                                                           row
-xpic_coeff_bank             kept main tap, X, Y                2 x 36     core_reset, a keep at the main tap's     -
-                                                                          group
 xpic_regressor_history      regressor staging                  288        copy of slot_tick[G+11]                  7.9%
 xpic_regressor_history      addresses and write data, X, Y     2 x 64     copy of slot_tick[3], [7], [8]           23.6%
 xpic_regressor_history      read registers, four macros        4 x 48     read flag of the macro                   11.8%
@@ -692,9 +698,7 @@ netlist, in which synthesis removes read-data bits that are always zero.
 The shares were read from the gates' clock outputs in the power
 analysis of the trial layout of release 1.1 (run records, Power Recovery
 by Clock Gating). An SRAM that the workload never reads (the deskew line of
-a polarization whose skew is zero) leaves its read gate closed. The kept
-main taps of release 1.7 load once a frame, and their share was not
-measured.
+a polarization whose skew is zero) leaves its read gate closed.
 
 The banks in the following table stay on the free clock.
 
@@ -768,6 +772,13 @@ netlist gives in the frozen core. The floorplan check fails when the
 utilization at the first placement lies more than 0.5 points from 52%,
 because the specification gives the figure to whole percent. An oversized
 netlist is refused by that check (the LANES = 3 netlist gives 54.94%).
+
+The RTL changes since the freeze take the first placement of LANES = 2
+above the window (design review, finding U1). Since release 1.8 synthesis
+builds LANES = 2 at high effort, which gives back about 6,300 um2 of
+standard-cell area at the same clock, and the first placement reads 53.46%
+in run AD. The speed grade keeps the default effort, on which its own
+outline was sized (section 17.4).
 
 13.3 Floorplan
 --------------
@@ -851,14 +862,21 @@ bff9a61  failing case of release 1.7: a noise burst  restart of the coefficient
          coefficients near zero before the first     main taps kept at the last
          missed check, and the block never locked    SOF hit (9.3), 84 flops
          again                                       and 2 clock gates
+67dd8b9  failing case of release 1.8: at a carrier   every symbol decided while
+         phase near 45 degrees and the reset         the tracker searches, a
+         settings the tracker never locked, and      fixed pull opposite a known
+         near 180 degrees the frame was lost again   point (7.3), and the bank
+         and again                                   restart without the kept
+                                                     main taps (9.3), 76 flops
+                                                     and 2 clock gates fewer
 =======  ==========================================  ===========================
 
 13.5 Planned size
 -----------------
 
 The requirements estimated about 31,000 standard cells. The block as built
-at LANES = 2 holds 45,098 standard cells (4,911 registers, 45 clock gates)
-in the flat netlist of the current RTL, 45% above that estimate, besides
+at LANES = 2 holds 43,579 standard cells (4,835 registers, 43 clock gates)
+in the flat netlist of the current RTL, 41% above that estimate, besides
 the ten SRAMs. This is the corrected planned size. No logic was added or
 removed to move the count. The clock gating of section 12.2 added 123
 cells and 25 registers to the 43,162 cells of release 1.0, and the upset
@@ -866,41 +884,45 @@ protection of section 16 added 1,311 cells and 286 registers to the
 43,285 cells of release 1.2. The rounded integral term and the update flag
 of release 1.6 added 112 cells and 3 registers, and the restart of the
 coefficient bank of release 1.7 added 390 cells, 84 registers and 2 clock
-gates.
+gates. Release 1.8 removes the restart's kept main taps (76 registers and
+2 clock gates), adds the phase detector's search and pull of section 7.3,
+and synthesizes LANES = 2 at high effort (section 13.2), which together
+leave 1,519 cells fewer than release 1.7.
 
 The share of each unit is given in the following table, generated by
 make unit-sizes (scripts/unit_sizes.py) from a synthesis of the same RTL
-that keeps the module borders for this report alone. Its total is 270 cells
+that keeps the module borders for this report alone. Its total is 257 cells
 (0.6%) above the flat netlist's, and every unit includes its submodules.
 
 =========================  =========  ========  =========  ============  ======
 Unit                       Instances     Cells  Registers  Area (um2)    Share
 =========================  =========  ========  =========  ============  ======
-xpic_carrier                       2    12,563        624       141,749   27.7%
-xpic_lms_update                    1     9,378        285       100,454   20.7%
-xpic_butterfly                     1     7,798        351        88,419   17.2%
-xpic_coeff_bank                    1     4,539        936        78,069   10.0%
-xpic_regressor_history             1     2,198        736        48,900    4.8%
-xpic_deskew                        2     1,881        530        37,912    4.1%
-top-level logic                    1     1,724          1        15,188    3.8%
-xpic_frame_tracker                 1     1,632        315        27,603    3.6%
-xpic_output_buffer                 1       763        181        14,080    1.7%
-xpic_intake                        1       739        218        15,592    1.6%
-xpic_core_regs                     1       615        152        11,690    1.4%
-xpic_tap_line                      1       612        289        16,983    1.3%
-xpic_ring_node                     1       462        125         9,071    1.0%
-xpic_reference_memory              1       359        125         8,198    0.8%
-xpic_scheduler                     1        99         39         2,515    0.2%
+xpic_carrier                       2    12,043        624       138,519   27.5%
+xpic_lms_update                    1     9,079        282        97,739   20.7%
+xpic_butterfly                     1     7,729        351        88,256   17.6%
+xpic_coeff_bank                    1     4,238        864        72,473    9.7%
+xpic_regressor_history             1     2,165        736        48,684    4.9%
+xpic_deskew                        2     1,824        530        37,730    4.2%
+xpic_frame_tracker                 1     1,610        314        27,383    3.7%
+top-level logic                    1     1,571          1        14,125    3.6%
+xpic_output_buffer                 1       739        181        14,110    1.7%
+xpic_intake                        1       736        218        15,413    1.7%
+xpic_tap_line                      1       617        289        16,985    1.4%
+xpic_core_regs                     1       583        152        11,641    1.3%
+xpic_ring_node                     1       441        125         8,920    1.0%
+xpic_reference_memory              1       357        125         8,231    0.8%
+xpic_scheduler                     1        98         39         2,508    0.2%
 xpic_reset_sync                    2         6          4           232    0.0%
-Total                                   45,368      4,911       616,654  100.0%
+Total                                   43,836      4,835       602,947  100.0%
 =========================  =========  ========  =========  ============  ======
 
 The two carrier loops, the update engine and the butterfly hold two thirds
 of the cells: the complex multipliers of the rotators, the
 multiply-accumulate lanes and the update lanes, and the loop filters and
-NCOs with their sine tables. The coefficient bank holds the 24 complex coefficients
-and the two kept main taps in flip-flops. Synthesis keeps every register of the RTL under its own name
-for the equivalence and scan checks, which costs about 5% in cells.
+NCOs with their sine tables. The coefficient bank holds the 24 complex
+coefficients in flip-flops. Synthesis keeps every register of the RTL under
+its own name for the equivalence and scan checks, which costs about 5% in
+cells.
 
 14. Late Change
 ===============
@@ -1083,8 +1105,8 @@ pair_x, pair_y [47:0]     intake, deskew                   head pair of the inta
 deskewed_x, _y [47:0]     deskew, tap lines and history    combinational in cycle T+3
 tap_x, tap_y [6][23:0]    tap lines, butterfly             loaded at T+3
 coeffs [24][35:0]         coefficient bank, lanes, update  entry r*12+j, {i[17:0], q[17:0]}, r = 0 for row X
-coeff write port          update, coefficient bank         valid, keep, restart, row, group, LANES values, in
-                                                           the write cycle
+coeff write port          update, coefficient bank         valid, restart, row, group, LANES values, in the
+                                                           write cycle
 branch_sum [55:0]         butterfly, carriers              {i[27:0], q[27:0]}, loaded at T+G+6 (X), T+2G+6 (Y)
 z [31:0]                  carrier, tracker                 derotated symbol, loaded at T+OFF+8 (OFF = G or 2G)
 error [23:0]              carrier, update                  combinational in cycle T+OFF+9, registered in the
@@ -1094,8 +1116,10 @@ soft [19:0]               carrier, output buffer           loaded at T+OFF+9
 sym_known, sym_code_x,    tracker, carriers                symbol n's values from T+10 to T+S+9
 sym_code_y
 sym_update                tracker, update                  symbol n's update flag from T+10 to T+S+9
-sym_found, sym_lost       tracker, update                  symbol n's hit and loss flags (section 9.3) from
-                                                           T+10 to T+S+9
+sym_lost                  tracker, update                  symbol n's loss flag (section 9.3) from T+10 to
+                                                           T+S+9
+sym_search                tracker, carriers                high while the tracker is unlocked at symbol n
+                                                           (section 7.3), from T+10 to T+S+9
 history window            history, update                  taps 0 to 5 of x then of y, from T+G+12 to T+3G+11
 [12][23:0]
 reg_addr[9:0],            core registers, every unit       one-cycle strobes reg_write and reg_read; units
@@ -1224,18 +1248,18 @@ cycle. The timing of every access is that of section 11.
 -------------------------------------
 
 When the tracker unlocks at symbol m (section 9.3), both carriers replace
-symbol m's loop update by their reset state: freq(m+1) = 0 and
-theta(m+1) = 0, so symbol m+1 is derotated by the phasor of theta = 0,
-(2047, 6). Later symbols follow section 7.4. Without this, an upset of a
-high frequency bit turns each symbol a quarter turn or more, the SOF count
-no longer reaches SOF_THRESHOLD, and freq, which then sees no known symbol,
-would never move again. The coefficient bank restarts at the same symbol,
-with the main taps kept at the last hit (section 9.3), so after a frame
-lost to the channel the tracker locks on the first clean SOF. The tracker
-and the loops otherwise recover through traffic. With freq
-held three times, this reset is what remains for two upsets in one bit's
-copies, and for a frame lost to the channel. The times measured by the
-upset bench are given in section 16.8.
+symbol m's loop update by their reset state: freq(m+1) = 0 and theta(m+1) =
+0, so symbol m+1 is derotated by the phasor of theta = 0, (2047, 6). Later
+symbols follow section 7.4. Without this, an upset of a high frequency bit
+turns each symbol a quarter turn or more, the SOF count no longer reaches
+SOF_THRESHOLD, and the decided symbols of the search (section 7.3) cannot
+pull in an offset that large. The coefficient bank restarts at the same
+symbol (section 9.3), and the search of section 7.3 turns the loops towards
+the channel's phase, so after a frame lost to the channel the tracker locks
+on the first clean SOFs. The tracker and the loops otherwise recover
+through traffic. With freq held three times, this reset is what remains for
+two upsets in one bit's copies, and for a frame lost to the channel. The
+times measured by the upset bench are given in section 16.8.
 
 16.6 Reference memories
 -----------------------
@@ -1275,8 +1299,9 @@ The times that the upset bench measured after upsets outside the
 protection, or in state that traffic refreshes, are given in the following
 table, in symbols after the upset, at LANES = 2 for frames of 306 symbols
 and a LOSS_LIMIT of 3. At LANES = 3 the figures differ by a few symbols,
-except that bit 19 of Y settles within 2,388 symbols and bit 20 of Y is
-lost 1,428 symbols after the upset and locked again three frames later.
+except that bits 19 to 23 of Y with CONTROL.adapt = 1 are lost within 816
+symbols and settled within 1,473, and bit 20 of Y with CONTROL.adapt = 0
+settles 29 symbols after the tracker locks again.
 
 ==============================================  ==================================================
 Upset                                           Recovery
@@ -1284,20 +1309,19 @@ Upset                                           Recovery
 one copy of any protected bit                   none needed: the ports match a block without the
                                                 upset, and the copy is mended within 256 cycles
 all three copies of freq bit 0 to 11            output within 8 LSB of the unflipped block at once
-all three copies of freq bit 12 (adapt 1) or    settled within 1,274 symbols (adapt 1) or 1,880
+all three copies of freq bit 12 (adapt 1) or    settled within 1,419 symbols (adapt 1) or 1,881
 12 to 13 (adapt 0)                              (adapt 0), the frame kept
-all three copies of freq bit 13 to 15, 17 and   not settled within 11 frames; the frame is kept,
-18 (adapt 1, X also 16 and 19) or 14 to 20      as the loop pulls the error in slowly
-(adapt 0)
-all three copies of freq bit 21 to 23,          frame lost 661 to 707 symbols after the upset, the
-CONTROL.adapt = 0                               loops reset, locked again one frame later and
-                                                settled 17 symbols after that
-all three copies of freq bit 20 to 23 (X) or    frame lost 695 to 1,106 symbols after the upset,
-16, 19 and 21 to 23 (Y), CONTROL.adapt = 1      the loops and the coefficient bank restart, locked
-                                                again one frame later and settled within 2,145
+all three copies of freq bit 13 to 18 (adapt    not settled within 11 frames; the frame is kept,
+1) or 14 to 19 (adapt 0)                        as the loop pulls the error in slowly
+all three copies of freq bit 19 to 23,          frame lost 695 to 1,737 symbols after the upset,
+CONTROL.adapt = 1                               the loops and the coefficient bank restart, locked
+                                                again one frame later and settled within 2,424
                                                 symbols of the upset
-all three copies of freq bit 20 (Y),            frame lost 1,734 symbols after the upset, locked
-CONTROL.adapt = 1                               again two frames later, not settled within 11
+all three copies of freq bit 20 to 23 (X) or    frame lost 661 to 2,496 symbols after the upset,
+21 to 23 (Y), CONTROL.adapt = 0                 the loops reset, locked again one frame later and
+                                                settled within 28 symbols of that
+all three copies of freq bit 20 (Y),            frame lost 2,794 symbols after the upset, locked
+CONTROL.adapt = 0                               again one frame later, not settled within 11
                                                 frames
 history write word, any bit                     within 1 LSB at once, one pass of the history
                                                 (512 symbols) at most
@@ -1477,14 +1501,15 @@ Core at 52%                                              2,755,648
 
 The height of a 4:1 core of that area is 830.0 um, which rounds up to 220
 rows of 3.78 um, 831.60 um. The width is four times the height, 3,326.40 um
-or 6,930 sites. The outline of each level is given in the following table.
+or 6,930 sites. The outline of each level is given in the following table,
+with its first placement in run AD.
 
 =============  ======================  ======================  ===========  =============
 Level          Core (um)               Die (um)                Die (mm2)    First
                                                                             placement
 =============  ======================  ======================  ===========  =============
-xpic           3,175.20 x 793.80       3,195.36 x 816.48       2.609        53.74%
-xpic_lanes3    3,326.40 x 831.60       3,346.56 x 854.28       2.859        51.69%
+xpic           3,175.20 x 793.80       3,195.36 x 816.48       2.609        53.46%
+xpic_lanes3    3,326.40 x 831.60       3,346.56 x 854.28       2.859        51.71%
 =============  ======================  ======================  ===========  =============
 
 The outline is fixed in the floorplan script, and the floorplan check
