@@ -14,19 +14,19 @@ xpic,synth_cells,43569
 xpic,timed_endpoints,25506
 xpic,wire_length_um,3.1698e+06
 xpic_eco,bench_cycles_per_symbol,12
-xpic_eco,cell_area_um2,763815
+xpic_eco,cell_area_um2,762580
 xpic_eco,core_area_um2,2.52047e+06
 xpic_eco,die_area_um2,2.60895e+06
-xpic_eco,excepted_endpoints,10596
+xpic_eco,excepted_endpoints,10440
 xpic_eco,exceptions,10
-xpic_eco,hold_slack_ns,0.090503
+xpic_eco,hold_slack_ns,0.087483
 xpic_eco,max_delays_ns,67.142
 xpic_eco,period_ns,7.142
-xpic_eco,power_mw,28.1961
-xpic_eco,setup_slack_ns,0.312238
-xpic_eco,synth_cells,45558
-xpic_eco,timed_endpoints,26033
-xpic_eco,wire_length_um,3.13561e+06
+xpic_eco,power_mw,28.7266
+xpic_eco,setup_slack_ns,0.041782
+xpic_eco,synth_cells,44016
+xpic_eco,timed_endpoints,25647
+xpic_eco,wire_length_um,3.26174e+06
 xpic_lanes3,bench_cycles_per_symbol,8
 xpic_lanes3,cell_area_um2,842078
 xpic_lanes3,core_area_um2,2.76623e+06
