@@ -70,16 +70,16 @@ xpic_lanes3_meco,synth_cells,52440
 xpic_lanes3_meco,timed_endpoints,26876
 xpic_lanes3_meco,wire_length_um,3.40249e+06
 xpic_meco,bench_cycles_per_symbol,12
-xpic_meco,cell_area_um2,758789
+xpic_meco,cell_area_um2,757272
 xpic_meco,core_area_um2,2.52047e+06
 xpic_meco,die_area_um2,2.60895e+06
-xpic_meco,excepted_endpoints,10546
+xpic_meco,excepted_endpoints,10390
 xpic_meco,exceptions,10
-xpic_meco,hold_slack_ns,0.094691
+xpic_meco,hold_slack_ns,0.089665
 xpic_meco,max_delays_ns,67.142
 xpic_meco,period_ns,7.142
-xpic_meco,power_mw,28.032
-xpic_meco,setup_slack_ns,0.038456
-xpic_meco,synth_cells,45558
-xpic_meco,timed_endpoints,25958
-xpic_meco,wire_length_um,3.10203e+06
+xpic_meco,power_mw,28.5238
+xpic_meco,setup_slack_ns,0.197162
+xpic_meco,synth_cells,44016
+xpic_meco,timed_endpoints,25572
+xpic_meco,wire_length_um,3.21764e+06
