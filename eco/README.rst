@@ -130,8 +130,9 @@ The nets routed again are checked against the antenna rules. Layer hops
 and diodes mend them in up to three rounds, with every other cell locked.
 A net that they leave, for want of a free site beside its gate, is joined
 to the nearest free diode of the spare kit within 60 um and routed again,
-and a fault left after that stops the round. On release 1.8 one rerouted
-base net of xpic_eco took a spare diode 5.2 um from its gate.
+and a fault left after that stops the round. On a trial layout of the
+release 1.8 netlist one rerouted base net of xpic_eco took a spare diode
+5.2 um from its gate. The final layouts of both speed grades needed none.
 
 The netlist that sign-off compares the ECO layout with is the base netlist
 with the same cones (build/eco/xpic_patched.v, written by cone.py). A
