@@ -456,7 +456,9 @@ quadrant p_i = (2 b_i + i) mod 4. For the window ending at symbol n the
 branch count is the number of i = 1 .. 25 with
 (q(n-25+i) - q(n-26+i)) mod 4 = (p_i - p_(i-1)) mod 4. The combined count
 is the sum of both branches' counts (0 to 50), and symbol n is a hit when it
-is at least SOF_THRESHOLD.
+is at least SOF_THRESHOLD. The quadrants hold the SOF steps only while the
+residual carrier phase lies near a multiple of 90 degrees, which the search
+of section 7.3 brings about before the lock.
 
 9.3 Tracking
 ------------
