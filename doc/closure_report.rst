@@ -11,36 +11,36 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.7 (commit 711c620, which adds its documents to commit 5f2d675),
-which restarts the coefficient bank at a frame loss and lays out all six
-levels again (section 10). The levels are the base with its lasting state
+release 1.8 (the commit that adds its documents to commit d08e157), which
+mends the carrier search, restarts the coefficient bank without the kept
+main taps and lays out all six levels again (section 11). The levels are the base with its lasting state
 held in three voted copies against single upsets (block specification,
 section 16), the ECO revision with the late change on every layer, the
 metal-only revision with the same change rewired onto the spares, and the
 speed grade xpic_lanes3 at LANES = 3 in an outline of its own with its two
-revisions (sections 7 and 8). Run AC, ``make signoff`` of commit 5f2d675
-from a clean checkout (Sargodha-XPIC Frame Recovery After a Burst and
-Release 1.7), gives SIGNOFF PASS on all six levels. Four own steps fail on
-two listed misses (section 4), so the block is not signed off. The LANES =
-2 revisions are summarized in the following table, from run AC. Sections 2
-to 9 describe the closure of earlier releases, and each of their tables
-names its run.
+revisions (sections 7 and 8). Run AD, ``make signoff`` of commit d08e157
+from a clean checkout (Sargodha-XPIC Carrier Search, Layout Repairs and
+Release 1.8), gives SIGNOFF PASS on all six levels, and all 42 of its own
+steps pass. The first placement of xpic stays a listed miss (section 4), so
+the block is not signed off. The LANES = 2 revisions are summarized in the
+following table, from run AD. Sections 2 to 10 describe the closure of
+earlier releases, and each of their tables names its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
 ==============================  ==========================  ==========================  ==========================
 Die                             3,195.36 x 816.48 um        same                        same
 Core                            3,175.20 x 793.80 um        same                        same
-Synthesized standard cells      45,098                      45,558                      45,558 (patched netlist)
-Registers                       4,911                       4,936                       4,936, 25 on spare flops
+Synthesized standard cells      43,569                      44,016                      44,016 (patched netlist)
+Registers                       4,835                       4,860                       4,860, 25 on spare flops
 Protected bits (flip-flops)     133 (399)                   141 (423)                   141 (423)
 Spare cells                     746 (10,291 um2)            746, none used              301 used, 445 left
-First placement, with spares    54.04% (listed miss)        same                        same
-Standard-cell area after route  758,789 um2                 763,815 um2                 758,789 um2
-Power on the workload, typical  27.9 mW (goal 31.0 mW)      28.2 mW                     28.0 mW
-Setup, slow; hold, fast         +0.377 ns; +0.091 ns        +0.312 ns; +0.091 ns        +0.038 ns; +0.095 ns
-Clock-pin slew at typical       92.1 ps                     111.6 ps                    102.1 ps
-Sign-off verdict (run AC)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+First placement, with spares    53.46% (listed miss)        same                        same
+Standard-cell area after route  757,272 um2                 762,580 um2                 757,272 um2
+Power on the workload, typical  28.4 mW (goal 31.0 mW)      28.7 mW                     28.5 mW
+Setup, slow; hold, fast         +0.241 ns; +0.085 ns        +0.042 ns; +0.087 ns        +0.197 ns; +0.090 ns
+Clock-pin slew at typical       86.4 ps                     125.6 ps                    91.6 ps
+Sign-off verdict (run AD)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
@@ -292,24 +292,21 @@ Upset protection                    single upsets of the lasting state are outvo
                                     and data in flight, the ring node and transients
                                     on the clock, reset and scan trees are not
                                     protected (design review table, section 2)
-First placement                     54.04% with spares against the window of 51.5 to
-                                    52.5%, a listed miss after three attempts
-Port registers of xpic_lanes3       up to 257.6 um from their pins (fe_data_y[13] to
-                                    u_intake.entry_q[13]) in xpic_lanes3 and its two
-                                    revisions, against 250 um; a listed miss, one
-                                    trial did not place (section 10)
-Channel of xpic_meco                1 track over capacity in one gcell of the north
-                                    gap in the global route of its final database; a
-                                    listed miss, not mended yet (section 10)
-Cell count                          45,098 standard cells against the estimate of
+First placement                     53.46% with spares against the window of 51.5 to
+                                    52.5%, a listed miss; synthesis at high effort
+                                    gave back 14,787 um2 at the first placement, of
+                                    which the final cell area keeps 1,517 um2
+                                    (section 11)
+Cell count                          43,569 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Kit's extra rules                   not run on the layouts of release 1.7
-Full proof to the RTL               314 of 16,844 compare points of xpic and 316 of
-                                    16,919 of xpic_eco, multiplier products mostly,
-                                    of the sign-off rtl check of run AC rest on 64
+Kit's extra rules                   not run on the layouts of release 1.8
+Release runs                        ``signoff run --release`` not run on release 1.8
+Full proof to the RTL               310 of 16,616 compare points of xpic and 312 of
+                                    16,691 of xpic_eco, multiplier products mostly,
+                                    of the sign-off rtl check of run AD rest on 64
                                     random runs of 20,000 cycles, not a proof; the
                                     equivalence to the synthesized netlist is proved
 Surviving mutants                   28, 27 at LANES = 3 (27 and 26 in release 1.5;
@@ -345,15 +342,16 @@ Power                               from a run without cell delays, so glitch po
 Metal-only flow                     the change is mapped once, by its own synthesis;
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
-Speed grade's proof to the RTL      371 of 17,396 compare points of the sign-off rtl
-                                    check of xpic_lanes3, and 370 of 17,471 of
-                                    xpic_lanes3_eco and of xpic_lanes3_meco, rest on
-                                    random cycles in run AC; the own proofs cover them
-Strobe registers                    moved up to 429 um (xpic, slot_tick[16]) and 253
-                                    um (xpic_lanes3, slot_tick[15]) from their spare
-                                    strobe buffers by the timed placement; xpic_meco
-                                    keeps +0.038 ns of setup on the skip flag's path
-                                    (section 10)
+Speed grade's proof to the RTL      395 of 17,168 compare points of the sign-off rtl
+                                    check of xpic_lanes3, 399 of 17,243 of
+                                    xpic_lanes3_eco and 370 of 17,243 of xpic_lanes3_meco
+                                    rest on random cycles in run AD; the own proofs
+                                    cover them
+Setup of xpic_eco                   +0.042 ns on the skip flag's path from
+                                    u_sched.slot_tick[16]; the change's first round
+                                    read it at -0.969 ns on the sign-off's
+                                    extraction, and the repair round resized 39
+                                    cells (section 11)
 Upset bench                         compares no dut symbol in paced traffic after a
                                     credit upset, only recovery and the burst after
                                     a stall; an upset of all three copies of the
@@ -656,6 +654,65 @@ Level               Congested gcell edges outside the channels (tracks)
 xpic                0
 xpic_eco            5 (3 tracks)
 xpic_meco           6 (6 tracks)
+xpic_lanes3         0
+xpic_lanes3_eco     1 (1 track)
+xpic_lanes3_meco    2 (2 tracks)
+==================  =====================================================
+
+11. Carrier Search and Layout Repairs
+=====================================
+
+Release 1.8 lets the phase detector decide every symbol while the tracker
+searches and pull a known symbol that lies opposite its reference point
+(block specification, section 7.3), so the tracker locks at any constant
+carrier phase at the reset settings (finding C5). The coefficient bank's
+restart at a frame loss writes plain reset values, since the kept main
+taps of release 1.7 only stood in for this fault. The bench run phase_45
+fails on the RTL before the change and passes after it (testbench, section
+2). The netlist of xpic holds 1,529 cells fewer than release 1.7's, and
+every level was laid out again.
+
+Three layout misses of release 1.7 were mended at their cause. xpic is
+synthesized at high effort, and its first placement reads 53.46% against
+54.04%. Its final cell area fell by 1,517 um2 only, since the placement's
+repair of the tighter netlist takes back most of what synthesis saved, and
+setup fell from +0.377 ns to +0.241 ns. The speed grade keeps the default
+effort, at which its own outline holds 51.71%. After global placement a
+fenced port register more than 200 um from its pin is set at the fence's
+point nearest it. This moved 7 intake entries of xpic_lanes3, whose
+farthest register lies 204.3 um from its pin, against 257.6 um. The
+channel check of xpic_meco finds no overflow in any channel. Two repairs
+were added when the first layouts failed: a diode for each gate that the
+router's antenna repair leaves (two nets of xpic_lanes3, whose sign-off
+antenna check failed), and in the ECO repair a free diode of the spare kit
+for a net that layer hops and diodes leave (a trial layout of xpic_eco).
+
+The speed grade's levels are summarized in the following table, from run
+AD.
+
+==============================  ==========================  ==========================  ==========================
+Item                            xpic_lanes3                 xpic_lanes3_eco             xpic_lanes3_meco
+==============================  ==========================  ==========================  ==========================
+Synthesized standard cells      51,751                      52,223                      52,223 (patched netlist)
+Registers                       5,019                       5,044                       5,044, 25 on spare flops
+First placement, with spares    51.71%                      same                        same
+Cells added, removed, moved     -                           451, 15, 1                  0, 0, 0
+Standard-cell area after route  827,464 um2                 832,648 um2                 827,464 um2
+Power on the workload, typical  37.7 mW (goal 41.9 mW)      38.0 mW                     37.8 mW
+Setup, slow; hold, fast         +0.396 ns; +0.074 ns        +0.219 ns; +0.084 ns        +0.396 ns; +0.074 ns
+Clock-pin slew at typical       91.8 ps                     102.7 ps                    91.8 ps
+Sign-off verdict (run AD)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+==============================  ==========================  ==========================  ==========================
+
+The congested gcell edges outside the channels are given in the following
+table, from the own channel check of each level's final database.
+
+==================  =====================================================
+Level               Congested gcell edges outside the channels (tracks)
+==================  =====================================================
+xpic                4 (2 tracks)
+xpic_eco            25 (15 tracks)
+xpic_meco           14 (7 tracks)
 xpic_lanes3         0
 xpic_lanes3_eco     1 (1 track)
 xpic_lanes3_meco    2 (2 tracks)

@@ -507,3 +507,43 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules)
      - 758,789, 763,815, 758,789, 842,078, 847,111 and 842,078
      - SIGNOFF PASS on all six levels, layouts equal to the record runs'; 38 of 42 own steps passed, 4 failed on the two listed misses; release runs PASS; release 1.7
+   * - Carrier Search, Layout Repairs and Release 1.8, trial layouts
+     - 67dd8b9 with synthesis at high effort
+     - layouts of all six levels in a scratch folder; ``signoff run --only parasitics,slack`` of xpic
+     - +0.453 (xpic)
+     - 0
+     - +0.090 (xpic)
+     - none in any channel of xpic_meco (own check)
+     - -
+     - -
+     - xpic_eco's repair round stopped on one antenna fault (spare diode rule followed); xpic_lanes3 at high effort 51.41% at the first placement, under the window (default effort kept for LANES = 3)
+   * - Carrier Search, Layout Repairs and Release 1.8, first record run of xpic_lanes3
+     - 3391ba8
+     - whole sign-off of xpic_lanes3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - antenna FAIL on u_history.y_write_data_q[15] and [31], and xpic_lanes3_eco's repair round stopped on them; the diode step after routing followed
+   * - Carrier Search, Layout Repairs and Release 1.8, record runs
+     - ac97b55 (figures in b820bfb to 8be6ea7)
+     - whole sign-off of the six levels, recorded
+     - +0.241, +0.042, +0.197, +0.396, +0.219, +0.396
+     - 0
+     - +0.085, +0.087, +0.090, +0.074, +0.084, +0.074
+     - none in any channel (own check)
+     - 0 (main rules)
+     - 757,272, 762,580, 757,272, 827,464, 832,648 and 827,464
+     - SIGNOFF PASS on all six; port registers 200.7 and 204.3 um; first placement of xpic 53.46%
+   * - Carrier Search, Layout Repairs and Release 1.8, run AD
+     - d08e157 (with the record rows of 6914ad5 to 8be6ea7 pulled in)
+     - ``make signoff`` of the six levels from a clean checkout
+     - +0.241, +0.042, +0.197, +0.396, +0.219, +0.396
+     - 0
+     - +0.085, +0.087, +0.090, +0.074, +0.084, +0.074
+     - none in any channel (own check)
+     - 0 (main rules)
+     - 757,272, 762,580, 757,272, 827,464, 832,648 and 827,464
+     - SIGNOFF PASS on all six levels, layouts equal to the record runs'; all 42 own steps passed; first placement of xpic a listed miss; release 1.8
