@@ -11,20 +11,21 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.8 (the commit that adds its documents to commit d08e157), which
-mends the carrier search, restarts the coefficient bank without the kept
-main taps and lays out all six levels again (section 11). The levels are the base with its lasting state
-held in three voted copies against single upsets (block specification,
-section 16), the ECO revision with the late change on every layer, the
-metal-only revision with the same change rewired onto the spares, and the
-speed grade xpic_lanes3 at LANES = 3 in an outline of its own with its two
-revisions (sections 7 and 8). Run AD, ``make signoff`` of commit d08e157
-from a clean checkout (Sargodha-XPIC Carrier Search, Layout Repairs and
-Release 1.8), gives SIGNOFF PASS on all six levels, and all 42 of its own
-steps pass. The first placement of xpic stays a listed miss (section 4), so
-the block is not signed off. The LANES = 2 revisions are summarized in the
-following table, from run AD. Sections 2 to 10 describe the closure of
-earlier releases, and each of their tables names its run.
+release 1.8 (commit cc624a7, which adds its documents to commit d08e157),
+which mends the carrier search, restarts the coefficient bank without the
+kept main taps and lays out all six levels again (section 11). The levels
+are the base with its lasting state held in three voted copies against
+single upsets (block specification, section 16), the ECO revision with the
+late change on every layer, the metal-only revision with the same change
+rewired onto the spares, and the speed grade xpic_lanes3 at LANES = 3 in an
+outline of its own with its two revisions (sections 7 and 8). Run AD,
+``make signoff`` of commit d08e157 from a clean checkout (Sargodha-XPIC
+Carrier Search, Layout Repairs and Release 1.8), gives SIGNOFF PASS on all
+six levels, and all 42 of its own steps pass. The first placement of xpic
+stays a listed miss (section 4), so the block is not signed off. The
+LANES = 2 revisions are summarized in the following table, from run AD.
+Sections 2 to 10 describe the closure of earlier releases, and each of their tables
+names its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only

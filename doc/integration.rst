@@ -24,7 +24,7 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.8, the commit that adds the documents of
+These notes are for release 1.8, commit cc624a7, which adds the documents of
 release 1.8 to commit d08e157. The figures of all six levels come from run
 AD, ``make signoff`` of commit d08e157 from a clean checkout
 (Sargodha-XPIC Carrier Search, Layout Repairs and Release 1.8). Where the

@@ -9,7 +9,7 @@ Sargodha-XPIC Release Notes
 1. Release 1.8
 ==============
 
-Release 1.8 is the commit that adds these notes to commit d08e157. It
+Release 1.8 is commit cc624a7, which adds these notes to commit d08e157. It
 mends two faults of the carrier search at every level (finding C5 of the
 design review), removes the kept main taps of release 1.7's bank restart,
 and lays all six levels out again with three repairs of the flow. Run AD

@@ -14,7 +14,7 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.8:** the commit that adds these notes (run AD of commit d08e157). The frame tracker
+**Release 1.8:** commit cc624a7 (run AD of commit d08e157). The frame tracker
 now locks at any constant carrier phase at the reset settings: while it
 searches, the carrier loops take every symbol by its hard decision, and a
 known symbol opposite its reference point pulls the loop with a fixed
