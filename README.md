@@ -27,8 +27,9 @@ diode. The record is Sargodha-XPIC Carrier Search, Layout Repairs and
 Release 1.8 in `runs/`.
 
 Earlier releases, each with its run and record in `runs/`: 1.7 (commit
-711c620, frame recovery after a burst), 1.6 (commit 801a33b, carrier loop rounding and frame recovery), 1.5 (99b072f, the late
-change on the speed grade), 1.4.1 (79752d1, the speed grade signed off),
+711c620, frame recovery after a burst), 1.6 (801a33b, carrier loop
+rounding and frame recovery), 1.5 (99b072f, the late change on the speed
+grade), 1.4.1 (79752d1, the speed grade signed off),
 1.4 (a64f9b9, the speed grade xpic_lanes3), 1.3 (4277cf5, upset
 protection), 1.2 (68139c1, the metal-only revision), 1.1.1 (286560b), 1.1
 (679d11e, clock gating) and 1.0 (65dfc34). Their contents, RTL changes
