@@ -369,8 +369,7 @@ def update_bank(stored, back_errors, regressor, rows):
 
 NEVER_SKIP = 255
 
-# Phase detector output opposite a known point, four times its figure at 90
-# degrees
+# Phase detector output of a known symbol outside the quadrant of its point
 PULL = 16384
 
 
@@ -403,6 +402,10 @@ class XpicModel:
         self.lanes = lanes
         self.slot = 24 // lanes
         self.half = self.slot // 2
+        # After a loss no hit is taken until the SOF window starts at the
+        # first symbol to use the restarted bank
+        first_clean = -(-(self.half + 10) // self.slot)
+        self.settle = first_clean + SOF_LENGTH + 1
         self.late_change = late_change
         self.regs = Registers(late_change)
 
@@ -449,6 +452,7 @@ class XpicModel:
         position = 0
         first_frame = False
         misses = 0
+        settle = 0
         frame_count = 0
         loss_count = 0
 
@@ -465,7 +469,9 @@ class XpicModel:
             hit_old = hits[n - 3] if n >= 3 else False
             lost = False
             if not locked:
-                if hit_old:
+                if settle:
+                    settle -= 1
+                elif hit_old:
                     locked = True
                     position = 28
                     first_frame = True
@@ -485,6 +491,7 @@ class XpicModel:
                         if misses >= loss_limit:
                             locked = False
                             lost = True
+                            settle = self.settle
                             loss_count = (loss_count + 1) & 0xFFFF
             index = positions[position] if locked else -1
             known = index >= 0
@@ -528,8 +535,10 @@ class XpicModel:
                     di = -2048 if zi < 0 else 2048
                     dq = -2048 if zq < 0 else 2048
                 pe = (zq if di > 0 else -zq) - (zi if dq > 0 else -zi)
-                # Opposite the reference point the detector gives its full pull
-                if (di < 0) != (zi < 0) and (dq < 0) != (zq < 0):
+                # Outside the quadrant of its point a known symbol pulls with
+                # a fixed figure, which turns the phase but not the frequency
+                pulled = (di < 0) != (zi < 0) or (dq < 0) != (zq < 0)
+                if pulled:
                     pe = -PULL if pe < 0 else PULL
                 # A searching tracker knows no symbol, and each is decided
                 if (not known and not decision and locked) or not carrier:
@@ -547,7 +556,8 @@ class XpicModel:
                     branch.freq = 0
                     branch.theta = 0
                 else:
-                    branch.freq = (branch.freq + rnd(pe, ki)) & 0xFFFFFF
+                    if not pulled:
+                        branch.freq = (branch.freq + rnd(pe, ki)) & 0xFFFFFF
                     proportional = (pe << kp) & 0xFFFFFF
                     branch.theta = (branch.theta + branch.freq + proportional) & 0xFFFFFF
                 branch.phasor = phasor(branch.theta)

@@ -239,7 +239,7 @@ module xpic_carrier #(
     logic signed [17:0] term_q;
     logic signed [17:0] difference;
     logic signed [17:0] pull;
-    logic               opposite;
+    logic               outside;
     logic signed [17:0] detected;
     logic               detect_enable;
 
@@ -247,19 +247,19 @@ module xpic_carrier #(
     assign term_q     = negative_q ? -18'(z_i) : 18'(z_i);
     assign difference = term_i - term_q;
 
-    // The detector has no slope at 180 degrees. A symbol in the quadrant
-    // opposite its known point pulls with 16,384, four times the figure at
-    // 90 degrees, so that a loop locked half a turn out leaves it within the
-    // header.
-    assign opposite = (negative_i != z_i[15]) & (negative_q != z_q[15]);
-    assign pull     = {{3{difference[17]}}, 1'b1, 14'd0};
+    // The detector has little slope far from the reference phase. A known
+    // symbol outside the quadrant of its point pulls with 16,384, so that a
+    // loop locked half a turn out is back at the reference phase within the
+    // header. A decided symbol always lies in the quadrant of its decision.
+    assign outside = (negative_i != z_i[15]) | (negative_q != z_q[15]);
+    assign pull    = {{3{difference[17]}}, 1'b1, 14'd0};
 
     // While the tracker searches, every symbol is taken by its decision, so
     // that the loop turns a carrier phase near 45 degrees towards a quadrant
     // centre, where the SOF can be found.
     assign detect_enable = control_carrier & (sym_known | control_decision | sym_search);
     assign detected      = !detect_enable ? 18'sd0
-                         : opposite       ? pull
+                         : outside        ? pull
                          :                  difference;
 
     // ------------------------------------------------------------------------
@@ -327,6 +327,7 @@ module xpic_carrier #(
     logic        [23:0] prop;
     logic        [23:0] theta;
     logic               loop_reset_q;
+    logic               pulled_q;
 
     assign phase_wide = 24'(phase_error);
 
@@ -334,9 +335,11 @@ module xpic_carrier #(
         if (core_reset) begin
             phase_error  <= '0;
             loop_reset_q <= 1'b0;
+            pulled_q     <= 1'b0;
         end else if (slot_tick[DETECT]) begin
             phase_error  <= detected;
             loop_reset_q <= loss_symbol_q;
+            pulled_q     <= outside;
         end
     end
 
@@ -349,11 +352,15 @@ module xpic_carrier #(
     assign round_bit = (ki != 4'd0) & phase_wide[ki - 4'd1];
 
     // Loop filter. Traffic does not pull in an upset of the upper frequency
-    // bits, so the frequency is held in three copies.
+    // bits, so the frequency is held in three copies. A pulled symbol turns
+    // the phase alone, because the fixed pull would charge the integrator
+    // and leave a frequency error behind the header.
     always_comb begin
         freq_next = freq;
-        if (slot_tick[FILTER]) begin
-            freq_next = loop_reset_q ? '0 : freq + 24'(phase_wide >>> ki) + {23'd0, round_bit};
+        if (slot_tick[FILTER] && loop_reset_q) begin
+            freq_next = '0;
+        end else if (slot_tick[FILTER] && !pulled_q) begin
+            freq_next = freq + 24'(phase_wide >>> ki) + {23'd0, round_bit};
         end
     end
 

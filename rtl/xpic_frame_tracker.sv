@@ -39,6 +39,11 @@ module xpic_frame_tracker #(
 
     localparam int G = 12 / LANES;
 
+    // First symbol after a loss to use the restarted bank, the first whose
+    // slot starts G + 10 cycles or more after the slot of the loss
+    localparam int FIRST_CLEAN = (G + 10 + 2 * G - 1) / (2 * G);
+    localparam logic [4:0] SETTLE = 5'(FIRST_CLEAN + 27);
+
     localparam logic [9:0] ADDR_STATUS        = 10'h202;
     localparam logic [9:0] ADDR_FRAME_COUNT   = 10'h203;
     localparam logic [9:0] ADDR_LOSS_COUNT    = 10'h204;
@@ -306,6 +311,7 @@ module xpic_frame_tracker #(
     logic [8:0]  slot_q;
     logic [4:0]  period_q;
     logic [2:0]  miss_q;
+    logic [4:0]  settle_q;
     logic        known_q;
     logic        update_q;
     logic        lost_q;
@@ -316,6 +322,7 @@ module xpic_frame_tracker #(
     logic [8:0]  slot_d;
     logic [4:0]  period_d;
     logic [2:0]  miss_d;
+    logic [4:0]  settle_d;
     logic        known_d;
     logic        update_d;
     logic [11:0] index_d;
@@ -333,6 +340,7 @@ module xpic_frame_tracker #(
         slot_d     = slot_q;
         period_d   = period_q;
         miss_d     = miss_q;
+        settle_d   = (settle_q == 5'd0) ? 5'd0 : settle_q - 5'd1;
         frame_hit  = 1'b0;
         frame_loss = 1'b0;
 
@@ -379,17 +387,20 @@ module xpic_frame_tracker #(
                 if (miss_d >= loss_limit) begin
                     locked_d   = 1'b0;
                     frame_loss = 1'b1;
+                    settle_d   = SETTLE;
                 end
             end
         end
 
-        // Lock on a hit of symbol m-3, which ended its SOF at position 25
+        // Lock on a hit of symbol m-3, which ended its SOF at position 25.
+        // After a loss the old bank can echo the SOF, so no hit is taken
+        // until the 26 symbols of its window all follow the restart.
         if (!locked_q) begin
-            locked_d   = hit_old;
+            locked_d   = hit_old & (settle_q == 5'd0);
             segment_d  = SEGMENT_HEADER;
             position_d = 7'd28;
             miss_d     = 3'd0;
-            frame_hit  = hit_old;
+            frame_hit  = locked_d;
             frame_loss = 1'b0;
         end
 
@@ -427,6 +438,7 @@ module xpic_frame_tracker #(
             slot_q        <= 9'd0;
             period_q      <= 5'd0;
             miss_q        <= 3'd0;
+            settle_q      <= 5'd0;
             known_q       <= 1'b0;
             update_q      <= 1'b0;
             lost_q        <= 1'b0;
@@ -438,6 +450,7 @@ module xpic_frame_tracker #(
             slot_q        <= slot_d;
             period_q      <= period_d;
             miss_q        <= miss_d;
+            settle_q      <= settle_d;
             known_q       <= known_d;
             update_q      <= update_d;
             lost_q        <= frame_loss;

@@ -310,8 +310,43 @@ def test_carrier_reset_on_loss():
     assert trace[loss + 1]["theta"] == trace[1]["theta"] != (0, 0)
 
 
+def relock_run(lanes):
+    """loss_run's stream, with the point turning again from symbol 182, so
+    that hits resume at symbol 193 and are formed on both sides of the
+    loss at symbol 194."""
+    n_symbols = 260
+    model = xm.XpicModel(lanes)
+    model.write(xm.CONTROL, xm.CONTROL_CARRIER | xm.CONTROL_DECISION | xm.CONTROL_PILOTS)
+    model.write(xm.FRAME_SLOTS, 1)
+    model.write(xm.LOSS_LIMIT, 1)
+    model.write(xm.SOF_THRESHOLD, 10)
+    for word in range(6):
+        model.write(word, 0)
+        model.write(0x100 + word, 0)
+    samples = []
+    for n in range(n_symbols):
+        turns = n if n < 120 or n >= 182 else 120
+        angle = math.radians(53 + 90 * turns)
+        point = (round(300 * math.cos(angle)), round(300 * math.sin(angle)))
+        samples += [point, point]
+    sched = xm.schedule(lanes, 2 * n_symbols, [1], [1])
+    model.run(samples, samples, sched.starts)
+    return model.trace
+
+
+def test_no_hit_before_restart():
+    # The bank restarts for symbol m+2 at LANES = 2 and 3 and for m+3 at
+    # LANES = 4, and the lock waits until the hit's window starts there
+    for lanes, settle in ((2, 30), (3, 30), (4, 31)):
+        trace = relock_run(lanes)
+        changes = [n for n in range(1, len(trace)) if trace[n]["locked"] != trace[n - 1]["locked"]]
+        assert changes == [14, 194, 194 + settle]
+        assert trace[195]["sof_count"] >= 10
+        assert trace[194 + settle]["position"] == 28
+
+
 # -----------------------------------------------------------------------------
-# Phase detector while searching and opposite a known point
+# Phase detector while searching and outside a known point's quadrant
 # -----------------------------------------------------------------------------
 
 def search_run(control, n_symbols=300):
@@ -346,15 +381,15 @@ def test_decided_while_searching():
     assert all(entry["theta"] == (0, 0) for entry in search_run(0x0005))
 
 
-def pull_run(point_x, point_y):
+def pull_run(point_x, point_y, gain=0x00F0):
     """SOF_THRESHOLD = 0 makes every symbol a hit, so the tracker locks at
     symbol 3 on header position 28, and every reference point is (+, +). The
     loop gains kp = 0 and ki = 15 leave freq at zero for |pe| below 16,384,
     so a step of theta is pe itself."""
     n_symbols = 190
     model = xm.XpicModel(2)
-    model.write(xm.LOOP_GAIN_X, 0x00F0)
-    model.write(xm.LOOP_GAIN_Y, 0x00F0)
+    model.write(xm.LOOP_GAIN_X, gain)
+    model.write(xm.LOOP_GAIN_Y, gain)
     model.write(xm.SOF_THRESHOLD, 0)
     model.write(xm.FRAME_SLOTS, 1)
     for word in range(6):
@@ -369,7 +404,7 @@ def theta_step(trace, n, row):
     return xm.to_signed(trace[n]["theta"][row] - trace[n - 1]["theta"][row], 24)
 
 
-def test_opposite_quadrant_pull():
+def test_outside_quadrant_pull():
     trace = pull_run((-400, -380), (-380, -400))
     assert not trace[2]["locked"]
     assert trace[3]["known"] and trace[3]["position"] == 28
@@ -379,24 +414,44 @@ def test_opposite_quadrant_pull():
     assert theta_step(trace, 1, 0) == -89
 
     # Known (+, +) with the point opposite: the output of 71 on X and -71 on
-    # Y becomes 16,384 and -16,384. X rounds 16,384 / 2**15 up to a freq of 1.
+    # Y becomes 16,384 and -16,384, and the frequency is not charged
     assert trace[3]["z"] == [(-1595, -1524), (-1524, -1595)]
-    assert theta_step(trace, 3, 0) == 1 + 16384
+    assert theta_step(trace, 3, 0) == 16384
     assert theta_step(trace, 3, 1) == -16384
 
-    # Once locked, a data symbol gives pe = 0, so theta moves by freq alone
+    # Once locked, a data symbol gives pe = 0, and the frequency is still 0
     data = [n for n, entry in enumerate(trace) if entry["locked"] and not entry["known"]]
     assert len(data) > 80
-    assert len({theta_step(trace, n, 0) for n in data}) == 1
+    assert {theta_step(trace, n, 0) for n in data} == {0}
     assert {theta_step(trace, n, 1) for n in data} == {0}
 
-    # A point in a quadrant next to the reference keeps the plain output
+    # A point in a quadrant next to the reference pulls too, by the sign of
+    # the plain output zq - zi
     trace = pull_run((-400, 380), (400, -380))
-    for row in (0, 1):
+    for row, sign in ((0, 1), (1, -1)):
         zi, zq = trace[3]["z"][row]
         assert (zi < 0) != (zq < 0)
+        assert (zq - zi > 0) == (sign > 0)
+        assert theta_step(trace, 3, row) == sign * 16384
+
+    # Inside the reference quadrant the plain output stands
+    trace = pull_run((400, 380), (380, 400))
+    for row in (0, 1):
+        zi, zq = trace[3]["z"][row]
+        assert zi > 0 and zq > 0
         assert 0 < abs(zq - zi) < 16384
         assert theta_step(trace, 3, row) == zq - zi
+
+
+def test_pull_leaves_frequency():
+    # With ki = 0 a plain output enters the frequency whole, so a charged
+    # integrator would add 16,384 to the second step. The search has left
+    # a small frequency, which both steps carry.
+    trace = pull_run((-400, -380), (-380, -400), gain=0x0000)
+    for row, sign in ((0, 1), (1, -1)):
+        assert trace[4]["known"]
+        assert 0 < abs(theta_step(trace, 3, row) - sign * 16384) < 300
+        assert theta_step(trace, 4, row) == theta_step(trace, 3, row)
 
 
 # -----------------------------------------------------------------------------
