@@ -336,14 +336,21 @@ else +2048, d.q = -2048 if b0 else +2048. For another symbol it is the hard
 decision on z (d.i = -2048 if z.i < 0). The phase error, 18 bits, is
 
     p  = (z.q if d.i > 0 else -z.q) - (z.i if d.q > 0 else -z.i)
-    pe = (-16384 if p < 0 else +16384) if opposite else p
+    pe = (-16384 if p < 0 else +16384) if pulled else p
 
-where opposite holds when z.i and z.q both differ in sign from d.i and d.q,
-a sign of zero counting as positive. Only a known symbol can lie in the
-quadrant opposite its reference point. The detector has no slope at 180
-degrees, and this fixed pull, four times its figure at 90 degrees, takes a
-loop that locked half a turn out back to the reference phase within the
-header.
+A sign of zero counts as positive. The symbol is pulled when z.i and z.q
+both differ in sign from d.i and d.q (z lies in the quadrant opposite d),
+and, for a known symbol of the header in which the tracker locked (section
+9.3), also when only one of them differs. Only a known symbol can lie
+outside the quadrant of its reference point. Far from the reference phase
+the detector has little slope, and at 180 degrees none. The fixed pull
+turns theta by 2^18, 5.6 degrees, a symbol at the reset gains (kp = 4), so a
+loop that locked half a turn out is inside the reference quadrant within 24
+of the 62 known symbols that follow the lock, and at the reference phase by
+the end of the header. After that header a symbol in a neighbouring
+quadrant keeps the plain output, because an impulse on a pilot would
+otherwise turn the loop by the full pull (22.5 degrees at kp = 6). A pulled
+symbol does not change freq (section 7.4).
 
 pe is forced to 0 when CONTROL.carrier is clear, and when the tracker is
 locked, the symbol is not known and CONTROL.decision is clear. While the
@@ -366,13 +373,16 @@ With kp and ki from the branch's LOOP_GAIN register, symbol n gives
     prop       = (pe << kp) mod 2^24
     theta(n+1) = (theta(n) + freq(n+1) + prop) mod 2^24
 
-with pe sign-extended. The integral term must be rounded. A plain
-arithmetic shift rounds towards minus infinity and moves freq by about
-half an LSB at every known symbol whose pe is not zero, and with
-CONTROL.adapt set the coefficient update cancels the phase error that
-would pull freq back, so freq runs away. Symbol n+1 is derotated by the
-phasor of theta(n+1). freq and theta reset to 0 and the
-phasor to (2047, 6), the table's value for theta = 0.
+with pe sign-extended, except that freq(n+1) = freq(n) for a symbol with the
+fixed pull of section 7.3. The pull is far from the true phase error, so
+integrating it would leave a frequency error after the header that turns the
+phase through the data slots. The integral term must be rounded. A plain
+arithmetic shift rounds towards minus infinity and moves freq by about half
+an LSB at every known symbol whose pe is not zero, and with CONTROL.adapt
+set the coefficient update cancels the phase error that would pull freq
+back, so freq runs away. Symbol n+1 is derotated by the phasor of
+theta(n+1). freq and theta reset to 0 and the phasor to (2047, 6), the
+table's value for theta = 0.
 
 The table T has 256 entries, T[i] = round-half-up of 2047 sin(2 pi (i + 0.5)
 / 1024). For a 10-bit address a (quadrant a[9:8], index a[7:0]):
@@ -469,15 +479,18 @@ after reset see no hit.
 
 * Unlocked: a hit of symbol m-3 locks the tracker, with symbol m at
   position 28 (symbol m-3 ended the SOF at 25), and clears the miss count.
+  After an unlock no hit is taken for a time, given below.
 * Locked: the position advances by one and wraps to 0 at the frame length.
   When symbol m is at position 28 of a frame other than the first, the hit
   of symbol m-3 is checked: a hit clears the miss count, and a miss
   increments it. The tracker unlocks at this symbol when the miss count is
   LOSS_LIMIT or more.
 * Symbol m is known when the tracker is locked at m and its position is in
-  the header or a pilot block. A known symbol updates the coefficients only
-  while the miss count, after this symbol's check, is zero. FRAME_COUNT
-  counts hits that lock or confirm, and LOSS_COUNT counts unlocks.
+  the header or a pilot block. The known symbols from the lock to the end
+  of that header are flagged for the pull of section 7.3. A known symbol
+  updates the coefficients only while the miss count, after this symbol's
+  check, is zero. FRAME_COUNT counts hits that lock or confirm, and
+  LOSS_COUNT counts unlocks.
 
 While the tracker is locked, FRAME_SLOTS, PILOT_PERIOD and CONTROL.pilots
 are used only at the end of each data slot, to choose whether the next
@@ -505,11 +518,21 @@ channel is therefore found again on the first clean SOFs, without software
 action, whatever the known symbols after the last hit did to the bank. With
 CONTROL.adapt clear nothing writes the bank, and it keeps its values.
 
+The SOF windows after the unlock still hold symbols that the old bank and
+loops filtered, and a bank driven far from the channel can echo the SOF a
+symbol late, which would lock the tracker a symbol behind the stream. After
+an unlock at symbol m the tracker therefore takes no hit at symbols m+1 to
+m+F+27, where symbol m+F is the first to use the restarted bank at any
+slot timing (section 5.5): F = 2 at LANES = 2 and 3, and 3 at LANES = 4. The
+first lock after the loss can come at symbol m+F+28, on a hit whose window
+of 26 symbols follows both restarts. The next frame's SOF ends at least
+177 symbols after the unlock, long after the hold.
+
 The reference word of a known symbol is read in T_m+1 from both memories,
 and its codes reach each carrier by T_m+G+9 through staging registers
-loaded at T_m+3 and T_m+9. The known, update, loss and search flags of
-symbol m (the last set while the tracker is unlocked at m) are staged with
-them.
+loaded at T_m+3 and T_m+9. The known, update, loss, search and lock-header
+flags of symbol m (the search flag set while the tracker is unlocked at m)
+are staged with them.
 
 10. Output Buffer
 =================

@@ -369,7 +369,8 @@ def update_bank(stored, back_errors, regressor, rows):
 
 NEVER_SKIP = 255
 
-# Phase detector output of a known symbol outside the quadrant of its point
+# Phase detector output of a known symbol opposite its point, and in the
+# header of the lock outside its quadrant
 PULL = 16384
 
 
@@ -495,6 +496,7 @@ class XpicModel:
                             loss_count = (loss_count + 1) & 0xFFFF
             index = positions[position] if locked else -1
             known = index >= 0
+            acquire = locked and first_frame and position < HEADER_LENGTH
 
             # Tap window
             window = []
@@ -535,9 +537,12 @@ class XpicModel:
                     di = -2048 if zi < 0 else 2048
                     dq = -2048 if zq < 0 else 2048
                 pe = (zq if di > 0 else -zq) - (zi if dq > 0 else -zi)
-                # Outside the quadrant of its point a known symbol pulls with
-                # a fixed figure, which turns the phase but not the frequency
-                pulled = (di < 0) != (zi < 0) or (dq < 0) != (zq < 0)
+                # Opposite its point, and in the header of the lock outside
+                # its quadrant, a known symbol pulls with a fixed figure, which
+                # turns the phase but not the frequency
+                opposite = (di < 0) != (zi < 0) and (dq < 0) != (zq < 0)
+                outside = (di < 0) != (zi < 0) or (dq < 0) != (zq < 0)
+                pulled = opposite or (acquire and outside)
                 if pulled:
                     pe = -PULL if pe < 0 else PULL
                 # A searching tracker knows no symbol, and each is decided

@@ -326,6 +326,7 @@ module xpic #(
     logic        sym_known;
     logic        sym_update;
     logic        sym_search;
+    logic        sym_acquire;
     logic        sym_lost;
     logic [1:0]  sym_code_x;
     logic [1:0]  sym_code_y;
@@ -353,6 +354,7 @@ module xpic #(
         .branch_sum        (branch_sum),
         .sym_known         (sym_known),
         .sym_search        (sym_search),
+        .sym_acquire       (sym_acquire),
         .sym_code          (sym_code_x),
         .control_decision  (control_decision),
         .control_carrier   (control_carrier),
@@ -383,6 +385,7 @@ module xpic #(
         .branch_sum        (branch_sum),
         .sym_known         (sym_known),
         .sym_search        (sym_search),
+        .sym_acquire       (sym_acquire),
         .sym_code          (sym_code_y),
         .control_decision  (control_decision),
         .control_carrier   (control_carrier),
@@ -463,6 +466,7 @@ module xpic #(
         .sym_known         (sym_known),
         .sym_update        (sym_update),
         .sym_search        (sym_search),
+        .sym_acquire       (sym_acquire),
         .sym_lost          (sym_lost),
         .sym_code_x        (sym_code_x),
         .sym_code_y        (sym_code_y),

@@ -19,6 +19,7 @@ module xpic_carrier #(
     input  logic [55:0]  branch_sum,
     input  logic         sym_known,
     input  logic         sym_search,
+    input  logic         sym_acquire,
     input  logic [1:0]   sym_code,
     input  logic         control_decision,
     input  logic         control_carrier,
@@ -239,7 +240,9 @@ module xpic_carrier #(
     logic signed [17:0] term_q;
     logic signed [17:0] difference;
     logic signed [17:0] pull;
+    logic               opposite;
     logic               outside;
+    logic               pulled;
     logic signed [17:0] detected;
     logic               detect_enable;
 
@@ -247,19 +250,23 @@ module xpic_carrier #(
     assign term_q     = negative_q ? -18'(z_i) : 18'(z_i);
     assign difference = term_i - term_q;
 
-    // The detector has little slope far from the reference phase. A known
-    // symbol outside the quadrant of its point pulls with 16,384, so that a
-    // loop locked half a turn out is back at the reference phase within the
-    // header. A decided symbol always lies in the quadrant of its decision.
-    assign outside = (negative_i != z_i[15]) | (negative_q != z_q[15]);
-    assign pull    = {{3{difference[17]}}, 1'b1, 14'd0};
+    // The detector has little slope far from the reference phase, and none
+    // at 180 degrees. A known symbol opposite its point pulls with 16,384.
+    // In the header in which the tracker locked a symbol in a neighbouring
+    // quadrant pulls too, so that a loop locked half a turn out reaches the
+    // reference phase within the header. Later, an impulse on a pilot would
+    // turn the loop as far. A decided symbol lies in its own quadrant.
+    assign opposite = (negative_i != z_i[15]) & (negative_q != z_q[15]);
+    assign outside  = (negative_i != z_i[15]) | (negative_q != z_q[15]);
+    assign pulled   = opposite | (sym_acquire & outside);
+    assign pull     = {{3{difference[17]}}, 1'b1, 14'd0};
 
     // While the tracker searches, every symbol is taken by its decision, so
     // that the loop turns a carrier phase near 45 degrees towards a quadrant
     // centre, where the SOF can be found.
     assign detect_enable = control_carrier & (sym_known | control_decision | sym_search);
     assign detected      = !detect_enable ? 18'sd0
-                         : outside        ? pull
+                         : pulled         ? pull
                          :                  difference;
 
     // ------------------------------------------------------------------------
@@ -339,7 +346,7 @@ module xpic_carrier #(
         end else if (slot_tick[DETECT]) begin
             phase_error  <= detected;
             loop_reset_q <= loss_symbol_q;
-            pulled_q     <= outside;
+            pulled_q     <= pulled;
         end
     end
 

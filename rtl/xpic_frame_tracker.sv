@@ -30,6 +30,7 @@ module xpic_frame_tracker #(
     output logic        sym_known,
     output logic        sym_update,
     output logic        sym_search,
+    output logic        sym_acquire,
     output logic        sym_lost,
     output logic [1:0]  sym_code_x,
     output logic [1:0]  sym_code_y,
@@ -313,6 +314,7 @@ module xpic_frame_tracker #(
     logic [2:0]  miss_q;
     logic [4:0]  settle_q;
     logic        known_q;
+    logic        acquire_q;
     logic        update_q;
     logic        lost_q;
     logic [11:0] index_q;
@@ -324,6 +326,7 @@ module xpic_frame_tracker #(
     logic [2:0]  miss_d;
     logic [4:0]  settle_d;
     logic        known_d;
+    logic        acquire_d;
     logic        update_d;
     logic [11:0] index_d;
     logic        frame_hit;
@@ -406,6 +409,9 @@ module xpic_frame_tracker #(
 
         known_d = locked_d & (segment_d != SEGMENT_DATA);
 
+        // Known symbols of the header in which the tracker locked
+        acquire_d = locked_d & (segment_d == SEGMENT_HEADER) & (~locked_q | acquire_q);
+
         // A frame whose SOF was missed may be noise, so its known symbols
         // update no coefficient until an SOF is found again.
         update_d = known_d & (miss_d == 3'd0);
@@ -440,6 +446,7 @@ module xpic_frame_tracker #(
             miss_q        <= 3'd0;
             settle_q      <= 5'd0;
             known_q       <= 1'b0;
+            acquire_q     <= 1'b0;
             update_q      <= 1'b0;
             lost_q        <= 1'b0;
             index_q       <= 12'd0;
@@ -452,6 +459,7 @@ module xpic_frame_tracker #(
             miss_q        <= miss_d;
             settle_q      <= settle_d;
             known_q       <= known_d;
+            acquire_q     <= acquire_d;
             update_q      <= update_d;
             lost_q        <= frame_loss;
             index_q       <= index_d;
@@ -514,32 +522,37 @@ module xpic_frame_tracker #(
     logic       stage_known_q;
     logic       stage_update_q;
     logic       stage_search_q;
+    logic       stage_acquire_q;
     logic       stage_lost_q;
     logic [1:0] stage_code_x_q;
     logic [1:0] stage_code_y_q;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
-            stage_known_q  <= 1'b0;
-            stage_update_q <= 1'b0;
-            stage_search_q <= 1'b1;
-            stage_lost_q   <= 1'b0;
-            sym_known      <= 1'b0;
-            sym_update     <= 1'b0;
-            sym_search     <= 1'b1;
-            sym_lost       <= 1'b0;
+            stage_known_q   <= 1'b0;
+            stage_update_q  <= 1'b0;
+            stage_search_q  <= 1'b1;
+            stage_acquire_q <= 1'b0;
+            stage_lost_q    <= 1'b0;
+            sym_known       <= 1'b0;
+            sym_update      <= 1'b0;
+            sym_search      <= 1'b1;
+            sym_acquire     <= 1'b0;
+            sym_lost        <= 1'b0;
         end else begin
             if (slot_tick[3]) begin
-                stage_known_q  <= known_q;
-                stage_update_q <= update_q;
-                stage_search_q <= ~locked_q;
-                stage_lost_q   <= lost_q;
+                stage_known_q   <= known_q;
+                stage_update_q  <= update_q;
+                stage_search_q  <= ~locked_q;
+                stage_acquire_q <= acquire_q;
+                stage_lost_q    <= lost_q;
             end
             if (slot_tick[9]) begin
-                sym_known  <= stage_known_q;
-                sym_update <= stage_update_q;
-                sym_search <= stage_search_q;
-                sym_lost   <= stage_lost_q;
+                sym_known   <= stage_known_q;
+                sym_update  <= stage_update_q;
+                sym_search  <= stage_search_q;
+                sym_acquire <= stage_acquire_q;
+                sym_lost    <= stage_lost_q;
             end
         end
     end

@@ -381,7 +381,7 @@ def test_decided_while_searching():
     assert all(entry["theta"] == (0, 0) for entry in search_run(0x0005))
 
 
-def pull_run(point_x, point_y, gain=0x00F0):
+def pull_run(point_x, point_y, gain=0x00F0, control=None):
     """SOF_THRESHOLD = 0 makes every symbol a hit, so the tracker locks at
     symbol 3 on header position 28, and every reference point is (+, +). The
     loop gains kp = 0 and ki = 15 leave freq at zero for |pe| below 16,384,
@@ -392,6 +392,8 @@ def pull_run(point_x, point_y, gain=0x00F0):
     model.write(xm.LOOP_GAIN_Y, gain)
     model.write(xm.SOF_THRESHOLD, 0)
     model.write(xm.FRAME_SLOTS, 1)
+    if control is not None:
+        model.write(xm.CONTROL, control)
     for word in range(6):
         model.write(word, 0)
         model.write(0x100 + word, 0)
@@ -425,14 +427,21 @@ def test_outside_quadrant_pull():
     assert {theta_step(trace, n, 0) for n in data} == {0}
     assert {theta_step(trace, n, 1) for n in data} == {0}
 
-    # A point in a quadrant next to the reference pulls too, by the sign of
-    # the plain output zq - zi
-    trace = pull_run((-400, 380), (400, -380))
+    # In the header of the lock a point in a quadrant next to the reference
+    # pulls too, by the sign of the plain output zq - zi. The next header
+    # starts at symbol 155, and there it keeps the plain output. The bank
+    # does not adapt, so only the loop turns the point.
+    trace = pull_run((-400, 100), (100, -400), control=xm.CONTROL_CARRIER | xm.CONTROL_PILOTS)
     for row, sign in ((0, 1), (1, -1)):
         zi, zq = trace[3]["z"][row]
         assert (zi < 0) != (zq < 0)
         assert (zq - zi > 0) == (sign > 0)
         assert theta_step(trace, 3, row) == sign * 16384
+        assert trace[155]["position"] == 0
+        zi, zq = trace[160]["z"][row]
+        assert (zi < 0) != (zq < 0)
+        assert 0 < abs(zq - zi) < 16384
+        assert theta_step(trace, 160, row) == zq - zi
 
     # Inside the reference quadrant the plain output stands
     trace = pull_run((400, 380), (380, 400))
