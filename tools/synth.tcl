@@ -70,13 +70,15 @@ read_sdc -read_dir /opt/signoff $::env(XPIC_SDC)
 # Build and write
 # ----------------------------------------------------------------------------
 # The outline of LANES = 2 was fixed at RTL freeze for 42,823 cells, and
-# the changes since need the room that high effort gives back: about a
-# minute, 1,200 fewer cells and 6,300 um2 less area at the same clock. The
-# speed grade's outline was sized on a synthesis at the default effort,
-# and high effort would take its first placement under 52% by more than
-# half a point.
+# the changes since need the room that the highest effort gives back. At
+# high effort the effort-3 build of the current RTL rated 6.2% worse than
+# the medium one (FLOW-047), which stood with 9,300 um2 more area. Max also
+# builds at effort 4 and keeps the best of the three: about three minutes,
+# 43,085 cells and 1,265,364 um2 at the same clock. The speed grade's
+# outline was sized on a synthesis at the default effort, and high effort
+# would take its first placement under 52% by more than half a point.
 if {$lanes == 2} {
-    synthesize -effort high
+    synthesize -effort max
 } else {
     synthesize
 }
