@@ -72,8 +72,8 @@
       "+test=pulses",
       "+test=pilot_gaps",
       "+test=skew",
-      "+test=frame_loss +then=relock,burst,phase_45",
-      "+test=decision +then=saturation,carrier_drift",
+      "+test=frame_loss +then=relock,burst,phase_45,stale_hit",
+      "+test=decision +then=saturation,carrier_drift,phase_180",
       "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=resets_both +verilator+rand+reset+2 +verilator+seed+9",

@@ -1566,6 +1566,8 @@ module xpic_tb;
       "relock":          judged_test("relock");
       "burst":           judged_test("burst");
       "phase_45":        judged_test("phase_45");
+      "phase_180":       judged_test("phase_180");
+      "stale_hit":       judged_test("stale_hit");
       "skew":            skew_test();
       "resets_ring":     ring_reset_test();
       "resets_core":     core_reset_test(1'b0);

@@ -19,7 +19,7 @@ AMPLITUDE = 512
 SOFT_UNIT = 64
 CASE_NAMES = ["workload", "pulses", "pilot_gaps", "skew", "frame_loss", "decision",
               "saturation", "threshold", "threshold_45", "carrier_drift", "relock", "burst",
-              "phase_45"]
+              "phase_45", "phase_180", "stale_hit"]
 
 # -----------------------------------------------------------------------------
 # DVB-S2 physical layer
@@ -278,6 +278,13 @@ CASES = {
                       "plain": True, "flags": 4, "settle": 1, "error_limit": 4.0,
                       "phases": (np.pi / 4, np.pi / 4), "from_lock": True,
                       "full_reference": True},
+    "phase_180":     {"seed": 1414, "frames": 1, "control": 0x000D, "slots": 360, "period": 16,
+                      "plain": True, "flags": 4, "settle": 0, "error_limit": 1024.0,
+                      "phases": (np.radians(152.0), np.radians(180.1)), "from_lock": True,
+                      "judged_from": xm.HEADER_LENGTH, "scrambled": True, "cut": 1746},
+    "stale_hit":     {"seed": 30113, "frames": 6, "control": 0x000D, "slots": 4, "period": 1,
+                      "plain": True, "flags": 4, "settle": 1, "error_limit": 4.0,
+                      "burst": (1, 4, 40), "relock_frame": 5},
 }
 
 
@@ -367,7 +374,8 @@ def build_case(name, lanes):
 # frames are left unscrambled, because identical pilot points show a biased
 # frequency loop much sooner than scrambled ones. A case can give phases of
 # its own, and full_reference writes every reference word, zero where no
-# known symbol uses it.
+# known symbol uses it. A scrambled case takes the codes 0 and 8191, so that
+# its pilot points vary, and cut ends the stream after that many symbols.
 PLAIN_PHASES = (0.30, -0.20)
 PLAIN_NOISE = 10.0
 BURST_NOISE = 1500.0
@@ -375,7 +383,8 @@ BURST_NOISE = 1500.0
 # A burst runs from frame first, at a symbol offset within it, to the start
 # of frame last. One that starts inside a frame must start after that
 # frame's SOF check at position 28, or the frame plan could not tell
-# whether that SOF is found.
+# whether that SOF is found. The tracker locks again on frame last, or on
+# relock_frame where a bank driven off by the burst misses clean SOFs too.
 SOF_CHECK_POSITION = 28
 
 
@@ -391,9 +400,11 @@ def build_plain_case(name):
     spec = CASES[name]
     rng = np.random.default_rng(spec["seed"])
     geometry = (spec["slots"], spec["period"], True)
-    pols = [Polarization(rng, geometry), Polarization(rng, geometry)]
+    codes = (0, 8191) if spec.get("scrambled") else (None, None)
+    pols = [Polarization(rng, geometry, codes[0]), Polarization(rng, geometry, codes[1])]
     length = len(pols[0].positions)
     tx = [np.concatenate([pol.frame() for _ in range(spec["frames"])]) for pol in pols]
+    tx = [symbols[:spec.get("cut")] for symbols in tx]
 
     # Frames lost to the channel
     first, last, offset = burst_plan(spec)
@@ -667,7 +678,7 @@ def patterns(case, lanes):
         first = first * 2 // lanes
         return [1] * first + [0] * length + [1], [1] * 16, None
     if name in ("workload", "skew", "decision", "saturation", "threshold", "threshold_45",
-                "carrier_drift", "relock", "burst", "phase_45"):
+                "carrier_drift", "relock", "burst", "phase_45", "phase_180", "stale_hit"):
         return [1] * 16, [1] * 16, None
     if name == "pulses":
         return run_policy(lanes, n_samples, pulse_policy(rng, 0.40),
@@ -826,6 +837,9 @@ def sent_marks(case):
     active = case["active"]
     length = case["frame_length"]
     n_sent = len(active)
+    first, last, offset = burst_plan(spec)
+    relock = spec.get("relock_frame", last)
+    lost_from = first * length + offset if relock > last else n_sent
     marks = []
     for n in range(n_sent):
         symbol = n - OUTPUT_LAG
@@ -835,7 +849,12 @@ def sent_marks(case):
         # A case with from_lock judges nothing ahead of the lock on the first
         # SOF, at position 28 of frame 0. Until then the carrier loops still
         # turn the phase towards a quadrant centre, and a decision can fail.
-        if spec.get("from_lock") and symbol < SOF_CHECK_POSITION:
+        # A loop locked half a turn out is judged from the end of the header.
+        if spec.get("from_lock") and symbol < spec.get("judged_from", SOF_CHECK_POSITION):
+            marks.append(0)
+            continue
+        # Clean frames whose SOF the bank still misses
+        if lost_from <= symbol < relock * length:
             marks.append(0)
             continue
         mark = DECISION_JUDGED
@@ -870,7 +889,7 @@ def expected_counters(case):
     """FRAME_COUNT, LOSS_COUNT and STATUS after the case, from its frame plan."""
     spec = case["spec"]
     first, last, offset = burst_plan(spec)
-    missed = last - first - (offset > 0)
+    missed = spec.get("relock_frame", last) - first - (offset > 0)
     lost = missed >= xm.REGISTER_RESET[xm.LOSS_LIMIT]
     return spec["frames"] - missed, int(lost), 1
 
