@@ -1,18 +1,18 @@
 name,figure,value
 xpic,bench_cycles_per_symbol,12
-xpic,cell_area_um2,757272
+xpic,cell_area_um2,746239
 xpic,core_area_um2,2.52047e+06
 xpic,die_area_um2,2.60895e+06
-xpic,excepted_endpoints,10390
+xpic,excepted_endpoints,10406
 xpic,exceptions,10
-xpic,hold_slack_ns,0.085387
+xpic,hold_slack_ns,0.069368
 xpic,max_delays_ns,67.142
 xpic,period_ns,7.142
-xpic,power_mw,28.4069
-xpic,setup_slack_ns,0.241402
-xpic,synth_cells,43569
-xpic,timed_endpoints,25506
-xpic,wire_length_um,3.1698e+06
+xpic,power_mw,27.4701
+xpic,setup_slack_ns,0.519976
+xpic,synth_cells,43075
+xpic,timed_endpoints,25556
+xpic,wire_length_um,2.92666e+06
 xpic_eco,bench_cycles_per_symbol,12
 xpic_eco,cell_area_um2,762580
 xpic_eco,core_area_um2,2.52047e+06
