@@ -15,9 +15,13 @@ proc key {name} {
     lindex [split [string map {\\ ""} $name] "$"] 0
 }
 
+# The flow's tie on a register's reset pin takes the register's name and a
+# suffix, so the same key. The register keeps it.
 set base {}
 foreach inst [$block getInsts] {
-    dict set base [key [$inst getName]] $inst
+    set name [key [$inst getName]]
+    if {[dict exists $base $name] && [[[dict get $base $name] getMaster] isSequential]} continue
+    dict set base $name $inst
 }
 
 proc register {name} {
