@@ -14,19 +14,19 @@ xpic,synth_cells,43075
 xpic,timed_endpoints,25556
 xpic,wire_length_um,2.92666e+06
 xpic_eco,bench_cycles_per_symbol,12
-xpic_eco,cell_area_um2,762580
+xpic_eco,cell_area_um2,751314
 xpic_eco,core_area_um2,2.52047e+06
 xpic_eco,die_area_um2,2.60895e+06
-xpic_eco,excepted_endpoints,10440
+xpic_eco,excepted_endpoints,10456
 xpic_eco,exceptions,10
-xpic_eco,hold_slack_ns,0.087483
+xpic_eco,hold_slack_ns,0.069261
 xpic_eco,max_delays_ns,67.142
 xpic_eco,period_ns,7.142
-xpic_eco,power_mw,28.7266
-xpic_eco,setup_slack_ns,0.041782
-xpic_eco,synth_cells,44016
-xpic_eco,timed_endpoints,25647
-xpic_eco,wire_length_um,3.26174e+06
+xpic_eco,power_mw,27.7497
+xpic_eco,setup_slack_ns,0.486124
+xpic_eco,synth_cells,43529
+xpic_eco,timed_endpoints,25697
+xpic_eco,wire_length_um,3.01338e+06
 xpic_lanes3,bench_cycles_per_symbol,8
 xpic_lanes3,cell_area_um2,827464
 xpic_lanes3,core_area_um2,2.76623e+06
