@@ -70,16 +70,16 @@ xpic_lanes3_meco,synth_cells,52223
 xpic_lanes3_meco,timed_endpoints,26490
 xpic_lanes3_meco,wire_length_um,3.31954e+06
 xpic_meco,bench_cycles_per_symbol,12
-xpic_meco,cell_area_um2,757272
+xpic_meco,cell_area_um2,746239
 xpic_meco,core_area_um2,2.52047e+06
 xpic_meco,die_area_um2,2.60895e+06
-xpic_meco,excepted_endpoints,10390
+xpic_meco,excepted_endpoints,10406
 xpic_meco,exceptions,10
-xpic_meco,hold_slack_ns,0.089665
+xpic_meco,hold_slack_ns,0.071381
 xpic_meco,max_delays_ns,67.142
 xpic_meco,period_ns,7.142
-xpic_meco,power_mw,28.5238
-xpic_meco,setup_slack_ns,0.197162
-xpic_meco,synth_cells,44016
-xpic_meco,timed_endpoints,25572
-xpic_meco,wire_length_um,3.21764e+06
+xpic_meco,power_mw,27.5712
+xpic_meco,setup_slack_ns,0.354909
+xpic_meco,synth_cells,43529
+xpic_meco,timed_endpoints,25622
+xpic_meco,wire_length_um,2.97683e+06
