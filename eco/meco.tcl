@@ -676,6 +676,57 @@ foreach iterm [$near getITerms] {
 }
 puts "meco: [dict size $repeaters] repeaters"
 
+# ----------------------------------------------------------------------------
+# Fanout of the base's nets
+# ----------------------------------------------------------------------------
+# A base net that the change takes above the library's fanout limit of 8,
+# because every copy of it already drove 8 loads, hands the change's pins
+# and then the base loads nearest a free spare buffer to that buffer, until
+# the net drives 8 pins with the buffer's input.
+set splits {}
+foreach net [lsort -unique [concat {*}[dict values $families]]] {
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {[llength $loads] <= 8 || $driver eq ""} continue
+
+    lassign [centre $driver] x y
+    set buffer ""
+    foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_1} {
+        if {![catch {take_spare $master $x $y spare_} inst]} {
+            set buffer $inst
+            break
+        }
+    }
+    if {$buffer eq ""} { error "meco: no spare buffer to split [$net getName]" }
+
+    lassign [centre $buffer] buffer_x buffer_y
+    set ranked {}
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] load_x load_y
+        set distance [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}]
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+            set distance [expr {$distance - 1e9}]
+        }
+        lappend ranked [list $distance $iterm]
+    }
+    set moved [expr {[llength $loads] - 7}]
+    set split [odb::dbNet_create $block meco_split_[llength $splits]]
+    rewire [$buffer findITerm A] $net
+    rewire [$buffer findITerm X] $split
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$moved - 1}]] {
+        rewire [lindex $entry 1] $split
+    }
+    lappend splits [$net getName] $buffer
+}
+puts "meco: [expr {[llength $splits] / 2}] base nets split at the fanout limit"
+
 # Every output of the mapping must now drive a pin of the base.
 foreach name {copy_a_next copy_b_next copy_c_next skip_next update_x_next update_y_next reg_rdata_next upset_next} {
     set found 0
@@ -724,6 +775,11 @@ dict for {name inst} $placed {
 dict for {signal inst} $repeaters {
     lassign [$inst getLocation] x y
     puts $record [format "%-26s %-22s %-40s %.1f %.1f" [$inst getName] [[$inst getMaster] getName] "repeater $signal" \
+                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach {signal inst} $splits {
+    lassign [$inst getLocation] x y
+    puts $record [format "%-26s %-22s %-40s %.1f %.1f" [$inst getName] [[$inst getMaster] getName] "fanout $signal" \
                       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $record
