@@ -28,19 +28,19 @@ xpic_eco,synth_cells,43529
 xpic_eco,timed_endpoints,25697
 xpic_eco,wire_length_um,3.01338e+06
 xpic_lanes3,bench_cycles_per_symbol,8
-xpic_lanes3,cell_area_um2,827464
+xpic_lanes3,cell_area_um2,835936
 xpic_lanes3,core_area_um2,2.76623e+06
 xpic_lanes3,die_area_um2,2.8589e+06
-xpic_lanes3,excepted_endpoints,10758
+xpic_lanes3,excepted_endpoints,10778
 xpic_lanes3,exceptions,10
-xpic_lanes3,hold_slack_ns,0.073492
+xpic_lanes3,hold_slack_ns,0.076835
 xpic_lanes3,max_delays_ns,67.142
 xpic_lanes3,period_ns,7.142
-xpic_lanes3,power_mw,37.7182
-xpic_lanes3,setup_slack_ns,0.396413
-xpic_lanes3,synth_cells,51751
-xpic_lanes3,timed_endpoints,26424
-xpic_lanes3,wire_length_um,3.26886e+06
+xpic_lanes3,power_mw,38.5137
+xpic_lanes3,setup_slack_ns,0.370528
+xpic_lanes3,synth_cells,51754
+xpic_lanes3,timed_endpoints,26474
+xpic_lanes3,wire_length_um,3.22341e+06
 xpic_lanes3_eco,bench_cycles_per_symbol,8
 xpic_lanes3_eco,cell_area_um2,832648
 xpic_lanes3_eco,core_area_um2,2.76623e+06
