@@ -42,19 +42,19 @@ xpic_lanes3,synth_cells,51754
 xpic_lanes3,timed_endpoints,26474
 xpic_lanes3,wire_length_um,3.22341e+06
 xpic_lanes3_eco,bench_cycles_per_symbol,8
-xpic_lanes3_eco,cell_area_um2,832648
+xpic_lanes3_eco,cell_area_um2,841152
 xpic_lanes3_eco,core_area_um2,2.76623e+06
 xpic_lanes3_eco,die_area_um2,2.8589e+06
-xpic_lanes3_eco,excepted_endpoints,10808
+xpic_lanes3_eco,excepted_endpoints,10828
 xpic_lanes3_eco,exceptions,10
-xpic_lanes3_eco,hold_slack_ns,0.083783
+xpic_lanes3_eco,hold_slack_ns,0.078369
 xpic_lanes3_eco,max_delays_ns,67.142
 xpic_lanes3_eco,period_ns,7.142
-xpic_lanes3_eco,power_mw,38.0292
-xpic_lanes3_eco,setup_slack_ns,0.218848
-xpic_lanes3_eco,synth_cells,52223
-xpic_lanes3_eco,timed_endpoints,26565
-xpic_lanes3_eco,wire_length_um,3.36315e+06
+xpic_lanes3_eco,power_mw,38.7939
+xpic_lanes3_eco,setup_slack_ns,0.340161
+xpic_lanes3_eco,synth_cells,52233
+xpic_lanes3_eco,timed_endpoints,26615
+xpic_lanes3_eco,wire_length_um,3.30407e+06
 xpic_lanes3_meco,bench_cycles_per_symbol,8
 xpic_lanes3_meco,cell_area_um2,827464
 xpic_lanes3_meco,core_area_um2,2.76623e+06
