@@ -75,11 +75,11 @@ xpic_meco,core_area_um2,2.52047e+06
 xpic_meco,die_area_um2,2.60895e+06
 xpic_meco,excepted_endpoints,10406
 xpic_meco,exceptions,10
-xpic_meco,hold_slack_ns,0.071381
+xpic_meco,hold_slack_ns,0.071008
 xpic_meco,max_delays_ns,67.142
 xpic_meco,period_ns,7.142
-xpic_meco,power_mw,27.5712
-xpic_meco,setup_slack_ns,0.354909
+xpic_meco,power_mw,27.5716
+xpic_meco,setup_slack_ns,0.370842
 xpic_meco,synth_cells,43529
 xpic_meco,timed_endpoints,25622
-xpic_meco,wire_length_um,2.97683e+06
+xpic_meco,wire_length_um,2.97711e+06
