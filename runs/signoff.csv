@@ -56,19 +56,19 @@ xpic_lanes3_eco,synth_cells,52233
 xpic_lanes3_eco,timed_endpoints,26615
 xpic_lanes3_eco,wire_length_um,3.30407e+06
 xpic_lanes3_meco,bench_cycles_per_symbol,8
-xpic_lanes3_meco,cell_area_um2,827464
+xpic_lanes3_meco,cell_area_um2,835936
 xpic_lanes3_meco,core_area_um2,2.76623e+06
 xpic_lanes3_meco,die_area_um2,2.8589e+06
-xpic_lanes3_meco,excepted_endpoints,10758
+xpic_lanes3_meco,excepted_endpoints,10778
 xpic_lanes3_meco,exceptions,10
-xpic_lanes3_meco,hold_slack_ns,0.073589
+xpic_lanes3_meco,hold_slack_ns,0.076166
 xpic_lanes3_meco,max_delays_ns,67.142
 xpic_lanes3_meco,period_ns,7.142
-xpic_lanes3_meco,power_mw,37.8133
-xpic_lanes3_meco,setup_slack_ns,0.396265
-xpic_lanes3_meco,synth_cells,52223
-xpic_lanes3_meco,timed_endpoints,26490
-xpic_lanes3_meco,wire_length_um,3.31954e+06
+xpic_lanes3_meco,power_mw,38.6033
+xpic_lanes3_meco,setup_slack_ns,0.32209
+xpic_lanes3_meco,synth_cells,52233
+xpic_lanes3_meco,timed_endpoints,26540
+xpic_lanes3_meco,wire_length_um,3.27442e+06
 xpic_meco,bench_cycles_per_symbol,12
 xpic_meco,cell_area_um2,746239
 xpic_meco,core_area_um2,2.52047e+06
