@@ -380,8 +380,9 @@ case are given in the following table.
        three attempts is recorded as a miss.
      - Floorplan check of the new base's first placement with and without
        spares, and its final cell area beside release 1.2's.
-     - miss, listed: 53.46% with spares and 53.05% without in release 1.8,
-       after synthesis at high effort; 53.70% and 53.29% after the three
+     - miss, listed: 53.41% with spares and 53.00% without in release 1.9,
+       after synthesis at the highest effort, with the final cell area
+       11,033 um2 under release 1.8's; 53.70% and 53.29% after the three
        attempts of release 1.3 (Sargodha-XPIC Upset Protection and
        Release 1.3, section 2)
    * - U2
@@ -576,11 +577,13 @@ each with a failing case, are given in the following table.
 
 Release 1.6 changes the carrier loop filter and the coefficient update
 (specification, sections 7.4 and 9.3), release 1.7 restarts the
-coefficient bank at a frame loss (section 9.3), and release 1.8 lets the
+coefficient bank at a frame loss (section 9.3), release 1.8 lets the
 phase detector decide every symbol while the tracker searches and pull a
-known symbol that lies opposite its reference point (section 7.3). The
-failing cases that led to them, and the check of the late-change
-revisions' channels, are given in the following table.
+known symbol that lies opposite its reference point (section 7.3), and
+release 1.9 widens that pull in the header of the lock and holds off the
+relock after a loss (sections 7.3 and 9.3). The failing cases that led to
+them, and the check of the late-change revisions' channels, are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -665,3 +668,43 @@ revisions' channels, are given in the following table.
        FRAME_COUNT 12 and LOSS_COUNT 0 at the end.
      - open: fails on the RTL before the fix, passes on the RTL after it;
        the layouts are signed off in the run record of release 1.8
+   * - C6
+     - Clean QPSK at the reset settings and geometry (FRAME_SLOTS 360,
+       PILOT_PERIOD 16) with carrier phases of 152.0 and 180.1 degrees:
+       the search leaves both loops half a turn out, and the pull
+       opposite a known point ends about 45 degrees into the turn. The
+       detector's own error then turns the loop about 1.4 degrees a
+       symbol, so at the end of the header it is still about 75 degrees
+       out, and every decision up to the first pilot block is wrong
+       (2,879 in frame 0 by the model).
+     - high
+     - In the header in which the tracker locked, a known symbol in a
+       neighbouring quadrant pulls as well, and a pulled symbol leaves
+       freq as it is (sections 7.3 and 7.4). Later headers and pilots
+       keep the plain output there, because an impulse on a pilot would
+       otherwise turn the loop by the full pull.
+     - Bench run phase_180 at both lane counts and in the late change:
+       bit-exact, no wrong decision from the end of the header of frame
+       0 through the first pilot block and the slots after it,
+       STATUS.locked set and FRAME_COUNT 1.
+     - closed: fails on the RTL before the fix, passes in run AF at all six
+       levels
+   * - C7
+     - A noise burst of 1,500 LSB per part from position 40 of frame 1
+       to the end of frame 3, at the reset settings: the known symbols
+       after frame 1's check drive the bank far from the channel, whose
+       cross tap then echoes the SOF a symbol late. The third missed check
+       unlocks the tracker at position 28 of frame 4, and at the next
+       symbol it locks on the echo's hit, formed before the restart, so it
+       runs a symbol behind the stream and thousands of decisions are
+       wrong until the third miss after it.
+     - high
+     - After an unlock at symbol m no hit is taken until the SOF window
+       starts at the first symbol on the restarted bank, so the first
+       relock is at m+30 at LANES = 2 and 3 (section 9.3).
+     - Bench run stale_hit at both lane counts and in the late change:
+       bit-exact, no wrong decision from the relock on frame 5's SOF,
+       STATUS.locked set, LOSS_COUNT 1 at the end.
+     - closed: fails on the RTL before the fix, passes in run AF at all six
+       levels; shown on one noise draw at FRAME_SLOTS 4 (closure report,
+       section 4)
