@@ -547,3 +547,33 @@ A dash marks a figure that the run did not reach.
      - 0 (main rules)
      - 757,272, 762,580, 757,272, 827,464, 832,648 and 827,464
      - SIGNOFF PASS on all six levels, layouts equal to the record runs'; all 42 own steps passed; first placement of xpic a listed miss; release 1.8
+   * - Carrier Pull, Relock After a Loss and Release 1.9, run AE
+     - 895ac2d
+     - floorplan check of xpic
+     - -
+     - -
+     - -
+     - -
+     - -
+     - first placement 53.83% with spares (1,276,061 um2 synthesized)
+     - FAIL over the listed 53.70%: the effort-3 build rated 6.2% worse and the medium one stood; LANES = 2 at max effort followed
+   * - Carrier Pull, Relock After a Loss and Release 1.9, record runs
+     - 9ad378e (xpic), 5992e4d and 5c7d28f (the rest); figures in 219430e to 6cca060
+     - whole sign-off of the six levels, recorded
+     - +0.520, +0.486, +0.371, +0.371, +0.340, +0.322
+     - 0
+     - +0.069, +0.069, +0.071, +0.077, +0.078, +0.076
+     - none in any channel (own check)
+     - 0 (main rules)
+     - 746,239, 751,314, 746,239, 835,936, 841,152 and 835,936
+     - SIGNOFF PASS on all six; the first record run of xpic_meco failed the fanout check (u_regs.address_q[8], 9 of at most 8), and the metal-only script's split followed; first placement of xpic 53.41%
+   * - Carrier Pull, Relock After a Loss and Release 1.9, run AF
+     - 6402b64, brought to 6cca060 (record rows, 5992e4d and 5c7d28f pulled in)
+     - ``make signoff`` of the six levels from a clean checkout
+     - +0.520, +0.486, +0.371, +0.371, +0.340, +0.322
+     - 0
+     - +0.069, +0.069, +0.071, +0.077, +0.078, +0.076
+     - none in any channel (own check)
+     - 0 (main rules)
+     - 746,239, 751,314, 746,239, 835,936, 841,152 and 835,936
+     - SIGNOFF PASS on five levels; xpic_meco FAIL on fanout, then laid out again with 5c7d28f in the same checkout, its own steps passed and SIGNOFF PASS; 41 of 42 own steps passed; layouts equal to the record runs'; first placement of xpic a listed miss; release 1.9
