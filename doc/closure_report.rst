@@ -11,37 +11,40 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.8 (commit cc624a7, which adds its documents to commit d08e157),
-which mends the carrier search, restarts the coefficient bank without the
-kept main taps and lays out all six levels again (section 11). The levels
-are the base with its lasting state held in three voted copies against
-single upsets (block specification, section 16), the ECO revision with the
-late change on every layer, the metal-only revision with the same change
-rewired onto the spares, and the speed grade xpic_lanes3 at LANES = 3 in an
-outline of its own with its two revisions (sections 7 and 8). Run AD,
-``make signoff`` of commit d08e157 from a clean checkout (Sargodha-XPIC
-Carrier Search, Layout Repairs and Release 1.8), gives SIGNOFF PASS on all
-six levels, and all 42 of its own steps pass. The first placement of xpic
-stays a listed miss (section 4), so the block is not signed off. The
-LANES = 2 revisions are summarized in the following table, from run AD.
-Sections 2 to 10 describe the closure of earlier releases, and each of their tables
-names its run.
+release 1.9 (the commit that adds its release notes, after commits since
+commit 6cca060 that change only documents and pictures), which mends the
+carrier pull after a lock half a turn out and the relock after a frame loss,
+and lays out all six levels again (section 12). The levels are the base with
+its lasting state held in three voted copies against single upsets (block
+specification, section 16), the ECO revision with the late change on every
+layer, the metal-only revision with the same change rewired onto the spares,
+and the speed grade xpic_lanes3 at LANES = 3 in an outline of its own with
+its two revisions (sections 7 and 8). Run AF, ``make signoff`` from a clean
+checkout that stands for commit 6cca060 (Sargodha-XPIC Carrier Pull, Relock
+After a Loss and Release 1.9), gives SIGNOFF PASS on five levels, and on
+xpic_meco after its metal-only layout was built again with the script's
+fanout split; 41 of its 42 own steps pass, the failed one being that first
+sign-off of xpic_meco. The first placement of xpic stays a listed miss
+(section 4), so the block is not signed off. The LANES = 2 revisions are
+summarized in the following table, from run AF. Sections 2 to 11 describe
+the closure of earlier releases, and each of their tables names its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only
 ==============================  ==========================  ==========================  ==========================
 Die                             3,195.36 x 816.48 um        same                        same
 Core                            3,175.20 x 793.80 um        same                        same
-Synthesized standard cells      43,569                      44,016                      44,016 (patched netlist)
-Registers                       4,835                       4,860                       4,860, 25 on spare flops
+Synthesized standard cells      43,075                      43,529                      43,529 (patched netlist)
+Registers                       4,845                       4,870                       4,870, 25 on spare flops
 Protected bits (flip-flops)     133 (399)                   141 (423)                   141 (423)
-Spare cells                     746 (10,291 um2)            746, none used              301 used, 445 left
-First placement, with spares    53.46% (listed miss)        same                        same
-Standard-cell area after route  757,272 um2                 762,580 um2                 757,272 um2
-Power on the workload, typical  28.4 mW (goal 31.0 mW)      28.7 mW                     28.5 mW
-Setup, slow; hold, fast         +0.241 ns; +0.085 ns        +0.042 ns; +0.087 ns        +0.197 ns; +0.090 ns
-Clock-pin slew at typical       86.4 ps                     125.6 ps                    91.6 ps
-Sign-off verdict (run AD)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+Spare cells                     746 (10,291 um2)            746, none used              302 used, 444 left
+First placement, with spares    53.41% (listed miss)        same                        same
+Standard-cell area after route  746,239 um2                 751,314 um2                 746,239 um2
+Power on the workload, typical  27.5 mW (goal 31.0 mW)      27.7 mW                     27.6 mW
+Setup, slow; hold, fast         +0.520 ns; +0.069 ns        +0.486 ns; +0.069 ns        +0.371 ns; +0.071 ns
+Clock-pin slew at typical       96.6 ps                     115.4 ps                    98.0 ps
+Sign-off verdict (run AF)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks),
+                                                                                        laid out again
 ==============================  ==========================  ==========================  ==========================
 
 The check counts include the lock check, which compares the project with
@@ -293,23 +296,21 @@ Upset protection                    single upsets of the lasting state are outvo
                                     and data in flight, the ring node and transients
                                     on the clock, reset and scan trees are not
                                     protected (design review table, section 2)
-First placement                     53.46% with spares against the window of 51.5 to
-                                    52.5%, a listed miss; synthesis at high effort
-                                    gave back 14,787 um2 at the first placement, of
-                                    which the final cell area keeps 1,517 um2
-                                    (section 11)
-Cell count                          43,569 standard cells against the estimate of
+First placement                     53.41% with spares against the window of 51.5 to
+                                    52.5%, a listed miss; synthesis at the highest
+                                    effort holds it there (section 12)
+Cell count                          43,075 standard cells against the estimate of
                                     31,000; the specification, section 13.5, gives the
                                     corrected planned size by unit
 Density rules                       not run, since the block has no fill of its own;
                                     the chip's fill must cover it
-Kit's extra rules                   not run on the layouts of release 1.8
-Release runs                        ``signoff run --release`` not run on release 1.8
-Full proof to the RTL               310 of 16,616 compare points of xpic and 312 of
-                                    16,691 of xpic_eco, multiplier products mostly,
-                                    of the sign-off rtl check of run AD rest on 64
-                                    random runs of 20,000 cycles, not a proof; the
-                                    equivalence to the synthesized netlist is proved
+Kit's extra rules                   not run on the layouts of release 1.9
+Release runs                        ``signoff run --release`` not run on release 1.9
+Full proof to the RTL               287 of 16,646 compare points of xpic and 287 of
+                                    16,721 of xpic_eco, multiplier products mostly,
+                                    of the sign-off rtl check of run AF rest on 20,000
+                                    random cycles, not a proof; the equivalence to the
+                                    synthesized netlist is proved
 Surviving mutants                   28, 27 at LANES = 3 (27 and 26 in release 1.5;
                                     bit 11 of 'difference + 2'
                                     stuck at 0 in the
@@ -335,7 +336,7 @@ Surviving mutants                   28, 27 at LANES = 3 (27 and 26 in release 1.
                                     The bars hold (28 of 30). Control mutant 103 of
                                     release 1.3 is caught by the injection run since
                                     commit de25aca
-Coverage                            99.83% of lines and 98.83% of branches; the else
+Coverage                            99.83% of lines and 98.84% of branches; the else
                                     branches of the load conditions kept inside gated
                                     banks are reached only in scan shift
 Power                               from a run without cell delays, so glitch power
@@ -343,16 +344,15 @@ Power                               from a run without cell delays, so glitch po
 Metal-only flow                     the change is mapped once, by its own synthesis;
                                     a different change would need the kit's types
                                     and counts checked again (make spare-kit)
-Speed grade's proof to the RTL      395 of 17,168 compare points of the sign-off rtl
-                                    check of xpic_lanes3, 399 of 17,243 of
-                                    xpic_lanes3_eco and 370 of 17,243 of xpic_lanes3_meco
-                                    rest on random cycles in run AD; the own proofs
+Speed grade's proof to the RTL      371 of 17,198 compare points of the sign-off rtl
+                                    check of xpic_lanes3, 370 of 17,273 of
+                                    xpic_lanes3_eco and 370 of 17,273 of xpic_lanes3_meco
+                                    rest on random cycles in run AF; the own proofs
                                     cover them
-Setup of xpic_eco                   +0.042 ns on the skip flag's path from
-                                    u_sched.slot_tick[16]; the change's first round
-                                    read it at -0.969 ns on the sign-off's
-                                    extraction, and the repair round resized 39
-                                    cells (section 11)
+Stale SOF hit                       the bench shows the relock's hold after a loss on
+                                    one noise draw at FRAME_SLOTS 4 (stale_hit); no
+                                    draw at the reset geometry left a bank that
+                                    echoes the SOF above SOF_THRESHOLD
 Upset bench                         compares no dut symbol in paced traffic after a
                                     credit upset, only recovery and the burst after
                                     a stall; an upset of all three copies of the
@@ -666,7 +666,8 @@ xpic_lanes3_meco    2 (2 tracks)
 Release 1.8 lets the phase detector decide every symbol while the tracker
 searches and pull a known symbol that lies opposite its reference point
 (block specification, section 7.3), so the tracker locks at any constant
-carrier phase at the reset settings (finding C5). The coefficient bank's
+carrier phase at the reset settings (finding C5). Release 1.9 widens that
+pull in the header of the lock (section 12). The coefficient bank's
 restart at a frame loss writes plain reset values, since the kept main
 taps of release 1.7 only stood in for this fault. The bench run phase_45
 fails on the RTL before the change and passes after it (testbench, section
@@ -717,4 +718,60 @@ xpic_meco           14 (7 tracks)
 xpic_lanes3         0
 xpic_lanes3_eco     1 (1 track)
 xpic_lanes3_meco    2 (2 tracks)
+==================  =====================================================
+
+12. Carrier Pull and Relock After a Loss
+========================================
+
+Release 1.9 mends two faults of the carrier and frame recovery (findings
+C6 and C7). In the header in which the tracker locked, a known symbol in a
+neighbouring quadrant of its reference point pulls the loop with the fixed
+figure, as one in the opposite quadrant does at any time, and a pulled
+symbol leaves the loop's frequency as it is (block specification, sections
+7.3 and 7.4). A loop that locked half a turn out is then at the reference
+phase by the end of the header. After a frame loss the tracker takes no
+SOF hit until the hit's window of 26 symbols follows the restart of the
+bank and loops, 29 symbols at LANES = 2 and 3 (section 9.3). The bench runs
+phase_180 and stale_hit fail on the RTL of release 1.8 and pass after the
+change (testbench, section 2).
+
+The RTL adds 10 registers, but at high effort the synthesis of LANES = 2
+kept its medium build, and the first placement of xpic read 53.83%, over
+the 53.70% listed in signoff/pending. At the highest effort, which builds
+at efforts 4, 3 and 2 and keeps the best, xpic holds 43,075 cells, reads
+53.41% at the first placement, and ends with 11,033 um2 less cell area
+than release 1.8, +0.520 ns of setup and 27.47 mW. Two scripts of the late
+change were mended when the new base first failed them. The ECO's base
+lookup now keeps a register against the tie cell that the flow names after
+it, and the metal-only script splits a base net that the change would take
+over the fanout limit of 8 on a spare buffer (u_regs.address_q[8] of
+xpic_meco, 302 spares used). The speed grade's levels are summarized in
+the following table, from run AF.
+
+==============================  ==========================  ==========================  ==========================
+Item                            xpic_lanes3                 xpic_lanes3_eco             xpic_lanes3_meco
+==============================  ==========================  ==========================  ==========================
+Synthesized standard cells      51,754                      52,233                      52,233 (patched netlist)
+Registers                       5,029                       5,054                       5,054, 25 on spare flops
+First placement, with spares    51.76%                      same                        same
+Cells added, removed, moved     -                           461, 15, 0                  0, 0, 0
+Standard-cell area after route  835,936 um2                 841,152 um2                 835,936 um2
+Power on the workload, typical  38.5 mW (goal 41.9 mW)      38.8 mW                     38.6 mW
+Setup, slow; hold, fast         +0.371 ns; +0.077 ns        +0.340 ns; +0.078 ns        +0.322 ns; +0.076 ns
+Clock-pin slew at typical       97.1 ps                     108.3 ps                    99.7 ps
+Sign-off verdict (run AF)       SIGNOFF PASS (30 checks)    SIGNOFF PASS (31 checks)    SIGNOFF PASS (31 checks)
+==============================  ==========================  ==========================  ==========================
+
+The congested gcell edges outside the channels are given in the following
+table, from the own channel check of each level's final database.
+
+==================  =====================================================
+Level               Congested gcell edges outside the channels (tracks)
+==================  =====================================================
+xpic                2 (2 tracks)
+xpic_eco            4 (3 tracks)
+xpic_meco           3 (3 tracks)
+xpic_lanes3         2 (2 tracks)
+xpic_lanes3_eco     1 (1 track)
+xpic_lanes3_meco    4 (4 tracks)
 ==================  =====================================================

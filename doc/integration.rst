@@ -24,23 +24,28 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.8, commit cc624a7, which adds the documents of
-release 1.8 to commit d08e157. The figures of all six levels come from run
-AD, ``make signoff`` of commit d08e157 from a clean checkout
-(Sargodha-XPIC Carrier Search, Layout Repairs and Release 1.8). Where the
-revisions differ, each figure is given. Earlier releases had the same
-outline, pins and supplies. Release 1.3 holds the block's lasting state in
-voted copies against single upsets (section 11). Release 1.4 adds the speed
-grade xpic_lanes3, a macro of its own in a larger outline (section 12),
-which release 1.4.1 signs off. Release 1.5 adds the late change on the
-speed grade, on all layers and on metal alone (section 13). Release 1.6
-rounds the carrier loop's integral term and withholds coefficient updates
-while an SOF is missed (block specification, sections 7.4, 9.3 and 13.4).
-Release 1.7 restarts the coefficient bank at a frame loss (block
-specification, sections 9.3 and 13.4). Release 1.8 lets the carrier loops
-decide every symbol while the tracker searches, so the tracker locks at
-any constant carrier phase without software setting CONTROL.decision
-(block specification, section 7.3), and every level was laid out again.
+These notes are for release 1.9, the commit that adds the release notes of
+release 1.9. The commits after commit 6cca060 change only documents and
+pictures. The figures of all six levels come from run AF, ``make signoff``
+from a clean checkout that stands for commit 6cca060, with the metal-only
+layout of xpic built again in it (Sargodha-XPIC Carrier Pull, Relock After a
+Loss and Release 1.9). Where the revisions differ, each figure is given.
+Earlier releases had the same outline, pins and supplies. Release 1.3 holds
+the block's lasting state in voted copies against single upsets (section
+11). Release 1.4 adds the speed grade xpic_lanes3, a macro of its own in a
+larger outline (section 12), which release 1.4.1 signs off. Release 1.5 adds
+the late change on the speed grade, on all layers and on metal alone
+(section 13). Release 1.6 rounds the carrier loop's integral term and
+withholds coefficient updates while an SOF is missed (block specification,
+sections 7.4, 9.3 and 13.4). Release 1.7 restarts the coefficient bank at a
+frame loss (block specification, sections 9.3 and 13.4). Release 1.8 lets
+the carrier loops decide every symbol while the tracker searches, so the
+tracker locks at any constant carrier phase without software setting
+CONTROL.decision (block specification, section 7.3). Release 1.9 brings a
+carrier loop that locked half a turn out back to the reference phase within
+the header and holds off the relock after a frame loss until the SOF window
+follows the restart (block specification, sections 7.3 and 9.3). Every level
+was laid out again in both releases.
 
 2. Supplies
 ===========
@@ -65,8 +70,8 @@ with fewer or narrower straps must repeat the analysis.
 =========  ====================  ====================  ====================
 Rail       Base                  ECO                   Metal-only
 =========  ====================  ====================  ====================
-VDD        0.044% (0.52 mV)      0.044% (0.52 mV)      0.044% (0.52 mV)
-VSS        0.037% (0.44 mV)      0.037% (0.44 mV)      0.037% (0.44 mV)
+VDD        0.045% (0.54 mV)      0.045% (0.54 mV)      0.045% (0.54 mV)
+VSS        0.042% (0.51 mV)      0.042% (0.51 mV)      0.042% (0.51 mV)
 =========  ====================  ====================  ====================
 
 3. Clocks
@@ -77,8 +82,8 @@ clocks are asynchronous to each other, and the block contains every
 synchronizer that it needs. Each has one tree from its port, and the SRAM
 clock pins hang on the core_clk tree. The core_clk tree holds 43 clock
 gates (block specification, section 12.2), each ahead of its bank's
-subtree. Behind them lie 3,931 of the 4,764 core_clk registers of the
-base and metal-only revisions, and 3,931 of the 4,789 of the ECO revision,
+subtree. Behind them lie 3,939 of the 4,774 core_clk registers of the
+base and metal-only revisions, and 3,939 of the 4,799 of the ECO revision,
 whose 25 new flip-flops hang on ungated leaves. The counts include the 56
 spare flops, which are ungated. Every gate passes the clock while scan_en
 is high. The trees are the same in modes func and shift, so the figures
@@ -87,34 +92,34 @@ below hold for both.
 The insertion delay from the clock port to every clock pin, SRAMs included,
 is given in the following table for the base revision, as make clock-report
 reads it at each corner with the final parasitics and the sign-off
-constraints (rising edges). The other revisions' arrivals are later, by 45
-ps at most in the ECO revision, in core_clk's latest arrival at the slow
-corner (1.683 ns), and by 26 ps at most in the metal-only revision, in
-ring_clk's earliest arrival at the slow corner (0.785 ns). The metal-only
+constraints (rising edges). The other revisions' arrivals are later, by 7
+ps at most in the ECO revision, in core_clk's latest arrival at the fast
+corner (0.636 ns), and by 28 ps at most in the metal-only revision, in
+core_clk's latest arrival at the slow corner (1.479 ns). The metal-only
 revision's new wires run the length of the core beside the clock trunks and
 couple onto them. The gates add a stage ahead of their subtrees, so
 core_clk's latest arrival at the slow corner grew from 1.371 ns in release
-1.0 to 1.654 ns in release 1.1 and 1.753 ns in release 1.2. In release 1.8
-it is 1.638 ns, at the reference memory's read register
-u_refs.track_data_y[31].
+1.0 to 1.654 ns in release 1.1 and 1.753 ns in release 1.2. In release 1.9
+it is 1.451 ns, at the deskew memory's write register
+u_deskew_x.pair_q[14].
 
 ==========  ===========  ==============  ==============  ==========
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)
 ==========  ===========  ==============  ==============  ==========
-core_clk    slow         0.876           1.638           0.761
-core_clk    typical      0.560           1.051           0.491
-core_clk    fast         0.373           0.701           0.328
-ring_clk    slow         0.759           0.872           0.114
-ring_clk    typical      0.517           0.599           0.082
-ring_clk    fast         0.379           0.444           0.066
+core_clk    slow         0.713           1.451           0.738
+core_clk    typical      0.463           0.937           0.474
+core_clk    fast         0.319           0.629           0.310
+ring_clk    slow         0.834           0.952           0.119
+ring_clk    typical      0.560           0.642           0.082
+ring_clk    fast         0.397           0.455           0.058
 ==========  ===========  ==============  ==============  ==========
 
 The clock gates' own clock pins are not in this table. They are clocked
 ahead of their registers by the gate and its subtree's buffers, and each gate's
 enable comes from a register beside it or from a short path. In mode
-func the worst enable has 2.512 ns of setup at the slow corner and
-0.290 ns of hold at the fast corner in the base revision, 2.504 and
-0.289 ns in the ECO revision and 2.032 and 0.290 ns in the metal-only
+func the worst enable has 1.655 ns of setup at the slow corner and
+0.302 ns of hold at the fast corner in the base revision, 1.487 and
+0.304 ns in the ECO revision and 1.664 and 0.311 ns in the metal-only
 revision.
 
 The earliest core_clk pins are the SRAMs' A_CLK. Each SRAM has a clock
@@ -129,17 +134,17 @@ within the skew given of that mean.
 ==========  ===========  ==================  ==================
 Clock       Corner       Mean arrival (ns)   Port skew (ns)
 ==========  ===========  ==================  ==================
-core_clk    slow         1.580               0.080
-core_clk    typical      0.984               0.050
-core_clk    fast         0.646               0.037
-ring_clk    slow         0.955               0.008
-ring_clk    typical      0.660               0.010
-ring_clk    fast         0.487               0.011
+core_clk    slow         1.349               0.084
+core_clk    typical      0.859               0.050
+core_clk    fast         0.575               0.031
+ring_clk    slow         1.050               0.064
+ring_clk    typical      0.725               0.061
+ring_clk    fast         0.527               0.056
 ==========  ===========  ==================  ==================
 
-The means of the ECO revision are up to 13 ps later than these and those
-of the metal-only revision up to 41 ps later. Their port skews differ from
-the base's by 4 ps at most in the ECO revision and by 11 ps at most in the
+The means of the ECO revision are up to 8 ps later than these and those
+of the metal-only revision up to 18 ps later. Their port skews differ from
+the base's by 2 ps at most in the ECO revision and by 11 ps at most in the
 metal-only revision.
 
 4. Resets
@@ -199,14 +204,14 @@ synchronizer's first stage. The lengths are given in the following table,
 and the order of the registers in each chain is the view
 xpic_scan_chains.txt of each revision.
 
-============  ==========  =================  =================
-Chains        Clock       Base (registers)   ECO (registers)
-============  ==========  =================  =================
-0, 2, 4, 6    core_clk    595 each           599 each
-1             core_clk    596                599
-3, 5, 7       core_clk    596 each           598 each
-8             ring_clk    127                127
-============  ==========  =================  =================
+===============  ==========  =================  =================
+Chains           Clock       Base (registers)   ECO (registers)
+===============  ==========  =================  =================
+0, 4             core_clk    596 each           600 each
+1, 2, 3, 5, 6    core_clk    597 each           600 each
+7                core_clk    597                599
+8                ring_clk    127                127
+===============  ==========  =================  =================
 
 The ECO revision's 25 new registers, the threshold's 24 copies and the
 skip flag of the coefficient write, join chains 0 to 7 beside their
@@ -328,44 +333,44 @@ every 8 cycles, 17.5 Mbaud (block specification, section 17). Its ports,
 port names, clocks, resets, modes, register map and SRAMs are those of
 xpic, and so are its port budgets (section 5), supply stripes, pin edges
 and layers. Its outline is larger, so it is a macro of its own and not a
-drop-in for the LANES = 2 revisions. The figures below come from run AD
-of release 1.8 (Sargodha-XPIC Carrier Search, Layout Repairs and Release
-1.8).
+drop-in for the LANES = 2 revisions. The figures below come from run AF
+of release 1.9 (Sargodha-XPIC Carrier Pull, Relock After a Loss and
+Release 1.9).
 
 The die is 3,346.56 x 854.28 um (3.92:1) around a 4:1 core of
 3,326.40 x 831.60 um. The pins lie on the same edges and layers as in
 xpic, centred over the SRAM row gaps, which lie 75.36 um further east than
 in xpic. The chip's TopMetal2 straps at the pitch of section 2 meet 352
-stripes of each net. The static drop at these feed points is 0.051% on
-VDD (0.62 mV) and 0.055% on VSS (0.66 mV).
+stripes of each net. The static drop at these feed points is 0.049% on
+VDD (0.58 mV) and 0.042% on VSS (0.51 mV).
 
-core_clk clocks 4,948 registers, 3,931 of them behind the 43 clock gates,
+core_clk clocks 4,958 registers, 3,939 of them behind the 43 clock gates,
 and the ten SRAMs. The insertion delay of each clock at each corner, read
 as in section 3, is given in the following table.
 
 ==========  ===========  ==============  ==============  ==========  ==================
 Clock       Corner       Earliest (ns)   Latest (ns)     Skew (ns)   Mean arrival (ns)
 ==========  ===========  ==============  ==============  ==========  ==================
-core_clk    slow         0.725           1.592           0.867       1.516
-core_clk    typical      0.477           1.041           0.563       0.975
-core_clk    fast         0.332           0.705           0.372       0.660
-ring_clk    slow         0.868           1.006           0.138       1.052
-ring_clk    typical      0.598           0.680           0.082       0.721
-ring_clk    fast         0.439           0.496           0.057       0.529
+core_clk    slow         1.040           1.896           0.855       1.787
+core_clk    typical      0.671           1.220           0.548       1.123
+core_clk    fast         0.447           0.813           0.366       0.737
+ring_clk    slow         1.133           1.275           0.142       1.369
+ring_clk    typical      0.755           0.856           0.101       0.939
+ring_clk    fast         0.539           0.624           0.085       0.681
 ==========  ===========  ==============  ==============  ==========  ==================
 
 The earliest core_clk pins are again the SRAMs' A_CLK. The port registers
-lie within 0.094 ns of the mean arrival. The worst clock-gate enable has
-2.630 ns of setup at the slow corner and 0.295 ns of hold at the fast
+lie within 0.147 ns of the mean arrival. The worst clock-gate enable has
+2.461 ns of setup at the slow corner and 0.332 ns of hold at the fast
 corner.
 
-The nine scan chains hold 618 or 619 registers each in chains 0 to 7 and 127
+The nine scan chains hold 619 or 620 registers each in chains 0 to 7 and 127
 ring_clk registers in chain 8. The spare kit of section 9 is the same, 746
 cells and 10,291 um2, with the strobe buffers beside slot strobes 14, 15,
 18 and 19. The late change on these spares, and on all layers, is given in
 section 13.
 
-The workload draws 37.72 mW at 17.5 Mbaud (typical corner, 1.2 V).
+The workload draws 38.51 mW at 17.5 Mbaud (typical corner, 1.2 V).
 
 The databases and views are rebuilt with make gds views LEVEL=xpic_lanes3
 into build/xpic_lanes3/flow/results/ihp-sg13g2/xpic/base and
@@ -379,7 +384,7 @@ grade (block specification, section 17.6), on all layers and on metal
 alone. Both keep the ports, pins, pin order, outline, supply stripes and
 clock tree of xpic_lanes3, so either drops into the place of xpic_lanes3.
 ERROR_THRESHOLD (section 7) is present in both, with its reset value of
-0x00FF. The figures below come from run AD of release 1.8, as in
+0x00FF. The figures below come from run AF of release 1.9, as in
 section 12.
 
 The mean clock arrival at the registers of each revision, read by the
@@ -389,23 +394,23 @@ skew.
 ==========  ===========  ==============  ===============  ================
 Clock       Corner       xpic_lanes3     xpic_lanes3_eco  xpic_lanes3_meco
 ==========  ===========  ==============  ===============  ================
-core_clk    slow         1.516 ns        1.526 ns         1.519 ns
-core_clk    typical      0.975 ns        0.981 ns         0.976 ns
-core_clk    fast         0.660 ns        0.663 ns         0.661 ns
-ring_clk    slow         1.052 ns        1.058 ns         1.053 ns
-Port skew   slow         0.094 ns        0.095 ns         0.093 ns
+core_clk    slow         1.787 ns        1.794 ns         1.794 ns
+core_clk    typical      1.123 ns        1.128 ns         1.128 ns
+core_clk    fast         0.737 ns        0.740 ns         0.740 ns
+ring_clk    slow         1.369 ns        1.371 ns         1.369 ns
+Port skew   slow         0.147 ns        0.149 ns         0.148 ns
 ==========  ===========  ==============  ===============  ================
 
 The all-layer revision's 25 new flip-flops join ungated leaves of
-core_clk and the core chains, which then hold 621 or 622 registers each in
+core_clk and the core chains, which then hold 622 or 623 registers each in
 chains 0 to 7 (127 in chain 8). The metal-only revision uses spare flops
 that already stand in the chains, which keep the lengths of xpic_lanes3.
 The metal-only revision uses 301 of the 704 spare cells (746 with tie
 cells), so 403 remain for a later change.
 
-The static drop on the worst rail, VSS, is 0.055% (0.66 mV) in both
-revisions, as in xpic_lanes3. The workload draws 38.03 mW (all layers) and
-37.81 mW (metal alone) at 17.5 Mbaud.
+The static drop on the worst rail, VDD, is 0.049% (0.58 mV) in both
+revisions, as in xpic_lanes3. The workload draws 38.79 mW (all layers) and
+38.60 mW (metal alone) at 17.5 Mbaud.
 
 The databases and views are rebuilt with the targets of section 10 and
 LEVEL=xpic_lanes3, as given in the following table.

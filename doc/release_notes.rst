@@ -6,7 +6,97 @@
 Sargodha-XPIC Release Notes
 ==============================
 
-1. Release 1.8
+1. Release 1.9
+==============
+
+Release 1.9 is the commit that adds these notes. The commits after commit
+6cca060 change only documents and pictures. It mends two faults of the
+carrier and frame recovery at every level (findings C6 and C7 of the design
+review) and lays all six levels out again. Run AF (``make signoff`` from a
+clean checkout that stands for commit 6cca060) gave SIGNOFF PASS on five
+levels, and on xpic_meco after its metal-only layout was built again with
+the script's fanout split; 41 of its 42 own steps passed, the failed one
+being that first sign-off of xpic_meco. The first placement of xpic stays a
+listed miss, so the block is not signed off (Sargodha-XPIC Carrier Pull,
+Relock After a Loss and Release 1.9).
+
+1.1 Contents
+------------
+
+The release contains the items of release 1.8, with the changes in the
+following table.
+
+=============================  ====================================================
+Item                           Change
+=============================  ====================================================
+RTL                            the pull outside a known point's quadrant in the
+                               header of the lock, the frequency held at a pulled
+                               symbol, and no SOF hit after a loss until the
+                               window follows the restart (section 1.2)
+Reference model and cases      the same rules; the cases made again, the cases
+                               phase_180 and stale_hit added
+Testbench                      run phase_180: a lock half a turn out at the reset
+                               geometry; run stale_hit: the relock after a noise
+                               burst that leaves the bank echoing the SOF
+Synthesis                      LANES = 2 at the highest effort
+Layout                         every level laid out again; the ECO and metal-only
+                               scripts keep a register's name against the tie
+                               cell that the flow names after it
+Documents                      block specification sections 7.3, 7.4, 9.3, 13.2,
+                               13.4 and 13.5, design review findings C6 and C7
+=============================  ====================================================
+
+1.2 RTL changes after freeze
+----------------------------
+
+Commit 3d027e9 leaves freq as it is at a symbol with the fixed pull, and
+lets the tracker take no SOF hit after an unlock at symbol m until symbol
+m+30 at LANES = 2 and 3 (m+31 at LANES = 4), so that the hit's window
+holds only symbols on the restarted bank and loops (block specification,
+sections 7.3, 7.4 and 9.3). Commit 895ac2d pulls a known symbol in a
+neighbouring quadrant of its reference point as well, in the header in
+which the tracker locked, with a flag that the tracker stages beside its
+search flag. Together they add 10 registers at LANES = 2.
+
+1.3 Figures
+-----------
+
+The figures of the six levels are given in the following table, from run
+AF.
+
+============================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                        xpic         xpic_eco     xpic_meco    xpic_lanes3  lanes3_eco   lanes3_meco
+============================  ===========  ===========  ===========  ===========  ===========  ===========
+Setup, slow, func (ns)        +0.520       +0.486       +0.371       +0.371       +0.340       +0.322
+Hold, fast (ns)               +0.069       +0.069       +0.071       +0.077       +0.078       +0.076
+Power on the workload (mW)    27.47        27.75        27.57        38.51        38.79        38.60
+Synthesized cells             43,075       43,529       43,529       51,754       52,233       52,233
+Cells added, removed, moved   -            437, 17, 2   0, 0, 0      -            461, 15, 0   0, 0, 0
+============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+1.4 Integration changes
+-----------------------
+
+None at the boundary: the outlines, pins, supplies and power grid are
+those of release 1.8. The clock arrivals and the other figures of the
+integration notes are those of the new layouts. After a frame loss
+STATUS.locked stays clear for at least 29 symbols.
+
+1.5 Known limitations
+---------------------
+
+The limitations are those of release 1.8 (section 2.5), with these
+changes. The first placement of xpic reads 53.41%, still above the window
+of 51.5 to 52.5%. xpic_eco now keeps +0.486 ns of setup. After an upset of
+all three copies of a carrier frequency's bit 20 with CONTROL.adapt clear
+the frame is now kept, and after bit 19 of X with CONTROL.adapt set it is
+lost later than before, 2,671 symbols after the upset; in both cases the
+output does not settle within 11 frames (block specification, section
+16.8). The bench shows the relock's hold on one noise draw at FRAME_SLOTS
+4 only. The kit's extra rules were not run, and no release run (``signoff
+run --release``) was made on this release.
+
+2. Release 1.8
 ==============
 
 Release 1.8 is commit cc624a7, which adds these notes to commit d08e157. It
@@ -18,7 +108,7 @@ on all six levels and all 42 of its own steps passed, but the first placement
 of xpic stays a listed miss, so the block is not signed off
 (Sargodha-XPIC Carrier Search, Layout Repairs and Release 1.8).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items of release 1.7, with the changes in the
@@ -29,7 +119,7 @@ Item                           Change
 =============================  ====================================================
 RTL                            every symbol decided while the tracker searches, a
                                fixed pull opposite a known point, the bank
-                               restart without kept main taps (section 1.2)
+                               restart without kept main taps (section 2.2)
 Reference model and cases      the same rules; every case made again, the
                                threshold case's bound rows placed on an axis and a
                                diagonal, the phase_45 case added
@@ -46,7 +136,7 @@ Documents                      block specification sections 7.3, 8.3, 9.3, 12.2,
                                interface notes on CONTROL.decision
 =============================  ====================================================
 
-1.2 RTL changes after freeze
+2.2 RTL changes after freeze
 ----------------------------
 
 Commit 67dd8b9 lets the phase detector take every symbol by its hard
@@ -57,7 +147,7 @@ error of +-16,384 (block specification, section 7.3). The restart of the
 coefficient bank at a frame loss writes the reset value to every entry
 (section 9.3). It removes 76 registers and 2 clock gates at LANES = 2.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of the six levels are given in the following table, from run
@@ -73,7 +163,7 @@ Synthesized cells             43,569       44,016       44,016       51,751     
 Cells added, removed, moved   -            453, 16, 10  0, 0, 0      -            451, 15, 1   0, 0, 0
 ============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-1.4 Integration changes
+2.4 Integration changes
 -----------------------
 
 None at the boundary: the outlines, pins, supplies and power grid are
@@ -81,10 +171,10 @@ those of release 1.7. The clock arrivals and the other figures of the
 integration notes are those of the new layouts. Software need not set
 CONTROL.decision for the tracker to lock at any constant carrier phase.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-The limitations are those of release 1.7 (section 2.5), except that the
+The limitations are those of release 1.7 (section 3.5), except that the
 port registers of xpic_lanes3 and its revisions and the channels of
 xpic_meco now meet their targets, with the following additions. The first
 placement of xpic reads 53.46% against the window of 51.5 to 52.5%, and
@@ -94,7 +184,7 @@ effort saves. xpic_eco keeps +0.042 ns of setup on the skip flag's path.
 The kit's extra rules were not run, and no release run (``signoff run
 --release``) was made on this release.
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
 Release 1.7 is commit 711c620, which adds these notes to commit 5f2d675. It
@@ -104,7 +194,7 @@ of commit 5f2d675 from a clean checkout) gave SIGNOFF PASS on all six
 levels, and four own steps failed on two listed misses, so the block is not
 signed off (Sargodha-XPIC Frame Recovery After a Burst and Release 1.7).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items of release 1.6, with the changes in the
@@ -130,7 +220,7 @@ Documents                      the restart in the block specification (sections
                                count while CONTROL.pilots is clear (section 9.3)
 =============================  ====================================================
 
-2.2 RTL changes after freeze
+3.2 RTL changes after freeze
 ----------------------------
 
 Commit bff9a61 adds the restart of the coefficient bank at the symbol at
@@ -140,7 +230,7 @@ kept at the last symbol that locked or confirmed, in the write cycles of
 that symbol's update, with CONTROL.adapt set. It adds 84 registers, 2
 clock gates and 390 cells at LANES = 2.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of the six levels are given in the following table, from run
@@ -156,7 +246,7 @@ Synthesized cells             45,098       45,558       45,558       51,987     
 Cells added, removed, moved   -            422, 15, 2   0, 0, 0      -            427, 16, 1   0, 0, 0
 ============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-2.4 Integration changes
+3.4 Integration changes
 -----------------------
 
 None at the boundary: the outlines, pins, supplies and power grid are
@@ -165,10 +255,10 @@ integration notes are those of the new layouts. After a frame lost to the
 channel, software need not act: the tracker locks again on the first
 clean SOF.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
-The limitations are those of release 1.6 (section 3.5), except that every
+The limitations are those of release 1.6 (section 4.5), except that every
 three-copy upset of a carrier frequency bit that loses the frame is now
 found again (block specification, section 16.8), with the following
 additions. The port registers of xpic_lanes3 and its two revisions lie up
@@ -178,7 +268,7 @@ gap. Both stand in signoff/pending, and their checks fail. xpic_meco keeps
 +0.038 ns of setup on the skip flag's path. The kit's extra rules were not
 run on this release.
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
 Release 1.6 is commit 801a33b, which adds these notes to commit a1c042d. It
@@ -188,7 +278,7 @@ again. Run AB (``make signoff`` of commit a1c042d from a clean checkout)
 signed off all six levels (Sargodha-XPIC Carrier Loop Rounding, Frame
 Recovery and Release 1.6).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items of release 1.5, with the changes in the
@@ -199,7 +289,7 @@ Item                           Change
 =============================  ====================================================
 RTL                            the carrier's integral term rounded; coefficient
                                updates withheld while the tracker's miss count is
-                               not zero (section 3.2)
+                               not zero (section 4.2)
 Reference model and cases      the same two rules; every case made again
 Testbench                      runs carrier_drift and relock, each judged against
                                the sent points and the tracker's counters; +then
@@ -219,7 +309,7 @@ Documents                      interface and specification rules for geometry
                                writes and resets during scan shift
 =============================  ====================================================
 
-3.2 RTL changes after freeze
+4.2 RTL changes after freeze
 ----------------------------
 
 Commit 34b6a77 rounds the loop filter's integral term, round(pe, ki) in
@@ -227,7 +317,7 @@ place of pe >> ki (block specification, section 7.4), and adds the
 tracker's update flag, which the coefficient write enables follow (section
 9.3). Commit f90caad aligns one port connection and changes no netlist.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of the six levels are given in the following table, from run
@@ -243,24 +333,24 @@ Synthesized cells             44,708       45,171       45,171       51,735     
 Cells added, removed, moved   -            452, 14, 6   0, 0, 0      -            447, 16, 0   0, 0, 0
 ============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-3.4 Integration changes
+4.4 Integration changes
 -----------------------
 
 None at the boundary: the outlines, pins, supplies and power grid are
 those of release 1.5. The clock arrivals and the other figures of the
 integration notes are those of the new layouts.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
-The limitations are those of release 1.5 (section 4.5), except that
+The limitations are those of release 1.5 (section 5.5), except that
 CONTROL.adapt no longer keeps the block unlocked after a frame lost to
 the channel. Upsets of all three copies of a carrier frequency's bit 20
 to 22 with CONTROL.adapt set are still not recovered within 11 frames
 (block specification, section 16.8). The kit's extra rules passed on the
 two bases and were not run on the four revisions of this release.
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
 Release 1.5 is commit 99b072f, which adds these notes to commit 33d0671. It
@@ -272,7 +362,7 @@ and layouts. Run AA (``make signoff`` of commit 33d0671 from a clean
 checkout) signed off all six levels (Sargodha-XPIC Late Change on the
 Speed Grade and Release 1.5, section 6).
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items of release 1.4.1, with the changes in the
@@ -301,13 +391,13 @@ CI                             both revisions' benches with coverage and mutants
                                their early sign-off and make bench-faults
 =============================  ====================================================
 
-4.2 RTL changes after freeze
+5.2 RTL changes after freeze
 ----------------------------
 
 None. The late change is the patch of release 1.1 (eco/late_change.patch),
 applied at LANES = 3.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of the two new levels are given in the following table, from
@@ -326,23 +416,23 @@ Spares used                   none                  301 of 704
 Masks changed                 all layers            Via1 to Metal5 (8)
 ============================  ====================  ====================
 
-4.4 Integration changes
+5.4 Integration changes
 -----------------------
 
 The speed grade's revisions have the ports, pins, outline, supplies and
 clock tree of xpic_lanes3, and its hand-off views' names (integration
 notes, section 13).
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
-The limitations are those of release 1.4.1 (section 5.5), except that the
+The limitations are those of release 1.4.1 (section 6.5), except that the
 speed grade's late-change revisions are now built. The sign-off's rtl
 check leaves 371 compare points of xpic_lanes3_eco to random cycles, which
 the project's own proof covers. Glitch power is not counted and the
 density rules were not run.
 
-5. Release 1.4.1
+6. Release 1.4.1
 ================
 
 Release 1.4.1 is commit 79752d1, which adds these notes to commit ea03fe6.
@@ -353,7 +443,7 @@ commit ea03fe6, which run Z (``make signoff`` from a clean checkout)
 signed off on all four levels (Sargodha-XPIC Speed Grade Sign-off and
 Release 1.4.1, section 4).
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items of release 1.4, with the changes in the
@@ -378,47 +468,47 @@ Open list                      the four rows of the pulses run leave
                                signoff/pending
 =============================  ====================================================
 
-5.2 RTL changes after freeze
+6.2 RTL changes after freeze
 ----------------------------
 
 None. The netlists and layouts of the four levels equal release 1.4's byte
 for byte.
 
-5.3 Figures
+6.3 Figures
 -----------
 
-The figures of the four levels are those of release 1.4 (section 6.3 for
-the speed grade, section 7.3 for the LANES = 2 revisions), which run Z
+The figures of the four levels are those of release 1.4 (section 7.3 for
+the speed grade, section 8.3 for the LANES = 2 revisions), which run Z
 repeats on identical layouts. The speed grade's coverage and mutants on
 all twelve runs are 99.55% of lines, 98.52% of branches, 28 of 30 mutants
 and 20 of 20 in control.
 
-5.4 Integration changes
+6.4 Integration changes
 -----------------------
 
 None.
 
-5.5 Known limitations
+6.5 Known limitations
 ---------------------
 
 The speed grade's late-change revisions are not built, and only one
 metal-only trial of the change on its spares was timed. The other
-limitations are those of release 1.3 (section 7.5), and the upset bench's
+limitations are those of release 1.3 (section 8.5), and the upset bench's
 weaknesses are listed in the record of this release (section 5).
 
-6. Release 1.4
+7. Release 1.4
 ==============
 
 Release 1.4 is commit a64f9b9. It adds the speed grade
 xpic_lanes3, the block at LANES = 3 (17.5 Mbaud) in an outline of its
-own, beside the three revisions of release 1.3 (section 7), which are
+own, beside the three revisions of release 1.3 (section 8), which are
 unchanged. Its RTL, constraints and scripts are those of commit 31e54f5.
 Run X (``make signoff`` from a clean checkout) built the four levels and
 gave SIGNOFF PASS on the three LANES = 2 revisions and SIGNOFF OPEN on the
-speed grade, on the rows of one testbench run (section 6.5, and
+speed grade, on the rows of one testbench run (section 7.5, and
 Sargodha-XPIC Speed Grade and Release 1.4, section 7).
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items of release 1.3, with the changes in the
@@ -448,7 +538,7 @@ Own checks                     the case check at both lane counts with its fault
 Open list                      signoff/pending replaces the testbench's list
 =============================  ====================================================
 
-6.2 RTL changes after freeze
+7.2 RTL changes after freeze
 ----------------------------
 
 The only RTL change is the define that sets the lane count of a level
@@ -456,7 +546,7 @@ The only RTL change is the define that sets the lane count of a level
 the byte-for-byte compare with release 1.3's synthesis and the equivalence
 proofs of run X show.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of the speed grade beside those of the base are given in the
@@ -478,7 +568,7 @@ Synthesized cells               44,596                  51,998
 Standard-cell area              761,228 um2             837,634 um2
 ==============================  ======================  ======================
 
-6.4 Integration changes
+7.4 Integration changes
 -----------------------
 
 The speed grade is a macro of its own, with the ports, clocks, modes,
@@ -486,7 +576,7 @@ register map, port budgets, pin edges and supply stripes of xpic in a
 larger outline (integration notes, section 12). Nothing changes for the
 three LANES = 2 revisions.
 
-6.5 Known limitations
+7.5 Known limitations
 ---------------------
 
 The testbench's pulses run fails at LANES = 3 on a race of its own: its
@@ -498,19 +588,19 @@ gate-level runs and the coverage and mutant checks that it stops are open
 rows of signoff/pending, so the speed grade's sign-off reads SIGNOFF OPEN.
 Coverage and mutants meet the bars on its other eleven runs (make
 lanes3-function). The other limitations are those of release 1.3
-(section 7.5). Release 1.4.1 fixes the race (section 5).
+(section 8.5). Release 1.4.1 fixes the race (section 6).
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
-Release 1.3 is commit 4277cf5. It is release 1.2 (section 8) with the
+Release 1.3 is commit 4277cf5. It is release 1.2 (section 9) with the
 block's lasting state held in three voted copies against single upsets, in
 all three revisions. Its RTL, constraints and scripts are those of commit
 a8ed55a, which run W (``make signoff`` from a clean checkout) signed off
 on the three levels (Sargodha-XPIC Upset Protection and Release 1.3,
 section 6).
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release contains the items of release 1.2, with the changes in the
@@ -540,7 +630,7 @@ Own checks                     copy count and spacing on every revision, the
                                check's listed miss
 =============================  ====================================================
 
-7.2 RTL changes after freeze
+8.2 RTL changes after freeze
 ----------------------------
 
 The RTL change of this release is commit 7e09253, with review finding S4
@@ -548,7 +638,7 @@ as its reason: one upset of a setting, a pointer, the bus controller or a
 carrier frequency left the block wrong until software or a core reset
 acted (block specification, section 13.4).
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -569,7 +659,7 @@ Standard-cell area              731,924, 734,790 um2    761,228, 766,366 um2    
 Late change: added, moved       277, 0                  440, 3                  0, 0
 ==============================  ======================  ======================  ============
 
-7.4 Integration changes
+8.4 Integration changes
 -----------------------
 
 The copies of a protected bit lie at least 20 um apart and must stay so.
@@ -577,7 +667,7 @@ Software owns UPSET_COUNT, leaves UPSET_INJECT at zero outside tests, and
 scrubs the reference memories (interface specification, section 4.1;
 integration notes, section 11). The base holds 746 spare cells.
 
-7.5 Known limitations
+8.5 Known limitations
 ---------------------
 
 The first placement holds 53.70% with spares, above the window of 51.5 to
@@ -587,19 +677,19 @@ address or data in flight, the ring node and transients on the clock,
 reset and scan trees are not protected, and a double upset of a high
 frequency bit with CONTROL.adapt set is not recovered. Power rose by
 1.90 mW, within the goal. The other limitations are those of release 1.2
-(section 8.4).
+(section 9.4).
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
-Release 1.2 is commit 68139c1. It is release 1.1.1 (section 9)
+Release 1.2 is commit 68139c1. It is release 1.1.1 (section 10)
 with spare cells in the base, the late change built a second way on those
 spares and on metal masks alone (xpic_meco), and the fast corner's hold
 fixed at its cause. Its RTL, constraints and scripts are those of commit
 9cff15e, which run U (Sargodha-XPIC Spare Cells,
 Metal-Only Revision and Release 1.2) signed off on the three levels.
 
-8.1 Contents
+9.1 Contents
 ------------
 
 The release contains the items of release 1.1.1, with the changes in the
@@ -625,7 +715,7 @@ Testbench                      the saturation run and case, which drive the
                                carrier error past both limits
 =============================  ====================================================
 
-8.2 Figures
+9.2 Figures
 -----------
 
 The changes in the signed-off figures are given in the following table,
@@ -648,7 +738,7 @@ The area and about 1.2 mW of the power come from the repairs, which now
 see the slow corner's wires 12% heavier as sign-off does, and 0.16 mW from
 the spare flops.
 
-8.3 Integration changes
+9.3 Integration changes
 -----------------------
 
 The base holds spare cells, which the chip must keep (integration notes,
@@ -657,10 +747,10 @@ the base and nothing else. The mean register arrival of core_clk at the
 slow corner is 1.497 ns (1.492 ns in release 1.1.1), and port budgets count
 from it and are met.
 
-8.4 Known limitations
+9.4 Known limitations
 ---------------------
 
-The limitations are those of release 1.1.1 (section 9.4), except that hold
+The limitations are those of release 1.1.1 (section 10.4), except that hold
 at the fast corner now has +0.039 ns, on the scan input port scan_in[1]
 into the first flop of its chain in the functional mode, and +0.056 ns at
 the SRAM inputs. Mutant 28 is shown equivalent to the RTL and mutant 4 to
@@ -668,8 +758,8 @@ need a core reset shorter than the interface allows (closure report,
 section 4). The sign-off proof to the RTL leaves 306 compare points of the
 multipliers to random simulation on the base.
 
-9. Release 1.1.1
-================
+10. Release 1.1.1
+=================
 
 Release 1.1.1 is commit 286560b. It is release 1.1
 (section 10) with two corrections to the clock tree, found on the layouts of
@@ -678,8 +768,8 @@ which run S (Sargodha-XPIC Clock Leaves, SRAM Clock Feeds and Release 1.1.1)
 signed off on both levels; the commits after it change only documents, run
 records and the sign-off record.
 
-9.1 Contents
-------------
+10.1 Contents
+-------------
 
 The release contains the items of release 1.1, with the changes in the
 following table. The RTL, the constraints, the late change and the views
@@ -694,8 +784,8 @@ Layout scripts                 a leaf buffer whose registers all lie in one
                                two or three stages above the leaves
 =============================  ====================================================
 
-9.2 Figures
------------
+10.2 Figures
+------------
 
 The changes in the signed-off figures are given in the following table,
 base first and ECO revision second.
@@ -712,8 +802,8 @@ Hold buffers                    1.16%, 1.16%            0.50%, 0.49%
 Late change: added, moved       270, 1                  289, 1
 ==============================  ======================  ======================
 
-9.3 Integration changes
------------------------
+10.3 Integration changes
+------------------------
 
 The clock insertion delay at the slow corner is 0.878 to 1.569 ns (0.989
 to 1.654 ns in release 1.1), the earliest pins being the SRAMs' clock
@@ -721,8 +811,8 @@ pins, and the mean register arrival is 1.492 ns (1.505 ns). Port budgets
 count from that arrival and are met. The integration notes give the
 figures at every corner.
 
-9.4 Known limitations
----------------------
+10.4 Known limitations
+----------------------
 
 The limitations are those of release 1.1 (section 10.4), except that the
 clock-pin slew now has 56 ps of margin. Hold at the fast corner has less:
@@ -731,7 +821,7 @@ data register into an SRAM data pin, with the 0.05 ns hold uncertainty
 counted. The sign-off proof to the RTL leaves 283 compare points of the
 multipliers to random simulation in run S.
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
 Release 1.1 is commit 679d11e. It gates the register banks that load at
@@ -744,7 +834,7 @@ signed off on both levels; the commits after it change only documents and
 run records. The late change was applied again, as a script, on the new
 routed base.
 
-10.1 Contents
+11.1 Contents
 -------------
 
 The release contains the items of release 1.0 (section 11.1), with the
@@ -766,7 +856,7 @@ Reports                        make power-table and make eco-power-table give th
                                power by unit
 =============================  ====================================================
 
-10.2 RTL changes after freeze
+11.2 RTL changes after freeze
 -----------------------------
 
 The changes of release 1.1 are given in the following table, each with its
@@ -783,7 +873,7 @@ b5c2c61  power report of release 1.0: 16.0 mW in 2,614   35 clock gates, a read 
          enable missed its gate check by 0.035 ns        registered beside the gates
 =======  ==============================================  ==============================
 
-10.3 Integration changes
+11.3 Integration changes
 ------------------------
 
 The clock insertion delay at the slow corner is 0.989 to 1.654 ns (0.827 to
@@ -792,7 +882,7 @@ subtree, and the mean register arrival is 1.505 ns (1.282 ns). Port
 budgets count from that arrival and are met. The integration notes give
 the figures at every corner.
 
-10.4 Known limitations
+11.4 Known limitations
 ----------------------
 
 The limitations of release 1.1 are the open items of the closure report
@@ -811,7 +901,7 @@ The limitations of release 1.1 are the open items of the closure report
 * Power is estimated from a simulation without cell delays, so glitch power
   is left out.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 hands both revisions of the block to chip integration: the base
@@ -822,7 +912,7 @@ documents and run records. It was signed off under the specification's
 limits of that time, which had no power goal, and took 36.5 mW on the
 workload.
 
-11.1 Contents
+12.1 Contents
 -------------
 
 The release contains the items in the following table. Databases, GDS,
@@ -846,7 +936,7 @@ Documents                      doc/ (specification, interface, design review,
 Run records                    runs/
 =============================  ====================================================
 
-11.2 RTL changes after freeze
+12.2 RTL changes after freeze
 -----------------------------
 
 The RTL was frozen at commit 0ff030d. The changes made after it are given
@@ -865,7 +955,7 @@ c9781ca  port register check: 68 ring registers over     ring inputs registered 
          from fe_valid                                   credits
 =======  ==============================================  ==============================
 
-11.3 Known limitations
+12.3 Known limitations
 ----------------------
 
 The limitations of release 1.0 are the open items of the closure report

@@ -14,30 +14,32 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.8:** commit cc624a7 (run AD of commit d08e157). The frame tracker
-now locks at any constant carrier phase at the reset settings: while it
-searches, the carrier loops take every symbol by its hard decision, and a
-known symbol opposite its reference point pulls the loop with a fixed
-figure (finding C5). The bench run phase_45 shows it. The coefficient
-bank's restart at a frame loss no longer keeps the main taps. All six
-levels were laid out again: xpic is synthesized at high effort, fenced
-port registers far from their pins are set before them after global
-placement, and a gate that the router's antenna repair leaves gets a
-diode. The record is Sargodha-XPIC Carrier Search, Layout Repairs and
-Release 1.8 in `runs/`.
+**Release 1.9:** the commit that adds this paragraph (run AF of commit
+6cca060). A carrier loop that the search leaves half a turn from the
+reference phase is now back at that phase by the end of the header: in the
+header in which the tracker locked, a known symbol in a neighbouring
+quadrant of its point pulls the loop as one in the opposite quadrant does,
+and a pulled symbol leaves the loop's frequency as it is (finding C6).
+After a frame loss the tracker takes no SOF hit until the hit's window
+follows the restart of the bank and loops, so it no longer locks a symbol
+late on an echo that the old bank made (finding C7). The bench runs
+phase_180 and stale_hit show both. xpic is synthesized at the highest
+effort, and all six levels were laid out again. The record is
+Sargodha-XPIC Carrier Pull, Relock After a Loss and Release 1.9 in
+`runs/`.
 
-Earlier releases, each with its run and record in `runs/`: 1.7 (commit
-711c620, frame recovery after a burst), 1.6 (801a33b, carrier loop
-rounding and frame recovery), 1.5 (99b072f, the late change on the speed
-grade), 1.4.1 (79752d1, the speed grade signed off),
-1.4 (a64f9b9, the speed grade xpic_lanes3), 1.3 (4277cf5, upset
+Earlier releases, each with its run and record in `runs/`: 1.8 (commit
+cc624a7, carrier search), 1.7 (711c620, frame recovery after a burst), 1.6
+(801a33b, carrier loop rounding and frame recovery), 1.5 (99b072f, the
+late change on the speed grade), 1.4.1 (79752d1, the speed grade signed
+off), 1.4 (a64f9b9, the speed grade xpic_lanes3), 1.3 (4277cf5, upset
 protection), 1.2 (68139c1, the metal-only revision), 1.1.1 (286560b), 1.1
 (679d11e, clock gating) and 1.0 (65dfc34). Their contents, RTL changes
 after freeze and known limitations are in the release notes
 (`doc/release_notes.rst`), and the closure report is
 `doc/closure_report.rst`.
 
-**RTL freeze:** commit 0ff030d, with eleven changes since, each with its
+**RTL freeze:** commit 0ff030d, with thirteen changes since, each with its
 reason from a report, a review finding or a failing case: the ring input
 register (c9781ca), the output credit count (00b5dd0), the registered slot
 start (0cbbce8), for release 1.1 the clock gates (b5c2c61), the packed
@@ -48,94 +50,99 @@ changes no LANES = 2 netlist, and for release 1.6 the carrier loop's
 rounded integral term with the update flag that withholds coefficient
 updates while an SOF is missed (34b6a77, findings C1 and C2), and for
 release 1.7 the restart of the coefficient bank at a frame loss (bff9a61,
-finding C4), and for release 1.8 the carrier search and the restart
-without kept main taps (67dd8b9, finding C5); see the block specification,
-section 13.4. The outline of
-xpic is fixed at the die of 3,195.36 x 816.48 um, and that of xpic_lanes3
-at 3,346.56 x 854.28 um.
+finding C4), for release 1.8 the carrier search and the restart without
+kept main taps (67dd8b9, finding C5), and for release 1.9 the pull in the
+header of the lock with the frequency held at a pulled symbol and the hold
+of the relock after a loss (3d027e9 and 895ac2d, findings C6 and C7); see
+the block specification, section 13.4. The outline of xpic is fixed at the
+die of 3,195.36 x 816.48 um, and that of xpic_lanes3 at 3,346.56 x 854.28
+um.
 
-**Status: release 1.8, SIGNOFF PASS on all six levels, not signed off:
-the first placement of xpic stays a listed miss.** Run AD, `make signoff`
-in a clean checkout that stands for commit d08e157 (222 minutes, beside
-other jobs), gave SIGNOFF PASS on xpic, xpic_eco, xpic_meco, xpic_lanes3,
-xpic_lanes3_eco and xpic_lanes3_meco, and all 42 of its own steps passed. Later
-commits that change only `runs/signoff.csv` were pulled into that checkout
-before each level's sign-off read it. The floorplan check passes with the
-first placement of xpic held at 53.70% in `signoff/pending` (53.46%
-measured, above the window of 51.5 to 52.5%, finding U1), so the block is
-not signed off. The final DEFs of run AD equal those of the record runs at
-every level. The run's last line reads "signed off", since the floorplan
-check passes on the listed figure, but the first placement misses the
-specification's window. No release run was made, and the kit's extra rules
-were not run on this release.
+**Status: release 1.9, SIGNOFF PASS on all six levels (xpic_meco after its
+layout was built again), not signed off: the first placement of xpic stays
+a listed miss.** Run AF, `make signoff` in a clean checkout of commit
+6402b64 (208 minutes, beside the record runs and CI), gave SIGNOFF PASS on
+xpic, xpic_eco, xpic_lanes3, xpic_lanes3_eco and xpic_lanes3_meco. Its
+metal-only layout of xpic was built before the metal-only script's fanout
+split (commit 5c7d28f) reached the checkout, and its sign-off failed the
+fanout check (u_regs.address_q[8], 9 loads of at most 8), so the run ended
+with 41 of its 42 own steps passed. In the same checkout, with 5c7d28f,
+xpic_meco was laid out again, its own steps passed again and its sign-off
+gave SIGNOFF PASS. Commits that change only `runs/signoff.csv`, the ECO
+scripts' base lookup (5992e4d) and the split were pulled into that
+checkout before the steps that read them, so it stands for commit 6cca060.
+The floorplan check passes with the first placement of xpic held at 53.70%
+in `signoff/pending` (53.41% measured, above the window of 51.5 to 52.5%,
+finding U1), so the block is not signed off. The final DEFs of run AF
+equal those of the record runs at every level. No release run was made,
+and the kit's extra rules were not run on this release.
 
 ## Targets and results
 
-Every column but the last comes from run AD, `make signoff` of commit
-d08e157 from a clean checkout, and from its own checks (Sargodha-XPIC
-Carrier Search, Layout Repairs and Release 1.8, in `runs/`). The column
-1.7 base gives the base of release 1.7 (run AC of commit 5f2d675) for
-comparison. The speed grade's limits are those of xpic but for throughput
-(8 cycles) and power (41.9 mW).
+Every column but the last comes from run AF, `make signoff` of commit
+6402b64 from a clean checkout, with xpic_meco laid out and signed off again
+in that checkout after commit 5c7d28f, and from its own checks
+(Sargodha-XPIC Carrier Pull, Relock After a Loss and Release 1.9, in
+`runs/`). The column 1.8 base gives the base of release 1.8 (run AD of
+commit d08e157) for comparison. The speed grade's limits are those of xpic
+but for throughput (8 cycles) and power (41.9 mW).
 
-| Target | Specification | Base | ECO | Metal-only | xpic_lanes3 | xpic_lanes3_eco | xpic_lanes3_meco | Check | 1.7 base |
-|---|---|---|---|---|---|---|---|---|---|
-| Power on the workload | at most 31.0 mW (from release 1.1) | 28.41 mW | 28.73 mW | 28.52 mW | 37.72 mW (limit 41.9 mW) | 38.03 mW | 37.81 mW | sign-off power, goals | 27.92 mW |
-| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.241 ns (func), +19.48 ns (shift) | +0.042 ns, +19.46 ns | +0.197 ns, +19.46 ns | +0.396 ns, +19.69 ns | +0.219 ns, +19.68 ns | +0.396 ns, +19.69 ns | sign-off slack | +0.377 ns |
-| Hold at slow and fast | slack at least 0 | +0.085 ns at fast, +0.312 ns at slow | +0.087 ns, +0.316 ns | +0.090 ns, +0.314 ns | +0.074 ns, +0.294 ns | +0.084 ns, +0.357 ns | +0.074 ns, +0.338 ns | sign-off slack | +0.091 ns |
-| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.094 ns | +0.096 ns | +0.094 ns | +0.074 ns | +0.084 ns | +0.074 ns | sign-off slack of every endpoint | +0.094 ns |
-| Hold buffers | under 10% of standard-cell area | 418 cells, 4,908 um2, 0.65% | 419 cells, 0.64% | 418 cells, 0.65% | 315 cells, 3,402 um2, 0.41% | 315 cells, 0.41% | 315 cells, 0.41% | own hold-buffer count on the final DEF | 409 cells, 0.58% |
-| Global-route overflow in the macro channels | none | none; 4 congested gcells (2 tracks) elsewhere | none; 25 (15 tracks) elsewhere | none; 14 (7 tracks) elsewhere | none, none elsewhere | none; 1 (1 track) elsewhere | none; 2 (2 tracks) elsewhere | own channel check, each level's own database | none |
+| Target | Specification | Base | ECO | Metal-only | xpic_lanes3 | xpic_lanes3_eco | xpic_lanes3_meco | Check | 1.8 base |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Power on the workload | at most 31.0 mW (from release 1.1) | 27.47 mW | 27.75 mW | 27.57 mW | 38.51 mW (limit 41.9 mW) | 38.79 mW | 38.60 mW | sign-off power, goals | 28.41 mW |
+| Setup, 140 MHz at slow with 5% OCV | slack at least 0 | +0.520 ns (func), +19.65 ns (shift) | +0.486 ns, +19.63 ns | +0.371 ns, +19.64 ns | +0.371 ns, +19.12 ns | +0.340 ns, +19.11 ns | +0.322 ns, +19.09 ns | sign-off slack | +0.241 ns |
+| Hold at slow and fast | slack at least 0 | +0.069 ns at fast, +0.292 ns at slow | +0.069 ns, +0.292 ns | +0.071 ns, +0.298 ns | +0.077 ns, +0.287 ns | +0.078 ns, +0.284 ns | +0.076 ns, +0.285 ns | sign-off slack | +0.085 ns |
+| Hold into the SRAM inputs at fast | (review finding of release 1.1.1) | +0.069 ns | +0.069 ns | +0.071 ns | +0.091 ns | no SRAM pin among the reported worst paths | +0.089 ns | sign-off slack of every endpoint | +0.094 ns |
+| Hold buffers | under 10% of standard-cell area | 428 cells, 5,017 um2, 0.67% | 430 cells, 0.67% | 428 cells, 0.67% | 347 cells, 3,605 um2, 0.43% | 350 cells, 0.43% | 347 cells, 0.43% | own hold-buffer count on the final DEF | 418 cells, 0.65% |
+| Global-route overflow in the macro channels | none | none; 2 congested gcells (2 tracks) elsewhere | none; 4 (3 tracks) elsewhere | none; 3 (3 tracks) elsewhere | none; 2 (2 tracks) elsewhere | none; 1 (1 track) elsewhere | none; 4 (4 tracks) elsewhere | own channel check, each level's own database | none |
 | Pin edges | front end north, decoder south, ring in west, ring out and scan east | north 52, south 42, west 19, east 37 pins, each on its edge | same | same | same | same | same | own floorplan check | same |
 | Routing and supply layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal1 to Metal5 only; supply on Metal1 rails, Metal5 and TopMetal1 stripes; nothing on TopMetal2 | same | same | same | same | same | own routing-layer and floorplan checks, sign-off routing | same |
-| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 86.4 ps | 125.6 ps | 91.6 ps | 91.8 ps | 102.7 ps | 91.8 ps | sign-off clocks | 92.1 ps |
+| Clock-pin slew at typical | at most 150 ps (sign-off bar) | 96.6 ps | 115.4 ps | 98.0 ps | 97.1 ps | 108.3 ps | 99.7 ps | sign-off clocks | 86.4 ps |
 | Throughput | 12 cycles a symbol at LANES = 2 | 12 cycles (11.67 Mbaud) | 12 cycles | 12 cycles | 8 cycles (17.5 Mbaud), limit 8 | 8 cycles | 8 cycles | bench workload, sign-off goals | 12 |
-| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.46% at first placement with spares, 53.05% without: listed miss (U1) | same outline | same outline | 3,346.56 x 854.28 um (2,858,899 um2), 4:1 core; 51.71% at first placement | same outline as xpic_lanes3 | same outline as xpic_lanes3 | sign-off goals, own floorplan check | 54.04%, 53.64% |
+| Outline | die 2,608,940 to 2,608,955 um2, 4:1 core at 52% | 3,195.36 x 816.48 um (2,608,947.5 um2); 53.41% at first placement with spares, 53.00% without: listed miss (U1) | same outline | same outline | 3,346.56 x 854.28 um (2,858,899 um2), 4:1 core; 51.76% at first placement | same outline as xpic_lanes3 | same outline as xpic_lanes3 | sign-off goals, own floorplan check | 53.46%, 53.05% |
 | Protected bits | every register whose one upset lasts (review S4) | 133 bits in 399 flip-flops | 141 in 423 | 141 in 423 | 133 in 399 | 141 in 423 | 141 in 423 | own copy count (`make copies`) on every netlist | same |
 | Copies' smallest gap | 20 um outline to outline (U5) | 24.48 um | 24.48 um | 24.48 um | 24.48 um | 24.48 um | 24.48 um | own copy spacing on the final DEF | 24.48 um |
 | UPSET_COUNT | counts every injected upset | run inject: 29 of 30 injections counted as the model implies, every run reads 0 otherwise | 32 of 33 | as ECO | 29 of 30 | as ECO | as ECO | sign-off bench, gatesim | same |
 | Upsets of one copy | ports equal to a block without the upset | 120 state, 51 controller, 78 settings and 48 frequency runs pass | (patched RTL) 84 settings runs | as ECO | LANES = 3: same groups pass, each of three slots in flight losing its strobe, and credit upsets in paced traffic made at LANES = 3 | (patched RTL at LANES = 3) every group passes, 84 settings runs | as xpic_lanes3_eco | own upset bench (`make upset`) | same |
 | Recovery outside the protection | stated (specification, section 16.8) | every frame lost to three-copy frequency upsets found again; slot strobe within 5 symbols, history within one pass, reference word within a frame of its reload | same | same | as xpic, slot strobe within 6 symbols | as xpic_lanes3 | as xpic_lanes3 | own upset bench | same |
-| Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | own floorplan check, `make spare-kit` | 746 |
-| Size | about 31,000 cells (estimate) | 43,569 synthesized cells | 44,016 | 44,016 (patched netlist) | 51,751 | 52,223 (patched netlist) | 52,223 (patched netlist) | sign-off size, specification section 13.5 | 45,098 |
-| Standard-cell area | - | 757,272 um2 | 762,580 um2 | 757,272 um2 | 827,464 um2 | 832,648 um2 | 827,464 um2 | sign-off size | 758,789 um2 |
-| Late change | 200 moved cells at most, frozen tree | (none) | 453 cells added, 16 removed, 10 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 416 nets routed, 8 masks | (none) | 451 cells added, 15 removed, 1 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
-| RTL testbench | bit-exact against the model | 16 tests in 11 runs pass | 17 tests in 12 runs pass | 17 tests in 12 runs pass | 16 tests in 11 runs pass | 17 tests in 12 runs pass | 17 tests in 12 runs pass | sign-off bench | 15 tests in 11 runs |
+| Spare cells | (release 1.2) | 746 cells, 10,291 um2 | kept, none used | 302 used, 444 left | 746 cells, 10,291 um2 | kept, none used | 301 used, 445 left | own floorplan check, `make spare-kit` | 746 |
+| Size | about 31,000 cells (estimate) | 43,075 synthesized cells | 43,529 | 43,529 (patched netlist) | 51,754 | 52,233 (patched netlist) | 52,233 (patched netlist) | sign-off size, specification section 13.5 | 43,569 |
+| Standard-cell area | - | 746,239 um2 | 751,314 um2 | 746,239 um2 | 835,936 um2 | 841,152 um2 | 835,936 um2 | sign-off size | 757,272 um2 |
+| Late change | 200 moved cells at most, frozen tree | (none) | 437 cells added, 17 removed, 2 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | (none) | 461 cells added, 15 removed, 0 moved; tree, pins and outline unchanged | 0 cells added, removed or moved; 415 nets routed, 8 masks | sign-off frozen, goals | - |
+| RTL testbench | bit-exact against the model | 18 tests in 11 runs pass | 19 tests in 12 runs pass | 19 tests in 12 runs pass | 18 tests in 11 runs pass | 19 tests in 12 runs pass | 19 tests in 12 runs pass | sign-off bench | 16 tests in 11 runs |
 | Mutants | 85% of all, 70% in control (sign-off bars) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches (sign-off bar) | 99.83% lines, 98.83% branches | 99.83%, 98.85% | 99.83%, 98.85% | 99.83% lines, 98.83% branches | 99.83%, 98.85% | 99.83%, 98.85% | sign-off coverage | 99.83%, 98.83% |
-| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 310 of 16,616 points on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`); rtl with 312 of 16,691 points on random cycles | proved to the patched netlist (`make meco-equiv`) | proved (sign-off equiv; rtl with 395 of 17,168 points on random cycles; `make equiv LEVEL=xpic_lanes3`) | proved to the patched RTL at LANES = 3 (`make eco-equiv LEVEL=xpic_lanes3`); rtl with 399 of 17,243 points on random cycles | proved to the patched netlist (`make meco-equiv LEVEL=xpic_lanes3`) | sign-off equiv, rtl; own proofs | proved |
-| DRC, LVS, IR | clean; 3% per rail | clean; 0.044% (worst rail) | clean; 0.044% | clean; 0.044% | clean; 0.055% | clean; 0.055% | clean; 0.055% | sign-off drc, lvs, ir; kit's extra rules in the text | clean |
-| Port registers | within 250 um of their pins | all, farthest 200.7 um | same | same | all, farthest 204.3 um | same as xpic_lanes3 | same as xpic_lanes3 | own port-register check | 206.2 um |
+| Coverage | 90% lines and branches (sign-off bar) | 99.83% lines, 98.84% branches | 99.83%, 98.85% | 99.83%, 98.85% | 99.83% lines, 98.84% branches | 99.83%, 98.85% | 99.83%, 98.85% | sign-off coverage | 99.83%, 98.83% |
+| Equivalence | final netlist equals the RTL | proved (sign-off equiv; rtl with 287 of 16,646 points on random cycles; `make equiv`) | proved to the patched RTL (`make eco-equiv`); rtl with 287 of 16,721 points on random cycles | proved to the patched netlist (`make meco-equiv`) | proved (sign-off equiv; rtl with 371 of 17,198 points on random cycles; `make equiv LEVEL=xpic_lanes3`) | proved to the patched RTL at LANES = 3 (`make eco-equiv LEVEL=xpic_lanes3`); rtl with 370 of 17,273 points on random cycles | proved to the patched netlist (`make meco-equiv LEVEL=xpic_lanes3`) | sign-off equiv, rtl; own proofs | proved |
+| DRC, LVS, IR | clean; 3% per rail | clean; 0.045% (worst rail) | clean; 0.045% | clean; 0.045% | clean; 0.049% | clean; 0.049% | clean; 0.049% | sign-off drc, lvs, ir; kit's extra rules in the text | clean |
+| Port registers | within 250 um of their pins | all, farthest 202.2 um | same | same | all, farthest 195.1 um | same as xpic_lanes3 | same as xpic_lanes3 | own port-register check | 200.7 um |
 | Scan | nine chains shift a flush pattern | pass on the routed netlist | pass | pass | pass | pass | pass | own scan flush | pass |
 
 ## Open items
 
-- The first placement of xpic holds 53.46% with spares (53.05% without),
+- The first placement of xpic holds 53.41% with spares (53.00% without),
   above the window of 51.5 to 52.5% (finding U1). It stands in
   `signoff/pending` as floorplan-utilization-xpic, whose figure of 53.70%
-  the floorplan check holds. Synthesis at high effort gave back 14,787 um2
-  at the first placement, but the final cell area fell by 1,517 um2 only,
-  since the placement's repair takes most of it back.
-- xpic_eco keeps +0.042 ns of setup on the skip flag's path from
-  u_sched.slot_tick[16]: the change's first round read -0.969 ns on the
-  sign-off's extraction, and its repair round resized 39 cells. A later
-  change on this base starts from that margin.
+  the floorplan check holds. Synthesis at the highest effort keeps it
+  there; at high effort the RTL of this release read 53.83%.
 - Two upsets in two copies of one bit within a scrub period, upsets of the
   bus controller's address or data in flight, the ring node, and
   transients on the clock, reset and scan trees are outside the
-  protection. After an upset of all three copies of Y's carrier frequency
-  bit 20 with CONTROL.adapt clear, the frame is found again but the output
-  does not settle within 11 frames (specification, section 16.8).
-- The cell count is 43,569 against the estimate of 31,000. The
+  protection. After an upset of all three copies of a carrier frequency's
+  bit 13 to 18 (CONTROL.adapt set) or 14 to 20 (clear), the frame is kept
+  but the output does not settle within 11 frames, and after bit 19 of X
+  with CONTROL.adapt set the frame is lost 2,671 symbols later and found
+  again, but the output does not settle within 11 frames (specification,
+  section 16.8).
+- The cell count is 43,075 against the estimate of 31,000. The
   specification states the corrected planned size by unit.
 - Mutants 3 (u_regs.request_before_q stuck at 0) and 28 (a bit of the
   carrier error's saturation compare, 27 at LANES = 3) survive at both
   lane counts; the closure report, section 4, gives why no in-spec test
   tells them apart.
 - The sign-off rtl check leaves some compare points, multiplier products
-  mostly, to random cycles: 310 of 16,616 in xpic, 312 of 16,691 in
-  xpic_eco, 308 of 16,691 in xpic_meco, 395 of 17,168 in xpic_lanes3, 399 of
-  17,243 in xpic_lanes3_eco and 370 of 17,243 in xpic_lanes3_meco. The own
+  mostly, to random cycles: 287 of 16,646 in xpic, 287 of 16,721 in
+  xpic_eco, 286 of 16,721 in xpic_meco, 371 of 17,198 in xpic_lanes3, 370 of
+  17,273 in xpic_lanes3_eco and 370 of 17,273 in xpic_lanes3_meco. The own
   `make equiv` and `make eco-equiv` prove each netlist equal to its RTL.
 - The relock and burst runs judge the mean square error of their clean
   frames against a loose limit (1,024 LSB squared per part), since the
@@ -143,12 +150,12 @@ comparison. The speed grade's limits are those of xpic but for throughput
   reads 180.3, 97.8 and 66.3, as after a core reset, and burst 3.89 and
   then below 2.2). Their decisions and the tracker's counters are held
   exactly.
-- No bench case locks half a turn out, so the pull opposite a known point
-  is compared bit-exact against the model only where the cases' known
-  symbols fall opposite their points (93 of them in frame_loss and 298 in
-  burst). The model swept the carrier phase from 0 to 350 degrees; the
-  bench runs 45 degrees.
-- CI took 33 minutes beside run AD, against its aim of 20.
+- The bench locks half a turn out at one phase pair (phase_180) and
+  relocks after a stale hit for one noise draw (stale_hit, at FRAME_SLOTS
+  4): the stale hit needs a bank that echoes the SOF, which few bursts
+  leave, and no draw at the reset geometry showed it. The model swept the
+  carrier phase in steps of 5 degrees.
+- CI took 29 minutes beside run AF, against its aim of 20.
 - The upset bench compares no symbol of the upset block in paced traffic
   after a credit upset. It requires only recovery and no more than four
   symbols back to back after a stall. An upset of all three copies of the
@@ -198,11 +205,11 @@ described in `tools/README.rst`.
 | `signoff run signoff/xpic.toml`, `signoff run signoff/xpic_lanes3.toml` | the whole sign-off of each speed grade |
 
 `build/` may be a link to a folder outside the checkout. A fresh clone of
-commit 8be6ea7 ran `bash .ci/run` with an empty HOME (19 passed, 0 failed)
-in 33 minutes, beside run AD, and `make signoff` in another took
-222 minutes (run AD, Sargodha-XPIC Carrier Search, Layout Repairs and
-Release 1.8). The layout step of each speed grade calls the
-sign-off command for its extraction.
+commit f724ba8 ran `bash .ci/run` with an empty HOME (19 passed, 0 failed)
+in 29 minutes, beside run AF, and `make signoff` in another took
+208 minutes (run AF, Sargodha-XPIC Carrier Pull, Relock After a Loss
+and Release 1.9). The layout step of each speed grade calls the sign-off
+command for its extraction.
 
 ## Documents
 
@@ -213,7 +220,7 @@ sign-off command for its extraction.
 | `doc/design_review.rst` | review findings and the test or run for each |
 | `doc/integration.rst` | integration notes for the three revisions, the speed grade and its two revisions: supplies, clocks, resets, port budgets, scan, the threshold register, fill, spare cells, views and rebuilding |
 | `doc/closure_report.rst` | closure by class, the late change, and what is open |
-| `doc/release_notes.rst` | contents of releases 1.8, 1.7, 1.6, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
+| `doc/release_notes.rst` | contents of releases 1.9, 1.8, 1.7, 1.6, 1.5, 1.4.1, 1.4, 1.3, 1.2, 1.1.1, 1.1 and 1.0, RTL changes after freeze, known limitations |
 | `eco/README.rst` | the late change as a patch, and its all-layer and metal-only builds |
 | `constraints/README.rst` | modes, clocks, budgets and exceptions |
 | `tb/README.rst` | testbench runs and the listed mutant survivors |
