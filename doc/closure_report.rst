@@ -11,23 +11,23 @@ Sargodha-XPIC Closure Report
 
 Sargodha-XPIC is the cross-polar interference canceller of a DVB-S2X
 receiver, one flat block in IHP SG13G2 at 140 MHz. This report covers
-release 1.9 (the commit that adds its release notes, after commits since
-commit 6cca060 that change only documents and pictures), which mends the
-carrier pull after a lock half a turn out and the relock after a frame loss,
-and lays out all six levels again (section 12). The levels are the base with
-its lasting state held in three voted copies against single upsets (block
-specification, section 16), the ECO revision with the late change on every
-layer, the metal-only revision with the same change rewired onto the spares,
-and the speed grade xpic_lanes3 at LANES = 3 in an outline of its own with
-its two revisions (sections 7 and 8). Run AF, ``make signoff`` from a clean
-checkout that stands for commit 6cca060 (Sargodha-XPIC Carrier Pull, Relock
-After a Loss and Release 1.9), gives SIGNOFF PASS on five levels, and on
-xpic_meco after its metal-only layout was built again with the script's
-fanout split; 41 of its 42 own steps pass, the failed one being that first
-sign-off of xpic_meco. The first placement of xpic stays a listed miss
-(section 4), so the block is not signed off. The LANES = 2 revisions are
-summarized in the following table, from run AF. Sections 2 to 11 describe
-the closure of earlier releases, and each of their tables names its run.
+release 1.9 (commit 20b89a0, after commits since commit 6cca060 that change
+only documents and pictures), which mends the carrier pull after a lock half
+a turn out and the relock after a frame loss, and lays out all six levels
+again (section 12). The levels are the base with its lasting state held in
+three voted copies against single upsets (block specification, section 16),
+the ECO revision with the late change on every layer, the metal-only
+revision with the same change rewired onto the spares, and the speed grade
+xpic_lanes3 at LANES = 3 in an outline of its own with its two revisions
+(sections 7 and 8). Run AF, ``make signoff`` from a clean checkout that
+stands for commit 6cca060 (Sargodha-XPIC Carrier Pull, Relock After a Loss
+and Release 1.9), gives SIGNOFF PASS on five levels, and on xpic_meco after
+its metal-only layout was built again with the script's fanout split; 41 of
+its 42 own steps pass, the failed one being that first sign-off of
+xpic_meco. The first placement of xpic stays a listed miss (section 4), so
+the block is not signed off. The LANES = 2 revisions are summarized in the
+following table, from run AF. Sections 2 to 11 describe the closure of
+earlier releases, and each of their tables names its run.
 
 ==============================  ==========================  ==========================  ==========================
 Item                            Base                        ECO                         Metal-only

@@ -24,28 +24,27 @@ base's spare cells, on metal and via masks alone. All three have the same
 outline, pins, power grid and clock tree, so any can be placed without a
 change to the chip's floorplan.
 
-These notes are for release 1.9, the commit that adds the release notes of
-release 1.9. The commits after commit 6cca060 change only documents and
-pictures. The figures of all six levels come from run AF, ``make signoff``
-from a clean checkout that stands for commit 6cca060, with the metal-only
-layout of xpic built again in it (Sargodha-XPIC Carrier Pull, Relock After a
-Loss and Release 1.9). Where the revisions differ, each figure is given.
-Earlier releases had the same outline, pins and supplies. Release 1.3 holds
-the block's lasting state in voted copies against single upsets (section
-11). Release 1.4 adds the speed grade xpic_lanes3, a macro of its own in a
-larger outline (section 12), which release 1.4.1 signs off. Release 1.5 adds
-the late change on the speed grade, on all layers and on metal alone
-(section 13). Release 1.6 rounds the carrier loop's integral term and
-withholds coefficient updates while an SOF is missed (block specification,
-sections 7.4, 9.3 and 13.4). Release 1.7 restarts the coefficient bank at a
-frame loss (block specification, sections 9.3 and 13.4). Release 1.8 lets
-the carrier loops decide every symbol while the tracker searches, so the
-tracker locks at any constant carrier phase without software setting
-CONTROL.decision (block specification, section 7.3). Release 1.9 brings a
-carrier loop that locked half a turn out back to the reference phase within
-the header and holds off the relock after a frame loss until the SOF window
-follows the restart (block specification, sections 7.3 and 9.3). Every level
-was laid out again in both releases.
+These notes are for release 1.9, commit 20b89a0. The commits after commit
+6cca060 change only documents and pictures. The figures of all six levels
+come from run AF, ``make signoff`` from a clean checkout that stands for
+commit 6cca060, with the metal-only layout of xpic built again in it
+(Sargodha-XPIC Carrier Pull, Relock After a Loss and Release 1.9). Where the
+revisions differ, each figure is given. Earlier releases had the same
+outline, pins and supplies. Release 1.3 holds the block's lasting state in
+voted copies against single upsets (section 11). Release 1.4 adds the speed
+grade xpic_lanes3, a macro of its own in a larger outline (section 12),
+which release 1.4.1 signs off. Release 1.5 adds the late change on the speed
+grade, on all layers and on metal alone (section 13). Release 1.6 rounds the
+carrier loop's integral term and withholds coefficient updates while an SOF
+is missed (block specification, sections 7.4, 9.3 and 13.4). Release 1.7
+restarts the coefficient bank at a frame loss (block specification, sections
+9.3 and 13.4). Release 1.8 lets the carrier loops decide every symbol while
+the tracker searches, so the tracker locks at any constant carrier phase
+without software setting CONTROL.decision (block specification, section
+7.3). Release 1.9 brings a carrier loop that locked half a turn out back to
+the reference phase within the header and holds off the relock after a frame
+loss until the SOF window follows the restart (block specification, sections
+7.3 and 9.3). Every level was laid out again in both releases.
 
 2. Supplies
 ===========

@@ -9,16 +9,16 @@ Sargodha-XPIC Release Notes
 1. Release 1.9
 ==============
 
-Release 1.9 is the commit that adds these notes. The commits after commit
-6cca060 change only documents and pictures. It mends two faults of the
-carrier and frame recovery at every level (findings C6 and C7 of the design
-review) and lays all six levels out again. Run AF (``make signoff`` from a
-clean checkout that stands for commit 6cca060) gave SIGNOFF PASS on five
-levels, and on xpic_meco after its metal-only layout was built again with
-the script's fanout split; 41 of its 42 own steps passed, the failed one
-being that first sign-off of xpic_meco. The first placement of xpic stays a
-listed miss, so the block is not signed off (Sargodha-XPIC Carrier Pull,
-Relock After a Loss and Release 1.9).
+Release 1.9 is commit 20b89a0, which adds these notes. The commits after
+commit 6cca060 change only documents and pictures. It mends two faults of
+the carrier and frame recovery at every level (findings C6 and C7 of the
+design review) and lays all six levels out again. Run AF (``make signoff``
+from a clean checkout that stands for commit 6cca060) gave SIGNOFF PASS on
+five levels, and on xpic_meco after its metal-only layout was built again
+with the script's fanout split; 41 of its 42 own steps passed, the failed
+one being that first sign-off of xpic_meco. The first placement of xpic
+stays a listed miss, so the block is not signed off (Sargodha-XPIC Carrier
+Pull, Relock After a Loss and Release 1.9).
 
 1.1 Contents
 ------------

@@ -14,19 +14,18 @@ the receiver's plan value, in an outline of its own.
 
 ![Routed layout](runs/xpic_routed.png)
 
-**Release 1.9:** the commit that adds this paragraph (run AF of commit
-6cca060). A carrier loop that the search leaves half a turn from the
-reference phase is now back at that phase by the end of the header: in the
-header in which the tracker locked, a known symbol in a neighbouring
-quadrant of its point pulls the loop as one in the opposite quadrant does,
-and a pulled symbol leaves the loop's frequency as it is (finding C6).
-After a frame loss the tracker takes no SOF hit until the hit's window
-follows the restart of the bank and loops, so it no longer locks a symbol
-late on an echo that the old bank made (finding C7). The bench runs
-phase_180 and stale_hit show both. xpic is synthesized at the highest
-effort, and all six levels were laid out again. The record is
-Sargodha-XPIC Carrier Pull, Relock After a Loss and Release 1.9 in
-`runs/`.
+**Release 1.9:** commit 20b89a0 (run AF of commit 6cca060). A carrier loop
+that the search leaves half a turn from the reference phase is now back at
+that phase by the end of the header: in the header in which the tracker
+locked, a known symbol in a neighbouring quadrant of its point pulls the
+loop as one in the opposite quadrant does, and a pulled symbol leaves the
+loop's frequency as it is (finding C6). After a frame loss the tracker
+takes no SOF hit until the hit's window follows the restart of the bank
+and loops, so it no longer locks a symbol late on an echo that the old
+bank made (finding C7). The bench runs phase_180 and stale_hit show both.
+xpic is synthesized at the highest effort, and all six levels were laid
+out again. The record is Sargodha-XPIC Carrier Pull, Relock After a Loss
+and Release 1.9 in `runs/`.
 
 Earlier releases, each with its run and record in `runs/`: 1.8 (commit
 cc624a7, carrier search), 1.7 (711c620, frame recovery after a burst), 1.6
